@@ -1,0 +1,35 @@
+# fib_bank: one cuckoo way and two trie lanes, ten SRAM macros
+include flow/common.mk
+
+export DESIGN_NAME = fib_bank
+export DESIGN_NICKNAME = fib_bank
+
+FIB_BANK_RTL ?= rtl/fib_pkg.sv \
+  rtl/common/fib_sram_256x64.sv \
+  rtl/common/fib_sram_256x34.sv \
+  rtl/common/fib_clock_gate.sv \
+  $(sort $(wildcard rtl/bank/*.sv))
+export VERILOG_FILES = $(FIB_BANK_RTL)
+export SDC_FILE = flow/constraints/fib_bank_func.sdc
+export FIB_SDC_FILE = flow/constraints/fib_bank_func.sdc
+
+# SRAM views: one typical Liberty each, used at both repair corners
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+# Outline: the macro row sets the width, the logic under it the height (see the bank floorplan record).
+export DIE_AREA = 0 0 180.0 90.0
+export CORE_AREA = 1.08 1.08 178.92 88.92
+export FIB_MACRO_CHANNEL = 7.344
+export FIB_MACRO_BACK_GAP = 1.08
+export MACRO_PLACEMENT_TCL = flow/bank/macro_place.tcl
+export MACRO_PLACE_HALO = 1 1
+
+export IO_CONSTRAINTS = flow/bank/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3 M5
+
+export PLACE_DENSITY = 0.62
+export FIB_PIN_SPAN = 48.0

@@ -1,0 +1,45 @@
+# fib_bank, functional mode (times in ps, loads in fF)
+
+set period 888.9
+set outside_max [expr {0.40 * $period}]
+set outside_min 30.0
+
+# core clock
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27.0 [get_clocks clk]
+set_clock_uncertainty -hold 8.0 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have one typical view, so they carry twice the cell derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x34]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x34]
+
+# Scan enable is held low at sign-off; the flow leaves it free so that shift paths get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# port electrical environment
+set data_inputs [get_ports {rst_n scan_en scan_in[*] req_*}]
+set data_outputs [get_ports {scan_out[*] rsp_*}]
+# Abstract views are written without a driving cell, which would otherwise count into every arc.
+if {![info exists ::env(FIB_ABSTRACT_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 10.0 $data_outputs
+
+# port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max $outside_max $data_inputs
+set_input_delay {*}$outside -min $outside_min $data_inputs
+set_output_delay {*}$outside -max $outside_max $data_outputs
+set_output_delay {*}$outside -min 0.0 $data_outputs

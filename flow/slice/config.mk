@@ -1,0 +1,66 @@
+# fib_slice: the top, with the engine and four banks as hardened partitions
+include flow/common.mk
+
+export DESIGN_NAME = fib_slice
+export DESIGN_NICKNAME = fib_slice
+export SLICE_FLOW_DIR = flow/slice
+
+# RTL: the whole design, with the partitions black-boxed by their Liberty views
+SLICE_RTL ?= rtl/fib_pkg.sv \
+  $(sort $(wildcard rtl/common/*.sv)) \
+  $(sort $(wildcard rtl/engine/*.sv)) \
+  $(sort $(wildcard rtl/bank/*.sv)) \
+  $(sort $(wildcard rtl/top/*.sv))
+export VERILOG_FILES = $(SLICE_RTL)
+export SDC_FILE = flow/constraints/fib_slice_func.sdc
+export FIB_SDC_FILE = flow/constraints/fib_slice_func.sdc
+
+# Partition views: LEF abstracts and per-corner Liberty from the partitions' own runs
+SLICE_BANK_VIEWS ?= build/flow/fib_bank/views
+SLICE_ENGINE_VIEWS ?= build/flow/fib_engine/views
+SLICE_PARTITION_LEFS = $(SLICE_BANK_VIEWS)/fib_bank.lef $(SLICE_ENGINE_VIEWS)/fib_engine.lef
+SLICE_PARTITION_SLOW = $(SLICE_BANK_VIEWS)/fib_bank_slow.lib $(SLICE_ENGINE_VIEWS)/fib_engine_slow.lib
+SLICE_PARTITION_FAST = $(SLICE_BANK_VIEWS)/fib_bank_fast.lib $(SLICE_ENGINE_VIEWS)/fib_engine_fast.lib
+SLICE_PARTITION_GDS = $(wildcard $(SLICE_BANK_VIEWS)/fib_bank.gds $(SLICE_ENGINE_VIEWS)/fib_engine.gds)
+
+# top SRAMs: one typical Liberty each, used at both corners
+SLICE_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(SLICE_PARTITION_LEFS)
+export ADDITIONAL_LIBS = $(SLICE_SRAM_LIBS) $(SLICE_PARTITION_SLOW)
+export ADDITIONAL_GDS = $(SLICE_PARTITION_GDS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SRAM_LIBS) $(SLICE_PARTITION_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_SRAM_LIBS) $(SLICE_PARTITION_FAST)
+
+# Outline: bank width, band height and the prefix table, derived in outline.tcl from the LEFs.
+SLICE_OUTLINE_ARGS = $(firstword $(SLICE_PARTITION_LEFS)) $(lastword $(SLICE_PARTITION_LEFS)) \
+  $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export DIE_AREA = $(shell tclsh flow/slice/outline.tcl $(SLICE_OUTLINE_ARGS) die)
+export CORE_AREA = $(shell tclsh flow/slice/outline.tcl $(SLICE_OUTLINE_ARGS) core)
+export MACRO_PLACEMENT_TCL = flow/slice/macro_place.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# pins and power
+export IO_CONSTRAINTS = flow/slice/pins.tcl
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export PDN_TCL = flow/slice/pdn.tcl
+
+# Scan: the partitions' chains pass through on scan_in[39:0]; the top's own flops form seven
+# chains on clk and one on reg_clk. Reset synchronizers stay out of the chains.
+export FIB_SCAN_CHAINS = 8
+export FIB_SCAN_DOMAINS = {clk 40 46} {reg_clk 47 47}
+export FIB_SCAN_EXCLUDE = *u_*reset*
+
+# placement: the top's logic is sparse in a die set by its partitions
+export PLACE_DENSITY = 0.55
+
+# The top routes M6 and M7 over the partitions; M8 and M9 are the power mesh.
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = flow/slice/fastroute.tcl

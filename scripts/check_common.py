@@ -1,0 +1,118 @@
+"""Shared pieces of the project's own checks: verdict lines, tool runs and flow settings."""
+
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PLATFORM_DIR = os.path.join(FLOW_HOME, "platforms", "asap7")
+CELL_MODEL_DIR = os.path.join(PLATFORM_DIR, "verilog", "stdcell")
+VT_SUFFIXES = ("R", "L", "SL")
+
+
+class CheckError(Exception):
+    """A check that cannot run: a missing file, tool or report line."""
+
+
+def verdict(check, passed, figure, details=()):
+    """Print the detail lines and the verdict line, and return the exit code."""
+    for line in details:
+        print(f"  {line}")
+    print(f"{'PASS' if passed else 'FAIL'} {check}: {figure}")
+    sys.stdout.flush()
+    return 0 if passed else 1
+
+
+def run_check(check, body):
+    """Run body(); a CheckError or any crash fails the check."""
+    try:
+        return body()
+    except CheckError as error:
+        return verdict(check, False, f"cannot run: {error}")
+    except Exception as error:
+        return verdict(check, False, f"crashed: {type(error).__name__}: {error}")
+
+
+def need_file(path, what):
+    if not path or not os.path.isfile(path):
+        raise CheckError(f"no {what} ({path or 'not given'})")
+    return path
+
+
+def run_tool(command, timeout, log_path=None, cwd=None):
+    """Run a tool with a time-out; return its output. A time-out or a missing tool is a CheckError."""
+    try:
+        result = subprocess.run(command, cwd=cwd or ROOT, capture_output=True, text=True, timeout=timeout)
+    except FileNotFoundError:
+        raise CheckError(f"tool {command[0]} not found")
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{os.path.basename(command[0])} timed out after {timeout} s")
+    output = result.stdout + result.stderr
+    if log_path:
+        os.makedirs(os.path.dirname(log_path), exist_ok=True)
+        with open(log_path, "w") as log:
+            log.write(" ".join(command) + "\n" + output)
+    return result.returncode, output
+
+
+def flow_settings(config, names):
+    """Values of ORFS variables as the flow's own Makefile resolves them for one design config."""
+    need_file(os.path.join(ROOT, config), "flow config")
+    command = ["make", "--no-print-directory", "-f", os.path.join(FLOW_HOME, "Makefile"),
+               f"DESIGN_CONFIG={config}", f"WORK_HOME={os.path.join(ROOT, 'build', 'checks', 'settings')}"]
+    command += [f"print-{name}" for name in names]
+    code, output = run_tool(command, 120)
+    values = {}
+    for line in output.splitlines():
+        match = re.match(r"^(\w+): ?(.*)$", line)
+        if match and match.group(1) in names:
+            values[match.group(1)] = match.group(2).strip()
+    missing = [name for name in names if name not in values]
+    if code != 0 or missing:
+        raise CheckError(f"flow settings of {config} not read ({', '.join(missing) or 'make failed'})")
+    return values
+
+
+def cell_model_library(build_dir):
+    """A run-time copy of the kit's cell models with the L and SL twins of every R cell.
+
+    The kit ships the RVT models only; the other flavours differ in timing, not in function,
+    so each module is repeated under their names. The UDPs are written once."""
+    target = os.path.join(build_dir, "asap7_cells.v")
+    sources = sorted(name for name in os.listdir(CELL_MODEL_DIR) if re.match(r"asap7sc7p5t_.*\.v$", name))
+    if not sources:
+        raise CheckError(f"no cell models in {CELL_MODEL_DIR}")
+    newest = max(os.path.getmtime(os.path.join(CELL_MODEL_DIR, name)) for name in sources)
+    if os.path.isfile(target) and os.path.getmtime(target) >= newest:
+        return target
+
+    modules = []
+    primitives = {}
+    for name in sources:
+        with open(os.path.join(CELL_MODEL_DIR, name)) as source:
+            text = source.read()
+        for primitive in re.findall(r"^primitive\b.*?^endprimitive\b", text, flags=re.S | re.M):
+            primitives.setdefault(primitive.split()[1], primitive)
+        modules += re.findall(r"^module\b.*?^endmodule\b", text, flags=re.S | re.M)
+
+    os.makedirs(build_dir, exist_ok=True)
+    with open(target + ".tmp", "w") as out:
+        out.write("`timescale 1ns/10ps\n")
+        for primitive in primitives.values():
+            out.write(primitive + "\n\n")
+        for module in modules:
+            for suffix in VT_SUFFIXES:
+                out.write("`celldefine\n")
+                out.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", module) + "\n`endcelldefine\n\n")
+        for suffix in VT_SUFFIXES:
+            for filler in ("TAPCELL", "TAPCELL_WITH_FILLER", "FILLERxp5", "FILLER", "DECAPx1", "DECAPx2",
+                           "DECAPx4", "DECAPx6", "DECAPx10"):
+                out.write(f"module {filler}_ASAP7_75t_{suffix}; endmodule\n")
+    os.replace(target + ".tmp", target)
+    return target
+
+
+def orfs_results(level_dir, design):
+    return os.path.join(ROOT, level_dir, "results", "asap7", design, "base")

@@ -1,0 +1,245 @@
+// Aging run
+
+  // one sweep at AGE_PERIOD 0: 4,096 steps, one per frame
+  localparam longint SWEEP_CYCLES = 3 * 4096;
+
+  // stream of one header per frame; control sets the DA and the SA hits on the probe
+  logic [59:0] stream_da;
+  logic [59:0] rotation_key [32];
+  logic [5:0] rotation_port [32];
+  int rotation_count;
+  longint probe_sa_launch [2];
+  logic [59:0] probe_sa_key;
+  logic [5:0] probe_sa_port;
+  bit stream_stop;
+
+  // launch cycle of a header sampled at the given edge
+  function automatic longint launch_of(input longint sent);
+    if (latency_by_phase[sent % 3] < 0)
+      return -1;
+    return sent + latency_by_phase[sent % 3] - (latency_min() - 1);
+  endfunction
+
+  task automatic aging_stream();
+    logic [59:0] sa_key;
+    logic [5:0] port;
+    longint launch;
+    int turn;
+    turn = 0;
+    while (!stream_stop) begin
+      sa_key = rotation_key[turn % rotation_count];
+      port = rotation_port[turn % rotation_count];
+      launch = launch_of(cycle + 2);
+      if (launch >= 0 && (launch == probe_sa_launch[0] || launch == probe_sa_launch[1])) begin
+        sa_key = probe_sa_key;
+        port = probe_sa_port;
+      end
+      send_header(make_header(stream_da[47:0], sa_key[47:0], STATION_VLAN, port, L3_NONE, '0, random32()), 3);
+      turn++;
+    end
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  // launch cycle of the first logged lookup of the key that missed, after a given cycle
+  function automatic longint first_miss(input logic [59:0] key, input longint after);
+    foreach (result_log[i])
+      if (header_da_key(result_log[i].header) == key && !result_log[i].result[RES_DA_HIT]
+          && launch_of(longint'(result_log[i].sent)) > after)
+        return launch_of(longint'(result_log[i].sent));
+    return -1;
+  endfunction
+
+  task automatic remove_from_model(input logic [59:0] key);
+    int way;
+    way = mac_find(key);
+    if (way >= 0)
+      mac_key[way][mac_index(way, key)] = '0;
+  endtask
+
+  task automatic test_aging();
+    logic [59:0] probe;
+    logic [59:0] idle_key [3];
+    logic [59:0] key;
+    logic [59:0] mover;
+    logic [63:0] key_word;
+    logic [26:0] data;
+    logic [2:0] flags;
+    longint start;
+    longint visit;
+    longint removal;
+    longint next_visit;
+    int probe_way;
+    int probe_index;
+    int empty_slot;
+    int moved;
+    int visits_to_trial;
+    int unsigned aged_expected;
+
+    bench_power_up();
+    run_sweep();
+    table_write_entry(TABLE_PREFIX, 0, '0);
+    build_stations(6, 0, 0);
+    for (int i = 0; i < 3; i++) begin
+      idle_key[i] = fresh_key(STATION_VLAN);
+      probe_way = mac_empty_way(idle_key[i]);
+      mac_write(probe_way, mac_index(probe_way, idle_key[i]), mac_key_word(idle_key[i], 1'b0),
+                mac_data(6'(i), 0, 0, 0, 0, 0, 0));
+    end
+    probe_way = 1;
+    probe = fresh_key(STATION_VLAN);
+    while (mac_key[probe_way][mac_index(probe_way, probe)][KEY_VALID])
+      probe = fresh_key(STATION_VLAN);
+    probe_index = mac_index(probe_way, probe);
+    mac_write(probe_way, probe_index, mac_key_word(probe, 1'b0), mac_data(6'd33, 0, 0, 0, 0, 0, 0));
+    rotation_count = station_count;
+    for (int s = 0; s < station_count; s++) begin
+      rotation_key[s] = station_key[s];
+      rotation_port[s] = station_data[s][DATA_PORT_LSB +: 6];
+    end
+    probe_sa_launch[0] = -1;
+    probe_sa_launch[1] = -1;
+    probe_sa_key = probe;
+    probe_sa_port = 6'd33;
+    stream_da = probe;
+    stream_stop = 1'b0;
+    aged_expected = 0;
+    log_results = 1'b1;
+    result_log.delete();
+
+    reg_write32(REG_AGE_PERIOD, 32'd0);
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    fork
+      aging_stream();
+      begin
+        // first removal of the probe and of three idle entries, one to two sweeps after enable
+        set_ctrl(1'b1, 1'b0, 1'b1);
+        start = cycle;
+        idle_cycles(200);
+        for (int i = 0; i < 3; i++) begin
+          stream_da = idle_key[i];
+          idle_cycles(9);
+        end
+        stream_da = probe;
+        wait_until(start + SWEEP_CYCLES - 60);
+        alternative_add(probe, 1'b0, '0);
+        for (int i = 0; i < 3; i++)
+          alternative_add(idle_key[i], 1'b0, '0);
+        wait_until(start + 2 * SWEEP_CYCLES + 90);
+        remove_from_model(probe);
+        for (int i = 0; i < 3; i++)
+          remove_from_model(idle_key[i]);
+        alternatives_clear();
+        aged_expected += 4;
+        for (int i = 0; i < 3; i++) begin
+          stream_da = idle_key[i];
+          idle_cycles(9);
+        end
+        stream_da = probe;
+        idle_cycles(200);
+        visit = first_miss(probe, start);
+        $display("probe removed by the lookup launched at cycle %0d, %0d cycles after aging was enabled", visit,
+                 visit - start);
+        if (visit < start + SWEEP_CYCLES - 60 || visit > start + 2 * SWEEP_CYCLES + 60)
+          fail($sformatf("idle probe removed %0d cycles after aging was enabled, expected one to two sweeps of %0d",
+                         visit - start, SWEEP_CYCLES));
+        visit -= 6;
+
+        // the probe comes back, its hit bit set by the write
+        alternative_add(probe, 1'b0, '0);
+        mac_write(probe_way, probe_index, mac_key_word(probe, 1'b0), mac_data(6'd33, 0, 0, 0, 0, 0, 0));
+        idle_cycles(200);
+        alternatives_clear();
+        visits_to_trial = 1;
+        while (visit + visits_to_trial * SWEEP_CYCLES < cycle + 60)
+          visits_to_trial++;
+
+        // SA hits in the frame of the age step and in the frame after it keep the entry
+        probe_sa_launch[0] = visit + (visits_to_trial + 1) * SWEEP_CYCLES;
+        probe_sa_launch[1] = visit + (visits_to_trial + 2) * SWEEP_CYCLES + 3;
+        next_visit = visit + (visits_to_trial + 3) * SWEEP_CYCLES;
+        $display("SA hits on the probe at launch cycles %0d and %0d, next removal due at %0d", probe_sa_launch[0],
+                 probe_sa_launch[1], next_visit);
+        wait_until(next_visit - 30);
+        alternative_add(probe, 1'b0, '0);
+        wait_until(next_visit + 90);
+        remove_from_model(probe);
+        alternatives_clear();
+        aged_expected++;
+        idle_cycles(200);
+        removal = first_miss(probe, probe_sa_launch[1]);
+        $display("FIGURE age_slip_frames %0d", (removal - next_visit - 6) / 3);
+        if (removal < next_visit)
+          fail($sformatf("entry with SA hits at its age step removed early, at launch cycle %0d", removal));
+
+        // an entry moved into the probe's slot just ahead of its age step survives one full period
+        universe_choose();
+        universe_index[probe_way][1] = 10'(probe_index);
+        universe_build(1, 4'b0000, probe_way, 1'b1, empty_slot);
+        mover = '0;
+        for (int k = 0; k < universe_count; k++)
+          if (tuple_slot(universe_tuple[k], probe_way) == empty_slot)
+            mover = universe_key[k];
+        for (int k = 0; k < universe_count; k++)
+          if (universe_key[k] != mover) begin
+            rotation_key[rotation_count] = universe_key[k];
+            rotation_port[rotation_count] = 6'(k + 1);
+            rotation_count++;
+          end
+        set_ctrl(1'b1, 1'b1, 1'b1);
+        key = universe_make_key(4'b0000);
+        next_visit += SWEEP_CYCLES;
+        wait_until(next_visit - 240);
+        probe_sa_key = key;
+        probe_sa_port = 6'd44;
+        probe_sa_launch[0] = launch_of(cycle + 2) + 3;
+        stream_da = mover;
+        idle_cycles(300);
+        rotation_key[rotation_count] = key;
+        rotation_port[rotation_count] = 6'd44;
+        rotation_count++;
+        wait_until(next_visit + 60);
+        mac_read(probe_way, probe_index, key_word, data, flags);
+        if (key_word[59:0] != mover || !key_word[KEY_VALID])
+          fail("the chain did not move the entry into the free slot");
+        else if (flags[2])
+          fail("the moved entry's hit bit is still set after the age step: the move landed after it");
+        wait_until(next_visit + SWEEP_CYCLES - 30);
+        alternative_add(mover, 1'b0, '0);
+        wait_until(next_visit + SWEEP_CYCLES + 120);
+        stream_stop = 1'b1;
+      end
+    join
+    drain_results();
+    log_results = 1'b0;
+    removal = first_miss(mover, next_visit);
+    $display("moved entry removed at launch cycle %0d, its age step after the move at %0d", removal, next_visit);
+    if (removal < 0)
+      fail("moved entry without SA hits never removed");
+    else if (removal < next_visit + SWEEP_CYCLES - 30)
+      fail("moved entry removed before a full aging period");
+    aged_expected++;
+
+    // table after aging: stations, static entries and the key set stay
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    wait_maintenance_idle();
+    remove_from_model(mover);
+    universe_key[universe_count] = key;
+    universe_tuple[universe_count] = 4'b0000;
+    universe_slot[universe_count] = -1;
+    universe_count++;
+    universe_read(moved);
+    for (int k = 0; k < universe_count; k++)
+      if (universe_key[k] != mover && copies_of(universe_key[k]) != 1)
+        fail($sformatf("active key %0d of the moved set held %0d times after aging", k, copies_of(universe_key[k])));
+    if (copies_of(mover) != 0)
+      fail("moved entry still held after aging");
+    for (int s = 0; s < station_count; s++)
+      for (int w = 0; w < 4; w++)
+        if (mac_key[w][mac_index(w, station_key[s])][59:0] == station_key[s])
+          mac_check(w, mac_index(w, station_key[s]), "station after aging");
+    check_counter(REG_AGED, aged_expected, "AGED");
+  endtask

@@ -1,0 +1,563 @@
+// Learning, cuckoo moves and ECC runs
+
+  // eight slots, two indices per way; every key of the set has all its candidates among them
+  logic [9:0] universe_index [4][2];
+  logic [59:0] universe_key [16];
+  logic [3:0] universe_tuple [16];
+  int universe_slot [16];
+  int universe_count;
+
+  function automatic int slot_way(input int slot);
+    return slot / 2;
+  endfunction
+
+  function automatic int slot_index(input int slot);
+    return universe_index[slot / 2][slot % 2];
+  endfunction
+
+  function automatic int tuple_slot(input logic [3:0] tuple, input int way);
+    return 2 * way + tuple[way];
+  endfunction
+
+  // eight free slots
+  function automatic void universe_choose();
+    for (int w = 0; w < 4; w++)
+      for (int v = 0; v < 2; v++) begin
+        universe_index[w][v] = 10'(random32());
+        while (mac_key[w][universe_index[w][v]][KEY_VALID] || (v == 1 && universe_index[w][1] == universe_index[w][0]))
+          universe_index[w][v] = 10'(random32());
+      end
+    universe_count = 0;
+  endfunction
+
+  // a key with the given slot in every way
+  function automatic logic [59:0] universe_make_key(input logic [3:0] tuple);
+    logic [60:0] solved;
+    for (int tries = 0; tries < 16; tries++) begin
+      solved = solve_key(4'hF, universe_index[0][tuple[0]], universe_index[1][tuple[1]], universe_index[2][tuple[2]],
+                         universe_index[3][tuple[3]], {STATION_VLAN, 16'(random32()), random32()}, 60'hFFFF_FFFF_FFFF);
+      if (solved[60] && !mac_present(solved[59:0]))
+        return solved[59:0];
+    end
+    model_error("no key solves the chosen slots");
+    return '0;
+  endfunction
+
+  // shortest move chain from the new key's candidates to the empty slot, at most depth moves
+  function automatic int chain_depth(input logic [3:0] new_tuple, input int occupant [8], input logic [3:0] tuples [8],
+                                     input int empty_slot, input int depth);
+    int best;
+    int path [5];
+    best = 99;
+    for (int w = 0; w < 4; w++) begin
+      path[0] = tuple_slot(new_tuple, w);
+      best = chain_search(path, 1, occupant, tuples, empty_slot, depth, best);
+    end
+    return best;
+  endfunction
+
+  function automatic int chain_search(input int path [5], input int length, input int occupant [8],
+                                      input logic [3:0] tuples [8], input int empty_slot, input int depth, input int best);
+    int slot;
+    int next;
+    bit visited;
+    int next_path [5];
+    slot = path[length - 1];
+    if (occupant[slot] < 0)
+      return best;
+    for (int w = 0; w < 4; w++) begin
+      next = tuple_slot(tuples[occupant[slot]], w);
+      visited = 1'b0;
+      for (int i = 0; i < length; i++)
+        if (path[i] == next)
+          visited = 1'b1;
+      if (visited)
+        continue;
+      if (next == empty_slot) begin
+        if (length < best)
+          best = length;
+      end else if (length < depth) begin
+        next_path = path;
+        next_path[length] = next;
+        best = chain_search(next_path, length + 1, occupant, tuples, empty_slot, depth, best);
+      end
+    end
+    return best;
+  endfunction
+
+  // seven keys in eight slots, the new key's candidates all full, shortest chain exactly depth moves;
+  // with single_entry only one key has the empty slot among its candidates
+  task automatic universe_build(input int depth, input logic [3:0] new_tuple, input int empty_way,
+                                input bit single_entry, output int empty_slot);
+    int entries;
+    logic [3:0] tuples [8];
+    int occupant [8];
+    int placed;
+    int tries;
+    int slot;
+    bit done;
+
+    done = 1'b0;
+    for (tries = 0; tries < 4000 && !done; tries++) begin
+      empty_slot = tuple_slot(~new_tuple, empty_way >= 0 ? empty_way : random_below(4));
+      for (int s = 0; s < 8; s++)
+        occupant[s] = -1;
+      placed = 0;
+      for (int k = 0; k < 7; k++) begin
+        tuples[k] = 4'(random32());
+        slot = tuple_slot(tuples[k], random_below(4));
+        for (int w = 0; w < 4 && (occupant[slot] >= 0 || slot == empty_slot); w++)
+          slot = tuple_slot(tuples[k], w);
+        if (occupant[slot] < 0 && slot != empty_slot) begin
+          occupant[slot] = k;
+          placed++;
+        end
+      end
+      entries = 0;
+      for (int k = 0; k < 7; k++)
+        if (tuple_slot(tuples[k], slot_way(empty_slot)) == empty_slot)
+          entries++;
+      if (placed == 7 && chain_depth(new_tuple, occupant, tuples, empty_slot, 4) == depth && (!single_entry || entries == 1))
+        done = 1'b1;
+    end
+    if (!done)
+      model_error($sformatf("no key set with a shortest chain of %0d moves", depth));
+
+    universe_count = 0;
+    for (int s = 0; s < 8; s++)
+      if (occupant[s] >= 0) begin
+        universe_tuple[universe_count] = tuples[occupant[s]];
+        universe_key[universe_count] = universe_make_key(tuples[occupant[s]]);
+        universe_slot[universe_count] = s;
+        mac_write(slot_way(s), slot_index(s), mac_key_word(universe_key[universe_count], 1'b0),
+                  mac_data(6'(universe_count + 1), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+        universe_count++;
+      end
+  endtask
+
+  // read the eight slots into the model; return each key's slot count
+  task automatic universe_read(output int moved);
+    logic [63:0] key_word;
+    logic [26:0] data;
+    logic [2:0] flags;
+    moved = 0;
+    for (int s = 0; s < 8; s++) begin
+      mac_read(slot_way(s), slot_index(s), key_word, data, flags);
+      mac_key[slot_way(s)][slot_index(s)] = key_word;
+      mac_word[slot_way(s)][slot_index(s)] = ecc_encode(data);
+      if (flags[1])
+        mac_word[slot_way(s)][slot_index(s)] = ecc_encode(data) ^ 34'h3;
+      for (int k = 0; k < universe_count; k++)
+        if (key_word[KEY_VALID] && key_word[59:0] == universe_key[k] && universe_slot[k] != s) begin
+          universe_slot[k] = s;
+          moved++;
+        end
+    end
+    floating_count = 0;
+  endtask
+
+  // slots holding the key among its candidates
+  function automatic int copies_of(input logic [59:0] key);
+    int count;
+    for (int w = 0; w < 4; w++)
+      if (mac_key[w][mac_index(w, key)][KEY_VALID] && mac_key[w][mac_index(w, key)][59:0] == key)
+        count++;
+    return count;
+  endfunction
+
+  // every key of the set held exactly once, with its own data
+  task automatic universe_check(input string what, input int skip);
+    logic [28:0] decoded;
+    int way;
+    for (int k = 0; k < universe_count; k++) begin
+      if (k == skip)
+        continue;
+      if (copies_of(universe_key[k]) != 1) begin
+        fail($sformatf("%s: key %0d (%h) held %0d times", what, k, universe_key[k], copies_of(universe_key[k])));
+      end else begin
+        way = mac_find(universe_key[k]);
+        decoded = ecc_decode(mac_word[way][mac_index(way, universe_key[k])]);
+        if (decoded[5:0] != 6'(k + 1) && k < 8)
+          fail($sformatf("%s: key %0d moved with port %0d", what, k, decoded[5:0]));
+      end
+    end
+  endtask
+
+  function automatic logic [255:0] learn_header(input logic [59:0] key, input logic [5:0] port);
+    return make_header(48'h0200_0000_0000 | 48'(random32()), key[47:0], key[59:48], port, L3_NONE, '0, random32());
+  endfunction
+
+  function automatic logic [255:0] lookup_header(input logic [59:0] key, input int sa_station);
+    return make_header(key[47:0], station_key[sa_station][47:0], key[59:48],
+                       station_data[sa_station][DATA_PORT_LSB +: 6], L3_NONE, '0, random32());
+  endfunction
+
+  task automatic read_counter(input logic [15:0] address, output int unsigned value);
+    logic [31:0] data;
+    reg_read32(address, data);
+    value = data;
+  endtask
+
+  // learn burst at full rate: returns headers accepted before the first drop
+  task automatic learn_burst(input int count, input bit one_group, output int absorbed);
+    logic [59:0] key;
+    logic [60:0] solved;
+    int first_drop;
+    drop_allowed = 1'b1;
+    log_results = 1'b1;
+    result_log.delete();
+    for (int i = 0; i < count; i++) begin
+      if (one_group) begin
+        solved = solve_key(4'hF, {2'b00, 8'(random32())}, {2'b00, 8'(random32())}, {2'b00, 8'(random32())},
+                           {2'b00, 8'(random32())}, {STATION_VLAN, 16'(random32()), random32()}, 60'hFFFF_FFFF_FFFF);
+        key = solved[59:0];
+        solved = solve_key(4'hF, {2'b00, 8'(random32())}, {2'b00, 8'(random32())}, {2'b00, 8'(random32())},
+                           {2'b00, 8'(random32())}, {STATION_VLAN, 16'(random32()), random32()}, 60'hFFFF_FFFF_FFFF);
+        send_header(make_header(solved[47:0], key[47:0], key[59:48], 6'(i), L3_NONE, '0, 32'(i)), 3);
+      end else begin
+        key = fresh_key(STATION_VLAN);
+        send_header(make_header(48'h0200_0000_0000 | 48'(i), key[47:0], key[59:48], 6'(i), L3_NONE, '0, 32'(i)), 3);
+      end
+    end
+    drain_results();
+    first_drop = count;
+    foreach (result_log[i])
+      if (result_log[i].result[RES_LEARN_DROP] && i < first_drop)
+        first_drop = i;
+    absorbed = first_drop;
+    log_results = 1'b0;
+    drop_allowed = 1'b0;
+  endtask
+
+  task automatic test_learning();
+    int s0;
+    logic [59:0] key;
+    logic [59:0] other;
+    logic [255:0] header;
+    longint learn_cycle;
+    longint visible;
+    bit seen;
+    int moved;
+    int empty_slot;
+    int unsigned moves_before;
+    int unsigned failed_before;
+    int unsigned learned_before;
+    int unsigned value;
+    int copies;
+    int absorbed;
+    int absorbed_group;
+    logic [31:0] peak;
+    logic [31:0] peak_group;
+    logic [31:0] lq_peak;
+    int lost;
+    int reg_key;
+    logic [59:0] register_key;
+    int wb_max;
+
+    bench_power_up();
+    run_sweep();
+    table_write_entry(TABLE_PREFIX, 0, '0);
+    build_stations(6, 0, 0);
+    s0 = 5;
+    set_ctrl(1'b1, 1'b1, 1'b0);
+
+    // a new SA, then DA lookups of it every frame until it hits
+    key = fresh_key(STATION_VLAN);
+    log_results = 1'b1;
+    result_log.delete();
+    send_header(learn_header(key, 6'd9), 3);
+    for (int i = 0; i < 100; i++)
+      send_header(lookup_header(key, s0), 3);
+    drain_results();
+    seen = 1'b0;
+    visible = -1;
+    learn_cycle = longint'(result_log[0].received);
+    for (int i = 1; i < result_log.size(); i++)
+      if (result_log[i].result[RES_DA_HIT]) begin
+        if (!seen)
+          visible = longint'(result_log[i].received) - learn_cycle;
+        seen = 1'b1;
+      end else if (seen) begin
+        fail($sformatf("learned key missed again at DA lookup %0d", i));
+      end
+    log_results = 1'b0;
+    if (!seen)
+      fail("learned key never hit within 300 cycles");
+    $display("FIGURE learn_visible %0d", visible);
+    check_counters_learning();
+
+    // station move, and a static station that never moves
+    send_header(learn_header(key, 6'd17), 3);
+    send_header(learn_header(station_key[s0], 6'(station_data[s0][5:0] + 1)), 3);
+    check_counters_learning();
+    send_mixed(60, 3, 0);
+    for (int s = 0; s < station_count; s++)
+      if (station_static[s]) begin
+        send_header(learn_header(station_key[s], 6'(station_data[s][5:0] ^ 6'h21)), 3);
+        send_header(lookup_header(station_key[s], s0), 3);
+      end
+    send_header(lookup_header(key, s0), 3);
+    check_counters_learning();
+    for (int w = 0; w < 4; w++)
+      mac_check(w, mac_index(w, key), "after station move");
+
+    // repeated new SA in consecutive frames leaves one copy
+    for (int r = 0; r < 3; r++) begin
+      key = fresh_key(STATION_VLAN);
+      for (int i = 0; i < 4 + r; i++)
+        send_header(learn_header(key, 6'd3), 3);
+      check_counters_learning();
+      copies = 0;
+      for (int w = 0; w < 4; w++) begin
+        mac_check(w, mac_index(w, key), "duplicate learn events");
+        copies += mac_key[w][mac_index(w, key)][59:0] == key && mac_key[w][mac_index(w, key)][KEY_VALID];
+      end
+      if (copies != 1)
+        fail($sformatf("key learned from %0d consecutive frames held %0d times", 4 + r, copies));
+    end
+
+    // cuckoo chains of one and of four moves
+    for (int depth = 1; depth <= 4; depth += 3) begin
+      universe_choose();
+      universe_build(depth, 4'b0000, -1, 1'b0, empty_slot);
+      key = universe_make_key(4'b0000);
+      read_counter(REG_MOVES, moves_before);
+      send_header(learn_header(key, 6'd40), 3);
+      wait_maintenance_idle();
+      universe_key[universe_count] = key;
+      universe_tuple[universe_count] = 4'b0000;
+      universe_slot[universe_count] = -1;
+      universe_count++;
+      universe_read(moved);
+      universe_check($sformatf("chain of %0d", depth), universe_count - 1);
+      if (copies_of(key) != 1)
+        fail($sformatf("key inserted by a chain of %0d moves held %0d times", depth, copies_of(key)));
+      else
+        expect_learned++;
+      check_counters_learning();
+      read_counter(REG_MOVES, value);
+      $display("chain of %0d: %0d moves counted, %0d keys moved", depth, value - moves_before, moved - 1);
+      if (value - moves_before < moved - 1 || value - moves_before < depth || value - moves_before > 4)
+        fail($sformatf("MOVES rose by %0d for a chain whose shortest path is %0d moves", value - moves_before, depth));
+      check_counter(REG_INSERT_FAILED, 0, "INSERT_FAILED");
+    end
+
+    // a register MAC write lands on the chain's end slot while the chain runs
+    universe_choose();
+    universe_build(4, 4'b0000, -1, 1'b0, empty_slot);
+    key = universe_make_key(4'b0000);
+    register_key = universe_make_key(4'(1 << slot_way(empty_slot)));
+    read_counter(REG_INSERT_FAILED, failed_before);
+    fork
+      send_header(learn_header(key, 6'd41), 3);
+      begin
+        idle_cycles(latency_min() > 40 ? int'(latency_min()) - 30 : 60);
+        mac_write(slot_way(empty_slot), slot_index(empty_slot), mac_key_word(register_key, 1'b0),
+                  mac_data(6'd50, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+      end
+    join
+    wait_maintenance_idle();
+    universe_key[universe_count] = key;
+    universe_tuple[universe_count] = 4'b0000;
+    universe_slot[universe_count] = -1;
+    universe_count++;
+    universe_read(moved);
+    read_counter(REG_INSERT_FAILED, value);
+    if (mac_key[slot_way(empty_slot)][slot_index(empty_slot)][59:0] == register_key
+        && mac_key[slot_way(empty_slot)][slot_index(empty_slot)][KEY_VALID] && copies_of(key) == 1) begin
+      // the write came last: only the key that the chain put there may be lost
+      lost = 0;
+      for (int k = 0; k < universe_count; k++)
+        if (copies_of(universe_key[k]) != 1)
+          lost++;
+      $display("register write during a chain: the write landed after the chain, %0d key overwritten", lost);
+      if (lost > 1 || value != failed_before)
+        fail($sformatf("register write after a chain: %0d keys lost, INSERT_FAILED +%0d", lost, value - failed_before));
+      expect_learned++;
+    end else begin
+      $display("register write during a chain: the write landed first");
+      if (copies_of(register_key) != 1)
+        fail("register-written key lost under a cuckoo chain");
+      universe_check("register write before a chain", universe_count - 1);
+      if (copies_of(key) != 0)
+        fail("key inserted into a key set that the register write had filled");
+      else if (value != failed_before + 1)
+        fail("failed insert not counted in INSERT_FAILED");
+    end
+    check_counters_learning();
+
+    // a full key set: every path returns to a slot already on it, so the insert fails
+    universe_choose();
+    universe_build(1, 4'b0000, -1, 1'b0, empty_slot);
+    other = universe_make_key(4'(1 << slot_way(empty_slot)));
+    mac_write(slot_way(empty_slot), slot_index(empty_slot), mac_key_word(other, 1'b0),
+              mac_data(6'(universe_count + 1), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+    universe_key[universe_count] = other;
+    universe_tuple[universe_count] = 4'(1 << slot_way(empty_slot));
+    universe_slot[universe_count] = empty_slot;
+    universe_count++;
+    key = universe_make_key(4'b0000);
+    read_counter(REG_INSERT_FAILED, failed_before);
+    read_counter(REG_MOVES, moves_before);
+    send_header(learn_header(key, 6'd42), 3);
+    wait_maintenance_idle();
+    universe_read(moved);
+    universe_check("insert into a full key set", -1);
+    if (copies_of(key) != 0)
+      fail("key inserted into a full key set");
+    check_counter(REG_INSERT_FAILED, failed_before + 1, "INSERT_FAILED after a full key set");
+    read_counter(REG_MOVES, value);
+    if (value - moves_before > 4)
+      fail($sformatf("MOVES rose by %0d for one insert", value - moves_before));
+    check_counters_learning();
+
+    // learn bursts: spread keys, then keys and lookups all in SRAM group 0
+    learn_burst(96, 1'b0, absorbed);
+    check_counters_learning();
+    reg_read32(REG_WB_PEAK, peak);
+    reg_read32(REG_LQ_PEAK, lq_peak);
+    $display("write-buffer peaks by bank after spread burst: %0d %0d %0d %0d", peak[4:0], peak[12:8], peak[20:16], peak[28:24]);
+    $display("FIGURE lq_peak %0d", lq_peak);
+    if (lq_peak > 32 || lq_peak == 0)
+      fail($sformatf("LQ_PEAK %0d outside 1 to 32", lq_peak));
+    if (learn_drops_seen == 0)
+      fail("a burst of 96 new SAs at full rate dropped no learn event");
+
+    core_reset_pulse(32);
+    run_sweep();
+    table_write_entry(TABLE_PREFIX, 0, '0);
+    set_ctrl(1'b1, 1'b1, 1'b0);
+    learn_burst(96, 1'b1, absorbed_group);
+    check_counters_learning();
+    reg_read32(REG_WB_PEAK, peak_group);
+    $display("write-buffer peaks by bank after one-group burst: %0d %0d %0d %0d", peak_group[4:0], peak_group[12:8],
+             peak_group[20:16], peak_group[28:24]);
+    wb_max = 0;
+    for (int b = 0; b < 4; b++) begin
+      if (int'(peak[8 * b +: 5]) > wb_max)
+        wb_max = peak[8 * b +: 5];
+      if (int'(peak_group[8 * b +: 5]) > wb_max)
+        wb_max = peak_group[8 * b +: 5];
+      if (peak_group[8 * b +: 5] > WB_DEPTH || peak[8 * b +: 5] > WB_DEPTH)
+        fail($sformatf("bank %0d write-buffer peak above WB_DEPTH %0d", b, WB_DEPTH));
+    end
+    $display("FIGURE wb_peak %0d", wb_max);
+    $display("FIGURE burst_absorbed %0d", absorbed < absorbed_group ? absorbed : absorbed_group);
+    $display("FIGURE burst_absorbed_spread %0d", absorbed);
+    $display("FIGURE burst_absorbed_one_group %0d", absorbed_group);
+    if (wb_max == 0)
+      fail("WB_PEAK shows no write-buffer use after two learn bursts");
+  endtask
+
+  // single-bit errors corrected, double-bit errors never copied (victim and station-move target)
+  task automatic test_ecc();
+    int s0;
+    logic [59:0] key;
+    logic [59:0] victim;
+    logic [33:0] stored;
+    logic [63:0] key_word;
+    logic [26:0] data;
+    logic [2:0] flags;
+    int way;
+    int index;
+    int empty_slot;
+    int moved;
+    int flagged;
+    int unsigned value;
+    int unsigned failed_before;
+    int unsigned uncorrectable_before;
+
+    bench_power_up();
+    run_sweep();
+    table_write_entry(TABLE_PREFIX, 0, '0);
+    table_write_entry(TABLE_PREFIX, 1024, '0);
+    build_stations(8, 2, 2);
+    s0 = 0;
+    set_ctrl(1'b1, 1'b1, 1'b0);
+
+    // single-bit errors in data and check bits of stations other than s0
+    flagged = 0;
+    for (int s = 1; s < 6; s++) begin
+      way = mac_find(station_key[s]);
+      index = mac_index(way, station_key[s]);
+      stored = ecc_encode(station_data[s]) ^ (34'd1 << (s * 7 % 34));
+      mac_write_raw(way, index, mac_key[way][index], stored);
+      mac_check(way, index, "single-bit error read");
+      send_header(lookup_header(station_key[s], s0), 3);
+      send_header(make_header(48'h0200_0000_0077, station_key[s][47:0], STATION_VLAN, station_data[s][5:0], L3_NONE,
+                              '0, random32()), 3);
+      flagged += 2;
+    end
+    send_mixed(120, 3, 0);
+    check_counters_learning();
+    read_counter(REG_ECC_CORRECTED, value);
+    $display("ECC_CORRECTED %0d after %0d flagged lookups", value, flagged);
+    if (value < flagged)
+      fail($sformatf("ECC_CORRECTED %0d below the %0d corrected lookups", value, flagged));
+
+    // double-bit error on a DA: a miss with the flag, nothing learned from a DA
+    way = mac_find(station_key[6]);
+    index = mac_index(way, station_key[6]);
+    mac_write_raw(way, index, mac_key[way][index], ecc_encode(station_data[6]) ^ 34'h0000_0011);
+    mac_check(way, index, "double-bit error read");
+    for (int i = 0; i < 6; i++)
+      send_header(lookup_header(station_key[6], s0), 3);
+    check_counters_learning();
+    check_counter(REG_ECC_UNCORRECTABLE, 0, "ECC_UNCORRECTABLE after DA lookups");
+
+    // station-move target with a double-bit error: invalidated, counted, learned again clean
+    key = station_key[7];
+    way = mac_find(key);
+    index = mac_index(way, key);
+    mac_write_raw(way, index, mac_key[way][index], ecc_encode(station_data[7]) ^ 34'h2_0000_0001);
+    send_header(make_header(48'h0200_0000_0078, key[47:0], STATION_VLAN, station_data[7][5:0] ^ 6'h3, L3_NONE, '0,
+                            random32()), 3);
+    check_counters_learning();
+    check_counter(REG_ECC_UNCORRECTABLE, 1, "ECC_UNCORRECTABLE after a station-move target");
+    for (int w = 0; w < 4; w++)
+      mac_check(w, mac_index(w, key), "station-move target after a double-bit error");
+    if (copies_of(key) != 1)
+      fail("station-move target not learned again once");
+    send_header(lookup_header(key, s0), 3);
+
+    // a victim with a double-bit error must never be copied
+    universe_choose();
+    universe_build(1, 4'b0000, -1, 1'b1, empty_slot);
+    victim = '0;
+    for (int k = 0; k < universe_count; k++)
+      if (universe_slot[k] % 2 == 0 && tuple_slot(universe_tuple[k], slot_way(empty_slot)) == empty_slot)
+        victim = universe_key[k];
+    if (victim == 0)
+      model_error("no victim next to the empty slot");
+    way = mac_find(victim);
+    index = mac_index(way, victim);
+    stored = mac_word[way][index] ^ 34'h0_0000_0300;
+    mac_write_raw(way, index, mac_key[way][index], stored);
+    send_header(lookup_header(victim, s0), 3);
+    drain_results();
+    read_counter(REG_INSERT_FAILED, failed_before);
+    read_counter(REG_ECC_UNCORRECTABLE, uncorrectable_before);
+    key = universe_make_key(4'b0000);
+    send_header(learn_header(key, 6'd44), 3);
+    wait_maintenance_idle();
+    universe_read(moved);
+    for (int w = 0; w < 4; w++) begin
+      mac_read(w, mac_index(w, victim), key_word, data, flags);
+      if (key_word[KEY_VALID] && key_word[59:0] == victim && !flags[1])
+        fail($sformatf("victim with a double-bit error copied clean into way %0d", w));
+    end
+    read_counter(REG_ECC_UNCORRECTABLE, value);
+    mac_read(way, index, key_word, data, flags);
+    if (!(key_word[KEY_VALID] && key_word[59:0] == victim) && value != uncorrectable_before + 1)
+      fail($sformatf("victim with a double-bit error removed, ECC_UNCORRECTABLE rose by %0d", value - uncorrectable_before));
+    read_counter(REG_INSERT_FAILED, value);
+    if (copies_of(key) != 1 && value != failed_before + 1)
+      fail("insert past a damaged victim neither placed the key nor counted a failure");
+    for (int k = 0; k < universe_count; k++)
+      if (universe_key[k] != victim && copies_of(universe_key[k]) != 1)
+        fail($sformatf("key %0d lost by an insert past a damaged victim", k));
+    if (copies_of(key) == 1)
+      expect_learned++;
+    send_mixed(60, 3, 0);
+    check_counters_learning();
+  endtask

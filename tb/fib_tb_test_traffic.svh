@@ -1,0 +1,320 @@
+// Traffic runs: workload, phases, tables, random
+
+  // cycles per result over logged results of one L3 type
+  function automatic real cycles_per_result(input logic [1:0] l3);
+    longint first;
+    longint last;
+    int count;
+    first = -1;
+    last = -1;
+    count = 0;
+    foreach (result_log[i])
+      if (result_log[i].header[HDR_L3_LSB +: 2] == l3) begin
+        if (first < 0)
+          first = longint'(result_log[i].received);
+        last = longint'(result_log[i].received);
+        count++;
+      end
+    if (count < 2)
+      return 0.0;
+    return real'(last - first) / real'(count - 1);
+  endfunction
+
+  task automatic check_counters_learning();
+    wait_maintenance_idle();
+    check_counter(REG_LEARNED, expect_learned, "LEARNED");
+    check_counter(REG_STATION_MOVES, expect_station_moves, "STATION_MOVES");
+    check_counter(REG_LEARN_DROPPED, expect_learn_dropped, "LEARN_DROPPED");
+  endtask
+
+  task automatic print_launch_to_result();
+    for (int p = 0; p < 3; p++)
+      $display("latency from hdr_valid at arrival phase %0d: %0d cycles", p, latency_by_phase[p]);
+    if (latency_by_phase[0] < 0 || latency_by_phase[1] < 0 || latency_by_phase[2] < 0)
+      fail("not every arrival phase was seen");
+    else if (latency_by_phase[0] + latency_by_phase[1] + latency_by_phase[2] != 3 * latency_min() + 3)
+      fail("the three arrival phases do not wait 0, 1 and 2 cycles for launch");
+    $display("FIGURE launch_to_result %0d", latency_min() - 1);
+  endtask
+
+  // sustained load, then an idle window with aging for the power figures
+  task automatic test_workload();
+    real v4_rate;
+    real v6_rate;
+    real full_start;
+    real full_end;
+    real idle_start;
+    real idle_end;
+    logic [31:0] value;
+
+    bench_power_up();
+    setup_tables();
+    set_ctrl(1'b1, 1'b1, 1'b0);
+
+    // every arrival phase once
+    for (int i = 0; i < 12; i++) begin
+      send_header(mixed_header(L3_IPV4, 0), 4);
+    end
+    drain_results();
+
+    // back-to-back IPv4, then IPv6
+    log_results = 1'b1;
+    result_log.delete();
+    full_start = $realtime;
+    send_mixed(1500, L3_IPV4, 3);
+    send_mixed(700, L3_IPV6, 3);
+    drain_results();
+    full_end = $realtime;
+    log_results = 1'b0;
+    v4_rate = cycles_per_result(L3_IPV4);
+    v6_rate = cycles_per_result(L3_IPV6);
+    $display("FIGURE v4_cycles_per_lookup %0.3f", v4_rate);
+    $display("FIGURE v6_cycles_per_lookup %0.3f", v6_rate);
+    if (v4_rate > 3.0 || v4_rate == 0.0)
+      fail($sformatf("IPv4 lookup rate %0.3f cycles, goal 3.0", v4_rate));
+    if (v6_rate > 6.0 || v6_rate == 0.0)
+      fail($sformatf("IPv6 lookup rate %0.3f cycles, goal 6.0", v6_rate));
+    print_launch_to_result();
+    $display("FIGURE cycles %0d", longint'((full_end - full_start) / period_ns));
+
+    // idle: clocks running, no headers, aging at a normal rate
+    reg_write32(REG_AGE_PERIOD, 32'd255);
+    set_ctrl(1'b1, 1'b1, 1'b1);
+    idle_start = $realtime;
+    idle_cycles(12000);
+    idle_end = $realtime;
+    $display("FIGURE full_start_ns %0.1f", full_start);
+    $display("FIGURE full_end_ns %0.1f", full_end);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", idle_end);
+
+    set_ctrl(1'b1, 1'b1, 1'b0);
+    check_counters_learning();
+    check_counter(REG_AGED, 0, "AGED");
+    check_counter(REG_INSERT_FAILED, 0, "INSERT_FAILED");
+    reg_read32(REG_LQ_PEAK, value);
+    $display("learn queue peak in the workload %0d", value);
+  endtask
+
+  // full rate at each arrival phase against the frame
+  task automatic test_phases();
+    bench_power_up();
+    setup_tables();
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    for (int phase = 0; phase < 3; phase++) begin
+      idle_cycles(phase + 1);
+      send_mixed(300, L3_IPV4, 0);
+      idle_cycles(1);
+      send_mixed(120, 0, 0);
+    end
+    drain_results();
+    print_launch_to_result();
+
+    // spacing of 3, 4 and 5 cycles moves the phase on every header
+    for (int i = 0; i < 240; i++)
+      send_header(mixed_header(0, 0), 3 + (i % 3) + (i % 7 == 0 ? 3 : 0));
+    drain_results();
+    set_ctrl(1'b0, 1'b0, 1'b0);
+    send_mixed(60, 0, 0);
+  endtask
+
+  // serial number of the next header; results up to it are checked once this returns
+  task automatic settle_table_write(input int unsigned serial);
+    while (pending.size() > 0 && pending[0].serial < serial)
+      @(negedge clk);
+    table_write_settled();
+  endtask
+
+  bit traffic_running;
+
+  task automatic background_traffic(input int count);
+    traffic_running = 1'b1;
+    send_mixed(count, 0, 0);
+    traffic_running = 1'b0;
+  endtask
+
+  // register writes and reads of every table, many under full-rate traffic
+  task automatic test_tables();
+    logic [63:0] value;
+    logic [63:0] node;
+    logic [31:0] data;
+    int route;
+    int lane;
+    int index;
+    int parity_before;
+    logic [15:0] unlisted [12];
+
+    bench_power_up();
+    reg_check(REG_SCRATCH, 0, "SCRATCH after reset");
+    unlisted = '{16'h0002, 16'h0003, 16'h0007, 16'h00FF, 16'h0104, 16'h0107, 16'h010D, 16'h0113, 16'h012B,
+                 16'h0200, 16'h8001, 16'hFFFF};
+    foreach (unlisted[i]) begin
+      reg_write32(unlisted[i], random32() | 32'h1);
+      reg_check(unlisted[i], 0, "unlisted address");
+    end
+    reg_check(REG_ID, ID_VALUE, "ID");
+    reg_write32(REG_ID, 32'h12345678);
+    reg_check(REG_ID, ID_VALUE, "ID after a write");
+    for (int i = 0; i < 4; i++) begin
+      data = random32();
+      reg_write32(REG_SCRATCH, data);
+      reg_check(REG_SCRATCH, data, "SCRATCH");
+    end
+    reg_write32(REG_AGE_PERIOD, 32'hA5C3_0F1E);
+    reg_check(REG_AGE_PERIOD, 32'hA5C3_0F1E, "AGE_PERIOD");
+    reg_write32(REG_AGE_PERIOD, 32'd0);
+
+    setup_tables();
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    reg_check(REG_CTRL, 32'd1, "CTRL");
+
+    // trie writes to every lane while traffic runs at full rate
+    fork
+      background_traffic(2200);
+      begin
+        idle_cycles(60);
+        for (int l = 0; l < 16; l++) begin
+          lane = l % 8;
+          index = 240 + l / 8;
+          node = random_node(16'(random32()), random_below(256), 1'b0);
+          trie_write(lane, index, node);
+          $display("trie write lane %0d acknowledged after %0d reg_clk cycles", lane, reg_last_cycles);
+          table_check(TABLE_TRIE, lane * 256 + index, "trie read-back under traffic");
+        end
+
+        // a reachable node changes: lookups after the acknowledge see it
+        for (int r = 0; r < 3; r++) begin
+          route = r == 0 ? 0 : route_count - r;
+          lane = random_below(route_depth[route] < 8 ? route_depth[route] : 8);
+          for (int i = 0; i < 256; i++)
+            if (trie_defined[lane][i] && trie_table[lane][i][NODE_VALID] && i < 240 && random_below(4) == 0)
+              index = i;
+          node = trie_table[lane][index];
+          node[NODE_INT_LSB +: 15] = 15'(random32()) & 15'h007F;
+          node[NODE_RESULT_LSB +: 10] = 10'(random_below(NEXT_HOPS - popcount16(16'(node[14:0]))));
+          node[NODE_PARITY] = ^node[49:0];
+          table_write_in_flight(TABLE_TRIE, lane * 256 + index, node);
+          trie_write(lane, index, node);
+          settle_table_write(serial_count);
+        end
+
+        // prefix, next-hop and multicast entries under traffic
+        for (int i = 0; i < 4; i++) begin
+          index = random_below(NEXT_HOPS);
+          value = random64();
+          table_write_in_flight(TABLE_NEXT_HOP, index, value);
+          table_write_entry(TABLE_NEXT_HOP, index, value);
+          settle_table_write(serial_count);
+          table_check(TABLE_NEXT_HOP, index, "next-hop read-back");
+          index = 1 + random_below(3);
+          value = random64();
+          table_write_in_flight(TABLE_MULTICAST, index, value);
+          table_write_entry(TABLE_MULTICAST, index, value);
+          settle_table_write(serial_count);
+          table_check(TABLE_MULTICAST, index, "multicast read-back");
+        end
+        index = {region_ipv6[0], region_top[0]};
+        value = table_read(TABLE_PREFIX, index, 1'b0, "prefix");
+        value[FL_LEN_LSB +: 4] = 4'(random_below(11));
+        value[FL_NH_LSB +: 10] = 10'(random_below(NEXT_HOPS));
+        value[FL_NH_VALID] = 1'b1;
+        table_write_in_flight(TABLE_PREFIX, index, value);
+        table_write_entry(TABLE_PREFIX, index, value);
+        settle_table_write(serial_count);
+        for (int i = 0; i < 2048; i++)
+          if (prefix_defined[i])
+            table_check(TABLE_PREFIX, i, "prefix read-back");
+      end
+    join
+    drain_results();
+
+    // a node with bad parity ends the walk and is counted
+    reg_read32(REG_TRIE_PARITY, data);
+    parity_before = data;
+    route = 0;
+    for (int r = 0; r < route_count; r++)
+      if (route_depth[r] >= 4 && !route_ipv6[r])
+        route = r;
+    index = -1;
+    for (int i = 0; i < region_count; i++)
+      if (region_route[i] == route)
+        index = i;
+    value = table_read(TABLE_PREFIX, {region_ipv6[index], region_top[index]}, 1'b0, "prefix");
+    node = table_read(TABLE_TRIE, value[FL_NODE_LSB +: 8], 1'b0, "level 0");
+    node = table_read(TABLE_TRIE, 256 + int'(node[NODE_CHILD_LSB +: 8]), 1'b0, "level 1");
+    lane = 2;
+    data = node[NODE_CHILD_LSB +: 8];
+    node = table_read(TABLE_TRIE, 512 + int'(data), 1'b0, "level 2");
+    value = node;
+    node[NODE_PARITY] = ~node[NODE_PARITY];
+    trie_write(lane, data, node);
+    parity_errors_seen = 0;
+    for (int i = 0; i < 60; i++)
+      send_header(make_header(station_key[station_of_kind(STATION_ROUTER)][47:0], 48'h0000_5E00_0001, STATION_VLAN,
+                              6'd1, L3_IPV4, region_address(index), random32()), 3);
+    drain_results();
+    if (parity_errors_seen == 0)
+      fail("no header reached the node with bad parity");
+    check_counter(REG_TRIE_PARITY, parity_before + parity_errors_seen, "TRIE_PARITY");
+    trie_write(lane, data, value);
+    send_mixed(100, 0, 0);
+  endtask
+
+  // seeded mix of traffic, learning, station moves and register accesses
+  task automatic test_random();
+    logic [59:0] learned [$];
+    logic [255:0] header;
+    logic [59:0] key;
+    logic [31:0] data;
+    int gap;
+    int count;
+
+    bench_power_up();
+    setup_tables();
+    set_ctrl(1'b1, 1'b1, 1'b0);
+
+    for (int round = 0; round < 4; round++) begin
+      count = 250 + random_below(150);
+      fork
+        for (int i = 0; i < count; i++) begin
+          header = mixed_header(0, 8);
+          if (random_below(100) < 8 && learned.size() > 0) begin
+            key = learned[random_below(learned.size())];
+            header[HDR_DA_LSB +: 48] = key[47:0];
+            header[HDR_VLAN_LSB +: 12] = key[59:48];
+          end
+          if (random_below(100) < 4) begin
+            key = station_key[station_of_kind(STATION_UNICAST)];
+            header[HDR_SA_LSB +: 48] = key[47:0];
+            header[HDR_VLAN_LSB +: 12] = key[59:48];
+            header[HDR_PORT_LSB +: 6] = 6'(random32());
+          end
+          if (header[HDR_SA_LSB +: 48] != 0 && !mac_present(header_sa_key(header)))
+            learned.push_back(header_sa_key(header));
+          gap = header[HDR_L3_LSB +: 2] == L3_IPV6 ? 6 : 3;
+          gap += random_below(4) == 0 ? random_below(5) : 0;
+          send_header(header, gap);
+        end
+        for (int i = 0; i < 6; i++) begin
+          case (random_below(4))
+            0: begin
+              data = random32();
+              reg_write32(REG_SCRATCH, data);
+              reg_check(REG_SCRATCH, data, "SCRATCH under traffic");
+            end
+            1: table_check(TABLE_NEXT_HOP, random_below(NEXT_HOPS), "next-hop read under traffic");
+            2: reg_check(REG_ID, ID_VALUE, "ID under traffic");
+            default: table_check(TABLE_TRIE, route_count > 0 ? lane_next[0] - 1 : 0, "trie read under traffic");
+          endcase
+        end
+      join
+      check_counters_learning();
+      while (learned.size() > 24)
+        void'(learned.pop_front());
+    end
+    check_counter(REG_INSERT_FAILED, 0, "INSERT_FAILED");
+    for (int s = 0; s < station_count; s++)
+      for (int w = 0; w < 4; w++)
+        if (mac_key[w][mac_index(w, station_key[s])][59:0] == station_key[s])
+          mac_check(w, mac_index(w, station_key[s]), "station after random traffic");
+  endtask
