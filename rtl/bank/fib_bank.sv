@@ -50,8 +50,9 @@ module fib_bank #(
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
 
-  // The reset is registered at the port like every other input; the bank leaves
-  // reset one cycle after rst_n rises, which the crossbar stage ahead of it covers.
+  // The reset is registered at the port like every other input, so the bank leaves
+  // reset one cycle after rst_n rises. The crossbar stage ahead of it is held by the
+  // same rst_n, so no request can arrive before then.
   logic bank_rst_n;
 
   always_ff @(posedge clk) begin
@@ -103,7 +104,10 @@ module fib_bank #(
     end
   end
 
-  // root clock gate
+  // Root clock gate. An entry drains at the latest in the cycle after the last read
+  // of its group, while that read is still in the pipeline, so the stage valids
+  // already cover the buffer. Its term is kept so that the enable does not rely on
+  // the drain rule.
   logic        gclk;
   logic        bank_active;
   logic        buffer_occupied;
@@ -195,7 +199,7 @@ module fib_bank #(
     .occupied     (buffer_occupied)
   );
 
-  // SRAM group access: a read of a group wins, the oldest buffer entry drains into a free group
+  // SRAM group access: a read of a group wins, and the oldest buffer entry drains into a group that is not read
   logic [1:0] s2_group;
   logic [7:0] s2_row;
   logic [1:0] head_group;
@@ -216,7 +220,7 @@ module fib_bank #(
     end
   end
 
-  assign drain = bank_rst_n && head_valid && !group_read[head_group];
+  assign drain = head_valid && !group_read[head_group];
 
   always_comb begin
     for (int group = 0; group < 4; group++) begin
@@ -303,15 +307,12 @@ module fib_bank #(
   );
 
   // trie memories
-  logic [1:0]  trie_enable;
   logic [63:0] trie_rdata0;
   logic [63:0] trie_rdata1;
 
-  assign trie_enable = bank_rst_n ? s2_trie_valid : 2'b00;
-
   fib_sram_256x64 u_trie0 (
     .clk  (gclk),
-    .ce   (trie_enable[0]),
+    .ce   (s2_trie_valid[0]),
     .we   (s2_trie_write[0]),
     .addr (s2_trie_addr0),
     .wdata(s2_trie_wdata),
@@ -320,7 +321,7 @@ module fib_bank #(
 
   fib_sram_256x64 u_trie1 (
     .clk  (gclk),
-    .ce   (trie_enable[1]),
+    .ce   (s2_trie_valid[1]),
     .we   (s2_trie_write[1]),
     .addr (s2_trie_addr1),
     .wdata(s2_trie_wdata),
@@ -424,8 +425,8 @@ module fib_bank #(
   fib_bank_hit_bits u_hit_bits (
     .clk           (gclk),
     .rst_n         (bank_rst_n),
-    .early_enable  (s3_mac_valid),
-    .early_index   (s3_mac_index),
+    .request_valid (s2_mac_valid),
+    .request_index (s2_mac_index),
     .lookup_index  (s4_mac_index),
     .lookup_bit    (hit_bit_before),
     .update_enable (hit_bit_update),

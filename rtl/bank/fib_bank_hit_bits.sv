@@ -1,12 +1,14 @@
 // Hit bits of the bank's 1,024 MAC entries. An update is registered and written to
 // the array one cycle later, so the wide write enables start from flops. A lookup
-// reads the array one stage early and takes a pending update of its index in
-// either cycle, which gives the bit as left by every earlier operation.
+// enters with its request, reads the array in the next cycle through registered
+// one-hot row and column selects, and takes a pending update of its index in
+// either cycle, which gives the bit as left by every earlier operation two cycles
+// after the request.
 module fib_bank_hit_bits (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       early_enable,
-  input  logic [9:0] early_index,
+  input  logic       request_valid,
+  input  logic [9:0] request_index,
   input  logic [9:0] lookup_index,
   output logic       lookup_bit,
   input  logic       update_enable,
@@ -19,6 +21,11 @@ module fib_bank_hit_bits (
   logic          pending_valid;
   logic [9:0]    pending_index;
   logic          pending_value;
+  logic          read_valid;
+  logic [9:0]    read_index;
+  logic [31:0]   read_row;
+  logic [31:0]   read_column;
+  logic          stored_bit;
   logic          early_bit;
 
   // registered update
@@ -48,10 +55,37 @@ module fib_bank_hit_bits (
     end
   end
 
-  // early read, then the lookup's own cycle
+  // read
   always_ff @(posedge clk) begin
-    if (early_enable) begin
-      early_bit <= (pending_valid && pending_index == early_index) ? pending_value : hit_bit[early_index];
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      read_index <= request_index;
+      read_row <= 32'd1 << request_index[9:5];
+      read_column <= 32'd1 << request_index[4:0];
+    end
+  end
+
+  logic [31:0] row_bits;
+
+  always_comb begin
+    row_bits = '0;
+    for (int row = 0; row < 32; row++) begin
+      row_bits = row_bits | ({32{read_row[row]}} & hit_bit[32 * row +: 32]);
+    end
+  end
+
+  assign stored_bit = (row_bits & read_column) != 32'd0;
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      early_bit <= (pending_valid && pending_index == read_index) ? pending_value : stored_bit;
     end
   end
 

@@ -1,9 +1,9 @@
 // Bank write buffer: a queue of pending MAC entry writes, oldest in slot 0, with a
 // bypass lookup. Valid entries fill slots 0 up to the count, so a lookup takes the
 // highest matching slot as the newest. The match is registered at the SRAM edge and
-// the selected entry is read in the following cycle; the select follows its entry
-// when the queue shifts, and an occupied slot is never reloaded, so the entry a read
-// matched is the one it gets even when it drains in the cycles after.
+// the selected entry is read in the following cycle. The select follows its entry
+// when the queue shifts, and an occupied slot is never reloaded, so a read gets the
+// entry it matched even when that entry drains in the cycles after.
 module fib_bank_write_buffer #(
   parameter int DEPTH = fib_pkg::WB_DEPTH
 ) (
@@ -41,7 +41,8 @@ module fib_bank_write_buffer #(
   assign full = entry_valid[DEPTH-1];
   assign occupied = entry_valid[0];
 
-  // slot for a new entry: the first free one, or the last valid one when the queue shifts
+  // Slot for a new entry: the first free one, or the last valid one when the queue
+  // shifts. The wrapped neighbour indices only keep the unused end terms in range.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       first_free[i] = !entry_valid[i] && (i == 0 || entry_valid[(i + DEPTH - 1) % DEPTH]);
@@ -117,7 +118,7 @@ module fib_bank_write_buffer #(
     end
   end
 
-  // The engine's write credits keep the buffer from filling; a push into a full
+  // The engine's write credits keep the buffer from filling. A push into a full
   // buffer is dropped rather than allowed to overwrite a waiting entry.
   always @(posedge clk) begin
     if (rst_n) begin

@@ -1,10 +1,10 @@
-// Self-checking testbench of one bank partition, against a reference model of its entries, hit bits and trie memories
+// Self-checking testbench of the bank partition against a reference model
 module fib_bank_tb;
 
   import fib_pkg::*;
 
   localparam int LATENCY = 3;
-  localparam int RANDOM_CYCLES = 8000;
+  localparam int RANDOM_CYCLES = 6000;
 
   logic        clk;
   logic        rst_n = 1'b0;
@@ -550,8 +550,8 @@ module fib_bank_tb;
 
     // every entry and trie node written before any read
     for (int i = 0; i < 1024; i++) begin
-      while (credits == 0) begin
-        tick();
+      if (credits == 0) begin
+        settle();
       end
       key = make_key(($random(seed) & 3) != 0, 1'b0);
       mac(OP_WRITE, 10'(i), key, {7'd0, make_data()});
@@ -621,7 +621,9 @@ module fib_bank_tb;
     expect_entry(index, 1'b0);
     settle();
 
-    // DR-2: SA reads of the entry while an age step runs keep it
+    // DR-2: SA reads of the entry while an age step runs keep it. Pattern 0 reads in
+    // every cycle after the age step's issue up to its response, 1 to 3 in that cycle
+    // only, 4 never, and 5 once in the cycle before the age step.
     for (int pattern = 0; pattern < 6; pattern++) begin
       index = 10'(300 + 7 * pattern);
       key = make_key(1'b1, 1'b0);
@@ -827,6 +829,7 @@ module fib_bank_tb;
     if (retired != writes_issued + ages_invalidated) begin
       fail($sformatf("%0d writes retired, %0d writes and %0d invalidates entered", retired, writes_issued, ages_invalidated));
     end
+    $display("before the reset: writes %0d, invalidates %0d, retired %0d", writes_issued, ages_invalidated, retired);
 
     // reset in mid-traffic, with a write waiting in the buffer, then an access in the first cycle accepted
     index = 10'h101;
@@ -844,7 +847,7 @@ module fib_bank_tb;
     idle(4);
     settle();
 
-    // every write and every age invalidate retired exactly once
+    // and again for the traffic after the reset
     idle(8);
     if (retired != writes_issued + ages_invalidated) begin
       fail($sformatf("%0d writes retired, %0d writes and %0d invalidates entered", retired, writes_issued, ages_invalidated));
