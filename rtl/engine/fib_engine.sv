@@ -137,7 +137,14 @@ module fib_engine (
   // register; lane j is then busy at frame residues C0 + 2j and C0 + 2j + 1.
   localparam int C0 = 2;
   localparam int ENGINE_LATENCY = C0 + TRIE_LEVELS * TRIE_STEP_CYCLES + 1;
-  localparam int IDS = 40;
+  localparam int IDS = 38;
+
+  // the layer-2 record is written 13 cycles after lkp_valid (SA slot 4, bank
+  // access to the response register 8, decode 1)
+  localparam int RECORD_DELAY = 4 + 1 + BANK_ACCESS_CYCLES + 1;
+
+  // best-match length that stands for no match; no prefix is this long
+  localparam logic [6:0] NO_MATCH_LEN = 7'h7f;
 
   assign scan_out = 8'd0;
 
@@ -241,15 +248,20 @@ module fib_engine (
     .gclk       (gclk)
   );
 
-  // lookup id: the frame number modulo 40. While the gate is closed no lookup
-  // is in flight, so a count that stops then cannot alias a live id.
+  // Lookup id: the frame number modulo 38, the fewest frames that cover a
+  // lookup's life in the address and result stores (an even count, for the
+  // IPv6 rows). While the gate is closed no lookup is in flight, so a count that
+  // stops then cannot alias a live id.
   logic [5:0] lookup_id;
+  logic [5:0] lookup_id_next;
+
+  assign lookup_id_next = frame != 2'd2 ? lookup_id : lookup_id == 6'(IDS - 1) ? 6'd0 : lookup_id + 6'd1;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       lookup_id <= 6'd0;
-    end else if (frame == 2'd2) begin
-      lookup_id <= lookup_id == 6'(IDS - 1) ? 6'd0 : lookup_id + 6'd1;
+    end else begin
+      lookup_id <= lookup_id_next;
     end
   end
 
@@ -350,7 +362,6 @@ module fib_engine (
   logic        owner_sa;
   logic        owner_maint;
   logic        owner_enabled;
-  logic [5:0]  owner_id;
   logic        owner_routed;
   logic [11:0] owner_vlan;
   logic [47:0] owner_sa_mac;
@@ -363,7 +374,6 @@ module fib_engine (
     .launch_valid  (lkp_q_valid),
     .launch_enabled(lkp_q_enabled),
     .launch_routed (launch_routed),
-    .launch_id     (lookup_id),
     .launch_vlan   (lkp_q_vlan),
     .launch_da     (lkp_q_da),
     .launch_sa     (lkp_q_sa),
@@ -382,7 +392,6 @@ module fib_engine (
     .rsp_sa        (owner_sa),
     .rsp_maint     (owner_maint),
     .rsp_enabled   (owner_enabled),
-    .rsp_id        (owner_id),
     .rsp_routed    (owner_routed),
     .rsp_vlan      (owner_vlan),
     .rsp_sa_mac    (owner_sa_mac),
@@ -402,9 +411,13 @@ module fib_engine (
   logic [5:0]  record_id;
   logic [33:0] record;
 
-  fib_engine_mac u_mac (
+  fib_engine_mac #(
+    .IDS         (IDS),
+    .RECORD_DELAY(RECORD_DELAY)
+  ) u_mac (
     .clk              (gclk),
     .rst_n            (rst_n),
+    .frame_index      (lookup_id),
     .rsp_mac_valid    (rsp_mac_valid),
     .rsp_mac_hit      (rsp_mac_hit),
     .rsp_mac_ecc      (rsp_mac_ecc),
@@ -417,7 +430,6 @@ module fib_engine (
     .owner_sa         (owner_sa),
     .owner_maint      (owner_maint),
     .owner_enabled    (owner_enabled),
-    .owner_id         (owner_id),
     .owner_routed     (owner_routed),
     .owner_vlan       (owner_vlan),
     .owner_sa_mac     (owner_sa_mac),
@@ -448,7 +460,9 @@ module fib_engine (
   logic [7:0]      nibble_high;
   logic [7:0][3:0] nibble;
 
-  fib_engine_addr u_addr (
+  fib_engine_addr #(
+    .IDS(IDS)
+  ) u_addr (
     .clk          (gclk),
     .write_valid  (lkp_q_valid),
     .write_ipv6   (launch_ipv6),
@@ -466,7 +480,7 @@ module fib_engine (
   logic [7:0]       lane_access;
   logic [6:0]       access_read_pipe;
   logic [63:0]      trie_wdata;
-  logic [7:0][63:0] lane_node;
+  logic [7:0][50:0] lane_node;
 
   for (genvar lane = 0; lane < TRIE_LANES; lane++) begin : g_free
     assign lane_free[lane] = frame_next == 2'((C0 + 2 * lane + 2) % 3);
@@ -487,25 +501,21 @@ module fib_engine (
     end
   end
 
-  // one trie write word for all banks, registered with the request
-  always_ff @(posedge gclk) begin
-    trie_wdata <= tq_wdata;
-  end
+  // The trie write word is the maintenance side's tq_wdata register, held until
+  // tq_done, so it is stable from the request register to the bank's input.
+  assign trie_wdata = tq_wdata;
 
-  assign tq_rdata = lane_node[tq_lane];
+  // reserved node bits 63:51 are written 0 and read back as 0
+  assign tq_rdata = {13'd0, lane_node[tq_lane]};
 
   // trie lanes
   logic [7:0]       lane_in_present;
   logic [7:0]       lane_in_walking;
-  logic [7:0]       lane_in_high;
   logic [7:0]       lane_in_ipv6;
-  logic [7:0][5:0]  lane_in_id;
-  logic [7:0]       lane_in_best_valid;
   logic [7:0][6:0]  lane_in_best_len;
   logic [7:0][9:0]  lane_in_best_base;
   logic [7:0][4:0]  lane_in_best_offset;
   logic [7:0]       lane_in_bad_node;
-  logic [7:0]       lane_in_previous_valid;
   logic [7:0][6:0]  lane_in_previous_len;
   logic [7:0][9:0]  lane_in_previous_nh;
   logic [7:0][7:0]  lane_in_node;
@@ -514,12 +524,10 @@ module fib_engine (
   logic [7:0]       lane_out_high;
   logic [7:0]       lane_out_ipv6;
   logic [7:0][5:0]  lane_out_id;
-  logic [7:0]       lane_out_best_valid;
   logic [7:0][6:0]  lane_out_best_len;
   logic [7:0][9:0]  lane_out_best_base;
   logic [7:0][4:0]  lane_out_best_offset;
   logic [7:0]       lane_out_bad_node;
-  logic [7:0]       lane_out_previous_valid;
   logic [7:0][6:0]  lane_out_previous_len;
   logic [7:0][9:0]  lane_out_previous_nh;
   logic [7:0][7:0]  lane_out_node;
@@ -527,20 +535,16 @@ module fib_engine (
   logic [7:0]       lane_req_write;
   logic [7:0][7:0]  lane_req_addr;
   logic [7:0]       lane_rsp_valid;
-  logic [7:0][63:0] lane_rsp_node;
+  logic [7:0][50:0] lane_rsp_node;
 
   // lane 0 takes new lookups at residue C0 and level 8 from lane 7 at C0 + 1
   assign lane_in_present[0] = lkp_q_valid || lane_out_present[7];
   assign lane_in_walking[0] = lkp_q_valid ? lkp_q_enabled && launch_routed && lkp_q_fl[FL_NODE_VALID] : lane_out_walking[7];
-  assign lane_in_high[0] = !lkp_q_valid;
   assign lane_in_ipv6[0] = lkp_q_valid ? launch_ipv6 : lane_out_ipv6[7];
-  assign lane_in_id[0] = lkp_q_valid ? lookup_id : lane_out_id[7];
-  assign lane_in_best_valid[0] = lkp_q_valid ? lkp_q_fl[FL_NH_VALID] : lane_out_best_valid[7];
-  assign lane_in_best_len[0] = lkp_q_valid ? {3'd0, lkp_q_fl[FL_LEN_LSB +: 4]} : lane_out_best_len[7];
+  assign lane_in_best_len[0] = !lkp_q_valid ? lane_out_best_len[7] : lkp_q_fl[FL_NH_VALID] ? {3'd0, lkp_q_fl[FL_LEN_LSB +: 4]} : NO_MATCH_LEN;
   assign lane_in_best_base[0] = lkp_q_valid ? lkp_q_fl[FL_NH_LSB +: 10] : lane_out_best_base[7];
   assign lane_in_best_offset[0] = lkp_q_valid ? 5'd0 : lane_out_best_offset[7];
   assign lane_in_bad_node[0] = !lkp_q_valid && lane_out_bad_node[7];
-  assign lane_in_previous_valid[0] = lane_out_previous_valid[7];
   assign lane_in_previous_len[0] = lane_out_previous_len[7];
   assign lane_in_previous_nh[0] = lane_out_previous_nh[7];
   assign lane_in_node[0] = lkp_q_valid ? lkp_q_fl[FL_NODE_LSB +: 8] : lane_out_node[7];
@@ -554,35 +558,35 @@ module fib_engine (
       assign lane_in_present[lane] = lane_out_present[lane-1];
       assign lane_in_walking[lane] = lane_out_walking[lane-1];
     end
-    assign lane_in_high[lane] = lane < 6 ? lane_out_high[lane-1] : 1'b0;
     assign lane_in_ipv6[lane] = lane_out_ipv6[lane-1];
-    assign lane_in_id[lane] = lane_out_id[lane-1];
-    assign lane_in_best_valid[lane] = lane_out_best_valid[lane-1];
     assign lane_in_best_len[lane] = lane_out_best_len[lane-1];
     assign lane_in_best_base[lane] = lane_out_best_base[lane-1];
     assign lane_in_best_offset[lane] = lane_out_best_offset[lane-1];
     assign lane_in_bad_node[lane] = lane_out_bad_node[lane-1];
-    assign lane_in_previous_valid[lane] = lane_out_previous_valid[lane-1];
     assign lane_in_previous_len[lane] = lane_out_previous_len[lane-1];
     assign lane_in_previous_nh[lane] = lane_out_previous_nh[lane-1];
     assign lane_in_node[lane] = lane_out_node[lane-1];
   end
 
   for (genvar lane = 0; lane < TRIE_LANES; lane++) begin : g_lane
-    fib_engine_lane #(.LANE(lane)) u_lane (
+    fib_engine_lane #(
+      .LANE        (lane),
+      .C0          (C0),
+      .IDS         (IDS)
+    ) u_lane (
       .clk           (gclk),
       .rst_n         (rst_n),
+      .frame         (frame),
+      .frame_next    (frame_next),
+      .frame_index   (lookup_id),
+      .frame_index_next(lookup_id_next),
       .in_present    (lane_in_present[lane]),
       .in_walking    (lane_in_walking[lane]),
-      .in_high       (lane_in_high[lane]),
       .in_ipv6       (lane_in_ipv6[lane]),
-      .in_id         (lane_in_id[lane]),
-      .in_best_valid (lane_in_best_valid[lane]),
       .in_best_len   (lane_in_best_len[lane]),
       .in_best_base  (lane_in_best_base[lane]),
       .in_best_offset(lane_in_best_offset[lane]),
       .in_bad_node   (lane_in_bad_node[lane]),
-      .in_previous_valid(lane_in_previous_valid[lane]),
       .in_previous_len(lane_in_previous_len[lane]),
       .in_previous_nh(lane_in_previous_nh[lane]),
       .in_node       (lane_in_node[lane]),
@@ -603,13 +607,11 @@ module fib_engine (
       .out_high      (lane_out_high[lane]),
       .out_ipv6      (lane_out_ipv6[lane]),
       .out_id        (lane_out_id[lane]),
-      .out_best_valid(lane_out_best_valid[lane]),
       .out_best_len  (lane_out_best_len[lane]),
       .out_best_base (lane_out_best_base[lane]),
       .out_best_offset(lane_out_best_offset[lane]),
       .out_node      (lane_out_node[lane]),
       .out_bad_node  (lane_out_bad_node[lane]),
-      .out_previous_valid(lane_out_previous_valid[lane]),
       .out_previous_len(lane_out_previous_len[lane]),
       .out_previous_nh(lane_out_previous_nh[lane])
     );
@@ -640,7 +642,10 @@ module fib_engine (
   end
 
   // result stage
-  fib_engine_result u_result (
+  fib_engine_result #(
+    .IDS         (IDS),
+    .NO_MATCH_LEN(NO_MATCH_LEN)
+  ) u_result (
     .clk            (gclk),
     .rst_n          (rst_n),
     .record_valid   (record_valid),
@@ -648,12 +653,10 @@ module fib_engine (
     .record         (record),
     .walk_present   (lane_out_present[5] && lane_out_high[5]),
     .walk_id        (lane_out_id[5]),
-    .walk_best_valid(lane_out_best_valid[5]),
     .walk_best_len  (lane_out_best_len[5]),
     .walk_best_base (lane_out_best_base[5]),
     .walk_best_offset(lane_out_best_offset[5]),
     .walk_bad_node  (lane_out_bad_node[5]),
-    .walk_previous_valid(lane_out_previous_valid[5]),
     .walk_previous_len(lane_out_previous_len[5]),
     .walk_previous_nh(lane_out_previous_nh[5]),
     .lres_valid     (lres_valid),
@@ -685,8 +688,8 @@ module fib_engine (
   assign rsp_write_retired[0] = b0_rsp_write_retired;
   assign lane_rsp_valid[0] = b0_rsp_trie_valid[0];
   assign lane_rsp_valid[1] = b0_rsp_trie_valid[1];
-  assign lane_rsp_node[0] = b0_rsp_trie_node0;
-  assign lane_rsp_node[1] = b0_rsp_trie_node1;
+  assign lane_rsp_node[0] = b0_rsp_trie_node0[50:0];
+  assign lane_rsp_node[1] = b0_rsp_trie_node1[50:0];
 
   // bank 1 port
   assign b1_req_mac_valid = req_mac_valid[1];
@@ -709,8 +712,8 @@ module fib_engine (
   assign rsp_write_retired[1] = b1_rsp_write_retired;
   assign lane_rsp_valid[2] = b1_rsp_trie_valid[0];
   assign lane_rsp_valid[3] = b1_rsp_trie_valid[1];
-  assign lane_rsp_node[2] = b1_rsp_trie_node0;
-  assign lane_rsp_node[3] = b1_rsp_trie_node1;
+  assign lane_rsp_node[2] = b1_rsp_trie_node0[50:0];
+  assign lane_rsp_node[3] = b1_rsp_trie_node1[50:0];
 
   // bank 2 port
   assign b2_req_mac_valid = req_mac_valid[2];
@@ -733,8 +736,8 @@ module fib_engine (
   assign rsp_write_retired[2] = b2_rsp_write_retired;
   assign lane_rsp_valid[4] = b2_rsp_trie_valid[0];
   assign lane_rsp_valid[5] = b2_rsp_trie_valid[1];
-  assign lane_rsp_node[4] = b2_rsp_trie_node0;
-  assign lane_rsp_node[5] = b2_rsp_trie_node1;
+  assign lane_rsp_node[4] = b2_rsp_trie_node0[50:0];
+  assign lane_rsp_node[5] = b2_rsp_trie_node1[50:0];
 
   // bank 3 port
   assign b3_req_mac_valid = req_mac_valid[3];
@@ -757,7 +760,7 @@ module fib_engine (
   assign rsp_write_retired[3] = b3_rsp_write_retired;
   assign lane_rsp_valid[6] = b3_rsp_trie_valid[0];
   assign lane_rsp_valid[7] = b3_rsp_trie_valid[1];
-  assign lane_rsp_node[6] = b3_rsp_trie_node0;
-  assign lane_rsp_node[7] = b3_rsp_trie_node1;
+  assign lane_rsp_node[6] = b3_rsp_trie_node0[50:0];
+  assign lane_rsp_node[7] = b3_rsp_trie_node1[50:0];
 
 endmodule

@@ -1,9 +1,12 @@
 // Lookup address store for the trie walk, written at launch and read by every lane.
-// Lookup ids count frames modulo 40. Address bits 53:30 (levels 0 to 5) are
-// needed for at most 60 cycles and sit in 20 rows at id modulo 20. Bits 29:0
-// (levels 6 to 13) are written for IPv6 only; IPv6 lookups are at least two
-// frames apart, so their 20 rows at id / 2 never collide.
-module fib_engine_addr (
+// Lookup ids count frames modulo IDS. Address bits 53:30 (levels 0 to 5) are
+// read at most 46 cycles after the write and sit in IDS / 2 rows at id modulo
+// IDS / 2, reused 57 cycles later. Bits 29:0 (levels 6 to 13) are written for
+// IPv6 only; IPv6 lookups are at least two frames apart, so their IDS / 2 rows
+// at id / 2 never collide.
+module fib_engine_addr #(
+  parameter int IDS = 38
+) (
   input  logic        clk,
 
   input  logic        write_valid,
@@ -16,7 +19,7 @@ module fib_engine_addr (
   output logic [7:0][3:0] read_nibble
 );
 
-  localparam int ROWS = 20;
+  localparam int ROWS = IDS / 2;
 
   logic [23:0] upper_bits [ROWS];
   logic [29:0] lower_bits [ROWS];

@@ -2,30 +2,34 @@
 // of trie memory LANE % 2 in bank LANE / 2. A lane carries levels LANE and
 // LANE + 8 of every lookup; a lookup enters at the request register and is
 // delayed eight stages, so its walk state meets its node in the decode cycle.
-// Two results of the decode are applied one stage later, to keep them out of the
+// Its id and level need no delay line: a lookup in stage s was launched exactly
+// C0 + 8 * level + s cycles earlier, so both follow from the frame counters
+// (the address-read id is taken a cycle early, from their next values).
+// Two decode results are applied one stage later, to keep them out of the
 // decode cycle: the best next-hop index enters as base and offset and is added
 // in stage 0, and a node with bad parity, which must end the walk and leave the
-// best match as it was, is undone there. The one read already issued for its
-// child is then ignored.
-// The lane also issues a register-port access in its free cycle.
+// best match as it was, is undone there (the read already issued for its child
+// is then ignored). The lane also issues a register-port access in its free cycle.
 module fib_engine_lane #(
-  parameter int LANE = 0
+  parameter int LANE = 0,
+  parameter int C0 = 2,
+  parameter int IDS = 38
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic [1:0] frame,
+  input  logic [1:0] frame_next,
+  input  logic [5:0] frame_index,
+  input  logic [5:0] frame_index_next,
 
   // lookup entering this level
   input  logic       in_present,
   input  logic       in_walking,
-  input  logic       in_high,
   input  logic       in_ipv6,
-  input  logic [5:0] in_id,
-  input  logic       in_best_valid,
   input  logic [6:0] in_best_len,
   input  logic [9:0] in_best_base,
   input  logic [4:0] in_best_offset,
   input  logic       in_bad_node,
-  input  logic       in_previous_valid,
   input  logic [6:0] in_previous_len,
   input  logic [9:0] in_previous_nh,
   input  logic [7:0] in_node,
@@ -40,8 +44,8 @@ module fib_engine_lane #(
   output logic       req_write,
   output logic [7:0] req_addr,
   input  logic       rsp_valid,
-  input  logic [63:0] rsp_node,
-  output logic [63:0] node_q,
+  input  logic [50:0] rsp_node,
+  output logic [50:0] node_q,
 
   // address nibble, read one cycle ahead of the decode
   output logic [5:0] nibble_id,
@@ -54,15 +58,13 @@ module fib_engine_lane #(
   output logic       out_high,
   output logic       out_ipv6,
   output logic [5:0] out_id,
-  output logic       out_best_valid,
   output logic [6:0] out_best_len,
   output logic [9:0] out_best_base,
   output logic [4:0] out_best_offset,
-  output logic [7:0] out_node,
   output logic       out_bad_node,
-  output logic       out_previous_valid,
   output logic [6:0] out_previous_len,
-  output logic [9:0] out_previous_nh
+  output logic [9:0] out_previous_nh,
+  output logic [7:0] out_node
 );
 
   import fib_pkg::*;
@@ -84,88 +86,76 @@ module fib_engine_lane #(
     req_addr <= access_issue ? access_node : in_node;
   end
 
+  always_ff @(posedge clk) begin
+    if (rst_n && access_issue) begin
+      assert (!in_walking);
+    end
+  end
+
   // walk state delay line, stage 0 beside the request register
-  logic [STAGES-1:0]       present;
-  logic [STAGES-1:0]       walking;
-  logic [STAGES-1:0]       high;
-  logic [STAGES-1:0]       ipv6;
-  logic [STAGES-1:0][5:0]  id;
-  logic [STAGES-1:0]       best_valid;
-  logic [STAGES-1:0][6:0]  best_len;
-  logic [9:0]              best_base;
-  logic [4:0]              best_offset;
-  logic                    bad_node;
-  logic                    previous_valid;
-  logic [6:0]              previous_len;
-  logic [9:0]              previous_nh;
-  logic [STAGES-1:1][9:0]  best_nh;
+  logic [STAGES-1:0]      present;
+  logic [STAGES-1:0]      walking;
+  logic [STAGES-1:0]      ipv6;
+  logic [STAGES-1:0][6:0] best_len;
+  logic [STAGES-1:1][9:0] best_nh;
+  logic [9:0]             best_base;
+  logic [4:0]             best_offset;
+  logic                   bad_node;
+  logic [6:0]             previous_len;
+  logic [9:0]             previous_nh;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       present <= '0;
       walking <= '0;
     end else begin
-      present[0] <= in_present;
-      walking[0] <= in_walking;
-      walking[1] <= walking[0] && !bad_node;
-      for (int s = 1; s < STAGES; s++) begin
-        present[s] <= present[s-1];
-      end
-      for (int s = 2; s < STAGES; s++) begin
-        walking[s] <= walking[s-1];
-      end
+      present <= {present[STAGES-2:0], in_present};
+      walking <= {walking[STAGES-2:1], walking[0] && !bad_node, in_walking};
     end
   end
 
   always_ff @(posedge clk) begin
-    high[0] <= in_high;
-    ipv6[0] <= in_ipv6;
-    id[0] <= in_id;
-    best_valid[0] <= in_best_valid;
-    best_len[0] <= in_best_len;
+    ipv6 <= {ipv6[STAGES-2:0], in_ipv6};
     best_base <= in_best_base;
     best_offset <= in_best_offset;
     bad_node <= in_bad_node;
-    previous_valid <= in_previous_valid;
     previous_len <= in_previous_len;
     previous_nh <= in_previous_nh;
-    best_valid[1] <= bad_node ? previous_valid : best_valid[0];
-    best_len[1] <= bad_node ? previous_len : best_len[0];
+    best_len <= {best_len[STAGES-2:1], bad_node ? previous_len : best_len[0], in_best_len};
     best_nh[1] <= bad_node ? previous_nh : best_base + {5'd0, best_offset};
     for (int s = 2; s < STAGES; s++) begin
-      best_valid[s] <= best_valid[s-1];
-      best_len[s] <= best_len[s-1];
       best_nh[s] <= best_nh[s-1];
     end
-    for (int s = 1; s < STAGES; s++) begin
-      high[s] <= high[s-1];
-      ipv6[s] <= ipv6[s-1];
-      id[s] <= id[s-1];
-    end
   end
 
-  // nibble and its bitmap masks, prepared in the response-register cycle
-  logic [3:0]       nibble_q;
-  logic [3:0][14:0] prefix_below;
-  logic [15:0]      child_below;
-  logic [3:0][14:0] prefix_below_q;
-  logic [15:0]      child_below_q;
+  // level and id of the lookups in stages 6 and 7
+  localparam int LOW_DELAY6 = C0 + 8 * LANE + STAGES - 2;
+  localparam int LOW_DELAY7 = C0 + 8 * LANE + STAGES - 1;
+  localparam int HIGH_SHIFT = 8 * TRIE_LANES;
 
-  assign nibble_id = id[STAGES-2];
-  assign nibble_high = high[STAGES-2];
+  function automatic logic [5:0] launch_id(input logic [5:0] index, input int frames);
+    logic [5:0] back;
+    back = 6'(frames % IDS);
+    launch_id = index >= back ? index - back : index + 6'(IDS) - back;
+  endfunction
 
-  logic [3:0] prefix_position [1:3];
+  logic high6_next;
+  logic high7;
 
-  assign prefix_position[1] = 4'd1 + {3'd0, nibble[3]};
-  assign prefix_position[2] = 4'd3 + {2'd0, nibble[3:2]};
-  assign prefix_position[3] = 4'd7 + {1'd0, nibble[3:1]};
-  assign prefix_below[0] = 15'd0;
+  assign high6_next = frame_next == 2'((LOW_DELAY6 + HIGH_SHIFT) % 3);
+  assign high7 = frame == 2'((LOW_DELAY7 + HIGH_SHIFT) % 3);
 
-  for (genvar i = 0; i < 15; i++) begin : g_prefix_mask
-    assign prefix_below[1][i] = 4'(i) < prefix_position[1];
-    assign prefix_below[2][i] = 4'(i) < prefix_position[2];
-    assign prefix_below[3][i] = 4'(i) < prefix_position[3];
+  always_ff @(posedge clk) begin
+    nibble_high <= high6_next;
+    nibble_id <= high6_next ? launch_id(frame_index_next, (LOW_DELAY6 + HIGH_SHIFT) / 3) : launch_id(frame_index_next, LOW_DELAY6 / 3);
   end
+
+  assign out_id = high7 ? launch_id(frame_index, (LOW_DELAY7 + HIGH_SHIFT) / 3) : launch_id(frame_index, LOW_DELAY7 / 3);
+
+  // nibble and child mask, prepared in the response-register cycle
+  logic [3:0]  nibble_q;
+  logic [15:0] child_below;
+  logic [15:0] child_below_q;
 
   for (genvar i = 0; i < 15; i++) begin : g_child_mask
     assign child_below[i] = 4'(i) < nibble;
@@ -175,7 +165,6 @@ module fib_engine_lane #(
 
   always_ff @(posedge clk) begin
     nibble_q <= nibble;
-    prefix_below_q <= prefix_below;
     child_below_q <= child_below;
   end
 
@@ -207,7 +196,6 @@ module fib_engine_lane #(
   fib_trie_decode u_decode (
     .node        (node_q),
     .nibble      (nibble_q),
-    .prefix_below(prefix_below_q),
     .child_below (child_below_q),
     .node_valid  (node_valid),
     .parity_error(node_parity_error),
@@ -224,39 +212,33 @@ module fib_engine_lane #(
   localparam logic [6:0] HIGH_BASE_LEN = 7'(10 + 4 * (LANE + 8));
   localparam logic [3:0] LOW_LEVEL = 4'(LANE);
   localparam logic [3:0] HIGH_LEVEL = 4'(LANE + 8);
+  localparam logic [3:0] IPV4_LAST_LEVEL = 4'd5;
 
-  logic       decode_high;
   logic       decode_walking;
   logic       node_used;
+  logic       prefix_used;
   logic [3:0] level;
   logic [3:0] last_level;
   logic [6:0] base_len;
 
-  assign decode_high = high[STAGES-1];
-  assign decode_walking = walking[STAGES-1];
-  assign node_used = decode_walking && rsp_valid_q && node_valid;
-  assign level = decode_high ? HIGH_LEVEL : LOW_LEVEL;
-  assign last_level = ipv6[STAGES-1] ? 4'(TRIE_LEVELS - 1) : 4'd5;
-  assign base_len = decode_high ? HIGH_BASE_LEN : LOW_BASE_LEN;
+  assign decode_walking = walking[STAGES-1] && rsp_valid_q;
+  assign node_used = decode_walking && node_valid;
+  assign prefix_used = node_used && prefix_hit;
+  assign level = high7 ? HIGH_LEVEL : LOW_LEVEL;
+  assign last_level = ipv6[STAGES-1] ? 4'(TRIE_LEVELS - 1) : IPV4_LAST_LEVEL;
+  assign base_len = high7 ? HIGH_BASE_LEN : LOW_BASE_LEN;
 
   // best match and next level
   assign out_present = present[STAGES-1];
   assign out_walking = node_used && child_hit && level != last_level;
-  assign out_high = decode_high;
+  assign out_high = high7;
   assign out_ipv6 = ipv6[STAGES-1];
-  assign out_id = id[STAGES-1];
-  assign out_node = child_node;
-  assign out_bad_node = decode_walking && rsp_valid_q && node_parity_error;
-  assign out_previous_valid = best_valid[STAGES-1];
-  assign out_previous_len = best_len[STAGES-1];
-  assign out_previous_nh = best_nh[STAGES-1];
-
-  logic prefix_used;
-
-  assign prefix_used = node_used && prefix_hit;
-  assign out_best_valid = prefix_used || best_valid[STAGES-1];
   assign out_best_len = prefix_used ? base_len + {5'd0, prefix_bits} : best_len[STAGES-1];
   assign out_best_base = prefix_used ? prefix_base : best_nh[STAGES-1];
   assign out_best_offset = prefix_used ? prefix_count : 5'd0;
+  assign out_bad_node = decode_walking && node_parity_error;
+  assign out_previous_len = best_len[STAGES-1];
+  assign out_previous_nh = best_nh[STAGES-1];
+  assign out_node = child_node;
 
 endmodule

@@ -3,11 +3,17 @@
 // decoded in the cycle after the response register: the lowest way that hits
 // without a double-bit error wins. A DA or SA key that matched an entry with a
 // double-bit error pushes a scrub event, an SA miss or station move a learn
-// event, and the layer-2 record is written into the result store one cycle
-// after the SA decode, when the learn queue's answer is known.
-module fib_engine_mac (
+// event. Events go to the learn queue straight from the decode, which registers
+// them, and the layer-2 record is written into the result store one cycle after
+// the SA decode. The record's lookup id follows from the frame index, since
+// that cycle lies a fixed RECORD_DELAY after the launch.
+module fib_engine_mac #(
+  parameter int IDS = 38,
+  parameter int RECORD_DELAY = 13
+) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [5:0]  frame_index,
 
   // bank MAC responses
   input  logic [3:0]       rsp_mac_valid,
@@ -24,7 +30,6 @@ module fib_engine_mac (
   input  logic        owner_sa,
   input  logic        owner_maint,
   input  logic        owner_enabled,
-  input  logic [5:0]  owner_id,
   input  logic        owner_routed,
   input  logic [11:0] owner_vlan,
   input  logic [47:0] owner_sa_mac,
@@ -168,10 +173,9 @@ module fib_engine_mac (
   assign sa_scrub = any_bad;
 
   logic       sa_valid_q;
-  logic [5:0] sa_id_q;
   logic       sa_hit_q;
   logic       sa_move_q;
-  logic       sa_learn_q;
+  logic       sa_drop_q;
   logic       sa_corrected_q;
   logic       sa_uncorrectable_q;
 
@@ -184,10 +188,9 @@ module fib_engine_mac (
   end
 
   always_ff @(posedge clk) begin
-    sa_id_q <= owner_id;
     sa_hit_q <= sa_check && any_good;
     sa_move_q <= sa_check && sa_move;
-    sa_learn_q <= sa_check && sa_learn;
+    sa_drop_q <= sa_check && sa_learn && ev_full;
     sa_corrected_q <= sa_check && any_good && good_corrected;
     sa_uncorrectable_q <= sa_check && sa_scrub;
   end
@@ -202,20 +205,11 @@ module fib_engine_mac (
   assign da_scrub_event = da_check && any_bad;
   assign sa_event = sa_check && (sa_learn || sa_scrub);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ev_valid <= 1'b0;
-    end else begin
-      ev_valid <= da_scrub_event || sa_event;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ev_kind <= da_scrub_event || !sa_learn;
-    ev_vlan <= da_scrub_event ? bad_key[KEY_VLAN_LSB +: 12] : owner_vlan;
-    ev_mac <= da_scrub_event ? bad_key[KEY_MAC_LSB +: 48] : owner_sa_mac;
-    ev_port <= owner_port;
-  end
+  assign ev_valid = da_scrub_event || sa_event;
+  assign ev_kind = da_scrub_event || !sa_learn;
+  assign ev_vlan = da_scrub_event ? bad_key[KEY_VLAN_LSB +: 12] : owner_vlan;
+  assign ev_mac = da_scrub_event ? bad_key[KEY_MAC_LSB +: 48] : owner_sa_mac;
+  assign ev_port = owner_port;
 
   // corrected-error count, one per lookup response
   always_ff @(posedge clk) begin
@@ -227,11 +221,10 @@ module fib_engine_mac (
   end
 
   // layer-2 record: flags, class, port, group
-  logic learn_drop;
+  localparam logic [5:0] RECORD_FRAMES = 6'((RECORD_DELAY / 3) % IDS);
 
-  assign learn_drop = sa_learn_q && ev_full;
   assign record_valid = sa_valid_q;
-  assign record_id = sa_id_q;
+  assign record_id = frame_index >= RECORD_FRAMES ? frame_index - RECORD_FRAMES : frame_index + 6'(IDS) - RECORD_FRAMES;
   assign record = {
     da_group,
     da_port,
@@ -241,7 +234,7 @@ module fib_engine_mac (
     da_uncorrectable || sa_uncorrectable_q,
     da_corrected || sa_corrected_q,
     da_l3_valid,
-    learn_drop,
+    sa_drop_q,
     sa_move_q,
     sa_hit_q,
     da_flood,

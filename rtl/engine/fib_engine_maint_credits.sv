@@ -25,19 +25,21 @@ module fib_engine_maint_credits
     assign returned = 5'(write_retired[b]) + 5'(age_return[b]);
     assign used_next = used[b] + 5'(take[b]) - returned;
 
+    // credit_ok is registered because it gates the issue of every write
     always_ff @(posedge gclk) begin
       if (!rst_n) begin
         used[b] <= 5'd0;
         used_peak[b] <= 5'd0;
+        credit_ok[b] <= 1'b1;
       end else begin
         used[b] <= used_next;
+        credit_ok[b] <= (used_next != DEPTH);
         if (used[b] > used_peak[b]) begin
           used_peak[b] <= used[b];
         end
       end
     end
 
-    assign credit_ok[b] = (used[b] != DEPTH);
     assign outstanding[b] = (used[b] != 5'd0);
     assign peak[5*b +: 5] = used_peak[b];
   end

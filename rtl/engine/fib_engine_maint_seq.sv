@@ -2,8 +2,9 @@
 // learn insert with its cuckoo chain, a scrub, an age step, a sweep step or a
 // register MAC access): each step is loaded into the per-bank operation
 // registers and issued in the next maintenance slot in which every bank of the
-// step has a write credit. Read responses return BANK_ACCESS_CYCLES after their
-// slot and are registered, and the cycle after that decides the next step.
+// step has a write credit. Read responses are seen BANK_ACCESS_CYCLES + 1 cycles
+// after their slot and are registered, and the cycle after that decides the
+// next step.
 module fib_engine_maint_seq
   import fib_pkg::*;
 (
@@ -72,7 +73,9 @@ module fib_engine_maint_seq
   output logic         busy
 );
 
-  localparam int LATENCY = BANK_ACCESS_CYCLES;
+  // The request register takes an operation at the end of its slot and the
+  // response register's output is seen one cycle after its edge 7.
+  localparam int LATENCY = BANK_ACCESS_CYCLES + 1;
   localparam int MAX_MOVES = 4;
 
   typedef enum logic [1:0] {
@@ -165,6 +168,8 @@ module fib_engine_maint_seq
   logic             select_sweep;
   logic             select_queue;
   logic [5:0]       events_ahead;
+  logic [5:0]       events_next;
+  logic             events_clear;
   logic [11:0]      age_pointer;
   logic [9:0]       sweep_index;
 
@@ -202,7 +207,7 @@ module fib_engine_maint_seq
   end
 
   // selection
-  assign select_mac = mac_request & ~mac_done & (events_ahead == 6'd0);
+  assign select_mac = mac_request & ~mac_done & events_clear;
   assign select_age = ~select_mac & age_request;
   assign select_sweep = ~select_mac & ~age_request & sweep_running;
   assign select_queue = ~select_mac & ~age_request & ~sweep_running & head_ready;
@@ -210,13 +215,22 @@ module fib_engine_maint_seq
   assign age_taken = (state == STATE_IDLE) & select_age;
 
   // Register MAC accesses keep their order with the learn events queued before them.
+  always_comb begin
+    events_next = events_ahead;
+    if (mac_start) begin
+      events_next = queue_count + 6'(queue_staged) - 6'(pop);
+    end else if (pop & ~events_clear) begin
+      events_next = events_ahead - 6'd1;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       events_ahead <= 6'd0;
-    end else if (mac_start) begin
-      events_ahead <= queue_count + 6'(queue_staged) - 6'(pop);
-    end else if (pop & (events_ahead != 6'd0)) begin
-      events_ahead <= events_ahead - 6'd1;
+      events_clear <= 1'b1;
+    end else begin
+      events_ahead <= events_next;
+      events_clear <= (events_next == 6'd0);
     end
   end
 

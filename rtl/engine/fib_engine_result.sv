@@ -1,5 +1,8 @@
 // Result stage: layer-2 record store by lookup id, walk result, lookup result registers
-module fib_engine_result (
+module fib_engine_result #(
+  parameter int IDS = 38,
+  parameter logic [6:0] NO_MATCH_LEN = 7'h7f
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -11,12 +14,10 @@ module fib_engine_result (
   // lookup leaving the last level
   input  logic        walk_present,
   input  logic [5:0]  walk_id,
-  input  logic        walk_best_valid,
   input  logic [6:0]  walk_best_len,
   input  logic [9:0]  walk_best_base,
   input  logic [4:0]  walk_best_offset,
   input  logic        walk_bad_node,
-  input  logic        walk_previous_valid,
   input  logic [6:0]  walk_previous_len,
   input  logic [9:0]  walk_previous_nh,
 
@@ -27,8 +28,6 @@ module fib_engine_result (
   output logic [7:0]  lres_group,
   output logic [9:0]  lres_nh
 );
-
-  localparam int IDS = 40;
 
   // record store, one row per lookup id
   logic [IDS-1:0][33:0] store;
@@ -42,12 +41,10 @@ module fib_engine_result (
   // walk result register
   logic       done_valid;
   logic [5:0] done_id;
-  logic       done_best_valid;
   logic [6:0] done_best_len;
   logic [9:0] done_best_base;
   logic [4:0] done_best_offset;
   logic       done_bad_node;
-  logic       done_previous_valid;
   logic [6:0] done_previous_len;
   logic [9:0] done_previous_nh;
 
@@ -61,28 +58,24 @@ module fib_engine_result (
 
   always_ff @(posedge clk) begin
     done_id <= walk_id;
-    done_best_valid <= walk_best_valid;
     done_best_len <= walk_best_len;
     done_best_base <= walk_best_base;
     done_best_offset <= walk_best_offset;
     done_bad_node <= walk_bad_node;
-    done_previous_valid <= walk_previous_valid;
     done_previous_len <= walk_previous_len;
     done_previous_nh <= walk_previous_nh;
   end
 
   // result assembly; a bad last node leaves the previous best match
   logic [33:0] entry;
-  logic        best_valid;
   logic [6:0]  best_len;
   logic [9:0]  best_nh;
   logic        lpm_hit;
 
   assign entry = store[done_id];
-  assign best_valid = done_bad_node ? done_previous_valid : done_best_valid;
   assign best_len = done_bad_node ? done_previous_len : done_best_len;
   assign best_nh = done_bad_node ? done_previous_nh : done_best_base + {5'd0, done_best_offset};
-  assign lpm_hit = entry[6] && best_valid;
+  assign lpm_hit = entry[6] && best_len != NO_MATCH_LEN;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -2,7 +2,9 @@
 // A lookup in the input register is hashed in the next two cycles (DA key in
 // frame slot 2, SA key in slot 0), its DA reads are registered in slot 0 and its
 // SA reads in slot 1; slot 2 carries the maintenance side's bank operations.
-// An owner record follows every request to the response register.
+// An owner record follows every request to the response register. The launch
+// record of a lookup sits in four rows chosen by a frame count; its row at any
+// later step is that count less the frames passed since the launch.
 module fib_engine_sched (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,7 +14,6 @@ module fib_engine_sched (
   input  logic        launch_valid,
   input  logic        launch_enabled,
   input  logic        launch_routed,
-  input  logic [5:0]  launch_id,
   input  logic [11:0] launch_vlan,
   input  logic [47:0] launch_da,
   input  logic [47:0] launch_sa,
@@ -37,7 +38,6 @@ module fib_engine_sched (
   output logic        rsp_sa,
   output logic        rsp_maint,
   output logic        rsp_enabled,
-  output logic [5:0]  rsp_id,
   output logic        rsp_routed,
   output logic [11:0] rsp_vlan,
   output logic [47:0] rsp_sa_mac,
@@ -47,9 +47,8 @@ module fib_engine_sched (
   import fib_pkg::*;
 
   // launch pipeline up to the SA slot
-  logic [3:1]      stage_valid;
-  logic [3:1]      stage_enabled;
-  logic [3:1][5:0] stage_id;
+  logic [3:1] stage_valid;
+  logic [3:1] stage_enabled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,21 +60,34 @@ module fib_engine_sched (
 
   always_ff @(posedge clk) begin
     stage_enabled <= {stage_enabled[2:1], launch_enabled};
-    stage_id <= {stage_id[2:1], launch_id};
   end
 
-  // launch record, four rows at id modulo 4
+  // launch record, four rows by a frame count of its own
+  // cycles after lkp_valid: SA slot 4, DA response register 11, SA response 12
+  localparam int SA_SLOT_DELAY = 4;
+  localparam int DA_RESPONSE_DELAY = SA_SLOT_DELAY + BANK_ACCESS_CYCLES;
+  localparam int SA_RESPONSE_DELAY = SA_SLOT_DELAY + 1 + BANK_ACCESS_CYCLES;
+
+  logic [1:0]       record_row;
   logic [3:0][11:0] record_vlan;
   logic [3:0][47:0] record_sa;
   logic [3:0][5:0]  record_port;
   logic [3:0]       record_routed;
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_row <= 2'd0;
+    end else if (frame == 2'd2) begin
+      record_row <= record_row + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (launch_valid) begin
-      record_vlan[launch_id[1:0]] <= launch_vlan;
-      record_sa[launch_id[1:0]] <= launch_sa;
-      record_port[launch_id[1:0]] <= launch_port;
-      record_routed[launch_id[1:0]] <= launch_routed;
+      record_vlan[record_row] <= launch_vlan;
+      record_sa[record_row] <= launch_sa;
+      record_port[record_row] <= launch_port;
+      record_routed[record_row] <= launch_routed;
     end
   end
 
@@ -111,7 +123,7 @@ module fib_engine_sched (
   assign da_slot = frame == 2'd0 && stage_valid[2];
   assign sa_slot = frame == 2'd1 && stage_valid[3];
   assign maint_slot = frame == 2'd2;
-  assign sa_row = stage_id[3][1:0];
+  assign sa_row = record_row - 2'(SA_SLOT_DELAY / 3);
 
   logic [3:0]       next_valid;
   logic [3:0][2:0]  next_op;
@@ -166,7 +178,7 @@ module fib_engine_sched (
   logic [OWNER_STAGES-1:0]      owner_sa;
   logic [OWNER_STAGES-1:0]      owner_maint;
   logic [OWNER_STAGES-1:0]      owner_enabled;
-  logic [OWNER_STAGES-1:0][5:0] owner_id;
+  logic [1:0]                   rsp_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,19 +194,18 @@ module fib_engine_sched (
 
   always_ff @(posedge clk) begin
     owner_enabled <= {owner_enabled[OWNER_STAGES-2:0], da_slot ? da_enabled : sa_enabled};
-    owner_id <= {owner_id[OWNER_STAGES-2:0], da_slot ? stage_id[2] : stage_id[3]};
   end
 
   assign rsp_da = owner_da[OWNER_STAGES-1];
   assign rsp_sa = owner_sa[OWNER_STAGES-1];
   assign rsp_maint = owner_maint[OWNER_STAGES-1];
   assign rsp_enabled = owner_enabled[OWNER_STAGES-1];
-  assign rsp_id = owner_id[OWNER_STAGES-1];
 
   // launch record of the responding lookup
-  assign rsp_routed = record_routed[rsp_id[1:0]];
-  assign rsp_vlan = record_vlan[rsp_id[1:0]];
-  assign rsp_sa_mac = record_sa[rsp_id[1:0]];
-  assign rsp_port = record_port[rsp_id[1:0]];
+  assign rsp_row = record_row - 2'(rsp_da ? DA_RESPONSE_DELAY / 3 : SA_RESPONSE_DELAY / 3);
+  assign rsp_routed = record_routed[rsp_row];
+  assign rsp_vlan = record_vlan[rsp_row];
+  assign rsp_sa_mac = record_sa[rsp_row];
+  assign rsp_port = record_port[rsp_row];
 
 endmodule

@@ -1,12 +1,10 @@
 // Tree-bitmap node decode for one level step: longest internal prefix and child index.
-// The masks of bitmap positions below the nibble's prefix and child bits come
-// in registered. The prefix's next-hop index leaves as result base and count,
-// added by the next stage, so the decode cycle holds only the counts, the child
-// add and the selects.
+// The mask of external bits below the nibble comes in registered, and the
+// prefix's next-hop index leaves as result base and count for the next stage
+// to add, so the decode cycle holds the counts, the child add and the selects.
 module fib_trie_decode (
-  input  logic [63:0] node,
+  input  logic [50:0] node,
   input  logic [3:0]  nibble,
-  input  logic [3:0][14:0] prefix_below,
   input  logic [15:0] child_below,
   output logic        node_valid,
   output logic        parity_error,
@@ -60,10 +58,15 @@ module fib_trie_decode (
   endfunction
 
   // prefixes below each position, counted in parallel
-  logic [3:0] prefix_match;
-  logic [4:0] below_count [4];
+  logic [3:0]  prefix_match;
+  logic [14:0] prefix_below [4];
+  logic [4:0]  below_count [4];
 
   for (genvar j = 0; j < 4; j++) begin : g_prefix
+    for (genvar i = 0; i < 15; i++) begin : g_mask
+      assign prefix_below[j][i] = 4'(i) < position[j];
+    end
+
     assign prefix_match[j] = internal[position[j]];
     assign below_count[j] = count_ones({1'b0, internal & prefix_below[j]});
   end

@@ -119,6 +119,22 @@ module fib_engine_maint_tb;
     );
   end
 
+  // test case variables
+  logic [59:0] k;
+  logic [59:0] v [4];
+  logic [59:0] x;
+  logic [59:0] z2;
+  logic [9:0]  a [4];
+  logic [9:0]  b1;
+  logic [9:0]  b2;
+  logic [9:0]  b3;
+  logic [9:0]  c2;
+  logic [9:0]  c3;
+  logic [31:0] data;
+  logic [59:0] keys [64];
+  logic [5:0]  ports [64];
+  bit          taken;
+
   // gated clock edges
   int gclk_edges = 0;
 
@@ -235,13 +251,13 @@ module fib_engine_maint_tb;
   logic [33:0] word_mem [4][1024];
   logic        hit_mem [4][1024];
 
-  logic [3:0]   pipe_valid [7];
-  logic [3:0]   pipe_hit [7];
-  logic [7:0]   pipe_ecc [7];
-  logic [107:0] pipe_data [7];
-  logic [255:0] pipe_key [7];
-  logic [3:0]   pipe_hitbit [7];
-  logic [3:0]   pipe_aged [7];
+  logic [3:0]   pipe_valid [8];
+  logic [3:0]   pipe_hit [8];
+  logic [7:0]   pipe_ecc [8];
+  logic [107:0] pipe_data [8];
+  logic [255:0] pipe_key [8];
+  logic [3:0]   pipe_hitbit [8];
+  logic [3:0]   pipe_aged [8];
 
   int  buffer_used [4];
   int  buffer_peak [4];
@@ -254,13 +270,14 @@ module fib_engine_maint_tb;
   int  age_interval = 0;
   logic [11:0] age_expected = 12'd0;
 
-  assign mrsp_valid = pipe_valid[6];
-  assign mrsp_hit = pipe_hit[6];
-  assign mrsp_ecc = pipe_ecc[6];
-  assign mrsp_data = pipe_data[6];
-  assign mrsp_key = pipe_key[6];
-  assign mrsp_hitbit = pipe_hitbit[6];
-  assign mrsp_aged = pipe_aged[6];
+  // the response register's output, eight cycles after the slot
+  assign mrsp_valid = pipe_valid[7];
+  assign mrsp_hit = pipe_hit[7];
+  assign mrsp_ecc = pipe_ecc[7];
+  assign mrsp_data = pipe_data[7];
+  assign mrsp_key = pipe_key[7];
+  assign mrsp_hitbit = pipe_hitbit[7];
+  assign mrsp_aged = pipe_aged[7];
 
   // key word of the register MAC write in progress, which may overwrite anything
   logic [63:0] software_key = 64'd0;
@@ -391,7 +408,7 @@ module fib_engine_maint_tb;
       end
     end
 
-    for (int s = 6; s > 0; s--) begin
+    for (int s = 7; s > 0; s--) begin
       pipe_valid[s] <= rst_n ? pipe_valid[s-1] : 4'd0;
       pipe_hit[s] <= pipe_hit[s-1];
       pipe_ecc[s] <= pipe_ecc[s-1];
@@ -763,6 +780,25 @@ module fib_engine_maint_tb;
     end
   endtask
 
+  // learn events in consecutive cycles, each taken or dropped as ev_full says
+  task automatic learn_burst(input int first, input int count);
+    for (int i = first; i < first + count; i++) begin
+      @(negedge clk);
+      ev_valid = 1'b1;
+      ev_kind = 1'b0;
+      ev_vlan = keys[i][59:48];
+      ev_mac = keys[i][47:0];
+      ev_port = ports[i];
+      if (ev_full) begin
+        expect_dropped++;
+      end else begin
+        ref_learn(keys[i], ports[i]);
+      end
+    end
+    @(negedge clk);
+    ev_valid = 1'b0;
+  endtask
+
   task automatic learn(input logic [59:0] key, input logic [5:0] port);
     bit taken;
     send_event(1'b0, key, port, taken);
@@ -793,6 +829,9 @@ module fib_engine_maint_tb;
     @(negedge clk);
     rst_n = 1'b0;
     repeat (32) @(negedge clk);
+    if ((^{m_valid, csr_ack, ev_full, tq_valid, lookup_enable, learn_enable, maint_busy}) === 1'bx) begin
+      fail($sformatf("control output unknown in reset: %b %b %b %b %b %b %b", m_valid, csr_ack, ev_full, tq_valid, lookup_enable, learn_enable, maint_busy));
+    end
     rst_n = 1'b1;
     expect_learned = 0;
     expect_moves = 0;
@@ -845,21 +884,6 @@ module fib_engine_maint_tb;
   // test cases
   // ---------------------------------------------------------------------
 
-  logic [59:0] k;
-  logic [59:0] v [4];
-  logic [59:0] x;
-  logic [59:0] z2;
-  logic [9:0]  a [4];
-  logic [9:0]  b1;
-  logic [9:0]  b2;
-  logic [9:0]  b3;
-  logic [9:0]  c2;
-  logic [9:0]  c3;
-  logic [31:0] data;
-  logic [59:0] keys [64];
-  logic [5:0]  ports [64];
-  bit          taken;
-  int          initial_moves;
 
   initial begin
     rst_n = 1'b0;
@@ -885,7 +909,7 @@ module fib_engine_maint_tb;
         hit_mem[b][j] = 1'b0;
       end
     end
-    for (int s = 0; s < 7; s++) begin
+    for (int s = 0; s < 8; s++) begin
       pipe_valid[s] = 4'd0;
     end
     for (int i = 0; i < REF_SIZE; i++) begin
@@ -1239,12 +1263,16 @@ module fib_engine_maint_tb;
     hold_retire = 1'b1;
     for (int i = 0; i < 64; i++) begin
       keys[i] = fresh_key();
-      send_event(1'b0, keys[i], 6'(i), taken);
+      ports[i] = 6'(i);
+    end
+    for (int i = 0; i < 16; i++) begin
+      send_event(1'b0, keys[i], ports[i], taken);
       if (taken) begin
-        ref_learn(keys[i], 6'(i));
+        ref_learn(keys[i], ports[i]);
       end
       @(negedge clk);
     end
+    learn_burst(16, 48);
     repeat (200) @(negedge clk);
     if (buffer_used[0] != WB_DEPTH) begin
       fail($sformatf("credits: %0d writes outstanding in bank 0, expected %0d", buffer_used[0], WB_DEPTH));

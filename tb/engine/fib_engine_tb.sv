@@ -271,6 +271,8 @@ module fib_engine_tb;
   logic [63:0] req_trie_wdata [4];
   logic [RESPONSE_W-1:0] response_pipe [4][RESPONSE_STAGES];
   int          bank_requests = 0;
+  int          bank_writes = 0;
+  int          learn_drops = 0;
 
   assign req_mac_valid[0] = b0_req_mac_valid;
   assign req_mac_op[0] = b0_req_mac_op;
@@ -392,6 +394,7 @@ module fib_engine_tb;
             mac_error[bank][index] = 2'd0;
             mac_hitbit[bank][index] = 1'b1;
             response[97] = 1'b1;
+            bank_writes++;
           end
           OP_AGE: begin
             response[96] = stored[KEY_VALID] && !stored[KEY_STATIC] && !mac_hitbit[bank][index];
@@ -832,6 +835,9 @@ module fib_engine_tb;
     logic        ipv6;
     logic [63:0] address;
     logic [23:0] entry;
+    logic        hit;
+    int          len;
+    logic [9:0]  nh;
     int          depth;
     logic        parity_bad;
     logic        list_hit;
@@ -848,7 +854,10 @@ module fib_engine_tb;
     end while (frame != 2'd0 || cycle - last_launch < spacing || cycle - last_launch < (last_ipv6 ? 6 : 3));
 
     n = launched;
-    walk_reference(ipv6, address, entry, walk_hit[n], walk_len[n], walk_nh[n], depth, parity_bad);
+    walk_reference(ipv6, address, entry, hit, len, nh, depth, parity_bad);
+    walk_hit[n] = hit;
+    walk_len[n] = len;
+    walk_nh[n] = nh;
     if (!trie_damaged && (l3 == L3_IPV4 || l3 == L3_IPV6)) begin
       list_reference(ipv6, address, list_hit, list_len, list_nh);
       if (list_hit != walk_hit[n] || (list_hit && (list_len != walk_len[n] || list_nh != walk_nh[n]))) begin
@@ -936,6 +945,9 @@ module fib_engine_tb;
         logic [18:0] flags;
         expected_result(checked);
         flags = expect_flags[checked];
+        if (flags[5]) begin
+          learn_drops++;
+        end
         if (cycle - launch_cycle[checked] != ENGINE_LATENCY) begin
           $display("FAIL lookup %0d: latency %0d", checked, cycle - launch_cycle[checked]);
           errors++;
@@ -975,6 +987,8 @@ module fib_engine_tb;
   end
 
   // register access through the engine's port
+  logic [31:0] csr_read_data;
+
   task automatic csr_access(input logic write, input logic [7:0] address, input logic [31:0] data);
     int wait_cycles;
     @(negedge clk);
@@ -988,9 +1002,45 @@ module fib_engine_tb;
     while (!csr_ack) begin
       @(negedge clk);
       wait_cycles++;
-      if (wait_cycles > 200) begin
+      if (wait_cycles > 400) begin
         $display("FAIL no csr_ack for address %h", address);
         $fatal(1);
+      end
+    end
+    csr_read_data = csr_rdata;
+  endtask
+
+  // register-port trie writes and reads of unused rows, against full-rate lookups
+  int trie_accesses = 0;
+
+  task automatic trie_register_test();
+    logic [63:0] written [8][4];
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int k = 0; k < 4; k++) begin
+        written[lane][k] = {13'd0, 51'({$urandom(), $urandom()})};
+        csr_access(1'b1, 8'h11, written[lane][k][31:0]);
+        csr_access(1'b1, 8'h12, written[lane][k][63:32]);
+        csr_access(1'b1, 8'h10, {1'b1, 20'd0, 3'(lane), 8'(255 - k)});
+        trie_accesses++;
+        if (trie_memory[lane][255 - k] !== written[lane][k]) begin
+          $display("FAIL trie write lane %0d row %0d: %h, expected %h", lane, 255 - k, trie_memory[lane][255 - k], written[lane][k]);
+          errors++;
+        end
+      end
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [63:0] read;
+        csr_access(1'b1, 8'h10, {1'b0, 20'd0, 3'(lane), 8'(255 - k)});
+        csr_access(1'b0, 8'h11, 32'd0);
+        read[31:0] = csr_read_data;
+        csr_access(1'b0, 8'h12, 32'd0);
+        read[63:32] = csr_read_data;
+        trie_accesses++;
+        if (read !== written[lane][k]) begin
+          $display("FAIL trie read lane %0d row %0d: %h, expected %h", lane, 255 - k, read, written[lane][k]);
+          errors++;
+        end
       end
     end
   endtask
@@ -1215,6 +1265,18 @@ module fib_engine_tb;
     end
     drain();
 
+    // register-port trie accesses in the lanes' free cycles, under mixed traffic
+    if ($test$plusargs("maint")) begin
+      fork
+        trie_register_test();
+        for (int i = 0; i < 300; i++) begin
+          random_lookup($urandom_range(0, 1) == 0 ? L3_IPV4 : L3_IPV6, 3);
+        end
+      join
+      drain();
+      $display("bench: %0d register trie accesses checked", trie_accesses);
+    end
+
     // lookups disabled, then learning disabled
     set_control(1'b0, 1'b1);
     for (int i = 0; i < 20; i++) begin
@@ -1254,7 +1316,8 @@ module fib_engine_tb;
     drain();
 
     // summary
-    $display("bench: %0d lookups, %0d results checked, %0d events, %0d bank MAC requests", launched, checked, events_seen, bank_requests);
+    $display("bench: %0d lookups, %0d results checked, %0d events, %0d learn drops, %0d bank MAC requests, %0d MAC writes",
+             launched, checked, events_seen, learn_drops, bank_requests, bank_writes);
     $display("bench: IPv4 walk depths 1..6: %0d %0d %0d %0d %0d %0d", depth_count[0][1], depth_count[0][2], depth_count[0][3],
              depth_count[0][4], depth_count[0][5], depth_count[0][6]);
     $display("bench: IPv6 walk depths 1..14: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", depth_count[1][1], depth_count[1][2],
