@@ -16,10 +16,22 @@ trie accesses. Between them runs the interface below, all on ``clk``.
      - Dir
      - Width
      - Description
-   * - ``clk``, ``rst_n``
+   * - ``clk``
      - in
      - 1
-     - clock (after the engine's root gate) and synchronous reset
+     - the engine's ungated clock, for the aging prescaler and the input registers that must see work arrive while the engine is idle
+   * - ``gclk``
+     - in
+     - 1
+     - the engine's clock after its root gate, for everything else
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset
+   * - ``maint_busy``
+     - out
+     - 1
+     - work is pending or in flight (a queued event, an operation, a register access, the sweep, an outstanding write credit, an age step due), or reset is active; it holds the engine's root gate open
    * - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``
      - in
      - 1, 1, 8, 32

@@ -395,7 +395,9 @@ far. If ``external[n]`` is set, the walk goes on to node ``child +
 popcount(external below bit n)`` (modulo 256) of the next level. Otherwise, or
 at an invalid node or one with bad parity (counted in ``TRIE_PARITY``), the walk
 ends. Prefix lengths are at most 32 for IPv4 and 64 for IPv6; software must not
-store longer ones.
+store longer ones. A prefix of length 10 held both in the first-level entry and
+as bit 0 of the level-0 node is taken from the node. A trie read through the
+register port returns node bits 63:51 as 0.
 
 Register map
 ------------
@@ -693,6 +695,6 @@ Measured figures
    * - Figure
      - Value
    * - ``LAUNCH_TO_RESULT``
-     - to be measured
+     - 121 cycles (2 from launch to the engine, 115 in the engine, 4 in the result stage)
    * - ``LEARN_VISIBLE``
      - to be measured

@@ -175,7 +175,7 @@ Bank ports
      - write key word and the 34-bit stored word as given; set the hit bit
    * - 6
      - ``AGE``
-     - at S5 test and clear the hit bit; if it was clear, the entry is valid and not static, and no ``READ_SA`` of the same index is in S2 or S3, write the key word with ``valid`` 0 into the write buffer in the same cycle
+     - at S5 test and clear the hit bit; if it was clear, the entry is valid and not static, and no ``READ_SA`` of the same index is in S2 or S3, write the stored key word with ``valid`` 0, and the stored data word as read, into the write buffer in the same cycle. A write of the same index one cycle after the ``AGE``, or any write two cycles after it, also cancels the invalidate, so that one cycle never needs two buffer entries (the engine's three-cycle spacing of maintenance operations never does this)
 
 Every write enters the write buffer (``WB_DEPTH`` entries) and is seen by every
 later read at once: a read's buffer match is taken at its SRAM edge (S3) from
@@ -186,6 +186,13 @@ in a cycle in which that group is not read, and ``rsp_write_retired`` pulses.
 The engine holds one credit per entry, takes one for every ``WRITE``,
 ``WRITE_RAW`` and ``AGE``, gets it back from ``rsp_write_retired`` or from an
 ``AGE`` response with ``rsp_mac_aged`` 0, and issues no write at zero credits.
+
+Every valid request gets a response. For an operation that reads nothing
+(``WRITE``, ``WRITE_RAW``, ``NOP``) ``rsp_mac_hit``, ``rsp_mac_ecc`` and
+``rsp_mac_aged`` are 0, and the key and data outputs hold their last values.
+The bank registers ``rst_n`` once more inside, so it accepts requests from the
+second rising edge after ``rst_n`` rises; the crossbar stage in front of it
+leaves reset in the same cycle as the bank's ports, so nothing arrives earlier.
 
 A write of a trie memory takes effect at its SRAM edge. The engine writes a
 lane only in that lane's free cycle.
