@@ -75,7 +75,7 @@ trie accesses. Between them runs the interface below, all on ``clk``.
    * - ``mrsp_valid``
      - in
      - 4
-     - the response of a maintenance operation, seven cycles after its slot
+     - the response of a maintenance operation, eight cycles after its slot (the slot's operation is registered at the edge that ends the slot, edge 0 of the bank access, and the response register of edge 7 is seen the cycle after)
    * - ``mrsp_hit``, ``mrsp_ecc``, ``mrsp_data``, ``mrsp_key``, ``mrsp_hitbit``, ``mrsp_aged``
      - in
      - 4 x (1, 2, 27, 64, 1, 1)

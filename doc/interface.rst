@@ -286,7 +286,8 @@ non-static entry on another port, puts a learn event (vlan, sa, port) in the
 32-entry learn queue. A full queue drops the event, sets ``learn_drop`` and
 counts it in ``LEARN_DROPPED``. The engine takes one event at a time:
 
-#. It reads the four candidate entries of the key.
+#. It reads the four candidate entries of the key. A candidate with a
+   double-bit error counts as free.
 #. A candidate with an uncorrectable error and the same key is invalidated,
    counted in ``ECC_UNCORRECTABLE``, and the key is then inserted as new.
 #. A valid candidate with the same key is updated with the new port if it is
@@ -310,7 +311,9 @@ Aging
 ~~~~~
 
 With ``CTRL.age_enable`` set, an age step runs once every ``AGE_PERIOD`` + 1
-frames on the next entry of a sweep over all 4,096 entries (way, then index).
+frames on the next entry of a sweep over all 4,096 entries, with the way
+changing fastest (way 0 to 3 of index 0, then of index 1, and so on). Clearing
+``age_enable`` drops a pending step and restarts the prescaler.
 An age step tests the entry's hit bit and clears it. A valid non-static entry
 whose bit was clear is invalidated and counted in ``AGED``. An SA lookup of the
 same entry index that is in the bank at the time of the test keeps the entry,
@@ -577,7 +580,11 @@ and stays high until ``reg_ack`` rises. ``reg_ack`` then stays high until
 ``reg_req`` falls, and falls after it. ``reg_rdata`` is valid while
 ``reg_ack`` is high after a read. A new request may rise once ``reg_ack`` has
 fallen. A register access is acknowledged within 16 ``reg_clk`` cycles, a
-``_CMD`` access within 64 ``reg_clk`` cycles, and the sweep start at once.
+``TBL_CMD`` or ``TRIE_CMD`` access within 64 ``reg_clk`` cycles, and the sweep
+start at once. A ``MAC_CMD`` access waits for the learn events queued before
+it and for a running sweep, so it is acknowledged within 512 ``reg_clk``
+cycles when no sweep runs (32 queued inserts with four-move chains take about
+2,500 ``clk`` cycles).
 
 Resets
 ------
