@@ -1,5 +1,6 @@
 """Shared pieces of the project's own checks: verdict lines, tool runs and flow settings."""
 
+import glob
 import os
 import re
 import subprocess
@@ -116,3 +117,27 @@ def cell_model_library(build_dir):
 
 def orfs_results(level_dir, design):
     return os.path.join(ROOT, level_dir, "results", "asap7", design, "base")
+
+
+def liberty_cell_library(build_dir):
+    """Cell models for Verilator, written by Yosys from the kit's typical Liberty (Verilator has no UDPs).
+
+    Liberty gives no function for the clock gate; the project's own model stands in for it."""
+    target = os.path.join(build_dir, "asap7_cells_liberty.v")
+    if os.path.isfile(target):
+        return target
+    libraries = sorted(glob.glob(os.path.join(PLATFORM_DIR, "lib", "NLDM", "asap7sc7p5t_*_TT_*.lib*")))
+    libraries = [path for path in libraries if "SRAM" not in path and "FAKE" not in path]
+    if not libraries:
+        raise CheckError("no typical Liberty in the platform")
+    os.makedirs(build_dir, exist_ok=True)
+    script = os.path.join(build_dir, "liberty_cells.ys")
+    with open(script, "w") as out:
+        for library in libraries:
+            out.write(f"read_liberty -ignore_miss_func {library}\n")
+        out.write(f"write_verilog -noattr {target}.tmp\n")
+    code, output = run_tool(["yosys", "-q", "-s", script], 600, os.path.join(build_dir, "liberty_cells.log"))
+    if code != 0:
+        raise CheckError("Yosys could not write the cell models from Liberty")
+    os.replace(target + ".tmp", target)
+    return target

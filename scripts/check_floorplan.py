@@ -9,6 +9,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import odb  # noqa: E402
+
 from check_common import CheckError, flow_settings, run_check, verdict, ROOT  # noqa: E402
 import fib_odb  # noqa: E402
 
@@ -163,12 +165,18 @@ def check_layers(block, spec, problems, notes):
     if top_supply > supply_level:
         problems.append(f"supply wiring reaches M{top_supply}, above {spec['supply_layer']}")
     top_signal = 0
+    decoder = odb.dbWireDecoder()
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        for shape in net.getWire().getShapes() if hasattr(net.getWire(), "getShapes") else []:
-            if shape.getTechLayer() is not None:
-                top_signal = max(top_signal, shape.getTechLayer().getRoutingLevel())
+        decoder.begin(net.getWire())
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None and layer.getRoutingLevel() > top_signal:
+                top_signal = layer.getRoutingLevel()
     if top_signal > signal_level:
         problems.append(f"signal wiring reaches M{top_signal}, above {spec['signal_layer']}")
     notes.append(f"layers: supply {'up to M%d' % top_supply if top_supply else 'not built yet'} "

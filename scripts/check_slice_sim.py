@@ -36,8 +36,9 @@ def netlist_files(netlists, build_dir):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", required=True, choices=["xprop", "bank-latency"])
-    parser.add_argument("--netlist", action="append", default=[], help="final netlist of a level")
-    parser.add_argument("--design", action="append", default=[], help="design files in place of the RTL")
+    parser.add_argument("--netlist", action="extend", nargs="+", default=[], help="final netlists of the levels")
+    parser.add_argument("--design", action="extend", nargs="+", default=[], help="design files in place of the RTL")
+    parser.add_argument("--root", action="append", default=[], help="another top module, such as a case's defparams")
     parser.add_argument("--name", default="rtl", help="label of the run and its build folder")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -54,7 +55,8 @@ def main():
         files.append(BENCH)
         os.makedirs(build_dir, exist_ok=True)
         image = os.path.join(build_dir, "bench.vvp")
-        code, output = run_tool(["iverilog", "-g2012", "-o", image, "-s", "fib_slice_check_tb"] + files,
+        code, output = run_tool(["iverilog", "-g2012", "-o", image, "-s", "fib_slice_check_tb"]
+                                + [option for root in args.root for option in ("-s", root)] + files,
                                 args.timeout, os.path.join(build_dir, "compile.log"))
         if code != 0:
             errors = [line for line in output.splitlines() if "error" in line.lower()][:5]

@@ -80,6 +80,9 @@ module fib_slice_check_tb;
       if (x_events == 1) begin
         first_x = $sformatf("%s = %b at %0t ps", name, value, $time);
       end
+      if (x_events <= 20) begin
+        $display("X_EVENT %s = %b at %0t ps", name, value, $time);
+      end
     end
   endtask
 

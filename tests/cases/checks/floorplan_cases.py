@@ -22,8 +22,9 @@ CASES = {
     "inverting_chain": "chain 5: scan_out is the inverse",
     "unchained_flop": "flop spare_flop",
     "cell_in_keepout": "inside the halo of u_macro",
-    "low_utilization": "utilization",
+    "low_utilization": "starting target 53%",
     "chain_two_clocks": "chain 2: crosses clock domains",
+    "wire_on_m6": "signal wiring reaches M6",
 }
 
 
@@ -119,7 +120,10 @@ def write_case(name, path):
         out.write("END PINS\n")
         out.write(f"NETS {len(nets)} ;\n")
         for net, terms in nets.items():
-            out.write(f"  - {net} " + " ".join(f"( {a} {b} )" for a, b in terms) + " ;\n")
+            routing = ""
+            if name == "wire_on_m6" and net == "req_mac_valid":
+                routing = f" + ROUTED M6 ( {east - 432} 1000 ) ( {east - 2432} * )"
+            out.write(f"  - {net} " + " ".join(f"( {a} {b} )" for a, b in terms) + routing + " ;\n")
         out.write("END NETS\nEND DESIGN\n")
 
 

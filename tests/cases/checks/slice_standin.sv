@@ -1,4 +1,4 @@
-// Small stand-ins for the engine and a bank, with the port names that the check bench watches.
+// Small stand-ins for the slice, its engine and a bank, with the port names that the check bench watches.
 // A request from the engine crosses one top register each way and four bank registers, so the
 // response reaches the engine's response register seven edges after the request register.
 
@@ -106,18 +106,28 @@ module standin_bank #(
 
 endmodule
 
-module standin_slice #(
+// The slice with the ports of fib_slice; a case picks the late or unreset bank by defparam.
+module fib_slice #(
   parameter int LATE_BANK = 4,
   parameter int UNRESET_BANK = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         hdr_valid,
+  input  logic [255:0] hdr_data,
   output logic         res_valid,
+  output logic [191:0] res_data,
   input  logic         reg_clk,
   input  logic         reg_rst_n,
   input  logic         reg_req,
-  output logic         reg_ack
+  input  logic         reg_write,
+  input  logic [15:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+  input  logic         scan_en,
+  input  logic [47:0]  scan_in,
+  output logic [47:0]  scan_out
 );
 
   logic [3:0] engine_req_mac;
@@ -178,6 +188,9 @@ module standin_slice #(
   end
 
   assign res_valid = result_delay[7];
+  assign res_data = '0;
+  assign reg_rdata = '0;
+  assign scan_out = '0;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin

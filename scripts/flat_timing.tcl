@@ -1,0 +1,143 @@
+# Flat timing of the slice across both levels: each level's final netlist and parasitics from its
+# sign-off run, linked under the top and timed with the top's functional constraints.
+#   FLAT_CORNER=SS sta -no_splash -exit scripts/flat_timing.tcl
+# FLAT_TOP, FLAT_BANK and FLAT_ENGINE name the levels' sign-off folders; one corner a session,
+# as sign-off times them. Fails on a missing file and on negative setup or hold slack.
+
+proc setting { name default } {
+  if { [info exists ::env($name)] && $::env($name) != "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+set corner [setting FLAT_CORNER SS]
+set top_folder [setting FLAT_TOP build/signoff_slice_full]
+set bank_folder [setting FLAT_BANK build/signoff/fib_bank]
+set engine_folder [setting FLAT_ENGINE build/signoff/fib_engine]
+set sdc [setting FLAT_SDC flow/constraints/fib_slice_func.sdc]
+set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
+set report [setting FLAT_REPORT build/flat_timing_$corner.rpt]
+
+set corner_libs [dict create SS SS FF FF TT TT]
+if { ![dict exists $corner_libs $corner] } {
+  puts "FLAT FAIL unknown corner $corner (SS, TT or FF)"
+  exit 1
+}
+
+# inputs
+set liberty {}
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+  foreach vt {LVT RVT SLVT} {
+    set found [lsort [glob -nocomplain \
+      $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+    lappend liberty [lindex $found 0]
+  }
+}
+foreach memory {fakeram7_2048x39 fakeram_256x64 fakeram7_256x34 fakeregfile_32x46} {
+  lappend liberty $platform/lib/NLDM/$memory.lib
+}
+set netlists [list $bank_folder/layout/final.v $engine_folder/layout/final.v $top_folder/layout/final.v]
+set parasitics [dict create \
+  "" $top_folder/parasitics/$corner.spef \
+  u_engine $engine_folder/parasitics/$corner.spef]
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  dict set parasitics $bank $bank_folder/parasitics/$corner.spef
+}
+
+set missing {}
+foreach file [concat $liberty $netlists [dict values $parasitics] [list $sdc]] {
+  if { $file == "" || ![file readable $file] } {
+    lappend missing $file
+  }
+}
+if { [llength $missing] } {
+  foreach file $missing {
+    puts "FLAT FAIL missing file: $file"
+  }
+  exit 1
+}
+
+# design
+foreach file $liberty {
+  read_liberty $file
+}
+foreach file $netlists {
+  read_verilog $file
+}
+link_design fib_slice
+dict for {instance file} $parasitics {
+  if { $instance == "" } {
+    read_spef $file
+  } else {
+    read_spef -path $instance $file
+  }
+}
+
+# constraints as at sign-off, on the built tree
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# worst slack at each level's boundary
+proc worst { paths } {
+  set slack INF
+  foreach path $paths {
+    set value [get_property $path slack]
+    if { $slack == "INF" || $value < $slack } {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+set out [open $report w]
+set failed 0
+set setup [worst [find_timing_paths -path_delay max -group_path_count 1]]
+set hold [worst [find_timing_paths -path_delay min -group_path_count 1]]
+puts $out "corner $corner setup $setup hold $hold"
+foreach partition {u_engine u_bank0 u_bank1 u_bank2 u_bank3} {
+  set inputs [get_pins -of_objects [get_cells $partition] -filter "direction == input"]
+  set outputs [get_pins -of_objects [get_cells $partition] -filter "direction == output"]
+  puts $out [format "%-9s into: setup %s hold %s   out of: setup %s hold %s" $partition \
+    [worst [find_timing_paths -through $inputs -path_delay max]] \
+    [worst [find_timing_paths -through $inputs -path_delay min]] \
+    [worst [find_timing_paths -through $outputs -path_delay max]] \
+    [worst [find_timing_paths -through $outputs -path_delay min]]]
+}
+
+# mean clock arrival at the registers of each level
+set arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set level top
+  regexp {^(u_engine|u_bank[0-3])/} $name -> level
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival != "INF" && $arrival != "-INF" } {
+    dict lappend arrivals $level $arrival
+  }
+}
+dict for {level values} $arrivals {
+  puts $out [format "%-9s %6d registers, mean clock arrival %.1f ps" $level [llength $values] \
+    [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]]
+}
+close $out
+
+report_checks -path_delay max -group_path_count 5 -format end >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report
+
+set file [open $report]
+puts [read $file]
+close $file
+if { $setup == "INF" || $hold == "INF" } {
+  puts "FLAT FAIL no timed path"
+  exit 1
+}
+if { $setup < 0 || $hold < 0 } {
+  puts "FLAT FAIL corner $corner setup $setup hold $hold"
+  exit 1
+}
+puts "FLAT PASS corner $corner setup $setup hold $hold"

@@ -1,0 +1,46 @@
+// idle power case: a 16-stage shift register on the free-running clock
+module power_case (clk, valid, data, out);
+  input clk;
+  input valid;
+  input data;
+  output out;
+  wire gclk;
+  wire [16:0] stage;
+  wire [15:0] stage_n;
+
+  BUFx2_ASAP7_75t_R clock_buffer (.A(clk), .Y(gclk));
+  BUFx2_ASAP7_75t_R data_buffer (.A(data), .Y(stage[0]));
+  DFFHQNx1_ASAP7_75t_R shift0 (.CLK(gclk), .D(stage[0]), .QN(stage_n[0]));
+  INVx1_ASAP7_75t_R restore0 (.A(stage_n[0]), .Y(stage[1]));
+  DFFHQNx1_ASAP7_75t_R shift1 (.CLK(gclk), .D(stage[1]), .QN(stage_n[1]));
+  INVx1_ASAP7_75t_R restore1 (.A(stage_n[1]), .Y(stage[2]));
+  DFFHQNx1_ASAP7_75t_R shift2 (.CLK(gclk), .D(stage[2]), .QN(stage_n[2]));
+  INVx1_ASAP7_75t_R restore2 (.A(stage_n[2]), .Y(stage[3]));
+  DFFHQNx1_ASAP7_75t_R shift3 (.CLK(gclk), .D(stage[3]), .QN(stage_n[3]));
+  INVx1_ASAP7_75t_R restore3 (.A(stage_n[3]), .Y(stage[4]));
+  DFFHQNx1_ASAP7_75t_R shift4 (.CLK(gclk), .D(stage[4]), .QN(stage_n[4]));
+  INVx1_ASAP7_75t_R restore4 (.A(stage_n[4]), .Y(stage[5]));
+  DFFHQNx1_ASAP7_75t_R shift5 (.CLK(gclk), .D(stage[5]), .QN(stage_n[5]));
+  INVx1_ASAP7_75t_R restore5 (.A(stage_n[5]), .Y(stage[6]));
+  DFFHQNx1_ASAP7_75t_R shift6 (.CLK(gclk), .D(stage[6]), .QN(stage_n[6]));
+  INVx1_ASAP7_75t_R restore6 (.A(stage_n[6]), .Y(stage[7]));
+  DFFHQNx1_ASAP7_75t_R shift7 (.CLK(gclk), .D(stage[7]), .QN(stage_n[7]));
+  INVx1_ASAP7_75t_R restore7 (.A(stage_n[7]), .Y(stage[8]));
+  DFFHQNx1_ASAP7_75t_R shift8 (.CLK(gclk), .D(stage[8]), .QN(stage_n[8]));
+  INVx1_ASAP7_75t_R restore8 (.A(stage_n[8]), .Y(stage[9]));
+  DFFHQNx1_ASAP7_75t_R shift9 (.CLK(gclk), .D(stage[9]), .QN(stage_n[9]));
+  INVx1_ASAP7_75t_R restore9 (.A(stage_n[9]), .Y(stage[10]));
+  DFFHQNx1_ASAP7_75t_R shift10 (.CLK(gclk), .D(stage[10]), .QN(stage_n[10]));
+  INVx1_ASAP7_75t_R restore10 (.A(stage_n[10]), .Y(stage[11]));
+  DFFHQNx1_ASAP7_75t_R shift11 (.CLK(gclk), .D(stage[11]), .QN(stage_n[11]));
+  INVx1_ASAP7_75t_R restore11 (.A(stage_n[11]), .Y(stage[12]));
+  DFFHQNx1_ASAP7_75t_R shift12 (.CLK(gclk), .D(stage[12]), .QN(stage_n[12]));
+  INVx1_ASAP7_75t_R restore12 (.A(stage_n[12]), .Y(stage[13]));
+  DFFHQNx1_ASAP7_75t_R shift13 (.CLK(gclk), .D(stage[13]), .QN(stage_n[13]));
+  INVx1_ASAP7_75t_R restore13 (.A(stage_n[13]), .Y(stage[14]));
+  DFFHQNx1_ASAP7_75t_R shift14 (.CLK(gclk), .D(stage[14]), .QN(stage_n[14]));
+  INVx1_ASAP7_75t_R restore14 (.A(stage_n[14]), .Y(stage[15]));
+  DFFHQNx1_ASAP7_75t_R shift15 (.CLK(gclk), .D(stage[15]), .QN(stage_n[15]));
+  INVx1_ASAP7_75t_R restore15 (.A(stage_n[15]), .Y(stage[16]));
+  BUFx2_ASAP7_75t_R out_buffer (.A(stage[16]), .Y(out));
+endmodule
