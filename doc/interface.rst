@@ -274,9 +274,10 @@ The key {vlan, mac} (60 bits) is hashed by a fixed H3 function per way to a
 
 The stored data word is 34 bits: bits 26:0 are the data and bits 33:27 the
 check bits of an extended Hamming code (`SEC-DED code`_). A single-bit error is
-corrected on every read. A read that finds a double-bit error in an entry
-whose key matches reports ``ecc_uncorrectable``, and the entry is treated as a
-miss.
+corrected on every read. A lookup that finds a double-bit error in an entry
+whose key matches reports ``ecc_uncorrectable`` and treats the entry as a miss,
+and the engine then invalidates the entry and counts it in
+``ECC_UNCORRECTABLE``.
 
 Learning
 ~~~~~~~~
@@ -702,6 +703,6 @@ Measured figures
    * - Figure
      - Value
    * - ``LAUNCH_TO_RESULT``
-     - 121 cycles (2 from launch to the engine, 115 in the engine, 4 in the result stage)
+     - 120 cycles
    * - ``LEARN_VISIBLE``
-     - to be measured
+     - 27 cycles

@@ -58,7 +58,7 @@ module fib_slice_tb;
 
   function automatic void fail(input string text);
     errors++;
-    $display("BENCH FAIL t=%0t ns: %s", $realtime, text);
+    $display("BENCH FAIL t=%0.1f ns: %s", $realtime, text);
   endfunction
 
   // bench random numbers, independent of the simulator's generator
@@ -146,7 +146,6 @@ module fib_slice_tb;
   // bench view of CTRL and of traffic rules
   bit ctrl_lookup;
   bit ctrl_learn;
-  bit ctrl_age;
   bit drop_allowed;
   bit monitor_on;
   longint accept_from;
@@ -160,8 +159,6 @@ module fib_slice_tb;
   // latency from hdr_valid by arrival phase, and the launch grid
   longint latency_by_phase [3];
   longint launch_residue;
-  longint first_result_cycle;
-  longint last_result_cycle;
 
   function automatic void latency_clear();
     for (int p = 0; p < 3; p++)
@@ -178,65 +175,22 @@ module fib_slice_tb;
     return value;
   endfunction
 
-  // header driver: the header is sampled at the next rising edge
-  task automatic send_header(input logic [255:0] header, input int gap);
-    pending_t entry;
-    @(negedge clk);
-    hdr_data <= header;
-    hdr_valid <= 1'b1;
-    entry.header = header;
-    entry.sent = 64'(cycle + 1);
-    entry.lookup_enable = ctrl_lookup;
-    entry.learn_enable = ctrl_learn;
-    entry.drop_allowed = drop_allowed;
-    entry.serial = serial_count;
-    serial_count++;
-    if (rst_n === 1'b1 && cycle + 1 >= accept_from)
-      pending.push_back(entry);
-    @(negedge clk);
-    hdr_valid <= 1'b0;
-    hdr_data <= {8{random32()}};
-    repeat (gap - 2)
-      @(negedge clk);
-  endtask
-
-  // a header that the slice must not answer
-  task automatic send_ignored_header(input logic [255:0] header);
-    @(negedge clk);
-    hdr_data <= header;
-    hdr_valid <= 1'b1;
-    @(negedge clk);
-    hdr_valid <= 1'b0;
-  endtask
-
-  task automatic idle_cycles(input int count);
-    repeat (count)
-      @(negedge clk);
-  endtask
-
-  task automatic drain_results();
-    longint start;
-    start = cycle;
-    while (pending.size() > 0 && cycle - start < result_timeout + 20)
-      @(negedge clk);
-    idle_cycles(4);
-  endtask
-
   // MAC states a lookup of the key may see
-  function automatic int key_states(input logic [59:0] key, output bit present [8], output logic [33:0] word [8]);
+  function automatic int key_states(input logic [59:0] key, input longint sent, output bit present [32],
+                                    output logic [33:0] word [32]);
     int count;
     int f;
     count = 1;
     present[0] = mac_present(key);
     word[0] = mac_stored(key);
-    for (int a = 0; a < alternative_count && count < 8; a++)
-      if (alternative_key[a] == key) begin
+    for (int a = alternative_count - 1; a >= 0 && count < 30; a--)
+      if (alternative_key[a] == key && sent < alternative_until[a]) begin
         present[count] = alternative_present[a];
         word[count] = alternative_word[a];
         count++;
       end
     f = floating_find(key);
-    if (f >= 0 && count < 7) begin
+    if (f >= 0 && count < 31) begin
       present[count] = 1'b1;
       word[count] = ecc_encode(mac_data(floating_port[f], 0, 0, 0, 0, 0, 0));
       present[count + 1] = 1'b0;
@@ -248,10 +202,10 @@ module fib_slice_tb;
 
   // check one result against every state the model allows
   function automatic void check_result(input pending_t entry, input logic [191:0] result);
-    bit da_present [8];
-    logic [33:0] da_word [8];
-    bit sa_present [8];
-    logic [33:0] sa_word [8];
+    bit da_present [32];
+    logic [33:0] da_word [32];
+    bit sa_present [32];
+    logic [33:0] sa_word [32];
     int da_count;
     int sa_count;
     logic [191:0] expected;
@@ -264,12 +218,15 @@ module fib_slice_tb;
     int old_choices;
     int drop_choices;
     int matched_sa;
+    int matched_da;
+    logic [28:0] da_decoded;
     bit matched_drop;
     bit matched_old;
 
-    da_count = key_states(header_da_key(entry.header), da_present, da_word);
+    model_now = cycle;
+    da_count = key_states(header_da_key(entry.header), longint'(entry.sent), da_present, da_word);
     sa_key = header_sa_key(entry.header);
-    sa_count = key_states(sa_key, sa_present, sa_word);
+    sa_count = key_states(sa_key, longint'(entry.sent), sa_present, sa_word);
     old_choices = old_table >= 0 ? 2 : 1;
     matched = 1'b0;
     first_expected = '0;
@@ -289,6 +246,7 @@ module fib_slice_tb;
               first_expected = expected;
             if (expected === result) begin
               matched = 1'b1;
+              matched_da = d;
               matched_sa = s;
               matched_drop = l == 1;
               matched_old = o == 1;
@@ -297,12 +255,18 @@ module fib_slice_tb;
         end
 
     if (!matched) begin
-      fail($sformatf("result %0d of header sent at cycle %0d does not match the model", entry.serial, entry.sent));
+      fail($sformatf("result %0d of header sent at cycle %0d (arrival phase %0d) does not match the model", entry.serial,
+                     entry.sent, entry.sent % 3));
       $display("  header   da=%h sa=%h vlan=%h port=%0d l3=%0d ip=%h tag=%h", entry.header[47:0], entry.header[95:48],
                entry.header[107:96], entry.header[113:108], entry.header[115:114], entry.header[179:116],
                entry.header[211:180]);
       $display("  expected %s", result_text(first_expected));
       $display("  got      %s", result_text(result));
+      if (result[RES_L3_VALID]) begin
+        lpm_trace = 1'b1;
+        void'(lpm_lookup(entry.header[HDR_IP_LSB +: 64], entry.header[HDR_L3_LSB +: 2] == L3_IPV6, 1'b0));
+        lpm_trace = 1'b0;
+      end
       return;
     end
 
@@ -311,6 +275,11 @@ module fib_slice_tb;
     sa_hit = sa_present[matched_sa] && !sa_decoded[28];
     needed = entry.lookup_enable && entry.learn_enable
              && (!sa_hit || (sa_decoded[DATA_PORT_LSB +: 6] != entry.header[HDR_PORT_LSB +: 6] && !mac_is_static(sa_key)));
+    da_decoded = ecc_decode(da_word[matched_da]);
+    if (entry.lookup_enable && da_present[matched_da] && da_decoded[28])
+      model_drop_damaged(header_da_key(entry.header));
+    if (entry.lookup_enable && sa_present[matched_sa] && sa_decoded[28] && !needed)
+      model_drop_damaged(sa_key);
     if (needed) begin
       if (matched_drop) begin
         expect_learn_dropped++;
@@ -352,9 +321,6 @@ module fib_slice_tb;
             fail($sformatf("result %0d latency %0d exceeds the shortest by more than 2", entry.serial, latency));
           check_result(entry, res_data);
           results_checked++;
-          if (first_result_cycle < 0)
-            first_result_cycle = cycle;
-          last_result_cycle = cycle;
           if (log_results) begin
             logged.result = res_data;
             logged.header = entry.header;
@@ -372,12 +338,34 @@ module fib_slice_tb;
     end
   end
 
-  `include "fib_tb_regs.svh"
-  `include "fib_tb_setup.svh"
-  `include "fib_tb_test_traffic.svh"
-  `include "fib_tb_test_learn.svh"
-  `include "fib_tb_test_age.svh"
-  `include "fib_tb_test_reset.svh"
+  // register port monitor and the bench's copy of written registers
+  bit reg_monitor_on;
+  bit reg_transfer_open;
+  int reg_last_cycles;
+  logic [31:0] shadow [512];
+  bit shadow_valid [512];
+
+  // an acknowledge must belong to an open transfer
+  always @(posedge reg_clk) begin
+    if (reg_monitor_on && reg_rst_n === 1'b1) begin
+      if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
+        fail("reg_ack is unknown");
+      else if (reg_ack === 1'b1 && !reg_transfer_open)
+        fail("reg_ack high with no transfer open");
+    end
+  end
+
+  // bench procedures as class methods, so that each is compiled once
+  class bench;
+`include "fib_tb_regs.svh"
+`include "fib_tb_setup.svh"
+`include "fib_tb_test_traffic.svh"
+`include "fib_tb_test_learn.svh"
+`include "fib_tb_test_age.svh"
+`include "fib_tb_test_reset.svh"
+  endclass
+
+  bench runner;
 
   // run selection
   initial begin
@@ -412,25 +400,25 @@ module fib_slice_tb;
     watchdog_cycles = 400000;
     result_timeout = 600;
     latency_clear();
-    first_result_cycle = -1;
     model_power_up();
     $display("run %s seed %0d period %0.4f ns reg_clk phase %0.3f ns", test_name, seed, period_ns, reg_phase_ns);
 
+    runner = new();
     case (test_name)
-      "workload": test_workload();
-      "learning": test_learning();
-      "aging": test_aging();
-      "tables": test_tables();
-      "ecc": test_ecc();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "both_reset": test_both_reset();
-      "phases": test_phases();
-      "random": test_random();
+      "workload": runner.test_workload();
+      "learning": runner.test_learning();
+      "aging": runner.test_aging();
+      "tables": runner.test_tables();
+      "ecc": runner.test_ecc();
+      "core_reset": runner.test_core_reset();
+      "reg_reset": runner.test_reg_reset();
+      "both_reset": runner.test_both_reset();
+      "phases": runner.test_phases();
+      "random": runner.test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    drain_results();
+    runner.drain_results();
     if (pending.size() != 0)
       fail($sformatf("%0d results missing at the end", pending.size()));
     if (model_errors != 0)

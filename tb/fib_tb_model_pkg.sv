@@ -8,7 +8,7 @@ package fib_tb_model_pkg;
   localparam int TABLE_NEXT_HOP = 1;
   localparam int TABLE_MULTICAST = 2;
   localparam int TABLE_TRIE = 3;
-  localparam int ALTERNATIVES = 64;
+  localparam int ALTERNATIVES = 1024;
 
   // MAC table
   logic [63:0] mac_key [4][1024];
@@ -35,7 +35,12 @@ package fib_tb_model_pkg;
   logic [59:0] alternative_key [ALTERNATIVES];
   bit alternative_present [ALTERNATIVES];
   logic [33:0] alternative_word [ALTERNATIVES];
+  longint alternative_until [ALTERNATIVES];
   int alternative_count;
+
+  // a learn reaches lookups sent within this many cycles of its header's result, or never
+  localparam longint LEARN_WINDOW = 2000;
+  longint model_now;
 
   // keys whose place is not known until the table is read back
   logic [59:0] floating_key [ALTERNATIVES];
@@ -47,15 +52,15 @@ package fib_tb_model_pkg;
   int unsigned expect_station_moves;
   int unsigned expect_learn_dropped;
   int unsigned expect_ecc_uncorrectable;
-  int unsigned expect_trie_parity;
+
+  // walk printed for a failing result
+  bit lpm_trace;
 
   // errors found in the bench's own use of the model
   int model_errors;
-  string model_message;
 
   function automatic void model_error(input string text);
     model_errors++;
-    model_message = text;
     $display("BENCH FAIL model: %s", text);
   endfunction
 
@@ -84,7 +89,6 @@ package fib_tb_model_pkg;
     expect_station_moves = 0;
     expect_learn_dropped = 0;
     expect_ecc_uncorrectable = 0;
-    expect_trie_parity = 0;
   endfunction
 
   // invalidate sweep
@@ -143,10 +147,27 @@ package fib_tb_model_pkg;
   endfunction
 
   // alternatives
-  function automatic void alternative_add(input logic [59:0] key, input bit present, input logic [33:0] word);
+  function automatic void alternative_add(input logic [59:0] key, input bit present, input logic [33:0] word,
+                                          input longint expires);
+    int kept;
     for (int a = 0; a < alternative_count; a++)
-      if (alternative_key[a] == key && alternative_present[a] == present && (!present || alternative_word[a] == word))
+      if (alternative_key[a] == key && alternative_present[a] == present && (!present || alternative_word[a] == word)) begin
+        if (expires > alternative_until[a])
+          alternative_until[a] = expires;
         return;
+      end
+    if (alternative_count == ALTERNATIVES) begin
+      kept = 0;
+      for (int a = 0; a < alternative_count; a++)
+        if (alternative_until[a] >= model_now) begin
+          alternative_key[kept] = alternative_key[a];
+          alternative_present[kept] = alternative_present[a];
+          alternative_word[kept] = alternative_word[a];
+          alternative_until[kept] = alternative_until[a];
+          kept++;
+        end
+      alternative_count = kept;
+    end
     if (alternative_count == ALTERNATIVES) begin
       model_error("too many MAC states in flight");
       return;
@@ -154,12 +175,13 @@ package fib_tb_model_pkg;
     alternative_key[alternative_count] = key;
     alternative_present[alternative_count] = present;
     alternative_word[alternative_count] = word;
+    alternative_until[alternative_count] = expires;
     alternative_count++;
   endfunction
 
   // the current state of a key becomes an alternative before a change
   function automatic void alternative_keep(input logic [59:0] key);
-    alternative_add(key, mac_present(key), mac_stored(key));
+    alternative_add(key, mac_present(key), mac_stored(key), model_now + LEARN_WINDOW);
   endfunction
 
   function automatic void alternatives_clear();
@@ -171,6 +193,21 @@ package fib_tb_model_pkg;
       if (floating_key[f] == key)
         return f;
     return -1;
+  endfunction
+
+  // a lookup that meets a double-bit error in a matching entry has it invalidated
+  function automatic void model_drop_damaged(input logic [59:0] key);
+    int way;
+    logic [28:0] decoded;
+    way = mac_find(key);
+    if (way < 0)
+      return;
+    decoded = ecc_decode(mac_word[way][mac_index(way, key)]);
+    if (!decoded[28])
+      return;
+    alternative_keep(key);
+    mac_key[way][mac_index(way, key)] = '0;
+    expect_ecc_uncorrectable++;
   endfunction
 
   // lowest empty candidate way, or -1
@@ -347,6 +384,9 @@ package fib_tb_model_pkg;
         nibble = trie_nibble(ip, level);
         internal = node[NODE_INT_LSB +: 15];
         external = node[NODE_EXT_LSB +: 16];
+        if (lpm_trace)
+          $display("  walk level %0d lane %0d node %0d nibble %h internal %h external %h child %0d result %0d", level,
+                   level % 8, node_index, nibble, internal, external, node[NODE_CHILD_LSB +: 8], node[NODE_RESULT_LSB +: 10]);
         for (int j = 3; j >= 0; j--) begin
           position = internal_bit(j, nibble);
           if (internal[position]) begin

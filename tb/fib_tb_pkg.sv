@@ -5,6 +5,7 @@ package fib_tb_pkg;
 
   // MAC hash of one way
   function automatic logic [9:0] mac_index(input int way, input logic [59:0] key);
+    /*verilator no_inline_task*/
     logic [9:0] index;
     for (int i = 0; i < 10; i++)
       index[i] = ^(key & hash_row(way, i));
@@ -13,6 +14,7 @@ package fib_tb_pkg;
 
   // SEC-DED position of data bit d in the 33-bit code word
   function automatic int ecc_position(input int data_bit);
+    /*verilator no_inline_task*/
     int position;
     int count;
     count = -1;
@@ -26,6 +28,7 @@ package fib_tb_pkg;
   endfunction
 
   function automatic logic [5:0] ecc_checks(input logic [26:0] data);
+    /*verilator no_inline_task*/
     logic [5:0] checks;
     checks = '0;
     for (int d = 0; d < 27; d++)
@@ -36,6 +39,7 @@ package fib_tb_pkg;
   endfunction
 
   function automatic logic [33:0] ecc_encode(input logic [26:0] data);
+    /*verilator no_inline_task*/
     logic [5:0] checks;
     checks = ecc_checks(data);
     return {^{data, checks}, checks, data};
@@ -43,12 +47,12 @@ package fib_tb_pkg;
 
   // decode a stored word: corrected data, single-bit and double-bit flags
   function automatic logic [28:0] ecc_decode(input logic [33:0] stored);
+    /*verilator no_inline_task*/
     logic [26:0] data;
     logic [5:0] syndrome;
     logic overall;
     logic corrected;
     logic uncorrectable;
-    int position;
 
     data = stored[26:0];
     syndrome = ecc_checks(data) ^ stored[32:27];
@@ -77,6 +81,7 @@ package fib_tb_pkg;
   function automatic logic [63:0] trie_node(input logic [14:0] internal, input logic [15:0] external,
                                             input logic [7:0] child, input logic [9:0] result,
                                             input logic valid);
+    /*verilator no_inline_task*/
     logic [63:0] node;
     node = '0;
     node[14:0] = internal;
@@ -89,6 +94,7 @@ package fib_tb_pkg;
   endfunction
 
   function automatic int popcount16(input logic [15:0] value);
+    /*verilator no_inline_task*/
     int count;
     count = 0;
     for (int i = 0; i < 16; i++)
@@ -98,6 +104,7 @@ package fib_tb_pkg;
 
   // address nibble of trie level L (bits below bit 0 read as 0)
   function automatic logic [3:0] trie_nibble(input logic [63:0] ip, input int level);
+    /*verilator no_inline_task*/
     logic [67:0] extended;
     extended = {ip, 4'b0};
     return 4'((extended >> (54 - 4 * level)) & 68'hF);
@@ -108,6 +115,7 @@ package fib_tb_pkg;
                                             input logic [9:0] index1, input logic [9:0] index2,
                                             input logic [9:0] index3, input logic [59:0] seed,
                                             input logic [59:0] free_columns);
+    /*verilator no_inline_task*/
     logic [60:0] rows [40];
     int pivot_column [40];
     logic [9:0] targets [4];
@@ -169,6 +177,7 @@ package fib_tb_pkg;
                                                input logic [11:0] vlan, input logic [5:0] port,
                                                input logic [1:0] l3, input logic [63:0] ip,
                                                input logic [31:0] tag);
+    /*verilator no_inline_task*/
     logic [255:0] header;
     header = '0;
     header[HDR_DA_LSB +: 48] = da;
@@ -183,6 +192,7 @@ package fib_tb_pkg;
 
   // MAC key word of a valid entry
   function automatic logic [63:0] mac_key_word(input logic [59:0] key, input logic is_static);
+    /*verilator no_inline_task*/
     logic [63:0] word;
     word = '0;
     word[59:0] = key;
@@ -194,6 +204,7 @@ package fib_tb_pkg;
   function automatic logic [26:0] mac_data(input logic [5:0] port, input logic [7:0] group,
                                            input logic mcast, input logic router, input logic drop,
                                            input logic cpu, input logic [8:0] class_id);
+    /*verilator no_inline_task*/
     logic [26:0] data;
     data = '0;
     data[DATA_PORT_LSB +: 6] = port;
@@ -210,6 +221,7 @@ package fib_tb_pkg;
   function automatic logic [38:0] prefix_entry(input logic [9:0] next_hop, input logic next_hop_valid,
                                                input logic [3:0] length, input logic [7:0] node,
                                                input logic node_valid);
+    /*verilator no_inline_task*/
     logic [38:0] entry;
     entry = '0;
     entry[FL_NH_LSB +: 10] = next_hop;
@@ -222,11 +234,13 @@ package fib_tb_pkg;
 
   // bit of the internal bitmap for a prefix of j more bits
   function automatic int internal_bit(input int j, input logic [3:0] nibble);
+    /*verilator no_inline_task*/
     return (1 << j) - 1 + (int'(nibble) >> (4 - j));
   endfunction
 
   // printable fields of a result
   function automatic string result_text(input logic [191:0] result);
+    /*verilator no_inline_task*/
     return $sformatf("tag=%h da_hit=%b mcast=%b flood=%b sa_hit=%b move=%b learn_drop=%b l3_valid=%b lpm_hit=%b len=%0d ecc_c=%b ecc_u=%b drop=%b cpu=%b class=%0d rsv=%h port_map=%h next_hop=%h",
                      result[31:0], result[RES_DA_HIT], result[RES_MCAST], result[RES_FLOOD],
                      result[RES_SA_HIT], result[RES_MOVE], result[RES_LEARN_DROP],
@@ -237,10 +251,12 @@ package fib_tb_pkg;
 
   // key of the header's DA or SA
   function automatic logic [59:0] header_da_key(input logic [255:0] header);
+    /*verilator no_inline_task*/
     return {header[HDR_VLAN_LSB +: 12], header[HDR_DA_LSB +: 48]};
   endfunction
 
   function automatic logic [59:0] header_sa_key(input logic [255:0] header);
+    /*verilator no_inline_task*/
     return {header[HDR_VLAN_LSB +: 12], header[HDR_SA_LSB +: 48]};
   endfunction
 

@@ -35,30 +35,15 @@
   localparam int REG_BOUND = 16;
   localparam int CMD_BOUND = 64;
 
-  bit reg_monitor_on;
-  bit reg_transfer_open;
-  int reg_last_cycles;
-  logic [31:0] shadow [512];
-  bit shadow_valid [512];
-
-  // an acknowledge must belong to an open transfer
-  always @(posedge reg_clk) begin
-    if (reg_monitor_on && reg_rst_n === 1'b1) begin
-      if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
-        fail("reg_ack is unknown");
-      else if (reg_ack === 1'b1 && !reg_transfer_open)
-        fail("reg_ack high with no transfer open");
-    end
-  end
-
-  function automatic int bound_of(input logic [15:0] address);
+  static function automatic int bound_of(input logic [15:0] address);
+    /*verilator no_inline_task*/
     if (address == REG_TBL_CMD || address == REG_MAC_CMD || address == REG_TRIE_CMD)
       return CMD_BOUND;
     return REG_BOUND;
   endfunction
 
   // core registers after a core reset
-  function automatic void shadow_reset();
+  static function automatic void shadow_reset();
     for (int i = 0; i < 512; i++) begin
       shadow[i] = '0;
       shadow_valid[i] = 1'b1;
@@ -66,7 +51,7 @@
   endfunction
 
   // request phase only; the acknowledge is collected by reg_finish
-  task automatic reg_start(input bit write, input logic [15:0] address, input logic [31:0] data);
+  static task automatic reg_start(input bit write, input logic [15:0] address, input logic [31:0] data);
     @(negedge reg_clk);
     if (reg_ack !== 1'b0)
       fail($sformatf("reg_ack is %b before a request to %h", reg_ack, address));
@@ -78,7 +63,7 @@
   endtask
 
   // wait for the acknowledge within bound cycles, then close the handshake
-  task automatic reg_finish(input logic [15:0] address, input int bound, output logic [31:0] read_data);
+  static task automatic reg_finish(input logic [15:0] address, input int bound, output logic [31:0] read_data);
     int count;
     count = 0;
     read_data = '0;
@@ -111,13 +96,13 @@
     reg_transfer_open = 1'b0;
   endtask
 
-  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+  static task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);
     reg_start(write, address, data);
     reg_finish(address, bound_of(address), read_data);
   endtask
 
-  task automatic reg_write32(input logic [15:0] address, input logic [31:0] data);
+  static task automatic reg_write32(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] unused;
     reg_access(1'b1, address, data, unused);
     if (address < 512) begin
@@ -126,40 +111,48 @@
     end
   endtask
 
-  task automatic reg_read32(input logic [15:0] address, output logic [31:0] data);
+  static task automatic reg_read32(input logic [15:0] address, output logic [31:0] data);
     reg_access(1'b0, address, '0, data);
   endtask
 
   // write only when the register does not already hold the value
-  task automatic reg_write_data(input logic [15:0] address, input logic [31:0] data);
+  static task automatic reg_write_data(input logic [15:0] address, input logic [31:0] data);
     if (!shadow_valid[address] || shadow[address] != data)
       reg_write32(address, data);
   endtask
 
-  task automatic reg_check(input logic [15:0] address, input logic [31:0] expected, input string what);
+  static task automatic reg_check(input logic [15:0] address, input logic [31:0] expected, input string what);
     logic [31:0] value;
     reg_read32(address, value);
     if (value !== expected)
       fail($sformatf("register %h (%s) read %h, expected %h", address, what, value, expected));
   endtask
 
-  task automatic set_ctrl(input bit lookup, input bit learn, input bit age);
+  static task automatic set_ctrl(input bit lookup, input bit learn, input bit age);
     reg_write32(REG_CTRL, {29'd0, age, learn, lookup});
     ctrl_lookup = lookup;
     ctrl_learn = learn;
-    ctrl_age = age;
   endtask
 
   // MAC table
-  task automatic mac_write(input int way, input int index, input logic [63:0] key_word, input logic [26:0] data);
+  static task automatic mac_write(input int way, input int index, input logic [63:0] key_word, input logic [26:0] data);
+    mac_load(key_word, data);
+    mac_commit(way, index, key_word, data);
+  endtask
+
+  // data registers first, so that the command alone can be timed
+  static task automatic mac_load(input logic [63:0] key_word, input logic [26:0] data);
     reg_write_data(REG_MAC_DATA0, key_word[31:0]);
     reg_write_data(REG_MAC_DATA1, key_word[63:32]);
     reg_write_data(REG_MAC_DATA2, {5'd0, data});
+  endtask
+
+  static task automatic mac_commit(input int way, input int index, input logic [63:0] key_word, input logic [26:0] data);
     reg_write32(REG_MAC_CMD, {1'b1, 1'b0, 18'd0, 2'(way), 10'(index)});
     model_mac_write(way, index, key_word, ecc_encode(data));
   endtask
 
-  task automatic mac_write_raw(input int way, input int index, input logic [63:0] key_word, input logic [33:0] stored);
+  static task automatic mac_write_raw(input int way, input int index, input logic [63:0] key_word, input logic [33:0] stored);
     reg_write_data(REG_MAC_DATA0, key_word[31:0]);
     reg_write_data(REG_MAC_DATA1, key_word[63:32]);
     reg_write_data(REG_MAC_DATA2, stored[31:0]);
@@ -169,7 +162,7 @@
   endtask
 
   // flags: [0] corrected, [1] uncorrectable, [2] hit bit
-  task automatic mac_read(input int way, input int index, output logic [63:0] key_word, output logic [26:0] data,
+  static task automatic mac_read(input int way, input int index, output logic [63:0] key_word, output logic [26:0] data,
                           output logic [2:0] flags);
     logic [31:0] words [4];
     reg_write32(REG_MAC_CMD, {20'd0, 2'(way), 10'(index)});
@@ -184,7 +177,7 @@
   endtask
 
   // read an entry and compare it with the model
-  task automatic mac_check(input int way, input int index, input string what);
+  static task automatic mac_check(input int way, input int index, input string what);
     logic [63:0] key_word;
     logic [26:0] data;
     logic [2:0] flags;
@@ -199,14 +192,14 @@
   endtask
 
   // trie, prefix, next-hop and multicast tables
-  task automatic trie_write(input int lane, input int node, input logic [63:0] value);
+  static task automatic trie_write(input int lane, input int node, input logic [63:0] value);
     reg_write_data(REG_TRIE_DATA0, value[31:0]);
     reg_write_data(REG_TRIE_DATA1, value[63:32]);
     reg_write32(REG_TRIE_CMD, {1'b1, 20'd0, 3'(lane), 8'(node)});
     table_write(TABLE_TRIE, lane * 256 + node, value);
   endtask
 
-  task automatic trie_read(input int lane, input int node, output logic [63:0] value);
+  static task automatic trie_read(input int lane, input int node, output logic [63:0] value);
     logic [31:0] low;
     logic [31:0] high;
     reg_write32(REG_TRIE_CMD, {21'd0, 3'(lane), 8'(node)});
@@ -217,14 +210,14 @@
     value = {high, low};
   endtask
 
-  task automatic table_write_entry(input int table_id, input int index, input logic [63:0] value);
+  static task automatic table_write_entry(input int table_id, input int index, input logic [63:0] value);
     reg_write_data(REG_TBL_DATA0, value[31:0]);
     reg_write_data(REG_TBL_DATA1, table_id == TABLE_PREFIX ? {25'd0, value[38:32]} : value[63:32]);
     reg_write32(REG_TBL_CMD, {1'b1, 5'd0, 2'(table_id), 13'd0, 11'(index)});
     table_write(table_id, index, table_id == TABLE_PREFIX ? {25'd0, value[38:0]} : value);
   endtask
 
-  task automatic table_read_entry(input int table_id, input int index, output logic [63:0] value);
+  static task automatic table_read_entry(input int table_id, input int index, output logic [63:0] value);
     logic [31:0] low;
     logic [31:0] high;
     reg_write32(REG_TBL_CMD, {6'd0, 2'(table_id), 13'd0, 11'(index)});
@@ -235,7 +228,7 @@
     value = {high, low};
   endtask
 
-  task automatic table_check(input int table_id, input int index, input string what);
+  static task automatic table_check(input int table_id, input int index, input string what);
     logic [63:0] value;
     logic [63:0] expected;
     expected = table_read(table_id, index, 1'b0, what);
@@ -248,7 +241,7 @@
   endtask
 
   // invalidate sweep, polled to its end
-  task automatic run_sweep();
+  static task automatic run_sweep();
     logic [31:0] value;
     longint start;
     start = cycle;
@@ -262,7 +255,7 @@
   endtask
 
   // learning and maintenance idle: queue empty, nothing in flight
-  task automatic wait_maintenance_idle();
+  static task automatic wait_maintenance_idle();
     logic [31:0] value;
     longint start;
     drain_results();
@@ -278,6 +271,6 @@
     alternatives_clear();
   endtask
 
-  task automatic check_counter(input logic [15:0] address, input int unsigned expected, input string name);
+  static task automatic check_counter(input logic [15:0] address, input int unsigned expected, input string name);
     reg_check(address, expected, name);
   endtask

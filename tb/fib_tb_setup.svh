@@ -1,5 +1,41 @@
 // Start-up, table contents and traffic of the slice testbench
 
+  // header driver: the header is sampled at the next rising edge
+  static task automatic send_header(input logic [255:0] header, input int gap);
+    pending_t entry;
+    @(negedge clk);
+    hdr_data <= header;
+    hdr_valid <= 1'b1;
+    entry.header = header;
+    entry.sent = 64'(cycle + 1);
+    entry.lookup_enable = ctrl_lookup;
+    entry.learn_enable = ctrl_learn;
+    entry.drop_allowed = drop_allowed;
+    entry.serial = serial_count;
+    serial_count++;
+    if (rst_n === 1'b1 && cycle + 1 >= accept_from)
+      pending.push_back(entry);
+    @(negedge clk);
+    hdr_valid <= 1'b0;
+    hdr_data <= {8{random32()}};
+    repeat (gap - 2)
+      @(negedge clk);
+  endtask
+
+  static task automatic idle_cycles(input int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  static task automatic drain_results();
+    longint start;
+    start = cycle;
+    while (pending.size() > 0 && cycle - start < result_timeout + 20)
+      @(negedge clk);
+    idle_cycles(4);
+  endtask
+
+
   localparam logic [11:0] STATION_VLAN = 12'h00A;
   localparam logic [11:0] OTHER_VLAN = 12'h014;
   localparam int NEXT_HOPS = 32;
@@ -9,26 +45,25 @@
   localparam int STATION_MULTICAST = 1;
   localparam int STATION_ROUTER = 2;
 
-  int station_count;
-  logic [59:0] station_key [64];
-  logic [26:0] station_data [64];
-  bit station_static [64];
-  int station_kind [64];
+  static int station_count;
+  static logic [59:0] station_key [64];
+  static logic [26:0] station_data [64];
+  static bit station_static [64];
+  static int station_kind [64];
 
   // route chains through the trie
-  int route_count;
-  bit route_ipv6 [16];
-  logic [9:0] route_top [16];
-  int route_depth [16];
-  logic [3:0] route_nibble [16][14];
-  int lane_next [8];
-  int region_count;
-  bit region_ipv6 [32];
-  logic [9:0] region_top [32];
-  int region_route [32];
+  static int route_count;
+  static bit route_ipv6 [16];
+  static int route_depth [16];
+  static logic [3:0] route_nibble [16][14];
+  static int lane_next [8];
+  static int region_count;
+  static bit region_ipv6 [32];
+  static logic [9:0] region_top [32];
+  static int region_route [32];
 
   // both resets from power-up, then the register port is checked
-  task automatic bench_power_up();
+  static task automatic bench_power_up();
     monitor_on = 1'b0;
     reg_monitor_on = 1'b0;
     rst_n = 1'b0;
@@ -44,7 +79,7 @@
   endtask
 
   // bench state after the core leaves reset
-  task automatic after_core_reset();
+  static task automatic after_core_reset();
     pending.delete();
     latency_clear();
     model_counters_clear();
@@ -53,17 +88,16 @@
     floating_count = 0;
     ctrl_lookup = 1'b0;
     ctrl_learn = 1'b0;
-    ctrl_age = 1'b0;
     accept_from = cycle + 5;
     monitor_on = 1'b1;
   endtask
 
-  function automatic logic [59:0] random_key(input logic [11:0] vlan);
+  static function automatic logic [59:0] random_key(input logic [11:0] vlan);
     return {vlan, 16'(random32()), random32()};
   endfunction
 
   // a key none of whose candidates holds a station
-  function automatic logic [59:0] fresh_key(input logic [11:0] vlan);
+  static function automatic logic [59:0] fresh_key(input logic [11:0] vlan);
     logic [59:0] key;
     key = random_key(vlan);
     while (mac_present(key) || floating_find(key) >= 0)
@@ -72,7 +106,7 @@
   endfunction
 
   // write a station into a random free candidate way
-  task automatic add_station(input logic [59:0] key, input logic [26:0] data, input bit is_static, input int kind);
+  static task automatic add_station(input logic [59:0] key, input logic [26:0] data, input bit is_static, input int kind);
     int way;
     int index;
     way = random_below(4);
@@ -91,7 +125,7 @@
   endtask
 
   // unicast, multicast and router stations of one VLAN
-  task automatic build_stations(input int unicast, input int multicast, input int router);
+  static task automatic build_stations(input int unicast, input int multicast, input int router);
     logic [26:0] data;
     for (int i = 0; i < unicast; i++) begin
       data = mac_data(6'(random32()), 8'd0, 1'b0, 1'b0, i % 5 == 3, i % 4 == 1, 9'(random32()));
@@ -109,7 +143,7 @@
   endtask
 
   // stations again after a sweep
-  task automatic rewrite_stations();
+  static task automatic rewrite_stations();
     int way;
     for (int s = 0; s < station_count; s++) begin
       way = mac_empty_way(station_key[s]);
@@ -117,17 +151,22 @@
     end
   endtask
 
-  function automatic int station_of_kind(input int kind);
-    int pick;
-    pick = random_below(station_count);
+  static function automatic int station_of_kind(input int kind);
+    int candidates [64];
+    int count;
+    count = 0;
     for (int i = 0; i < station_count; i++)
-      if (station_kind[(pick + i) % station_count] == kind)
-        return (pick + i) % station_count;
-    return -1;
+      if (station_kind[i] == kind) begin
+        candidates[count] = i;
+        count++;
+      end
+    if (count == 0)
+      return -1;
+    return candidates[random_below(count)];
   endfunction
 
   // trie node with random internal prefixes; j = 3 left out at the last level
-  function automatic logic [63:0] random_node(input logic [15:0] external, input int child, input bit last_level);
+  static function automatic logic [63:0] random_node(input logic [15:0] external, input int child, input bit last_level);
     logic [14:0] internal;
     int base;
     internal = 15'(random32() & random32());
@@ -138,7 +177,7 @@
   endfunction
 
   // one chain of nodes along a random address path
-  task automatic build_route(input bit is_ipv6, input logic [9:0] top, input int depth, input bit broken);
+  static task automatic build_route(input bit is_ipv6, input logic [9:0] top, input int depth, input bit broken);
     int index [14];
     int levels;
     logic [15:0] external;
@@ -148,7 +187,6 @@
     route = route_count;
     route_count++;
     route_ipv6[route] = is_ipv6;
-    route_top[route] = top;
     route_depth[route] = depth;
     levels = is_ipv6 ? 14 : 6;
     for (int level = 0; level < depth; level++) begin
@@ -179,7 +217,7 @@
   endtask
 
   // first-level entry with no trie below it
-  task automatic build_region(input bit is_ipv6, input logic [9:0] top, input bit next_hop_valid);
+  static task automatic build_region(input bit is_ipv6, input logic [9:0] top, input bit next_hop_valid);
     table_write_entry(TABLE_PREFIX, {is_ipv6, top},
                       64'(prefix_entry(10'(random_below(NEXT_HOPS)), next_hop_valid, 4'(random_below(11)),
                                        8'(random32()), 1'b0)));
@@ -190,7 +228,7 @@
   endtask
 
   // next hops, IPv4 and IPv6 regions and their trie chains
-  task automatic build_routes(input int ipv4_routes, input int ipv6_routes);
+  static task automatic build_routes(input int ipv4_routes, input int ipv6_routes);
     for (int lane = 0; lane < 8; lane++)
       lane_next[lane] = 16 + random_below(64);
     for (int i = 0; i < NEXT_HOPS; i++)
@@ -205,7 +243,7 @@
   endtask
 
   // address in a region: along the route down to a random level, then random
-  function automatic logic [63:0] region_address(input int region);
+  static function automatic logic [63:0] region_address(input int region);
     logic [67:0] extended;
     int route;
     int follow;
@@ -220,7 +258,7 @@
     return extended[67:4];
   endfunction
 
-  function automatic int region_of(input bit is_ipv6);
+  static function automatic int region_of(input bit is_ipv6);
     int pick;
     pick = random_below(region_count);
     for (int i = 0; i < region_count; i++)
@@ -230,7 +268,7 @@
   endfunction
 
   // everything a mixed workload needs: sweep, stations, routes, the catch-all prefix entry
-  task automatic setup_tables();
+  static task automatic setup_tables();
     run_sweep();
     table_write_entry(TABLE_PREFIX, 0, '0);
     table_write_entry(TABLE_PREFIX, 1024, '0);
@@ -239,7 +277,7 @@
   endtask
 
   // mixed header: l3 choice 0 any, 1 IPv4, 2 IPv6, 3 none; new_sa_percent of SAs are unknown keys
-  function automatic logic [255:0] mixed_header(input int l3_choice, input int new_sa_percent);
+  static function automatic logic [255:0] mixed_header(input int l3_choice, input int new_sa_percent);
     int da_station;
     int sa_station;
     int choice;
@@ -285,9 +323,9 @@
   endfunction
 
   // headers back to back: IPv4 every three cycles, IPv6 every six
-  bit traffic_abort;
+  static bit traffic_abort;
 
-  task automatic send_mixed(input int count, input int l3_choice, input int new_sa_percent);
+  static task automatic send_mixed(input int count, input int l3_choice, input int new_sa_percent);
     logic [255:0] header;
     for (int i = 0; i < count && !traffic_abort; i++) begin
       header = mixed_header(l3_choice, new_sa_percent);

@@ -1,26 +1,28 @@
 // Aging run
 
-  // one sweep at AGE_PERIOD 0: 4,096 steps, one per frame
-  localparam longint SWEEP_CYCLES = 3 * 4096;
+  // one sweep: 4,096 steps, one every AGE_PERIOD + 1 frames
+  static int age_period;
+  static longint sweep_cycles;
 
   // stream of one header per frame; control sets the DA and the SA hits on the probe
-  logic [59:0] stream_da;
-  logic [59:0] rotation_key [32];
-  logic [5:0] rotation_port [32];
-  int rotation_count;
-  longint probe_sa_launch [2];
-  logic [59:0] probe_sa_key;
-  logic [5:0] probe_sa_port;
-  bit stream_stop;
+  static logic [59:0] stream_da;
+  static logic [59:0] rotation_key [32];
+  static logic [5:0] rotation_port [32];
+  static int rotation_count;
+  static longint probe_sa_from;
+  static longint probe_sa_to;
+  static logic [59:0] probe_sa_key;
+  static logic [5:0] probe_sa_port;
+  static bit stream_stop;
 
   // launch cycle of a header sampled at the given edge
-  function automatic longint launch_of(input longint sent);
+  static function automatic longint launch_of(input longint sent);
     if (latency_by_phase[sent % 3] < 0)
       return -1;
     return sent + latency_by_phase[sent % 3] - (latency_min() - 1);
   endfunction
 
-  task automatic aging_stream();
+  static task automatic aging_stream();
     logic [59:0] sa_key;
     logic [5:0] port;
     longint launch;
@@ -30,7 +32,7 @@
       sa_key = rotation_key[turn % rotation_count];
       port = rotation_port[turn % rotation_count];
       launch = launch_of(cycle + 2);
-      if (launch >= 0 && (launch == probe_sa_launch[0] || launch == probe_sa_launch[1])) begin
+      if (launch >= 0 && launch >= probe_sa_from && launch <= probe_sa_to) begin
         sa_key = probe_sa_key;
         port = probe_sa_port;
       end
@@ -39,13 +41,13 @@
     end
   endtask
 
-  task automatic wait_until(input longint target);
+  static task automatic wait_until(input longint target);
     while (cycle < target)
       @(negedge clk);
   endtask
 
   // launch cycle of the first logged lookup of the key that missed, after a given cycle
-  function automatic longint first_miss(input logic [59:0] key, input longint after);
+  static function automatic longint first_miss(input logic [59:0] key, input longint after);
     foreach (result_log[i])
       if (header_da_key(result_log[i].header) == key && !result_log[i].result[RES_DA_HIT]
           && launch_of(longint'(result_log[i].sent)) > after)
@@ -53,14 +55,63 @@
     return -1;
   endfunction
 
-  task automatic remove_from_model(input logic [59:0] key);
+  static task automatic remove_from_model(input logic [59:0] key);
     int way;
     way = mac_find(key);
     if (way >= 0)
       mac_key[way][mac_index(way, key)] = '0;
   endtask
 
-  task automatic test_aging();
+  // headers sent before the given cycle all checked
+  static task automatic wait_checked(input longint target);
+    wait_until(target);
+    while (pending.size() > 0 && longint'(pending[0].sent) < target)
+      @(negedge clk);
+  endtask
+
+  // rewrite the probe, let one age step clear its bit, then give it SA hits in every frame from the one
+  // after the next step as predicted; the probe must stay, and its removal two steps later shows how far
+  // the rewrite delayed the sweep, so which frame the first hit met
+  static task automatic probe_round(input logic [59:0] probe, input int way, input int index, input longint visit,
+                                    output longint removal_visit, output int slip);
+    longint trial;
+    longint due;
+    longint removal;
+    alternative_add(probe, 1'b0, '0, 64'h7FFF_FFFF_FFFF_FFFF);
+    mac_write(way, index, mac_key_word(probe, 1'b0), mac_data(6'd33, 0, 0, 0, 0, 0, 0));
+    wait_checked(cycle + 150);
+    alternatives_clear();
+    trial = visit;
+    while (trial < cycle + 60)
+      trial += sweep_cycles;
+    trial += sweep_cycles;
+    due = trial + 2 * sweep_cycles;
+    probe_sa_from = trial + 3;
+    probe_sa_to = trial + 30;
+    $display("probe rewritten: SA hits from launch cycle %0d, one frame after the age step due at %0d", probe_sa_from,
+             trial);
+    wait_until(due - 30);
+    alternative_add(probe, 1'b0, '0, 64'h7FFF_FFFF_FFFF_FFFF);
+    wait_checked(due + 600);
+    remove_from_model(probe);
+    alternatives_clear();
+    removal = first_miss(probe, probe_sa_to);
+    if (removal < 0) begin
+      fail("probe without SA hits not removed");
+      removal_visit = due;
+      slip = 0;
+      return;
+    end
+    removal_visit = removal - 6;
+    slip = int'((removal_visit - due) / 3);
+    $display("probe removed by the lookup launched at cycle %0d; the sweep ran %0d frames behind the prediction",
+             removal, slip);
+    $display("FIGURE age_hit_offset_frames %0d", 1 - slip);
+    if (slip > 1)
+      $display("note: the first SA hit came before the age step, so the step-and-hit case was not reached");
+  endtask
+
+  static task automatic test_aging();
     logic [59:0] probe;
     logic [59:0] idle_key [3];
     logic [59:0] key;
@@ -76,7 +127,7 @@
     int probe_index;
     int empty_slot;
     int moved;
-    int visits_to_trial;
+    int slip;
     int unsigned aged_expected;
 
     bench_power_up();
@@ -100,8 +151,8 @@
       rotation_key[s] = station_key[s];
       rotation_port[s] = station_data[s][DATA_PORT_LSB +: 6];
     end
-    probe_sa_launch[0] = -1;
-    probe_sa_launch[1] = -1;
+    probe_sa_from = -1;
+    probe_sa_to = -1;
     probe_sa_key = probe;
     probe_sa_port = 6'd33;
     stream_da = probe;
@@ -110,7 +161,10 @@
     log_results = 1'b1;
     result_log.delete();
 
-    reg_write32(REG_AGE_PERIOD, 32'd0);
+    if (!$value$plusargs("age_period=%d", age_period))
+      age_period = 0;
+    sweep_cycles = 3 * 4096 * (age_period + 1);
+    reg_write32(REG_AGE_PERIOD, 32'(age_period));
     set_ctrl(1'b1, 1'b0, 1'b0);
     fork
       aging_stream();
@@ -124,11 +178,11 @@
           idle_cycles(9);
         end
         stream_da = probe;
-        wait_until(start + SWEEP_CYCLES - 60);
-        alternative_add(probe, 1'b0, '0);
+        wait_until(start + sweep_cycles - 60);
+        alternative_add(probe, 1'b0, '0, 64'h7FFF_FFFF_FFFF_FFFF);
         for (int i = 0; i < 3; i++)
-          alternative_add(idle_key[i], 1'b0, '0);
-        wait_until(start + 2 * SWEEP_CYCLES + 90);
+          alternative_add(idle_key[i], 1'b0, '0, 64'h7FFF_FFFF_FFFF_FFFF);
+        wait_checked(start + 2 * sweep_cycles + 90);
         remove_from_model(probe);
         for (int i = 0; i < 3; i++)
           remove_from_model(idle_key[i]);
@@ -140,40 +194,17 @@
         end
         stream_da = probe;
         idle_cycles(200);
-        visit = first_miss(probe, start);
-        $display("probe removed by the lookup launched at cycle %0d, %0d cycles after aging was enabled", visit,
-                 visit - start);
-        if (visit < start + SWEEP_CYCLES - 60 || visit > start + 2 * SWEEP_CYCLES + 60)
+        removal = first_miss(probe, start);
+        $display("probe removed by the lookup launched at cycle %0d, %0d cycles after aging was enabled", removal,
+                 removal - start);
+        if (removal < start + sweep_cycles - 60 || removal > start + 2 * sweep_cycles + 60)
           fail($sformatf("idle probe removed %0d cycles after aging was enabled, expected one to two sweeps of %0d",
-                         visit - start, SWEEP_CYCLES));
-        visit -= 6;
+                         removal - start, sweep_cycles));
+        visit = removal - 6;
 
-        // the probe comes back, its hit bit set by the write
-        alternative_add(probe, 1'b0, '0);
-        mac_write(probe_way, probe_index, mac_key_word(probe, 1'b0), mac_data(6'd33, 0, 0, 0, 0, 0, 0));
-        idle_cycles(200);
-        alternatives_clear();
-        visits_to_trial = 1;
-        while (visit + visits_to_trial * SWEEP_CYCLES < cycle + 60)
-          visits_to_trial++;
-
-        // SA hits in the frame of the age step and in the frame after it keep the entry
-        probe_sa_launch[0] = visit + (visits_to_trial + 1) * SWEEP_CYCLES;
-        probe_sa_launch[1] = visit + (visits_to_trial + 2) * SWEEP_CYCLES + 3;
-        next_visit = visit + (visits_to_trial + 3) * SWEEP_CYCLES;
-        $display("SA hits on the probe at launch cycles %0d and %0d, next removal due at %0d", probe_sa_launch[0],
-                 probe_sa_launch[1], next_visit);
-        wait_until(next_visit - 30);
-        alternative_add(probe, 1'b0, '0);
-        wait_until(next_visit + 90);
-        remove_from_model(probe);
-        alternatives_clear();
+        // SA hits from the frame after the age step keep the entry
+        probe_round(probe, probe_way, probe_index, visit, visit, slip);
         aged_expected++;
-        idle_cycles(200);
-        removal = first_miss(probe, probe_sa_launch[1]);
-        $display("FIGURE age_slip_frames %0d", (removal - next_visit - 6) / 3);
-        if (removal < next_visit)
-          fail($sformatf("entry with SA hits at its age step removed early, at launch cycle %0d", removal));
 
         // an entry moved into the probe's slot just ahead of its age step survives one full period
         universe_choose();
@@ -191,25 +222,31 @@
           end
         set_ctrl(1'b1, 1'b1, 1'b1);
         key = universe_make_key(4'b0000);
-        next_visit += SWEEP_CYCLES;
+        next_visit = visit;
+        while (next_visit < cycle + 600)
+          next_visit += sweep_cycles;
         wait_until(next_visit - 240);
         probe_sa_key = key;
         probe_sa_port = 6'd44;
-        probe_sa_launch[0] = launch_of(cycle + 2) + 3;
+        probe_sa_from = launch_of(cycle + 2) + 3;
+        probe_sa_to = probe_sa_from;
         stream_da = mover;
         idle_cycles(300);
         rotation_key[rotation_count] = key;
         rotation_port[rotation_count] = 6'd44;
         rotation_count++;
-        wait_until(next_visit + 60);
+        wait_until(next_visit + 90);
         mac_read(probe_way, probe_index, key_word, data, flags);
         if (key_word[59:0] != mover || !key_word[KEY_VALID])
           fail("the chain did not move the entry into the free slot");
         else if (flags[2])
           fail("the moved entry's hit bit is still set after the age step: the move landed after it");
-        wait_until(next_visit + SWEEP_CYCLES - 30);
-        alternative_add(mover, 1'b0, '0);
-        wait_until(next_visit + SWEEP_CYCLES + 120);
+        wait_until(next_visit + sweep_cycles - 30);
+        alternative_add(mover, 1'b0, '0, 64'h7FFF_FFFF_FFFF_FFFF);
+        wait_checked(next_visit + sweep_cycles + 150);
+        remove_from_model(mover);
+        stream_da = probe;
+        idle_cycles(60);
         stream_stop = 1'b1;
       end
     join
@@ -219,14 +256,13 @@
     $display("moved entry removed at launch cycle %0d, its age step after the move at %0d", removal, next_visit);
     if (removal < 0)
       fail("moved entry without SA hits never removed");
-    else if (removal < next_visit + SWEEP_CYCLES - 30)
+    else if (removal < next_visit + sweep_cycles - 30)
       fail("moved entry removed before a full aging period");
     aged_expected++;
 
     // table after aging: stations, static entries and the key set stay
     set_ctrl(1'b1, 1'b0, 1'b0);
     wait_maintenance_idle();
-    remove_from_model(mover);
     universe_key[universe_count] = key;
     universe_tuple[universe_count] = 4'b0000;
     universe_slot[universe_count] = -1;

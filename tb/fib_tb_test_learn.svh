@@ -1,26 +1,28 @@
 // Learning, cuckoo moves and ECC runs
 
   // eight slots, two indices per way; every key of the set has all its candidates among them
-  logic [9:0] universe_index [4][2];
-  logic [59:0] universe_key [16];
-  logic [3:0] universe_tuple [16];
-  int universe_slot [16];
-  int universe_count;
+  static logic [9:0] universe_index [4][2];
+  static logic [59:0] universe_key [16];
+  static logic [3:0] universe_tuple [16];
+  static int universe_slot [16];
+  static int universe_count;
 
-  function automatic int slot_way(input int slot);
+  static function automatic int slot_way(input int slot);
+    /*verilator no_inline_task*/
     return slot / 2;
   endfunction
 
-  function automatic int slot_index(input int slot);
+  static function automatic int slot_index(input int slot);
     return universe_index[slot / 2][slot % 2];
   endfunction
 
-  function automatic int tuple_slot(input logic [3:0] tuple, input int way);
+  static function automatic int tuple_slot(input logic [3:0] tuple, input int way);
+    /*verilator no_inline_task*/
     return 2 * way + tuple[way];
   endfunction
 
   // eight free slots
-  function automatic void universe_choose();
+  static function automatic void universe_choose();
     for (int w = 0; w < 4; w++)
       for (int v = 0; v < 2; v++) begin
         universe_index[w][v] = 10'(random32());
@@ -31,7 +33,7 @@
   endfunction
 
   // a key with the given slot in every way
-  function automatic logic [59:0] universe_make_key(input logic [3:0] tuple);
+  static function automatic logic [59:0] universe_make_key(input logic [3:0] tuple);
     logic [60:0] solved;
     for (int tries = 0; tries < 16; tries++) begin
       solved = solve_key(4'hF, universe_index[0][tuple[0]], universe_index[1][tuple[1]], universe_index[2][tuple[2]],
@@ -44,7 +46,7 @@
   endfunction
 
   // shortest move chain from the new key's candidates to the empty slot, at most depth moves
-  function automatic int chain_depth(input logic [3:0] new_tuple, input int occupant [8], input logic [3:0] tuples [8],
+  static function automatic int chain_depth(input logic [3:0] new_tuple, input int occupant [8], input logic [3:0] tuples [8],
                                      input int empty_slot, input int depth);
     int best;
     int path [5];
@@ -56,7 +58,7 @@
     return best;
   endfunction
 
-  function automatic int chain_search(input int path [5], input int length, input int occupant [8],
+  static function automatic int chain_search(input int path [5], input int length, input int occupant [8],
                                       input logic [3:0] tuples [8], input int empty_slot, input int depth, input int best);
     int slot;
     int next;
@@ -87,7 +89,7 @@
 
   // seven keys in eight slots, the new key's candidates all full, shortest chain exactly depth moves;
   // with single_entry only one key has the empty slot among its candidates
-  task automatic universe_build(input int depth, input logic [3:0] new_tuple, input int empty_way,
+  static task automatic universe_build(input int depth, input logic [3:0] new_tuple, input int empty_way,
                                 input bit single_entry, output int empty_slot);
     int entries;
     logic [3:0] tuples [8];
@@ -98,6 +100,15 @@
     bit done;
 
     done = 1'b0;
+
+    // four moves: the only way to the empty slot q3 runs p1, q0, q1, q2; the other p slots hold copies of the new key's slots
+    if (depth == 4 && new_tuple == 4'b0000) begin
+      empty_slot = 7;
+      tuples = '{4'b0000, 4'b0000, 4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111, 4'b0000};
+      occupant = '{0, 4, 3, 5, 1, 6, 2, -1};
+      done = chain_depth(new_tuple, occupant, tuples, empty_slot, 4) == 4;
+    end
+
     for (tries = 0; tries < 4000 && !done; tries++) begin
       empty_slot = tuple_slot(~new_tuple, empty_way >= 0 ? empty_way : random_below(4));
       for (int s = 0; s < 8; s++)
@@ -136,7 +147,7 @@
   endtask
 
   // read the eight slots into the model; return each key's slot count
-  task automatic universe_read(output int moved);
+  static task automatic universe_read(output int moved);
     logic [63:0] key_word;
     logic [26:0] data;
     logic [2:0] flags;
@@ -157,7 +168,7 @@
   endtask
 
   // slots holding the key among its candidates
-  function automatic int copies_of(input logic [59:0] key);
+  static function automatic int copies_of(input logic [59:0] key);
     int count;
     for (int w = 0; w < 4; w++)
       if (mac_key[w][mac_index(w, key)][KEY_VALID] && mac_key[w][mac_index(w, key)][59:0] == key)
@@ -166,7 +177,7 @@
   endfunction
 
   // every key of the set held exactly once, with its own data
-  task automatic universe_check(input string what, input int skip);
+  static task automatic universe_check(input string what, input int skip);
     logic [28:0] decoded;
     int way;
     for (int k = 0; k < universe_count; k++) begin
@@ -183,23 +194,23 @@
     end
   endtask
 
-  function automatic logic [255:0] learn_header(input logic [59:0] key, input logic [5:0] port);
+  static function automatic logic [255:0] learn_header(input logic [59:0] key, input logic [5:0] port);
     return make_header(48'h0200_0000_0000 | 48'(random32()), key[47:0], key[59:48], port, L3_NONE, '0, random32());
   endfunction
 
-  function automatic logic [255:0] lookup_header(input logic [59:0] key, input int sa_station);
+  static function automatic logic [255:0] lookup_header(input logic [59:0] key, input int sa_station);
     return make_header(key[47:0], station_key[sa_station][47:0], key[59:48],
                        station_data[sa_station][DATA_PORT_LSB +: 6], L3_NONE, '0, random32());
   endfunction
 
-  task automatic read_counter(input logic [15:0] address, output int unsigned value);
+  static task automatic read_counter(input logic [15:0] address, output int unsigned value);
     logic [31:0] data;
     reg_read32(address, data);
     value = data;
   endtask
 
   // learn burst at full rate: returns headers accepted before the first drop
-  task automatic learn_burst(input int count, input bit one_group, output int absorbed);
+  static task automatic learn_burst(input int count, input bit one_group, output int absorbed);
     logic [59:0] key;
     logic [60:0] solved;
     int first_drop;
@@ -229,11 +240,10 @@
     drop_allowed = 1'b0;
   endtask
 
-  task automatic test_learning();
+  static task automatic test_learning();
     int s0;
     logic [59:0] key;
     logic [59:0] other;
-    logic [255:0] header;
     longint learn_cycle;
     longint visible;
     bit seen;
@@ -241,7 +251,6 @@
     int empty_slot;
     int unsigned moves_before;
     int unsigned failed_before;
-    int unsigned learned_before;
     int unsigned value;
     int copies;
     int absorbed;
@@ -250,7 +259,6 @@
     logic [31:0] peak_group;
     logic [31:0] lq_peak;
     int lost;
-    int reg_key;
     logic [59:0] register_key;
     int wb_max;
 
@@ -342,49 +350,54 @@
       check_counter(REG_INSERT_FAILED, 0, "INSERT_FAILED");
     end
 
-    // a register MAC write lands on the chain's end slot while the chain runs
-    universe_choose();
-    universe_build(4, 4'b0000, -1, 1'b0, empty_slot);
-    key = universe_make_key(4'b0000);
-    register_key = universe_make_key(4'(1 << slot_way(empty_slot)));
-    read_counter(REG_INSERT_FAILED, failed_before);
-    fork
-      send_header(learn_header(key, 6'd41), 3);
-      begin
-        idle_cycles(latency_min() > 40 ? int'(latency_min()) - 30 : 60);
-        mac_write(slot_way(empty_slot), slot_index(empty_slot), mac_key_word(register_key, 1'b0),
-                  mac_data(6'd50, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+    // a register MAC write lands on the chain's end slot before, during or after the chain
+    for (int delay = 0; delay < 6; delay++) begin
+      universe_choose();
+      universe_build(4, 4'b0000, -1, 1'b0, empty_slot);
+      key = universe_make_key(4'b0000);
+      register_key = universe_make_key(4'(1 << slot_way(empty_slot)));
+      read_counter(REG_INSERT_FAILED, failed_before);
+      mac_load(mac_key_word(register_key, 1'b0), mac_data(6'd50, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+      fork
+        send_header(learn_header(key, 6'd41), 3);
+        begin
+          idle_cycles(1 + 9 * delay);
+          mac_commit(slot_way(empty_slot), slot_index(empty_slot), mac_key_word(register_key, 1'b0),
+                     mac_data(6'd50, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+        end
+      join
+      wait_maintenance_idle();
+      universe_key[universe_count] = key;
+      universe_tuple[universe_count] = 4'b0000;
+      universe_slot[universe_count] = -1;
+      universe_count++;
+      universe_read(moved);
+      read_counter(REG_INSERT_FAILED, value);
+      if (mac_key[slot_way(empty_slot)][slot_index(empty_slot)][59:0] == register_key
+          && mac_key[slot_way(empty_slot)][slot_index(empty_slot)][KEY_VALID] && copies_of(key) == 1) begin
+        // the write came last: only the key that the chain put there may be lost
+        lost = 0;
+        for (int k = 0; k < universe_count; k++)
+          if (copies_of(universe_key[k]) != 1)
+            lost++;
+        $display("register write %0d cycles after the header: ran after the chain, %0d key overwritten",
+                 1 + 9 * delay, lost);
+        if (lost > 1 || value != failed_before)
+          fail($sformatf("register write after a chain: %0d keys lost, INSERT_FAILED +%0d", lost, value - failed_before));
+        expect_learned++;
+      end else begin
+        $display("register write %0d cycles after the header: ran before the chain, or the insert failed (INSERT_FAILED +%0d)",
+                 1 + 9 * delay, value - failed_before);
+        if (copies_of(register_key) != 1)
+          fail("register-written key lost under a cuckoo chain");
+        universe_check("register write before a chain", universe_count - 1);
+        if (copies_of(key) != 0)
+          fail("key inserted into a key set that the register write had filled");
+        else if (value != failed_before + 1)
+          fail("failed insert not counted in INSERT_FAILED");
       end
-    join
-    wait_maintenance_idle();
-    universe_key[universe_count] = key;
-    universe_tuple[universe_count] = 4'b0000;
-    universe_slot[universe_count] = -1;
-    universe_count++;
-    universe_read(moved);
-    read_counter(REG_INSERT_FAILED, value);
-    if (mac_key[slot_way(empty_slot)][slot_index(empty_slot)][59:0] == register_key
-        && mac_key[slot_way(empty_slot)][slot_index(empty_slot)][KEY_VALID] && copies_of(key) == 1) begin
-      // the write came last: only the key that the chain put there may be lost
-      lost = 0;
-      for (int k = 0; k < universe_count; k++)
-        if (copies_of(universe_key[k]) != 1)
-          lost++;
-      $display("register write during a chain: the write landed after the chain, %0d key overwritten", lost);
-      if (lost > 1 || value != failed_before)
-        fail($sformatf("register write after a chain: %0d keys lost, INSERT_FAILED +%0d", lost, value - failed_before));
-      expect_learned++;
-    end else begin
-      $display("register write during a chain: the write landed first");
-      if (copies_of(register_key) != 1)
-        fail("register-written key lost under a cuckoo chain");
-      universe_check("register write before a chain", universe_count - 1);
-      if (copies_of(key) != 0)
-        fail("key inserted into a key set that the register write had filled");
-      else if (value != failed_before + 1)
-        fail("failed insert not counted in INSERT_FAILED");
+      check_counters_learning();
     end
-    check_counters_learning();
 
     // a full key set: every path returns to a slot already on it, so the insert fails
     universe_choose();
@@ -450,7 +463,7 @@
   endtask
 
   // single-bit errors corrected, double-bit errors never copied (victim and station-move target)
-  task automatic test_ecc();
+  static task automatic test_ecc();
     int s0;
     logic [59:0] key;
     logic [59:0] victim;
@@ -466,6 +479,7 @@
     int unsigned value;
     int unsigned failed_before;
     int unsigned uncorrectable_before;
+    int unsigned uncorrectable_after;
 
     bench_power_up();
     run_sweep();
@@ -503,7 +517,8 @@
     for (int i = 0; i < 6; i++)
       send_header(lookup_header(station_key[6], s0), 3);
     check_counters_learning();
-    check_counter(REG_ECC_UNCORRECTABLE, 0, "ECC_UNCORRECTABLE after DA lookups");
+    if (expect_ecc_uncorrectable != 1)
+      fail("bench: DA lookups of a damaged entry did not reach the model");
 
     // station-move target with a double-bit error: invalidated, counted, learned again clean
     key = station_key[7];
@@ -513,7 +528,7 @@
     send_header(make_header(48'h0200_0000_0078, key[47:0], STATION_VLAN, station_data[7][5:0] ^ 6'h3, L3_NONE, '0,
                             random32()), 3);
     check_counters_learning();
-    check_counter(REG_ECC_UNCORRECTABLE, 1, "ECC_UNCORRECTABLE after a station-move target");
+    check_counter(REG_ECC_UNCORRECTABLE, 2, "ECC_UNCORRECTABLE after a station-move target");
     for (int w = 0; w < 4; w++)
       mac_check(w, mac_index(w, key), "station-move target after a double-bit error");
     if (copies_of(key) != 1)
@@ -533,8 +548,6 @@
     index = mac_index(way, victim);
     stored = mac_word[way][index] ^ 34'h0_0000_0300;
     mac_write_raw(way, index, mac_key[way][index], stored);
-    send_header(lookup_header(victim, s0), 3);
-    drain_results();
     read_counter(REG_INSERT_FAILED, failed_before);
     read_counter(REG_ECC_UNCORRECTABLE, uncorrectable_before);
     key = universe_make_key(4'b0000);
@@ -546,10 +559,11 @@
       if (key_word[KEY_VALID] && key_word[59:0] == victim && !flags[1])
         fail($sformatf("victim with a double-bit error copied clean into way %0d", w));
     end
-    read_counter(REG_ECC_UNCORRECTABLE, value);
+    read_counter(REG_ECC_UNCORRECTABLE, uncorrectable_after);
     mac_read(way, index, key_word, data, flags);
-    if (!(key_word[KEY_VALID] && key_word[59:0] == victim) && value != uncorrectable_before + 1)
-      fail($sformatf("victim with a double-bit error removed, ECC_UNCORRECTABLE rose by %0d", value - uncorrectable_before));
+    if (!(key_word[KEY_VALID] && key_word[59:0] == victim) && uncorrectable_after != uncorrectable_before + 1)
+      fail($sformatf("victim with a double-bit error removed, ECC_UNCORRECTABLE rose by %0d",
+                     uncorrectable_after - uncorrectable_before));
     read_counter(REG_INSERT_FAILED, value);
     if (copies_of(key) != 1 && value != failed_before + 1)
       fail("insert past a damaged victim neither placed the key nor counted a failure");
@@ -558,6 +572,7 @@
         fail($sformatf("key %0d lost by an insert past a damaged victim", k));
     if (copies_of(key) == 1)
       expect_learned++;
+    expect_ecc_uncorrectable += uncorrectable_after - uncorrectable_before;
     send_mixed(60, 3, 0);
     check_counters_learning();
   endtask

@@ -4,7 +4,7 @@
   localparam int REG_RESET_CYCLES = 4;
 
   // rst_n falls at a random point of a cycle
-  task automatic core_reset_assert();
+  static task automatic core_reset_assert();
     @(negedge clk);
     #(real'(random_below(400)) / 1000.0 * period_ns);
     rst_n = 1'b0;
@@ -14,7 +14,7 @@
   endtask
 
   // rst_n rises at a falling clk edge after the given number of cycles
-  task automatic core_reset_release(input int cycles);
+  static task automatic core_reset_release(input int cycles);
     @(posedge clk);
     repeat (cycles)
       @(posedge clk);
@@ -23,13 +23,13 @@
     after_core_reset();
   endtask
 
-  task automatic core_reset_pulse(input int cycles);
+  static task automatic core_reset_pulse(input int cycles);
     core_reset_assert();
     core_reset_release(cycles);
   endtask
 
   // first edge after release rejected, fifth accepted; the release negedge is the current time
-  task automatic check_header_acceptance();
+  static task automatic check_header_acceptance();
     logic [255:0] header;
     header = make_header(48'h1, 48'h2, STATION_VLAN, 6'd1, L3_NONE, '0, 32'hDEAD_0001);
     hdr_data <= header;
@@ -44,7 +44,7 @@
   endtask
 
   // core registers and counters back at their reset values
-  task automatic check_core_cleared();
+  static task automatic check_core_cleared();
     reg_check(REG_SCRATCH, 0, "SCRATCH after core reset");
     reg_check(REG_CTRL, 0, "CTRL after core reset");
     reg_check(REG_AGE_PERIOD, 0, "AGE_PERIOD after core reset");
@@ -56,7 +56,7 @@
   endtask
 
   // sweep, stations back, lookups checked
-  task automatic restart_after_core_reset();
+  static task automatic restart_after_core_reset();
     run_sweep();
     rewrite_stations();
     set_ctrl(1'b1, 1'b1, 1'b0);
@@ -64,9 +64,8 @@
     check_counters_learning();
   endtask
 
-  task automatic test_core_reset();
+  static task automatic test_core_reset();
     logic [31:0] data;
-    logic [31:0] value;
     int empty_slot;
     int moved;
     logic [59:0] key;
@@ -144,7 +143,7 @@
     send_mixed(200, 0, 0);
   endtask
 
-  task automatic setup_after_reset_for_idle();
+  static task automatic setup_after_reset_for_idle();
     run_sweep();
     rewrite_stations();
     set_ctrl(1'b1, 1'b1, 1'b0);
@@ -153,7 +152,7 @@
   endtask
 
   // reg_rst_n at its minimum length in cycle k of a transfer, then an access in the first reg_clk cycle
-  task automatic register_reset_cut(input int k, input int kind);
+  static task automatic register_reset_cut(input int k, input int kind);
     logic [31:0] data;
     logic [31:0] cut_value;
     logic [15:0] first_address;
@@ -196,7 +195,7 @@
     shadow_valid[REG_TBL_DATA1] = 1'b0;
   endtask
 
-  task automatic test_reg_reset();
+  static task automatic test_reg_reset();
     bench_power_up();
     setup_tables();
     set_ctrl(1'b1, 1'b0, 1'b0);
@@ -211,7 +210,7 @@
   endtask
 
   // both resets together from a busy state
-  task automatic test_both_reset();
+  static task automatic test_both_reset();
     logic [31:0] data;
     bench_power_up();
     setup_tables();

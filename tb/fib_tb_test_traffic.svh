@@ -1,7 +1,7 @@
 // Traffic runs: workload, phases, tables, random
 
   // cycles per result over logged results of one L3 type
-  function automatic real cycles_per_result(input logic [1:0] l3);
+  static function automatic real cycles_per_result(input logic [1:0] l3);
     longint first;
     longint last;
     int count;
@@ -20,14 +20,15 @@
     return real'(last - first) / real'(count - 1);
   endfunction
 
-  task automatic check_counters_learning();
+  static task automatic check_counters_learning();
     wait_maintenance_idle();
     check_counter(REG_LEARNED, expect_learned, "LEARNED");
     check_counter(REG_STATION_MOVES, expect_station_moves, "STATION_MOVES");
     check_counter(REG_LEARN_DROPPED, expect_learn_dropped, "LEARN_DROPPED");
+    check_counter(REG_ECC_UNCORRECTABLE, expect_ecc_uncorrectable, "ECC_UNCORRECTABLE");
   endtask
 
-  task automatic print_launch_to_result();
+  static task automatic print_launch_to_result();
     for (int p = 0; p < 3; p++)
       $display("latency from hdr_valid at arrival phase %0d: %0d cycles", p, latency_by_phase[p]);
     if (latency_by_phase[0] < 0 || latency_by_phase[1] < 0 || latency_by_phase[2] < 0)
@@ -38,7 +39,7 @@
   endtask
 
   // sustained load, then an idle window with aging for the power figures
-  task automatic test_workload();
+  static task automatic test_workload();
     real v4_rate;
     real v6_rate;
     real full_start;
@@ -97,7 +98,7 @@
   endtask
 
   // full rate at each arrival phase against the frame
-  task automatic test_phases();
+  static task automatic test_phases();
     bench_power_up();
     setup_tables();
     set_ctrl(1'b1, 1'b0, 1'b0);
@@ -119,22 +120,18 @@
   endtask
 
   // serial number of the next header; results up to it are checked once this returns
-  task automatic settle_table_write(input int unsigned serial);
+  static task automatic settle_table_write(input int unsigned serial);
     while (pending.size() > 0 && pending[0].serial < serial)
       @(negedge clk);
     table_write_settled();
   endtask
 
-  bit traffic_running;
-
-  task automatic background_traffic(input int count);
-    traffic_running = 1'b1;
+  static task automatic background_traffic(input int count);
     send_mixed(count, 0, 0);
-    traffic_running = 1'b0;
   endtask
 
   // register writes and reads of every table, many under full-rate traffic
-  task automatic test_tables();
+  static task automatic test_tables();
     logic [63:0] value;
     logic [63:0] node;
     logic [31:0] data;
@@ -261,7 +258,7 @@
   endtask
 
   // seeded mix of traffic, learning, station moves and register accesses
-  task automatic test_random();
+  static task automatic test_random();
     logic [59:0] learned [$];
     logic [255:0] header;
     logic [59:0] key;
@@ -272,6 +269,7 @@
     bench_power_up();
     setup_tables();
     set_ctrl(1'b1, 1'b1, 1'b0);
+    drop_allowed = 1'b1;
 
     for (int round = 0; round < 4; round++) begin
       count = 250 + random_below(150);
@@ -312,6 +310,8 @@
       while (learned.size() > 24)
         void'(learned.pop_front());
     end
+    drop_allowed = 1'b0;
+    $display("random run: %0d learn events dropped at a full queue", learn_drops_seen);
     check_counter(REG_INSERT_FAILED, 0, "INSERT_FAILED");
     for (int s = 0; s < station_count; s++)
       for (int w = 0; w < 4; w++)
