@@ -5,27 +5,34 @@ BANK_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/bank/config.mk WORK_HOME=$(BANK_WORK)
 BANK_RESULTS = $(BANK_WORK)/results/asap7/fib_bank/base
 
+# ORFS tracks files, not settings: newer floorplan settings restart the flow from the floorplan.
+BANK_FLOORPLAN_INPUTS = flow/bank/config.mk flow/bank/pins.tcl flow/bank/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
+
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-abstract bank-images
 
 bank-synth:
 	$(BANK_ORFS) synth
 
 bank-floorplan:
+	if [ -f $(BANK_RESULTS)/2_1_floorplan.odb ] && \
+	   [ -n "$$(find $(BANK_FLOORPLAN_INPUTS) -newer $(BANK_RESULTS)/2_1_floorplan.odb)" ]; then \
+	  $(BANK_ORFS) clean_floorplan clean_place clean_cts clean_route; \
+	fi
 	$(BANK_ORFS) floorplan
 
-bank-place:
+bank-place: bank-floorplan
 	$(BANK_ORFS) place
 
-bank-cts:
+bank-cts: bank-floorplan
 	$(BANK_ORFS) cts
 
-bank-grt:
+bank-grt: bank-floorplan
 	$(BANK_ORFS) grt
 
-bank-route:
+bank-route: bank-floorplan
 	$(BANK_ORFS) route
 
-bank-final:
+bank-final: bank-floorplan
 	$(BANK_ORFS) finish
 
 # one Liberty per corner, each in its own session
@@ -35,6 +42,13 @@ bank-abstract: bank-final
 	    FIB_VIEW_CORNER=$$corner FIB_VIEW_DIR=$(BANK_WORK)/views || exit 1; \
 	done
 
+# layout pictures of every stage that has a database
 bank-images:
-	$(BANK_ORFS) run RUN_SCRIPT=flow/scripts/images.tcl RUN_LOG_NAME_STEM=7_images \
-	  FIB_IMAGE_DIR=$(BANK_WORK)/images
+	mkdir -p $(BANK_WORK)/images
+	for stage in 2_floorplan 3_place 4_cts 5_route 6_final; do \
+	  test -f $(BANK_RESULTS)/$$stage.odb || continue; \
+	  FIB_IMAGE_ODB=$(BANK_RESULTS)/$$stage.odb FIB_IMAGE_DUMP=$(BANK_WORK)/images/$$stage.txt \
+	    openroad -exit -no_splash -no_init flow/scripts/layout_dump.tcl > /dev/null || exit 1; \
+	  klayout -zz -r flow/scripts/layout_image.py -rd dump=$(BANK_WORK)/images/$$stage.txt \
+	    -rd out=$(BANK_WORK)/images/$$stage.png || exit 1; \
+	done

@@ -17,8 +17,9 @@ export ABC_AREA = 0
 export FIB_CLOCKGATE_MIN_FLOPS = 8
 
 # The platform sets DONT_USE_CELLS after this file, so the list is an override.
-# DFFHQx4 has no scan twin; scan flops and clock gates come only from the scan and clock-gate steps.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin, and scan flops come only from the swap. Clock gates
+# stay free so that repair can size them: an ICGx1 at the root costs 60 ps.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 # corners: slow and fast for repair, macros' typical views in both
 export CORNERS = slow fast

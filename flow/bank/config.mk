@@ -20,9 +20,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 
 # Outline: the macro row sets the width, the logic under it the height (see the bank floorplan record).
-export DIE_AREA = 0 0 180.0 90.0
-export CORE_AREA = 1.08 1.08 178.92 88.92
-export FIB_MACRO_CHANNEL = 7.344
+export DIE_AREA = 0 0 199.2 82.08
+export CORE_AREA = 1.08 1.08 198.12 81.0
+export FIB_MACRO_CHANNEL = 10.8
+export FIB_TRIE_CHANNEL = 12.96
 export FIB_MACRO_BACK_GAP = 1.08
 export MACRO_PLACEMENT_TCL = flow/bank/macro_place.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -31,5 +32,6 @@ export IO_CONSTRAINTS = flow/bank/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
 
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.40
 export FIB_PIN_SPAN = 48.0
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks

@@ -10,6 +10,7 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 set channel $::env(FIB_MACRO_CHANNEL)
+set trie_channel $::env(FIB_TRIE_CHANNEL)
 set back_gap $::env(FIB_MACRO_BACK_GAP)
 
 # Macro x positions sit on the placement site, y positions on the M4 track
@@ -47,6 +48,7 @@ set row {
 
 set x $core_x0
 set back_gaps {}
+set pin_channels {}
 foreach entry $row {
   lassign $entry master_name pattern orient
   set inst [find_macro $block $master_name $pattern]
@@ -67,7 +69,9 @@ foreach entry $row {
   # A mirrored macro's pins face east into the channel; an upright one's face west.
   set x [expr {$x + $width}]
   if {$orient eq "MY"} {
-    set x [expr {$x + $channel}]
+    set width_here [expr {[string match *trie* $pattern] ? $trie_channel : $channel}]
+    lappend pin_channels [list $x $y [expr {$x + $width_here}] [expr {$y + $height}]]
+    set x [expr {$x + $width_here}]
   } else {
     lappend back_gaps [list $x $y [expr {$x + $back_gap}] [expr {$y + $height}]]
     set x [expr {$x + $back_gap}]
@@ -81,6 +85,15 @@ foreach box [lrange $back_gaps 0 end-1] {
   lassign $box x0 y0 x1 y1
   odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
+# The placer would fill the pin channels with logic, which then blocks the
+# vertical tracks that every macro pin needs; only repair buffers go there.
+foreach box $pin_channels {
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
 }
 
 # Partition macros keep their M4 supply stripes horizontal under the M5 straps.

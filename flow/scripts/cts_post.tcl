@@ -82,3 +82,10 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# worst paths after repair
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/4_cts_hold.rpt
+report_clock_skew > $::env(REPORTS_DIR)/4_cts_skew.rpt

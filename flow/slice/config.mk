@@ -61,6 +61,10 @@ export FIB_SCAN_EXCLUDE = *u_*reset*
 # placement: the top's logic is sparse in a die set by its partitions
 export PLACE_DENSITY = 0.55
 
+# clock: partitions on a trunk of their own, the top's tree delayed to their register arrival
+export PRE_CTS_TCL = flow/slice/cts_pre.tcl
+export POST_CTS_TCL = flow/slice/cts_post.tcl
+
 # The top routes M6 and M7 over the partitions; M8 and M9 are the power mesh.
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/slice/fastroute.tcl

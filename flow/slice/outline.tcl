@@ -5,6 +5,7 @@
 
 # placement grid
 set ::site_width 0.054
+set ::row_height 0.27
 set ::m4_pitch 0.048
 
 # margins and channels (um)
@@ -39,7 +40,7 @@ proc snap { value step } {
 # orientation. Partitions stand exactly a channel apart; SRAM rows sit on the M4 pitch so that
 # their M4 pins stay on track.
 proc slice_plan { bank_lef engine_lef prefix_lef ram_lef } {
-  global site_width m4_pitch core_margin prefix_channel centre_channel crossbar_strip
+  global site_width row_height m4_pitch core_margin prefix_channel centre_channel crossbar_strip
   global table_channel table_row_gap result_strip
 
   lassign [lef_size $bank_lef fib_bank] bank_width bank_height
@@ -61,7 +62,7 @@ proc slice_plan { bank_lef engine_lef prefix_lef ram_lef } {
   set band_bottom [expr { $south_bank_y + $bank_height }]
   set band_top [format %.3f [expr { $band_bottom + $band_height }]]
   set north_bank_y $band_top
-  set core_top [format %.3f [expr { $north_bank_y + $bank_height }]]
+  set core_top [snap [expr { $north_bank_y + $bank_height }] $row_height]
   set die_height [format %.3f [expr { $core_top + $core_margin }]]
 
   dict set plan die [list 0 0 $die_width $die_height]

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed by reading, before any RTL, in three passes across the
+whole design: ordinary operation; limits, errors and mode changes; budgets.
+Each row gives a failing case found on the plan, its severity, the change made,
+and the test or run that covers it. A row is closed only when that test or run
+has passed; the last column says where it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 20 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - A write waits in the write buffer, a lookup reads the entry, and the write drains in the cycle after the read's SRAM edge: the bypass finds nothing at the compare stage and the lookup sees the old word, or an insert overwrites the new key.
+     - high
+     - The buffer match is taken at the SRAM edge and the matched entry is carried down with the read.
+     - bank bench (``tb/bank/fib_bank_tb.sv``), drain one and two cycles after the read for ``READ_DA``, ``READ_ENTRY`` and ``READ_SA``
+     - passes
+   * - DR-2
+     - An age op reads a clear hit bit, SA hits set it in the next frames, and a separate invalidate three frames later still deletes the active station.
+     - high
+     - The age op is one bank operation: test, clear and invalidate at the compare stage; an ``READ_SA`` of the same index in the bank keeps the entry.
+     - bank bench DR-2 patterns; top bench ``+test=aging`` (both age periods)
+     - bank bench passes; ``aging`` at ``AGE_PERIOD`` 0 fails (see the pending list)
+   * - DR-3
+     - A register trie write in the MAC maintenance slot collides with lane reads at full rate and is never acknowledged.
+     - high
+     - Trie accesses use each lane's own free residue, from an ordered queue.
+     - engine bench (trie writes and read-back under mixed traffic); top bench ``+test=tables``
+     - passes
+   * - DR-4
+     - A moved entry keeps a stale clear hit bit at its new place and is aged out while active.
+     - medium
+     - Every insert and move write sets the target's hit bit.
+     - bank bench DR-4 case; top bench ``+test=aging``
+     - bank bench passes
+   * - DR-5
+     - With headers two cycles ahead of each frame boundary, one more tag is in flight than the tag FIFO holds, and every later result carries the wrong tag.
+     - high
+     - The tag is pushed at launch and the FIFO is sized for the longest launch-to-result time plus one; latency is fixed from launch.
+     - top bench ``+test=phases`` (all three arrival phases, every tag checked)
+     - tags pass; the run fails on an IPv6 prefix mismatch (see the pending list)
+   * - DR-6
+     - Power-up with ``rst_n`` low and an idle detect that reads idle: the root gate stays closed and the reset never reaches the flops.
+     - high
+     - Each root gate's enable includes the unit's pipelined reset.
+     - sign-off gate simulation from random and all-ones starts; top bench ``+test=core_reset`` (reset while idle)
+     - ``core_reset`` passes; gate simulation not yet run
+   * - DR-7
+     - Three frames with one new SA give three learn events; the second insert reads before the first chain writes, and the key lands in two ways.
+     - high
+     - One maintenance operation in flight; the next one's reads after the previous one's last write; the move path skips visited entries.
+     - maintenance bench (repeated events, path that revisits its start, register write during a four-deep chain); top bench ``+test=learning``
+     - passes
+   * - DR-8
+     - ``reg_rst_n`` alone during a write lets the old acknowledge complete the next read; ``rst_n`` alone tears the read data under an acknowledge.
+     - high
+     - A busy level from the core, capture at synchronization, no new transfer until busy is low, and the core's handshake registers cleared only while the request is low.
+     - top bench ``+test=reg_reset``, ``+test=core_reset``, ``+test=both_reset``
+     - passes
+   * - DR-9
+     - A victim with a double-bit error is moved with fresh check bits and then hits with a wrong port.
+     - high
+     - An entry read with an uncorrectable error is invalidated, counted and flagged, never copied.
+     - maintenance bench (double-bit victim); top bench ``+test=ecc``
+     - passes
+   * - DR-10
+     - Ten 42 um pin edges cannot all face the logic from two outer edges of a 53% bank.
+     - high
+     - One row of unrotated macros along the outer edge, paired across shared pin channels.
+     - bank floorplan and placement (``runs/fib_bank``); ``make check-floorplan``
+     - passes
+   * - DR-11
+     - A macro turned 90 degrees has vertical M4 supply stripes that M5 cannot cross within M1 to M5.
+     - high
+     - Only R0, MY, MX and R180 inside partitions; the macro script rejects other orientations.
+     - ``flow/bank/macro_place.tcl``; ``make check-floorplan``; sign-off macros and grid at the bank
+     - floorplan check passes
+   * - DR-12
+     - The engine's east edge cannot carry 1,660 bank-port pins.
+     - high
+     - Bank 0 and 1 ports on the engine's north edge, bank 2 and 3 on its south edge.
+     - engine pin placement (``flow/engine/pins.tcl``), global route of the engine
+     - see ``runs/fib_engine``
+   * - DR-13
+     - The prefix table is longer than the band's west part.
+     - medium
+     - The prefix table stands upright on the die's west edge and the banks move east by its width.
+     - top floorplan (``runs/fib_slice``); ``make check-channels``
+     - see ``runs/fib_slice``
+   * - N-1
+     - The response lacked the credit return and the age outcome.
+     - medium
+     - ``rsp_write_retired`` and ``rsp_mac_aged`` added.
+     - bank bench (retired count equals writes); maintenance bench (credits exhausted)
+     - passes
+   * - N-2
+     - SRAMs power up random and a core reset can cut a move chain.
+     - medium
+     - A register-started invalidate sweep; the specification states what a cut chain leaves.
+     - top bench ``+test=core_reset`` (reset in mid-learning, then the sweep)
+     - passes
+   * - N-3
+     - The header and result registers sat at different clock-gate depths.
+     - medium
+     - Both behind exactly one gate.
+     - sign-off clocks check at the top
+     - not yet run
+   * - N-4
+     - The write buffer seldom holds more than two writes, so the learn queue sets the burst absorbed.
+     - low
+     - The specification states the measured peak occupancy and burst.
+     - top bench ``+test=learning`` (``FIGURE wb_peak``, ``FIGURE burst_absorbed``)
+     - measured: peak 3 of 16, burst of 40 events absorbed
+   * - N-5
+     - The top's 13,000-cell estimate is tight.
+     - low
+     - Counted at the first synthesis.
+     - top synthesis
+     - 8,544 cells with the partitions as black boxes

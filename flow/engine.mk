@@ -1,0 +1,54 @@
+# fib_engine flow, from the project root; every stage keeps its database in build/flow/fib_engine
+
+ENGINE_WORK = build/flow/fib_engine
+ENGINE_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/engine/config.mk WORK_HOME=$(ENGINE_WORK)
+ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/fib_engine/base
+
+# ORFS tracks files, not settings: newer floorplan settings restart the flow from the floorplan.
+ENGINE_FLOORPLAN_INPUTS = flow/engine/config.mk flow/engine/pins.tcl flow/engine/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
+
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-abstract engine-images
+
+engine-synth:
+	$(ENGINE_ORFS) synth
+
+engine-floorplan:
+	if [ -f $(ENGINE_RESULTS)/2_1_floorplan.odb ] && \
+	   [ -n "$$(find $(ENGINE_FLOORPLAN_INPUTS) -newer $(ENGINE_RESULTS)/2_1_floorplan.odb)" ]; then \
+	  $(ENGINE_ORFS) clean_floorplan clean_place clean_cts clean_route; \
+	fi
+	$(ENGINE_ORFS) floorplan
+
+engine-place: engine-floorplan
+	$(ENGINE_ORFS) place
+
+engine-cts: engine-floorplan
+	$(ENGINE_ORFS) cts
+
+engine-grt: engine-floorplan
+	$(ENGINE_ORFS) grt
+
+engine-route: engine-floorplan
+	$(ENGINE_ORFS) route
+
+engine-final: engine-floorplan
+	$(ENGINE_ORFS) finish
+
+# one Liberty per corner, each in its own session
+engine-abstract: engine-final
+	for corner in slow typical fast; do \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
+	    FIB_VIEW_CORNER=$$corner FIB_VIEW_DIR=$(ENGINE_WORK)/views || exit 1; \
+	done
+
+# layout pictures of every stage that has a database
+engine-images:
+	mkdir -p $(ENGINE_WORK)/images
+	for stage in 2_floorplan 3_place 4_cts 5_route 6_final; do \
+	  test -f $(ENGINE_RESULTS)/$$stage.odb || continue; \
+	  FIB_IMAGE_ODB=$(ENGINE_RESULTS)/$$stage.odb FIB_IMAGE_DUMP=$(ENGINE_WORK)/images/$$stage.txt \
+	    openroad -exit -no_splash -no_init flow/scripts/layout_dump.tcl > /dev/null || exit 1; \
+	  klayout -zz -r flow/scripts/layout_image.py -rd dump=$(ENGINE_WORK)/images/$$stage.txt \
+	    -rd out=$(ENGINE_WORK)/images/$$stage.png || exit 1; \
+	done

@@ -1,0 +1,53 @@
+# Bump array over the slice and its feed points on the M9 straps, as signoff's power sources.
+# Each rail has a bump every 50 um in x and y; the VSS array is offset from VDD by half a pitch
+# both ways. A bump's 16 um pad feeds every M9 strap of its net that runs under the pad.
+#   openroad -exit -no_init flow/slice/bumps.tcl   (with SLICE_ODB set to a database with the grid)
+
+set bump_pitch 50.0
+set pad_size 16.0
+set bump_offsets [dict create VDD 25.0 VSS 50.0]
+
+read_db $::env(SLICE_ODB)
+set block [ord::get_db_block]
+set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+set die [$block getDieArea]
+set die_width [expr { [$die xMax] / $dbu }]
+set die_height [expr { [$die yMax] / $dbu }]
+set half_pad [expr { $pad_size / 2.0 }]
+
+dict for {net_name offset} $bump_offsets {
+  set net [$block findNet $net_name]
+
+  # M9 strap centres of this net
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] != "M9" } {
+        continue
+      }
+      lappend straps [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+        [expr { [$box yMin] / $dbu }] [expr { [$box yMax] / $dbu }]]
+    }
+  }
+
+  set points {}
+  set bumps 0
+  for { set x $offset } { $x + $half_pad <= $die_width } { set x [expr { $x + $bump_pitch }] } {
+    for { set y $offset } { $y + $half_pad <= $die_height } { set y [expr { $y + $bump_pitch }] } {
+      set fed 0
+      foreach strap $straps {
+        lassign $strap strap_x strap_y0 strap_y1
+        if { abs($strap_x - $x) <= $half_pad && $y >= $strap_y0 && $y <= $strap_y1 } {
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
+          incr fed
+        }
+      }
+      if { !$fed } {
+        error "$net_name bump at $x $y has no M9 strap under its pad"
+      }
+      incr bumps
+    }
+  }
+  puts "# $net_name: $bumps bumps, [llength $points] feed points"
+  puts "sources.$net_name = \[[join $points {, }]\]"
+}

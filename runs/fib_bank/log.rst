@@ -1,0 +1,133 @@
+fib_bank implementation log
+===========================
+
+Running notes of the bank's physical implementation, newest last. Each entry
+gives the stage reached, the figures read from the tool's own reports and what
+was decided. Databases, logs and reports stay in ``build/flow/fib_bank``.
+
+Floorplan developed on a port-level stand-in
+--------------------------------------------
+
+Before the RTL landed, the floorplan, pin placement and power grid were built
+on a stand-in with the real ports and the ten macros under their RTL instance
+names (``u_key0`` to ``u_key3``, ``u_data0`` to ``u_data3``, ``u_trie0``,
+``u_trie1``). The macro script finds each macro by master name and instance
+pattern and reached the floorplan with all ten in one row.
+
+Two grid problems were found and fixed on the stand-in:
+
+* ``[ERROR PDN-0114] Width (0.0960 um) specified for layer M4 in not a valid
+  width``: M4 straps must be 0.12 um wide.
+* With M4 core straps the rails under them lost their stacked vias to M5
+  (``[WARNING PDN-0178] Remaining channel (1.0800, 3.2310) - (178.9020,
+  4.5990) on M2``, then ``[ERROR PDN-0179] Unable to repair all channels``; with
+  the straps moved over same-net rails, ``[ERROR PSM-0069] Check connectivity
+  failed on VDD``). The core grid is now M1/M2 rails and M5 straps at 5.4 um
+  joined by stacked vias; M4 in the grid is the macros' own supply stripes,
+  which every M5 strap crosses. ``check_power_grid`` is clean on VDD and VSS.
+
+First synthesis of the RTL
+--------------------------
+
+``make bank-synth``, Yosys with clock gating ahead of flop mapping (minimum 8
+flops a gate), no adder map, ABC speed script, LVT first, RVT and SLVT allowed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells
+     - 17,197
+   * - Flops
+     - 3,600 (DFFHQNx1)
+   * - Clock gates
+     - 31 (30 from enables, one root gate)
+   * - SLVT cells
+     - 4,046 (23.5%)
+   * - Standard-cell area
+     - 2,306 um2 (2,619 um2 after the scan swap)
+   * - Macro area
+     - 5,714 um2 (ten macros)
+
+Outline
+-------
+
+The width is set by the macro row: six 16.72 um and four 8.93 um macros
+(136.04 um), five pin channels of 7.344 um and four 1.08 um gaps between
+macros standing back to back give 177.3 um, so the core is 177.8 um wide and
+the die 180 um. The channel width comes from the hold buffers: a key and a data
+macro share a channel with 118 inputs, and five BUFx2 an input at 60% density
+take about 86 um2 of its 7.3 x 42 um.
+
+The height follows from the utilization target: (5,714 + 2,619) um2 / 0.53 =
+15,720 um2 of core, so 15,720 / 177.8 = 88.4 um; the core is 87.8 um high
+and the die 90 um. Utilization after the scan swap is 53.3%.
+
+Placement
+---------
+
+First placement at ``PLACE_DENSITY`` 0.62 packed the logic into the middle and
+east of the south region and left the west key groups 100 um from their
+registers. A global route of that placement (``global_route
+-allow_congestion``) overflowed on M2 and M3:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              178590         80951           45.33%            10 /  1 / 8504
+   M3              355074        155036           43.66%             2 / 17 / 2799
+   M4              275778         67461           24.46%             4 /  1 / 1132
+   M5              259035         32839           12.68%             0 /  8 / 238
+
+The logic's own density is only about 0.3 over the south region, so the
+target density was lowered to 0.40 and the logic then filled the south region
+under all four groups. The global route still overflowed (10,074 in all,
+6,543 on M2), and the congestion report placed nearly all of it in the macro
+row between x = 20 and 120 um, that is in the pin channels:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+       srcs: net:key_rdata\[251\]
+       comment: capacity:0 usage:1 overflow:1
+       bbox = (28.5000, 75.8100) - (29.0700, 76.3800) on Layer -
+
+Diagnosis: every signal of a key/data pair leaves its pins on M4 and must run
+down its channel on M3 or M5, because the macros block M1 to M4 and nothing
+horizontal is left over them. A key/data channel carries 217 signals (139 of
+the key macro, 78 of the data macro) and the trie channel 276. A 7.3 um
+channel has about 340 vertical tracks on M3 and M5 less the straps, and the
+placer had also filled the channels with flops.
+
+Fix: channels of 10.8 um (key/data) and 12.96 um (trie), sized for about 70%
+use of their vertical tracks, and soft placement blockages over them so that
+only repair buffers (the hold buffers on the macro inputs) go there. The row
+is now 196.8 um and the outline 199.2 x 82.08 um; the height follows from the
+same 53% target: 15,720 um2 / 197.0 um = 79.8 um of core. The macro script's
+own check stopped the first run on the old outline:
+``macro row needs 196.756 um from the core's west edge, the core is 177.822 um wide``.
+
+Clock tree
+----------
+
+SRAM clock pins are taken off the clock net before the tree is built and hung
+on the nearest register leaf after it (``cts_pre.tcl``, ``cts_post.tcl``);
+the SDC is then read again with the tree built, so that port budgets count from
+the mean register arrival, and setup and hold are repaired at both corners.
+
+First tree: ``worst slack max -41.24``, ``worst slack min -0.08``. The worst
+paths ran from ``scan_en`` into the clock gates' SE pins: the input delay is
+counted from the mean register arrival (431 ps) while the root gate's clock
+pin sees the clock at 100 ps. Scan enable is static in functional mode and has
+the 10 ns shift period otherwise, so the flow SDC now times no setup from it
+(sign-off holds it at 0 by case analysis in mode func). The clock gates were
+also freed from the don't-use list so that repair can size them.
+
+Second tree (this RTL, 16,122 cells after synthesis): setup +20.6 ps and hold
+-0.3 ps at the slow and fast corners after repair, with 888 hold buffers. The
+mean register latency is 490 ps: the tree passes two gate levels (the root
+gate and Yosys's enable gates) and the builder delays the ungated branch
+(the S2 input registers) by a chain of 20 buffers to match the gated branches.
+The port registers are therefore balanced, but the top must match 490 ps at
+its crossbar stages.

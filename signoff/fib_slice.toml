@@ -1,0 +1,90 @@
+# fib_slice top: files and settings that follow the implementation
+include = "signoff/fib_slice.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/fib_slice/results/asap7/fib_slice/base/1_2_yosys.v"
+odb = "build/flow/fib_slice/results/asap7/fib_slice/base/6_final.odb"
+gds = "build/flow/fib_slice/results/asap7/fib_slice/base/6_final.gds"
+
+# hardened partitions, from their own runs
+[[macro]]
+name = "fib_bank"
+lef = "build/flow/fib_bank/views/fib_bank.lef"
+gds = "build/flow/fib_bank/results/asap7/fib_bank/base/6_final.gds"
+lib = { slow = "build/flow/fib_bank/views/fib_bank_slow.lib", typical = "build/flow/fib_bank/views/fib_bank_typical.lib", fast = "build/flow/fib_bank/views/fib_bank_fast.lib" }
+
+[[macro]]
+name = "fib_engine"
+lef = "build/flow/fib_engine/views/fib_engine.lef"
+gds = "build/flow/fib_engine/results/asap7/fib_engine/base/6_final.gds"
+lib = { slow = "build/flow/fib_engine/views/fib_engine_slow.lib", typical = "build/flow/fib_engine/views/fib_engine_typical.lib", fast = "build/flow/fib_engine/views/fib_engine_fast.lib" }
+
+# kit memories: the top's tables, and those inside the partitions
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+# The kit's model of this register file has a port that its LEF lacks.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/fib_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/fib_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the top's chains and the clock gates' test enables are added by the flow after synthesis"
+
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.front_req"]
+reason = "the front end's request level, synchronized into the core by the register core's fib_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.core_busy", "u_reg_core.core_ack"]
+reason = "the core's busy and acknowledge levels, synchronized back into the front end by its fib_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.front_write", "u_reg_front.front_addr", "u_reg_front.front_wdata"]
+reason = "held by the front end from before its request rises until the core's acknowledge returns; the core captures them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.core_rdata"]
+reason = "held by the core while its acknowledge is high; the front end takes it when the synchronized acknowledge rises"
+
+# resets: asserted asynchronously, released through a synchronizer in their own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside pins; each reaches only its own domain's fib_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "outside pins; the reset synchronizers are kept out of the scan chains, so shift leaves them as in functional mode"
+
+# Feed points under the bump array: 50 um per rail, the VSS array offset by 25 um in x and y,
+# 16 um pads, each feeding the M9 straps of its net beneath it (flow/slice/bumps.tcl).
+[power]
+mode = "func"
