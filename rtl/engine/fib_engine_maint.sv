@@ -4,9 +4,7 @@
 // the engine's clock is gated (register requests, learn events, lookup counts
 // and the aging prescaler) are registered on the ungated clock, and maint_busy
 // keeps the gated clock running from the cycle after until the work is done.
-module fib_engine_maint
-  import fib_pkg::*;
-(
+module fib_engine_maint (
   input  logic         clk,
   input  logic         gclk,
   input  logic         rst_n,
@@ -60,6 +58,8 @@ module fib_engine_maint
 
   output logic         maint_busy
 );
+
+  import fib_pkg::*;
 
   logic        age_enable;
   logic [31:0] age_period;

@@ -1,7 +1,5 @@
 // Write credits of the four banks' write buffers, with the peak use of each
-module fib_engine_maint_credits
-  import fib_pkg::*;
-(
+module fib_engine_maint_credits (
   input  logic        gclk,
   input  logic        rst_n,
   input  logic [3:0]  take,
@@ -11,6 +9,8 @@ module fib_engine_maint_credits
   output logic [19:0] peak,
   output logic        busy
 );
+
+  import fib_pkg::*;
 
   localparam logic [4:0] DEPTH = 5'(WB_DEPTH);
 

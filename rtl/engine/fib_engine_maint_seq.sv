@@ -5,9 +5,7 @@
 // step has a write credit. Read responses are seen BANK_ACCESS_CYCLES + 1 cycles
 // after their slot and are registered, and the cycle after that decides the
 // next step.
-module fib_engine_maint_seq
-  import fib_pkg::*;
-(
+module fib_engine_maint_seq (
   input  logic         gclk,
   input  logic         rst_n,
   input  logic         slot_maint,
@@ -73,6 +71,8 @@ module fib_engine_maint_seq
   output logic         busy
 );
 
+  import fib_pkg::*;
+
   // The request register takes an operation at the end of its slot and the
   // response register's output is seen one cycle after its edge 7.
   localparam int LATENCY = BANK_ACCESS_CYCLES + 1;
@@ -105,6 +105,7 @@ module fib_engine_maint_seq
   logic [3:0][9:0]  op_index;
   logic [63:0]      op_key;
   logic [33:0]      op_data;
+  logic             index_pending;
   logic             go;
 
   // chain write position: 0 is the new key's place
@@ -191,13 +192,15 @@ module fib_engine_maint_seq
 
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     assign m_op[3*b +: 3] = op_code;
-    assign m_index[10*b +: 10] = op_index[b];
+    assign m_index[10*b +: 10] = index_pending ? hash_index[b] : op_index[b];
     assign m_key[64*b +: 64] = op_clear[b] ? 64'd0 : op_key;
     assign m_data[34*b +: 34] = op_clear[b] ? 34'd0 : op_data;
   end
 
-  // candidate indexes of the queue head or of the next victim
-  assign hash_key = (state == STATE_IDLE) ? head_key : victim_entry_key[59:0];
+  // Candidate indexes are hashed from the operation key in the first cycle of
+  // the read step, so that neither the learn-queue macro output nor the victim
+  // multiplexer feeds the hash.
+  assign hash_key = op_key[59:0];
 
   for (genvar w = 0; w < 4; w++) begin : gen_hash
     fib_hash #(.WAY(w)) u_hash (
@@ -224,13 +227,13 @@ module fib_engine_maint_seq
     end
   end
 
+  assign events_clear = (events_ahead == 6'd0);
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       events_ahead <= 6'd0;
-      events_clear <= 1'b1;
     end else begin
       events_ahead <= events_next;
-      events_clear <= (events_next == 6'd0);
     end
   end
 
@@ -343,6 +346,7 @@ module fib_engine_maint_seq
       state <= STATE_IDLE;
       kind <= KIND_LEARN;
       op_valid <= 4'd0;
+      index_pending <= 1'b0;
       chain <= 1'b0;
       chain_pos <= 3'd0;
       depth <= 3'd0;
@@ -418,7 +422,7 @@ module fib_engine_maint_seq
             op_valid <= 4'b1111;
             op_code <= OP_READ_ENTRY;
             op_credit <= 1'b0;
-            op_index <= hash_index;
+            index_pending <= 1'b1;
             op_key <= {4'd0, head_key};
             op_data <= 34'd0;
             state <= STATE_ISSUE;
@@ -426,6 +430,10 @@ module fib_engine_maint_seq
         end
 
         STATE_ISSUE: begin
+          if (index_pending) begin
+            op_index <= hash_index;
+            index_pending <= 1'b0;
+          end
           if (go) begin
             op_valid <= 4'd0;
             if (op_code == OP_READ_ENTRY) begin
@@ -507,7 +515,7 @@ module fib_engine_maint_seq
             op_valid <= ~victim_onehot;
             op_code <= OP_READ_ENTRY;
             op_credit <= 1'b0;
-            op_index <= hash_index;
+            index_pending <= 1'b1;
             op_key <= {4'd0, victim_entry_key[59:0]};
             place_way[depth] <= victim_way;
             place_index[depth] <= op_index[victim_way];
