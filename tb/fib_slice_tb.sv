@@ -151,6 +151,8 @@ module fib_slice_tb;
   longint accept_from;
   bit log_results;
   int unsigned serial_count;
+  longint last_header_cycle = -100;
+  bit last_header_ipv6;
   int unsigned results_checked;
   int unsigned learn_drops_seen;
   int unsigned parity_errors_seen;

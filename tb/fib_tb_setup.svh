@@ -8,6 +8,12 @@
     hdr_valid <= 1'b1;
     entry.header = header;
     entry.sent = 64'(cycle + 1);
+
+    // parser spacing contract
+    if (longint'(cycle + 1) - last_header_cycle < (last_header_ipv6 ? 6 : 3))
+      fail($sformatf("bench sent a header %0d cycles after the last one", longint'(cycle + 1) - last_header_cycle));
+    last_header_cycle = longint'(cycle + 1);
+    last_header_ipv6 = header[HDR_L3_LSB +: 2] == L3_IPV6;
     entry.lookup_enable = ctrl_lookup;
     entry.learn_enable = ctrl_learn;
     entry.drop_allowed = drop_allowed;

@@ -99,6 +99,7 @@
 
   // full rate at each arrival phase against the frame
   static task automatic test_phases();
+    logic [255:0] header;
     bench_power_up();
     setup_tables();
     set_ctrl(1'b1, 1'b0, 1'b0);
@@ -112,8 +113,10 @@
     print_launch_to_result();
 
     // spacing of 3, 4 and 5 cycles moves the phase on every header
-    for (int i = 0; i < 240; i++)
-      send_header(mixed_header(0, 0), 3 + (i % 3) + (i % 7 == 0 ? 3 : 0));
+    for (int i = 0; i < 240; i++) begin
+      header = mixed_header(0, 0);
+      send_header(header, (header[HDR_L3_LSB +: 2] == L3_IPV6 ? 6 : 3) + (i % 3) + (i % 7 == 0 ? 3 : 0));
+    end
     drain_results();
     set_ctrl(1'b0, 1'b0, 1'b0);
     send_mixed(60, 0, 0);

@@ -168,6 +168,8 @@ module fib_engine_maint_seq (
   logic             select_age;
   logic             select_sweep;
   logic             select_queue;
+  logic             age_last;
+  logic             other_waiting;
   logic [5:0]       events_ahead;
   logic [5:0]       events_next;
   logic             events_clear;
@@ -210,12 +212,23 @@ module fib_engine_maint_seq (
   end
 
   // selection
+  // With AGE_PERIOD 0 an age step is due in every frame and would take every
+  // slot, so after an age step the sweep or the queue goes first if waiting.
+  assign other_waiting = sweep_running | head_ready;
   assign select_mac = mac_request & ~mac_done & events_clear;
-  assign select_age = ~select_mac & age_request;
-  assign select_sweep = ~select_mac & ~age_request & sweep_running;
-  assign select_queue = ~select_mac & ~age_request & ~sweep_running & head_ready;
+  assign select_age = ~select_mac & age_request & ~(age_last & other_waiting);
+  assign select_sweep = ~select_mac & ~select_age & sweep_running;
+  assign select_queue = ~select_mac & ~select_age & ~sweep_running & head_ready;
   assign pop = (state == STATE_IDLE) & select_queue;
   assign age_taken = (state == STATE_IDLE) & select_age;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      age_last <= 1'b0;
+    end else if ((state == STATE_IDLE) & (select_mac | select_age | select_sweep | select_queue)) begin
+      age_last <= select_age;
+    end
+  end
 
   // Register MAC accesses keep their order with the learn events queued before them.
   always_comb begin

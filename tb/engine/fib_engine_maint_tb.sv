@@ -1374,6 +1374,42 @@ module fib_engine_maint_tb;
     check_table("aging second pass");
     check_counters("aging second pass");
 
+    // An age step due in every frame (AGE_PERIOD 0) must not hold the slot
+    // for good: a one-move insert and a register MAC read behind it complete.
+    // Every entry has its hit bit set and the case ends well within a pass.
+    clear_reserved();
+    for (int w = 0; w < 4; w++) begin
+      a[w] = fresh(w);
+    end
+    for (int w = 0; w < 4; w++) begin
+      v[w] = make_key(w == 0 ? a[0] : fresh(0), w == 1 ? a[1] : fresh(1), w == 2 ? a[2] : fresh(2), w == 3 ? a[3] : fresh(3));
+      preload(w, v[w], 6'(w + 50));
+      hit_mem[w][a[w]] = 1'b1;
+    end
+    k = make_key(a[0], a[1], a[2], a[3]);
+    csr_write_reg(AGE_PERIOD, 32'd0);
+    csr_write_reg(CTRL, 32'd6);
+    repeat (30) @(negedge clk);
+    learn(k, 6'd54);
+    expect_moves += 1;
+    begin
+      int start_cycle;
+      int ack_cycles;
+      start_cycle = cycle;
+      csr_write_reg(MAC_CMD, {20'd0, 2'd0, a[0]});
+      ack_cycles = cycle - start_cycle;
+      $display("age period 0: register MAC read behind a one-move insert acknowledged after %0d cycles", ack_cycles);
+      if (ack_cycles > 512) begin
+        fail($sformatf("age period 0: register MAC read acknowledged after %0d cycles", ack_cycles));
+      end
+    end
+    csr_expect(MAC_DATA0, key_mem[0][a[0]][31:0], "age period 0 MAC read key low");
+    csr_expect(MAC_DATA1, key_mem[0][a[0]][63:32], "age period 0 MAC read key high");
+    csr_write_reg(CTRL, 32'd2);
+    wait_idle("age period 0");
+    check_table("age period 0");
+    check_counters("age period 0");
+
     // core reset with events queued and writes outstanding, then the sweep
     hold_retire = 1'b1;
     clear_reserved();

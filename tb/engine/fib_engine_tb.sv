@@ -1263,6 +1263,14 @@ module fib_engine_tb;
     for (int i = 0; i < 300; i++) begin
       random_lookup(2'($urandom_range(0, 3)), 3);
     end
+
+    // IPv6 lookups two frames apart, the first one frame after an IPv4 lookup:
+    // the closest IPv6 pairs the header rules allow, in both id parities
+    for (int i = 0; i < 100; i++) begin
+      random_lookup(L3_IPV4, 3);
+      random_lookup(L3_IPV6, 3);
+      random_lookup(L3_IPV6, 6);
+    end
     drain();
 
     // register-port trie accesses in the lanes' free cycles, under mixed traffic
