@@ -26,3 +26,24 @@ build-dir:
 # testbench on the RTL, through the sign-off command
 bench: build-dir
 	$(SIGNOFF) run signoff/fib_slice.toml --only lock,design,bench --out build/signoff/bench_slice
+
+# CI: function on RTL, the bank through placement, early constraint checks on every level, floorplan and scan targets
+test: build-dir
+	$(SIGNOFF) run signoff/fib_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_slice
+	$(MAKE) bank-place NUM_CORES=$(THREADS)
+	$(SIGNOFF) run signoff/fib_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(THREADS) --out build/signoff/ci_bank_early
+	$(MAKE) engine-synth NUM_CORES=$(THREADS)
+	$(SIGNOFF) run signoff/fib_engine.toml --early $(ENGINE_RESULTS)/1_2_yosys.v -j $(THREADS) --out build/signoff/ci_engine_early
+	$(MAKE) slice-synth NUM_CORES=$(THREADS)
+	$(SIGNOFF) run signoff/fib_slice.toml --early build/flow/fib_slice/results/asap7/fib_slice/base/1_2_yosys.v -j $(THREADS) --out build/signoff/ci_slice_early
+	$(MAKE) check-floorplan-bank check-xprop check-bank-latency check-selftest
+
+# every level from a clean checkout to GDS, then sign-off of each level and the project's own checks
+signoff: build-dir
+	$(MAKE) bank-final bank-abstract NUM_CORES=$(THREADS)
+	$(MAKE) engine-final engine-abstract NUM_CORES=$(THREADS)
+	$(MAKE) slice-final NUM_CORES=$(THREADS)
+	$(SIGNOFF) run signoff/fib_bank.toml -j $(THREADS) --out build/signoff/fib_bank
+	$(SIGNOFF) run signoff/fib_engine.toml -j $(THREADS) --out build/signoff/fib_engine
+	$(SIGNOFF) run signoff/fib_slice.toml -j $(THREADS) --out build/signoff/fib_slice
+	$(MAKE) checks
