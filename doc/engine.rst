@@ -31,7 +31,7 @@ trie accesses. Between them runs the interface below, all on ``clk``.
    * - ``maint_busy``
      - out
      - 1
-     - work is pending or in flight (a queued event, an operation, a register access, the sweep, an outstanding write credit, an age step due), or reset is active; it holds the engine's root gate open
+     - work is pending or in flight (a queued event, an operation, a register access, the sweep, an outstanding write credit, an age step due); with the registered reset it holds the engine's root gate open
    * - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``
      - in
      - 1, 1, 8, 32

@@ -239,7 +239,16 @@ module fib_engine (
     end
   end
 
-  assign gate_enable = !rst_n || lkp_q_valid || csr_q_req || wake_timer != 7'd0 || maint_busy;
+  // The reset reaches the gate enable through a register, so that the rst_n
+  // port, timed from the registers' mean clock arrival, never meets the early
+  // clock at the root gate. The gate then opens one cycle into the reset.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= !rst_n;
+  end
+
+  assign gate_enable = reset_seen || lkp_q_valid || csr_q_req || wake_timer != 7'd0 || maint_busy;
 
   fib_clock_gate u_root_gate (
     .clk        (clk),

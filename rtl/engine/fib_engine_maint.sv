@@ -258,7 +258,7 @@ module fib_engine_maint (
     .busy                 (seq_busy)
   );
 
-  // Reset is included so that a synchronous reset always reaches the gated flops.
-  assign maint_busy = ~rst_n | regs_busy | queue_busy | age_request | seq_busy | credits_busy;
+  // busy while work waits; the engine's root gate adds the reset itself
+  assign maint_busy = regs_busy | queue_busy | age_request | seq_busy | credits_busy;
 
 endmodule
