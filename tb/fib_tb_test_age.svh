@@ -279,3 +279,143 @@
           mac_check(w, mac_index(w, station_key[s]), "station after aging");
     check_counter(REG_AGED, aged_expected, "AGED");
   endtask
+
+  // A register write sets the entry's hit bit, and a MAC read returns it. Invalid entries are
+  // written into free slots: every row at columns 0, 1 and 31 and on a diagonal, and every
+  // column of two rows, in every bank.
+  static task automatic hit_bit_pattern();
+    int indices [256];
+    int count;
+    int row_a;
+    int row_b;
+    logic [31:0] value;
+
+    for (int w = 0; w < 4; w++) begin
+      count = 0;
+      row_a = random_below(32);
+      row_b = (row_a + 1 + random_below(31)) % 32;
+      for (int row = 0; row < 32; row++)
+        for (int column = 0; column < 32; column++)
+          if (column == 0 || column == 1 || column == 31 || column == (row + 7 * w) % 32
+              || row == row_a || row == row_b)
+            if (!mac_key[w][32 * row + column][KEY_VALID] && mac_defined[w][32 * row + column]) begin
+              indices[count] = 32 * row + column;
+              count++;
+            end
+
+      // writes first: the data registers keep their values between them
+      mac_load('0, '0);
+      for (int i = 0; i < count; i++)
+        mac_commit(w, indices[i], '0, '0);
+      for (int i = 0; i < count; i++) begin
+        reg_write32(REG_MAC_CMD, {20'd0, 2'(w), 10'(indices[i])});
+        reg_read32(REG_MAC_DATA3, value);
+        if (value[2] !== 1'b1)
+          fail($sformatf("hit bit of way %0d index %0d (row %0d column %0d) clear after a register write", w,
+                         indices[i], indices[i] / 32, indices[i] % 32));
+      end
+      for (int i = 0; i < 4; i++)
+        shadow_valid[REG_MAC_DATA0 + 16'(i)] = 1'b0;
+    end
+  endtask
+
+  // After a core reset every hit bit is clear and the age sweep starts again at way 0 of index 0.
+  // Four entries at index 0 are removed by consecutive age steps, AGE_PERIOD + 1 frames apart.
+  static task automatic age_step_timing(input int period);
+    logic [59:0] keys [4];
+    logic [60:0] solved;
+    logic [59:0] sa_key;
+    logic [63:0] key_word;
+    logic [26:0] data;
+    logic [2:0] flags;
+    longint step_cycles;
+    longint enable_start;
+    longint enable_done;
+    longint removal [4];
+    longint interval;
+    longint stop;
+    int turn;
+
+    // entries, hit bits set by the writes
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    wait_maintenance_idle();
+    for (int w = 0; w < 4; w++) begin
+      solved = '0;
+      while (!solved[60] || mac_present(solved[59:0]))
+        solved = solve_key(4'(1 << w), 10'd0, 10'd0, 10'd0, 10'd0, random_key(STATION_VLAN), 60'hFFFF_FFFF_FFFF);
+      keys[w] = solved[59:0];
+      mac_write(w, 0, mac_key_word(keys[w], 1'b0), mac_data(6'(20 + w), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+      mac_read(w, 0, key_word, data, flags);
+      if (!flags[2])
+        fail($sformatf("hit bit of way %0d index 0 clear after a register write", w));
+    end
+    sa_key = fresh_key(STATION_VLAN);
+    while (mac_index(0, sa_key) == 0 || mac_index(1, sa_key) == 0 || mac_index(2, sa_key) == 0
+           || mac_index(3, sa_key) == 0)
+      sa_key = fresh_key(STATION_VLAN);
+
+    // core reset clears the hit bits and leaves the entries
+    core_reset_pulse(CORE_RESET_CYCLES);
+    idle_cycles(8);
+    for (int w = 0; w < 4; w++) begin
+      mac_read(w, 0, key_word, data, flags);
+      if (key_word !== mac_key_word(keys[w], 1'b0) || flags[2])
+        fail($sformatf("way %0d index 0 after a core reset: key %h hit bit %b, expected the entry with a clear bit",
+                       w, key_word, flags[2]));
+    end
+
+    // DA lookups of the four keys in turn, one per frame
+    step_cycles = 3 * longint'(period + 1);
+    reg_write32(REG_AGE_PERIOD, 32'(period));
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    for (int w = 0; w < 4; w++)
+      alternative_add(keys[w], 1'b0, '0, 64'h7FFF_FFFF_FFFF_FFFF);
+    log_results = 1'b1;
+    result_log.delete();
+    stop = 64'h7FFF_FFFF_FFFF_FFFF;
+    turn = 0;
+    fork
+      while (cycle < stop) begin
+        send_header(make_header(keys[turn % 4][47:0], sa_key[47:0], STATION_VLAN, 6'd7, L3_NONE, '0, random32()), 3);
+        turn++;
+      end
+      begin
+        idle_cycles(120);
+        enable_start = cycle;
+        set_ctrl(1'b1, 1'b0, 1'b1);
+        enable_done = cycle;
+        stop = enable_start + 4 * step_cycles + 400;
+      end
+    join
+    drain_results();
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    log_results = 1'b0;
+
+    // removals one step apart, the first one step after the enable
+    for (int w = 0; w < 4; w++)
+      removal[w] = first_miss(keys[w], enable_start);
+    $display("AGE_PERIOD %0d: entries of index 0 removed at %0d, %0d, %0d, %0d cycles after the enable", period,
+             removal[0] - enable_start, removal[1] - enable_start, removal[2] - enable_start,
+             removal[3] - enable_start);
+    for (int w = 0; w < 4; w++)
+      if (removal[w] < 0)
+        fail($sformatf("AGE_PERIOD %0d: entry of way %0d index 0 never removed", period, w));
+    if (removal[0] >= 0 && (removal[0] < enable_start + step_cycles || removal[0] > enable_done + step_cycles + 120))
+      fail($sformatf("AGE_PERIOD %0d: first age step %0d cycles after the enable, expected %0d", period,
+                     removal[0] - enable_start, step_cycles));
+    for (int w = 1; w < 4; w++) begin
+      interval = removal[w] - removal[w - 1];
+      if (removal[w] >= 0 && removal[w - 1] >= 0 && (interval < step_cycles - 12 || interval > step_cycles + 12))
+        fail($sformatf("AGE_PERIOD %0d: age steps on ways %0d and %0d of index 0 %0d cycles apart, expected %0d",
+                       period, w - 1, w, interval, step_cycles));
+    end
+    for (int w = 0; w < 4; w++)
+      remove_from_model(keys[w]);
+    alternatives_clear();
+    check_counter(REG_AGED, 4, "AGED after four age steps");
+    for (int w = 0; w < 4; w++) begin
+      mac_read(w, 0, key_word, data, flags);
+      if (key_word[KEY_VALID])
+        fail($sformatf("aged entry of way %0d index 0 still valid", w));
+    end
+  endtask

@@ -460,6 +460,9 @@
     $display("FIGURE burst_absorbed_one_group %0d", absorbed_group);
     if (wb_max == 0)
       fail("WB_PEAK shows no write-buffer use after two learn bursts");
+
+    // invalidate sweep queued behind lookups of one SRAM group
+    sweep_under_lookups();
   endtask
 
   // single-bit errors corrected, double-bit errors never copied (victim and station-move target)
@@ -575,4 +578,167 @@
     expect_ecc_uncorrectable += uncorrectable_after - uncorrectable_before;
     send_mixed(60, 3, 0);
     check_counters_learning();
+
+    // single-bit and double-bit errors in every way
+    ecc_every_way(s0);
+  endtask
+
+  // a fresh key whose slot in the given way is free
+  static function automatic logic [59:0] key_free_in_way(input int way);
+    logic [59:0] key;
+    key = fresh_key(STATION_VLAN);
+    while (mac_key[way][mac_index(way, key)][KEY_VALID])
+      key = fresh_key(STATION_VLAN);
+    return key;
+  endfunction
+
+  // data bit whose flip changes a field of the result (the group only counts for multicast)
+  static function automatic int visible_data_bit();
+    int data_bit;
+    data_bit = random_below(19);
+    return data_bit < 6 ? data_bit : data_bit + 8;
+  endfunction
+
+  // Single-bit and double-bit errors in every way. ECC_CORRECTED is measured over lookups
+  // alone, each of which matches exactly one damaged entry, so its rise is exact.
+  static task automatic ecc_every_way(input int s0);
+    logic [59:0] single_key [4];
+    logic [26:0] single_data [4];
+    logic [59:0] double_key [4];
+    logic [26:0] data;
+    logic [33:0] stored;
+    int first_bit;
+    int second_bit;
+    int unsigned corrected_before;
+    int unsigned corrected_after;
+    int expected_rise;
+    logic [31:0] value;
+    logic [31:0] flags;
+
+    // damaged entries read back through the register port, every stored bit flipped in turn
+    for (int w = 0; w < 4; w++) begin
+      single_key[w] = key_free_in_way(w);
+      single_data[w] = mac_data(6'(random32()), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'(random32()));
+      for (int b = 0; b < 34; b++) begin
+        mac_write_raw(w, mac_index(w, single_key[w]), mac_key_word(single_key[w], 1'b0),
+                      ecc_encode(single_data[w]) ^ (34'd1 << b));
+        reg_write32(REG_MAC_CMD, {20'd0, 2'(w), mac_index(w, single_key[w])});
+        reg_read32(REG_MAC_DATA2, value);
+        reg_read32(REG_MAC_DATA3, flags);
+        shadow_valid[REG_MAC_DATA2] = 1'b0;
+        shadow_valid[REG_MAC_DATA3] = 1'b0;
+        if (value[26:0] !== single_data[w] || flags[1:0] !== 2'b01)
+          fail($sformatf("way %0d: error in stored bit %0d read as data %h flags %b, expected %h corrected", w, b,
+                         value[26:0], flags[1:0], single_data[w]));
+      end
+      stored = ecc_encode(single_data[w]) ^ (34'd1 << visible_data_bit());
+      mac_write_raw(w, mac_index(w, single_key[w]), mac_key_word(single_key[w], 1'b0), stored);
+      mac_check(w, mac_index(w, single_key[w]), $sformatf("single-bit data error in way %0d", w));
+
+      double_key[w] = key_free_in_way(w);
+      data = mac_data(6'(random32()), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'(random32()));
+      first_bit = random_below(34);
+      second_bit = (first_bit + 1 + random_below(33)) % 34;
+      stored = ecc_encode(data) ^ (34'd1 << first_bit) ^ (34'd1 << second_bit);
+      mac_write_raw(w, mac_index(w, double_key[w]), mac_key_word(double_key[w], 1'b0), stored);
+      mac_check(w, mac_index(w, double_key[w]), $sformatf("double-bit error in way %0d", w));
+    end
+    check_counters_learning();
+    read_counter(REG_ECC_CORRECTED, corrected_before);
+
+    // each damaged entry twice as DA and twice as SA on its own port
+    expected_rise = 0;
+    for (int w = 0; w < 4; w++)
+      for (int i = 0; i < 2; i++) begin
+        send_header(lookup_header(single_key[w], s0), 3);
+        send_header(make_header(48'h0200_0000_0079, single_key[w][47:0], STATION_VLAN, single_data[w][5:0], L3_NONE,
+                                '0, random32()), 3);
+        expected_rise += 2;
+      end
+
+    // clean hits on both keys add nothing
+    for (int i = 0; i < 8; i++)
+      send_header(lookup_header(station_key[i % 2 == 0 ? s0 : station_count - 1 - i / 2], s0), 3);
+    check_counters_learning();
+    read_counter(REG_ECC_CORRECTED, corrected_after);
+    $display("ECC_CORRECTED rose by %0d over %0d lookup responses with a corrected error",
+             corrected_after - corrected_before, expected_rise);
+    if (corrected_after - corrected_before != expected_rise)
+      fail($sformatf("ECC_CORRECTED rose by %0d over lookups with %0d corrected responses",
+                     corrected_after - corrected_before, expected_rise));
+
+    // double-bit errors: each DA lookup misses and the entry is invalidated
+    for (int w = 0; w < 4; w++)
+      send_header(lookup_header(double_key[w], s0), 3);
+    check_counters_learning();
+    for (int w = 0; w < 4; w++) begin
+      mac_check(w, mac_index(w, double_key[w]), $sformatf("double-bit error in way %0d after a lookup", w));
+      mac_check(w, mac_index(w, single_key[w]), $sformatf("single-bit error in way %0d after lookups", w));
+    end
+  endtask
+
+  // The invalidate sweep while lookups read SRAM group 3 of every bank at full rate, so that its
+  // writes wait in the write buffers; entries written in group 3 right after it must all be held.
+  static task automatic sweep_under_lookups();
+    logic [60:0] solved;
+    logic [59:0] group_key [8];
+    logic [59:0] entry_key [12];
+    logic [31:0] peak;
+    bit stop;
+    int turn;
+    int way;
+
+    for (int k = 0; k < 8; k++) begin
+      solved = '0;
+      while (!solved[60])
+        solved = solve_key(4'hF, {2'b11, 8'(random32())}, {2'b11, 8'(random32())}, {2'b11, 8'(random32())},
+                           {2'b11, 8'(random32())}, random_key(STATION_VLAN), 60'hFFFF_FFFF_FFFF);
+      group_key[k] = solved[59:0];
+    end
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    wait_maintenance_idle();
+    stop = 1'b0;
+    turn = 0;
+    fork
+      while (!stop) begin
+        send_header(make_header(group_key[turn % 8][47:0], group_key[(turn + 3) % 8][47:0], STATION_VLAN, 6'd5,
+                                L3_NONE, '0, random32()), 3);
+        turn++;
+      end
+      begin
+        run_sweep();
+        for (int k = 0; k < 12; k++) begin
+          way = k % 4;
+          solved = '0;
+          while (!solved[60] || mac_present(solved[59:0]))
+            solved = solve_key(4'(1 << way), {2'b11, 8'(random32())}, {2'b11, 8'(random32())},
+                               {2'b11, 8'(random32())}, {2'b11, 8'(random32())}, random_key(STATION_VLAN),
+                               60'hFFFF_FFFF_FFFF);
+          entry_key[k] = solved[59:0];
+          mac_write(way, mac_index(way, entry_key[k]), mac_key_word(entry_key[k], 1'b0),
+                    mac_data(6'(k), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'(k)));
+        end
+        stop = 1'b1;
+      end
+    join
+    wait_maintenance_idle();
+    reg_read32(REG_WB_PEAK, peak);
+    $display("write-buffer peaks by bank after a sweep under lookups: %0d %0d %0d %0d", peak[4:0], peak[12:8],
+             peak[20:16], peak[28:24]);
+    for (int b = 0; b < 4; b++)
+      if (peak[8 * b +: 5] > WB_DEPTH)
+        fail($sformatf("bank %0d write-buffer peak above WB_DEPTH %0d", b, WB_DEPTH));
+
+    // the entries and the rest of group 3 checked, then looked up
+    for (int k = 0; k < 12; k++) begin
+      way = k % 4;
+      mac_check(way, mac_index(way, entry_key[k]), "entry written after a sweep under lookups");
+    end
+    for (int w = 0; w < 4; w++)
+      for (int i = 0; i < 8; i++)
+        mac_check(w, 768 + random_below(256), "group 3 after a sweep under lookups");
+    for (int k = 0; k < 12; k++)
+      send_header(make_header(entry_key[k][47:0], group_key[k % 8][47:0], STATION_VLAN, 6'd5, L3_NONE, '0,
+                              random32()), 3);
+    drain_results();
   endtask

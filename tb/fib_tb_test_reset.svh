@@ -141,6 +141,9 @@
     check_core_cleared();
     restart_after_core_reset();
     send_mixed(200, 0, 0);
+
+    // hit bits cleared by the reset, and age steps with AGE_PERIOD above 511
+    age_step_timing(600);
   endtask
 
   static task automatic setup_after_reset_for_idle();

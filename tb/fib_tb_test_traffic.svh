@@ -258,6 +258,11 @@
     check_counter(REG_TRIE_PARITY, parity_before + parity_errors_seen, "TRIE_PARITY");
     trie_write(lane, data, value);
     send_mixed(100, 0, 0);
+
+    // hit bits set by register writes, every column and every row of each bank
+    drain_results();
+    hit_bit_pattern();
+    send_mixed(60, 0, 0);
   endtask
 
   // seeded mix of traffic, learning, station moves and register accesses
