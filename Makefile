@@ -29,7 +29,7 @@ bench: build-dir
 
 # CI: function on RTL, the bank through placement, early constraint checks on every level, floorplan and scan targets
 test: build-dir
-	$(SIGNOFF) run signoff/fib_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_slice
+	$(SIGNOFF) run signoff/fib_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_slice
 	$(MAKE) bank-place NUM_CORES=$(THREADS)
 	$(SIGNOFF) run signoff/fib_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(THREADS) --out build/signoff/ci_bank_early
 	$(MAKE) engine-synth NUM_CORES=$(THREADS)
