@@ -12,21 +12,93 @@
     "rtl/bank/fib_bank.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
-    "top": "fib_bank_tb",
-    "files": ["tb/bank/fib_bank_tb.sv"],
-    "inc": [],
+    "top": "fib_slice_tb",
+    "files": [
+      "rtl/common/fib_reset_sync.sv",
+      "rtl/common/fib_rf_32x46.sv",
+      "rtl/common/fib_sram_2048x39.sv",
+      "rtl/common/fib_sync.sv",
+      "rtl/engine/fib_age_prescaler.sv",
+      "rtl/engine/fib_engine_addr.sv",
+      "rtl/engine/fib_engine_lane.sv",
+      "rtl/engine/fib_engine_mac.sv",
+      "rtl/engine/fib_engine_maint.sv",
+      "rtl/engine/fib_engine_maint_credits.sv",
+      "rtl/engine/fib_engine_maint_seq.sv",
+      "rtl/engine/fib_engine_regs.sv",
+      "rtl/engine/fib_engine_regs_counter.sv",
+      "rtl/engine/fib_engine_result.sv",
+      "rtl/engine/fib_engine_sched.sv",
+      "rtl/engine/fib_hash.sv",
+      "rtl/engine/fib_learn_queue.sv",
+      "rtl/engine/fib_trie_decode.sv",
+      "rtl/engine/fib_engine.sv",
+      "rtl/top/fib_ingress.sv",
+      "rtl/top/fib_reg_core.sv",
+      "rtl/top/fib_reg_front.sv",
+      "rtl/top/fib_reset_dist.sv",
+      "rtl/top/fib_result.sv",
+      "rtl/top/fib_tag_fifo.sv",
+      "rtl/top/fib_xbar_stage.sv",
+      "rtl/top/fib_slice.sv",
+      "tb/fib_tb_pkg.sv",
+      "tb/fib_tb_model_pkg.sv",
+      "tb/fib_slice_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 10,
-    "plusargs": [""]
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=learning",
+      "+test=aging",
+      "+test=aging +age_period=1",
+      "+test=tables",
+      "+test=ecc",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=both_reset",
+      "+test=phases",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/partitions.rst",
   "model": null,
-  "macros": ["fakeram_256x64", "fakeram7_256x34"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x34",
+    "fakeram_256x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bank/config.mk", "sdc": ["flow/constraints/fib_bank_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bank/config.mk",
+    "sdc": [
+      "flow/constraints/fib_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

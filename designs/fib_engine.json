@@ -34,20 +34,56 @@
     "sync": true
   },
   "bench": {
-    "top": "fib_engine_tb",
+    "top": "fib_slice_tb",
     "files": [
-      "tb/engine/fib_engine_tb.sv"
+      "rtl/common/fib_reset_sync.sv",
+      "rtl/common/fib_sram_2048x39.sv",
+      "rtl/common/fib_sram_256x34.sv",
+      "rtl/common/fib_sram_256x64.sv",
+      "rtl/common/fib_sync.sv",
+      "rtl/bank/fib_bank_hit_bits.sv",
+      "rtl/bank/fib_bank_secded_decode.sv",
+      "rtl/bank/fib_bank_secded_encode.sv",
+      "rtl/bank/fib_bank_write_buffer.sv",
+      "rtl/bank/fib_bank.sv",
+      "rtl/top/fib_ingress.sv",
+      "rtl/top/fib_reg_core.sv",
+      "rtl/top/fib_reg_front.sv",
+      "rtl/top/fib_reset_dist.sv",
+      "rtl/top/fib_result.sv",
+      "rtl/top/fib_tag_fifo.sv",
+      "rtl/top/fib_xbar_stage.sv",
+      "rtl/top/fib_slice.sv",
+      "tb/fib_tb_pkg.sv",
+      "tb/fib_tb_model_pkg.sv",
+      "tb/fib_slice_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 10,
+    "seconds": 40,
+    "instance": "dut.u_engine",
     "plusargs": [
-      ""
+      "+test=workload",
+      "+test=learning",
+      "+test=aging",
+      "+test=aging +age_period=1",
+      "+test=tables",
+      "+test=ecc",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=both_reset",
+      "+test=phases",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/partitions.rst",
   "model": null,
   "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x34",
+    "fakeram_256x64",
     "fakeregfile_32x46"
   ],
   "platform": "asap7",

@@ -13,6 +13,14 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x34"
 
+[[macro]]
+name = "fakeram7_2048x39"
+
+# The kit's model of this register file has a port that its LEF lacks.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/fib_bank_func.sdc"]

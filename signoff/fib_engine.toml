@@ -12,6 +12,15 @@ gds = "build/flow/fib_engine/results/asap7/fib_engine/base/6_final.gds"
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.v"]
 
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/fib_engine_func.sdc"]

@@ -88,3 +88,37 @@ reason = "outside pins; the reset synchronizers are kept out of the scan chains,
 # 16 um pads, each feeding the M9 straps of its net beneath it (flow/slice/bumps.tcl).
 [power]
 mode = "func"
+sources.VDD = [
+  ["M9", 22.080, 25.000], ["M9", 22.080, 75.000], ["M9", 22.080, 125.000], ["M9", 22.080, 175.000],
+  ["M9", 22.080, 225.000], ["M9", 82.080, 25.000], ["M9", 70.080, 25.000], ["M9", 82.080, 75.000],
+  ["M9", 70.080, 75.000], ["M9", 82.080, 125.000], ["M9", 70.080, 125.000], ["M9", 82.080, 175.000],
+  ["M9", 70.080, 175.000], ["M9", 82.080, 225.000], ["M9", 70.080, 225.000], ["M9", 130.080, 25.000],
+  ["M9", 118.080, 25.000], ["M9", 130.080, 75.000], ["M9", 118.080, 75.000], ["M9", 130.080, 125.000],
+  ["M9", 118.080, 125.000], ["M9", 130.080, 175.000], ["M9", 118.080, 175.000], ["M9", 130.080, 225.000],
+  ["M9", 118.080, 225.000], ["M9", 178.080, 25.000], ["M9", 178.080, 75.000], ["M9", 178.080, 125.000],
+  ["M9", 178.080, 175.000], ["M9", 178.080, 225.000], ["M9", 226.080, 25.000], ["M9", 226.080, 75.000],
+  ["M9", 226.080, 125.000], ["M9", 226.080, 175.000], ["M9", 226.080, 225.000], ["M9", 274.080, 25.000],
+  ["M9", 274.080, 75.000], ["M9", 274.080, 125.000], ["M9", 274.080, 175.000], ["M9", 274.080, 225.000],
+  ["M9", 322.080, 25.000], ["M9", 322.080, 75.000], ["M9", 322.080, 125.000], ["M9", 322.080, 175.000],
+  ["M9", 322.080, 225.000], ["M9", 382.080, 25.000], ["M9", 370.080, 25.000], ["M9", 382.080, 75.000],
+  ["M9", 370.080, 75.000], ["M9", 382.080, 125.000], ["M9", 370.080, 125.000], ["M9", 382.080, 175.000],
+  ["M9", 370.080, 175.000], ["M9", 382.080, 225.000], ["M9", 370.080, 225.000], ["M9", 430.080, 25.000],
+  ["M9", 418.080, 25.000], ["M9", 430.080, 75.000], ["M9", 418.080, 75.000], ["M9", 430.080, 125.000],
+  ["M9", 418.080, 125.000], ["M9", 430.080, 175.000], ["M9", 418.080, 175.000], ["M9", 430.080, 225.000],
+  ["M9", 418.080, 225.000],
+]
+sources.VSS = [
+  ["M9", 52.080, 50.000], ["M9", 52.080, 100.000], ["M9", 52.080, 150.000], ["M9", 52.080, 200.000],
+  ["M9", 52.080, 250.000], ["M9", 100.080, 50.000], ["M9", 100.080, 100.000], ["M9", 100.080, 150.000],
+  ["M9", 100.080, 200.000], ["M9", 100.080, 250.000], ["M9", 148.080, 50.000], ["M9", 148.080, 100.000],
+  ["M9", 148.080, 150.000], ["M9", 148.080, 200.000], ["M9", 148.080, 250.000], ["M9", 196.080, 50.000],
+  ["M9", 196.080, 100.000], ["M9", 196.080, 150.000], ["M9", 196.080, 200.000], ["M9", 196.080, 250.000],
+  ["M9", 256.080, 50.000], ["M9", 244.080, 50.000], ["M9", 256.080, 100.000], ["M9", 244.080, 100.000],
+  ["M9", 256.080, 150.000], ["M9", 244.080, 150.000], ["M9", 256.080, 200.000], ["M9", 244.080, 200.000],
+  ["M9", 256.080, 250.000], ["M9", 244.080, 250.000], ["M9", 304.080, 50.000], ["M9", 292.080, 50.000],
+  ["M9", 304.080, 100.000], ["M9", 292.080, 100.000], ["M9", 304.080, 150.000], ["M9", 292.080, 150.000],
+  ["M9", 304.080, 200.000], ["M9", 292.080, 200.000], ["M9", 304.080, 250.000], ["M9", 292.080, 250.000],
+  ["M9", 352.080, 50.000], ["M9", 352.080, 100.000], ["M9", 352.080, 150.000], ["M9", 352.080, 200.000],
+  ["M9", 352.080, 250.000], ["M9", 400.080, 50.000], ["M9", 400.080, 100.000], ["M9", 400.080, 150.000],
+  ["M9", 400.080, 200.000], ["M9", 400.080, 250.000],
+]
