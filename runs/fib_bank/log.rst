@@ -131,3 +131,124 @@ gate and Yosys's enable gates) and the builder delays the ungated branch
 (the S2 input registers) by a chain of 20 buffers to match the gated branches.
 The port registers are therefore balanced, but the top must match 490 ps at
 its crossbar stages.
+
+Global route and detailed route
+-------------------------------
+
+With the wider channels the global route had no overflow and setup slack
+stayed positive (``[INFO FLW-0009] Clock clk slack 3.542``):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              180579         94941           52.58%            0 /  0 /  0
+   M3              360662        153084           42.45%            0 /  0 /  0
+   M4              280065        134222           47.93%            0 /  0 /  0
+   M5              264733         18951            7.16%            0 /  0 /  0
+
+The detailed router started from 6,754 violations after the first pass and
+reached ``Number of violations = 0`` after its optimization iterations
+(about 25 minutes at 8 threads). The final report read +10.5 ps of setup slack
+and 0.54% / 0.42% static drop on VDD / VSS.
+
+First sign-off of the routed bank
+---------------------------------
+
+``signoff run signoff/fib_bank.toml --out build/signoff_bank_full``: lock,
+placement, size, structure, lvs, equiv, grid, routing, parasitics, corners,
+macros, crossings, exceptions, clocks, constrained, sdc, coverage, rtl and drc
+passed. Two failures were the flow's:
+
+.. code-block:: text
+
+   fail slew/func/SS: 12 pins over; worst _16249_/A1 0.3529 ns (at most 0.32)
+   fail hold/func/FF: -0.012277 ns (at least 0), s4_trie_node1[9]$_DFFE_PP_/QN
+        to u_hit_bits.hit_bit[681]$_SDFFE_PN0P_/SI; 129 of 7979 endpoints miss
+
+The flow repairs against one estimate for both corners, and sign-off extracts
+each corner. The repair margins were raised (``SLEW_MARGIN`` and
+``CAP_MARGIN`` 20%, ``HOLD_SLACK_MARGIN`` 30 ps) and the bank rebuilt from the
+clock tree.
+
+Second sign-off
+---------------
+
+Electrical checks now pass (0 slew pins over). Hold is closer but not met, and
+the port skew check, which passed on the first layout, now misses narrowly:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.009598 ns (at least 0), s4_trie_node1[9]$_DFFE_PP_/QN
+        to u_hit_bits.hit_bit[681]$_SDFFE_PN0P_/SI; 128 of 7979 endpoints miss
+   fail hold/func/SS: -0.010007 ns (at least 0), req_mac_key[17] to s2_mac_key[17]$_DFFE_PP_/D
+   fail port_skew/func/SS/clk: 0.04765 ns (at most 0.044445),
+        s2_trie_addr0[0]$_DFFE_PP_/CLK at 0.4762, mean 0.4286; 5 of 437 port registers over
+
+The failing hold paths are scan shift paths (QN straight to SI) between
+registers on two gated branches whose leaves are 49 ps apart after routing
+(launch clock 227 ps, capture 276 ps at FF), against 36 ps of data path. The
+flow saw these branches closer at global route and repaired to +24 ps. The
+input hold and port skew misses have one cause: the builder's delay chain on
+the ungated branch (S2 registers) lands 48 ps late against the mean once
+routed. Both stand in ``signoff/pending`` with their figures. The remaining
+failures (design, bench, gatesim, mutants, power, ir) all come from the bank
+testbench, which reaches inside the design and drives a fixed 10 ns clock.
+
+Runs
+----
+
+Cell area is the standard-cell area (design area less 5,714 um2 of macros)
+at the stage reached; "n/a" marks what that run did not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - GR overflow
+     - DRC markers
+     - Cell area (um2)
+   * - stand-in, 180 x 90
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 180 x 90, density 0.62
+     - placement, trial global route
+     - +77.7 (placement)
+     - n/a
+     - 12,673
+     - n/a
+     - 2,638
+   * - 180 x 90, density 0.40
+     - clock tree, trial global route
+     - -13.0 (tree)
+     - -9.0 (tree)
+     - 10,074
+     - n/a
+     - n/a
+   * - 199.2 x 82.08, first tree
+     - clock tree
+     - -41.2 (tree)
+     - -0.1 (tree)
+     - n/a
+     - n/a
+     - n/a
+   * - 199.2 x 82.08, route 1
+     - GDS, sign-off
+     - +10.5 (flow); met at sign-off
+     - -12.3 at FF (sign-off)
+     - 0
+     - 0
+     - n/a
+   * - 199.2 x 82.08, route 2 (repair margins)
+     - GDS, views, sign-off
+     - +14.1 (flow); met at sign-off
+     - -10.0 at SS, -9.6 at FF (sign-off)
+     - 0
+     - 0
+     - 2,940

@@ -56,3 +56,78 @@ before the macros have a place, at the core's west edge; global placement
 moves them next to the macros. ``check_power_grid`` on the floorplan reports
 them (``PSM-0039 Unconnected instance u_maint.u_learn_queue.u_queue_hi.u_macro_112/VDD``)
 until then.
+
+Clock tree: the reset port reaches the root clock gate unregistered
+-------------------------------------------------------------------
+
+After the tree and repair: ``worst slack max -116.55``, ``worst slack min
+-0.03``, 29 setup endpoints left (``RSZ-0062 Unable to repair all setup
+violations``), 2,478 hold buffers. The worst path runs from the ``rst_n`` port
+through six AND gates into the root gate's enable:
+
+.. code-block:: text
+
+   377.1  377.1   clock network delay (propagated)
+   355.6  732.6 ^ input external delay
+          746.9 ^ rst_n (in)
+   ...
+          1004.7 v u_root_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+   81.8   970.7   clock network delay (propagated)
+   -55.5  888.2   library setup time
+                -116.6   slack (VIOLATED)
+
+The port budget counts from the mean register arrival (377 ps), but the root
+gate sees the clock at 82 ps, so any port that reaches the root gate's enable
+without a register has 295 ps less than the budget allows. In
+``fib_engine.sv`` the enable is ``!rst_n || lkp_q_valid || csr_q_req || ...``
+with ``rst_n`` straight from the port, against the partition rule that every
+port is sampled into flops. The bank registers its reset first
+(``bank_rst_n``) and has no such path. This needs an RTL change (a reset
+register on the free-running clock ahead of the gate enable, as in the bank);
+the flow has no legitimate exception for it.
+
+Global route: the learn-queue macros in the way of west-to-east traffic
+-----------------------------------------------------------------------
+
+With the macros at 70% of the width and half the height, the first global
+route did not converge: after 30 minutes it was still in
+``[INFO GRT-0102] Start extra iteration`` rounds (109 of them) and was
+stopped. A trial global route of the same clock-tree database with five
+congestion iterations gave 450 overflow, all in one column:
+
+.. code-block:: text
+
+   M2              150548        100219           66.57%            2 /  0 / 74
+   M4              265344        151332           57.03%            3 /  0 / 355
+
+   overflow tiles by 10 um column, x = 70 and 80 um: 161 and 134 of 373
+
+Diagnosis: the macros block M1 to M4, which holds both horizontal layers, in
+the middle of the engine, where the lookup data runs west to east and every
+net that crosses their rows has to go round them (357 of the 373 overflowed
+tiles were horizontal). Fix: the pair stands back to back near the middle of
+the east edge, 6 um from the core edge, where only the result and register
+pins cross. The east-edge pins keep 12 um clear of the macros (results above,
+register port below).
+
+The RTL changed meanwhile (sequencer and scheduler edits); the second
+synthesis gave 32,759 cells, 7,919 flops, 104 clock gates and 6.7% SLVT.
+
+Second run, to global route: after the tree and repair the worst setup slack
+was +7.7 ps and hold -0.05 ps (2,838 hold buffers); the reset-to-root-gate
+path above no longer limits setup with this placement, though it stays
+structurally unregistered. The global route converged after 22 extra
+iterations with no overflow and +1.5 ps of setup slack:
+
+.. code-block:: text
+
+   M2              150366        106851           71.06%            0 /  0 /  0
+   M3              344563        199030           57.76%            0 /  0 /  0
+   M4              265171        143635           54.17%            0 /  0 /  0
+   M5              254122         55852           21.98%            0 /  0 /  0
+
+Utilization after global-route repair is 62% (from 55% at the floorplan): the
+hold buffers on scan shift paths and macro inputs are most of the growth.
+``signoff run signoff/fib_engine.toml --early`` on the clock-tree database
+passes (lock, placement taps, constrained, exceptions, sdc), and the engine's
+design and bench checks pass.

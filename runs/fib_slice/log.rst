@@ -28,3 +28,42 @@ Findings on the way:
   run left scan out.
 
 Open: the real top RTL and partition views, placement, the clock tree, routing, sign-off.
+
+Constraints and early checks
+----------------------------
+
+``signoff run signoff/fib_slice.toml --only lock,design``: lock passes; design fails on the
+engine RTL, which did not elaborate at the time (``Pin not found: 'in_high'`` in
+``rtl/engine/fib_engine.sv``), outside this level's files.
+
+``signoff run signoff/fib_slice.toml --early`` on the placed top (real top RTL, placeholder
+partitions, no scan yet): lock, placement (taps), exceptions, constrained and sdc pass
+(``SIGNOFF PARTIAL``; figures ``exceptions=18 excepted_endpoints=352``). The 40 partition scan
+outputs have no driver until the partitions' views carry them.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` was run before any level had a sign-off folder and failed as it
+should, naming each missing netlist and SPEF (``FLAT FAIL missing file:
+build/signoff/fib_bank/layout/final.v`` and eight more).
+
+Clock tree, first trials
+------------------------
+
+The stock tree builder (``clock_tree_synthesis -sink_clustering_enable``) on the placed top
+gave register latencies of 520 to 765 ps at the slow corner, with 111 delay buffers
+(``delaybuf_*``) that balance the 79 clock gates' subtrees against the ungated registers. The
+deepest branch is the register core: its root gate, then Yosys's enable gates under it. With
+``-no_insertion_delay`` the builder adds no delay buffers, but the registers then spread from
+300 to 680 ps. A buffer placed at the clock pin before the tree makes the builder skip ``clk``
+(``CTS-0105 Net "clk" already has clock buffer``), so the pin buffer goes in after the tree.
+
+The bank's own tree holds its registers at a mean of 490 ps (bank log), so a top tree near
+500 to 650 ps is in the range that the crossbar stages need. The partitions' clock pins are
+therefore taken off the tree and driven by a short trunk from the pin (``flow/slice/cts_pre.tcl``,
+``flow/slice/cts_post.tcl``), and a chain of buffers goes ahead of whichever side is early, until
+the worst setup slack into the partitions equals the worst out of them. On the placeholders
+(150 ps inside) eight trunk buffers balanced 199/607 ps to 401/382 ps. Hold repair then ran out
+of buffers (``RSZ-0060 Max buffer count reached``, 4,585 inserted) because the placeholder's
+150 ps is far from the bank's real 490 ps; the next run uses the bank's views.

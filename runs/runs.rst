@@ -1,0 +1,74 @@
+Runs
+====
+
+One row per run that decided something. Slack is the flow's own figure at the
+slow corner (setup) and the worst of both corners (hold), except where the
+stage says sign-off. Records of each level's runs are in ``fib_bank/``,
+``fib_engine/`` and ``fib_slice/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+   * - fib_bank
+     - first placement, density 0.62
+     - global route (trial)
+     - n/a
+     - n/a
+     - n/a
+     - 12,673
+     - n/a
+     - 2,653
+   * - fib_bank
+     - density 0.40, 199.2 x 82.08 um
+     - final
+     - +10.5
+     - 0
+     - -17.4
+     - 0
+     - 0
+     - 2,940
+   * - fib_bank
+     - sign-off of that run (``signoff run``)
+     - sign-off
+     - +14.1
+     - n/a
+     - -10.0
+     - 0
+     - 0 (10,475 stock markers)
+     - 2,871
+   * - fib_engine
+     - reset into the root gate's enable from the port
+     - placement
+     - -116.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - fib_engine
+     - reset registered ahead of the gate enable
+     - global route
+     - +1.5
+     - 0
+     - -19.9
+     - 0
+     - (routing)
+     - 5,928
+   * - fib_slice
+     - placeholder partitions, stub top
+     - floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

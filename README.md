@@ -1,0 +1,64 @@
+# Alfonsino-FIB
+
+Alfonsino-FIB is the ingress L2/L3 forwarding lookup slice of a campus switch
+ASIC, built in ASAP7 at 1.125 GHz. For every parsed header it looks up the
+destination and source MAC addresses in a four-way cuckoo hash table, learns
+and ages stations in hardware, and finds the longest matching IPv4 or IPv6
+prefix in a stride-4 tree-bitmap trie. It returns one 192-bit result per header,
+in order, at a fixed latency of 120 cycles from launch. One top (`fib_slice`),
+one engine partition (`fib_engine`) and four copies of one bank partition
+(`fib_bank`) hold 48 SRAM macros.
+
+![fib_bank layout](runs/fib_bank/layout.png)
+
+## Status
+
+**Not signed off.** No level has SIGNOFF PASS yet. The bank partition is
+routed and has been through a whole `signoff` run; the engine partition is in
+detailed routing; the top has its floorplan on the real RTL and has not been
+placed with the partitions' final views. The open items, each with its figure
+and cause, are in `signoff/pending`.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| IPv4 lookup rate | 3 cycles per lookup | 3.000 | bench `+test=workload`, `signoff --only bench` (commit 760bce3) |
+| IPv6 lookup rate | 6 cycles per lookup | 6.000 | same run |
+| Latency | fixed from launch | 120 cycles, every header | same run (`launch_to_result`) |
+| Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories (RTL) | `make check-bank-latency` |
+| Bank setup, 888.9 ps at SS with OCV | slack >= 0 | +14.1 ps | bank `signoff run` (`build/signoff_bank_full`) |
+| Bank hold at SS, TT and FF | slack >= 0 | -10.0 ps (open) | same run |
+| Bank DRC and LVS | clean | DRC 0 markers beyond stock classes, LVS pass | same run |
+| Bank utilization | 53% at start | 52.4% at floorplan, 55.0% final | `make check-utilization`; same run |
+| Engine utilization | 55% at start | 55.4% at floorplan, 62.5% at global route | `make check-utilization`; flow report |
+| Engine setup at global route | slack >= 0 | +1.5 ps, no overflow | `runs/fib_engine` |
+| Write buffer | depth 8 to 24 | 16; peak 3 in use; a burst of 40 learn events absorbed | bench `+test=learning` |
+| SLVT share | at most 32% | 12.4% (intermediate databases) | `make check-slvt` (not final) |
+| Channels between partitions | at most 12 um | 32.24 um west strip (open) | `make check-channels` on the top floorplan |
+| Static IR drop | 1.0% per partition, 2.0% top | bank 0.54% VDD, 0.42% VSS (flow's own analysis, SRAM power estimated) | `runs/fib_bank` |
+| Idle standard-cell power | at most 15% of full load | not measured | `make check-idle-power` needs the final netlists |
+| Flat timing across levels | slack >= 0 | not run | `scripts/flat_timing.tcl` needs every level routed |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | `signoff --only mutants` (commit 760bce3) |
+| Coverage | 90% lines and branches | pass | `signoff --only coverage` |
+
+## Documents
+
+The specification is under `doc/`: `spec.rst` (the plan: levels, throughput,
+clocks, resets, floorplan, budgets), `interface.rst` (ports, formats,
+registers and behaviour, from which the testbench is written),
+`partitions.rst`, `engine.rst`, `design_review.rst` and `integration.rst`.
+Run records, layout pictures and report excerpts are under `runs/`.
+
+## Building and checking
+
+The tools are those of the machine: OpenROAD-flow-scripts in `$FLOW_HOME`
+with its ASAP7 platform, Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout,
+and the sign-off command `signoff`, which is the project's sign-off. Only a
+`signoff` verdict of SIGNOFF PASS counts as signed off.
+
+| Command | What it does |
+|---|---|
+| `make test` | CI's checks: lock, design, testbench and mutants on the RTL; the bank through placement; early constraint checks on every level; floorplan, scan, four-state and bank-latency checks |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own checks (hours) |
+| `make checks` | the project's own checks on what is built |
+
+`build/` holds everything that is generated; it is never committed.
