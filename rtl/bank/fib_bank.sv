@@ -482,9 +482,18 @@ module fib_bank #(
     end
   end
 
+  // Assertions are armed by the first reset: before it, simulation starts
+  // from random state, in which they mean nothing.
+  logic checks_armed = 1'b0;
+
+  always @(posedge gclk) begin
+    if (!bank_rst_n)
+      checks_armed <= 1'b1;
+  end
+
   // one buffer push per cycle
   always @(posedge gclk) begin
-    if (bank_rst_n) begin
+    if (checks_armed && bank_rst_n) begin
       single_push: assert (!(s2_writes && age_invalidate));
     end
   end

@@ -120,8 +120,17 @@ module fib_bank_write_buffer #(
 
   // The engine's write credits keep the buffer from filling. A push into a full
   // buffer is dropped rather than allowed to overwrite a waiting entry.
+  // Assertions are armed by the first reset: before it, simulation starts
+  // from random state, in which they mean nothing.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       no_overflow: assert (!(push && full && !pop));
     end
   end

@@ -162,8 +162,17 @@ module fib_engine (
     end
   end
 
+  // Assertions are armed by the first reset: before it, simulation starts
+  // from random state, in which they mean nothing.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && lkp_valid) begin
+    if (checks_armed && rst_n && lkp_valid) begin
       assert (frame == 2'd0);
     end
   end

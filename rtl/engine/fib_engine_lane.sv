@@ -86,8 +86,17 @@ module fib_engine_lane #(
     req_addr <= access_issue ? access_node : in_node;
   end
 
+  // Assertions are armed by the first reset: before it, simulation starts
+  // from random state, in which they mean nothing.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && access_issue) begin
+    if (checks_armed && rst_n && access_issue) begin
       assert (!in_walking);
     end
   end
