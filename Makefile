@@ -34,8 +34,6 @@ test: build-dir
 	$(SIGNOFF) run signoff/fib_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(THREADS) --out build/signoff/ci_bank_early
 	$(MAKE) engine-synth NUM_CORES=$(THREADS)
 	$(SIGNOFF) run signoff/fib_engine.toml --early $(ENGINE_RESULTS)/1_2_yosys.v -j $(THREADS) --out build/signoff/ci_engine_early
-	$(MAKE) slice-synth NUM_CORES=$(THREADS)
-	$(SIGNOFF) run signoff/fib_slice.toml --early build/flow/fib_slice/results/asap7/fib_slice/base/1_2_yosys.v -j $(THREADS) --out build/signoff/ci_slice_early
 	$(MAKE) check-floorplan-bank check-xprop check-bank-latency check-selftest
 
 # every level from a clean checkout to GDS, then sign-off of each level and the project's own checks

@@ -43,8 +43,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree and repair
+# The flow reads one SPEF for both corners; sign-off extracts each corner and
+# read 12 ps worse hold at FF and 30 ps more slew than the flow had repaired to.
 export SETUP_SLACK_MARGIN = 0.010
-export HOLD_SLACK_MARGIN = 0.015
+export HOLD_SLACK_MARGIN = 0.030
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -21,9 +21,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
-# Scan enable is held low at sign-off; the flow leaves it free so that shift paths get hold repair.
+# Scan enable is held low at sign-off. The flow leaves it free so that shift paths get hold
+# repair, but times no setup from it: it is static in this mode and has the 10 ns shift period
+# otherwise.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # port electrical environment

@@ -21,6 +21,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export DIE_AREA = 0 0 117.18 87.48
 export CORE_AREA = 1.08 1.08 116.1 86.4
 export FIB_MACRO_BACK_GAP = 1.08
+export FIB_MACRO_EDGE_STRIP = 6.048
 export MACRO_PLACEMENT_TCL = flow/engine/macro_place.tcl
 export MACRO_PLACE_HALO = 1 1
 

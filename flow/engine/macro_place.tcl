@@ -1,6 +1,8 @@
-# Engine learn-queue macros: the two register files stand back to back in the
-# east half, so that each one's pin edge (152 pins on 16.8 um) opens onto the
-# logic on its own side. Positions follow from the core and the macros' sizes.
+# Engine learn-queue macros: the two register files stand back to back near the
+# middle of the east edge, where little traffic crosses west to east, so that
+# each one's pin edge (152 pins on 16.8 um) opens onto free tracks: the west
+# one's onto the logic, the east one's onto a strip along the core edge.
+# Positions follow from the core and the macros' sizes.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,6 +13,7 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 set back_gap $::env(FIB_MACRO_BACK_GAP)
+set edge_strip $::env(FIB_MACRO_EDGE_STRIP)
 set site_pitch 0.054
 set m4_pitch 0.048
 
@@ -33,10 +36,10 @@ set high [find_macro $block fakeregfile_32x46 *queue_hi*]
 set width [expr {[[$low getMaster] getWidth] / double($dbu)}]
 set height [expr {[[$low getMaster] getHeight] / double($dbu)}]
 
-# pair centred at 70% of the core width and half its height
+# pair at half the core height, the strip's width from the east core edge
 set pair_width [expr {2 * $width + $back_gap}]
-set x [expr {$core_x0 + 0.70 * ($core_x1 - $core_x0) - $pair_width / 2}]
-set x [expr {round($x / $site_pitch) * $site_pitch}]
+set x [expr {$core_x1 - $edge_strip - $pair_width}]
+set x [expr {floor($x / $site_pitch) * $site_pitch}]
 set y [expr {($core_y0 + $core_y1 - $height) / 2}]
 set y [expr {round($y / $m4_pitch) * $m4_pitch}]
 set x_high [expr {ceil(($x + $width + $back_gap) / $site_pitch - 1e-6) * $site_pitch}]

@@ -21,5 +21,8 @@ set y_middle [expr {$die_y1 / 2}]
 set_io_pin_constraint -pin_names {clk rst_n scan_en} -region left:[expr {$y_middle - 1.0}]-[expr {$y_middle + 1.0}]
 set_io_pin_constraint -pin_names {lkp_* scan_in* scan_out*} -region left:$edge_margin-[expr {$die_y1 - $edge_margin}]
 
-# results and the register port on the east edge
-set_io_pin_constraint -pin_names {lres_* csr_*} -region right:$edge_margin-[expr {$die_y1 - $edge_margin}]
+# Results and the register port on the east edge, above and below the
+# learn-queue macros that stand in the middle of that edge.
+set macro_clearance 12.0
+set_io_pin_constraint -pin_names {lres_*} -region right:[expr {$y_middle + $macro_clearance}]-[expr {$die_y1 - $edge_margin}]
+set_io_pin_constraint -pin_names {csr_*} -region right:$edge_margin-[expr {$y_middle - $macro_clearance}]

@@ -68,3 +68,6 @@ export POST_CTS_TCL = flow/slice/cts_post.tcl
 # The top routes M6 and M7 over the partitions; M8 and M9 are the power mesh.
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/slice/fastroute.tcl
+
+# reports
+export PRE_FINAL_REPORT_TCL = flow/slice/final_pre.tcl

@@ -1,5 +1,5 @@
-# After the tree: the partitions' clock trunk, the SRAMs on the register tree, the top's tree
-# delayed to meet the partitions' register arrival, then port budgets and repair on the built tree.
+# After the tree: the partitions' clock trunk, the register core's gated branch and the top's tree
+# balanced against the partitions' port registers, then port budgets and repair on the built tree.
 source $::env(SLICE_FLOW_DIR)/outline.tcl
 
 set block [ord::get_db_block]
@@ -32,84 +32,32 @@ proc trunk_buffer { name input_net x y } {
 
 # Partition trunk: a root buffer at the clock pin, one buffer in the crossbar strip above the
 # engine for bank 0, bank 1 and the engine, one in the strip below it for banks 2 and 3. The
-# partitions' clock pins all lie within a few um of the centre channel.
+# banks' clock pins sit at their inner corners beside the centre channel; the engine's is on its
+# west edge.
 set trunk_root [trunk_buffer clk_trunk_root $port_net $centre_x [expr { $core_top - 3.0 }]]
 set trunk_north [trunk_buffer clk_trunk_north $trunk_root $centre_x [expr { $band_top - 6.0 }]]
 set trunk_south [trunk_buffer clk_trunk_south $trunk_root $centre_x [expr { $band_bottom + 5.0 }]]
-foreach entry $::slice_partition_clock_pins {
-  lassign $entry inst_name net_name
-  set inst [$block findInst $inst_name]
+
+# Clock pins that cts_pre.tcl took off the tree are the partitions' unconnected clk pins.
+set partition_insts {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm clk]
+  if { [[$inst getMaster] getName] in {fib_bank fib_engine} && [$iterm getNet] == "NULL" } {
+    lappend partition_insts $inst
+  }
+}
+
+foreach inst $partition_insts {
+  set inst_name [$inst getName]
   set y [expr { [[$inst getBBox] yMin] / double($dbu) }]
   set trunk [expr { $y > $band_bottom ? $trunk_north : $trunk_south }]
   [$inst findITerm clk] connect $trunk
   puts "cts: $inst_name/clk on [$trunk getName]"
 }
 
-# leaf nets below a clock net, through the tree's buffers and inverters
-proc clock_leaf_nets { net skip } {
-  set leaves {}
-  set pending [list $net]
-  while { [llength $pending] } {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set has_sink 0
-    foreach iterm [$current getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [$inst getName] in $skip } {
-        continue
-      }
-      if { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend pending [$output getNet]
-          }
-        }
-      } else {
-        set has_sink 1
-      }
-    }
-    if { $has_sink } {
-      lappend leaves $current
-    }
-  }
-  return $leaves
-}
-
-proc driver_xy { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return [lrange [$iterm getAvgXY] 1 2]
-    }
-  }
-  return {}
-}
-
-# SRAM clock pins on the nearest ungated leaf of the register tree
-set leaves [clock_leaf_nets $port_net {clk_trunk_root}]
-foreach entry $::slice_sram_clock_pins {
-  lassign $entry inst_name net_name
-  set iterm [[$block findInst $inst_name] findITerm clk]
-  lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    set xy [driver_xy $leaf]
-    if { ![llength $xy] } {
-      continue
-    }
-    set distance [expr { abs([lindex $xy 0] - $pin_x) + abs([lindex $xy 1] - $pin_y) }]
-    if { $best == "" || $distance < $best_distance } {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts [format "cts: %s/clk on %s, driver %.1f um away" $inst_name [$best getName] \
-    [expr { $best_distance / double($dbu) }]]
-}
+# The trunk's and the tree's long wires get buffers, as the tree builder's own do.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
 
 # timing on the built tree
 set ::clock_tree_built 1
@@ -117,32 +65,114 @@ source $::env(FIB_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Worst setup slack into and out of the partitions' data pins. Delaying the top's tree by d takes
-# d from the first and gives it to the second; the two meet where the top's registers are clocked
-# with the partitions' own registers, whose insertion delay the abstracts' arcs carry.
-proc partition_slacks {} {
-  set inputs {}
-  set outputs {}
-  foreach cell [get_cells {u_engine u_bank*}] {
-    foreach pin [get_pins -of_objects $cell] {
-      if { [regexp {/(clk|scan_\w+(\[\d+\])?)$} [get_full_name $pin]] } {
+# Register clock pins below a clock net, through buffers, inverters and clock gates
+proc registers_below { net } {
+  set found {}
+  set pending [list $net]
+  while { [llength $pending] } {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
         continue
       }
-      set slack [get_property $pin slack_max]
-      if { $slack == "INF" } {
-        continue
-      }
-      if { [get_property $pin direction] == "input" } {
-        lappend inputs $slack
-      } else {
-        lappend outputs $slack
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|ICG)} $master] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif { [[$iterm getMTerm] getName] == "CLK" } {
+        lappend found [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
       }
     }
   }
-  return [list [tcl::mathfunc::min {*}$inputs] [tcl::mathfunc::min {*}$outputs]]
+  return $found
 }
 
-# The delay chain goes between the clock pin and the tree's root, ahead of everything but the trunk.
+proc mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# A region's root clock gate (fib_clock_gate) comes out of the tree as one branch, which the
+# builder balances only coarsely against the rest: delay it to the mean of the other registers.
+foreach gate [get_cells -hier *u_clock_gate.u_icg] {
+  set gate_output [[$block findInst [get_full_name $gate]] findITerm GCLK]
+  set region [registers_below [$gate_output getNet]]
+  set region_names [lmap pin $region { get_full_name $pin }]
+  set others {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if { [get_full_name $pin] ni $region_names } {
+      lappend others $pin
+    }
+  }
+  set step 0
+  while { $step < 16 } {
+    set lead [expr { [mean_arrival $others] - [mean_arrival $region] }]
+    puts [format "cts: %s leads the other registers by %.1f ps" [get_full_name $gate] $lead]
+    if { $lead < 12.0 } {
+      break
+    }
+    set loads {}
+    foreach iterm [[$gate_output getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+          -filter "name == [[$iterm getMTerm] getName]"]
+      }
+    }
+    lassign [lrange [$gate_output getAvgXY] 1 2] gate_x gate_y
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex $loads 0]] \
+      -load_pins $loads -location [list [expr { $gate_x / double($dbu) }] [expr { $gate_y / double($dbu) }]] \
+      -buffer_name clk_region_delay_$step -net_name clk_region_delay_$step
+    estimate_parasitics -placement
+    incr step
+  }
+}
+
+# Slack into and out of the partitions' crossbar pins, which meet the crossbar stages with no
+# logic between. Delaying the top's tree by d takes d from the setup slack into the partitions
+# and from the hold slack out of them, and gives it to the other two. The balance is taken on the
+# worse hold slack over both corners: the top's tree and the partitions' own trees scale apart
+# between corners, so the offset that holds at both is narrow, and every miss costs buffers on
+# each crossbar bit. Setup keeps a floor on both sides.
+proc partition_pins { direction } {
+  set pins {}
+  foreach cell [get_cells {u_engine u_bank*}] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == $direction"] {
+      if { [regexp {/(b[0-3]_)?(req|rsp)_} [get_full_name $pin]] } {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc worst_slack_at { pins side } {
+  set worst INF
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if { $slack != "INF" && ($worst == "INF" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc partition_slacks {} {
+  set inputs [partition_pins input]
+  set outputs [partition_pins output]
+  return [list [worst_slack_at $inputs max] [worst_slack_at $outputs max] \
+    [worst_slack_at $inputs min] [worst_slack_at $outputs min]]
+}
+
+# A delay chain goes ahead of whichever side is early: between the clock pin and the tree's root
+# when the top's registers lead, or ahead of the trunk when the partitions' registers lead.
 set tree_loads {}
 foreach iterm [$port_net getITerms] {
   if { [$iterm isInputSignal] && [[$iterm getInst] getName] != "clk_trunk_root" } {
@@ -150,24 +180,43 @@ foreach iterm [$port_net getITerms] {
       -filter "name == [[$iterm getMTerm] getName]"]
   }
 }
-set chain_net [$port_net getName]
-set chain_x $centre_x
+set trunk_loads [list [get_pins clk_trunk_root/A]]
+
+# The clock pin's driver is weak, so the tree's root gets a buffer at the pin too.
+insert_buffer -buffer_cell $::trunk_cell -net [get_nets [$port_net getName]] -load_pins $tree_loads \
+  -location [list $centre_x [expr { $core_top - 3.0 }]] -buffer_name clk_tree_root -net_name clk_tree_root
 set chain_y [expr { $core_top - 6.0 }]
+set setup_floor 100.0
+lassign [partition_slacks] setup_in setup_out hold_in hold_out
 for { set stage 0 } { $stage < 24 } { incr stage } {
-  lassign [partition_slacks] into_partitions out_of_partitions
-  set shift [expr { ($into_partitions - $out_of_partitions) / 2.0 }]
-  puts [format "cts: root delay stage %d, slack into partitions %.1f, out of them %.1f" \
-    $stage $into_partitions $out_of_partitions]
-  if { $shift < 10.0 } {
+  puts [format "cts: balance step %d, into partitions setup %.1f hold %.1f, out of them setup %.1f hold %.1f" \
+    $stage $setup_in $hold_in $setup_out $hold_out]
+
+  # Delay the side whose hold is the worse: the trunk when the partitions' outputs fail hold,
+  # the tree when their inputs do. Keep the step only if the worse hold slack improves.
+  set side [expr { $hold_out < $hold_in ? "trunk" : "tree" }]
+  if { ($side == "tree" && $setup_in < $setup_floor) || ($side == "trunk" && $setup_out < $setup_floor) } {
     break
   }
-  insert_buffer -buffer_cell $delay_cell -net $chain_net -load_pins $tree_loads \
-    -location [list $chain_x $chain_y] -buffer_name clk_root_delay_$stage \
-    -net_name clk_root_delay_$stage
-  set chain_net [get_full_name [get_nets -of_objects [lindex $tree_loads 0]]]
-  set chain_y [expr { $chain_y - 1.5 }]
+  set loads [expr { $side == "tree" ? $tree_loads : $trunk_loads }]
+  set net [get_nets -of_objects [lindex $loads 0]]
+  insert_buffer -buffer_cell $delay_cell -net $net -load_pins $loads \
+    -location [list $centre_x $chain_y] -buffer_name clk_${side}_delay_$stage \
+    -net_name clk_${side}_delay_$stage
   estimate_parasitics -placement
+  lassign [partition_slacks] next_setup_in next_setup_out next_hold_in next_hold_out
+  if { min($next_hold_in, $next_hold_out) <= min($hold_in, $hold_out) } {
+    remove_buffers [get_cells clk_${side}_delay_${stage}*]
+    estimate_parasitics -placement
+    puts "cts: balance step $stage on the $side made hold no better and was taken back"
+    break
+  }
+  lassign [list $next_setup_in $next_setup_out $next_hold_in $next_hold_out] setup_in setup_out hold_in hold_out
+  set chain_y [expr { $chain_y - 1.5 }]
 }
+report_clock_latency -include_internal_latency
+report_checks -path_delay max -through [partition_pins input] -format full_clock_expanded
+report_checks -path_delay max -through [partition_pins output] -format full_clock_expanded
 
 repair_timing_helper
 detailed_placement

@@ -1,10 +1,9 @@
-# Before the tree: the partitions' and the SRAMs' clock pins leave clk, so that the tree builder
-# gives them no macro tree. cts_post.tcl puts the partitions on the trunk and the SRAMs on the
-# register tree.
+# Before the tree: the partitions' clock pins leave clk, so that the tree builder does not balance
+# the top's registers against them. cts_post.tcl finds them unconnected and puts them on a trunk
+# of their own. The SRAMs stay on the tree, which clocks them with the registers around them.
 
 set block [ord::get_db_block]
-set ::slice_partition_clock_pins {}
-set ::slice_sram_clock_pins {}
+set partition_pins 0
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -15,17 +14,13 @@ foreach inst [$block getInsts] {
   if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
     continue
   }
-  set entry [list [$inst getName] [[$iterm getNet] getName]]
   if { [$master getName] in {fib_bank fib_engine} } {
-    lappend ::slice_partition_clock_pins $entry
-  } else {
-    lappend ::slice_sram_clock_pins $entry
+    incr partition_pins
+    $iterm disconnect
   }
-  $iterm disconnect
 }
 
-puts "cts: [llength $::slice_partition_clock_pins] partition and\
-  [llength $::slice_sram_clock_pins] SRAM clock pins held off the tree"
-if { [llength $::slice_partition_clock_pins] != 5 } {
-  error "expected five partition clock pins, found [llength $::slice_partition_clock_pins]"
+puts "cts: $partition_pins partition clock pins held off the tree"
+if { $partition_pins != 5 } {
+  error "expected five partition clock pins, found $partition_pins"
 }

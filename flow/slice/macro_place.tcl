@@ -53,3 +53,38 @@ foreach inst [insts_of $block fakeram_256x64] {
     place_from_plan $plan $inst nexthop[role_of $inst {u_nexthop([0-3])}]
   }
 }
+
+# Every partition pin must sit on the top's routing tracks, or the router finds no access to it.
+proc on_track { block layer_name coordinate vertical } {
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  if { $vertical } {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  return [expr { ($coordinate - $origin) % $step == 0 }]
+}
+
+set off_track 0
+foreach inst [concat [insts_of $block fib_bank] [insts_of $block fib_engine]] {
+  set missed 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    set vertical [expr { [[[[ord::get_db] getTech] findLayer $layer] getDirection] == "VERTICAL" }]
+    if { ![on_track $block $layer [expr { $vertical ? $x : $y }] $vertical] } {
+      incr missed
+    }
+  }
+  if { $missed } {
+    puts "[$inst getName] ([$inst getOrient]): $missed pins off the top's tracks"
+    incr off_track $missed
+  }
+}
+if { $off_track } {
+  error "$off_track partition pins off the top's tracks"
+}

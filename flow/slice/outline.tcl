@@ -8,6 +8,9 @@ set ::site_width 0.054
 set ::row_height 0.27
 set ::m4_pitch 0.048
 
+# Vertical pin layers M3 (0.036 um pitch) and M5 (0.048 um) share a grid every 0.144 um.
+set ::pin_grid 0.144
+
 # margins and channels (um)
 set ::core_margin 1.08
 set ::prefix_channel 10.8
@@ -36,11 +39,22 @@ proc snap { value step } {
   return [format %.3f [expr { round(ceil($value / $step - 1e-6)) * $step }]]
 }
 
+# Lowest x at or above a value at which a copy mirrored in x has its M5 pins on the top's M5 tracks
+# (offset 0.012 um in both). M3 pins of such a copy cannot be on track as well: the platform's M3
+# and M5 track offsets are not symmetric under mirroring.
+proc mirrored_on_track { value width } {
+  set x [snap $value 0.048]
+  while { abs(fmod($x + $width - 0.024, 0.048)) > 1e-6 && abs(fmod($x + $width - 0.024, 0.048) - 0.048) > 1e-6 } {
+    set x [expr { $x + 0.006 }]
+  }
+  return [format %.3f $x]
+}
+
 # Returns a dict: die, core, band, and for each block {x y orientation} of its lower-left corner after
 # orientation. Partitions stand exactly a channel apart; SRAM rows sit on the M4 pitch so that
 # their M4 pins stay on track.
 proc slice_plan { bank_lef engine_lef prefix_lef ram_lef } {
-  global site_width row_height m4_pitch core_margin prefix_channel centre_channel crossbar_strip
+  global site_width row_height m4_pitch pin_grid core_margin prefix_channel centre_channel crossbar_strip
   global table_channel table_row_gap result_strip
 
   lassign [lef_size $bank_lef fib_bank] bank_width bank_height
@@ -52,8 +66,8 @@ proc slice_plan { bank_lef engine_lef prefix_lef ram_lef } {
   set band_height [expr { $engine_height + 2 * $crossbar_strip }]
 
   # columns: prefix table, west banks, centre channel, east banks
-  set west_bank_x [snap [expr { $core_margin + $prefix_width + $prefix_channel }] $site_width]
-  set east_bank_x [snap [expr { $west_bank_x + $bank_width + $centre_channel }] $site_width]
+  set west_bank_x [snap [expr { $core_margin + $prefix_width + $prefix_channel }] $pin_grid]
+  set east_bank_x [mirrored_on_track [expr { $west_bank_x + $bank_width + $centre_channel }] $bank_width]
   set core_right [snap [expr { $east_bank_x + $bank_width }] $site_width]
   set die_width [format %.3f [expr { $core_right + $core_margin }]]
 
@@ -77,8 +91,8 @@ proc slice_plan { bank_lef engine_lef prefix_lef ram_lef } {
 
   # engine centred on the centre channel and in the band
   set centre_x [expr { $west_bank_x + $bank_width + $centre_channel / 2.0 }]
-  set engine_x [snap [expr { $centre_x - $engine_width / 2.0 }] $site_width]
-  set engine_y [format %.3f [expr { $band_bottom + $crossbar_strip }]]
+  set engine_x [snap [expr { $centre_x - $engine_width / 2.0 }] $pin_grid]
+  set engine_y [snap [expr { $band_bottom + $crossbar_strip }] $m4_pitch]
   dict set plan engine [list $engine_x $engine_y R0]
   dict set plan centre_x $centre_x
 

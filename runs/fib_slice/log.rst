@@ -67,3 +67,36 @@ the worst setup slack into the partitions equals the worst out of them. On the p
 (150 ps inside) eight trunk buffers balanced 199/607 ps to 401/382 ps. Hold repair then ran out
 of buffers (``RSZ-0060 Max buffer count reached``, 4,585 inserted) because the placeholder's
 150 ps is far from the bank's real 490 ps; the next run uses the bank's views.
+
+Bank views in, and the mirrored banks' pins
+-------------------------------------------
+
+With the bank's abstract (199.2 x 82.08 um) and the engine's outline (117.18 x 87.48 um, still
+a placeholder view) the derived die is 442.58 x 277.56 um, 1.59:1. The clock run then
+completed: eight trunk delay buffers left the crossbar pins at hold -46.7 ps into and -38.4 ps
+out of the partitions, and repair added 3,791 hold buffers (setup -8.9 ps, hold -39.1 ps after
+repair, placeholder engine). Global routing then stopped on the banks' pins:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_bank1/req_mac_data[0] (fib_bank).
+
+The bank places its pins on M3 (319) and M5 (124). The platform's M3 and M5 tracks start at
+0.009 and 0.012 um, so a copy mirrored in x (bank 1 in MY, bank 3 in R180) can bring one of the
+two layers onto the top's tracks but never both: for M3 the copy's origin plus width must be
+0.018 modulo 0.036 um, for M5 0.024 modulo 0.048 um, and no number is both. ``place_macro``
+says as much (``MPL-0005 Couldn't align pin u_bank1/rst_n from the RightWayOnGridOnly layer M5
+with the track-grid``). The macro placement script now places R0 and MX copies on a 0.144 um
+grid (both layers on track), mirrored copies with their M5 pins on track, and stops when any
+partition pin is off the top's tracks:
+
+.. code-block:: text
+
+   u_bank1 (MY): 319 pins off the top's tracks
+   u_bank3 (R180): 319 pins off the top's tracks
+   Error: macro_place.tcl, 6 638 partition pins off the top's tracks
+
+Fix needed in the bank flow: pins on M5 only (``IO_PLACER_V = M5`` in the bank's
+configuration; 443 pins at one track each take 21 um of its 48 um span). The check passes on
+a bank placeholder of the same size with M5 pins, which the routing run now uses while the
+bank is rebuilt.

@@ -14,7 +14,7 @@ one engine partition (`fib_engine`) and four copies of one bank partition
 ## Status
 
 **Not signed off.** No level has SIGNOFF PASS yet. The bank partition is
-routed and has been through a whole `signoff` run; the engine partition is in
+routed and has been through a whole `signoff` run (SIGNOFF FAIL: 22 checks pass, including DRC, LVS, routing, equivalence and crossings; hold by 10 ps, port-register skew by 3.2 ps, mutants and gate simulation stay open); the engine partition is in
 detailed routing; the top has its floorplan on the real RTL and has not been
 placed with the partitions' final views. The open items, each with its figure
 and cause, are in `signoff/pending`.
@@ -25,7 +25,8 @@ and cause, are in `signoff/pending`.
 | IPv6 lookup rate | 6 cycles per lookup | 6.000 | same run |
 | Latency | fixed from launch | 120 cycles, every header | same run (`launch_to_result`) |
 | Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories (RTL) | `make check-bank-latency` |
-| Bank setup, 888.9 ps at SS with OCV | slack >= 0 | +14.1 ps | bank `signoff run` (`build/signoff_bank_full`) |
+| Bank setup, 888.9 ps at SS with OCV | slack >= 0 | +14.1 ps | bank `signoff run` (`build/signoff/fib_bank`, commit 6278157) |
+| Bank port-register skew at SS | within 44.4 ps of the mean | 47.6 ps on 5 of 437 (open) | same run |
 | Bank hold at SS, TT and FF | slack >= 0 | -10.0 ps (open) | same run |
 | Bank DRC and LVS | clean | DRC 0 markers beyond stock classes, LVS pass | same run |
 | Bank utilization | 53% at start | 52.4% at floorplan, 55.0% final | `make check-utilization`; same run |
@@ -34,7 +35,8 @@ and cause, are in `signoff/pending`.
 | Write buffer | depth 8 to 24 | 16; peak 3 in use; a burst of 40 learn events absorbed | bench `+test=learning` |
 | SLVT share | at most 32% | 12.4% (intermediate databases) | `make check-slvt` (not final) |
 | Channels between partitions | at most 12 um | 32.24 um west strip (open) | `make check-channels` on the top floorplan |
-| Static IR drop | 1.0% per partition, 2.0% top | bank 0.54% VDD, 0.42% VSS (flow's own analysis, SRAM power estimated) | `runs/fib_bank` |
+| Static IR drop | 1.0% per partition, 2.0% top | bank 0.225% (estimate: SRAM power from the requirements' abstract-model figures) | bank `signoff run` (`build/signoff/fib_bank`, commit 6278157) |
+| Bank power, workload | none | 29.9 mW, of which 28.1 mW the SRAMs' estimated figures | same run |
 | Idle standard-cell power | at most 15% of full load | not measured | `make check-idle-power` needs the final netlists |
 | Flat timing across levels | slack >= 0 | not run | `scripts/flat_timing.tcl` needs every level routed |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | `signoff --only mutants` (commit 760bce3) |
