@@ -42,6 +42,34 @@ and cause, are in `signoff/pending`.
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | `signoff --only mutants` (commit 760bce3) |
 | Coverage | 90% lines and branches | pass | `signoff --only coverage` |
 
+### Size
+
+| Level | Estimate (cells) | Synthesized | Placed | Source |
+|---|---|---|---|---|
+| `fib_bank` (one copy) | 20,000 | 16,112 | 19,049 | bank `signoff run` (commit 6278157) |
+| `fib_engine` | 20,000 | 32,668 | 34,418 (40,258 with hold buffers at global route) | `build/flow/fib_engine` reports |
+| `fib_slice` own logic | 13,000 | 13,854 | 22,333 with hold buffers (placeholder partitions) | `build/flow/fib_slice` reports |
+
+`WB_DEPTH` stays at 16. The bank is below its estimate, and the engine is well
+above it: the trie lanes' walk state and the maintenance sequencer's registers
+take most of its 7,918 flops. Nothing was padded or cut to meet an estimate.
+
+### Open
+
+- The bank places its pins on M3 and M5. A copy mirrored in x (`u_bank1` in MY,
+  `u_bank3` in R180) cannot put both layers on the top's tracks, so the top's
+  router finds no access point (`DRT-0073`). The bank must be rebuilt with its
+  pins on M5 only (`runs/fib_slice/log.rst`); the top's trial route uses a
+  placeholder bank with M5 pins until then.
+- The engine was in detailed routing at this landing, and the top had been
+  placed and clock-tree built only against placeholder partition views (setup
+  -341 ps, hold -594 ps before repair). Neither has a sign-off run.
+- Bank hold (-10 ps) and port-register skew (47.6 ps against 44.4 ps) want an
+  ECO stage on the routed bank; none is written yet.
+- RTL freeze is not declared.
+- Register MAC writes go by way and index, so a write to one way can leave a
+  second copy of a key that was learned in another way (`doc/design_review.rst`).
+
 ## Documents
 
 The specification is under `doc/`: `spec.rst` (the plan: levels, throughput,
