@@ -95,6 +95,30 @@ has passed; the last column says where it stands.
      - The prefix table stands upright on the die's west edge and the banks move east by its width.
      - top floorplan (``runs/fib_slice``); ``make check-channels``
      - see ``runs/fib_slice``
+   * - R2-1
+     - The ingress and the engine behind separate root gates with frame counters that stop: an age step wakes the engine alone, it leaves the ingress's frame phase, and a later header's DA read falls in another lookup's slot.
+     - high
+     - None needed: both frame counters run on ungated clocks, so the two units stay in one frame phase.
+     - confirmed by reading ``fib_ingress`` and ``fib_engine``; the directed case (idle aging at a short period, headers at the three arrival phases, a trie write after) is not yet written
+     - open (test)
+   * - R2-2
+     - A core reset after the core captured a ``TRIE_CMD`` write and before its acknowledge, or a request that first rises during the reset, leaves the access hanging.
+     - high
+     - Not yet checked at that point of the handshake; the specification states that a request held through a core reset is acknowledged after it, and ``+test=core_reset`` holds an access across a reset.
+     - directed case in ``+test=core_reset`` at several delays after ``reg_req`` rises: not yet written
+     - open
+   * - R2-3
+     - A frame whose SA is a group address (broadcast, or 01:00:5e:..) is learned, so the next broadcast with that DA goes to one port; an SA equal to a configured group address is taken as a station move and overwrites the group entry.
+     - high
+     - Planned: an SA with the I/G bit (bit 40) set makes no learn event and no move, and is read with ``READ_DA`` so that it sets no hit bit; ``sa_hit`` is still reported. The change and its directed case were written and the case failed on the present RTL as intended, but with station keys restricted to individual addresses the aging run's move case missed (it assumes a first victim that the specification leaves free), so the change is not in the design yet.
+     - top bench ``+test=learning`` (broadcast and multicast SAs with and without a group entry), when landed
+     - open
+   * - R2-4
+     - A register MAC write to one way can leave two copies of a key with different ports when the key is learned in another way.
+     - medium
+     - Not changed: register MAC writes are by way and index; software must invalidate the other ways first, and a learn may still land between.
+     - none
+     - open
    * - N-1
      - The response lacked the credit return and the age outcome.
      - medium

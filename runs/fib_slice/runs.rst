@@ -1,0 +1,55 @@
+fib_slice runs
+==============
+
+Slack at the slow corner for setup and the fast corner for hold, from the flow's own estimate
+(placement parasitics) unless stated. Every run so far rests on placeholder abstracts for at
+least one partition, so its figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partitions
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Die (um)
+   * - stub top, floorplan
+     - both placeholders (bank 180 x 90)
+     - floorplan and grid
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 404.19 x 278.10
+   * - top RTL, placement
+     - both placeholders
+     - placement
+     - +109.1
+     - 0
+     - -4.9
+     - not routed
+     - not routed
+     - 404.19 x 278.10
+   * - top RTL, clock tree
+     - bank views, engine stand-in
+     - clock tree, repaired
+     - -8.9
+     - not kept
+     - -39.1
+     - stopped at pin access (DRT-0073, mirrored banks' M3 pins)
+     - not routed
+     - 442.53 x 277.56
+   * - top RTL, clock tree
+     - bank placeholder with M5 pins, engine stand-in
+     - clock tree, repaired
+     - +17.8
+     - 0
+     - -3.8
+     - stopped at pin access (DRT-0073, engine stand-in's M3 pins)
+     - not routed
+     - 442.58 x 277.56
