@@ -4,11 +4,12 @@ BANK_WORK = build/flow/fib_bank
 BANK_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/bank/config.mk WORK_HOME=$(BANK_WORK)
 BANK_RESULTS = $(BANK_WORK)/results/asap7/fib_bank/base
+BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/fib_bank/eco
 
 # ORFS tracks files, not settings: newer floorplan settings restart the flow from the floorplan.
 BANK_FLOORPLAN_INPUTS = flow/bank/config.mk flow/bank/pins.tcl flow/bank/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-abstract bank-images
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-eco bank-abstract bank-images
 
 bank-synth:
 	$(BANK_ORFS) synth
@@ -35,10 +36,20 @@ bank-route: bank-floorplan
 bank-final: bank-floorplan
 	$(BANK_ORFS) finish
 
-# one Liberty per corner, each in its own session
-bank-abstract: bank-final
+# Timing ECO on the routed database, in a variant of its own whose other results are the base run's
+bank-eco:
+	test -f $(BANK_RESULTS)/5_2_route.odb
+	rm -rf $(BANK_ECO_RESULTS) && mkdir -p $(BANK_ECO_RESULTS)
+	cp -p $(BANK_RESULTS)/* $(BANK_ECO_RESULTS)/
+	rm -f $(BANK_ECO_RESULTS)/5_3_* $(BANK_ECO_RESULTS)/5_route.* $(BANK_ECO_RESULTS)/6_*
+	$(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(BANK_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# one Liberty per corner, each in its own session, from the ECO's database
+bank-abstract:
+	test -f $(BANK_ECO_RESULTS)/6_final.odb
 	for corner in slow typical fast; do \
-	  $(BANK_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
+	  $(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
 	    FIB_VIEW_CORNER=$$corner FIB_VIEW_DIR=$(BANK_WORK)/views || exit 1; \
 	done
 

@@ -4,11 +4,12 @@ ENGINE_WORK = build/flow/fib_engine
 ENGINE_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/engine/config.mk WORK_HOME=$(ENGINE_WORK)
 ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/fib_engine/base
+ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/fib_engine/eco
 
 # ORFS tracks files, not settings: newer floorplan settings restart the flow from the floorplan.
 ENGINE_FLOORPLAN_INPUTS = flow/engine/config.mk flow/engine/pins.tcl flow/engine/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
 
-.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-abstract engine-images
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-eco engine-abstract engine-images
 
 engine-synth:
 	$(ENGINE_ORFS) synth
@@ -35,10 +36,20 @@ engine-route: engine-floorplan
 engine-final: engine-floorplan
 	$(ENGINE_ORFS) finish
 
-# one Liberty per corner, each in its own session
-engine-abstract: engine-final
+# Timing ECO on the routed database, in a variant of its own whose other results are the base run's
+engine-eco:
+	test -f $(ENGINE_RESULTS)/5_2_route.odb
+	rm -rf $(ENGINE_ECO_RESULTS) && mkdir -p $(ENGINE_ECO_RESULTS)
+	cp -p $(ENGINE_RESULTS)/* $(ENGINE_ECO_RESULTS)/
+	rm -f $(ENGINE_ECO_RESULTS)/5_3_* $(ENGINE_ECO_RESULTS)/5_route.* $(ENGINE_ECO_RESULTS)/6_*
+	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(ENGINE_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# one Liberty per corner, each in its own session, from the ECO's database
+engine-abstract:
+	test -f $(ENGINE_ECO_RESULTS)/6_final.odb
 	for corner in slow typical fast; do \
-	  $(ENGINE_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
+	  $(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
 	    FIB_VIEW_CORNER=$$corner FIB_VIEW_DIR=$(ENGINE_WORK)/views || exit 1; \
 	done
 

@@ -7,8 +7,8 @@ SLICE_CORES ?= 8
 
 # DONT_USE_CELLS refers to common.mk's list, which the platform would otherwise overwrite.
 SLICE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/slice/config.mk WORK_HOME=$(SLICE_WORK) NUM_CORES=$(SLICE_CORES) \
-  DONT_USE_CELLS='$$(FIB_DONT_USE)'
+  DESIGN_CONFIG=flow/slice/config.mk WORK_HOME=$(SLICE_WORK) NUM_CORES=$(SLICE_CORES)
+
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final
 
@@ -29,3 +29,15 @@ slice-route: slice-cts
 
 slice-final: slice-route
 	$(SLICE_MAKE) finish
+
+# Timing ECO on the routed database, in a variant of its own whose other results are the base run's
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/fib_slice/eco
+
+.PHONY: slice-eco
+slice-eco:
+	test -f $(SLICE_RESULTS)/5_2_route.odb
+	rm -rf $(SLICE_ECO_RESULTS) && mkdir -p $(SLICE_ECO_RESULTS)
+	cp -p $(SLICE_RESULTS)/* $(SLICE_ECO_RESULTS)/
+	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -4,9 +4,11 @@ CHECK_THREADS ?= 4
 CHECK_OPENROAD = timeout 3600 openroad -python -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_PYTHON = $(PYTHON)
 
-CHECK_BANK_RESULTS = build/flow/fib_bank/results/asap7/fib_bank/base
-CHECK_ENGINE_RESULTS = build/flow/fib_engine/results/asap7/fib_engine/base
-CHECK_SLICE_RESULTS = build/flow/fib_slice/results/asap7/fib_slice/base
+# a level's results: the timing ECO's variant once it has a final database, else the base run
+check_results = $(if $(wildcard $(1)/eco/6_final.odb),$(1)/eco,$(1)/base)
+CHECK_BANK_RESULTS = $(call check_results,build/flow/fib_bank/results/asap7/fib_bank)
+CHECK_ENGINE_RESULTS = $(call check_results,build/flow/fib_engine/results/asap7/fib_engine)
+CHECK_SLICE_RESULTS = $(call check_results,build/flow/fib_slice/results/asap7/fib_slice)
 
 # the most advanced placed database of a level: detailed, else global placement
 check_placed = $(firstword $(wildcard $(1)/3_place.odb $(1)/3_3_place_gp.odb) $(1)/3_3_place_gp.odb)

@@ -4,8 +4,8 @@ design = "designs/fib_bank.json"
 
 [files]
 synth = "build/flow/fib_bank/results/asap7/fib_bank/base/1_2_yosys.v"
-odb = "build/flow/fib_bank/results/asap7/fib_bank/base/6_final.odb"
-gds = "build/flow/fib_bank/results/asap7/fib_bank/base/6_final.gds"
+odb = "build/flow/fib_bank/results/asap7/fib_bank/eco/6_final.odb"
+gds = "build/flow/fib_bank/results/asap7/fib_bank/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -4,8 +4,8 @@ design = "designs/fib_engine.json"
 
 [files]
 synth = "build/flow/fib_engine/results/asap7/fib_engine/base/1_2_yosys.v"
-odb = "build/flow/fib_engine/results/asap7/fib_engine/base/6_final.odb"
-gds = "build/flow/fib_engine/results/asap7/fib_engine/base/6_final.gds"
+odb = "build/flow/fib_engine/results/asap7/fib_engine/eco/6_final.odb"
+gds = "build/flow/fib_engine/results/asap7/fib_engine/eco/6_final.gds"
 
 # The kit's fakeregfile model has other ports than its LEF; the bench model does not.
 [[macro]]

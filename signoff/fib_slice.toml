@@ -5,20 +5,20 @@ patience = 4
 
 [files]
 synth = "build/flow/fib_slice/results/asap7/fib_slice/base/1_2_yosys.v"
-odb = "build/flow/fib_slice/results/asap7/fib_slice/base/6_final.odb"
-gds = "build/flow/fib_slice/results/asap7/fib_slice/base/6_final.gds"
+odb = "build/flow/fib_slice/results/asap7/fib_slice/eco/6_final.odb"
+gds = "build/flow/fib_slice/results/asap7/fib_slice/eco/6_final.gds"
 
 # hardened partitions, from their own runs
 [[macro]]
 name = "fib_bank"
 lef = "build/flow/fib_bank/views/fib_bank.lef"
-gds = "build/flow/fib_bank/results/asap7/fib_bank/base/6_final.gds"
+gds = "build/flow/fib_bank/results/asap7/fib_bank/eco/6_final.gds"
 lib = { slow = "build/flow/fib_bank/views/fib_bank_slow.lib", typical = "build/flow/fib_bank/views/fib_bank_typical.lib", fast = "build/flow/fib_bank/views/fib_bank_fast.lib" }
 
 [[macro]]
 name = "fib_engine"
 lef = "build/flow/fib_engine/views/fib_engine.lef"
-gds = "build/flow/fib_engine/results/asap7/fib_engine/base/6_final.gds"
+gds = "build/flow/fib_engine/results/asap7/fib_engine/eco/6_final.gds"
 lib = { slow = "build/flow/fib_engine/views/fib_engine_slow.lib", typical = "build/flow/fib_engine/views/fib_engine_typical.lib", fast = "build/flow/fib_engine/views/fib_engine_fast.lib" }
 
 # kit memories: the top's tables, and those inside the partitions

@@ -30,7 +30,7 @@ export MACRO_PLACE_HALO = 1 1
 
 export IO_CONSTRAINTS = flow/bank/pins.tcl
 export IO_PLACER_H = M4
-export IO_PLACER_V = M3 M5
+export IO_PLACER_V = M5
 
 export PLACE_DENSITY = 0.40
 export FIB_PIN_SPAN = 48.0
