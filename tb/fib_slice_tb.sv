@@ -365,6 +365,7 @@ module fib_slice_tb;
 `include "fib_tb_test_learn.svh"
 `include "fib_tb_test_age.svh"
 `include "fib_tb_test_reset.svh"
+`include "fib_tb_test_buffer.svh"
   endclass
 
   bench runner;

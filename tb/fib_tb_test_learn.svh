@@ -1,5 +1,8 @@
 // Learning, cuckoo moves and ECC runs
 
+  // lookups launched this many cycles after an SA-learned header see the key
+  localparam int LEARN_VISIBLE_CYCLES = 27;
+
   // eight slots, two indices per way; every key of the set has all its candidates among them
   static logic [9:0] universe_index [4][2];
   static logic [59:0] universe_key [16];
@@ -291,6 +294,9 @@
     log_results = 1'b0;
     if (!seen)
       fail("learned key never hit within 300 cycles");
+    else if (visible > LEARN_VISIBLE_CYCLES)
+      fail($sformatf("learned key first hit by the lookup launched %0d cycles after its header, bound %0d", visible,
+                     LEARN_VISIBLE_CYCLES));
     $display("FIGURE learn_visible %0d", visible);
     check_counters_learning();
 
@@ -463,6 +469,9 @@
 
     // invalidate sweep queued behind lookups of one SRAM group
     sweep_under_lookups();
+
+    // age invalidates queued behind sweep writes
+    age_behind_sweep();
   endtask
 
   // single-bit errors corrected, double-bit errors never copied (victim and station-move target)
