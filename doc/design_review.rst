@@ -142,7 +142,7 @@ has passed; the last column says where it stands.
      - low
      - The specification states the measured peak occupancy and burst.
      - top bench ``+test=learning`` (``FIGURE wb_peak``, ``FIGURE burst_absorbed``)
-     - measured: peak 3 of 16, burst of 40 events absorbed
+     - measured: ``WB_PEAK`` 3 of 16 (write credits in use), burst of 40 events absorbed; the buffer itself holds at most two entries under the engine's schedule, reached by an age step behind a sweep write (``FIGURE wb_peak_age_sweep``)
    * - N-5
      - The top's 13,000-cell estimate is tight.
      - low
