@@ -87,6 +87,22 @@ The slot numbers were read from the mutated netlist that the command writes
 (``mutated.v``): for example mutant 2 changes the index compare of slot 7,
 mutant 27 the bypass key of slot 6 and control 108 the index load of slot 10.
 
+Top-level runs after the change
+-------------------------------
+
+``signoff run signoff/fib_slice.toml --only design,bench -j 2`` passes all
+eleven runs (bench 38.4 s with the build, 8.8 s of simulation). The learning
+run prints ``FIGURE learn_visible 27`` and ``FIGURE wb_peak_age_sweep 3``.
+``signoff run signoff/fib_slice.toml --only mutants -j 2`` still catches 30 of
+30 general and 16 of 20 control mutants (limits 85% and 70%).
+
+Both new checks were seen to fail on a bad input before they were kept: with
+the LEARN_VISIBLE bound set to 24 cycles the learning run fails on the 27-cycle
+hit, and with the removal-order check reading a hit as a miss it reports
+entries seen again after a miss. The ``AGED`` check failed on a first version
+of the case that started the sweep by a fixed delay and never let aging reach
+the entries.
+
 Left open
 ---------
 
