@@ -110,9 +110,9 @@ has passed; the last column says where it stands.
    * - R2-3
      - A frame whose SA is a group address (broadcast, or 01:00:5e:..) is learned, so the next broadcast with that DA goes to one port; an SA equal to a configured group address is taken as a station move and overwrites the group entry.
      - high
-     - Planned: an SA with the I/G bit (bit 40) set makes no learn event and no move, and is read with ``READ_DA`` so that it sets no hit bit; ``sa_hit`` is still reported. The change and its directed case were written and the case failed on the present RTL as intended, but with station keys restricted to individual addresses the aging run's move case missed (it assumes a first victim that the specification leaves free), so the change is not in the design yet.
-     - top bench ``+test=learning`` (broadcast and multicast SAs with and without a group entry), when landed
-     - open
+     - An SA with the I/G bit (bit 40 of the key) set is read with ``READ_DA``, so it sets no hit bit and cancels no age step, and the MAC result stage makes no learn event and no move for it; ``sa_hit`` is still reported. The bench's station keys are individual addresses, and the aging run's move case now checks only what the specification fixes (no failed insert, ``MOVES``, every key once among its candidates, the free slot holding the one key that has it as a candidate), on a layout in which every first victim is one move from that key.
+     - top bench ``+test=learning`` (broadcast SA with no entry, then a group address and broadcast with entries of their own: ``LEARNED``, ``STATION_MOVES``, the entries, their hit bits after a core reset, later broadcast lookups); engine bench (operation of every group SA read); failed on the earlier RTL
+     - passes
    * - R2-4
      - A register MAC write to one way can leave two copies of a key with different ports when the key is learned in another way.
      - medium

@@ -167,10 +167,10 @@ Result
      - lookups enabled and not ``da_hit``
    * - 35
      - ``sa_hit``
-     - the key {vlan, sa} is in the MAC table
+     - the key {vlan, sa} is in the MAC table, for an individual or a group SA
    * - 36
      - ``move``
-     - ``sa_hit`` and the entry's port differs from the ingress port
+     - ``sa_hit``, the SA is an individual address, and the entry's port differs from the ingress port
    * - 37
      - ``learn_drop``
      - a learn event was needed and the learn queue was full
@@ -282,9 +282,9 @@ and the engine then invalidates the entry and counts it in
 Learning
 ~~~~~~~~
 
-With ``CTRL.learn_enable`` set, a lookup whose SA misses, or whose SA hits a
-non-static entry on another port, puts a learn event (vlan, sa, port) in the
-32-entry learn queue. A full queue drops the event, sets ``learn_drop`` and
+With ``CTRL.learn_enable`` set, a lookup whose SA is an individual address and
+misses, or hits a non-static entry on another port, puts a learn event (vlan,
+sa, port) in the 32-entry learn queue. A full queue drops the event, sets ``learn_drop`` and
 counts it in ``LEARN_DROPPED``. The engine takes one event at a time:
 
 #. It reads the four candidate entries of the key. A candidate with a
@@ -304,6 +304,17 @@ counts it in ``LEARN_DROPPED``. The engine takes one event at a time:
 Every write by learning, a move or the register port sets the entry's hit bit.
 An SA hit sets its entry's hit bit.
 
+A source address whose I/G bit is set (bit 40 of the key, the least
+significant bit of the first octet) is a group address: broadcast or
+multicast. No station sends from one, so such a frame is never learned. Its
+SA is read like a DA: ``sa_hit`` still reports whether the key is in the
+table, but the frame reports no ``move`` and no ``learn_drop``, queues no
+learn event, counts nothing in ``STATION_MOVES`` or ``LEARNED``, and sets no
+hit bit. A configured entry for a group address (01:00:5e:00:00:fb, or
+ff:ff:ff:ff:ff:ff) is therefore never overwritten by such frames, and traffic
+does not keep it from aging: software sets its ``static`` bit. An SA key with a double-bit error is
+still invalidated and counted as for any lookup.
+
 An SA-learned key is visible to lookups no later than ``LEARN_VISIBLE`` cycles
 after its header's launch, given an empty learn queue and no move chain. Before
 that, a lookup of the key may hit or miss (the order is free).
@@ -316,9 +327,9 @@ frames on the next entry of a sweep over all 4,096 entries, with the way
 changing fastest (way 0 to 3 of index 0, then of index 1, and so on). Clearing
 ``age_enable`` drops a pending step and restarts the prescaler.
 An age step tests the entry's hit bit and clears it. A valid non-static entry
-whose bit was clear is invalidated and counted in ``AGED``. An SA lookup of the
-same entry index that is in the bank at the time of the test keeps the entry,
-as if its hit bit were set. An entry is thus removed after one to two sweep
+whose bit was clear is invalidated and counted in ``AGED``. An SA lookup of an
+individual address at the same entry index that is in the bank at the time of
+the test keeps the entry, as if its hit bit were set. An entry is thus removed after one to two sweep
 periods without an SA hit.
 
 Requests that meet

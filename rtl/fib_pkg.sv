@@ -56,6 +56,7 @@ package fib_pkg;
   localparam int KEY_VLAN_LSB = 48;
   localparam int KEY_VALID = 60;
   localparam int KEY_STATIC = 61;
+  localparam int MAC_GROUP_BIT = 40;
 
   // MAC data word (27 bits before check bits)
   localparam int DATA_W = 27;

@@ -238,7 +238,7 @@ module fib_slice_tb;
         for (int o = 0; o < old_choices && !matched; o++) begin
           sa_decoded = ecc_decode(sa_word[s]);
           sa_hit = sa_present[s] && !sa_decoded[28];
-          needed = entry.lookup_enable && entry.learn_enable
+          needed = entry.lookup_enable && entry.learn_enable && !mac_group(sa_key)
                    && (!sa_hit || (sa_decoded[DATA_PORT_LSB +: 6] != entry.header[HDR_PORT_LSB +: 6] && !mac_is_static(sa_key)));
           drop_choices = needed && entry.drop_allowed ? 2 : 1;
           for (int l = 0; l < drop_choices && !matched; l++) begin
@@ -275,7 +275,7 @@ module fib_slice_tb;
     // learning as the slice saw it
     sa_decoded = ecc_decode(sa_word[matched_sa]);
     sa_hit = sa_present[matched_sa] && !sa_decoded[28];
-    needed = entry.lookup_enable && entry.learn_enable
+    needed = entry.lookup_enable && entry.learn_enable && !mac_group(sa_key)
              && (!sa_hit || (sa_decoded[DATA_PORT_LSB +: 6] != entry.header[HDR_PORT_LSB +: 6] && !mac_is_static(sa_key)));
     da_decoded = ecc_decode(da_word[matched_da]);
     if (entry.lookup_enable && da_present[matched_da] && da_decoded[28])

@@ -126,6 +126,11 @@ package fib_tb_model_pkg;
     return found;
   endfunction
 
+  // I/G bit of the MAC: a group address is never learned
+  function automatic bit mac_group(input logic [59:0] key);
+    return key[KEY_MAC_LSB + 40];
+  endfunction
+
   function automatic bit mac_present(input logic [59:0] key);
     return mac_find(key) >= 0;
   endfunction
@@ -436,7 +441,7 @@ package fib_tb_model_pkg;
     result[RES_MCAST] = da_hit && da_data[DATA_MCAST];
     result[RES_FLOOD] = !da_hit;
     result[RES_SA_HIT] = sa_hit;
-    result[RES_MOVE] = sa_hit && sa_decoded[DATA_PORT_LSB +: 6] != port;
+    result[RES_MOVE] = sa_hit && !header[HDR_SA_LSB + 40] && sa_decoded[DATA_PORT_LSB +: 6] != port;
     result[RES_LEARN_DROP] = learn_drop;
     result[RES_L3_VALID] = da_hit && da_data[DATA_ROUTER] && (l3 == L3_IPV4 || l3 == L3_IPV6);
     result[RES_ECC_CORR] = (da_hit && da_decoded[27]) || (sa_hit && sa_decoded[27]);

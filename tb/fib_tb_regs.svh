@@ -140,6 +140,13 @@
     mac_commit(way, index, key_word, data);
   endtask
 
+  // insert by key into the lowest empty candidate way
+  static task automatic mac_insert(input logic [63:0] key_word, input logic [26:0] data);
+    int way;
+    way = mac_empty_way(key_word[59:0]);
+    mac_write(way, mac_index(way, key_word[59:0]), key_word, data);
+  endtask
+
   // data registers first, so that the command alone can be timed
   static task automatic mac_load(input logic [63:0] key_word, input logic [26:0] data);
     reg_write_data(REG_MAC_DATA0, key_word[31:0]);

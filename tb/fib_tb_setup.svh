@@ -102,12 +102,27 @@
     return {vlan, 16'(random32()), random32()};
   endfunction
 
-  // a key none of whose candidates holds a station
-  static function automatic logic [59:0] fresh_key(input logic [11:0] vlan);
+  // MAC bits a key solver may change: all but the I/G bit
+  localparam logic [59:0] INDIVIDUAL_COLUMNS = 60'hFEFF_FFFF_FFFF;
+
+  // random individual (I/G 0) or group (I/G 1) address
+  static function automatic logic [59:0] random_station(input logic [11:0] vlan, input bit group);
     logic [59:0] key;
     key = random_key(vlan);
+    key[KEY_MAC_LSB + 40] = group;
+    return key;
+  endfunction
+
+  // an individual address that is not in the table; stations send frames, so they are never group addresses
+  static function automatic logic [59:0] fresh_key(input logic [11:0] vlan);
+    return fresh_address(vlan, 1'b0);
+  endfunction
+
+  static function automatic logic [59:0] fresh_address(input logic [11:0] vlan, input bit group);
+    logic [59:0] key;
+    key = random_station(vlan, group);
     while (mac_present(key) || floating_find(key) >= 0)
-      key = random_key(vlan);
+      key = random_station(vlan, group);
     return key;
   endfunction
 
@@ -139,7 +154,7 @@
     end
     for (int i = 0; i < multicast; i++) begin
       data = mac_data(6'(random32()), 8'(1 + i), 1'b1, 1'b0, 1'b0, i == 1, 9'(random32()));
-      add_station(fresh_key(STATION_VLAN), data, 1'b0, STATION_MULTICAST);
+      add_station(fresh_address(STATION_VLAN, 1'b1), data, 1'b0, STATION_MULTICAST);
       table_write_entry(TABLE_MULTICAST, 1 + i, random64());
     end
     for (int i = 0; i < router; i++) begin

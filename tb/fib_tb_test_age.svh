@@ -129,6 +129,11 @@
     int moved;
     int slip;
     int unsigned aged_expected;
+    int unsigned moves_before;
+    int unsigned failed_before;
+    int unsigned value;
+    logic [3:0] layout_tuple [8];
+    int layout_occupant [8];
 
     bench_power_up();
     run_sweep();
@@ -207,9 +212,22 @@
         aged_expected++;
 
         // an entry moved into the probe's slot just ahead of its age step survives one full period
+        // Layout: the mover alone has the free slot (the probe's) among its candidates, and it sits in
+        // way 0 at the new key's candidate there, which every other key at the new key's candidates
+        // also has. Whichever victim the insert takes first, the mover's slot is one move away.
         universe_choose();
         universe_index[probe_way][1] = 10'(probe_index);
-        universe_build(1, 4'b0000, probe_way, 1'b1, empty_slot);
+        empty_slot = tuple_slot(4'b1111, probe_way);
+        for (int s = 0; s < 8; s++) begin
+          layout_tuple[s] = 4'(random32());
+          layout_tuple[s][slot_way(s)] = 1'(s % 2);
+          layout_tuple[s][probe_way] = 1'b0;
+          if (s % 2 == 0)
+            layout_tuple[s][0] = 1'b0;
+          layout_occupant[s] = s == empty_slot ? -1 : s;
+        end
+        layout_tuple[0][probe_way] = 1'b1;
+        universe_fill(layout_tuple, layout_occupant);
         mover = '0;
         for (int k = 0; k < universe_count; k++)
           if (tuple_slot(universe_tuple[k], probe_way) == empty_slot)
@@ -222,6 +240,8 @@
           end
         set_ctrl(1'b1, 1'b1, 1'b1);
         key = universe_make_key(4'b0000);
+        read_counter(REG_MOVES, moves_before);
+        read_counter(REG_INSERT_FAILED, failed_before);
         next_visit = visit;
         while (next_visit < cycle + 600)
           next_visit += sweep_cycles;
@@ -236,14 +256,30 @@
         rotation_port[rotation_count] = 6'd44;
         rotation_count++;
         wait_until(next_visit + 90);
+
+        // The specification leaves the victims free, so only the outcome is checked: the insert
+        // succeeds, every key stays in one of its candidates, and the free slot, which is on the
+        // candidate set of the mover alone, now holds the mover.
         mac_read(probe_way, probe_index, key_word, data, flags);
+        check_counter(REG_INSERT_FAILED, failed_before, "INSERT_FAILED after the insert next to the probe's slot");
+        read_counter(REG_MOVES, value);
+        if (value - moves_before < 1 || value - moves_before > 4)
+          fail($sformatf("MOVES rose by %0d for an insert whose candidates were all taken", value - moves_before));
         if (key_word[59:0] != mover || !key_word[KEY_VALID])
           fail("the chain did not move the entry into the free slot");
         else if (flags[2])
           fail("the moved entry's hit bit is still set after the age step: the move landed after it");
+        universe_read(moved);
+        for (int k = 0; k < universe_count; k++)
+          if (copies_of(universe_key[k]) != 1)
+            fail($sformatf("key %0d of the moved set held %0d times among its candidates after the chain", k,
+                           copies_of(universe_key[k])));
+        if (copies_of(key) != 1)
+          fail($sformatf("key inserted next to the probe's slot held %0d times among its candidates", copies_of(key)));
+        // the register reads above hold the sweep back by a few frames
         wait_until(next_visit + sweep_cycles - 30);
         alternative_add(mover, 1'b0, '0, 64'h7FFF_FFFF_FFFF_FFFF);
-        wait_checked(next_visit + sweep_cycles + 150);
+        wait_checked(next_visit + sweep_cycles + 450);
         remove_from_model(mover);
         stream_da = probe;
         idle_cycles(60);

@@ -37,7 +37,7 @@
     logic [60:0] solved;
     for (int tries = 0; tries < 16; tries++) begin
       solved = solve_key(4'hF, universe_index[0][tuple[0]], universe_index[1][tuple[1]], universe_index[2][tuple[2]],
-                         universe_index[3][tuple[3]], {STATION_VLAN, 16'(random32()), random32()}, 60'hFFFF_FFFF_FFFF);
+                         universe_index[3][tuple[3]], random_station(STATION_VLAN, 1'b0), INDIVIDUAL_COLUMNS);
       if (solved[60] && !mac_present(solved[59:0]))
         return solved[59:0];
     end
@@ -134,6 +134,11 @@
     if (!done)
       model_error($sformatf("no key set with a shortest chain of %0d moves", depth));
 
+    universe_fill(tuples, occupant);
+  endtask
+
+  // write the keys of a layout into their slots
+  static task automatic universe_fill(input logic [3:0] tuples [8], input int occupant [8]);
     universe_count = 0;
     for (int s = 0; s < 8; s++)
       if (occupant[s] >= 0) begin
@@ -151,9 +156,18 @@
     logic [63:0] key_word;
     logic [26:0] data;
     logic [2:0] flags;
+    logic [63:0] slot_key [8];
+    logic [26:0] slot_data [8];
+    logic [2:0] slot_flags [8];
     moved = 0;
+
+    // all slots read before the model changes, so that lookups checked meanwhile see one state
+    for (int s = 0; s < 8; s++)
+      mac_read(slot_way(s), slot_index(s), slot_key[s], slot_data[s], slot_flags[s]);
     for (int s = 0; s < 8; s++) begin
-      mac_read(slot_way(s), slot_index(s), key_word, data, flags);
+      key_word = slot_key[s];
+      data = slot_data[s];
+      flags = slot_flags[s];
       mac_key[slot_way(s)][slot_index(s)] = key_word;
       mac_word[slot_way(s)][slot_index(s)] = ecc_encode(data);
       if (flags[1])
@@ -220,7 +234,7 @@
     for (int i = 0; i < count; i++) begin
       if (one_group) begin
         solved = solve_key(4'hF, {2'b00, 8'(random32())}, {2'b00, 8'(random32())}, {2'b00, 8'(random32())},
-                           {2'b00, 8'(random32())}, {STATION_VLAN, 16'(random32()), random32()}, 60'hFFFF_FFFF_FFFF);
+                           {2'b00, 8'(random32())}, random_station(STATION_VLAN, 1'b0), INDIVIDUAL_COLUMNS);
         key = solved[59:0];
         solved = solve_key(4'hF, {2'b00, 8'(random32())}, {2'b00, 8'(random32())}, {2'b00, 8'(random32())},
                            {2'b00, 8'(random32())}, {STATION_VLAN, 16'(random32()), random32()}, 60'hFFFF_FFFF_FFFF);
@@ -308,6 +322,9 @@
     check_counters_learning();
     for (int w = 0; w < 4; w++)
       mac_check(w, mac_index(w, key), "after station move");
+
+    // frames whose SA is a group address
+    group_sources(s0);
 
     // repeated new SA in consecutive frames leaves one copy
     for (int r = 0; r < 3; r++) begin
@@ -463,6 +480,84 @@
 
     // invalidate sweep queued behind lookups of one SRAM group
     sweep_under_lookups();
+  endtask
+
+  // Frames whose SA is a group address: broadcast with no entry, then a configured group address and
+  // broadcast with entries of their own. None is learned or taken as a station move, and none sets a hit bit.
+  static task automatic group_sources(input int s0);
+    logic [59:0] broadcast;
+    logic [59:0] group;
+    logic [59:0] keys [2];
+    logic [63:0] key_word;
+    logic [26:0] data;
+    logic [2:0] flags;
+    int way;
+
+    broadcast = {STATION_VLAN, 48'hFFFF_FFFF_FFFF};
+    group = {STATION_VLAN, 48'h0100_5E00_00FB};
+    keys[0] = group;
+    keys[1] = broadcast;
+
+    // broadcast SA with no entry: nothing learned, later broadcasts flood
+    log_results = 1'b1;
+    result_log.delete();
+    for (int i = 0; i < 3; i++)
+      send_header(learn_header(broadcast, 6'(9 + i)), 3);
+    check_counters_learning();
+    for (int w = 0; w < 4; w++)
+      mac_check(w, mac_index(w, broadcast), "broadcast SA with no entry");
+    for (int i = 0; i < 3; i++)
+      send_header(lookup_header(broadcast, s0), 3);
+    drain_results();
+    foreach (result_log[i])
+      if (header_da_key(result_log[i].header) == broadcast && !result_log[i].result[RES_FLOOD])
+        fail("broadcast DA not flooded after frames with a broadcast SA");
+
+    // group entries, then a core reset that clears every hit bit and keeps the entries
+    table_write_entry(TABLE_MULTICAST, 1, random64());
+    table_write_entry(TABLE_MULTICAST, 2, random64());
+    mac_insert(mac_key_word(group, 1'b0), mac_data(6'd12, 8'd1, 1'b1, 1'b0, 1'b0, 1'b0, 9'd0));
+    mac_insert(mac_key_word(broadcast, 1'b0), mac_data(6'd13, 8'd2, 1'b1, 1'b0, 1'b0, 1'b0, 9'd0));
+    wait_maintenance_idle();
+    idle_cycles(64);
+    core_reset_pulse(32);
+    set_ctrl(1'b1, 1'b1, 1'b0);
+
+    // the group addresses as SA on other ports: sa_hit, no move, no learn, no hit bit
+    result_log.delete();
+    for (int i = 0; i < 3; i++) begin
+      send_header(learn_header(group, 6'(20 + i)), 3);
+      send_header(learn_header(broadcast, 6'(24 + i)), 3);
+    end
+    for (int k = 0; k < 2; k++)
+      send_header(lookup_header(keys[k], s0), 3);
+    send_header(learn_header(station_key[s0], station_data[s0][DATA_PORT_LSB +: 6]), 3);
+    check_counters_learning();
+    foreach (result_log[i])
+      if (mac_group(header_sa_key(result_log[i].header))
+          && (result_log[i].result[RES_MOVE] || !result_log[i].result[RES_SA_HIT]))
+        fail($sformatf("group SA %h: sa_hit %b move %b, expected a hit and no move", header_sa_key(result_log[i].header),
+                       result_log[i].result[RES_SA_HIT], result_log[i].result[RES_MOVE]));
+    log_results = 1'b0;
+    check_counter(REG_STATION_MOVES, 0, "STATION_MOVES after group SAs");
+    check_counter(REG_LEARNED, 0, "LEARNED after group SAs");
+    for (int k = 0; k < 2; k++) begin
+      way = mac_find(keys[k]);
+      if (way < 0) begin
+        fail($sformatf("group entry %h lost", keys[k]));
+        continue;
+      end
+      mac_check(way, mac_index(way, keys[k]), "group entry after frames with its address as SA");
+      mac_read(way, mac_index(way, keys[k]), key_word, data, flags);
+      if (flags[2])
+        fail($sformatf("hit bit of group entry %h set by frames with it as SA", keys[k]));
+    end
+
+    // an individual SA sets its hit bit
+    way = mac_find(station_key[s0]);
+    mac_read(way, mac_index(way, station_key[s0]), key_word, data, flags);
+    if (!flags[2])
+      fail("hit bit of a station clear after a frame with it as SA");
   endtask
 
   // single-bit errors corrected, double-bit errors never copied (victim and station-move target)

@@ -163,13 +163,16 @@ module fib_engine_mac #(
 
   // SA decode
   logic sa_check;
+  logic sa_group;
   logic sa_move;
   logic sa_learn;
   logic sa_scrub;
 
+  // group SA: no learn, no move
   assign sa_check = owner_sa && owner_enabled;
-  assign sa_move = any_good && good_data[DATA_PORT_LSB +: 6] != owner_port;
-  assign sa_learn = learn_enable && (!any_good || (sa_move && !good_static));
+  assign sa_group = owner_sa_mac[MAC_GROUP_BIT];
+  assign sa_move = any_good && !sa_group && good_data[DATA_PORT_LSB +: 6] != owner_port;
+  assign sa_learn = learn_enable && !sa_group && (!any_good || (sa_move && !good_static));
   assign sa_scrub = any_bad;
 
   logic       sa_valid_q;

@@ -125,6 +125,11 @@ module fib_engine_sched (
   assign maint_slot = frame == 2'd2;
   assign sa_row = record_row - 2'(SA_SLOT_DELAY / 3);
 
+  // A group SA is read like a DA, so that it sets no hit bit and keeps no entry from aging.
+  logic sa_group;
+
+  assign sa_group = record_sa[sa_row][MAC_GROUP_BIT];
+
   logic [3:0]       next_valid;
   logic [3:0][2:0]  next_op;
   logic [3:0][9:0]  next_index;
@@ -143,7 +148,7 @@ module fib_engine_sched (
         next_op[bank] = OP_READ_DA;
       end else if (sa_slot) begin
         next_valid[bank] = sa_enabled;
-        next_op[bank] = OP_READ_SA;
+        next_op[bank] = sa_group ? OP_READ_DA : OP_READ_SA;
         next_key[bank] = {4'd0, record_vlan[sa_row], record_sa[sa_row]};
       end else if (maint_slot) begin
         next_valid[bank] = m_valid[bank];

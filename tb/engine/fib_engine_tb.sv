@@ -361,11 +361,9 @@ module fib_engine_tb;
 
   // edge 1 samples the request; edges 2 to 6 carry the response
   always @(posedge clk) begin
-    if (rst_n && req_mac_valid[0] && req_mac_op[0] == OP_READ_DA) begin
-      mac_read(1'b0);
-    end
-    if (rst_n && req_mac_valid[0] && req_mac_op[0] == OP_READ_SA) begin
-      mac_read(1'b1);
+    // a lookup's SA read follows its DA read; a group SA is read with OP_READ_DA
+    if (rst_n && req_mac_valid[0] && (req_mac_op[0] == OP_READ_DA || req_mac_op[0] == OP_READ_SA)) begin
+      mac_read(da_reads > sa_reads, req_mac_op[0]);
     end
     for (int bank = 0; bank < 4; bank++) begin
       logic [RESPONSE_W-1:0] response;
@@ -761,8 +759,10 @@ module fib_engine_tb;
   int          sa_reads = 0;
 
   // reference for one DA or SA read of all four ways, at the time the banks take it
-  task automatic mac_read(input logic source);
+  task automatic mac_read(input logic source, input logic [2:0] op);
     int          n;
+    logic        group;
+    logic [2:0]  expected_op;
     logic [59:0] key;
     logic        hit;
     logic [26:0] data;
@@ -773,6 +773,12 @@ module fib_engine_tb;
     logic        learn;
     n = enabled_order[source ? sa_reads : da_reads];
     key = source ? {lookup_vlan[n], lookup_sa[n]} : {lookup_vlan[n], lookup_da[n]};
+    group = source && lookup_sa[n][MAC_GROUP_BIT];
+    expected_op = source && !group ? OP_READ_SA : OP_READ_DA;
+    if (op !== expected_op) begin
+      $display("FAIL lookup %0d: %s read with op %0d, expected %0d", n, source ? "SA" : "DA", op, expected_op);
+      errors++;
+    end
     if ((source ? sa_reads : da_reads) >= enabled_count) begin
       $display("FAIL %s read without a lookup at cycle %0d", source ? "SA" : "DA", cycle);
       errors++;
@@ -796,8 +802,8 @@ module fib_engine_tb;
       end
     end else begin
       sa_reads++;
-      move = hit && data[DATA_PORT_LSB +: 6] != lookup_port[n];
-      learn = learn_enable && (!hit || (move && !static_entry));
+      move = hit && !group && data[DATA_PORT_LSB +: 6] != lookup_port[n];
+      learn = learn_enable && !group && (!hit || (move && !static_entry));
       sa_hit[n] = hit;
       sa_move[n] = move;
       sa_corrected[n] = corrected;
