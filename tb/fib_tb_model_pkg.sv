@@ -282,6 +282,62 @@ package fib_tb_model_pkg;
     floating_count++;
   endfunction
 
+  // Register insert by key: the lowest copy without a double-bit error is replaced and every other
+  // copy invalidated; with none, the lowest free way (invalid, or with a double-bit error) takes it.
+  // Returns the way, or -1 when a move chain is needed.
+  function automatic int model_register_insert(input logic [63:0] key_word, input logic [33:0] word);
+    logic [59:0] key;
+    int target;
+    int index;
+    logic [28:0] decoded;
+    bit copy;
+    bit bad;
+    key = key_word[59:0];
+    target = -1;
+    for (int w = 0; w < 4 && target < 0; w++) begin
+      index = mac_index(w, key);
+      decoded = ecc_decode(mac_word[w][index]);
+      if (!mac_defined[w][index])
+        model_error($sformatf("register insert of key %h reaches unwritten MAC entry way %0d index %0d", key, w, index));
+      else if (mac_key[w][index][KEY_VALID] && mac_key[w][index][59:0] == key && !decoded[28])
+        target = w;
+    end
+    if (target < 0)
+      for (int w = 0; w < 4 && target < 0; w++) begin
+        index = mac_index(w, key);
+        decoded = ecc_decode(mac_word[w][index]);
+        if (!mac_key[w][index][KEY_VALID] || decoded[28])
+          target = w;
+      end
+    if (target < 0)
+      return -1;
+    alternative_keep(key);
+    for (int w = 0; w < 4; w++) begin
+      index = mac_index(w, key);
+      decoded = ecc_decode(mac_word[w][index]);
+      copy = mac_key[w][index][KEY_VALID] && mac_key[w][index][59:0] == key;
+      bad = mac_key[w][index][KEY_VALID] && decoded[28];
+      if (bad && (copy || w == target))
+        expect_ecc_uncorrectable++;
+      if (w == target)
+        model_mac_write(w, index, {2'b00, key_word[KEY_STATIC], 1'b1, key}, word);
+      else if (copy)
+        model_mac_write(w, index, '0, '0);
+    end
+    return target;
+  endfunction
+
+  // register delete by key: every copy invalidated
+  function automatic void model_register_delete(input logic [59:0] key);
+    int index;
+    alternative_keep(key);
+    for (int w = 0; w < 4; w++) begin
+      index = mac_index(w, key);
+      if (mac_key[w][index][KEY_VALID] && mac_key[w][index][59:0] == key)
+        model_mac_write(w, index, '0, '0);
+    end
+  endfunction
+
   // entry of a table, with the old content when asked for
   function automatic logic [63:0] table_read(input int table_id, input int index, input bit use_old,
                                              input string what);

@@ -134,17 +134,15 @@
     ctrl_learn = learn;
   endtask
 
-  // MAC table
-  static task automatic mac_write(input int way, input int index, input logic [63:0] key_word, input logic [26:0] data);
-    mac_load(key_word, data);
-    mac_commit(way, index, key_word, data);
-  endtask
+  // MAC table: MAC_CMD [31] write, [30] raw, [29] delete, [11:10] way, [9:0] index
+  localparam logic [31:0] MAC_INSERT = 32'h8000_0000;
+  localparam logic [31:0] MAC_DELETE = 32'hA000_0000;
+  localparam logic [31:0] MAC_RAW = 32'hC000_0000;
 
-  // insert by key into the lowest empty candidate way
+  // insert by key: replaces every copy, else the lowest free way; returns MAC_DATA3 bit 3 (no place found)
   static task automatic mac_insert(input logic [63:0] key_word, input logic [26:0] data);
-    int way;
-    way = mac_empty_way(key_word[59:0]);
-    mac_write(way, mac_index(way, key_word[59:0]), key_word, data);
+    mac_load(key_word, data);
+    mac_insert_commit(key_word, data);
   endtask
 
   // data registers first, so that the command alone can be timed
@@ -154,9 +152,34 @@
     reg_write_data(REG_MAC_DATA2, {5'd0, data});
   endtask
 
-  static task automatic mac_commit(input int way, input int index, input logic [63:0] key_word, input logic [26:0] data);
-    reg_write32(REG_MAC_CMD, {1'b1, 1'b0, 18'd0, 2'(way), 10'(index)});
-    model_mac_write(way, index, key_word, ecc_encode(data));
+  // the model's place for the key must be known: a present copy or a free candidate
+  static task automatic mac_insert_commit(input logic [63:0] key_word, input logic [26:0] data);
+    reg_write32(REG_MAC_CMD, MAC_INSERT);
+    if (model_register_insert(key_word, ecc_encode(data)) < 0)
+      model_error($sformatf("register insert of key %h needs a move chain that the model does not predict",
+                            key_word[59:0]));
+  endtask
+
+  static task automatic mac_delete(input logic [59:0] key);
+    reg_write_data(REG_MAC_DATA0, key[31:0]);
+    reg_write_data(REG_MAC_DATA1, {4'd0, key[59:32]});
+    reg_write32(REG_MAC_CMD, MAC_DELETE);
+    model_register_delete(key);
+  endtask
+
+  // MAC_DATA3 bit 3 after a command by key
+  static task automatic mac_insert_failed(output bit failed);
+    logic [31:0] value;
+    reg_read32(REG_MAC_DATA3, value);
+    shadow[REG_MAC_DATA3] = value;
+    shadow_valid[REG_MAC_DATA3] = 1'b1;
+    failed = value[3];
+  endtask
+
+  // Diagnostic write of one way and index, with fresh check bits: it checks no other way, so
+  // the bench uses it to build a layout of keys that inserts by key would not choose.
+  static task automatic mac_place(input int way, input int index, input logic [63:0] key_word, input logic [26:0] data);
+    mac_write_raw(way, index, key_word, ecc_encode(data));
   endtask
 
   static task automatic mac_write_raw(input int way, input int index, input logic [63:0] key_word, input logic [33:0] stored);
@@ -164,7 +187,7 @@
     reg_write_data(REG_MAC_DATA1, key_word[63:32]);
     reg_write_data(REG_MAC_DATA2, stored[31:0]);
     reg_write_data(REG_MAC_DATA3, {30'd0, stored[33:32]});
-    reg_write32(REG_MAC_CMD, {1'b1, 1'b1, 18'd0, 2'(way), 10'(index)});
+    reg_write32(REG_MAC_CMD, MAC_RAW | {20'd0, 2'(way), 10'(index)});
     model_mac_write(way, index, key_word, stored);
   endtask
 

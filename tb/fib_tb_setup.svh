@@ -126,18 +126,9 @@
     return key;
   endfunction
 
-  // write a station into a random free candidate way
+  // write a station by key
   static task automatic add_station(input logic [59:0] key, input logic [26:0] data, input bit is_static, input int kind);
-    int way;
-    int index;
-    way = random_below(4);
-    for (int tries = 0; tries < 4; tries++) begin
-      index = mac_index(way, key);
-      if (!mac_key[way][index][KEY_VALID])
-        break;
-      way = (way + 1) % 4;
-    end
-    mac_write(way, mac_index(way, key), mac_key_word(key, is_static), data);
+    mac_insert(mac_key_word(key, is_static), data);
     station_key[station_count] = key;
     station_data[station_count] = data;
     station_static[station_count] = is_static;
@@ -165,11 +156,8 @@
 
   // stations again after a sweep
   static task automatic rewrite_stations();
-    int way;
-    for (int s = 0; s < station_count; s++) begin
-      way = mac_empty_way(station_key[s]);
-      mac_write(way, mac_index(way, station_key[s]), mac_key_word(station_key[s], station_static[s]), station_data[s]);
-    end
+    for (int s = 0; s < station_count; s++)
+      mac_insert(mac_key_word(station_key[s], station_static[s]), station_data[s]);
   endtask
 
   static function automatic int station_of_kind(input int kind);

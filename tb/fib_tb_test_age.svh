@@ -78,7 +78,7 @@
     longint due;
     longint removal;
     alternative_add(probe, 1'b0, '0, 64'h7FFF_FFFF_FFFF_FFFF);
-    mac_write(way, index, mac_key_word(probe, 1'b0), mac_data(6'd33, 0, 0, 0, 0, 0, 0));
+    mac_place(way, index, mac_key_word(probe, 1'b0), mac_data(6'd33, 0, 0, 0, 0, 0, 0));
     wait_checked(cycle + 150);
     alternatives_clear();
     trial = visit;
@@ -132,8 +132,6 @@
     int unsigned moves_before;
     int unsigned failed_before;
     int unsigned value;
-    logic [3:0] layout_tuple [8];
-    int layout_occupant [8];
 
     bench_power_up();
     run_sweep();
@@ -141,16 +139,14 @@
     build_stations(6, 0, 0);
     for (int i = 0; i < 3; i++) begin
       idle_key[i] = fresh_key(STATION_VLAN);
-      probe_way = mac_empty_way(idle_key[i]);
-      mac_write(probe_way, mac_index(probe_way, idle_key[i]), mac_key_word(idle_key[i], 1'b0),
-                mac_data(6'(i), 0, 0, 0, 0, 0, 0));
+      mac_insert(mac_key_word(idle_key[i], 1'b0), mac_data(6'(i), 0, 0, 0, 0, 0, 0));
     end
     probe_way = 1;
     probe = fresh_key(STATION_VLAN);
     while (mac_key[probe_way][mac_index(probe_way, probe)][KEY_VALID])
       probe = fresh_key(STATION_VLAN);
     probe_index = mac_index(probe_way, probe);
-    mac_write(probe_way, probe_index, mac_key_word(probe, 1'b0), mac_data(6'd33, 0, 0, 0, 0, 0, 0));
+    mac_place(probe_way, probe_index, mac_key_word(probe, 1'b0), mac_data(6'd33, 0, 0, 0, 0, 0, 0));
     rotation_count = station_count;
     for (int s = 0; s < station_count; s++) begin
       rotation_key[s] = station_key[s];
@@ -212,22 +208,10 @@
         aged_expected++;
 
         // an entry moved into the probe's slot just ahead of its age step survives one full period
-        // Layout: the mover alone has the free slot (the probe's) among its candidates, and it sits in
-        // way 0 at the new key's candidate there, which every other key at the new key's candidates
-        // also has. Whichever victim the insert takes first, the mover's slot is one move away.
+        // the probe's slot is the free slot, and the mover alone has it among its candidates
         universe_choose();
         universe_index[probe_way][1] = 10'(probe_index);
-        empty_slot = tuple_slot(4'b1111, probe_way);
-        for (int s = 0; s < 8; s++) begin
-          layout_tuple[s] = 4'(random32());
-          layout_tuple[s][slot_way(s)] = 1'(s % 2);
-          layout_tuple[s][probe_way] = 1'b0;
-          if (s % 2 == 0)
-            layout_tuple[s][0] = 1'b0;
-          layout_occupant[s] = s == empty_slot ? -1 : s;
-        end
-        layout_tuple[0][probe_way] = 1'b1;
-        universe_fill(layout_tuple, layout_occupant);
+        universe_near(probe_way, empty_slot);
         mover = '0;
         for (int k = 0; k < universe_count; k++)
           if (tuple_slot(universe_tuple[k], probe_way) == empty_slot)
@@ -316,7 +300,7 @@
     check_counter(REG_AGED, aged_expected, "AGED");
   endtask
 
-  // A register write sets the entry's hit bit, and a MAC read returns it. Invalid entries are
+  // A register write sets the entry's hit bit, and a MAC read returns it. Invalid entries (raw writes) are
   // written into free slots: every row at columns 0, 1 and 31 and on a diagonal, and every
   // column of two rows, in every bank.
   static task automatic hit_bit_pattern();
@@ -340,9 +324,8 @@
             end
 
       // writes first: the data registers keep their values between them
-      mac_load('0, '0);
       for (int i = 0; i < count; i++)
-        mac_commit(w, indices[i], '0, '0);
+        mac_place(w, indices[i], '0, '0);
       for (int i = 0; i < count; i++) begin
         reg_write32(REG_MAC_CMD, {20'd0, 2'(w), 10'(indices[i])});
         reg_read32(REG_MAC_DATA3, value);
@@ -380,7 +363,7 @@
       while (!solved[60] || mac_present(solved[59:0]))
         solved = solve_key(4'(1 << w), 10'd0, 10'd0, 10'd0, 10'd0, random_key(STATION_VLAN), 60'hFFFF_FFFF_FFFF);
       keys[w] = solved[59:0];
-      mac_write(w, 0, mac_key_word(keys[w], 1'b0), mac_data(6'(20 + w), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+      mac_place(w, 0, mac_key_word(keys[w], 1'b0), mac_data(6'(20 + w), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
       mac_read(w, 0, key_word, data, flags);
       if (!flags[2])
         fail($sformatf("hit bit of way %0d index 0 clear after a register write", w));

@@ -137,6 +137,26 @@
     universe_fill(tuples, occupant);
   endtask
 
+  // Seven keys and a free slot at the second index of empty_way (never way 0). Only the key in way 0
+  // at the first index (the mover) has the free slot among its candidates, and every key at the
+  // first index of another way has the mover's slot as its way-0 candidate. Whichever victim an
+  // insert of a key with tuple 0000 takes first, the mover is at most one more move away.
+  static task automatic universe_near(input int empty_way, output int empty_slot);
+    logic [3:0] tuples [8];
+    int occupant [8];
+    empty_slot = tuple_slot(4'b1111, empty_way);
+    for (int s = 0; s < 8; s++) begin
+      tuples[s] = 4'(random32());
+      tuples[s][slot_way(s)] = 1'(s % 2);
+      tuples[s][empty_way] = 1'b0;
+      if (s % 2 == 0)
+        tuples[s][0] = 1'b0;
+      occupant[s] = s == empty_slot ? -1 : s;
+    end
+    tuples[0][empty_way] = 1'b1;
+    universe_fill(tuples, occupant);
+  endtask
+
   // write the keys of a layout into their slots
   static task automatic universe_fill(input logic [3:0] tuples [8], input int occupant [8]);
     universe_count = 0;
@@ -145,7 +165,7 @@
         universe_tuple[universe_count] = tuples[occupant[s]];
         universe_key[universe_count] = universe_make_key(tuples[occupant[s]]);
         universe_slot[universe_count] = s;
-        mac_write(slot_way(s), slot_index(s), mac_key_word(universe_key[universe_count], 1'b0),
+        mac_place(slot_way(s), slot_index(s), mac_key_word(universe_key[universe_count], 1'b0),
                   mac_data(6'(universe_count + 1), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
         universe_count++;
       end
@@ -274,6 +294,8 @@
     logic [31:0] lq_peak;
     int lost;
     logic [59:0] register_key;
+    bit register_failed;
+    int attempts;
     int wb_max;
 
     bench_power_up();
@@ -326,6 +348,9 @@
     // frames whose SA is a group address
     group_sources(s0);
 
+    // register inserts and deletes by key
+    register_by_key(s0);
+
     // repeated new SA in consecutive frames leaves one copy
     for (int r = 0; r < 3; r++) begin
       key = fresh_key(STATION_VLAN);
@@ -341,33 +366,50 @@
         fail($sformatf("key learned from %0d consecutive frames held %0d times", 4 + r, copies));
     end
 
-    // cuckoo chains of one and of four moves
+    // Cuckoo chains: a key set in which every first victim is at most two moves from the free slot,
+    // and one whose only path is four moves long. The specification leaves the victims free, so the
+    // four-move insert is repeated, at most four times, until the engine takes that path; an attempt
+    // that finds no place must count in INSERT_FAILED and leave the set as it was.
     for (int depth = 1; depth <= 4; depth += 3) begin
       universe_choose();
-      universe_build(depth, 4'b0000, -1, 1'b0, empty_slot);
+      if (depth == 1)
+        universe_near(1 + random_below(3), empty_slot);
+      else
+        universe_build(depth, 4'b0000, -1, 1'b0, empty_slot);
       key = universe_make_key(4'b0000);
       read_counter(REG_MOVES, moves_before);
-      send_header(learn_header(key, 6'd40), 3);
-      wait_maintenance_idle();
+      read_counter(REG_INSERT_FAILED, failed_before);
       universe_key[universe_count] = key;
       universe_tuple[universe_count] = 4'b0000;
       universe_slot[universe_count] = -1;
       universe_count++;
-      universe_read(moved);
-      universe_check($sformatf("chain of %0d", depth), universe_count - 1);
+      attempts = 0;
+      while (attempts < (depth == 1 ? 1 : 4) && copies_of(key) == 0) begin
+        send_header(learn_header(key, 6'd40), 3);
+        wait_maintenance_idle();
+        attempts++;
+        universe_read(moved);
+        universe_check($sformatf("chain of %0d, attempt %0d", depth, attempts), universe_count - 1);
+        read_counter(REG_INSERT_FAILED, value);
+        if (value != failed_before + attempts - (copies_of(key) == 1 ? 1 : 0))
+          fail($sformatf("chain of %0d: INSERT_FAILED rose by %0d after %0d attempts, key held %0d times", depth,
+                         value - failed_before, attempts, copies_of(key)));
+      end
       if (copies_of(key) != 1)
-        fail($sformatf("key inserted by a chain of %0d moves held %0d times", depth, copies_of(key)));
+        fail($sformatf("key inserted by a chain of %0d moves held %0d times after %0d attempts", depth, copies_of(key),
+                       attempts));
       else
         expect_learned++;
       check_counters_learning();
       read_counter(REG_MOVES, value);
-      $display("chain of %0d: %0d moves counted, %0d keys moved", depth, value - moves_before, moved - 1);
+      $display("chain of %0d: %0d attempts, %0d moves counted, %0d keys moved", depth, attempts, value - moves_before,
+               moved - 1);
       if (value - moves_before < moved - 1 || value - moves_before < depth || value - moves_before > 4)
         fail($sformatf("MOVES rose by %0d for a chain whose shortest path is %0d moves", value - moves_before, depth));
-      check_counter(REG_INSERT_FAILED, 0, "INSERT_FAILED");
     end
 
-    // a register MAC write lands on the chain's end slot before, during or after the chain
+    // A register insert by key competes with a four-move chain for the one free slot, issued before,
+    // during or after the chain. The two run one after the other, so exactly one finds no place.
     for (int delay = 0; delay < 6; delay++) begin
       universe_choose();
       universe_build(4, 4'b0000, -1, 1'b0, empty_slot);
@@ -379,40 +421,32 @@
         send_header(learn_header(key, 6'd41), 3);
         begin
           idle_cycles(1 + 9 * delay);
-          mac_commit(slot_way(empty_slot), slot_index(empty_slot), mac_key_word(register_key, 1'b0),
-                     mac_data(6'd50, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+          reg_write32(REG_MAC_CMD, MAC_INSERT);
         end
       join
       wait_maintenance_idle();
+      mac_insert_failed(register_failed);
       universe_key[universe_count] = key;
       universe_tuple[universe_count] = 4'b0000;
       universe_slot[universe_count] = -1;
       universe_count++;
       universe_read(moved);
       read_counter(REG_INSERT_FAILED, value);
-      if (mac_key[slot_way(empty_slot)][slot_index(empty_slot)][59:0] == register_key
-          && mac_key[slot_way(empty_slot)][slot_index(empty_slot)][KEY_VALID] && copies_of(key) == 1) begin
-        // the write came last: only the key that the chain put there may be lost
-        lost = 0;
-        for (int k = 0; k < universe_count; k++)
-          if (copies_of(universe_key[k]) != 1)
-            lost++;
-        $display("register write %0d cycles after the header: ran after the chain, %0d key overwritten",
-                 1 + 9 * delay, lost);
-        if (lost > 1 || value != failed_before)
-          fail($sformatf("register write after a chain: %0d keys lost, INSERT_FAILED +%0d", lost, value - failed_before));
+      if (register_failed)
+        $display("register insert %0d cycles after the header: the learned key took the free slot", 1 + 9 * delay);
+      else
+        $display("register insert %0d cycles after the header: the register key took the free slot", 1 + 9 * delay);
+      if (value != failed_before + 1)
+        fail($sformatf("register insert against a chain: INSERT_FAILED rose by %0d, expected 1", value - failed_before));
+      if (copies_of(register_key) + copies_of(key) != 1)
+        fail($sformatf("register insert against a chain: register key held %0d times, learned key %0d times",
+                       copies_of(register_key), copies_of(key)));
+      if (register_failed != (copies_of(register_key) == 0))
+        fail($sformatf("MAC_DATA3 bit 3 is %b with the register key held %0d times", register_failed,
+                       copies_of(register_key)));
+      universe_check("register insert against a chain", universe_count - 1);
+      if (copies_of(key) == 1)
         expect_learned++;
-      end else begin
-        $display("register write %0d cycles after the header: ran before the chain, or the insert failed (INSERT_FAILED +%0d)",
-                 1 + 9 * delay, value - failed_before);
-        if (copies_of(register_key) != 1)
-          fail("register-written key lost under a cuckoo chain");
-        universe_check("register write before a chain", universe_count - 1);
-        if (copies_of(key) != 0)
-          fail("key inserted into a key set that the register write had filled");
-        else if (value != failed_before + 1)
-          fail("failed insert not counted in INSERT_FAILED");
-      end
       check_counters_learning();
     end
 
@@ -420,8 +454,9 @@
     universe_choose();
     universe_build(1, 4'b0000, -1, 1'b0, empty_slot);
     other = universe_make_key(4'(1 << slot_way(empty_slot)));
-    mac_write(slot_way(empty_slot), slot_index(empty_slot), mac_key_word(other, 1'b0),
-              mac_data(6'(universe_count + 1), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+    mac_insert(mac_key_word(other, 1'b0), mac_data(6'(universe_count + 1), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+    if (!mac_key[slot_way(empty_slot)][slot_index(empty_slot)][KEY_VALID])
+      model_error("the insert by key of the last key did not fill the free slot");
     universe_key[universe_count] = other;
     universe_tuple[universe_count] = 4'(1 << slot_way(empty_slot));
     universe_slot[universe_count] = empty_slot;
@@ -480,6 +515,163 @@
 
     // invalidate sweep queued behind lookups of one SRAM group
     sweep_under_lookups();
+  endtask
+
+  // copies of a key in the table as read back, each checked for port and static bit
+  static task automatic held_copies(input logic [59:0] key, input logic [5:0] port, input bit is_static, input string what,
+                                    output int copies);
+    logic [63:0] key_word;
+    logic [26:0] data;
+    logic [2:0] flags;
+    copies = 0;
+    for (int w = 0; w < 4; w++) begin
+      mac_read(w, mac_index(w, key), key_word, data, flags);
+      if (key_word[KEY_VALID] && key_word[59:0] == key) begin
+        copies++;
+        if (key_word[KEY_STATIC] != is_static || data[DATA_PORT_LSB +: 6] != port)
+          fail($sformatf("%s: way %0d holds the key with port %0d static %b, expected port %0d static %b", what, w,
+                         data[DATA_PORT_LSB +: 6], key_word[KEY_STATIC], port, is_static));
+      end
+    end
+  endtask
+
+  // new SAs at full rate, so that learn events wait in the queue
+  static task automatic learn_backlog(input int count);
+    for (int i = 0; i < count; i++)
+      send_header(learn_header(fresh_key(STATION_VLAN), 6'(i)), 3);
+  endtask
+
+  // Register inserts and deletes by key: a learned key rewritten, deleted, inserted into a full
+  // candidate set with and without a place, and inserted while a learn event for it waits.
+  static task automatic register_by_key(input int s0);
+    logic [59:0] key;
+    logic [60:0] solved;
+    int copies;
+    int empty_slot;
+    int moved;
+    bit failed;
+    int unsigned moves_before;
+    int unsigned failed_before;
+    int unsigned value;
+
+    // K learned in way 2 with port 5: diagnostic writes fill its candidates in ways 0 and 1
+    key = fresh_key(STATION_VLAN);
+    while (mac_key[2][mac_index(2, key)][KEY_VALID])
+      key = fresh_key(STATION_VLAN);
+    for (int w = 0; w < 2; w++)
+      if (!mac_key[w][mac_index(w, key)][KEY_VALID]) begin
+        solved = '0;
+        while (!solved[60] || mac_present(solved[59:0]))
+          solved = solve_key(4'(1 << w), mac_index(w, key), mac_index(w, key), mac_index(w, key), mac_index(w, key),
+                             random_station(STATION_VLAN, 1'b0), INDIVIDUAL_COLUMNS);
+        mac_place(w, mac_index(w, key), mac_key_word(solved[59:0], 1'b0), mac_data(6'(30 + w), 8'd0, 1'b0, 1'b0, 1'b0,
+                                                                                 1'b0, 9'd0));
+      end
+    send_header(learn_header(key, 6'd5), 3);
+    check_counters_learning();
+    held_copies(key, 6'd5, 1'b0, "key learned for the register insert", copies);
+    if (copies != 1 || mac_find(key) != 2)
+      fail($sformatf("key not learned once in way 2 (held %0d times, model way %0d)", copies, mac_find(key)));
+
+    // a static entry for K with port 10 replaces the learned one
+    mac_insert(mac_key_word(key, 1'b1), mac_data(6'd10, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+    mac_insert_failed(failed);
+    held_copies(key, 6'd10, 1'b1, "register insert of a learned key", copies);
+    if (copies != 1)
+      fail($sformatf("register insert of a learned key: held %0d times", copies));
+    if (failed)
+      fail("register insert of a learned key reports no place in MAC_DATA3");
+    for (int i = 0; i < 3; i++)
+      send_header(lookup_header(key, s0), 3);
+    send_header(learn_header(key, 6'd5), 3);
+    check_counters_learning();
+
+    // delete: no way holds K and lookups miss
+    mac_delete(key);
+    held_copies(key, 6'd10, 1'b1, "register delete", copies);
+    if (copies != 0)
+      fail($sformatf("register delete: key still held %0d times", copies));
+    log_results = 1'b1;
+    result_log.delete();
+    for (int i = 0; i < 3; i++)
+      send_header(lookup_header(key, s0), 3);
+    drain_results();
+    log_results = 1'b0;
+    foreach (result_log[i])
+      if (result_log[i].result[RES_DA_HIT])
+        fail("DA lookup hits a deleted key");
+
+    // a new key into a full candidate set: moves, no failure, every key once
+    universe_choose();
+    universe_near(1 + random_below(3), empty_slot);
+    key = universe_make_key(4'b0000);
+    read_counter(REG_MOVES, moves_before);
+    read_counter(REG_INSERT_FAILED, failed_before);
+    mac_load(mac_key_word(key, 1'b0), mac_data(6'(universe_count + 1), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+    reg_write32(REG_MAC_CMD, MAC_INSERT);
+    mac_insert_failed(failed);
+    universe_key[universe_count] = key;
+    universe_tuple[universe_count] = 4'b0000;
+    universe_slot[universe_count] = -1;
+    universe_count++;
+    universe_read(moved);
+    universe_check("register insert into a full candidate set", -1);
+    if (failed)
+      fail("register insert into a full candidate set reports no place");
+    check_counter(REG_INSERT_FAILED, failed_before, "INSERT_FAILED after a register insert with moves");
+    read_counter(REG_MOVES, value);
+    $display("register insert into a full candidate set: %0d moves counted, %0d keys moved", value - moves_before,
+             moved - 1);
+    if (value - moves_before < 1 || value - moves_before > 4 || value - moves_before < moved - 1)
+      fail($sformatf("MOVES rose by %0d for a register insert that moved %0d keys", value - moves_before, moved - 1));
+
+    // one more key into the now full set: no place, counted and flagged, the set unchanged
+    key = universe_make_key(4'b0000);
+    mac_load(mac_key_word(key, 1'b0), mac_data(6'd60, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+    reg_write32(REG_MAC_CMD, MAC_INSERT);
+    mac_insert_failed(failed);
+    universe_read(moved);
+    universe_check("register insert with no place", -1);
+    if (!failed)
+      fail("register insert with no place not flagged in MAC_DATA3");
+    if (copies_of(key) != 0)
+      fail("register insert with no place left the key in the table");
+    check_counter(REG_INSERT_FAILED, failed_before + 1, "INSERT_FAILED after a register insert with no place");
+    check_counters_learning();
+
+    // A learn event for K waits in the queue when the insert of K reaches the engine: the
+    // insert runs later and wins.
+    key = fresh_key(STATION_VLAN);
+    mac_load(mac_key_word(key, 1'b0), mac_data(6'd10, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+    learn_backlog(20);
+    send_header(learn_header(key, 6'd7), 3);
+    idle_cycles(24);
+    mac_insert_commit(mac_key_word(key, 1'b0), mac_data(6'd10, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+    check_counters_learning();
+    held_copies(key, 6'd10, 1'b0, "register insert behind a queued learn event of the key", copies);
+    if (copies != 1)
+      fail($sformatf("register insert behind a learn event: key held %0d times", copies));
+
+    // The insert of K waits behind queued events when a frame from K arrives: the learn runs later
+    // and wins, as a station move. The model applied the learn when it checked the frame's result,
+    // before the insert, so it is applied again here in the engine's order.
+    key = fresh_key(STATION_VLAN);
+    mac_load(mac_key_word(key, 1'b0), mac_data(6'd10, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+    learn_backlog(20);
+    fork
+      mac_insert_commit(mac_key_word(key, 1'b0), mac_data(6'd10, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+      begin
+        idle_cycles(60);
+        send_header(learn_header(key, 6'd7), 3);
+      end
+    join
+    drain_results();
+    expect_learned--;
+    model_learn(key, 6'd7);
+    check_counters_learning();
+    held_copies(key, 6'd7, 1'b0, "learn event behind a register insert of the key", copies);
+    if (copies != 1)
+      fail($sformatf("learn event behind a register insert: key held %0d times", copies));
   endtask
 
   // Frames whose SA is a group address: broadcast with no entry, then a configured group address and
@@ -803,15 +995,16 @@
       begin
         run_sweep();
         for (int k = 0; k < 12; k++) begin
+          // the lower ways' candidates hold the entries just written, so the insert lands in way k % 4
           way = k % 4;
           solved = '0;
-          while (!solved[60] || mac_present(solved[59:0]))
-            solved = solve_key(4'(1 << way), {2'b11, 8'(random32())}, {2'b11, 8'(random32())},
-                               {2'b11, 8'(random32())}, {2'b11, 8'(random32())}, random_key(STATION_VLAN),
-                               60'hFFFF_FFFF_FFFF);
+          while (!solved[60] || mac_present(solved[59:0]) || mac_empty_way(solved[59:0]) != way)
+            solved = solve_key(4'hF, way > 0 ? mac_index(0, entry_key[k - way]) : {2'b11, 8'(random32())},
+                               way > 1 ? mac_index(1, entry_key[k - way + 1]) : {2'b11, 8'(random32())},
+                               way > 2 ? mac_index(2, entry_key[k - way + 2]) : {2'b11, 8'(random32())},
+                               {2'b11, 8'(random32())}, random_key(STATION_VLAN), 60'hFFFF_FFFF_FFFF);
           entry_key[k] = solved[59:0];
-          mac_write(way, mac_index(way, entry_key[k]), mac_key_word(entry_key[k], 1'b0),
-                    mac_data(6'(k), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'(k)));
+          mac_insert(mac_key_word(entry_key[k], 1'b0), mac_data(6'(k), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'(k)));
         end
         stop = 1'b1;
       end

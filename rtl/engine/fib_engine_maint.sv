@@ -83,6 +83,7 @@ module fib_engine_maint (
   logic        mac_request;
   logic        mac_write;
   logic        mac_raw;
+  logic        mac_delete;
   logic [1:0]  mac_way;
   logic [9:0]  mac_index;
   logic [63:0] mac_key;
@@ -91,6 +92,7 @@ module fib_engine_maint (
   logic [63:0] mac_read_key;
   logic [26:0] mac_read_data;
   logic [2:0]  mac_read_flags;
+  logic        mac_failed;
 
   logic [3:0]  credit_ok;
   logic [3:0]  credit_take;
@@ -132,6 +134,7 @@ module fib_engine_maint (
     .mac_request          (mac_request),
     .mac_write            (mac_write),
     .mac_raw              (mac_raw),
+    .mac_delete           (mac_delete),
     .mac_way              (mac_way),
     .mac_index            (mac_index),
     .mac_key              (mac_key),
@@ -140,6 +143,7 @@ module fib_engine_maint (
     .mac_read_key         (mac_read_key),
     .mac_read_data        (mac_read_data),
     .mac_read_flags       (mac_read_flags),
+    .mac_failed           (mac_failed),
     .tq_valid             (tq_valid),
     .tq_write             (tq_write),
     .tq_lane              (tq_lane),
@@ -224,6 +228,7 @@ module fib_engine_maint (
     .mac_request          (mac_request),
     .mac_write            (mac_write),
     .mac_raw              (mac_raw),
+    .mac_delete           (mac_delete),
     .mac_way              (mac_way),
     .mac_index            (mac_index),
     .mac_key              (mac_key),
@@ -232,6 +237,7 @@ module fib_engine_maint (
     .mac_read_key         (mac_read_key),
     .mac_read_data        (mac_read_data),
     .mac_read_flags       (mac_read_flags),
+    .mac_failed           (mac_failed),
     .credit_ok            (credit_ok),
     .credit_take          (credit_take),
     .credit_return        (credit_return),

@@ -1,6 +1,8 @@
 // Maintenance sequencer of the engine. It runs one operation at a time (a
-// learn insert with its cuckoo chain, a scrub, an age step, a sweep step or a
-// register MAC access): each step is loaded into the per-bank operation
+// learn insert with its cuckoo chain, a scrub, an age step, a sweep step, a
+// register MAC read or raw write by way and index, or a register insert or
+// delete by key, which reads all four candidates and replaces or removes every
+// copy of the key): each step is loaded into the per-bank operation
 // registers and issued in the next maintenance slot in which every bank of the
 // step has a write credit. Read responses are seen BANK_ACCESS_CYCLES + 1 cycles
 // after their slot and are registered, and the cycle after that decides the
@@ -30,6 +32,7 @@ module fib_engine_maint_seq (
   input  logic         mac_request,
   input  logic         mac_write,
   input  logic         mac_raw,
+  input  logic         mac_delete,
   input  logic [1:0]   mac_way,
   input  logic [9:0]   mac_index,
   input  logic [63:0]  mac_key,
@@ -38,6 +41,7 @@ module fib_engine_maint_seq (
   output logic [63:0]  mac_read_key,
   output logic [26:0]  mac_read_data,
   output logic [2:0]   mac_read_flags,
+  output logic         mac_failed,
 
   // write credits
   input  logic [3:0]   credit_ok,
@@ -91,7 +95,9 @@ module fib_engine_maint_seq (
     KIND_AGE,
     KIND_SWEEP,
     KIND_REG_READ,
-    KIND_REG_WRITE
+    KIND_REG_WRITE,
+    KIND_REG_INSERT,
+    KIND_REG_DELETE
   } kind_t;
 
   state_t state;
@@ -115,7 +121,8 @@ module fib_engine_maint_seq (
 
   // insert context and move path
   logic [59:0]      new_key;
-  logic [5:0]       new_port;
+  logic [26:0]      new_data;
+  logic             new_static;
   logic [63:0]      new_word;
   logic [2:0]       depth;
   logic [1:0]       rotate;
@@ -154,6 +161,10 @@ module fib_engine_maint_seq (
   logic [1:0]       victim_choice;
   logic [3:0]       eligible_choice;
   logic             update_needed;
+  logic             register_insert;
+  logic             update_write;
+  logic [3:0]       update_onehot;
+  logic [3:0]       other_copies;
   logic [3:0]       free_onehot;
   logic [3:0]       victim_onehot;
   logic [3:0]       overwrite_bad;
@@ -339,11 +350,17 @@ module fib_engine_maint_seq (
   assign victim_entry_data = rsp_data[victim_way];
   assign update_entry_key = rsp_key[update_way];
   assign update_entry_data = rsp_data[update_way];
-  assign update_needed = ~update_entry_key[KEY_STATIC] & (update_entry_data[5:0] != new_port);
+  assign update_needed = ~update_entry_key[KEY_STATIC] & (update_entry_data[5:0] != new_data[5:0]);
   assign free_onehot = 4'b0001 << free_way;
   assign victim_onehot = 4'b0001 << victim_way;
   assign overwrite_bad = free_onehot & bad;
-  assign new_word = {2'b00, 1'b0, 1'b1, new_key};
+  assign new_word = {2'b00, new_static, 1'b1, new_key};
+
+  // a register insert rewrites the lowest good copy and clears the others
+  assign register_insert = (kind == KIND_REG_INSERT);
+  assign update_write = ((kind == KIND_LEARN) & update_needed) | register_insert;
+  assign update_onehot = update_write ? 4'b0001 << update_way : 4'd0;
+  assign other_copies = register_insert ? good_same & ~update_onehot : 4'd0;
 
   // register read results
   assign mac_read_key = rsp_key[mac_way];
@@ -392,14 +409,32 @@ module fib_engine_maint_seq (
           op_clear <= 4'd0;
           chain <= 1'b0;
           depth <= 3'd0;
-          if (select_mac) begin
+          if (select_mac & mac_write & ~mac_raw) begin
+            // by key: the four candidates are read as for a learn event
+            if (mac_delete) begin
+              kind <= KIND_REG_DELETE;
+            end else begin
+              kind <= KIND_REG_INSERT;
+            end
+            mac_failed <= 1'b0;
+            new_key <= mac_key[59:0];
+            new_data <= mac_data[26:0];
+            new_static <= mac_key[KEY_STATIC];
+            op_valid <= 4'b1111;
+            op_code <= OP_READ_ENTRY;
+            op_credit <= 1'b0;
+            index_pending <= 1'b1;
+            op_key <= {4'd0, mac_key[59:0]};
+            op_data <= 34'd0;
+            state <= STATE_ISSUE;
+          end else if (select_mac) begin
             if (mac_write) begin
               kind <= KIND_REG_WRITE;
             end else begin
               kind <= KIND_REG_READ;
             end
             op_valid <= 4'b0001 << mac_way;
-            op_code <= mac_write ? (mac_raw ? OP_WRITE_RAW : OP_WRITE) : OP_READ_ENTRY;
+            op_code <= mac_write ? OP_WRITE_RAW : OP_READ_ENTRY;
             op_credit <= mac_write;
             op_index <= {4{mac_index}};
             op_key <= mac_key;
@@ -431,7 +466,8 @@ module fib_engine_maint_seq (
               kind <= KIND_LEARN;
             end
             new_key <= head_key;
-            new_port <= head_port;
+            new_data <= {21'd0, head_port};
+            new_static <= 1'b0;
             op_valid <= 4'b1111;
             op_code <= OP_READ_ENTRY;
             op_credit <= 1'b0;
@@ -457,14 +493,14 @@ module fib_engine_maint_seq (
               op_index <= {4{place_index[chain_next]}};
               if (chain_next == 3'd0) begin
                 op_key <= new_word;
-                op_data <= {28'd0, new_port};
+                op_data <= {7'd0, new_data};
               end else begin
                 op_key <= {2'b00, victim_key[chain_next - 3'd1]};
                 op_data <= {7'd0, victim_data[chain_next - 3'd1]};
               end
               chain_pos <= chain_next;
             end else begin
-              if (kind == KIND_REG_WRITE) begin
+              if ((kind == KIND_REG_WRITE) | (kind == KIND_REG_INSERT) | (kind == KIND_REG_DELETE)) begin
                 mac_done <= 1'b1;
               end
               if (kind == KIND_SWEEP) begin
@@ -491,15 +527,23 @@ module fib_engine_maint_seq (
           if (kind == KIND_REG_READ) begin
             mac_done <= 1'b1;
             state <= STATE_IDLE;
+          end else if (kind == KIND_REG_DELETE) begin
+            // every copy of the key invalidated
+            op_valid <= good_same | bad_same;
+            op_clear <= 4'b1111;
+            if (~(|(good_same | bad_same))) begin
+              mac_done <= 1'b1;
+              state <= STATE_IDLE;
+            end
           end else if ((kind == KIND_SCRUB) | ((depth == 3'd0) & (|good_same))) begin
-            // scrub, or an existing key: invalidate bad copies, update the port
-            op_valid <= bad_same | ((kind == KIND_LEARN) & update_needed ? 4'b0001 << update_way : 4'd0);
-            op_clear <= bad_same;
+            // scrub, or an existing key: invalidate bad copies, update the entry
+            op_valid <= bad_same | other_copies | update_onehot;
+            op_clear <= bad_same | other_copies;
             op_key <= new_word;
-            op_data <= {7'd0, update_entry_data[26:6], new_port};
+            op_data <= register_insert ? {7'd0, new_data} : {7'd0, update_entry_data[26:6], new_data[5:0]};
             inc_ecc_uncorrectable <= count_of(bad_same);
             inc_station_moves <= (kind == KIND_LEARN) & update_needed;
-            if (~(|bad_same) & ~((kind == KIND_LEARN) & update_needed)) begin
+            if (~(|bad_same) & ~update_write) begin
               state <= STATE_IDLE;
             end
           end else if ((depth == 3'd0) & (|free)) begin
@@ -507,8 +551,8 @@ module fib_engine_maint_seq (
             op_valid <= bad_same | free_onehot;
             op_clear <= bad_same & ~free_onehot;
             op_key <= new_word;
-            op_data <= {28'd0, new_port};
-            inc_learned <= 1'b1;
+            op_data <= {7'd0, new_data};
+            inc_learned <= (kind == KIND_LEARN);
             inc_ecc_uncorrectable <= count_of(bad_same | overwrite_bad);
           end else if (|free) begin
             // the last victim has a free place: write the chain back
@@ -520,7 +564,7 @@ module fib_engine_maint_seq (
             place_index[depth] <= op_index[free_way];
             chain <= 1'b1;
             chain_pos <= depth;
-            inc_learned <= 1'b1;
+            inc_learned <= (kind == KIND_LEARN);
             inc_moves <= depth;
             inc_ecc_uncorrectable <= 3'(overwrite_bad != 4'd0);
           end else if ((depth != 3'(MAX_MOVES)) & (|eligible)) begin
@@ -540,6 +584,8 @@ module fib_engine_maint_seq (
             end
           end else begin
             inc_insert_failed <= 1'b1;
+            mac_failed <= register_insert;
+            mac_done <= register_insert;
             state <= STATE_IDLE;
           end
         end

@@ -2,7 +2,8 @@
 // clock, so that it is held while the gated clock is stopped, and is served on
 // the next gated edge. Plain registers are acknowledged in that cycle; a write
 // to MAC_CMD or TRIE_CMD starts a table access and is acknowledged when the
-// sequencer or the lookup side reports it done.
+// sequencer or the lookup side reports it done. A MAC_CMD write without the raw
+// bit is an insert or delete by key; reads and raw writes go by way and index.
 module fib_engine_regs (
   input  logic        clk,
   input  logic        gclk,
@@ -31,6 +32,7 @@ module fib_engine_regs (
   output logic        mac_request,
   output logic        mac_write,
   output logic        mac_raw,
+  output logic        mac_delete,
   output logic [1:0]  mac_way,
   output logic [9:0]  mac_index,
   output logic [63:0] mac_key,
@@ -39,6 +41,7 @@ module fib_engine_regs (
   input  logic [63:0] mac_read_key,
   input  logic [26:0] mac_read_data,
   input  logic [2:0]  mac_read_flags,
+  input  logic        mac_failed,
 
   // register trie access
   output logic        tq_valid,
@@ -111,11 +114,11 @@ module fib_engine_regs (
   logic [31:0] wb_peak_word;
 
   logic [2:0]  ctrl;
-  logic [13:0] mac_cmd;
+  logic [14:0] mac_cmd;
   logic [31:0] mac_data0;
   logic [31:0] mac_data1;
   logic [31:0] mac_data2;
-  logic [2:0]  mac_data3;
+  logic [3:0]  mac_data3;
   logic [11:0] trie_cmd;
   logic [31:0] trie_data0;
   logic [31:0] trie_data1;
@@ -190,15 +193,15 @@ module fib_engine_regs (
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       mac_request <= 1'b0;
-      mac_cmd <= 14'd0;
+      mac_cmd <= 15'd0;
       mac_data0 <= 32'd0;
       mac_data1 <= 32'd0;
       mac_data2 <= 32'd0;
-      mac_data3 <= 3'd0;
+      mac_data3 <= 4'd0;
     end else begin
       if (mac_start) begin
         mac_request <= 1'b1;
-        mac_cmd <= {req_wdata[31:30], req_wdata[11:0]};
+        mac_cmd <= {req_wdata[31:29], req_wdata[11:0]};
       end else if (mac_done) begin
         mac_request <= 1'b0;
       end
@@ -207,7 +210,9 @@ module fib_engine_regs (
         mac_data0 <= mac_read_key[31:0];
         mac_data1 <= mac_read_key[63:32];
         mac_data2 <= {5'd0, mac_read_data};
-        mac_data3 <= mac_read_flags;
+        mac_data3 <= {1'b0, mac_read_flags};
+      end else if (mac_done & ~mac_raw) begin
+        mac_data3[3] <= mac_failed;
       end else if (plain_write) begin
         if (req_addr == ADDR_MAC_DATA0) begin
           mac_data0 <= req_wdata;
@@ -219,14 +224,15 @@ module fib_engine_regs (
           mac_data2 <= req_wdata;
         end
         if (req_addr == ADDR_MAC_DATA3) begin
-          mac_data3 <= req_wdata[2:0];
+          mac_data3 <= req_wdata[3:0];
         end
       end
     end
   end
 
-  assign mac_write = mac_cmd[13];
-  assign mac_raw = mac_cmd[12];
+  assign mac_write = mac_cmd[14];
+  assign mac_raw = mac_cmd[13];
+  assign mac_delete = mac_cmd[12];
   assign mac_way = mac_cmd[11:10];
   assign mac_index = mac_cmd[9:0];
   assign mac_key = {mac_data1, mac_data0};
@@ -333,7 +339,7 @@ module fib_engine_regs (
   );
 
   // read data
-  assign mac_cmd_word = {mac_cmd[13:12], 18'd0, mac_cmd[11:0]};
+  assign mac_cmd_word = {mac_cmd[14:12], 17'd0, mac_cmd[11:0]};
   assign trie_cmd_word = {trie_cmd[11], 20'd0, trie_cmd[10:0]};
   assign wb_peak_word = {3'd0, wb_peak[19:15], 3'd0, wb_peak[14:10], 3'd0, wb_peak[9:5], 3'd0, wb_peak[4:0]};
 
@@ -347,7 +353,7 @@ module fib_engine_regs (
       ADDR_MAC_DATA0: read_mux = mac_data0;
       ADDR_MAC_DATA1: read_mux = mac_data1;
       ADDR_MAC_DATA2: read_mux = mac_data2;
-      ADDR_MAC_DATA3: read_mux = {29'd0, mac_data3};
+      ADDR_MAC_DATA3: read_mux = {28'd0, mac_data3};
       ADDR_TRIE_CMD: read_mux = trie_cmd_word;
       ADDR_TRIE_DATA0: read_mux = trie_data0;
       ADDR_TRIE_DATA1: read_mux = trie_data1;
