@@ -116,9 +116,9 @@ has passed; the last column says where it stands.
    * - R2-4
      - A register MAC write to one way can leave two copies of a key with different ports when the key is learned in another way.
      - medium
-     - Not changed: register MAC writes are by way and index; software must invalidate the other ways first, and a learn may still land between.
-     - none
-     - open
+     - ``MAC_CMD`` writes insert or delete by key: one maintenance operation reads the four candidates and replaces or removes every copy; a new key takes the lowest free way or a move chain, and an insert with no place counts in ``INSERT_FAILED`` and sets ``MAC_DATA3`` bit 3. Only the raw write (error injection) still goes by way and index, as a diagnostic write that checks no other way.
+     - top bench ``+test=learning`` (a key learned in way 2 rewritten as static by the register port, deleted, a new key inserted into a full candidate set with moves and with no place, an insert behind a queued learn event of the key and a learn event behind an insert, an insert against a four-move chain); failed on the earlier RTL
+     - passes
    * - N-1
      - The response lacked the credit return and the age outcome.
      - medium

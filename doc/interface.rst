@@ -348,8 +348,10 @@ Requests that meet
      - the entry stays
    * - two learn events for one key
      - the first inserts it; the second finds it and is dropped as a duplicate, or updates the port
-   * - register MAC write and learning
-     - both are maintenance operations, run one at a time in the order that they reach the engine; the later one wins
+   * - register insert or delete and learning of the same key
+     - both are maintenance operations, run one at a time in the order that they reach the engine; a ``MAC_CMD`` write waits for the learn events queued before it reached the engine. The later one wins: an insert after a learn event replaces the learned entry, and a learn event after an insert updates the port of a non-static entry (a station move) or leaves a static one; a learn event after a delete inserts the key again
+   * - register delete and lookups
+     - a lookup issued by the engine after the delete's writes misses; one issued before sees the old entry
    * - register trie write and lookups
      - the write uses the lane's free cycle; lookups launched after the acknowledge see the new node
    * - register write to the prefix, next-hop or multicast table and lookups
@@ -479,7 +481,7 @@ access is done, so software can poll nothing and still keep order.
      - ``MAC_CMD``
      - RW
      - 0
-     - [31] write, [30] raw (write the 34-bit stored data word as given), [11:10] way, [9:0] index
+     - [31] write, [30] raw, [29] delete, [11:10] way, [9:0] index; see `MAC commands`_
    * - 0x0109
      - ``MAC_DATA0``
      - RW
@@ -499,7 +501,7 @@ access is done, so software can poll nothing and still keep order.
      - ``MAC_DATA3``
      - RW
      - 0
-     - raw: stored word bits 33:32 in [1:0]; after a read: [0] corrected, [1] uncorrectable, [2] hit bit
+     - raw: stored word bits 33:32 in [1:0]; after a read: [0] corrected, [1] uncorrectable, [2] hit bit, [3] 0; after an insert or delete by key: [3] the insert found no place
    * - 0x0110
      - ``TRIE_CMD``
      - RW
@@ -524,12 +526,12 @@ access is done, so software can poll nothing and still keep order.
      - ``MOVES``
      - RO
      - 0
-     - cuckoo moves
+     - cuckoo moves, of learn and register inserts
    * - 0x0122
      - ``INSERT_FAILED``
      - RO
      - 0
-     - inserts that found no place
+     - learn and register inserts that found no place
    * - 0x0123
      - ``LEARN_DROPPED``
      - RO
@@ -573,12 +575,54 @@ access is done, so software can poll nothing and still keep order.
 
 Counters are 32 bits, saturate, and are cleared only by the core reset.
 
-A MAC write (``MAC_CMD`` with bit 31) writes the entry of ``way`` and ``index``
-as given: key word from ``MAC_DATA1:0`` and data from ``MAC_DATA2`` with fresh
-check bits, or, with bit 30, the 34-bit stored word as given (for error
-injection). A MAC read returns the key word, the corrected data and the flags
-in ``MAC_DATA0`` to ``MAC_DATA3``. A trie read or a table read returns the
-entry in the ``_DATA`` registers.
+A trie read or a table read returns the entry in the ``_DATA`` registers.
+
+MAC commands
+~~~~~~~~~~~~
+
+Software changes the MAC table by key, so that a key is never held in two
+ways. A write to ``MAC_CMD`` starts one of the commands below, and the write is
+acknowledged when the command is done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 31, 30, 29
+     - Command
+     - Operation
+   * - 0, x, x
+     - read
+     - reads the entry of ``way`` and ``index`` and returns the key word, the corrected data and the flags in ``MAC_DATA0`` to ``MAC_DATA3``
+   * - 1, 0, 0
+     - insert
+     - writes the key in ``MAC_DATA1:0`` (bits 59:0, with ``static`` from bit 61; ``valid`` is set) with the data in ``MAC_DATA2`` and fresh check bits
+   * - 1, 0, 1
+     - delete
+     - invalidates every copy of the key in ``MAC_DATA1:0`` (bits 59:0)
+   * - 1, 1, x
+     - raw write
+     - diagnostic write of the entry of ``way`` and ``index``: the key word from ``MAC_DATA1:0`` and the 34-bit stored word from ``MAC_DATA3[1:0]`` and ``MAC_DATA2`` as given (for error injection); no other way is checked
+
+An insert or a delete ignores ``way`` and ``index``. It is one maintenance
+operation, like a learn event: the engine reads the four candidate entries of
+the key, and no other maintenance operation runs until its last write has been
+issued.
+
+#. An insert replaces the lowest copy of the key that has no double-bit error
+   and invalidates every other copy. With no such copy, it writes the key into
+   the lowest free way (invalid, or with a double-bit error) and invalidates
+   the copies with a double-bit error. With no free way, it moves entries as a
+   learn insert does, up to four moves deep. An insert that finds no place
+   counts in ``INSERT_FAILED``, sets ``MAC_DATA3`` bit 3 and leaves the table
+   as it was. Copies with a double-bit error that are invalidated or
+   overwritten count in ``ECC_UNCORRECTABLE``, as for a learn insert. A register
+   insert does not count in ``LEARNED`` or ``STATION_MOVES``.
+#. A delete writes every copy of the key invalid (key word 0). It counts
+   nothing.
+
+A raw write can leave a key in two ways, since it checks no other way. The
+lookup then takes the lowest way without a double-bit error, and a later
+insert or delete of the key by command removes the other copy.
 
 The invalidate sweep writes every MAC entry invalid (key word 0). The SRAMs
 power up with random contents, so software runs the sweep and writes the

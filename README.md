@@ -67,8 +67,8 @@ take most of its 7,918 flops. Nothing was padded or cut to meet an estimate.
 - Bank hold (-10 ps) and port-register skew (47.6 ps against 44.4 ps) want an
   ECO stage on the routed bank; none is written yet.
 - RTL freeze is not declared.
-- Register MAC writes go by way and index, so a write to one way can leave a
-  second copy of a key that was learned in another way (`doc/design_review.rst`).
+- The engine's timing has not been rerun since register MAC writes became
+  inserts and deletes by key and group source addresses stopped being learned.
 
 ## Documents
 
