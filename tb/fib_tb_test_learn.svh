@@ -591,6 +591,10 @@
     held_copies(key, 6'd10, 1'b1, "register delete", copies);
     if (copies != 0)
       fail($sformatf("register delete: key still held %0d times", copies));
+    mac_delete(key);
+    mac_insert_failed(failed);
+    if (failed)
+      fail("register delete of a key not held sets MAC_DATA3 bit 3");
     log_results = 1'b1;
     result_log.delete();
     for (int i = 0; i < 3; i++)

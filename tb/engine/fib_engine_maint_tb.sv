@@ -56,10 +56,10 @@ module fib_engine_maint_tb;
   logic         cnt_trie_parity;
   logic         maint_busy;
 
-  // the engine's root gate, opened by maint_busy alone
+  // the engine's root gate, opened by maint_busy and, as in fib_engine, by the reset
   fib_clock_gate u_gate (
     .clk        (clk),
-    .enable     (maint_busy),
+    .enable     (maint_busy | ~rst_n),
     .test_enable(1'b0),
     .gclk       (gclk)
   );
@@ -124,6 +124,7 @@ module fib_engine_maint_tb;
   logic [59:0] v [4];
   logic [59:0] x;
   logic [59:0] z2;
+  int          held_way;
   logic [9:0]  a [4];
   logic [9:0]  b1;
   logic [9:0]  b2;
@@ -755,6 +756,7 @@ module fib_engine_maint_tb;
     csr_expect(TRIE_PARITY, expect_parity, {name, " TRIE_PARITY"});
   endtask
 
+  // raw: the stored word at way and index; otherwise an insert by key (way and index unused)
   task automatic mac_write(input int way, input logic [9:0] index, input logic [63:0] key, input logic [33:0] word, input bit raw);
     csr_write_reg(MAC_DATA0, key[31:0]);
     csr_write_reg(MAC_DATA1, key[63:32]);
@@ -763,6 +765,16 @@ module fib_engine_maint_tb;
     software_key = key;
     csr_write_reg(MAC_CMD, {1'b1, raw, 18'd0, 2'(way), index});
   endtask
+
+  // way of the bank model that holds the key, or -1
+  function automatic int way_of(input logic [59:0] key);
+    for (int w = 0; w < 4; w++) begin
+      if (key_mem[w][hash_of(w, key)][KEY_VALID] && key_mem[w][hash_of(w, key)][59:0] == key) begin
+        return w;
+      end
+    end
+    return -1;
+  endfunction
 
   // a learn or scrub event; returns 1 when the engine took it
   task automatic send_event(input bit kind, input logic [59:0] key, input logic [5:0] port, output bit taken);
@@ -1000,10 +1012,11 @@ module fib_engine_maint_tb;
     check_table("station move");
     check_counters("station move");
 
-    // a static entry written by the register port is never changed by learning
+    // a static entry inserted by the register port is never changed by learning
     k = fresh_key();
-    mac_write(2, hash_of(2, k), {4'b0011, k}, {7'd0, 27'h155_5505}, 1'b0);
+    mac_write(0, 10'd0, {4'b0011, k}, {7'd0, 27'h155_5505}, 1'b0);
     ref_set(k, 27'h155_5505, 1'b1);
+    held_way = way_of(k);
     learn(k, 6'd9);
     wait_idle("static");
     check_table("static");
@@ -1026,8 +1039,8 @@ module fib_engine_maint_tb;
     check_counters("register write order");
 
     // register MAC read with the flags
-    hit_mem[2][hash_of(2, k)] = 1'b1;
-    csr_write_reg(MAC_CMD, {20'd0, 2'd2, hash_of(2, k)});
+    hit_mem[held_way][hash_of(held_way, k)] = 1'b1;
+    csr_write_reg(MAC_CMD, {20'd0, 2'(held_way), hash_of(held_way, k)});
     csr_expect(MAC_DATA0, k[31:0], "MAC read key low");
     csr_expect(MAC_DATA1, {4'b0011, k[59:32]}, "MAC read key high");
     csr_expect(MAC_DATA2, 32'h155_5505, "MAC read data");
@@ -1197,9 +1210,10 @@ module fib_engine_maint_tb;
       if (!data[7]) begin
         fail("chain: no operation in flight when the register write was sent");
       end
+      // an insert by key of a key whose way-0 candidate is the chain's first place: it runs after
+      // the chain and takes its own lowest free way, so both keys stay
       software_key = {4'b0001, late_key};
-      csr_write_reg(MAC_CMD, {1'b1, 19'd0, 2'd0, a[0]});
-      ref_remove(k);
+      csr_write_reg(MAC_CMD, {1'b1, 31'd0});
       ref_set(late_key, 27'd50, 1'b0);
       wait_idle("chain");
       check_table("chain");
@@ -1318,10 +1332,11 @@ module fib_engine_maint_tb;
     end
     // static entries stay without a hit bit
     k = fresh_key();
-    mac_write(1, hash_of(1, k), {4'b0011, k}, {7'd0, 27'd61}, 1'b0);
+    mac_write(0, 10'd0, {4'b0011, k}, {7'd0, 27'd61}, 1'b0);
     ref_set(k, 27'd61, 1'b1);
     wait_idle("aging static");
-    hit_mem[1][hash_of(1, k)] = 1'b0;
+    held_way = way_of(k);
+    hit_mem[held_way][hash_of(held_way, k)] = 1'b0;
     begin
       int aged_first;
       aged_first = 0;
