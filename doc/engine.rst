@@ -105,7 +105,8 @@ An insert or delete by key reads the four candidates of the key as a learn
 event does, and then writes every copy that it replaces or removes in one
 step; an insert of a key that is not held takes the lowest free way or a move
 chain, like a learn insert. The register block keeps the command and its data
-until the sequencer reports it done, with the outcome of an insert. An operation's reads issue only after the previous operation's last
-write has issued. Writes need a credit of their bank. The lookup side takes the
-trie access in the lane's free cycle and raises ``tq_done`` when its response
-is back (or at its issue for a write).
+until the sequencer reports it done, with the outcome of an insert. An
+operation's reads issue only after the previous operation's last write has
+issued. Writes need a credit of their bank. The lookup side takes the trie
+access in the lane's free cycle and raises ``tq_done`` when its response is
+back (or at its issue for a write).
