@@ -126,6 +126,11 @@ package fib_tb_model_pkg;
     return found;
   endfunction
 
+  // I/G bit of the MAC: a group address is never learned
+  function automatic bit mac_group(input logic [59:0] key);
+    return key[KEY_MAC_LSB + 40];
+  endfunction
+
   function automatic bit mac_present(input logic [59:0] key);
     return mac_find(key) >= 0;
   endfunction
@@ -275,6 +280,62 @@ package fib_tb_model_pkg;
     floating_key[floating_count] = key;
     floating_port[floating_count] = port;
     floating_count++;
+  endfunction
+
+  // Register insert by key: the lowest copy without a double-bit error is replaced and every other
+  // copy invalidated; with none, the lowest free way (invalid, or with a double-bit error) takes it.
+  // Returns the way, or -1 when a move chain is needed.
+  function automatic int model_register_insert(input logic [63:0] key_word, input logic [33:0] word);
+    logic [59:0] key;
+    int target;
+    int index;
+    logic [28:0] decoded;
+    bit copy;
+    bit bad;
+    key = key_word[59:0];
+    target = -1;
+    for (int w = 0; w < 4 && target < 0; w++) begin
+      index = mac_index(w, key);
+      decoded = ecc_decode(mac_word[w][index]);
+      if (!mac_defined[w][index])
+        model_error($sformatf("register insert of key %h reaches unwritten MAC entry way %0d index %0d", key, w, index));
+      else if (mac_key[w][index][KEY_VALID] && mac_key[w][index][59:0] == key && !decoded[28])
+        target = w;
+    end
+    if (target < 0)
+      for (int w = 0; w < 4 && target < 0; w++) begin
+        index = mac_index(w, key);
+        decoded = ecc_decode(mac_word[w][index]);
+        if (!mac_key[w][index][KEY_VALID] || decoded[28])
+          target = w;
+      end
+    if (target < 0)
+      return -1;
+    alternative_keep(key);
+    for (int w = 0; w < 4; w++) begin
+      index = mac_index(w, key);
+      decoded = ecc_decode(mac_word[w][index]);
+      copy = mac_key[w][index][KEY_VALID] && mac_key[w][index][59:0] == key;
+      bad = mac_key[w][index][KEY_VALID] && decoded[28];
+      if (bad && (copy || w == target))
+        expect_ecc_uncorrectable++;
+      if (w == target)
+        model_mac_write(w, index, {2'b00, key_word[KEY_STATIC], 1'b1, key}, word);
+      else if (copy)
+        model_mac_write(w, index, '0, '0);
+    end
+    return target;
+  endfunction
+
+  // register delete by key: every copy invalidated
+  function automatic void model_register_delete(input logic [59:0] key);
+    int index;
+    alternative_keep(key);
+    for (int w = 0; w < 4; w++) begin
+      index = mac_index(w, key);
+      if (mac_key[w][index][KEY_VALID] && mac_key[w][index][59:0] == key)
+        model_mac_write(w, index, '0, '0);
+    end
   endfunction
 
   // entry of a table, with the old content when asked for
@@ -436,7 +497,7 @@ package fib_tb_model_pkg;
     result[RES_MCAST] = da_hit && da_data[DATA_MCAST];
     result[RES_FLOOD] = !da_hit;
     result[RES_SA_HIT] = sa_hit;
-    result[RES_MOVE] = sa_hit && sa_decoded[DATA_PORT_LSB +: 6] != port;
+    result[RES_MOVE] = sa_hit && !header[HDR_SA_LSB + 40] && sa_decoded[DATA_PORT_LSB +: 6] != port;
     result[RES_LEARN_DROP] = learn_drop;
     result[RES_L3_VALID] = da_hit && da_data[DATA_ROUTER] && (l3 == L3_IPV4 || l3 == L3_IPV6);
     result[RES_ECC_CORR] = (da_hit && da_decoded[27]) || (sa_hit && sa_decoded[27]);

@@ -102,27 +102,33 @@
     return {vlan, 16'(random32()), random32()};
   endfunction
 
-  // a key none of whose candidates holds a station
-  static function automatic logic [59:0] fresh_key(input logic [11:0] vlan);
+  // MAC bits a key solver may change: all but the I/G bit
+  localparam logic [59:0] INDIVIDUAL_COLUMNS = 60'hFEFF_FFFF_FFFF;
+
+  // random individual (I/G 0) or group (I/G 1) address
+  static function automatic logic [59:0] random_station(input logic [11:0] vlan, input bit group);
     logic [59:0] key;
     key = random_key(vlan);
-    while (mac_present(key) || floating_find(key) >= 0)
-      key = random_key(vlan);
+    key[KEY_MAC_LSB + 40] = group;
     return key;
   endfunction
 
-  // write a station into a random free candidate way
+  // an individual address that is not in the table; stations send frames, so they are never group addresses
+  static function automatic logic [59:0] fresh_key(input logic [11:0] vlan);
+    return fresh_address(vlan, 1'b0);
+  endfunction
+
+  static function automatic logic [59:0] fresh_address(input logic [11:0] vlan, input bit group);
+    logic [59:0] key;
+    key = random_station(vlan, group);
+    while (mac_present(key) || floating_find(key) >= 0)
+      key = random_station(vlan, group);
+    return key;
+  endfunction
+
+  // write a station by key
   static task automatic add_station(input logic [59:0] key, input logic [26:0] data, input bit is_static, input int kind);
-    int way;
-    int index;
-    way = random_below(4);
-    for (int tries = 0; tries < 4; tries++) begin
-      index = mac_index(way, key);
-      if (!mac_key[way][index][KEY_VALID])
-        break;
-      way = (way + 1) % 4;
-    end
-    mac_write(way, mac_index(way, key), mac_key_word(key, is_static), data);
+    mac_insert(mac_key_word(key, is_static), data);
     station_key[station_count] = key;
     station_data[station_count] = data;
     station_static[station_count] = is_static;
@@ -139,7 +145,7 @@
     end
     for (int i = 0; i < multicast; i++) begin
       data = mac_data(6'(random32()), 8'(1 + i), 1'b1, 1'b0, 1'b0, i == 1, 9'(random32()));
-      add_station(fresh_key(STATION_VLAN), data, 1'b0, STATION_MULTICAST);
+      add_station(fresh_address(STATION_VLAN, 1'b1), data, 1'b0, STATION_MULTICAST);
       table_write_entry(TABLE_MULTICAST, 1 + i, random64());
     end
     for (int i = 0; i < router; i++) begin
@@ -150,11 +156,8 @@
 
   // stations again after a sweep
   static task automatic rewrite_stations();
-    int way;
-    for (int s = 0; s < station_count; s++) begin
-      way = mac_empty_way(station_key[s]);
-      mac_write(way, mac_index(way, station_key[s]), mac_key_word(station_key[s], station_static[s]), station_data[s]);
-    end
+    for (int s = 0; s < station_count; s++)
+      mac_insert(mac_key_word(station_key[s], station_static[s]), station_data[s]);
   endtask
 
   static function automatic int station_of_kind(input int kind);

@@ -78,7 +78,7 @@
     longint due;
     longint removal;
     alternative_add(probe, 1'b0, '0, 64'h7FFF_FFFF_FFFF_FFFF);
-    mac_write(way, index, mac_key_word(probe, 1'b0), mac_data(6'd33, 0, 0, 0, 0, 0, 0));
+    mac_place(way, index, mac_key_word(probe, 1'b0), mac_data(6'd33, 0, 0, 0, 0, 0, 0));
     wait_checked(cycle + 150);
     alternatives_clear();
     trial = visit;
@@ -129,6 +129,9 @@
     int moved;
     int slip;
     int unsigned aged_expected;
+    int unsigned moves_before;
+    int unsigned failed_before;
+    int unsigned value;
 
     bench_power_up();
     run_sweep();
@@ -136,16 +139,14 @@
     build_stations(6, 0, 0);
     for (int i = 0; i < 3; i++) begin
       idle_key[i] = fresh_key(STATION_VLAN);
-      probe_way = mac_empty_way(idle_key[i]);
-      mac_write(probe_way, mac_index(probe_way, idle_key[i]), mac_key_word(idle_key[i], 1'b0),
-                mac_data(6'(i), 0, 0, 0, 0, 0, 0));
+      mac_insert(mac_key_word(idle_key[i], 1'b0), mac_data(6'(i), 0, 0, 0, 0, 0, 0));
     end
     probe_way = 1;
     probe = fresh_key(STATION_VLAN);
     while (mac_key[probe_way][mac_index(probe_way, probe)][KEY_VALID])
       probe = fresh_key(STATION_VLAN);
     probe_index = mac_index(probe_way, probe);
-    mac_write(probe_way, probe_index, mac_key_word(probe, 1'b0), mac_data(6'd33, 0, 0, 0, 0, 0, 0));
+    mac_place(probe_way, probe_index, mac_key_word(probe, 1'b0), mac_data(6'd33, 0, 0, 0, 0, 0, 0));
     rotation_count = station_count;
     for (int s = 0; s < station_count; s++) begin
       rotation_key[s] = station_key[s];
@@ -207,9 +208,10 @@
         aged_expected++;
 
         // an entry moved into the probe's slot just ahead of its age step survives one full period
+        // the probe's slot is the free slot, and the mover alone has it among its candidates
         universe_choose();
         universe_index[probe_way][1] = 10'(probe_index);
-        universe_build(1, 4'b0000, probe_way, 1'b1, empty_slot);
+        universe_near(probe_way, empty_slot);
         mover = '0;
         for (int k = 0; k < universe_count; k++)
           if (tuple_slot(universe_tuple[k], probe_way) == empty_slot)
@@ -222,6 +224,8 @@
           end
         set_ctrl(1'b1, 1'b1, 1'b1);
         key = universe_make_key(4'b0000);
+        read_counter(REG_MOVES, moves_before);
+        read_counter(REG_INSERT_FAILED, failed_before);
         next_visit = visit;
         while (next_visit < cycle + 600)
           next_visit += sweep_cycles;
@@ -236,14 +240,30 @@
         rotation_port[rotation_count] = 6'd44;
         rotation_count++;
         wait_until(next_visit + 90);
+
+        // The specification leaves the victims free, so only the outcome is checked: the insert
+        // succeeds, every key stays in one of its candidates, and the free slot, which is on the
+        // candidate set of the mover alone, now holds the mover.
         mac_read(probe_way, probe_index, key_word, data, flags);
+        check_counter(REG_INSERT_FAILED, failed_before, "INSERT_FAILED after the insert next to the probe's slot");
+        read_counter(REG_MOVES, value);
+        if (value - moves_before < 1 || value - moves_before > 4)
+          fail($sformatf("MOVES rose by %0d for an insert whose candidates were all taken", value - moves_before));
         if (key_word[59:0] != mover || !key_word[KEY_VALID])
           fail("the chain did not move the entry into the free slot");
         else if (flags[2])
           fail("the moved entry's hit bit is still set after the age step: the move landed after it");
+        universe_read(moved);
+        for (int k = 0; k < universe_count; k++)
+          if (copies_of(universe_key[k]) != 1)
+            fail($sformatf("key %0d of the moved set held %0d times among its candidates after the chain", k,
+                           copies_of(universe_key[k])));
+        if (copies_of(key) != 1)
+          fail($sformatf("key inserted next to the probe's slot held %0d times among its candidates", copies_of(key)));
+        // the register reads above hold the sweep back by a few frames
         wait_until(next_visit + sweep_cycles - 30);
         alternative_add(mover, 1'b0, '0, 64'h7FFF_FFFF_FFFF_FFFF);
-        wait_checked(next_visit + sweep_cycles + 150);
+        wait_checked(next_visit + sweep_cycles + 450);
         remove_from_model(mover);
         stream_da = probe;
         idle_cycles(60);
@@ -280,7 +300,7 @@
     check_counter(REG_AGED, aged_expected, "AGED");
   endtask
 
-  // A register write sets the entry's hit bit, and a MAC read returns it. Invalid entries are
+  // A register write sets the entry's hit bit, and a MAC read returns it. Invalid entries (raw writes) are
   // written into free slots: every row at columns 0, 1 and 31 and on a diagonal, and every
   // column of two rows, in every bank.
   static task automatic hit_bit_pattern();
@@ -304,9 +324,8 @@
             end
 
       // writes first: the data registers keep their values between them
-      mac_load('0, '0);
       for (int i = 0; i < count; i++)
-        mac_commit(w, indices[i], '0, '0);
+        mac_place(w, indices[i], '0, '0);
       for (int i = 0; i < count; i++) begin
         reg_write32(REG_MAC_CMD, {20'd0, 2'(w), 10'(indices[i])});
         reg_read32(REG_MAC_DATA3, value);
@@ -344,7 +363,7 @@
       while (!solved[60] || mac_present(solved[59:0]))
         solved = solve_key(4'(1 << w), 10'd0, 10'd0, 10'd0, 10'd0, random_key(STATION_VLAN), 60'hFFFF_FFFF_FFFF);
       keys[w] = solved[59:0];
-      mac_write(w, 0, mac_key_word(keys[w], 1'b0), mac_data(6'(20 + w), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+      mac_place(w, 0, mac_key_word(keys[w], 1'b0), mac_data(6'(20 + w), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
       mac_read(w, 0, key_word, data, flags);
       if (!flags[2])
         fail($sformatf("hit bit of way %0d index 0 clear after a register write", w));

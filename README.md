@@ -39,8 +39,8 @@ and cause, are in `signoff/pending`.
 | Bank power, workload | none | 29.9 mW, of which 28.1 mW the SRAMs' estimated figures | same run |
 | Idle standard-cell power | at most 15% of full load | not measured | `make check-idle-power` needs the final netlists |
 | Flat timing across levels | slack >= 0 | not run | `scripts/flat_timing.tcl` needs every level routed |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | `signoff --only mutants` (commit 760bce3) |
-| Coverage | 90% lines and branches | pass | `signoff --only coverage` |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | `signoff --only mutants` (commit 207a418) |
+| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | `signoff --only coverage` (commit 207a418) |
 
 ### Size
 
@@ -67,8 +67,8 @@ take most of its 7,918 flops. Nothing was padded or cut to meet an estimate.
 - Bank hold (-10 ps) and port-register skew (47.6 ps against 44.4 ps) want an
   ECO stage on the routed bank; none is written yet.
 - RTL freeze is not declared.
-- Register MAC writes go by way and index, so a write to one way can leave a
-  second copy of a key that was learned in another way (`doc/design_review.rst`).
+- The engine's timing has not been rerun since register MAC writes became
+  inserts and deletes by key and group source addresses stopped being learned.
 
 ## Documents
 
