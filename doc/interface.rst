@@ -566,7 +566,7 @@ access is done, so software can poll nothing and still keep order.
      - ``WB_PEAK``
      - RO
      - 0
-     - peak write-buffer occupancy since reset, bank ``b`` in bits ``8b+4:8b``
+     - peak write credits in use since reset (writes issued to bank ``b`` and not yet retired, counted from issue to the retire response), bank ``b`` in bits ``8b+4:8b``
    * - 0x012A
      - ``LQ_PEAK``
      - RO

@@ -31,8 +31,8 @@
     for (int k = 0; k < AGED_COUNT; k++) begin
       solved = '0;
       while (!solved[60] || mac_present(solved[59:0]))
-        solved = solve_key(4'b0001, 10'(AGED_FIRST + k), 10'd0, 10'd0, 10'd0, random_key(STATION_VLAN),
-                           60'hFFFF_FFFF_FFFF);
+        solved = solve_key(4'b0001, 10'(AGED_FIRST + k), 10'd0, 10'd0, 10'd0,
+                           random_station(STATION_VLAN, 1'b0), INDIVIDUAL_COLUMNS);
       aged_key[k] = solved[59:0];
       send_header(learn_header(aged_key[k], 6'(k)), 18);
     end
@@ -50,7 +50,7 @@
     solved = '0;
     while (!solved[60] || mac_present(solved[59:0]))
       solved = solve_key(4'b0001, 10'(AGED_FIRST + AGED_COUNT + random_below(100)), 10'd0, 10'd0, 10'd0,
-                         random_key(STATION_VLAN), 60'hFFFF_FFFF_FFFF);
+                         random_station(STATION_VLAN, 1'b0), INDIVIDUAL_COLUMNS);
     sa_key = solved[59:0];
 
     // each entry may be seen until its age step or the sweep removes it
