@@ -14,7 +14,7 @@ proc eco_extract {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner [sta::corner_names] {
+  foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
   }
 }
@@ -22,16 +22,15 @@ proc eco_extract {spef} {
 proc eco_timing {tag} {
   global report_dir
   set file $report_dir/5_eco_$tag.rpt
-  set out [open $file w]
-  foreach corner [sta::corner_names] {
-    puts $out "corner $corner setup [sta::format_time [sta::worst_slack_corner $corner max] 4]\
-      hold [sta::format_time [sta::worst_slack_corner $corner min] 4]"
+  file delete $file
+  foreach corner [sta::scenes] {
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -format end -digits 1 >> $file
+    report_checks -scenes $corner -path_delay max -group_path_count 3 -format end -digits 1 >> $file
   }
-  close $out
-  report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
-  report_checks -path_delay max -group_path_count 3 -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
   puts "eco $tag:"
-  puts [exec cat $file | head -4]
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
 }
 
 # constraints against the routed tree

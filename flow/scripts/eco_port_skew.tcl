@@ -6,23 +6,22 @@ set period [get_property [lindex [all_clocks] 0] period]
 set window [expr {0.05 * $period * 0.85}]
 
 proc port_registers {} {
-  set pins [dict create]
-  foreach port [all_inputs -no_clocks] {
-    foreach pin [all_fanout -from $port -endpoints_only -flat] {
-      set inst [get_cells -of_objects $pin]
-      if {[get_property $inst is_sequential]} {
-        dict set pins [get_full_name $inst] 1
-      }
+  set names [dict create]
+  set inputs [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach path_end $inputs {
+    set pin [get_property $path_end endpoint]
+    dict set names [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set outputs [find_timing_paths -to [all_outputs] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 16 -unique_paths_to_endpoint]
+  foreach path_end $outputs {
+    set pin [get_property $path_end startpoint]
+    if {[string first / [get_full_name $pin]] >= 0} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
-  foreach port [all_outputs] {
-    foreach pin [all_fanin -to $port -startpoints_only -flat] {
-      if {[string first / [get_full_name $pin]] >= 0} {
-        dict set pins [get_full_name [get_cells -of_objects $pin]] 1
-      }
-    }
-  }
-  return [dict keys $pins]
+  return [dict keys $names]
 }
 
 proc clock_arrival {inst_name} {
