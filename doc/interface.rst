@@ -607,13 +607,40 @@ Resets
      - the core domain and its tables
 
 Headers are accepted from the fifth ``clk`` rising edge after ``rst_n`` rises;
-a header before that gets no result. While ``rst_n`` is low, a register access
-is held and is acknowledged after the core leaves reset. A core reset that
-comes after the core has taken a request completes that request's handshake
-with the data that it had. After ``reg_rst_n`` alone the front end accepts a
-new request only once the core has seen the old one end, so a transfer cut by
-that reset never completes into the next one. ``reg_rst_n`` rises with
-``reg_req`` low.
+a header before that gets no result. After ``reg_rst_n`` alone the front end
+accepts a new request only once the core has seen the old one end, so a
+transfer cut by that reset never completes into the next one. ``reg_rst_n``
+rises with ``reg_req`` low.
+
+A register access that ``reg_req`` holds across a core reset is always
+acknowledged, and so is one whose ``reg_req`` first rises while ``rst_n`` is
+low. The core acknowledges nothing while it is in reset. If the core had
+acknowledged the access before the reset reached it, the acknowledge and the
+read data are kept and the access is not repeated. The reset then treats what
+the access wrote like any other content: a register goes back to its reset
+value and a table entry keeps the new value. Otherwise the access runs again
+from its start when the core leaves reset, on the registers as the reset left
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access held across the reset
+     - Effect when it runs after the reset
+   * - register write
+     - the value is written
+   * - register read
+     - returns the register's value after the reset
+   * - ``_CMD`` write
+     - uses the data registers, which the reset has cleared, so a ``TRIE_CMD``
+       or ``TBL_CMD`` write sets the node or entry to 0
+   * - ``_CMD`` read
+     - loads the entry into the data registers
+
+The access is then acknowledged within its bound from `Register port
+protocol`_, counted in ``reg_clk`` periods from the rise of ``rst_n``. Software
+cannot tell which of the two cases happened, so after a core reset it writes
+the data registers again and repeats every write that was in flight.
 
 A core reset in the middle of a cuckoo move can leave a victim in two ways with
 the same data, or a learned key missing, and it discards the writes still in
