@@ -118,8 +118,126 @@
       send_header(header, (header[HDR_L3_LSB +: 2] == L3_IPV6 ? 6 : 3) + (i % 3) + (i % 7 == 0 ? 3 : 0));
     end
     drain_results();
+
+    // frame phase after periods in which only age steps wake the engine
+    phases_after_age_wakes();
+
     set_ctrl(1'b0, 1'b0, 1'b0);
     send_mixed(60, 0, 0);
+  endtask
+
+  // one header whose hdr_valid edge falls at the given arrival phase, spaced as the parser would
+  static task automatic send_at_phase(input int phase);
+    logic [255:0] header;
+    while ((cycle + 2) % 3 != phase || longint'(cycle + 2) - last_header_cycle < (last_header_ipv6 ? 6 : 3))
+      @(negedge clk);
+    header = mixed_header(0, 0);
+    send_header(header, header[HDR_L3_LSB +: 2] == L3_IPV6 ? 6 : 3);
+  endtask
+
+  // trie writes to every lane at a node that no route uses, read back, and one reachable node changed
+  static task automatic trie_writes_in_traffic(input int index);
+    logic [63:0] node;
+    int route;
+    int lane;
+    int reachable;
+    for (int l = 0; l < 8; l++) begin
+      node = random_node(16'(random32()), random_below(256), 1'b0);
+      trie_write(l, index, node);
+      table_check(TABLE_TRIE, l * 256 + index, "trie read-back after engine wakes");
+    end
+    route = random_below(route_count);
+    lane = random_below(route_depth[route] < 8 ? route_depth[route] : 8);
+    reachable = -1;
+    for (int i = 0; i < 240; i++)
+      if (trie_defined[lane][i] && trie_table[lane][i][NODE_VALID] && (reachable < 0 || random_below(3) == 0))
+        reachable = i;
+    node = trie_table[lane][reachable];
+    node[NODE_INT_LSB +: 15] = 15'(random32()) & 15'h007F;
+    node[NODE_RESULT_LSB +: 10] = 10'(random_below(NEXT_HOPS - popcount16(16'(node[14:0]))));
+    node[NODE_PARITY] = ^node[49:0];
+    table_write_in_flight(TABLE_TRIE, lane * 256 + reachable, node);
+    trie_write(lane, reachable, node);
+    settle_table_write(serial_count);
+  endtask
+
+  // Age steps at a short AGE_PERIOD wake the engine while no lookup is in flight. Headers that follow
+  // such a period, at each arrival phase, must keep the latency of their phase and match the model,
+  // and trie writes among them must keep to the lanes' free cycles.
+  static task automatic phases_after_age_wakes();
+    int periods [4];
+    int witness_way;
+    int witness_index;
+    int position;
+    int way;
+    longint aging_from;
+    longint steps;
+    logic [63:0] key_word;
+    logic [26:0] data;
+    logic [2:0] flags;
+
+    // the station entry that the sweep reaches first among those that are never an SA, so that no
+    // lookup sets its hit bit again; no age step has run in this run yet
+    position = 4096;
+    for (int s = 0; s < station_count; s++) begin
+      way = mac_find(station_key[s]);
+      if (station_kind[s] != STATION_UNICAST && way >= 0 && 4 * int'(mac_index(way, station_key[s])) + way < position)
+      begin
+        position = 4 * int'(mac_index(way, station_key[s])) + way;
+        witness_way = way;
+        witness_index = mac_index(way, station_key[s]);
+      end
+    end
+    mac_read(witness_way, witness_index, key_word, data, flags);
+    if (!flags[2])
+      fail($sformatf("hit bit of way %0d index %0d clear before aging", witness_way, witness_index));
+
+    periods = '{3, 4, 5, 7};
+    steps = 0;
+    foreach (periods[p]) begin
+      reg_write32(REG_AGE_PERIOD, 32'(periods[p]));
+      set_ctrl(1'b1, 1'b0, 1'b1);
+      aging_from = cycle;
+      $display("lookups after age steps alone, AGE_PERIOD %0d, from cycle %0d", periods[p], cycle);
+
+      // single headers after idle periods, each arrival phase
+      for (int phase = 0; phase < 3; phase++) begin
+        idle_cycles(150 + random_below(40));
+        send_at_phase(phase);
+      end
+
+      // a trie write while lookups are idle, then headers at each phase
+      idle_cycles(150 + random_below(40));
+      trie_write(p, 253, random_node(16'(random32()), random_below(256), 1'b0));
+      table_check(TABLE_TRIE, p * 256 + 253, "trie read-back after age wakes");
+      for (int phase = 0; phase < 3; phase++)
+        send_at_phase((phase + p) % 3);
+
+      // full rate after an idle period, with trie writes among the lookups
+      idle_cycles(150 + random_below(40));
+      send_at_phase(p % 3);
+      fork
+        send_mixed(300, 0, 0);
+        begin
+          idle_cycles(20 + random_below(40));
+          trie_writes_in_traffic(252);
+        end
+      join
+      drain_results();
+      steps += (longint'(cycle) - aging_from) / longint'(3 * (periods[p] + 1)) - 1;
+    end
+
+    // age steps reach the witness, then aging stops
+    while (steps <= longint'(position)) begin
+      idle_cycles(3 * (periods[3] + 1));
+      steps++;
+    end
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    mac_read(witness_way, witness_index, key_word, data, flags);
+    if (flags[2])
+      fail($sformatf("hit bit of way %0d index %0d still set after about %0d age steps", witness_way, witness_index,
+                     steps));
+    check_counter(REG_AGED, 0, "AGED after less than one sweep");
   endtask
 
   // serial number of the next header; results up to it are checked once this returns

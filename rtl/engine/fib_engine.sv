@@ -177,6 +177,16 @@ module fib_engine (
     end
   end
 
+  // The ingress counts the same frame from the same reset release. Both
+  // counters must step on every clk edge, also while the root gate is closed,
+  // or an age step that wakes the engine alone moves its slots off the
+  // ingress's launch phase.
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
+      assert (!$past(rst_n) || frame == $past(frame_next));
+    end
+  end
+
   // lookup input register
   logic        lookup_enable;
   logic        lkp_q_valid;

@@ -75,6 +75,22 @@ module fib_ingress (
     end
   end
 
+  // Assertions are armed by the first reset, as in the engine.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  // The engine counts the same frame from the same reset release, so the
+  // counter must step on every clk edge for launches to stay in its slot 0.
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
+      assert (!$past(rst_n) || frame == ($past(frame) == 2'd2 ? 2'd0 : $past(frame) + 2'd1));
+    end
+  end
+
   // header input register
   always_ff @(posedge clk) begin
     if (hdr_valid) begin

@@ -47,4 +47,24 @@ module fib_reset_dist (
   assign result_rst_n = pipeline_rst_n[11];
   assign reg_core_rst_n = pipeline_rst_n[12];
 
+  // Armed once every destination is in reset: before that, simulation starts
+  // from random state.
+  logic [DESTINATIONS-1:0] released;
+  logic                    checks_armed = 1'b0;
+
+  assign released = {engine_rst_n, bank_rst_n, xbar_rst_n, ingress_rst_n, fifo_rst_n, result_rst_n, reg_core_rst_n};
+
+  always @(posedge clk) begin
+    if (released == '0)
+      checks_armed <= 1'b1;
+  end
+
+  // The ingress and the engine keep their frame counters in step only if they
+  // leave reset in the same cycle.
+  always @(posedge clk) begin
+    if (checks_armed) begin
+      assert (released == '0 || released == '1);
+    end
+  end
+
 endmodule
