@@ -98,15 +98,15 @@ has passed; the last column says where it stands.
    * - R2-1
      - The ingress and the engine behind separate root gates with frame counters that stop: an age step wakes the engine alone, it leaves the ingress's frame phase, and a later header's DA read falls in another lookup's slot.
      - high
-     - None needed: both frame counters run on ungated clocks, so the two units stay in one frame phase.
-     - confirmed by reading ``fib_ingress`` and ``fib_engine``; the directed case (idle aging at a short period, headers at the three arrival phases, a trie write after) is not yet written
-     - open (test)
+     - None needed: the ingress has no root gate and the engine's frame counter runs on the ungated clock, and both leave reset in the same cycle. RTL assertions now check that each counter steps on every ``clk`` edge and that every partition leaves reset in the same cycle.
+     - top bench ``+test=phases``: aging at ``AGE_PERIOD`` 3, 4, 5 and 7 with lookups idle, headers at each arrival phase after the engine has been woken by age steps alone, a trie write while idle and trie writes to every lane among full-rate lookups; latency per phase and every result checked, and an aged hit bit read back. With the ingress's counter held for one cycle at each age step, the assertion fires, and without the assertions the bench fails from the first header after idle aging.
+     - passes
    * - R2-2
      - A core reset after the core captured a ``TRIE_CMD`` write and before its acknowledge, or a request that first rises during the reset, leaves the access hanging.
      - high
-     - Not yet checked at that point of the handshake; the specification states that a request held through a core reset is acknowledged after it, and ``+test=core_reset`` holds an access across a reset.
-     - directed case in ``+test=core_reset`` at several delays after ``reg_req`` rises: not yet written
-     - open
+     - None needed: the register core starts an access whenever the synchronized request is high, busy is set and neither an acknowledge nor an access is pending, which holds again after every core reset. The specification states that an access held across a core reset is acknowledged, and runs again after the reset unless the core had acknowledged it (Resets).
+     - top bench ``+test=core_reset``: a register write, a register read, a ``TRIE_CMD`` write and a ``TBL_CMD`` write, each with ``rst_n`` held 32 cycles, ``reg_req`` raised 0, 9, 18 and 27 cycles into the reset, and the reset every second cycle from the request up to just before ``reg_ack``; acknowledge within its bound from the release, effect read back, lookups through the node or next hop checked. Both a register core that starts only on a new request and one that acknowledges without running the access fail it.
+     - passes
    * - R2-3
      - A frame whose SA is a group address (broadcast, or 01:00:5e:..) is learned, so the next broadcast with that DA goes to one port; an SA equal to a configured group address is taken as a station move and overwrites the group entry.
      - high
