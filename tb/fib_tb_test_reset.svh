@@ -360,6 +360,11 @@
       core_reset_pulse(CORE_RESET_CYCLES);
       return;
     end
+    // nothing is acknowledged while the core is in reset
+    if (during_reset && ack_time < release_time)
+      fail($sformatf("%s held across a core reset (%s): reg_ack rose %0.1f ns before rst_n", what, point,
+                     release_time - ack_time));
+
     // the access's own bound, counted in reg_clk periods from the release
     if (ack_time - release_time > held_longest[kind])
       held_longest[kind] = ack_time - release_time;
