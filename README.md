@@ -67,8 +67,11 @@ take most of its 7,918 flops. Nothing was padded or cut to meet an estimate.
 - Bank hold (-10 ps) and port-register skew (47.6 ps against 44.4 ps) want an
   ECO stage on the routed bank; none is written yet.
 - RTL freeze is not declared.
-- The engine's timing has not been rerun since register MAC writes became
+- The engine has not been placed or routed since register MAC writes became
   inserts and deletes by key and group source addresses stopped being learned.
+  Its synthesized netlist passes the early sign-off run, and OpenSTA on that
+  netlist at SS with ideal clocks and no wires shows no negative slack (the
+  maintenance sequencer's worst path, into `op_valid`, has 258.7 ps).
 
 ## Documents
 
