@@ -284,8 +284,8 @@ Learning
 
 With ``CTRL.learn_enable`` set, a lookup whose SA is an individual address and
 misses, or hits a non-static entry on another port, puts a learn event (vlan,
-sa, port) in the 32-entry learn queue. A full queue drops the event, sets ``learn_drop`` and
-counts it in ``LEARN_DROPPED``. The engine takes one event at a time:
+sa, port) in the 32-entry learn queue. A full queue drops the event, sets
+``learn_drop`` and counts it in ``LEARN_DROPPED``. The engine takes one event at a time:
 
 #. It reads the four candidate entries of the key. A candidate with a
    double-bit error counts as free.
@@ -312,8 +312,8 @@ table, but the frame reports no ``move`` and no ``learn_drop``, queues no
 learn event, counts nothing in ``STATION_MOVES`` or ``LEARNED``, and sets no
 hit bit. A configured entry for a group address (01:00:5e:00:00:fb, or
 ff:ff:ff:ff:ff:ff) is therefore never overwritten by such frames, and traffic
-does not keep it from aging: software sets its ``static`` bit. An SA key with a double-bit error is
-still invalidated and counted as for any lookup.
+does not keep it from aging: software sets its ``static`` bit. An SA key with a
+double-bit error is still invalidated and counted as for any lookup.
 
 An SA-learned key is visible to lookups no later than ``LEARN_VISIBLE`` cycles
 after its header's launch, given an empty learn queue and no move chain. Before
@@ -614,9 +614,10 @@ issued.
    the copies with a double-bit error. With no free way, it moves entries as a
    learn insert does, up to four moves deep. An insert that finds no place
    counts in ``INSERT_FAILED``, sets ``MAC_DATA3`` bit 3 and leaves the table
-   as it was. Copies with a double-bit error that are invalidated or
-   overwritten count in ``ECC_UNCORRECTABLE``, as for a learn insert. A register
-   insert does not count in ``LEARNED`` or ``STATION_MOVES``.
+   as it was. Copies of the key with a double-bit error, and an entry with a
+   double-bit error that the key overwrites, count in ``ECC_UNCORRECTABLE``, as
+   for a learn insert. A register insert does not count in ``LEARNED`` or
+   ``STATION_MOVES``.
 #. A delete writes every copy of the key invalid (key word 0). It counts
    nothing.
 
