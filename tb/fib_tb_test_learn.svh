@@ -546,6 +546,7 @@
   static task automatic register_by_key(input int s0);
     logic [59:0] key;
     logic [60:0] solved;
+    int way;
     int copies;
     int empty_slot;
     int moved;
@@ -604,6 +605,24 @@
     foreach (result_log[i])
       if (result_log[i].result[RES_DA_HIT])
         fail("DA lookup hits a deleted key");
+
+    // a copy with a double-bit error: an insert replaces it and counts it, a delete counts nothing
+    for (int d = 0; d < 2; d++) begin
+      key = fresh_key(STATION_VLAN);
+      mac_insert(mac_key_word(key, 1'b0), mac_data(6'd11, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+      way = mac_find(key);
+      mac_write_raw(way, mac_index(way, key), mac_key[way][mac_index(way, key)],
+                    ecc_encode(mac_data(6'd11, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0)) ^ 34'h0_0000_0101);
+      if (d == 0)
+        mac_insert(mac_key_word(key, 1'b0), mac_data(6'd12, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+      else
+        mac_delete(key);
+      held_copies(key, 6'd12, 1'b0, d == 0 ? "register insert over a damaged copy" : "register delete of a damaged copy",
+                  copies);
+      if (copies != 1 - d)
+        fail($sformatf("register %s of a key with a damaged copy: held %0d times", d == 0 ? "insert" : "delete", copies));
+      check_counters_learning();
+    end
 
     // a new key into a full candidate set: moves, no failure, every key once
     universe_choose();
