@@ -300,9 +300,9 @@
     check_counter(REG_AGED, aged_expected, "AGED");
   endtask
 
-  // A register write sets the entry's hit bit, and a MAC read returns it. Invalid entries (raw writes) are
-  // written into free slots: every row at columns 0, 1 and 31 and on a diagonal, and every
-  // column of two rows, in every bank.
+  // A register write sets the entry's hit bit, and a MAC read returns it. Invalid entries are
+  // written by raw writes into free slots: every row at columns 0, 1 and 31 and on a diagonal,
+  // and every column of two rows, in every bank.
   static task automatic hit_bit_pattern();
     int indices [256];
     int count;
