@@ -39,8 +39,8 @@ and cause, are in `signoff/pending`.
 | Bank power, workload | none | 29.9 mW, of which 28.1 mW the SRAMs' estimated figures | same run |
 | Idle standard-cell power | at most 15% of full load | not measured | `make check-idle-power` needs the final netlists |
 | Flat timing across levels | slack >= 0 | not run | `scripts/flat_timing.tcl` needs every level routed |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | `signoff --only mutants` (commit 207a418) |
-| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | `signoff --only coverage` (commit 207a418) |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | `signoff --only mutants` (commit c1c3b0e) |
+| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | `signoff --only coverage` (commit 42d0e0f) |
 
 ### Size
 
