@@ -14,11 +14,19 @@ if {![dict exists $corner_libs $corner]} {
   error "unknown view corner $corner"
 }
 
-read_db $::env(RESULTS_DIR)/6_final.odb
+# A trial view for an early top run may come from the tree's database, with
+# placement estimates for the wires.
+set stage [expr {[info exists ::env(FIB_VIEW_STAGE)] ? $::env(FIB_VIEW_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 foreach lib [concat [dict get $corner_libs $corner] $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 
 # The views carry no driving cell, which would count into every arc.
 set ::env(FIB_ABSTRACT_VIEW) 1

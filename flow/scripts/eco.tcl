@@ -1,15 +1,20 @@
-# Timing ECO on the routed database: hold and port-register skew repaired
-# against extracted parasitics, then the changed nets routed again.
-# Reads and writes RESULTS_DIR/5_2_route.odb of the ECO variant, whose other
-# results are copies of the base run's.
+# Timing ECO on the routed database, against extracted parasitics. Cells change
+# threshold voltage only: every flavour of an ASAP7 cell has the same outline
+# and pins, so the routing stands as it is. Setup misses get faster cells, hold
+# misses slower ones, and port registers outside their skew window get a
+# faster or slower leaf clock buffer. Reads and writes RESULTS_DIR/5_2_route.odb
+# of the ECO variant, whose other results are copies of the base run's.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
 set report_dir $::env(REPORTS_DIR)
-set hold_margin [expr {[info exists ::env(FIB_ECO_HOLD_MARGIN)] ? $::env(FIB_ECO_HOLD_MARGIN) : 0.008}]
+set hold_margin [expr {[info exists ::env(FIB_ECO_HOLD_MARGIN)] ? $::env(FIB_ECO_HOLD_MARGIN) : 4.0}]
+set setup_margin [expr {[info exists ::env(FIB_ECO_SETUP_MARGIN)] ? $::env(FIB_ECO_SETUP_MARGIN) : 4.0}]
+set ::eco_swaps {}
 
+# extraction, one rule set for every corner
 proc eco_extract {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -19,92 +24,135 @@ proc eco_extract {spef} {
   }
 }
 
-proc eco_timing {tag} {
+proc eco_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(FIB_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+proc eco_report {tag} {
   global report_dir
   set file $report_dir/5_eco_$tag.rpt
   file delete $file
   foreach corner [sta::scenes] {
     report_checks -scenes $corner -path_delay min -group_path_count 5 -format end -digits 1 >> $file
-    report_checks -scenes $corner -path_delay max -group_path_count 3 -format end -digits 1 >> $file
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -format end -digits 1 >> $file
   }
   report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
+  report_checks -path_delay max -group_path_count 3 -digits 1 >> $file
   puts "eco $tag:"
   report_worst_slack -min -digits 1
   report_worst_slack -max -digits 1
 }
 
-# constraints against the routed tree
-estimate_parasitics -placement
+# flavours from slowest to fastest
+set ::flavours {R L SL}
+
+proc flavour_twin {cell step} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch $::flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavours]} {
+    return ""
+  }
+  set twin_name $stem[lindex $::flavours $index]
+  set twin [get_lib_cells -quiet */$twin_name]
+  if {$twin eq ""} {
+    return ""
+  }
+  return [lindex $twin 0]
+}
+
+proc swap_cell {cell lib_cell} {
+  set from [get_property $cell ref_name]
+  replace_cell $cell $lib_cell
+  return $from
+}
+
+proc pin_slack {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {$slack eq "INF" || $slack eq ""} {
+    return 1e9
+  }
+  return $slack
+}
+
+# output pins of the cells on a path's data part, from its startpoint on
+proc path_drivers {path_end} {
+  set pins [[$path_end path] pins]
+  set start [lsearch -exact $pins [get_property $path_end startpoint]]
+  if {$start < 0} {
+    error "eco: startpoint not on its own path"
+  }
+  set drivers {}
+  foreach pin [lrange $pins $start end] {
+    if {[get_property $pin is_port]} continue
+    if {[get_property $pin direction] ne "output"} continue
+    lappend drivers $pin
+  }
+  return $drivers
+}
+
+# One round over the endpoints that miss: cells on each path change flavour one
+# step at a time, and a change stays only if the endpoint gains and the other
+# side keeps its margin at the cell's output.
+proc repair_round {side margin other_margin} {
+  set step [expr {$side eq "min" ? -1 : 1}]
+  set other [expr {$side eq "min" ? "max" : "min"}]
+  # Paths are read before any change, which invalidates them.
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 400 -endpoint_path_count 1] {
+    lappend paths [list [get_property $path_end endpoint] [path_drivers $path_end]]
+  }
+  set kept 0
+  foreach entry $paths {
+    lassign $entry endpoint drivers
+    foreach driver $drivers {
+      set before [pin_slack $endpoint $side]
+      if {$before >= $margin} break
+      set cell [get_cells -of_objects $driver]
+      set twin [flavour_twin $cell $step]
+      if {$twin eq ""} continue
+      set other_before [pin_slack $driver $other]
+      set from [swap_cell $cell $twin]
+      set after [pin_slack $endpoint $side]
+      set other_after [pin_slack $driver $other]
+      if {$after > $before && ($other_after >= $other_margin || $other_after >= $other_before)} {
+        lappend ::eco_swaps [list [get_full_name $cell] $from [get_property $cell ref_name] $side]
+        incr kept
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$from] 0]
+      }
+    }
+  }
+  return [list [llength $paths] $kept]
+}
+
+# constraints against the routed tree, on extracted wires
 eco_extract $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
-set ::clock_tree_built 1
-source $::env(FIB_SDC_FILE)
-set_propagated_clock [all_clocks]
-eco_timing before
+eco_constraints
+eco_report before
 
-# port registers late against the mean arrival move up the tree
-set ::eco_touched [dict create]
-if {![info exists ::env(FIB_ECO_PORT_SKEW)] || $::env(FIB_ECO_PORT_SKEW)} {
-  source [file join [file dirname [info script]] eco_port_skew.tcl]
-}
+# port registers into their skew window
+source [file join [file dirname [info script]] eco_port_skew.tcl]
+eco_constraints
 
-# hold repair with the extracted nets
-global_route -start_incremental
-set old_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set old_insts [$inst getName] 1
-}
-repair_timing -hold -hold_margin $hold_margin -verbose
-set new_insts {}
-foreach inst [$block getInsts] {
-  if {![dict exists $old_insts [$inst getName]]} {
-    lappend new_insts $inst
-  }
-}
-puts "eco: [llength $new_insts] cells added by hold repair"
-
-# new cells legal, old ones where they stand
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# nets on the new cells lose their wires and are routed again
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set ::eco_touched [$net getName] $net
-  }
-}
-dict for {name net} $::eco_touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $::eco_touched] nets routed again"
-global_route -end_incremental
-
-set route_args [list -output_drc $report_dir/5_eco_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-
-if {![design_is_routed]} {
-  error "eco: design has unrouted nets"
+# setup first, then hold, until a round changes nothing
+for {set round 0} {$round < 6} {incr round} {
+  lassign [repair_round max $setup_margin $hold_margin] setup_ends setup_kept
+  lassign [repair_round min $hold_margin $setup_margin] hold_ends hold_kept
+  puts "eco: round $round, setup $setup_ends endpoints $setup_kept swaps, hold $hold_ends endpoints $hold_kept swaps"
+  if {$setup_kept + $hold_kept == 0} break
 }
 
-# timing after the ECO, on fresh extraction
-eco_extract $::env(RESULTS_DIR)/5_2_route_eco.spef
-eco_timing after
+eco_report after
+set log [open $report_dir/5_eco_swaps.txt w]
+foreach swap $::eco_swaps {
+  puts $log [join $swap " "]
+}
+close $log
+puts "eco: [llength $::eco_swaps] cells changed flavour"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -1,6 +1,6 @@
 # Registers on port paths must sit within 5% of the period of their mean clock
-# arrival. A register later than that moves from its leaf net to the net ahead
-# of the leaf's buffer, which takes one buffer delay off its arrival.
+# arrival. A leaf buffer that clocks a register outside that window changes
+# flavour, a faster one for a late register and a slower one for an early one.
 
 set period [get_property [lindex [all_clocks] 0] period]
 set window [expr {0.05 * $period * 0.85}]
@@ -24,7 +24,11 @@ proc port_registers {} {
   return [dict keys $names]
 }
 
+# clock gates are not port registers
 proc clock_arrival {inst_name} {
+  if {[string match ICG* [get_property [get_cells $inst_name] ref_name]]} {
+    return ""
+  }
   set pin [get_pins -quiet $inst_name/CLK]
   if {$pin eq ""} {
     return ""
@@ -32,46 +36,56 @@ proc clock_arrival {inst_name} {
   return [get_property $pin arrival_max_rise]
 }
 
-set arrivals [dict create]
-foreach name [port_registers] {
-  set arrival [clock_arrival $name]
-  if {$arrival ne "" && $arrival ne "INF"} {
-    dict set arrivals $name $arrival
+proc port_arrivals {names} {
+  set arrivals [dict create]
+  foreach name $names {
+    set arrival [clock_arrival $name]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      dict set arrivals $name $arrival
+    }
   }
+  if {![dict size $arrivals]} {
+    error "eco: no port registers found"
+  }
+  return $arrivals
 }
-if {![dict size $arrivals]} {
-  error "eco: no port registers found"
+
+proc mean_of {arrivals} {
+  set total 0.0
+  dict for {name arrival} $arrivals {
+    set total [expr {$total + $arrival}]
+  }
+  return [expr {$total / [dict size $arrivals]}]
 }
-set total 0.0
-dict for {name arrival} $arrivals {
-  set total [expr {$total + $arrival}]
-}
-set mean [expr {$total / [dict size $arrivals]}]
+
+set port_names [port_registers]
+set arrivals [port_arrivals $port_names]
+set mean [mean_of $arrivals]
 puts [format "eco: %d port registers, mean clock arrival %.1f, window %.1f" [dict size $arrivals] $mean $window]
 
-set moved 0
-set early 0
+set swapped [dict create]
 dict for {name arrival} $arrivals {
-  if {$arrival < $mean - $window} {
-    incr early
-    puts [format "eco: %s early at %.1f" $name $arrival]
+  if {abs($arrival - $mean) <= $window} continue
+  set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/CLK]] -filter "direction == output"]]
+  set leaf_name [get_full_name $leaf_driver]
+  if {[dict exists $swapped $leaf_name]} continue
+  set step [expr {$arrival > $mean ? 1 : -1}]
+  set twin [flavour_twin $leaf_driver $step]
+  if {$twin eq ""} {
+    puts [format "eco: %s at %.1f, its leaf buffer %s has no twin" $name $arrival $leaf_name]
     continue
   }
-  if {$arrival <= $mean + $window} continue
-  set inst [$block findInst $name]
-  set clock_iterm [$inst findITerm CLK]
-  set leaf [$clock_iterm getNet]
-  set driver [$leaf getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    puts [format "eco: %s late at %.1f, its leaf has no buffer to bypass" $name $arrival]
-    continue
-  }
-  set parent [[[$driver getInst] findITerm A] getNet]
-  $clock_iterm disconnect
-  $clock_iterm connect $parent
-  dict set ::eco_touched [$leaf getName] $leaf
-  dict set ::eco_touched [$parent getName] $parent
-  incr moved
-  puts [format "eco: %s late at %.1f, moved from %s to %s" $name $arrival [$leaf getName] [$parent getName]]
+  set from [swap_cell $leaf_driver $twin]
+  dict set swapped $leaf_name 1
+  lappend ::eco_swaps [list $leaf_name $from [get_property $leaf_driver ref_name] skew]
+  puts [format "eco: %s at %.1f, leaf buffer %s from %s to %s, now %.1f" $name $arrival $leaf_name $from \
+    [get_property $leaf_driver ref_name] [clock_arrival $name]]
 }
-puts "eco: $moved late port registers moved up the tree, $early early ones left"
+
+set arrivals [port_arrivals $port_names]
+set mean [mean_of $arrivals]
+set worst 0.0
+dict for {name arrival} $arrivals {
+  set worst [expr {max($worst, abs($arrival - $mean))}]
+}
+puts [format "eco: port registers after: mean %.1f, farthest %.1f from it" $mean $worst]

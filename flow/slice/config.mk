@@ -5,11 +5,11 @@ export DESIGN_NAME = fib_slice
 export DESIGN_NICKNAME = fib_slice
 export SLICE_FLOW_DIR = flow/slice
 
-# RTL: the whole design, with the partitions black-boxed by their Liberty views
+# RTL: the top's own source. The partitions come from their Liberty views alone: a
+# black box made from their source would keep its parameters and still resolve the
+# macros inside, which the views do not have.
 SLICE_RTL ?= rtl/fib_pkg.sv \
   $(sort $(wildcard rtl/common/*.sv)) \
-  $(sort $(wildcard rtl/engine/*.sv)) \
-  $(sort $(wildcard rtl/bank/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv))
 export VERILOG_FILES = $(SLICE_RTL)
 export SDC_FILE = flow/constraints/fib_slice_func.sdc
