@@ -79,7 +79,8 @@ proc pin_slack {pin side} {
   return $slack
 }
 
-# output pins of the cells on a path's data part, from its startpoint on
+# output pins of the cells on a path's data part; the path's pins run from
+# the endpoint back to the clock source, and the data part ends at the startpoint
 proc path_drivers {path_end} {
   set pins [[$path_end path] pins]
   set start [lsearch -exact $pins [get_property $path_end startpoint]]
@@ -87,7 +88,7 @@ proc path_drivers {path_end} {
     error "eco: startpoint not on its own path"
   }
   set drivers {}
-  foreach pin [lrange $pins $start end] {
+  foreach pin [lrange $pins 0 $start] {
     if {[get_property $pin is_port]} continue
     if {[get_property $pin direction] ne "output"} continue
     lappend drivers $pin
@@ -147,6 +148,10 @@ for {set round 0} {$round < 6} {incr round} {
   if {$setup_kept + $hold_kept == 0} break
 }
 
+# the wires again, so that the report owes nothing to the incremental updates
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
+}
 eco_report after
 set log [open $report_dir/5_eco_swaps.txt w]
 foreach swap $::eco_swaps {

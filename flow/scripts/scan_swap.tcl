@@ -31,14 +31,14 @@ set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL|ASYNC)} $master_name] && [scan_excluded [$inst getName] $exclude]} {
+    incr kept
+    continue
+  }
   if {![regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} {
     if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master_name] && ![string match SDF* $master_name]} {
       error "no scan twin for [$inst getName] ($master_name)"
     }
-    continue
-  }
-  if {[scan_excluded [$inst getName] $exclude]} {
-    incr kept
     continue
   }
   set scan_master [$db findMaster SDF${edge}${drive}_ASAP7_75t_${vt}]

@@ -62,6 +62,9 @@ export FIB_SCAN_EXCLUDE = *u_*reset*
 export PLACE_DENSITY = 0.55
 
 # clock: partitions on a trunk of their own, the top's tree delayed to their register arrival
+# The stock balancing of the 79 gated subtrees left 234 ps between the ingress's gated
+# registers; the levels are balanced as well.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list "$(CTS_BUF_LIST)"
 export PRE_CTS_TCL = flow/slice/cts_pre.tcl
 export POST_CTS_TCL = flow/slice/cts_post.tcl
 

@@ -218,7 +218,15 @@ report_clock_latency -include_internal_latency
 report_checks -path_delay max -through [partition_pins input] -format full_clock_expanded
 report_checks -path_delay max -through [partition_pins output] -format full_clock_expanded
 
-repair_timing_helper
+# hold before repair, by endpoint
+report_checks -path_delay min -group_path_count 400 -format end -digits 1 \
+  > $::env(REPORTS_DIR)/4_cts_hold_before_repair.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 \
+  >> $::env(REPORTS_DIR)/4_cts_hold_before_repair.rpt
+
+# The top's hold repair covers every crossbar bit and scan link: the stock cap of 20%
+# of the instances is not enough for the top's own cells.
+repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
