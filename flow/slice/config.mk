@@ -71,6 +71,7 @@ export POST_CTS_TCL = flow/slice/cts_post.tcl
 # The top routes M6 and M7 over the partitions; M8 and M9 are the power mesh.
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/slice/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # reports
 export PRE_FINAL_REPORT_TCL = flow/slice/final_pre.tcl
