@@ -252,3 +252,52 @@ at the stage reached; "n/a" marks what that run did not measure.
      - 0
      - 0
      - 2,940
+
+Pins on M5 only, repair margins in picoseconds
+----------------------------------------------
+
+The bank was rebuilt with its pins on M5 only (``IO_PLACER_V = M5``), so that the
+copies mirrored in x (``u_bank1`` in MY, ``u_bank3`` in R180) keep every pin on the
+top's M5 tracks; the top's macro script now places all four copies without an
+off-track pin.
+
+The flow's repair margins had been written as if in nanoseconds (0.010 and 0.030),
+but the kit's time unit is the picosecond, so the tree's repair ran with
+practically no margin. That is why sign-off read hold 10 ps worse than the flow.
+At 15 ps of hold margin the bank ran out of hold buffers (``RSZ-0060 Max buffer
+count reached``, 3,813 inserted, worst -19.0 ps at ``u_key0.u_macro/wd_in``: the
+SRAMs' write-data pins need about 50 ps of hold). The margins are now 5 ps for
+setup and 2 ps for hold, and the rest of hold is left to the ECO stage, which
+works on extracted parasitics.
+
+Timing ECO stage
+----------------
+
+The first ECO stage inserted hold buffers on the routed database and routed the
+changed nets again. The detailed router, given global-route guides for every
+net, routed the whole bank afresh over its old wires: 360,698 violations at
+30% of the first pass, so that stage was dropped. The ECO now changes cell
+flavours only (``flow/scripts/eco.tcl``): the SLVT, LVT and RVT versions of an
+ASAP7 cell have the same outline and pins, so the routing stands. On the
+previous route of the bank, with parasitics extracted by OpenRCX:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - worst hold (ps)
+     - -4.4
+     - +1.0
+   * - worst setup (ps)
+     - -4.2
+     - +6.1
+   * - cells changed
+     - n/a
+     - 487 (four rounds)
+
+Port registers stood within 29.9 ps of their mean clock arrival (window 37.8 ps,
+85% of the 44.4 ps limit), so no leaf buffer changed. The first rounds swapped
+clock-tree buffers too, because a path's pins run from the endpoint back to the
+clock source: the data part now ends at the path's startpoint.

@@ -131,3 +131,25 @@ hold buffers on scan shift paths and macro inputs are most of the growth.
 ``signoff run signoff/fib_engine.toml --early`` on the clock-tree database
 passes (lock, placement taps, constrained, exceptions, sdc), and the engine's
 design and bench checks pass.
+
+Register MAC commands by key and group source addresses
+--------------------------------------------------------
+
+The RTL changed for register MAC inserts and deletes by key and for group source
+addresses. Synthesis, floorplan and placement were run again in
+``build/flow/fib_engine_next``; after the tree (no repair margin) setup was +0.30 ps
+and hold -0.11 ps with 2,539 hold buffers.
+
+With the repair margins in picoseconds (5 ps setup, 2 ps hold) the tree's repair
+added 3,215 hold buffers (setup +6.6 ps, hold +1.8 ps), and global routing ended
+with congestion (``GRT-0116``):
+
+.. code-block:: text
+
+   M2              150160        104336           69.48%             0 /  0 /  0
+   M3              344563        209318           60.75%             0 /  0 /  0
+   M4              265171        143276           54.03%             1 /  0 / 10
+
+The engine therefore keeps the tree's repair without margin, and global routing
+may leave a few overflows for the detailed router (``-allow_congestion``). The
+ECO stage finishes hold on extracted parasitics.

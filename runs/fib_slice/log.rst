@@ -100,3 +100,32 @@ Fix needed in the bank flow: pins on M5 only (``IO_PLACER_V = M5`` in the bank's
 configuration; 443 pins at one track each take 21 um of its 48 um span). The check passes on
 a bank placeholder of the same size with M5 pins, which the routing run now uses while the
 bank is rebuilt.
+
+Top on the partitions' views
+----------------------------
+
+A trial of the top ran on the bank's routed views and on views of the engine
+written from its clock-tree database (``FIB_VIEW_STAGE=4_cts``), in
+``build/flow/fib_slice_trial``.
+
+* Synthesis stopped in elaboration: the flow blackboxes every Liberty cell by
+  name, and a black box made from the partitions' source kept the bank's
+  ``WB_DEPTH`` parameter and still resolved the engine's inner macros, which the
+  views lack. The top now synthesizes its own source only, with both partitions
+  from their Liberty views.
+* The scan swap stopped on the reset synchronizers' asynchronous flops before it
+  looked at the exclusion list; it now tests the exclusion first.
+* The four banks placed with every pin on the top's tracks.
+* After the tree, hold was short by up to 175 ps on 2,492 endpoints, mostly scan
+  links (``SI``) and result registers. The tree builder balanced the gated
+  subtrees of the ingress 234 ps apart (``u_ingress.lkp_ip`` at 396 ps,
+  ``u_ingress.lkp_fl`` at 630 ps at the slow corner), with chains of delay
+  buffers ahead of some gates only. ``-balance_levels`` did not change that.
+  Hold repair needed 4,724 buffers (the stock cap of 20% of the instances
+  stopped it at first, ``RSZ-0060``) and left -17.4 ps; setup was +5.1 ps.
+* The crossbar balance took one step: into the partitions setup 296.8 ps and
+  hold -5.7 ps, out of them setup 353.5 ps and hold -51.7 ps.
+
+The skew between gated subtrees is the top's main open clock problem: it costs
+thousands of hold buffers on scan links that a chain order by clock arrival, or
+a tree that balances the gates, would not need.
