@@ -147,7 +147,7 @@ Bank ports
    * - ``rsp_trie_node0``, ``rsp_trie_node1``
      - out
      - 64
-     - node read from trie memory 0 and 1
+     - node read from trie memory 0 and 1, all 64 bits as stored
 
 .. list-table:: MAC operations
    :header-rows: 1
@@ -181,21 +181,52 @@ Every write enters the write buffer (``WB_DEPTH`` entries) and is seen by every
 later read at once: a read's buffer match is taken at its SRAM edge (S3) from
 the newest matching entry, key and data together, and carried down with the
 read. ``WRITE`` and ``WRITE_RAW`` enter the buffer at S3; the ``AGE``
-invalidate at S5. The oldest entry drains into its group's key and data SRAMs
-in a cycle in which that group is not read, and ``rsp_write_retired`` pulses.
+invalidate at S5. A read sees the entries that entered before its SRAM edge,
+so a write is seen by the requests sampled after it, and an ``AGE`` invalidate
+by the requests sampled three or more cycles after the ``AGE``.
+
+Entries drain one at a time, in the order in which they entered. At each SRAM
+edge the oldest entry, if it entered at an earlier edge, is written into its
+group's key and data SRAMs unless the request in S2 reads that group
+(``READ_DA``, ``READ_SA``, ``READ_ENTRY`` or ``AGE`` of an index in the group).
+An entry behind the oldest one waits even when its own group is idle.
+``rsp_write_retired`` is registered at the edge that writes the entry, so it is
+1 for one cycle for each entry drained, two cycles ahead of the response of the
+request that was in S2. ``WRITE``, ``WRITE_RAW`` and ``NOP`` read no group, so
+the oldest entry always drains in a write's cycle and a write never makes a
+buffer that holds an entry deeper. Only ``AGE`` invalidates, entering while reads hold the oldest
+entry's group, can fill it to ``WB_DEPTH``.
+
 The engine holds one credit per entry, takes one for every ``WRITE``,
 ``WRITE_RAW`` and ``AGE``, gets it back from ``rsp_write_retired`` or from an
 ``AGE`` response with ``rsp_mac_aged`` 0, and issues no write at zero credits.
 
 Every valid request gets a response. For an operation that reads nothing
 (``WRITE``, ``WRITE_RAW``, ``NOP``) ``rsp_mac_hit``, ``rsp_mac_ecc`` and
-``rsp_mac_aged`` are 0, and the key and data outputs hold their last values.
-The bank registers ``rst_n`` once more inside, so it accepts requests from the
-second rising edge after ``rst_n`` rises; the crossbar stage in front of it
-leaves reset in the same cycle as the bank's ports, so nothing arrives earlier.
+``rsp_mac_aged`` are 0. ``rsp_mac_hit``, ``rsp_mac_ecc``, ``rsp_mac_hitbit``
+and ``rsp_mac_aged`` are 0 in every cycle in which ``rsp_mac_valid`` is 0, so
+a receiver may use them without qualifying them. ``rsp_mac_key`` and
+``rsp_mac_data`` change only with the response of a reading operation
+(``READ_DA``, ``READ_SA``, ``READ_ENTRY``, ``AGE``) and hold their values
+otherwise. The bank's root clock gate is not seen at the ports: a request is
+answered three cycles after it is sampled however long the bank was idle.
 
-A write of a trie memory takes effect at its SRAM edge. The engine writes a
-lane only in that lane's free cycle.
+The bank registers ``rst_n`` once more inside, so a reset takes effect at the
+second rising edge after ``rst_n`` falls, and the bank accepts requests from
+the second rising edge after ``rst_n`` rises; the crossbar stage in front of
+it leaves reset in the same cycle as the bank's ports, so nothing arrives
+earlier. From the edge at which the reset takes effect, ``rsp_mac_valid``,
+``rsp_trie_valid``, ``rsp_write_retired`` and the response flags are 0 and no
+request is answered. The reset clears the hit bits and discards the entries in
+the write buffer, except that the oldest one may still be written into its
+SRAMs at the edge at which the reset takes effect, with no
+``rsp_write_retired``. ``rsp_mac_key`` and ``rsp_mac_data`` are undefined from
+that edge until the first reading response after the reset.
+
+A write of a trie memory takes effect at its SRAM edge, so a read sampled one
+cycle later returns the new node. The bank does not interpret a node: every
+bit, reserved ones included, is returned as written. The engine writes a lane
+only in that lane's free cycle.
 
 Engine ports
 ------------
