@@ -7,6 +7,13 @@ synth = "build/flow/fib_bank/results/asap7/fib_bank/base/1_2_yosys.v"
 odb = "build/flow/fib_bank/results/asap7/fib_bank/eco/6_final.odb"
 gds = "build/flow/fib_bank/results/asap7/fib_bank/eco/6_final.gds"
 
+# The bank's own bench drives the ports in ways the engine's schedule never does
+# (a full write buffer, every slot looked up, resets at every phase of an access).
+[[extra_bench]]
+top = "fib_bank_tb"
+files = ["tb/bank/fib_bank_tb.sv"]
+plusargs = ["+test=directed", "+test=buffer", "+test=reset", "+test=random +seed=1"]
+
 [[macro]]
 name = "fakeram_256x64"
 
