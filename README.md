@@ -14,7 +14,7 @@ one engine partition (`fib_engine`) and four copies of one bank partition
 ## Status
 
 **Not signed off.** No level has SIGNOFF PASS yet. The bank partition is
-routed and has been through a whole `signoff` run (SIGNOFF FAIL: 22 checks pass, including DRC, LVS, routing, equivalence and crossings; hold by 10 ps, port-register skew by 3.2 ps and the bank-level mutant score stay open; gate simulation passed in a separate run after the assertion fix); the engine partition is in
+routed and has been through a whole `signoff` run (SIGNOFF FAIL: 22 checks pass, including DRC, LVS, routing, equivalence and crossings; hold by 10 ps and port-register skew by 3.2 ps stay open; the bank-level mutant score, open in that run, now passes with the bank bench as an extra bench (30 of 30 and 16 of 20, not counted at a release); gate simulation passed in a separate run after the assertion fix); the engine partition is in
 detailed routing; the top has its floorplan on the real RTL and has not been
 placed with the partitions' final views. The open items, each with its figure
 and cause, are in `signoff/pending`.
