@@ -72,7 +72,10 @@ We ran ``signoff run signoff/fib_bank.toml --only design,bench,coverage,mutants
 
 The only failing item was the pending row itself, which has been removed. In
 the same run ``design``, ``bench`` (the top testbench's eleven runs) and
-``coverage`` passed, coverage at 100% of lines and branches.
+``coverage`` passed, coverage at 100% of lines and branches. A second run of
+``signoff run signoff/fib_bank.toml --only mutants -j 2`` without the row gave
+``PASS  mutants      2 of 2 items passed, 778 s`` with the same figures and
+survivors.
 
 .. list-table::
    :header-rows: 1
