@@ -112,8 +112,33 @@ The bench passed every run with no mutant on. The checks of
 ``rsp_write_retired`` cycles, of key and data holding between reading
 responses, of flags without a response and of the buffer discarded by a reset
 were not reached by any mutant, since the top testbench caught those first.
-They still have to be seen to fail once, on a copy of the bank RTL with a
-planted fault; until then they count as unproven checks.
+We ran the bank bench on a copy of the bank RTL, outside the repository, with
+one planted fault chosen by a plusarg:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Check
+     - First line of the failing run
+   * - ``rsp_write_retired`` dropped while a ``READ_DA`` is in S2
+     - retire cycle
+     - ``+test=reset``: ``BENCH FAIL cycle 1475: rsp_write_retired 0, expected 1``
+   * - ``rsp_mac_hitbit`` not qualified by ``s4_mac_valid``
+     - flags without a response
+     - ``+test=directed``: ``BENCH FAIL cycle 1061: flags hit 0 ecc 00 hitbit 1 aged 0 without a response``
+   * - buffer valids not cleared by the reset
+     - buffer discarded by a reset
+     - ``+test=reset``: ``BENCH FAIL cycle 1451: op 3 index 228: hit 0, expected 1``
+   * - ``rsp_mac_key`` loaded for every valid response
+     - key and data held between reading responses
+     - none: every run passed
+
+The last fault changes nothing at the ports, since the register it reloads
+still holds the key of the last read, which ``rsp_mac_key`` already shows. The
+hold check has therefore not yet been seen to fail on a bad input, and stays
+open until a fault that moves the key or data outside a reading response is
+planted.
 
 Survivors
 ---------
@@ -158,7 +183,9 @@ as its own bench, and the bank's power would then come from that bench's
 activity instead of the top's workload. That choice is not made here.
 ``WB_PEAK`` in the register map counts write credits in use; the bank bench
 measures a buffer occupancy of 16 at the ports, which the engine's schedule
-never reaches.
+never reaches. A local Verilator build of the bank bench takes about 30
+minutes on the loaded machine (its generated C++ is about 88 MB); the
+command's own runs of coverage and mutants took 702 s and 1089 s in all.
 
 Top-level runs
 --------------
