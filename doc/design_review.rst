@@ -28,7 +28,7 @@ has passed; the last column says where it stands.
      - high
      - The age op is one bank operation: test, clear and invalidate at the compare stage; an ``READ_SA`` of the same index in the bank keeps the entry.
      - bank bench DR-2 patterns; top bench ``+test=aging`` (both age periods)
-     - bank bench passes; ``aging`` at ``AGE_PERIOD`` 0 fails (see the pending list)
+     - passes (bank bench and both ``aging`` runs)
    * - DR-3
      - A register trie write in the MAC maintenance slot collides with lane reads at full rate and is never acknowledged.
      - high
@@ -46,7 +46,7 @@ has passed; the last column says where it stands.
      - high
      - The tag is pushed at launch and the FIFO is sized for the longest launch-to-result time plus one; latency is fixed from launch.
      - top bench ``+test=phases`` (all three arrival phases, every tag checked)
-     - tags pass; the run fails on an IPv6 prefix mismatch (see the pending list)
+     - passes
    * - DR-6
      - Power-up with ``rst_n`` low and an idle detect that reads idle: the root gate stays closed and the reset never reaches the flops.
      - high
