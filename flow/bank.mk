@@ -43,6 +43,7 @@ bank-eco:
 	cp -p $(BANK_RESULTS)/* $(BANK_ECO_RESULTS)/
 	rm -f $(BANK_ECO_RESULTS)/5_3_* $(BANK_ECO_RESULTS)/5_route.* $(BANK_ECO_RESULTS)/6_*
 	$(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply
 	$(BANK_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # one Liberty per corner, each in its own session, from the ECO's database

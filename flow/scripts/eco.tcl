@@ -2,8 +2,10 @@
 # threshold voltage only: every flavour of an ASAP7 cell has the same outline
 # and pins, so the routing stands as it is. Setup misses get faster cells, hold
 # misses slower ones, and port registers outside their skew window get a
-# faster or slower leaf clock buffer. Reads and writes RESULTS_DIR/5_2_route.odb
-# of the ECO variant, whose other results are copies of the base run's.
+# faster or slower leaf clock buffer. This session only chooses the changes and
+# writes them to REPORTS_DIR/5_eco_swaps.txt: extraction drops the router's
+# patch wires from the database, so eco_apply.tcl makes the changes on the
+# routed database in a session of its own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -121,7 +123,7 @@ proc repair_round {side margin other_margin} {
       set after [pin_slack $endpoint $side]
       set other_after [pin_slack $driver $other]
       if {$after > $before && ($other_after >= $other_margin || $other_after >= $other_before)} {
-        lappend ::eco_swaps [list [get_full_name $cell] $from [get_property $cell ref_name] $side]
+        lappend ::eco_swaps [list [[sta::sta_to_db_inst $cell] getName] $from [get_property $cell ref_name] $side]
         incr kept
       } else {
         replace_cell $cell [lindex [get_lib_cells */$from] 0]
@@ -159,5 +161,3 @@ foreach swap $::eco_swaps {
 }
 close $log
 puts "eco: [llength $::eco_swaps] cells changed flavour"
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -77,7 +77,7 @@ dict for {name arrival} $arrivals {
   }
   set from [swap_cell $leaf_driver $twin]
   dict set swapped $leaf_name 1
-  lappend ::eco_swaps [list $leaf_name $from [get_property $leaf_driver ref_name] skew]
+  lappend ::eco_swaps [list [[sta::sta_to_db_inst $leaf_driver] getName] $from [get_property $leaf_driver ref_name] skew]
   puts [format "eco: %s at %.1f, leaf buffer %s from %s to %s, now %.1f" $name $arrival $leaf_name $from \
     [get_property $leaf_driver ref_name] [clock_arrival $name]]
 }
