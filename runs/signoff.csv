@@ -4,25 +4,26 @@ fib_bank,bench_burst_absorbed,40
 fib_bank,bench_burst_absorbed_one_group,40
 fib_bank,bench_burst_absorbed_spread,40
 fib_bank,bench_cycles,8824
-fib_bank,bench_full_end_ns,35607.1
-fib_bank,bench_full_start_ns,27763.5
-fib_bank,bench_idle_end_ns,46405.8
-fib_bank,bench_idle_start_ns,35738.1
+fib_bank,bench_full_end_ns,35735.1
+fib_bank,bench_full_start_ns,27891.5
+fib_bank,bench_idle_end_ns,46533.8
+fib_bank,bench_idle_start_ns,35866.1
 fib_bank,bench_launch_to_result,120
 fib_bank,bench_learn_visible,27
 fib_bank,bench_lq_peak,32
 fib_bank,bench_v4_cycles_per_lookup,3
 fib_bank,bench_v6_cycles_per_lookup,6
 fib_bank,bench_wb_peak,3
-fib_bank,cell_area_um2,2871.46
+fib_bank,bench_wb_peak_age_sweep,3
+fib_bank,cell_area_um2,2899.71
 fib_bank,core_area_um2,15743.6
 fib_bank,die_area_um2,16350.3
 fib_bank,excepted_endpoints,0
 fib_bank,exceptions,2
-fib_bank,hold_slack_ns,-0.010007
+fib_bank,hold_slack_ns,0.000805
 fib_bank,period_ns,0.8889
-fib_bank,power_mw,29.8869
-fib_bank,setup_slack_ns,0.01406
-fib_bank,synth_cells,16112
+fib_bank,power_mw,29.9696
+fib_bank,setup_slack_ns,0.006364
+fib_bank,synth_cells,16063
 fib_bank,timed_endpoints,16430
-fib_bank,wire_length_um,231439
+fib_bank,wire_length_um,214467

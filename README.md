@@ -13,65 +13,58 @@ one engine partition (`fib_engine`) and four copies of one bank partition
 
 ## Status
 
-**Not signed off.** No level has SIGNOFF PASS yet. The bank partition is
-routed and has been through a whole `signoff` run (SIGNOFF FAIL: 22 checks pass, including DRC, LVS, routing, equivalence and crossings; hold by 10 ps and port-register skew by 3.2 ps stay open; the bank-level mutant score, open in that run, now passes with the bank bench as an extra bench (30 of 30 and 16 of 20, not counted at a release); gate simulation passed in a separate run after the assertion fix); the engine partition is in
-detailed routing; the top has its floorplan on the real RTL and has not been
-placed with the partitions' final views. The open items, each with its figure
-and cause, are in `signoff/pending`.
+**Not signed off.** No level has SIGNOFF PASS yet.
+
+- `fib_bank` is routed, with its pins on M5 only and a timing ECO on the routed
+  database, and has a whole `signoff` run: **SIGNOFF OPEN**, every check passes
+  but the clock-pin slew at TT (137.4 ps on 8 of 3,664 clock pins, limit 60 ps),
+  which stands on the pending list with its cause
+  (`runs/fib_bank/signoff.rst`). Mutants pass with the bank's own bench as an
+  extra bench (30 of 30, 16 of 20).
+- `fib_engine` (with register MAC commands by key and no learning of group
+  source addresses) is STATUS_ENGINE
+- `fib_slice` STATUS_TOP
+- RTL freeze is not declared, so the outlines are not fixed yet.
+
+Every open item, with its figure and cause, is in `signoff/pending`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| IPv4 lookup rate | 3 cycles per lookup | 3.000 | bench `+test=workload`, `signoff --only bench` (commit 760bce3) |
+| IPv4 lookup rate | 3 cycles per lookup | 3.000 | bench `+test=workload`, `signoff --only bench` (commit COMMIT) |
 | IPv6 lookup rate | 6 cycles per lookup | 6.000 | same run |
 | Latency | fixed from launch | 120 cycles, every header | same run (`launch_to_result`) |
 | Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories (RTL) | `make check-bank-latency` |
-| Bank setup, 888.9 ps at SS with OCV | slack >= 0 | +14.1 ps | bank `signoff run` (`build/signoff/fib_bank`, commit 6278157) |
-| Bank port-register skew at SS | within 44.4 ps of the mean | 47.6 ps on 5 of 437 (open) | same run |
-| Bank hold at SS, TT and FF | slack >= 0 | -10.0 ps (open) | same run |
-| Bank DRC and LVS | clean | DRC 0 markers beyond stock classes, LVS pass | same run |
-| Bank utilization | 53% at start | 52.4% at floorplan, 55.0% final | `make check-utilization`; same run |
-| Engine utilization | 55% at start | 55.4% at floorplan, 62.5% at global route | `make check-utilization`; flow report |
-| Engine setup at global route | slack >= 0 | +1.5 ps, no overflow | `runs/fib_engine` |
-| Write buffer | depth 8 to 24 | 16; peak 3 in use; a burst of 40 learn events absorbed | bench `+test=learning` |
-| SLVT share | at most 32% | 12.4% (intermediate databases) | `make check-slvt` (not final) |
-| Channels between partitions | at most 12 um | 32.24 um west strip (open) | `make check-channels` on the top floorplan |
-| Static IR drop | 1.0% per partition, 2.0% top | bank 0.225% (estimate: SRAM power from the requirements' abstract-model figures) | bank `signoff run` (`build/signoff/fib_bank`, commit 6278157) |
-| Bank power, workload | none | 29.9 mW, of which 28.1 mW the SRAMs' estimated figures | same run |
-| Idle standard-cell power | at most 15% of full load | not measured | `make check-idle-power` needs the final netlists |
-| Flat timing across levels | slack >= 0 | not run | `scripts/flat_timing.tcl` needs every level routed |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | `signoff --only mutants` (commit c1c3b0e) |
-| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | `signoff --only coverage` (commit 42d0e0f) |
+| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (36 of 36 slack items) | bank `signoff run` (`build/signoff/fib_bank`, commit COMMIT) |
+| Bank port-register skew | within 44.4 ps of the mean | met (the ECO's own count: 29.2 ps at SS) | same run; `5_eco.log` |
+| Bank clock-pin slew at TT | at most 60 ps | 137.4 ps on 8 of 3,664 pins (open) | same run |
+| Bank DRC, LVS, routing, equivalence | clean | pass | same run |
+| Bank utilization | 53% at start | 52.5% at floorplan, 54.7% final | `make check-utilization` (commit COMMIT) |
+| Engine utilization | 55% at start | 55.4% at floorplan | `make check-utilization` |
+| Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst` |
+| SLVT share | at most 32% | not measured on final databases | `make check-slvt` |
+| Channels between partitions | at most 12 um | 32.24 um west strip (open; the strip lies between the banks and the die edge) | `make check-channels` |
+| Static IR drop | 1.0% per partition, 2.0% top | bank: pass (ideal supplies at its M5 pins) | bank `signoff run` |
+| Idle standard-cell power | at most 15% of full load | not measured | `make check-idle-power` needs every level's sign-off netlist |
+| Flat timing across levels | slack >= 0 | not run | `scripts/flat_timing.tcl` needs every level's sign-off run |
+| Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | `signoff --only mutants` |
+| Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` (top bench and the bank's extra bench) |
+| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches (top); 100% (bank) | `signoff --only coverage` |
 
 ### Size
 
-| Level | Estimate (cells) | Synthesized | Placed | Source |
-|---|---|---|---|---|
-| `fib_bank` (one copy) | 20,000 | 16,112 | 19,049 | bank `signoff run` (commit 6278157) |
-| `fib_engine` | 20,000 | 32,668 | 34,418 (40,258 with hold buffers at global route) | `build/flow/fib_engine` reports |
-| `fib_slice` own logic | 13,000 | 13,854 | 22,333 with hold buffers (placeholder partitions) | `build/flow/fib_slice` reports |
+| Level | Estimate (cells) | Synthesized | Source |
+|---|---|---|---|
+| `fib_bank` (one copy) | 20,000 | 16,112 | bank `signoff run` |
+| `fib_engine` | 20,000 | about 32,700 | `build/flow/fib_engine` synthesis report |
+| `fib_slice` own logic | 13,000 | 13,854 | `build/flow/fib_slice` synthesis report (previous landing) |
 
 `WB_DEPTH` stays at 16. The bank is below its estimate, and the engine is well
 above it: the trie lanes' walk state and the maintenance sequencer's registers
-take most of its 7,918 flops. Nothing was padded or cut to meet an estimate.
+take most of its 7,900 flops. Nothing was padded or cut to meet an estimate.
 
 ### Open
 
-- The bank places its pins on M3 and M5. A copy mirrored in x (`u_bank1` in MY,
-  `u_bank3` in R180) cannot put both layers on the top's tracks, so the top's
-  router finds no access point (`DRT-0073`). The bank must be rebuilt with its
-  pins on M5 only (`runs/fib_slice/log.rst`); the top's trial route uses a
-  placeholder bank with M5 pins until then.
-- The engine was in detailed routing at this landing, and the top had been
-  placed and clock-tree built only against placeholder partition views (setup
-  -341 ps, hold -594 ps before repair). Neither has a sign-off run.
-- Bank hold (-10 ps) and port-register skew (47.6 ps against 44.4 ps) want an
-  ECO stage on the routed bank; none is written yet.
-- RTL freeze is not declared.
-- The engine has not been placed or routed since register MAC writes became
-  inserts and deletes by key and group source addresses stopped being learned.
-  Its synthesized netlist passes the early sign-off run, and OpenSTA on that
-  netlist at SS with ideal clocks and no wires shows no negative slack (the
-  maintenance sequencer's worst path, into `op_valid`, has 258.7 ps).
+OPEN_LIST
 
 ## Documents
 
