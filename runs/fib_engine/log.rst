@@ -153,3 +153,46 @@ with congestion (``GRT-0116``):
 The engine therefore keeps the tree's repair without margin, and global routing
 may leave a few overflows for the detailed router (``-allow_congestion``). The
 ECO stage finishes hold on extracted parasitics.
+
+Route, ECO and views
+--------------------
+
+A change to the engine's configuration made the ``engine-floorplan`` target clean
+the run back to the floorplan (it compares the configuration's date with the
+floorplan database), which deleted the placement and the tree of the run with
+margins. The run therefore went on from the tree database of the run without
+margin (kept aside), which the configuration now describes (setup margin 0.01 ps,
+hold margin 0.03 ps), through global routing (no overflow after the repair, 37
+hold buffers) and detailed routing on 8 threads: 10,092 violations after the
+first pass, 1,909 after the second, then 8 in the stubborn-tile passes, and none
+at the end.
+
+The ECO stage (``make engine-eco``) on extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - worst hold (ps)
+     - -16.8
+     - -8.9 (21 scan links into ``u_maint.u_seq`` victim registers)
+   * - worst setup (ps)
+     - -10.4
+     - +5.8
+   * - port registers, farthest from their mean arrival (ps)
+     - 45.0 (``u_maint.u_learn_queue.write_pointer[4]``)
+     - 40.2 (limit 44.4)
+   * - cells changed
+     - n/a
+     - 1,021
+
+The remaining hold misses are scan links whose launching flop cannot be slowed
+without a setup miss on its functional path. The views (LEF, and Liberty one
+corner a session) written from the ECO's database have the same LEF as the trial
+views from the tree database.
+
+Own measurements on the final database: utilization 62.3% (55% at the floorplan;
+``check-utilization`` fails on the final figure and finds no floorplan or placed
+database in the ECO variant, since they were deleted), SLVT 3.1% of 39,216 cells.

@@ -129,3 +129,30 @@ written from its clock-tree database (``FIB_VIEW_STAGE=4_cts``), in
 The skew between gated subtrees is the top's main open clock problem: it costs
 thousands of hold buffers on scan links that a chain order by clock arrival, or
 a tree that balances the gates, would not need.
+
+Global routing does not converge in the crossbar strips
+-------------------------------------------------------
+
+With the trial views, the tree (``cts.png``: partitions grey, the top's cells in
+blue and red) and the repair after it, the top went to global routing. Repair
+after global routing put buffers over the partitions that the placer could not
+reach (``DPL-0036`` on ``wire9470`` and ``load_slew9422``), so it is skipped at the
+top (``SKIP_INCREMENTAL_REPAIR``). The router's extra iterations took 2.5 minutes
+each; five of them left 120 overflows (M2 11, M4 37, M6 72), and the last run went
+through several rounds of fifteen without ending by this landing. The congestion
+report places the overflow in the crossbar strip north of the engine (x 210 to
+251 um, y 162 to 187 um), on horizontal tracks, among the engine's request and
+response nets to banks 0 and 1 and the crossbar registers. The picture shows the
+cause: the crossbar stages and their hold buffers are packed into the two
+11.88 um strips between the engine and the banks, while the band beside the engine
+is nearly empty. The next floorplan should let the crossbar stages spread into
+the band beside the engine and bring the hold buffers down by balancing the tree
+(the gated subtrees above); the strips themselves are at the 12 um channel limit.
+
+``make check-channels`` on the tree database: every channel between partitions is
+at most 11.88 um; the strips between ``u_bank0``/``u_bank2`` and the die's west
+edge beside the prefix table are 32.26 um wide, which the check counts as
+channels and fails.
+
+The top has no routed database, no final views use and no sign-off run at this
+landing.
