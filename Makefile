@@ -38,9 +38,9 @@ test: build-dir
 
 # every level from a clean checkout to GDS, then sign-off of each level and the project's own checks
 signoff: build-dir
-	$(MAKE) bank-final bank-abstract NUM_CORES=$(THREADS)
-	$(MAKE) engine-final engine-abstract NUM_CORES=$(THREADS)
-	$(MAKE) slice-final NUM_CORES=$(THREADS)
+	$(MAKE) bank-final bank-eco bank-abstract NUM_CORES=$(THREADS)
+	$(MAKE) engine-final engine-eco engine-abstract NUM_CORES=$(THREADS)
+	$(MAKE) slice-final slice-eco NUM_CORES=$(THREADS)
 	$(SIGNOFF) run signoff/fib_bank.toml -j $(THREADS) --out build/signoff/fib_bank
 	$(SIGNOFF) run signoff/fib_engine.toml -j $(THREADS) --out build/signoff/fib_engine
 	$(SIGNOFF) run signoff/fib_slice.toml -j $(THREADS) --out build/signoff/fib_slice

@@ -72,3 +72,30 @@ stage says sign-off. Records of each level's runs are in ``fib_bank/``,
      - n/a
      - n/a
      - n/a
+   * - fib_bank
+     - pins on M5 only, repair margins 5/2 ps, flavour ECO (294 cells)
+     - sign-off (``signoff run``, SIGNOFF OPEN)
+     - met
+     - n/a
+     - met
+     - 0
+     - 0 (10,492 stock markers)
+     - n/a
+   * - fib_engine
+     - MAC commands by key; tree without margin; flavour ECO (1,021 cells)
+     - ECO on extracted parasitics
+     - +5.8
+     - n/a
+     - -8.9
+     - 0
+     - 0 at sign-off
+     - n/a
+   * - fib_slice
+     - real RTL on the partitions' views (engine from its tree database)
+     - clock tree; global route did not converge
+     - +5.1
+     - n/a
+     - -17.4
+     - 120 after five extra iterations
+     - n/a
+     - n/a

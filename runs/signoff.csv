@@ -27,3 +27,31 @@ fib_bank,setup_slack_ns,0.006364
 fib_bank,synth_cells,16063
 fib_bank,timed_endpoints,16430
 fib_bank,wire_length_um,214467
+fib_engine,bench_age_hit_offset_frames,0
+fib_engine,bench_burst_absorbed,40
+fib_engine,bench_burst_absorbed_one_group,40
+fib_engine,bench_burst_absorbed_spread,40
+fib_engine,bench_cycles,8824
+fib_engine,bench_full_end_ns,35735.1
+fib_engine,bench_full_start_ns,27891.5
+fib_engine,bench_idle_end_ns,46533.8
+fib_engine,bench_idle_start_ns,35866.1
+fib_engine,bench_launch_to_result,120
+fib_engine,bench_learn_visible,27
+fib_engine,bench_lq_peak,32
+fib_engine,bench_v4_cycles_per_lookup,3
+fib_engine,bench_v6_cycles_per_lookup,6
+fib_engine,bench_wb_peak,3
+fib_engine,bench_wb_peak_age_sweep,3
+fib_engine,cell_area_um2,5912.32
+fib_engine,core_area_um2,9813.51
+fib_engine,die_area_um2,10250.9
+fib_engine,excepted_endpoints,0
+fib_engine,exceptions,2
+fib_engine,hold_slack_ns,-0.008907
+fib_engine,period_ns,0.8889
+fib_engine,power_mw,9.96347
+fib_engine,setup_slack_ns,0.000337
+fib_engine,synth_cells,33078
+fib_engine,timed_endpoints,33934
+fib_engine,wire_length_um,292946

@@ -53,3 +53,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clock gates' test enables are added by the flow after synthesis"
+
+# Inputs the engine does not read, each by the specification.
+[[allow]]
+what = "unread_input"
+names = ["lkp_ip[54]", "lkp_ip[55]", "lkp_ip[56]", "lkp_ip[57]", "lkp_ip[58]", "lkp_ip[59]", "lkp_ip[60]", "lkp_ip[61]", "lkp_ip[62]", "lkp_ip[63]"]
+reason = "address bits 63:54 index the top's first-level table; the engine's walk starts below them"
+
+[[allow]]
+what = "unread_input"
+names = ["b*_rsp_trie_node0[51]", "b*_rsp_trie_node0[52]", "b*_rsp_trie_node0[53]", "b*_rsp_trie_node0[54]", "b*_rsp_trie_node0[55]", "b*_rsp_trie_node0[56]", "b*_rsp_trie_node0[57]", "b*_rsp_trie_node0[58]", "b*_rsp_trie_node0[59]", "b*_rsp_trie_node0[60]", "b*_rsp_trie_node0[61]", "b*_rsp_trie_node0[62]", "b*_rsp_trie_node0[63]", "b*_rsp_trie_node1[51]", "b*_rsp_trie_node1[52]", "b*_rsp_trie_node1[53]", "b*_rsp_trie_node1[54]", "b*_rsp_trie_node1[55]", "b*_rsp_trie_node1[56]", "b*_rsp_trie_node1[57]", "b*_rsp_trie_node1[58]", "b*_rsp_trie_node1[59]", "b*_rsp_trie_node1[60]", "b*_rsp_trie_node1[61]", "b*_rsp_trie_node1[62]", "b*_rsp_trie_node1[63]"]
+reason = "trie node bits 63:51 are reserved and written 0; the engine decodes bits 50:0"

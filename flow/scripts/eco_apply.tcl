@@ -31,4 +31,16 @@ while {[gets $file line] >= 0} {
 close $file
 puts "eco: $changed cells changed flavour on the routed database"
 
+# A net named like an instance breaks the written netlist and its parasitics; an
+# earlier scan stitch named each chain's output inverter and its net alike.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_y
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from instances"
+
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -163,7 +163,7 @@ foreach domain $domains {
       set last_inst [lindex $ordered end]
       set inverter [odb::dbInst_create $block $inverter_master "scan_out_inv_$index"]
       [$inverter findITerm A] connect $previous
-      set previous [odb::dbNet_create $block "scan_out_inv_$index"]
+      set previous [odb::dbNet_create $block "scan_out_inv_${index}_y"]
       [$inverter findITerm Y] connect $previous
       $inverter setLocation {*}[$last_inst getLocation]
       $inverter setPlacementStatus PLACED

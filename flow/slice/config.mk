@@ -71,7 +71,11 @@ export POST_CTS_TCL = flow/slice/cts_post.tcl
 # The top routes M6 and M7 over the partitions; M8 and M9 are the power mesh.
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/slice/fastroute.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Repair after global routing put buffers over the partitions, out of the placer's
+# reach (DPL-0036 on wire9470 and load_slew9422); the top is repaired after the tree
+# and by the ECO stage.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # reports
 export PRE_FINAL_REPORT_TCL = flow/slice/final_pre.tcl

@@ -22,32 +22,44 @@ one engine partition (`fib_engine`) and four copies of one bank partition
   (`runs/fib_bank/signoff.rst`). Mutants pass with the bank's own bench as an
   extra bench (30 of 30, 16 of 20).
 - `fib_engine` (with register MAC commands by key and no learning of group
-  source addresses) is STATUS_ENGINE
-- `fib_slice` STATUS_TOP
+  source addresses) is routed, with the timing ECO (setup +5.8 ps, hold -8.9 ps
+  left on 10 scan links at FF); its sign-off run is **SIGNOFF OPEN**: 24 checks pass (DRC,
+  LVS, routing, equivalence, gate simulation, coverage, IR); open are hold on
+  10 scan links, clock-pin slew at TT on 8 pins, and mutants at 22 of 30
+  (`runs/fib_engine/signoff.rst`).
+- `fib_slice` ran on the partitions' views to its clock tree (setup +5.1 ps,
+  hold -17.4 ps after 4,724 hold buffers); global routing did not converge in
+  the 11.88 um crossbar strips beside the engine, so the top has no routed
+  database and no sign-off run (`runs/fib_slice/log.rst`, `runs/fib_slice/cts.png`).
 - RTL freeze is not declared, so the outlines are not fixed yet.
 
 Every open item, with its figure and cause, is in `signoff/pending`.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| IPv4 lookup rate | 3 cycles per lookup | 3.000 | bench `+test=workload`, `signoff --only bench` (commit COMMIT) |
+| IPv4 lookup rate | 3 cycles per lookup | 3.000 | bench `+test=workload`, `signoff --only bench` (commit 68697c4) |
 | IPv6 lookup rate | 6 cycles per lookup | 6.000 | same run |
 | Latency | fixed from launch | 120 cycles, every header | same run (`launch_to_result`) |
 | Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories (RTL) | `make check-bank-latency` |
-| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (36 of 36 slack items) | bank `signoff run` (`build/signoff/fib_bank`, commit COMMIT) |
+| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (36 of 36 slack items) | bank `signoff run` (`build/signoff/fib_bank`, commit 97573fc, which records it) |
 | Bank port-register skew | within 44.4 ps of the mean | met (the ECO's own count: 29.2 ps at SS) | same run; `5_eco.log` |
 | Bank clock-pin slew at TT | at most 60 ps | 137.4 ps on 8 of 3,664 pins (open) | same run |
 | Bank DRC, LVS, routing, equivalence | clean | pass | same run |
-| Bank utilization | 53% at start | 52.5% at floorplan, 54.7% final | `make check-utilization` (commit COMMIT) |
-| Engine utilization | 55% at start | 55.4% at floorplan | `make check-utilization` |
+| Bank utilization | 53% at start | 52.5% at floorplan, 54.7% final | `make check-utilization` (databases of commit 97573fc) |
+| Engine setup and hold at SS/FF | slack >= 0 | setup met; hold -8.9 ps on 10 scan links at FF (open) | engine `signoff run`, recorded in `runs/signoff.csv` |
+| Engine clock-pin slew at TT | at most 60 ps | 133.5 ps on 8 of 7,947 pins (open) | same run |
+| Engine DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
+| Top after the tree, trial views | slack >= 0 | setup +5.1 ps, hold -17.4 ps | `runs/fib_slice/log.rst` |
+| Engine utilization | 55% at start | 55.4% at floorplan, 62.3% final | `make check-utilization` |
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst` |
-| SLVT share | at most 32% | not measured on final databases | `make check-slvt` |
-| Channels between partitions | at most 12 um | 32.24 um west strip (open; the strip lies between the banks and the die edge) | `make check-channels` |
+| SLVT share | at most 32% | 12.6% over four banks and the engine (final databases); the top is not counted | `scripts/check_slvt.py` |
+| Channels between partitions | at most 12 um | 11.88 um between partitions; the check also counts the 32.26 um strips between two banks and the die edge (open) | `make check-channels` on the top's tree database |
 | Static IR drop | 1.0% per partition, 2.0% top | bank: pass (ideal supplies at its M5 pins) | bank `signoff run` |
 | Idle standard-cell power | at most 15% of full load | not measured | `make check-idle-power` needs every level's sign-off netlist |
 | Flat timing across levels | slack >= 0 | not run | `scripts/flat_timing.tcl` needs every level's sign-off run |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | `signoff --only mutants` |
 | Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` (top bench and the bank's extra bench) |
+| Mutants, engine | 85% of 30, 70% of 20 | 22 of 30 (open), control passes | engine `signoff run` |
 | Coverage | 90% lines and branches | 99.5% lines, 99.3% branches (top); 100% (bank) | `signoff --only coverage` |
 
 ### Size
@@ -55,7 +67,7 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | Level | Estimate (cells) | Synthesized | Source |
 |---|---|---|---|
 | `fib_bank` (one copy) | 20,000 | 16,112 | bank `signoff run` |
-| `fib_engine` | 20,000 | about 32,700 | `build/flow/fib_engine` synthesis report |
+| `fib_engine` | 20,000 | 33,080 | `build/flow/fib_engine` synthesis report (`synth_stat.txt`) |
 | `fib_slice` own logic | 13,000 | 13,854 | `build/flow/fib_slice` synthesis report (previous landing) |
 
 `WB_DEPTH` stays at 16. The bank is below its estimate, and the engine is well
@@ -64,7 +76,30 @@ take most of its 7,900 flops. Nothing was padded or cut to meet an estimate.
 
 ### Open
 
-OPEN_LIST
+- The top: global routing in the crossbar strips (the crossbar stages and their
+  hold buffers crowd into the two 11.88 um strips while the band beside the
+  engine stays nearly empty), and the skew between the gated subtrees of its
+  clock tree (234 ps in the ingress), which costs thousands of hold buffers on
+  scan links. No routed top, no flat timing, no idle-power figure.
+- Bank clock-pin slew at TT: the SRAM clock pins hung on register leaves need a
+  buffer of their own (`flow/scripts/cts_post.tcl`), which needs the bank's tree
+  and routing again.
+- Engine hold on 10 scan links at FF: needs an ECO that adds hold buffers and
+  routes them; the present ECO stage changes cell flavours only. The engine's
+  clock-pin slew has the bank's cause.
+- Engine mutants: 8 survivors of 30 without a better test yet (listed in
+  `signoff/pending`).
+- The scan shift simulation fails on the routed bank (8 of 8 chains) and engine
+  (5 of 8 chains): about half the bits come out wrong from the first due cycle.
+  Whether that is a race in the zero-delay simulation behind the clock tree or a
+  fault in the chains is not settled; the same check passed on an earlier route
+  of the bank.
+- `make` restarts a level from its floorplan when a floorplan input is newer
+  than the floorplan database, and ORFS redoes synthesis when an RTL file is
+  newer: the check follows dates, not content. This deleted the engine's
+  placement once in this landing's work.
+- RTL freeze is not declared; the outlines are not fixed from measured
+  utilization yet.
 
 ## Documents
 
