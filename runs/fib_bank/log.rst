@@ -301,3 +301,14 @@ Port registers stood within 29.9 ps of their mean clock arrival (window 37.8 ps,
 85% of the 44.4 ps limit), so no leaf buffer changed. The first rounds swapped
 clock-tree buffers too, because a path's pins run from the endpoint back to the
 clock source: the data part now ends at the path's startpoint.
+
+Sign-off after the ECO
+----------------------
+
+``signoff run signoff/fib_bank.toml`` on the ECO's database: SIGNOFF OPEN, 26
+checks pass, among them slack at every corner and mode, port-register skew, DRC,
+LVS, routing, equivalence, gate simulation and mutants (with the bank's own bench
+as an extra bench). Open: clock-pin slew at TT, 137.4 ps on 8 of 3,664 pins, all on
+``clknet_leaf_1_gclk_regs``, which also clocks ``u_key2`` and ``u_data2`` because
+the tree's post step hangs each SRAM clock pin on the nearest register leaf. The
+summary is in ``signoff.rst``.
