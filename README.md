@@ -98,6 +98,11 @@ take most of its 7,900 flops. Nothing was padded or cut to meet an estimate.
   than the floorplan database, and ORFS redoes synthesis when an RTL file is
   newer: the check follows dates, not content. This deleted the engine's
   placement once in this landing's work.
+- Testbench weaknesses: the four-move chain case retries a learn until the
+  engine takes a different first victim, which the design does but the
+  specification does not promise; `MAC_CMD` across a core reset is not covered
+  by the reset cases; the bank bench's check that the response key and data
+  hold between reading responses has not been seen to fail.
 - RTL freeze is not declared; the outlines are not fixed from measured
   utilization yet.
 
