@@ -181,9 +181,17 @@ module fib_engine (
   // counters must step on every clk edge, also while the root gate is closed,
   // or an age step that wakes the engine alone moves its slots off the
   // ingress's launch phase.
+  logic       check_rst_n_q = 1'b0;
+  logic [1:0] check_frame_next_q = 2'd0;
+
+  always @(posedge clk) begin
+    check_rst_n_q <= rst_n;
+    check_frame_next_q <= frame_next;
+  end
+
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n) begin
-      assert (!$past(rst_n) || frame == $past(frame_next));
+      assert (!check_rst_n_q || frame == check_frame_next_q);
     end
   end
 

@@ -126,9 +126,11 @@ module fib_engine_sched (
   assign sa_row = record_row - 2'(SA_SLOT_DELAY / 3);
 
   // A group SA is read like a DA, so that it sets no hit bit and keeps no entry from aging.
-  logic sa_group;
+  logic [47:0] sa_row_mac;
+  logic        sa_group;
 
-  assign sa_group = record_sa[sa_row][MAC_GROUP_BIT];
+  assign sa_row_mac = record_sa[sa_row];
+  assign sa_group = sa_row_mac[MAC_GROUP_BIT];
 
   logic [3:0]       next_valid;
   logic [3:0][2:0]  next_op;

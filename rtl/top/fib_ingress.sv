@@ -85,9 +85,17 @@ module fib_ingress (
 
   // The engine counts the same frame from the same reset release, so the
   // counter must step on every clk edge for launches to stay in its slot 0.
+  logic       check_rst_n_q = 1'b0;
+  logic [1:0] check_frame_q = 2'd0;
+
+  always @(posedge clk) begin
+    check_rst_n_q <= rst_n;
+    check_frame_q <= frame;
+  end
+
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n) begin
-      assert (!$past(rst_n) || frame == ($past(frame) == 2'd2 ? 2'd0 : $past(frame) + 2'd1));
+      assert (!check_rst_n_q || frame == (check_frame_q == 2'd2 ? 2'd0 : check_frame_q + 2'd1));
     end
   end
 
