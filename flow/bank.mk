@@ -7,14 +7,16 @@ BANK_RESULTS = $(BANK_WORK)/results/asap7/fib_bank/base
 BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/fib_bank/eco
 
 # ORFS tracks files, not settings: newer floorplan settings restart the flow from the floorplan.
-BANK_FLOORPLAN_INPUTS = flow/bank/config.mk flow/bank/pins.tcl flow/bank/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
+BANK_FLOORPLAN_INPUTS = flow/bank/config.mk flow/bank/pins.tcl flow/bank/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/partition_pins.tcl
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-eco bank-abstract bank-images
 
 bank-synth:
+	python3 scripts/stage_inputs.py restore && python3 scripts/stage_inputs.py record --level fib_bank
 	$(BANK_ORFS) synth
 
 bank-floorplan:
+	python3 scripts/stage_inputs.py restore && python3 scripts/stage_inputs.py record --level fib_bank
 	if [ -f $(BANK_RESULTS)/2_1_floorplan.odb ] && \
 	   [ -n "$$(find $(BANK_FLOORPLAN_INPUTS) -newer $(BANK_RESULTS)/2_1_floorplan.odb)" ]; then \
 	  $(BANK_ORFS) clean_floorplan clean_place clean_cts clean_route; \

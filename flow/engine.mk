@@ -7,14 +7,16 @@ ENGINE_RESULTS = $(ENGINE_WORK)/results/asap7/fib_engine/base
 ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/fib_engine/eco
 
 # ORFS tracks files, not settings: newer floorplan settings restart the flow from the floorplan.
-ENGINE_FLOORPLAN_INPUTS = flow/engine/config.mk flow/engine/pins.tcl flow/engine/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl
+ENGINE_FLOORPLAN_INPUTS = flow/engine/config.mk flow/engine/pins.tcl flow/engine/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/partition_pins.tcl
 
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-eco engine-abstract engine-images
 
 engine-synth:
+	python3 scripts/stage_inputs.py restore && python3 scripts/stage_inputs.py record --level fib_engine
 	$(ENGINE_ORFS) synth
 
 engine-floorplan:
+	python3 scripts/stage_inputs.py restore && python3 scripts/stage_inputs.py record --level fib_engine
 	if [ -f $(ENGINE_RESULTS)/2_1_floorplan.odb ] && \
 	   [ -n "$$(find $(ENGINE_FLOORPLAN_INPUTS) -newer $(ENGINE_RESULTS)/2_1_floorplan.odb)" ]; then \
 	  $(ENGINE_ORFS) clean_floorplan clean_place clean_cts clean_route; \

@@ -13,9 +13,11 @@ SLICE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final
 
 slice-synth:
+	python3 scripts/stage_inputs.py restore && python3 scripts/stage_inputs.py record --level fib_slice
 	$(SLICE_MAKE) synth
 
 slice-floorplan: slice-synth
+	python3 scripts/stage_inputs.py restore && python3 scripts/stage_inputs.py record --level fib_slice
 	$(SLICE_MAKE) floorplan
 
 slice-place: slice-floorplan

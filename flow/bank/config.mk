@@ -33,5 +33,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 export PLACE_DENSITY = 0.40
-export FIB_PIN_SPAN = 48.0
+# Clock, reset and scan enable take the last 3 um of the south edge's east end; the port
+# bits follow at two M5 tracks each, in the order the engine's pins share.
+export FIB_PIN_CORNER = 3.0
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks

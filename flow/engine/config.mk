@@ -36,6 +36,13 @@ export PLACE_DENSITY = 0.65
 # hold on extracted parasitics. Global routing may leave a few overflows for the
 # detailed router to resolve.
 export SETUP_SLACK_MARGIN = 0.01
-export HOLD_SLACK_MARGIN = 0.03
+export FIB_CTS_HOLD_SLACK_MARGIN = 0.03
+# After global routing the repair keeps 4 ps of hold: the routed wires moved scan
+# links into u_maint.u_seq 9 to 17 ps short of hold, which the flavour-only ECO
+# could not recover without setup misses on the launching flops' functional paths.
+export HOLD_SLACK_MARGIN = 4
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Bank pins begin this far from the middle line: half the top's centre channel
+# (5.4 um) plus the bank's clock corner and first track (3.06 um from its edge).
+export FIB_BANK_PIN_INSET = 8.46
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks

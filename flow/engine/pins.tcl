@@ -10,11 +10,23 @@ set die_y1 [expr {[$die yMax] / double($dbu)}]
 set middle [expr {$die_x1 / 2}]
 set edge_margin 1.0
 
-# bank ports
-set_io_pin_constraint -pin_names {b0_*} -region top:$edge_margin-$middle
-set_io_pin_constraint -pin_names {b1_*} -region top:$middle-[expr {$die_x1 - $edge_margin}]
-set_io_pin_constraint -pin_names {b2_*} -region bottom:$edge_margin-$middle
-set_io_pin_constraint -pin_names {b3_*} -region bottom:$middle-[expr {$die_x1 - $edge_margin}]
+# Bank ports: each bank's bits in the order and at the pitch of the bank's own
+# pins (flow/scripts/partition_pins.tcl), starting FIB_BANK_PIN_INSET from the
+# middle line, so that at the top every bit lies straight across the crossbar
+# strip from its bank pin. Banks 0 and 2 (R0 and MX at the top) run west from
+# the middle, banks 1 and 3 (MY and R180, mirrored in x) run east.
+source flow/scripts/partition_pins.tcl
+set inset $::env(FIB_BANK_PIN_INSET)
+set west_first [fib_track_at_or_below $block M5 [expr {$middle - $inset}]]
+set east_first [expr {[fib_track_at_or_below $block M5 [expr {$middle + $inset}]] + 0.048}]
+foreach {bank edge first direction} [list 0 top $west_first -1 1 top $east_first 1 \
+                                          2 bottom $west_first -1 3 bottom $east_first 1] {
+  set bits [fib_bank_port_bits $block b${bank}_]
+  set last [fib_place_bank_port_row $block b${bank}_ $bits $edge $first $direction M5]
+  if {$last < $edge_margin || $last > $die_x1 - $edge_margin} {
+    error "engine pins: bank $bank's bits run past the corner (x $last um)"
+  }
+}
 
 # lookup in, clock, reset and scan on the west edge; clock and reset in its middle
 set y_middle [expr {$die_y1 / 2}]

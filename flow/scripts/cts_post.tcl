@@ -44,6 +44,23 @@ proc net_driver_xy {net} {
   return {}
 }
 
+# Each macro clock pin gets a buffer of its own beside the driver of the nearest
+# register leaf, fed from that driver's input: the pin then sits at the leaf's
+# level of the tree without loading the leaf, whose registers keep their slew.
+set macro_clock_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+if {$macro_clock_master eq "NULL"} {
+  error "cts: no BUFx8_ASAP7_75t_L for the macro clock pins"
+}
+
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -63,12 +80,42 @@ foreach entry $::macro_clock_pins {
     }
   }
   if {$best eq ""} {
-    set best $root
+    error "cts: no register leaf for $inst_name/$pin_name below $net_name"
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  set leaf_driver [net_driver_iterm $best]
+  if {$leaf_driver eq "" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+    error "cts: leaf [$best getName] for $inst_name/$pin_name has no tree buffer as its driver"
+  }
+  set driver_inst [$leaf_driver getInst]
+  set driver_input ""
+  foreach driver_iterm [$driver_inst getITerms] {
+    if {[$driver_iterm isInputSignal]} {
+      set driver_input [$driver_iterm getNet]
+    }
+  }
+
+  set buffer_name "macro_clkbuf_${inst_name}_${pin_name}"
+  regsub -all {[^A-Za-z0-9_]} $buffer_name _ buffer_name
+  set buffer [odb::dbInst_create $block $macro_clock_master $buffer_name]
+  set buffer_net [odb::dbNet_create $block "${buffer_name}_net"]
+  $buffer_net setSigType CLOCK
+  lassign [$driver_inst getLocation] driver_x driver_y
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  foreach buffer_iterm [$buffer getITerms] {
+    if {[$buffer_iterm isInputSignal]} {
+      $buffer_iterm connect $driver_input
+    } elseif {[$buffer_iterm isOutputSignal]} {
+      $buffer_iterm connect $buffer_net
+    }
+  }
+  $iterm connect $buffer_net
+  puts [format "cts: %s/%s on %s beside the driver of %s, %.1f um away" $inst_name $pin_name \
+    $buffer_name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+global_connect
+detailed_placement
 
 # port budgets count from the built tree
 set ::clock_tree_built 1
@@ -76,7 +123,17 @@ source $::env(FIB_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A level may repair hold after the tree with a margin of its own
+# (FIB_CTS_HOLD_SLACK_MARGIN) and keep HOLD_SLACK_MARGIN for the repair after
+# global routing, where the wires' estimates are closer to the routed ones.
+set global_hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : ""}]
+if {[info exists ::env(FIB_CTS_HOLD_SLACK_MARGIN)]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(FIB_CTS_HOLD_SLACK_MARGIN)
+}
 repair_timing_helper
+if {$global_hold_margin ne ""} {
+  set ::env(HOLD_SLACK_MARGIN) $global_hold_margin
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
