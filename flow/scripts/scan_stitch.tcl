@@ -1,4 +1,4 @@
-# Scan chain stitch by location, after the first global placement.
+# Scan chain stitch by clock subtree and location, after the first global placement.
 # Settings: FIB_SCAN_CHAINS (chains), FIB_SCAN_MAX_FLOPS (longest chain),
 # FIB_SCAN_IN and FIB_SCAN_OUT (port bus names), FIB_SCAN_DOMAINS (optional
 # list of {clock_port first_chain last_chain}; one domain takes every chain).
@@ -106,28 +106,42 @@ foreach domain $domains {
     error "clock $root: [llength $flops] flops in $chains chains exceed $max_flops a chain"
   }
 
-  # Columns of equal flop count, each walked bottom up in a serpentine over
-  # bands of rows, so that every chain starts and ends near the south edge.
-  set by_x {}
+  # Flops that share a clock net (one clock gate's output, or the clock
+  # itself) share a subtree of the tree that is built later, so their scan
+  # links see little skew. The walk therefore takes one such group after the
+  # other, groups in order of their mean x, each group in a serpentine over
+  # bands of rows; the walk is then cut into chains of equal flop count. A
+  # chain crosses between subtrees only where one group ends.
+  set by_clock_net {}
   foreach inst $flops {
-    lassign [$inst getLocation] x y
-    lappend by_x [list $x $y $inst]
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict lappend by_clock_net [$clock_net getName] $inst
   }
-  set by_x [lsort -integer -index 0 $by_x]
-
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set column [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set group_order {}
+  dict for {net_name members} $by_clock_net {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [$inst getLocation] 0]
+    }
+    lappend group_order [list [expr {$sum / [llength $members]}] $net_name]
+  }
+  set walk {}
+  foreach group [lsort -integer -index 0 $group_order] {
     set keyed {}
-    foreach entry $column {
-      lassign $entry x y inst
+    foreach inst [dict get $by_clock_net [lindex $group 1]] {
+      lassign [$inst getLocation] x y
       set band [expr {int($y / ($band_height * $dbu))}]
       set along [expr {$band % 2 ? -$x : $x}]
       lappend keyed [list $band $along $inst]
     }
-    set ordered {}
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend ordered [lindex $entry 2]
+      lappend walk [lindex $entry 2]
     }
+  }
+  lappend report [format "clock %s: %d flops in %d clock-net groups" $root [llength $walk] [dict size $by_clock_net]]
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set ordered [lrange $walk [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
     if {![llength $ordered]} {
       error "clock $root: chain [expr {$first + $chain}] would be empty"
     }
