@@ -4,11 +4,12 @@ Run as: openroad -python -exit scripts/check_channels.py --odb TOP.odb --limit 1
 
 From every side of every partition we look straight out and take the first outline met: another
 partition, a top macro or the die edge. Each stretch of a side with its first outline is one gap.
-A gap is a channel when it lies between two partitions, or between a bank and the die edge or a
-top macro. The middle band between the north and south banks holds the top's ingress, table and
-result logic, so a bank's band side counts only where it faces the engine (the crossbar strips).
-The engine's sides that face along the band (its lookup and result edges) meet no partition and
-are not channels either."""
+A gap is a channel when it lies between two partitions, as the requirement for plain channels
+between partitions reads. The middle band between the north and south banks holds the top's
+ingress, table and result logic, so a bank's band side counts only where it faces the engine (the
+crossbar strips). A bank's side that faces the die edge or a top macro (the west banks beside the
+prefix table) meets no partition and is listed with its width but not held to the limit; so are
+the engine's sides that face along the band (its lookup and result edges)."""
 
 import argparse
 import os
@@ -97,16 +98,16 @@ def main():
                     neighbour_kind = None if neighbour is None else neighbour.getMaster().getName()
                     if is_bank and side == band_side:
                         channel = neighbour_kind in PARTITIONS and neighbour_kind != BANK
-                    elif neighbour is None or neighbour_kind not in PARTITIONS:
-                        channel = is_bank
                     else:
-                        channel = True
-                    if not channel:
-                        continue
+                        channel = neighbour_kind in PARTITIONS
                     width = fib_odb.microns(block, gap)
                     name = "die edge" if neighbour is None else neighbour.getName()
                     line = (f"{inst.getName()} {side} to {name}: {width:.2f} um over "
                             f"{fib_odb.microns(block, stretch):.1f} um")
+                    if not channel:
+                        if is_bank and side != band_side:
+                            details.append(f"not between partitions: {line}")
+                        continue
                     measured += 1
                     widest = max(widest, width)
                     if width > args.limit:

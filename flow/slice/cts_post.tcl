@@ -1,5 +1,6 @@
-# After the tree: the partitions' clock trunk, the register core's gated branch and the top's tree
-# balanced against the partitions' port registers, then port budgets and repair on the built tree.
+# After the tree: the SRAMs' clock pins on the register tree, the partitions' clock trunk, the
+# register core's gated branch and the top's tree balanced against the partitions' port
+# registers, then port budgets and repair on the built tree.
 source $::env(SLICE_FLOW_DIR)/outline.tcl
 
 set block [ord::get_db_block]
@@ -9,6 +10,9 @@ set centre_x [dict get $plan centre_x]
 lassign [dict get $plan band] band_bottom band_top
 lassign [dict get $plan core] core_left core_bottom core_right core_top
 set port_net [[$block findBTerm clk] getNet]
+
+# SRAM clock pins onto the register tree, before the trunk joins clk
+source flow/scripts/macro_clock_pins.tcl
 
 set ::trunk_cell BUFx12f_ASAP7_75t_L
 set delay_cell BUFx4_ASAP7_75t_L
