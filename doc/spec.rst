@@ -137,6 +137,21 @@ the band, and the banks move east by its width. The next-hop and multicast
 macros sit in the band's east part with the result assembly. Channels between
 partitions are at most 12 um.
 
+Each bank's 424 request and response bits leave it on M5 at two tracks
+(0.096 um) apiece, in one order (port name, then bit index) going away from its
+clock corner. The engine places each bank's bits in the same order and at the
+same pitch on the edge that faces that bank, starting 8.46 um from its middle
+line (half the centre channel plus the bank's clock corner) and running west for
+the banks in R0 and MX and east for the mirrored ones. At the top every
+crossbar bit then lies straight across its crossbar strip from its bank pin,
+and no two crossbar nets cross, so the strips carry the crossbar with vertical
+wiring only (``flow/scripts/partition_pins.tcl``).
+
+Scan chains are stitched after the first global placement. Flops that share a
+clock net (one clock gate's output, or the clock itself) are taken together,
+group after group, so that a chain passes between clock subtrees only where a
+group ends and its scan links see little clock skew.
+
 Partitions route M1 to M5 and have their supply pins at M5. The top routes M6
 and M7 over them. M8 and M9 carry power from a regular bump array down to the
 partitions' M5 pins. The static IR-drop limit of 3% per rail is shared as 2.0%
