@@ -61,16 +61,24 @@ proc net_driver_iterm {net} {
   return ""
 }
 
+# register leaves of each clock net, taken before any macro buffer joins the tree
+set register_leaves [dict create]
+foreach entry $::macro_clock_pins {
+  set net_name [lindex $entry 2]
+  if {![dict exists $register_leaves $net_name]} {
+    dict set register_leaves $net_name [clock_leaf_nets [$block findNet $net_name]]
+  }
+}
+
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
-  set root [$block findNet $net_name]
   lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
 
   set best ""
   set best_distance 0
-  foreach leaf [clock_leaf_nets $root] {
+  foreach leaf [dict get $register_leaves $net_name] {
     set xy [net_driver_xy $leaf]
     if {![llength $xy]} continue
     set distance [expr {abs([lindex $xy 0] - $pin_x) + abs([lindex $xy 1] - $pin_y)}]
