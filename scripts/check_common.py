@@ -76,16 +76,31 @@ def flow_settings(config, names):
     return values
 
 
-def cell_model_library(build_dir):
+def delay_storage_output(module, clock_to_q):
+    """A flop or latch model with its output buffer delayed, and whether it was one.
+
+    Other cells, the clock gates too, stay as they are."""
+    if not re.search(r"^\s*altos_(dff|latch)", module, flags=re.M) or re.search(r"\bGCLK\b", module):
+        return module, False
+    module, count = re.subn(r"^(\s*)buf \((QN?),", rf"\1buf #({clock_to_q}) (\2,", module, flags=re.M)
+    if count != 1:
+        raise CheckError(f"no single output buffer in the model of {module.split()[1]}")
+    return module, True
+
+
+def cell_model_library(build_dir, clock_to_q=None):
     """A run-time copy of the kit's cell models with the L and SL twins of every R cell.
 
     The kit ships the RVT models only; the other flavours differ in timing, not in function,
-    so each module is repeated under their names. The UDPs are written once."""
-    target = os.path.join(build_dir, "asap7_cells.v")
+    so each module is repeated under their names. The UDPs are written once. With clock_to_q
+    (ns), every flop and latch output switches that long after its clock edge."""
+    tag = "" if clock_to_q is None else f"_cq{round(clock_to_q * 1000)}ps"
+    target = os.path.join(build_dir, f"asap7_cells{tag}.v")
     sources = sorted(name for name in os.listdir(CELL_MODEL_DIR) if re.match(r"asap7sc7p5t_.*\.v$", name))
     if not sources:
         raise CheckError(f"no cell models in {CELL_MODEL_DIR}")
-    newest = max(os.path.getmtime(os.path.join(CELL_MODEL_DIR, name)) for name in sources)
+    newest = max([os.path.getmtime(os.path.join(CELL_MODEL_DIR, name)) for name in sources]
+                 + [os.path.getmtime(os.path.abspath(__file__))])
     if os.path.isfile(target) and os.path.getmtime(target) >= newest:
         return target
 
@@ -103,7 +118,12 @@ def cell_model_library(build_dir):
         out.write("`timescale 1ns/10ps\n")
         for primitive in primitives.values():
             out.write(primitive + "\n\n")
+        delayed = []
         for module in modules:
+            if clock_to_q is not None:
+                module, storage = delay_storage_output(module, clock_to_q)
+                if storage:
+                    delayed.append(module.split()[1])
             for suffix in VT_SUFFIXES:
                 out.write("`celldefine\n")
                 out.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", module) + "\n`endcelldefine\n\n")
@@ -111,6 +131,8 @@ def cell_model_library(build_dir):
             for filler in ("TAPCELL", "TAPCELL_WITH_FILLER", "FILLERxp5", "FILLER", "DECAPx1", "DECAPx2",
                            "DECAPx4", "DECAPx6", "DECAPx10"):
                 out.write(f"module {filler}_ASAP7_75t_{suffix}; endmodule\n")
+    if clock_to_q is not None and not any(name.startswith("SDFH") for name in delayed):
+        raise CheckError("the kit's SDFH models were not found for the clock-to-Q delay")
     os.replace(target + ".tmp", target)
     return target
 

@@ -2,7 +2,13 @@
 
 Each chain is traced in the netlist (through the partitions' netlists at the top) for its length and
 its inversion: every SDFH stage inverts, and a chain may end in an inverter. A random pattern is then
-shifted in with scan_en at 1 and must come out of scan_out exactly that many cycles later."""
+shifted in with scan_en at 1 and must come out of scan_out exactly that many cycles later.
+
+The cell models switch QN in the same time step as the clock edge, and the clock tree's buffers and gates,
+which have no delay here, only order the edges within that step: a flop whose clock passes more cells than
+its neighbour's then captures the neighbour's new QN, and the bit before it is lost. The flops therefore get
+a clock-to-Q delay, so that every QN changes after every clock edge of the step. Hold on the shift paths is
+signoff's to judge, not this simulation's."""
 
 import argparse
 import glob
@@ -17,6 +23,7 @@ import fib_netlist  # noqa: E402
 
 BENCH = "tb/checks/fib_scan_shift_tb.sv"
 CLOCK_PORTS = ("clk", "reg_clk")
+CLOCK_TO_Q = 0.05
 
 
 def netlist_from_odb(odb_path, build_dir):
@@ -105,7 +112,7 @@ def main():
 
         models = [path for path in sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.v")))
                   if not os.path.basename(path).startswith("ICG")]
-        cells = cell_model_library(os.path.join(ROOT, "build", "checks", "cells"))
+        cells = cell_model_library(os.path.join(ROOT, "build", "checks", "cells"), clock_to_q=CLOCK_TO_Q)
         image = os.path.join(build_dir, "shift.vvp")
         code, output = run_tool(["iverilog", "-g2012", "-o", image, "-s", "fib_scan_shift_tb", cells]
                                 + models + netlists + [wrapper, BENCH], args.timeout, os.path.join(build_dir, "compile.log"))
