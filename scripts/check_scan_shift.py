@@ -1,7 +1,8 @@
 """Scan shift simulation through every chain of one level's netlist, in Icarus with the kit's cell models.
 
 Each chain is traced in the netlist (through the partitions' netlists at the top) for its length and
-its inversion: every SDFH stage inverts, and a chain may end in an inverter. A random pattern is then
+its inversion: every SDFH stage inverts, and a chain may end in an inverter. Every scan flop must lie on
+exactly one chain, and every chain must end on its own scan_out. A random pattern is then
 shifted in with scan_en at 1 and must come out of scan_out exactly that many cycles later.
 
 The cell models switch QN in the same time step as the clock edge, and the clock tree's buffers and gates,
@@ -99,16 +100,28 @@ def main():
         chain_count = len(fib_netlist.port_bits(top, "scan_in"))
         if "scan_in" not in top.ranges or chain_count != len(fib_netlist.port_bits(top, "scan_out")):
             raise CheckError("scan_in and scan_out are not buses of one width")
-        chains = fib_netlist.trace_chains(modules, args.top, range(chain_count))
+        traced = {}
+        chains = fib_netlist.trace_chains(modules, args.top, range(chain_count), traced)
+
+        # a chain cut, joined to another or leaving flops out fails before any simulation
+        faults = [f"chain {index} {chain.fault}" for index, chain in chains.items() if chain.fault]
+        left = fib_netlist.unchained_flops(modules, args.top, chains, traced)
+        if faults or left:
+            details = faults[:]
+            if left:
+                details.append(f"{len(left)} scan flops or block chains on no chain: {', '.join(left[:8])}"
+                               + (", ..." if len(left) > 8 else ""))
+            figure = (f"{chain_count - len(faults)} of {chain_count} chains run from scan_in to scan_out, "
+                      f"{len(left)} scan flops or block chains on none")
+            return verdict(check, False, figure, details)
 
         table = os.path.join(build_dir, "chains.hex")
         with open(table, "w") as out:
             for index in range(chain_count):
-                length, inverted = chains[index]
-                out.write(f"{length:08x}\n{inverted:08x}\n")
+                out.write(f"{chains[index].length:08x}\n{chains[index].inverted:08x}\n")
         wrapper = os.path.join(build_dir, "scan_shift_dut.sv")
         write_wrapper(top, chain_count, wrapper)
-        cycles = max(length for length, _ in chains.values()) + 128
+        cycles = max(chain.length for chain in chains.values()) + 128
 
         models = [path for path in sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.v")))
                   if not os.path.basename(path).startswith("ICG")]

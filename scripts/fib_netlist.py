@@ -212,24 +212,36 @@ class Connectivity:
             self.parent[a] = b
 
 
-def trace_chains(modules, top, chains):
-    """For each chain index: (length, inverted) through the scan flops of top and of its partitions."""
+class Chain:
+    """One traced chain: its length and inversion, its own flops and the block chains it passes, or its fault."""
+
+    def __init__(self):
+        self.length = 0
+        self.inverted = 0
+        self.flops = []
+        self.blocks = []
+        self.fault = None
+
+
+def trace_chains(modules, top, chains, traced=None):
+    """For each chain index, the Chain from scan_in to scan_out through the scan flops of top and of its
+    partitions. A chain that ends, forks or reaches another chain's scan_out keeps its fault."""
     if top not in modules:
         raise CheckError(f"module {top} not in the netlists")
+    traced = {} if traced is None else traced
     module = modules[top]
     nets = Connectivity(module, modules)
-    sub_chains = {}
     outputs = {nets.find(bit): bit for port in module.ports if module.directions.get(port) == "output"
                for bit in port_bits(module, port)}
     results = {}
     for index in chains:
+        chain = Chain()
+        results[index] = chain
         net = nets.find(f"scan_in[{index}]")
-        length = 0
-        inverted = 0
         visited = set()
         while True:
             candidates = []
-            pending = [(net, inverted)]
+            pending = [(net, chain.inverted)]
             seen = set()
             while pending:
                 current, parity = pending.pop()
@@ -247,31 +259,64 @@ def trace_chains(modules, top, chains):
                         candidates.append(("flop", name, parity))
                     elif cell in modules and pin.startswith("scan_in["):
                         candidates.append(("block", (cell, name, pin), parity))
+            last = chain.flops[-1] if chain.flops else f"scan_in[{index}]"
             if len(candidates) != 1:
-                raise CheckError(f"chain {index} {'ends' if not candidates else 'forks'} after {length} flops")
-            kind, item, inverted = candidates[0]
+                chain.fault = (f"{'ends' if not candidates else 'forks'} after {chain.length} flops, "
+                               f"behind {last}")
+                break
+            kind, item, chain.inverted = candidates[0]
             if kind == "port":
                 if item != f"scan_out[{index}]":
-                    raise CheckError(f"chain {index} ends on {item}")
-                results[index] = (length, inverted)
+                    chain.fault = f"ends on {item} after {chain.length} flops, behind {last}"
                 break
             if kind == "block":
                 cell, name, pin = item
                 sub_index = int(pin[pin.index("[") + 1:-1])
-                if cell not in sub_chains:
-                    sub_ports = [port for port in port_bits(modules[cell], "scan_in")]
-                    sub_chains[cell] = trace_chains(modules, cell, range(len(sub_ports)))
-                sub_length, sub_inverted = sub_chains[cell][sub_index]
-                length += sub_length
-                inverted ^= sub_inverted
+                if cell not in traced:
+                    sub_ports = port_bits(modules[cell], "scan_in")
+                    traced[cell] = trace_chains(modules, cell, range(len(sub_ports)), traced)
+                sub_chain = traced[cell][sub_index]
+                if sub_chain.fault:
+                    chain.fault = f"through {name} chain {sub_index}, which {sub_chain.fault}"
+                    break
+                chain.blocks.append((name, sub_index))
+                chain.length += sub_chain.length
+                chain.inverted ^= sub_chain.inverted
                 net = nets.pins.get((name, f"scan_out[{sub_index}]"))
                 if net is None:
-                    raise CheckError(f"chain {index}: {name} scan_out[{sub_index}] is open")
+                    chain.fault = f"{name} scan_out[{sub_index}] is open"
+                    break
                 continue
             visited.add(item)
-            length += 1
-            inverted ^= 1
+            chain.flops.append(item)
+            chain.length += 1
+            chain.inverted ^= 1
             net = nets.pins.get((item, "QN"))
             if net is None:
-                raise CheckError(f"chain {index}: {item} QN is open")
+                chain.fault = f"QN of {item} is open"
+                break
     return results
+
+
+def unchained_flops(modules, top, chains, traced=None):
+    """Scan flops of top and of its blocks that no chain passes, and block chains that no chain takes."""
+    traced = {} if traced is None else traced
+    on_chain = {flop for chain in chains.values() for flop in chain.flops}
+    taken = {block for chain in chains.values() for block in chain.blocks}
+    left = []
+    inside = {}
+    for cell, name, _ in modules[top].instances:
+        if SCAN_FLOP.match(cell):
+            if name not in on_chain:
+                left.append(name)
+            continue
+        if cell not in modules or "scan_in" not in modules[cell].ports:
+            continue
+        count = len(port_bits(modules[cell], "scan_in"))
+        left += [f"{name} chain {index}" for index in range(count) if (name, index) not in taken]
+        if cell not in inside:
+            if cell not in traced:
+                traced[cell] = trace_chains(modules, cell, range(count), traced)
+            inside[cell] = unchained_flops(modules, cell, traced[cell], traced)
+        left += [f"{name}/{flop}" for flop in inside[cell]]
+    return left

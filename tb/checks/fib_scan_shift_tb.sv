@@ -70,7 +70,7 @@ module fib_scan_shift_tb;
       $display("CHECK scan FAIL: +chains, +cycles and +chain_file are needed");
       $finish;
     end
-    $readmemh(chain_file, chain_table);
+    $readmemh(chain_file, chain_table, 0, 2 * chains - 1);
     for (int chain = 0; chain < chains; chain++) begin
       length[chain] = chain_table[2 * chain];
       inverted[chain] = chain_table[2 * chain + 1][0];
