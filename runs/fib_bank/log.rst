@@ -312,3 +312,86 @@ as an extra bench). Open: clock-pin slew at TT, 137.4 ps on 8 of 3,664 pins, all
 ``clknet_leaf_1_gclk_regs``, which also clocks ``u_key2`` and ``u_data2`` because
 the tree's post step hangs each SRAM clock pin on the nearest register leaf. The
 summary is in ``signoff.rst``.
+
+Scan shift simulation
+---------------------
+
+The project's shift check (``make check-scan-shift-bank``) failed on the
+routed bank with the ECO, and on the engine (5 of 8 chains):
+
+.. code-block:: text
+
+   chain 0: 458 stages, inverted 0: 62 of 128 bits wrong, first at cycle 458
+   ...
+   chain 7: 458 stages, inverted 0: 70 of 128 bits wrong, first at cycle 459
+   FAIL check-scan-shift fib_bank: 0 of 8 chains shift correctly (3664 flops)
+
+We recorded every flop's ``QN`` at each falling clock edge and compared each
+link with its launching flop. On 30 of the bank's 3,656 links the capturing
+flop took the launching flop's value of the same cycle, in each of the 54 to
+72 cycles where that differed from the previous cycle's value, and never the
+previous cycle's value; no link gave any other value. Every one of those 30
+capturing flops is clocked through 7 to 12 more cells than its launching flop.
+They are S2 registers and ``bank_rst_n``, whose clocks pass the tree
+builder's delay chains (``delaybuf_16_clk`` to ``delaybuf_61_clk``, 12 to 20
+``BUFx12f`` each), while the launching flops sit behind the root gate
+``u_root_gate.u_icg`` and one register-level gate. One link traced within the
+time step at 1,025 ns:
+
+.. code-block:: text
+
+   1025000 launch   CLK = 1   rsp_mac_key[13]$_DFFE_PP_, 11 cells from clk
+   1025000 launch   QN  = 0
+   1025000 capture  SI  = 0   via hold5496 and place3741 (BUFx2)
+   1025000 capture  CLK = 1   s2_mac_key[14]$_DFFE_PP_, 18 cells from clk
+   1025000 capture  QN  = 1   the new value, one cycle early
+
+The kit's models switch ``QN`` in the same time step as the clock edge, and
+the clock buffers and gates have no delay in this simulation (their specify
+delays are zero, so ``-gspecify`` changes nothing). A deeper clock path
+therefore only orders the edges within the step, and a capturing flop clocked
+last sees its neighbour's new value. The chains themselves are whole: every
+scan flop's ``SE`` and every clock gate's ``SE`` come from ``scan_en``, every
+link is ``QN`` to ``SI`` through buffers only, and each chain ends on its own
+``scan_out``.
+
+The check now gives every flop and latch model a 50 ps clock-to-Q delay in
+its run-time copy of the cell models, leaving the clock gates as they are, so
+that every ``QN`` changes after every clock edge of the step. Hold on the
+shift paths stays with signoff's timing. The check also fails, before the
+simulation, on a chain that ends, forks or reaches another chain's
+``scan_out``, and on a scan flop on no chain: two swapped links of one chain
+had left a shorter, whole chain that passed. On copies of the routed
+netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Before
+     - After
+   * - bank, routed with ECO
+     - 0 of 8 chains
+     - 8 of 8 chains (3,664 flops)
+   * - engine, routed with ECO
+     - 3 of 8 chains
+     - 8 of 8 chains (7,947 flops)
+   * - bank, ``SI`` of one flop of chain 3 tied low
+     - n/a
+     - fails: chain 3 ends after 200 flops, 258 flops on no chain
+   * - bank, ``SI`` of two neighbours in chain 0 swapped
+     - n/a
+     - fails: 1 flop on no chain
+   * - bank, ``SI`` of one flop in chain 0 and one in chain 3 swapped
+     - n/a
+     - fails: chains 0 and 3 end on each other's ``scan_out``
+   * - engine, ``SE`` of one flop in chain 5 tied low
+     - n/a
+     - fails: chain 5, 128 of 128 bits wrong
+   * - engine, ``SE`` of one clock gate tied low
+     - n/a
+     - fails: chains 4 to 6, 128 of 128 bits wrong each
+
+The top has no routed netlist, so its chains have not been shifted. A shift
+test cannot see the order of flops within a whole chain; that matters only to
+a test-pattern tool, which the project does not use.

@@ -196,3 +196,20 @@ views from the tree database.
 Own measurements on the final database: utilization 62.3% (55% at the floorplan;
 ``check-utilization`` fails on the final figure and finds no floorplan or placed
 database in the ECO variant, since they were deleted), SLVT 3.1% of 39,216 cells.
+
+Scan shift simulation
+---------------------
+
+The shift check failed on chains 3 to 7 of the routed engine, with about half
+of the 128 bits wrong from the first cycle due on each. The cause is the
+bank's (``fib_bank/log.rst``, scan shift simulation): a race in the zero-delay
+simulation, not a chain fault. On 50 of the engine's 7,939 links the capturing
+flop took the launching flop's value of the same cycle, every time the two
+cycles' values differed, and each of those capturing flops is clocked through
+5 to 10 more cells than its launching flop (the port and register-request
+registers, the age prescaler and the learn queue's staging registers). None
+of them is among the scan links that miss hold at FF in sign-off, which are
+into ``u_maint.u_seq``. With a 50 ps clock-to-Q delay in the flop models the
+check passes: 8 of 8 chains, 7,947 flops. With the scan enable of one flop
+tied low it fails on that chain, and with the test enable of one clock gate
+tied low on the three chains that pass its flops.

@@ -50,6 +50,7 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | Engine clock-pin slew at TT | at most 60 ps | 133.5 ps on 8 of 7,947 pins (open) | same run |
 | Engine DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
 | Top after the tree, trial views | slack >= 0 | setup +5.1 ps, hold -17.4 ps | `runs/fib_slice/log.rst` |
+| Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8 chains (3,664 flops), engine 8 of 8 (7,947 flops), routed with the ECO; top not run | `make check-scan-shift-bank`, `check-scan-shift-engine` |
 | Engine utilization | 55% at start | 55.4% at floorplan, 62.3% final | `make check-utilization` |
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst` |
 | SLVT share | at most 32% | 12.6% over four banks and the engine (final databases); the top is not counted | `scripts/check_slvt.py` |
@@ -89,11 +90,10 @@ take most of its 7,900 flops. Nothing was padded or cut to meet an estimate.
   clock-pin slew has the bank's cause.
 - Engine mutants: 8 survivors of 30 without a better test yet (listed in
   `signoff/pending`).
-- The scan shift simulation fails on the routed bank (8 of 8 chains) and engine
-  (5 of 8 chains): about half the bits come out wrong from the first due cycle.
-  Whether that is a race in the zero-delay simulation behind the clock tree or a
-  fault in the chains is not settled; the same check passed on an earlier route
-  of the bank.
+- The scan shift simulation has not run at the top, which has no routed
+  netlist. Its earlier failures on the routed bank and engine came from a race
+  in the zero-delay cell models behind deeper clock paths, not from the chains
+  (`runs/fib_bank/log.rst`).
 - `make` restarts a level from its floorplan when a floorplan input is newer
   than the floorplan database, and ORFS redoes synthesis when an RTL file is
   newer: the check follows dates, not content. This deleted the engine's
