@@ -9,7 +9,7 @@ BANK_ECO_RESULTS = $(BANK_WORK)/results/asap7/fib_bank/eco
 # ORFS tracks files, not settings: newer floorplan settings restart the flow from the floorplan.
 BANK_FLOORPLAN_INPUTS = flow/bank/config.mk flow/bank/pins.tcl flow/bank/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/partition_pins.tcl
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-eco bank-abstract bank-images
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-eco bank-abstract bank-abstract-cts bank-images
 
 bank-synth:
 	python3 scripts/stage_inputs.py restore && python3 scripts/stage_inputs.py record --level fib_bank
@@ -54,6 +54,15 @@ bank-abstract:
 	for corner in slow typical fast; do \
 	  $(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
 	    FIB_VIEW_CORNER=$$corner FIB_VIEW_DIR=$(BANK_WORK)/views || exit 1; \
+	done
+
+# Trial views from the tree's database (placement estimates for the wires), so that a top
+# trial can start before the level is routed; the top's final run reads the views above.
+bank-abstract-cts:
+	test -f $(BANK_RESULTS)/4_cts.odb
+	for corner in slow typical fast; do \
+	  $(BANK_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_cts_$$corner \
+	    FIB_VIEW_CORNER=$$corner FIB_VIEW_STAGE=4_cts FIB_VIEW_DIR=$(BANK_WORK)/views_cts || exit 1; \
 	done
 
 # layout pictures of every stage that has a database

@@ -9,7 +9,7 @@ ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/fib_engine/eco
 # ORFS tracks files, not settings: newer floorplan settings restart the flow from the floorplan.
 ENGINE_FLOORPLAN_INPUTS = flow/engine/config.mk flow/engine/pins.tcl flow/engine/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/partition_pins.tcl
 
-.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-eco engine-abstract engine-images
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-eco engine-abstract engine-abstract-cts engine-images
 
 engine-synth:
 	python3 scripts/stage_inputs.py restore && python3 scripts/stage_inputs.py record --level fib_engine
@@ -54,6 +54,15 @@ engine-abstract:
 	for corner in slow typical fast; do \
 	  $(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
 	    FIB_VIEW_CORNER=$$corner FIB_VIEW_DIR=$(ENGINE_WORK)/views || exit 1; \
+	done
+
+# Trial views from the tree's database (placement estimates for the wires), so that a top
+# trial can start before the level is routed; the top's final run reads the views above.
+engine-abstract-cts:
+	test -f $(ENGINE_RESULTS)/4_cts.odb
+	for corner in slow typical fast; do \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_cts_$$corner \
+	    FIB_VIEW_CORNER=$$corner FIB_VIEW_STAGE=4_cts FIB_VIEW_DIR=$(ENGINE_WORK)/views_cts || exit 1; \
 	done
 
 # layout pictures of every stage that has a database

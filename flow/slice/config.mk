@@ -45,6 +45,13 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 
+# Clock gating at the top: only the RTL's root gates (fib_clock_gate). The tree builder
+# balances gated subtrees only coarsely: with Yosys's 76 enable gates as well, the top's
+# registers spread from 311 to 770 ps at the slow corner, and the header registers, 80 ps
+# behind the mean, missed hold from their port. Enable registers keep their enable as a
+# multiplexer instead.
+export FIB_CLOCKGATE_MIN_FLOPS = 1000000
+
 # pins and power
 export IO_CONSTRAINTS = flow/slice/pins.tcl
 export IO_PLACER_H = M6
@@ -70,6 +77,8 @@ export POST_CTS_TCL = flow/slice/cts_post.tcl
 
 # The top routes M6 and M7 over the partitions; M8 and M9 are the power mesh.
 export MAX_ROUTING_LAYER = M7
+# The tree is routed on M4 and above, as the placement estimate assumes (flow/scripts/set_rc.tcl).
+export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = flow/slice/fastroute.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Repair after global routing put buffers over the partitions, out of the placer's

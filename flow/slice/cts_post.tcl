@@ -35,9 +35,9 @@ proc trunk_buffer { name input_net x y } {
 }
 
 # Partition trunk: a root buffer at the clock pin, one buffer in the crossbar strip above the
-# engine for bank 0, bank 1 and the engine, one in the strip below it for banks 2 and 3. The
-# banks' clock pins sit at their inner corners beside the centre channel; the engine's is on its
-# west edge.
+# engine for banks 0 and 1, one in the strip below it for banks 2 and 3, and one of the engine's
+# own at its clock pin on its west edge. The banks and the engine have clock trees of their own
+# depths inside, so each side of the crossbar gets its own branch, balanced below.
 set trunk_root [trunk_buffer clk_trunk_root $port_net $centre_x [expr { $core_top - 3.0 }]]
 set trunk_north [trunk_buffer clk_trunk_north $trunk_root $centre_x [expr { $band_top - 6.0 }]]
 set trunk_south [trunk_buffer clk_trunk_south $trunk_root $centre_x [expr { $band_bottom + 5.0 }]]
@@ -53,8 +53,14 @@ foreach inst [$block getInsts] {
 
 foreach inst $partition_insts {
   set inst_name [$inst getName]
-  set y [expr { [[$inst getBBox] yMin] / double($dbu) }]
-  set trunk [expr { $y > $band_bottom ? $trunk_north : $trunk_south }]
+  if { [[$inst getMaster] getName] == "fib_engine" } {
+    lassign [lrange [[$inst findITerm clk] getAvgXY] 1 2] pin_x pin_y
+    set trunk [trunk_buffer clk_trunk_engine $trunk_root [expr { $pin_x / double($dbu) - 4.0 }] \
+      [expr { $pin_y / double($dbu) }]]
+  } else {
+    set y [expr { [[$inst getBBox] yMin] / double($dbu) }]
+    set trunk [expr { $y > $band_bottom ? $trunk_north : $trunk_south }]
+  }
   [$inst findITerm clk] connect $trunk
   puts "cts: $inst_name/clk on [$trunk getName]"
 }
@@ -140,14 +146,14 @@ foreach gate [get_cells -hier *u_clock_gate.u_icg] {
 }
 
 # Slack into and out of the partitions' crossbar pins, which meet the crossbar stages with no
-# logic between. Delaying the top's tree by d takes d from the setup slack into the partitions
-# and from the hold slack out of them, and gives it to the other two. The balance is taken on the
-# worse hold slack over both corners: the top's tree and the partitions' own trees scale apart
-# between corners, so the offset that holds at both is narrow, and every miss costs buffers on
-# each crossbar bit. Setup keeps a floor on both sides.
-proc partition_pins { direction } {
+# logic between. Delaying a partition's branch by d gives d to the hold slack out of it and to the
+# setup slack into it, and takes it from the other two; delaying the top's tree does the opposite
+# for every partition. Each step delays the branch whose worst hold slack is the worse (the tree
+# where it is an input's), and is kept only if the worst hold slack over both kinds of partition
+# improves; setup keeps a floor on every side.
+proc partition_pins { cells direction } {
   set pins {}
-  foreach cell [get_cells {u_engine u_bank*}] {
+  foreach cell [get_cells $cells] {
     foreach pin [get_pins -of_objects $cell -filter "direction == $direction"] {
       if { [regexp {/(b[0-3]_)?(req|rsp)_} [get_full_name $pin]] } {
         lappend pins $pin
@@ -168,59 +174,107 @@ proc worst_slack_at { pins side } {
   return $worst
 }
 
+# {setup_in setup_out hold_in hold_out} of the banks and of the engine
 proc partition_slacks {} {
-  set inputs [partition_pins input]
-  set outputs [partition_pins output]
-  return [list [worst_slack_at $inputs max] [worst_slack_at $outputs max] \
-    [worst_slack_at $inputs min] [worst_slack_at $outputs min]]
+  set result {}
+  foreach cells {u_bank* u_engine} {
+    set inputs [partition_pins $cells input]
+    set outputs [partition_pins $cells output]
+    lappend result [list [worst_slack_at $inputs max] [worst_slack_at $outputs max] \
+      [worst_slack_at $inputs min] [worst_slack_at $outputs min]]
+  }
+  return $result
 }
 
-# A delay chain goes ahead of whichever side is early: between the clock pin and the tree's root
-# when the top's registers lead, or ahead of the trunk when the partitions' registers lead.
-set tree_loads {}
-foreach iterm [$port_net getITerms] {
-  if { [$iterm isInputSignal] && [[$iterm getInst] getName] != "clk_trunk_root" } {
-    lappend tree_loads [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+proc pins_of_iterms { iterms } {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
       -filter "name == [[$iterm getMTerm] getName]"]
   }
+  return $pins
 }
-set trunk_loads [list [get_pins clk_trunk_root/A]]
+
+# loads of each branch: the tree's at the clock pin, the banks' and the engine's at the trunk root
+set tree_iterms {}
+foreach iterm [$port_net getITerms] {
+  if { [$iterm isInputSignal] && [[$iterm getInst] getName] != "clk_trunk_root" } {
+    lappend tree_iterms $iterm
+  }
+}
+set tree_loads [pins_of_iterms $tree_iterms]
+set branch_loads [dict create \
+  tree $tree_loads \
+  banks [list [get_pins clk_trunk_north/A] [get_pins clk_trunk_south/A]] \
+  engine [list [get_pins clk_trunk_engine/A]]]
 
 # The clock pin's driver is weak, so the tree's root gets a buffer at the pin too.
 insert_buffer -buffer_cell $::trunk_cell -net [get_nets [$port_net getName]] -load_pins $tree_loads \
   -location [list $centre_x [expr { $core_top - 3.0 }]] -buffer_name clk_tree_root -net_name clk_tree_root
 set chain_y [expr { $core_top - 6.0 }]
 set setup_floor 100.0
-lassign [partition_slacks] setup_in setup_out hold_in hold_out
-for { set stage 0 } { $stage < 24 } { incr stage } {
-  puts [format "cts: balance step %d, into partitions setup %.1f hold %.1f, out of them setup %.1f hold %.1f" \
-    $stage $setup_in $hold_in $setup_out $hold_out]
 
-  # Delay the side whose hold is the worse: the trunk when the partitions' outputs fail hold,
-  # the tree when their inputs do. Keep the step only if the worse hold slack improves.
-  set side [expr { $hold_out < $hold_in ? "trunk" : "tree" }]
-  if { ($side == "tree" && $setup_in < $setup_floor) || ($side == "trunk" && $setup_out < $setup_floor) } {
+proc worst_hold { slacks } {
+  lassign $slacks banks engine
+  return [expr { min([lindex $banks 2], [lindex $banks 3], [lindex $engine 2], [lindex $engine 3]) }]
+}
+
+set slacks [partition_slacks]
+for { set stage 0 } { $stage < 40 } { incr stage } {
+  lassign $slacks banks engine
+  lassign $banks bank_setup_in bank_setup_out bank_hold_in bank_hold_out
+  lassign $engine engine_setup_in engine_setup_out engine_hold_in engine_hold_out
+  puts [format "cts: balance step %d, banks in setup %.1f hold %.1f, out setup %.1f hold %.1f; engine in setup %.1f hold %.1f, out setup %.1f hold %.1f" \
+    $stage $bank_setup_in $bank_hold_in $bank_setup_out $bank_hold_out \
+    $engine_setup_in $engine_hold_in $engine_setup_out $engine_hold_out]
+
+  set worst [worst_hold $slacks]
+  if { $worst == $bank_hold_out } {
+    set side banks
+    set floor_ok [expr { $bank_setup_out >= $setup_floor }]
+  } elseif { $worst == $engine_hold_out } {
+    set side engine
+    set floor_ok [expr { $engine_setup_out >= $setup_floor }]
+  } else {
+    set side tree
+    set floor_ok [expr { min($bank_setup_in, $engine_setup_in) >= $setup_floor }]
+  }
+  if { !$floor_ok } {
+    puts "cts: balance stops: delaying the $side would take setup below $setup_floor ps"
     break
   }
-  set loads [expr { $side == "tree" ? $tree_loads : $trunk_loads }]
-  set net [get_nets -of_objects [lindex $loads 0]]
-  insert_buffer -buffer_cell $delay_cell -net $net -load_pins $loads \
-    -location [list $centre_x $chain_y] -buffer_name clk_${side}_delay_$stage \
-    -net_name clk_${side}_delay_$stage
+  # one delay buffer on each net that feeds the branch's loads
+  set by_net [dict create]
+  foreach pin [dict get $branch_loads $side] {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set part 0
+  dict for {net_name loads} $by_net {
+    insert_buffer -buffer_cell $delay_cell -net [get_nets $net_name] -load_pins $loads \
+      -location [list $centre_x $chain_y] -buffer_name clk_${side}_delay_${stage}_$part \
+      -net_name clk_${side}_delay_${stage}_$part
+    incr part
+  }
   estimate_parasitics -placement
-  lassign [partition_slacks] next_setup_in next_setup_out next_hold_in next_hold_out
-  if { min($next_hold_in, $next_hold_out) <= min($hold_in, $hold_out) } {
-    remove_buffers [get_cells clk_${side}_delay_${stage}*]
+  set next [partition_slacks]
+  if { [worst_hold $next] <= $worst } {
+    set added [get_cells clk_${side}_delay_${stage}_*]
+    if { [llength $added] == 0 } {
+      error "cts: the delay buffers of step $stage are not found"
+    }
+    remove_buffers $added
     estimate_parasitics -placement
     puts "cts: balance step $stage on the $side made hold no better and was taken back"
     break
   }
-  lassign [list $next_setup_in $next_setup_out $next_hold_in $next_hold_out] setup_in setup_out hold_in hold_out
+  set slacks $next
   set chain_y [expr { $chain_y - 1.5 }]
 }
 report_clock_latency -include_internal_latency
-report_checks -path_delay max -through [partition_pins input] -format full_clock_expanded
-report_checks -path_delay max -through [partition_pins output] -format full_clock_expanded
+report_checks -path_delay max -through [partition_pins {u_bank* u_engine} input] -format full_clock_expanded
+report_checks -path_delay max -through [partition_pins {u_bank* u_engine} output] -format full_clock_expanded
+report_checks -path_delay min -through [partition_pins {u_bank* u_engine} input] -format full_clock_expanded
+report_checks -path_delay min -through [partition_pins {u_bank* u_engine} output] -format full_clock_expanded
 
 # hold before repair, by endpoint
 report_checks -path_delay min -group_path_count 400 -format end -digits 1 \
