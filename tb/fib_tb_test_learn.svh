@@ -900,6 +900,91 @@
 
     // single-bit and double-bit errors in every way
     ecc_every_way(s0);
+
+    // station moves and damaged station-move targets in every way
+    station_move_every_way();
+  endtask
+
+  // A station whose entry sits in way w with its other candidates free. A frame from another port
+  // updates that entry in place. The same entry with a double-bit error is invalidated, counted, and
+  // the key is learned again in the lowest free way, which is way 0.
+  static task automatic station_move_every_way();
+    logic [59:0] key;
+    logic [63:0] key_word;
+    logic [26:0] data;
+    logic [2:0] flags;
+    int unsigned moves_before;
+    int unsigned learned_before;
+    int unsigned value;
+    int copies;
+    int found;
+
+    for (int w = 0; w < 4; w++) begin
+      key = fresh_key(STATION_VLAN);
+      while (mac_key[0][mac_index(0, key)][KEY_VALID] || mac_key[1][mac_index(1, key)][KEY_VALID]
+             || mac_key[2][mac_index(2, key)][KEY_VALID] || mac_key[3][mac_index(3, key)][KEY_VALID])
+        key = fresh_key(STATION_VLAN);
+      mac_place(w, mac_index(w, key), mac_key_word(key, 1'b0), mac_data(6'd21, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+
+      // clean entry: updated where it is
+      read_counter(REG_STATION_MOVES, moves_before);
+      read_counter(REG_LEARNED, learned_before);
+      send_header(make_header(48'h0200_0000_007A, key[47:0], key[59:48], 6'd22, L3_NONE, '0, random32()), 3);
+      check_counters_learning();
+      copies = 0;
+      found = -1;
+      for (int v = 0; v < 4; v++) begin
+        mac_read(v, mac_index(v, key), key_word, data, flags);
+        if (key_word[KEY_VALID] && key_word[59:0] == key) begin
+          copies++;
+          found = v;
+          if (data[DATA_PORT_LSB +: 6] != 6'd22)
+            fail($sformatf("station move of an entry in way %0d: way %0d holds port %0d, expected 22", w, v,
+                           data[DATA_PORT_LSB +: 6]));
+        end
+      end
+      if (copies != 1 || found != w)
+        fail($sformatf("station move of an entry in way %0d: key held %0d times, in way %0d", w, copies, found));
+      read_counter(REG_STATION_MOVES, value);
+      if (value != moves_before + 1)
+        fail($sformatf("station move of an entry in way %0d: STATION_MOVES rose by %0d, expected 1", w,
+                       value - moves_before));
+      read_counter(REG_LEARNED, value);
+      if (value != learned_before)
+        fail($sformatf("station move of an entry in way %0d: LEARNED rose by %0d, expected 0", w,
+                       value - learned_before));
+
+      // the same entry with a double-bit error: invalidated, counted, learned again in way 0
+      mac_write_raw(w, mac_index(w, key), mac_key_word(key, 1'b0),
+                    ecc_encode(mac_data(6'd22, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0)) ^ 34'h0_0000_0410);
+      read_counter(REG_STATION_MOVES, moves_before);
+      read_counter(REG_LEARNED, learned_before);
+      send_header(make_header(48'h0200_0000_007B, key[47:0], key[59:48], 6'd23, L3_NONE, '0, random32()), 3);
+      check_counters_learning();
+      copies = 0;
+      found = -1;
+      for (int v = 0; v < 4; v++) begin
+        mac_read(v, mac_index(v, key), key_word, data, flags);
+        if (key_word[KEY_VALID] && key_word[59:0] == key) begin
+          copies++;
+          found = v;
+          if (data[DATA_PORT_LSB +: 6] != 6'd23 || flags[1:0] != 2'b00)
+            fail($sformatf("damaged station-move target in way %0d: way %0d holds port %0d flags %b, expected a clean port 23",
+                           w, v, data[DATA_PORT_LSB +: 6], flags[1:0]));
+        end
+      end
+      if (copies != 1 || found != 0)
+        fail($sformatf("damaged station-move target in way %0d: key held %0d times, in way %0d, expected once in way 0",
+                       w, copies, found));
+      read_counter(REG_STATION_MOVES, value);
+      if (value != moves_before)
+        fail($sformatf("damaged station-move target in way %0d: STATION_MOVES rose by %0d, expected 0", w,
+                       value - moves_before));
+      read_counter(REG_LEARNED, value);
+      if (value != learned_before + 1)
+        fail($sformatf("damaged station-move target in way %0d: LEARNED rose by %0d, expected 1", w,
+                       value - learned_before));
+    end
   endtask
 
   // a fresh key whose slot in the given way is free
