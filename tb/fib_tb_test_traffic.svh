@@ -381,6 +381,73 @@
     drain_results();
     hit_bit_pattern();
     send_mixed(60, 0, 0);
+
+    // child index from the external bitmap, at every level of lanes 0 to 7
+    child_fan_out();
+  endtask
+
+  // Node rows of the fan-out, above every route chain and below the nodes written under traffic
+  localparam int FAN_CHILD = 192;
+  localparam int FAN_TOP = 208;
+  localparam logic [9:0] FAN_REGION = 10'h3E0;
+
+  // An IPv6 region whose nodes at levels 0 to 7 have all sixteen child bits set. Below each, child
+  // + n of the next level is a leaf with one prefix of length 10 + 4 (L + 1) for every nibble n but
+  // 15, which leads on to the next full node; level 8 has a leaf for all sixteen. The walk for nibble
+  // n at level L goes to child + popcount(external below bit n) = child + n, so the prefix length
+  // names the level and the next hop names the leaf.
+  static task automatic child_fan_out();
+    logic [67:0] extended;
+    logic [63:0] ip;
+    logic [191:0] result;
+    int router;
+    int level;
+    int nibble;
+    int expected_length [$];
+    int expected_hop [$];
+
+    for (int l = 0; l < 8; l++) begin
+      trie_write(l, l == 0 ? FAN_TOP : FAN_CHILD + 15, trie_node(15'd0, 16'hFFFF, 8'(FAN_CHILD), 10'd0, 1'b1));
+      for (int n = 0; n < 16; n++)
+        if (n != 15 || l == 7)
+          trie_write((l + 1) % 8, FAN_CHILD + n, trie_node(15'h0001, 16'd0, 8'd0, 10'(n + 16 * (l % 2)), 1'b1));
+    end
+    table_write_entry(TABLE_PREFIX, {1'b1, FAN_REGION}, 64'(prefix_entry(10'd0, 1'b0, 4'd0, 8'(FAN_TOP), 1'b1)));
+
+    router = station_of_kind(STATION_ROUTER);
+    log_results = 1'b1;
+    result_log.delete();
+    for (int l = 0; l < 8; l++)
+      for (int n = 0; n < 16; n++)
+        if (n != 15 || l == 7) begin
+          extended = {random64(), 4'd0};
+          extended[67:58] = FAN_REGION;
+          for (int k = 0; k < l; k++)
+            extended[54 - 4 * k +: 4] = 4'hF;
+          extended[54 - 4 * l +: 4] = 4'(n);
+          ip = extended[67:4];
+          send_header(make_header(station_key[router][47:0], 48'h0000_5E00_0001, station_key[router][59:48], 6'd1,
+                                  L3_IPV6, ip, random32()), 6);
+          expected_length.push_back(14 + 4 * l);
+          expected_hop.push_back(n + 16 * (l % 2));
+        end
+    drain_results();
+    log_results = 1'b0;
+
+    if (result_log.size() != expected_length.size())
+      fail($sformatf("fan-out: %0d results for %0d lookups", result_log.size(), expected_length.size()));
+    foreach (result_log[i])
+      if (i < expected_length.size()) begin
+        result = result_log[i].result;
+        level = (expected_length[i] - 14) / 4;
+        nibble = expected_hop[i] - 16 * (level % 2);
+        if (!result[RES_LPM_HIT] || int'(result[RES_LEN_LSB +: 7]) != expected_length[i]
+            || result[RES_NEXTHOP_LSB +: 64] !== next_hop_table[expected_hop[i]])
+          fail($sformatf("fan-out: nibble %0d at level %0d (lane %0d) gave lpm_hit %b length %0d next hop %h, expected length %0d and entry %0d (%h)",
+                         nibble, level, level, result[RES_LPM_HIT], result[RES_LEN_LSB +: 7],
+                         result[RES_NEXTHOP_LSB +: 64], expected_length[i], expected_hop[i],
+                         next_hop_table[expected_hop[i]]));
+      end
   endtask
 
   // seeded mix of traffic, learning, station moves and register accesses
