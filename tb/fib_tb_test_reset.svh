@@ -147,6 +147,61 @@
 
     // hit bits cleared by the reset, and age steps with AGE_PERIOD above 511
     age_step_timing(600);
+
+    // the first age step with AGE_PERIOD above 2^20
+    age_step_long_period();
+  endtask
+
+  localparam logic [31:0] AGE_PERIOD_LONG = 32'h0010_0001;
+
+  // After a core reset the sweep starts at way 0 of index 0 with every hit bit clear, so the entry
+  // there is removed by the first age step, AGE_PERIOD + 1 frames after aging is enabled. With a
+  // period above 2^20 frames the whole count of the prescaler is used. The engine is idle meanwhile.
+  static task automatic age_step_long_period();
+    logic [60:0] solved;
+    logic [59:0] key;
+    logic [63:0] key_word;
+    logic [26:0] data;
+    logic [2:0] flags;
+    longint step_cycles;
+    longint enable_start;
+    longint enable_done;
+
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    wait_maintenance_idle();
+    solved = '0;
+    while (!solved[60] || mac_present(solved[59:0]))
+      solved = solve_key(4'b0001, 10'd0, 10'd0, 10'd0, 10'd0, random_key(STATION_VLAN), 60'hFFFF_FFFF_FFFF);
+    key = solved[59:0];
+    mac_place(0, 0, mac_key_word(key, 1'b0), mac_data(6'd24, 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+    core_reset_pulse(CORE_RESET_CYCLES);
+    idle_cycles(8);
+
+    step_cycles = 3 * (longint'(AGE_PERIOD_LONG) + 1);
+    watchdog_cycles = cycle + step_cycles + 100000;
+    reg_write32(REG_AGE_PERIOD, AGE_PERIOD_LONG);
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    enable_start = cycle;
+    set_ctrl(1'b1, 1'b0, 1'b1);
+    enable_done = cycle;
+
+    // still held shortly before the step is due
+    wait_until(enable_start + step_cycles - 3000);
+    mac_read(0, 0, key_word, data, flags);
+    if (key_word !== mac_key_word(key, 1'b0))
+      fail($sformatf("AGE_PERIOD %h: way 0 index 0 holds key word %h %0d cycles after the enable, before its age step",
+                     AGE_PERIOD_LONG, key_word, cycle - enable_start));
+    check_counter(REG_AGED, 0, "AGED before the first age step with a long AGE_PERIOD");
+
+    // removed once the step is due
+    wait_until(enable_done + step_cycles + 600);
+    mac_read(0, 0, key_word, data, flags);
+    if (key_word[KEY_VALID])
+      fail($sformatf("AGE_PERIOD %h: way 0 index 0 still valid %0d cycles after the enable, the first age step was due after %0d",
+                     AGE_PERIOD_LONG, cycle - enable_start, step_cycles));
+    check_counter(REG_AGED, 1, "AGED after the first age step with a long AGE_PERIOD");
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    remove_from_model(key);
   endtask
 
   // register accesses held across a core reset
