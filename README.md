@@ -26,7 +26,8 @@ one engine partition (`fib_engine`) and four copies of one bank partition
   left on 10 scan links at FF); its sign-off run is **SIGNOFF OPEN**: 24 checks pass (DRC,
   LVS, routing, equivalence, gate simulation, coverage, IR); open are hold on
   10 scan links, clock-pin slew at TT on 8 pins, and mutants at 22 of 30
-  (`runs/fib_engine/signoff.rst`).
+  (`runs/fib_engine/signoff.rst`). Three more top-bench cases have since
+  raised the mutants to 25 of 30 (`runs/fib_engine/mutants.rst`).
 - `fib_slice` ran on the partitions' views to its clock tree (setup +5.1 ps,
   hold -17.4 ps after 4,724 hold buffers); global routing did not converge in
   the 11.88 um crossbar strips beside the engine, so the top has no routed
@@ -59,7 +60,7 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | Flat timing across levels | slack >= 0 | not run | `scripts/flat_timing.tcl` needs every level's sign-off run |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | `signoff --only mutants` |
 | Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` (top bench and the bank's extra bench) |
-| Mutants, engine | 85% of 30, 70% of 20 | 22 of 30 (open), control passes | engine `signoff run` |
+| Mutants, engine | 85% of 30, 70% of 20 | 25 of 30 (open), 15 of 20 | engine `signoff --only mutants` |
 | Coverage | 90% lines and branches | 99.5% lines, 99.3% branches (top); 100% (bank) | `signoff --only coverage` |
 
 ### Size
@@ -87,8 +88,9 @@ take most of its 7,900 flops. Nothing was padded or cut to meet an estimate.
 - Engine hold on 10 scan links at FF: needs an ECO that adds hold buffers and
   routes them; the present ECO stage changes cell flavours only. The engine's
   clock-pin slew has the bank's cause.
-- Engine mutants: 8 survivors of 30 without a better test yet (listed in
-  `signoff/pending`).
+- Engine mutants: 25 of 30. The five survivors change only idle power, are
+  implied by the four-move bound, choose another victim that the specification
+  allows, or need 2^21 failed inserts (`runs/fib_engine/mutants.rst`).
 - The scan shift simulation fails on the routed bank (8 of 8 chains) and engine
   (5 of 8 chains): about half the bits come out wrong from the first due cycle.
   Whether that is a race in the zero-delay simulation behind the clock tree or a
@@ -100,7 +102,9 @@ take most of its 7,900 flops. Nothing was padded or cut to meet an estimate.
   placement once in this landing's work.
 - Testbench weaknesses: the four-move chain case retries a learn until the
   engine takes a different first victim, which the design does but the
-  specification does not promise; `MAC_CMD` across a core reset is not covered
+  specification does not promise, and it also needs the engine to take the
+  lowest eligible way after the first move; the engine's own benches under
+  `tb/engine/` are run by no check; `MAC_CMD` across a core reset is not covered
   by the reset cases; the bank bench's check that the response key and data
   hold between reading responses has not been seen to fail.
 - RTL freeze is not declared; the outlines are not fixed from measured
