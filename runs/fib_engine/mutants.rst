@@ -46,7 +46,11 @@ length 30 next hop 58391d86cf8b7b00, expected length 30 and entry 1``, ``station
 move of an entry in way 3: key held 2 times``, ``AGE_PERIOD 00100001: way 0
 index 0 still valid 3146780 cycles after the enable``). The long period costs
 3.15 million idle cycles: the ``core_reset`` run went from 0.65 s to 7.8 s,
-and the eleven runs from about 7 s to 14 s of simulation together.
+and the eleven runs from about 7 s to 14 s of simulation together. With the
+engine's synthesized netlist in place of its RTL (zero-delay cells, a random
+start) the same run passes in 21 s, so each gate-simulation start of the engine
+grows by about 18 s. The engine's gate simulation itself was not rerun, as it
+needs the final netlist.
 
 Results
 -------
