@@ -1,7 +1,7 @@
 # Timing ECO on the routed database, against extracted parasitics. Cells change
 # threshold voltage only: every flavour of an ASAP7 cell has the same outline
-# and pins, so the routing stands as it is. Setup misses get faster cells, hold
-# misses slower ones, and port registers outside their skew window get a
+# and pins, so the routing stands as it is. Pins over the slew limit get a
+# faster driver, setup misses get faster cells, hold misses slower ones, and port registers outside their skew window get a
 # faster or slower leaf clock buffer. This session only chooses the changes and
 # writes them to REPORTS_DIR/5_eco_swaps.txt: extraction drops the router's
 # patch wires from the database, so eco_apply.tcl makes the changes on the
@@ -133,6 +133,50 @@ proc repair_round {side margin other_margin} {
   return [list [llength $paths] $kept]
 }
 
+# Pins whose slew passes the limit less a margin (FIB_ECO_SLEW_LIMIT, ps): the
+# driver of each such pin's net takes the next faster flavour, whose output
+# edge is sharper, unless that breaks hold at the driver's output.
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc slew_round {limit hold_margin} {
+  set kept 0
+  set seen {}
+  set pins [slew_violators $limit]
+  foreach pin $pins {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {$name in $seen} continue
+    lappend seen $name
+    set twin [flavour_twin $cell 1]
+    if {$twin eq ""} continue
+    set from [swap_cell $cell $twin]
+    if {[pin_slack $driver min] >= $hold_margin} {
+      lappend ::eco_swaps [list [[sta::sta_to_db_inst $cell] getName] $from [get_property $cell ref_name] slew]
+      incr kept
+    } else {
+      replace_cell $cell [lindex [get_lib_cells */$from] 0]
+    }
+  }
+  return [list [llength $pins] $kept]
+}
+
 # constraints against the routed tree, on extracted wires
 eco_extract $::env(RESULTS_DIR)/5_2_route_pre_eco.spef
 eco_constraints
@@ -140,6 +184,15 @@ eco_report before
 
 # port registers into their skew window
 source [file join [file dirname [info script]] eco_port_skew.tcl]
+eco_constraints
+
+# slew at the slow corner first, then setup, then hold, until a round changes nothing
+set slew_limit [expr {[info exists ::env(FIB_ECO_SLEW_LIMIT)] ? $::env(FIB_ECO_SLEW_LIMIT) : 300.0}]
+for {set round 0} {$round < 3} {incr round} {
+  lassign [slew_round $slew_limit $hold_margin] slew_pins slew_kept
+  puts "eco: slew round $round, $slew_pins pins over $slew_limit ps, $slew_kept swaps"
+  if {$slew_kept == 0} break
+}
 eco_constraints
 
 # setup first, then hold, until a round changes nothing
