@@ -326,8 +326,8 @@ routed bank with the ECO, and on the engine (5 of 8 chains):
    chain 7: 458 stages, inverted 0: 70 of 128 bits wrong, first at cycle 459
    FAIL check-scan-shift fib_bank: 0 of 8 chains shift correctly (3664 flops)
 
-We recorded every flop's ``QN`` at each falling clock edge and compared each
-link with its launching flop. On 30 of the bank's 3,656 links the capturing
+Every flop's ``QN`` was recorded at each falling clock edge and each link
+compared with its launching flop. On 30 of the bank's 3,656 links the capturing
 flop took the launching flop's value of the same cycle, in each of the 54 to
 72 cycles where that differed from the previous cycle's value, and never the
 previous cycle's value; no link gave any other value. Every one of those 30

@@ -53,7 +53,7 @@ discards, and that trie nodes are returned with every bit as written.
 Results
 -------
 
-We ran ``signoff run signoff/fib_bank.toml --only design,bench,coverage,mutants
+The run was ``signoff run signoff/fib_bank.toml --only design,bench,coverage,mutants
 -j 2``. The RTL did not change, so the draw is the same 50 mutants as before:
 
 .. code-block:: text
@@ -112,7 +112,7 @@ The bench passed every run with no mutant on. The checks of
 ``rsp_write_retired`` cycles, of key and data holding between reading
 responses, of flags without a response and of the buffer discarded by a reset
 were not reached by any mutant, since the top testbench caught those first.
-We ran the bank bench on a copy of the bank RTL, outside the repository, with
+The bank bench ran on a copy of the bank RTL, outside the repository, with
 one planted fault chosen by a plusarg:
 
 .. list-table::

@@ -27,8 +27,8 @@ and the kit's 2048x39 at 20.33 x 166.6 um:
      - 278.10
 
 The aspect ratio is 1.45:1, against the first estimate of 1.3:1. The banks are wider and lower than
-that estimate assumed (180 x 90 against 176 x 90 at a lower height ratio), and we do not add band
-height only to reach the ratio, since the band's logic is sparse already. A taller engine would
+that estimate assumed (180 x 90 against 176 x 90 at a lower height ratio), and no band
+height is added only to reach the ratio, since the band's logic is sparse already. A taller engine would
 bring the ratio down by itself.
 
 Blocks
