@@ -16,3 +16,4 @@ export HOLD_SLACK_MARGIN = 2
 # FF, and scan links between such leaves missed hold by up to 24 ps.
 export MIN_CLK_ROUTING_LAYER = M4
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export FASTROUTE_TCL = flow/engine/fastroute.tcl
