@@ -395,3 +395,40 @@ netlists:
 The top has no routed netlist, so its chains have not been shifted. A shift
 test cannot see the order of flops within a whole chain; that matters only to
 a test-pattern tool, which the project does not use.
+
+Ordered pins, SRAM clock buffers and sign-off
+---------------------------------------------
+
+The bank was run again from its floorplan (``make bank-final bank-eco
+bank-abstract``, 8 threads) with three changes:
+
+* The 424 request and response bits leave the south edge at two M5 tracks
+  (0.096 um) each, sorted by port name and bit index, from x 196.140 to
+  155.532 um (``flow/scripts/partition_pins.tcl``). The engine places each
+  bank's bits in the same order and pitch, so that at the top the crossbar
+  nets run straight across their strips.
+* Each SRAM clock pin gets a ``BUFx8`` of its own beside the driver of the
+  nearest register leaf, fed from that driver's input
+  (``flow/scripts/macro_clock_pins.tcl``). The leaf that had carried two SRAM
+  clock pins had 137.4 ps of clock slew at TT.
+* The ECO stage first gives a faster flavour to the driver of every pin over
+  300 ps of slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - tree (repair on placement estimates)
+     - setup +44.2 ps, hold +0.5 ps, 1,384 hold buffers
+   * - global route
+     - no overflow (M2 49.8%, M4 46.6%); 383 hold buffers in its repair
+   * - detailed route
+     - 0 violations after the last pass, 23.5 minutes on 8 threads
+   * - ECO on extracted parasitics
+     - hold -2.6 to +4.0 ps, setup +26.3 ps; 300 cells changed flavour (1 for
+       slew, 299 for hold); port registers within 23.7 ps of their mean
+       arrival (422.9 ps)
+
+The bank's whole sign-off run after this is SIGNOFF PASS (``signoff.rst``).
+Layout picture: ``layout.png`` (the ECO's final database).
