@@ -13,14 +13,12 @@ one engine partition (`fib_engine`) and four copies of one bank partition
 
 ## Status
 
-**Not signed off.** No level has SIGNOFF PASS yet.
+**`fib_bank` is signed off; `fib_engine` and `fib_slice` are not.**
 
-- `fib_bank` is routed, with its pins on M5 only and a timing ECO on the routed
-  database, and has a whole `signoff` run: **SIGNOFF OPEN**, every check passes
-  but the clock-pin slew at TT (137.4 ps on 8 of 3,664 clock pins, limit 60 ps),
-  which stands on the pending list with its cause
-  (`runs/fib_bank/signoff.rst`). Mutants pass with the bank's own bench as an
-  extra bench (30 of 30, 16 of 20).
+- `fib_bank`: **SIGNOFF PASS** (27 checks) on the bank rebuilt with its port
+  bits in the order and pitch that the engine shares, a clock buffer of its own
+  for each SRAM, and the timing ECO (`runs/fib_bank/signoff.rst`, figures in
+  `runs/signoff.csv`).
 - `fib_engine` (with register MAC commands by key and no learning of group
   source addresses) is routed, with the timing ECO (setup +5.8 ps, hold -8.9 ps
   left on 10 scan links at FF); its sign-off run is **SIGNOFF OPEN**: 24 checks pass (DRC,
@@ -42,10 +40,10 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | IPv6 lookup rate | 6 cycles per lookup | 6.000 | same run |
 | Latency | fixed from launch | 120 cycles, every header | same run (`launch_to_result`) |
 | Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories (RTL) | `make check-bank-latency` |
-| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (36 of 36 slack items) | bank `signoff run` (`build/signoff/fib_bank`, commit 97573fc, which records it) |
-| Bank port-register skew | within 44.4 ps of the mean | met (the ECO's own count: 29.2 ps at SS) | same run; `5_eco.log` |
-| Bank clock-pin slew at TT | at most 60 ps | 137.4 ps on 8 of 3,664 pins (open) | same run |
-| Bank DRC, LVS, routing, equivalence | clean | pass | same run |
+| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (36 of 36 slack items; setup +26.3 ps, hold +4.0 ps) | bank `signoff run`, SIGNOFF PASS (commit bf49663, `runs/fib_bank/signoff.rst`) |
+| Bank port-register skew | within 44.4 ps of the mean | met (the ECO's own count: 23.7 ps at SS) | same run; `5_eco.log` |
+| Bank clock-pin slew at TT | at most 60 ps | met | same run |
+| Bank DRC, LVS, routing, equivalence, gate simulation, mutants | clean | pass | same run |
 | Bank utilization | 53% at start | 52.5% at floorplan, 54.7% final | `make check-utilization` (databases of commit 97573fc) |
 | Engine setup and hold at SS/FF | slack >= 0 | setup met; hold -8.9 ps on 10 scan links at FF (open) | engine `signoff run`, recorded in `runs/signoff.csv` |
 | Engine clock-pin slew at TT | at most 60 ps | 133.5 ps on 8 of 7,947 pins (open) | same run |
