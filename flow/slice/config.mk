@@ -85,6 +85,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # reach (DPL-0036 on wire9470 and load_slew9422); the top is repaired after the tree
 # and by the ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
+# So the tree's repair keeps 15 ps of hold: on the trial views the routed top read hold up to
+# 45 ps worse than the placement estimate after the tree (header inputs, the prefix table's
+# write data), which the flavour-only ECO could not recover.
+export HOLD_SLACK_MARGIN = 15
 
 # reports
 export PRE_FINAL_REPORT_TCL = flow/slice/final_pre.tcl

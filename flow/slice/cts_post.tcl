@@ -35,12 +35,14 @@ proc trunk_buffer { name input_net x y } {
 }
 
 # Partition trunk: a root buffer at the clock pin, one buffer in the crossbar strip above the
-# engine for banks 0 and 1, one in the strip below it for banks 2 and 3, and one of the engine's
+# engine for banks 0 and 1, one in the strip below it (through one in the band's middle) for
+# banks 2 and 3, and one of the engine's
 # own at its clock pin on its west edge. The banks and the engine have clock trees of their own
 # depths inside, so each side of the crossbar gets its own branch, balanced below.
 set trunk_root [trunk_buffer clk_trunk_root $port_net $centre_x [expr { $core_top - 3.0 }]]
 set trunk_north [trunk_buffer clk_trunk_north $trunk_root $centre_x [expr { $band_top - 6.0 }]]
-set trunk_south [trunk_buffer clk_trunk_south $trunk_root $centre_x [expr { $band_bottom + 5.0 }]]
+set trunk_middle [trunk_buffer clk_trunk_middle $trunk_root $centre_x [expr { ($band_bottom + $band_top) / 2.0 }]]
+set trunk_south [trunk_buffer clk_trunk_south $trunk_middle $centre_x [expr { $band_bottom + 5.0 }]]
 
 # Clock pins that cts_pre.tcl took off the tree are the partitions' unconnected clk pins.
 set partition_insts {}
@@ -65,9 +67,10 @@ foreach inst $partition_insts {
   puts "cts: $inst_name/clk on [$trunk getName]"
 }
 
-# The trunk's and the tree's long wires get buffers, as the tree builder's own do.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 60
+# The trunk's buffers stand at most about 90 um apart, so its wires need no repair. The tree's
+# long wires were repaired by the tree builder itself (CTS_ARGS -repair_clock_nets), balanced;
+# a repair here added up to 53 ps of wire buffers to the ingress's leaves alone, and its header
+# registers then missed hold from their port by 50 ps after routing.
 
 # timing on the built tree
 set ::clock_tree_built 1
