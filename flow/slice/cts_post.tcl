@@ -35,13 +35,16 @@ proc trunk_buffer { name input_net x y } {
 }
 
 # Partition trunk: a root buffer at the clock pin, one buffer in the crossbar strip above the
-# engine for banks 0 and 1, one in the strip below it (through one in the band's middle) for
+# engine for banks 0 and 1, one in the strip below it (through one beside the
+# engine's west edge) for
 # banks 2 and 3, and one of the engine's
 # own at its clock pin on its west edge. The banks and the engine have clock trees of their own
 # depths inside, so each side of the crossbar gets its own branch, balanced below.
 set trunk_root [trunk_buffer clk_trunk_root $port_net $centre_x [expr { $core_top - 3.0 }]]
 set trunk_north [trunk_buffer clk_trunk_north $trunk_root $centre_x [expr { $band_top - 6.0 }]]
-set trunk_middle [trunk_buffer clk_trunk_middle $trunk_root $centre_x [expr { ($band_bottom + $band_top) / 2.0 }]]
+set engine_box [[$block findInst u_engine] getBBox]
+set trunk_middle [trunk_buffer clk_trunk_middle $trunk_root [expr { [$engine_box xMin] / double($dbu) - 6.0 }] \
+  [expr { ($band_bottom + $band_top) / 2.0 }]]
 set trunk_south [trunk_buffer clk_trunk_south $trunk_middle $centre_x [expr { $band_bottom + 5.0 }]]
 
 # Clock pins that cts_pre.tcl took off the tree are the partitions' unconnected clk pins.
