@@ -35,10 +35,8 @@ proc trunk_buffer { name input_net x y } {
 }
 
 # Partition trunk: a root buffer at the clock pin, one buffer in the crossbar strip above the
-# engine for banks 0 and 1, one in the strip below it (through one beside the
-# engine's west edge) for
-# banks 2 and 3, and one of the engine's
-# own at its clock pin on its west edge. The banks and the engine have clock trees of their own
+# engine for banks 0 and 1, one in the strip below it (fed through one beside the engine's west
+# edge) for banks 2 and 3, and one of the engine's own at its clock pin on its west edge. The banks and the engine have clock trees of their own
 # depths inside, so each side of the crossbar gets its own branch, balanced below.
 set trunk_root [trunk_buffer clk_trunk_root $port_net $centre_x [expr { $core_top - 3.0 }]]
 set trunk_north [trunk_buffer clk_trunk_north $trunk_root $centre_x [expr { $band_top - 6.0 }]]
