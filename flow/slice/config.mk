@@ -21,7 +21,9 @@ SLICE_ENGINE_VIEWS ?= build/flow/fib_engine/views
 SLICE_PARTITION_LEFS = $(SLICE_BANK_VIEWS)/fib_bank.lef $(SLICE_ENGINE_VIEWS)/fib_engine.lef
 SLICE_PARTITION_SLOW = $(SLICE_BANK_VIEWS)/fib_bank_slow.lib $(SLICE_ENGINE_VIEWS)/fib_engine_slow.lib
 SLICE_PARTITION_FAST = $(SLICE_BANK_VIEWS)/fib_bank_fast.lib $(SLICE_ENGINE_VIEWS)/fib_engine_fast.lib
-SLICE_PARTITION_GDS = $(wildcard $(SLICE_BANK_VIEWS)/fib_bank.gds $(SLICE_ENGINE_VIEWS)/fib_engine.gds)
+# the partitions' layouts: the final GDS of each one's ECO run
+SLICE_PARTITION_GDS = build/flow/fib_bank/results/asap7/fib_bank/eco/6_final.gds \
+  build/flow/fib_engine/results/asap7/fib_engine/eco/6_final.gds
 
 # top SRAMs: one typical Liberty each, used at both corners
 SLICE_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
