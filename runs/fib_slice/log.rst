@@ -156,3 +156,48 @@ channels and fails.
 
 The top has no routed database, no final views use and no sign-off run at this
 landing.
+
+Crossbar pins in one order: the strips route
+--------------------------------------------
+
+The congestion in the crossbar strips came from the pins at both ends: the
+engine's pins for each bank and the bank's own pins were each placed by the pin
+placer for its own level, so the 424 bits of a bank crossed each other inside
+the 11.88 um strip. The banks and the engine now place those bits in one order
+(port name, then bit index) at two M5 tracks each, the engine's starting
+8.46 um from its middle line so that each bit faces its bank pin
+(``flow/scripts/partition_pins.tcl``). The scan chains are stitched one clock
+net's flops after another, so that a chain crosses between clock subtrees only
+where a group ends.
+
+A trial on views of the banks and the engine written from their tree databases
+(``make bank-abstract-cts engine-abstract-cts``, run on 4 threads in
+``build/flow/fib_slice``) placed the crossbar stages in two blocks in each strip,
+each above or below its bank's pin span (``cts.png`` of this landing is the
+final run's; the trial's picture was read, not kept). Global routing then ended
+with no overflow after one extra iteration (M2 13.9%, M3 9.2%, M4 7.7%, M5 4.3%,
+M6 5.0%, M7 0.2% used), and detailed routing with 0 violations (8,274 after the
+first pass; 57 minutes on 4 threads).
+
+The same trial's tree, with only the RTL's root clock gates at the top (the
+Yosys enable gates are off at this level, ``FIB_CLOCKGATE_MIN_FLOPS``) and the
+engine on a branch of its own, balanced the crossbar in three steps: into the
+banks hold -0.8 ps and out of them -1.0 ps, into the engine -6.1 ps and out of
+it +6.1 ps before repair; the repair then added 378 hold buffers (4,265 in the
+trial before these changes) and left setup +5.1 ps and hold -7.0 ps on
+placement estimates.
+
+On the routed trial the ECO stage read hold -50.0 ps and setup +10.5 ps on
+extracted wires, and left hold at -41.1 ps after 581 flavour changes. The
+misses were the header registers from their input port and the prefix table's
+write data:
+
+* The header registers' clock came 53 ps late through three wire buffers that
+  ``repair_clock_nets`` in the top's post-tree step had put on the ingress's
+  leaf branch alone, unbalancing the tree. That step is removed (the tree
+  builder repairs its own long wires with ``-repair_clock_nets``, balanced),
+  and the south banks' trunk gets a buffer of its own beside the engine.
+* The prefix table's clock pin hangs on the nearest ungated register leaf,
+  156.6 um away; its write data came 40.7 ps short of the SRAM's hold at FF.
+  The tree's repair now keeps 15 ps of hold margin at the top
+  (``HOLD_SLACK_MARGIN``), since the top has no repair after global routing.
