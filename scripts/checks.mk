@@ -36,11 +36,11 @@ check_scan_source = $(if $(wildcard $(1)/6_final.v),--netlist $(1)/6_final.v,--o
 check_scan_partition = $(if $(wildcard $(1)/6_final.v),$(1)/6_final.v,build/checks/scan-shift/$(2)/$(notdir $(basename $(call check_placed,$(1)))).v)
 
 .PHONY: checks check-floorplan check-floorplan-bank check-floorplan-engine check-floorplan-slice \
-  check-xprop check-bank-latency check-slvt check-utilization check-channels check-clock-levels check-idle-power check-scan-shift \
+  check-xprop check-bank-latency check-slvt check-utilization check-channels check-clock-levels check-idle-power check-flat-timing check-scan-shift \
   check-scan-shift-bank check-scan-shift-engine check-scan-shift-slice check-selftest
 
 checks: check-floorplan check-scan-shift check-xprop check-bank-latency check-slvt check-utilization \
-  check-channels check-clock-levels check-idle-power check-selftest
+  check-channels check-clock-levels check-idle-power check-flat-timing check-selftest
 
 # floorplan and scan targets on each level's placed database and flow settings
 check-floorplan: check-floorplan-bank check-floorplan-engine check-floorplan-slice
@@ -127,6 +127,17 @@ check-clock-levels:
 	$(CHECK_PYTHON) scripts/check_clock_levels.py --top fib_slice --corner slow --corner fast \
 	  $(foreach file,$(CHECK_SIGNOFF_NETLISTS),--netlist $(file)) --sdc $(CHECK_SLICE_SDC) \
 	  $(call check_signoff_spef,{corner}) $(foreach bank,0 1 2 3,--bank u_bank$(bank))
+
+# flat timing across the levels from their sign-off netlists and parasitics, SS and FF, both modes
+check-flat-timing:
+	mkdir -p build/checks
+	status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(CHECK_SIGNOFF_SLICE) FLAT_BANK=$(CHECK_SIGNOFF_BANK) \
+	    FLAT_ENGINE=$(CHECK_SIGNOFF_ENGINE) timeout 3600 sta -no_splash -exit scripts/flat_timing.tcl \
+	    > build/checks/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep "^FLAT" build/checks/flat_timing_$${mode}_$$corner.log || { echo "FLAT FAIL $$mode $$corner: no verdict"; status=1; }; \
+	done; done; exit $$status
 
 # idle over full-load standard-cell power, from the top bench's workload run on the sign-off netlists
 CHECK_POWER_CORNER ?= typical

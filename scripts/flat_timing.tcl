@@ -1,8 +1,8 @@
 # Flat timing of the slice across both levels: each level's final netlist and parasitics from its
 # sign-off run, linked under the top and timed with the top's functional constraints.
-#   FLAT_CORNER=SS sta -no_splash -exit scripts/flat_timing.tcl
-# FLAT_TOP, FLAT_BANK and FLAT_ENGINE name the levels' sign-off folders; one corner a session,
-# as sign-off times them. Fails on a missing file and on negative setup or hold slack.
+#   FLAT_CORNER=SS FLAT_MODE=func sta -no_splash -exit scripts/flat_timing.tcl
+# FLAT_TOP, FLAT_BANK and FLAT_ENGINE name the levels' sign-off folders; one corner and one mode
+# (func or shift) a session, as sign-off times them. Fails on a missing file and on negative setup or hold slack.
 
 proc setting { name default } {
   if { [info exists ::env($name)] && $::env($name) != "" } {
@@ -12,16 +12,21 @@ proc setting { name default } {
 }
 
 set corner [setting FLAT_CORNER SS]
-set top_folder [setting FLAT_TOP build/signoff_slice_full]
+set mode [setting FLAT_MODE func]
+set top_folder [setting FLAT_TOP build/signoff/fib_slice]
 set bank_folder [setting FLAT_BANK build/signoff/fib_bank]
 set engine_folder [setting FLAT_ENGINE build/signoff/fib_engine]
-set sdc [setting FLAT_SDC flow/constraints/fib_slice_func.sdc]
+set sdc [setting FLAT_SDC flow/constraints/fib_slice_$mode.sdc]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
-set report [setting FLAT_REPORT build/flat_timing_$corner.rpt]
+set report [setting FLAT_REPORT build/checks/flat_timing_${mode}_$corner.rpt]
 
 set corner_libs [dict create SS SS FF FF TT TT]
 if { ![dict exists $corner_libs $corner] } {
   puts "FLAT FAIL unknown corner $corner (SS, TT or FF)"
+  exit 1
+}
+if { $mode ni {func shift} } {
+  puts "FLAT FAIL unknown mode $mode (func or shift)"
   exit 1
 }
 
@@ -75,7 +80,7 @@ dict for {instance file} $parasitics {
 }
 
 # constraints as at sign-off, on the built tree
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -96,7 +101,7 @@ set out [open $report w]
 set failed 0
 set setup [worst [find_timing_paths -path_delay max -group_path_count 1]]
 set hold [worst [find_timing_paths -path_delay min -group_path_count 1]]
-puts $out "corner $corner setup $setup hold $hold"
+puts $out "mode $mode corner $corner setup $setup hold $hold"
 foreach partition {u_engine u_bank0 u_bank1 u_bank2 u_bank3} {
   set inputs [get_pins -of_objects [get_cells $partition] -filter "direction == input"]
   set outputs [get_pins -of_objects [get_cells $partition] -filter "direction == output"]
@@ -137,7 +142,7 @@ if { $setup == "INF" || $hold == "INF" } {
   exit 1
 }
 if { $setup < 0 || $hold < 0 } {
-  puts "FLAT FAIL corner $corner setup $setup hold $hold"
+  puts "FLAT FAIL mode $mode corner $corner setup $setup hold $hold"
   exit 1
 }
-puts "FLAT PASS corner $corner setup $setup hold $hold"
+puts "FLAT PASS mode $mode corner $corner setup $setup hold $hold"
