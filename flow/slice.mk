@@ -32,6 +32,14 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(SLICE_MAKE) finish
 
+# The tree, global and detailed routing on the placed top, without the stage dependencies: a
+# change of a partition's timing views (same LEF) then restarts the top from its tree, not from
+# synthesis, which the views' new dates would otherwise cause.
+.PHONY: slice-from-cts
+slice-from-cts:
+	test -f $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_MAKE) do-cts do-route
+
 # Timing ECO on the routed database, in a variant of its own whose other results are the base run's
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/fib_slice/eco
 
