@@ -19,17 +19,22 @@ one engine partition (`fib_engine`) and four copies of one bank partition
   bits in the order and pitch that the engine shares, a clock buffer of its own
   for each SRAM, and the timing ECO (`runs/fib_bank/signoff.rst`, figures in
   `runs/signoff.csv`).
-- `fib_engine` (with register MAC commands by key and no learning of group
-  source addresses) is routed, with the timing ECO (setup +5.8 ps, hold -8.9 ps
-  left on 10 scan links at FF); its sign-off run is **SIGNOFF OPEN**: 24 checks pass (DRC,
-  LVS, routing, equivalence, gate simulation, coverage, IR); open are hold on
-  10 scan links, clock-pin slew at TT on 8 pins, and mutants at 22 of 30
-  (`runs/fib_engine/signoff.rst`). Three more top-bench cases have since
-  raised the mutants to 25 of 30 (`runs/fib_engine/mutants.rst`).
-- `fib_slice` ran on the partitions' views to its clock tree (setup +5.1 ps,
-  hold -17.4 ps after 4,724 hold buffers); global routing did not converge in
-  the 11.88 um crossbar strips beside the engine, so the top has no routed
-  database and no sign-off run (`runs/fib_slice/log.rst`, `runs/fib_slice/cts.png`).
+- `fib_engine` was rebuilt with the shared bank pin order, SRAM clock buffers,
+  scan chains by clock-net group and its tree routed on M4 and M5; after the
+  timing ECO on extracted wires it reads setup +9.7 ps and hold +1.0 ps
+  (`5_eco.log` of that run, inputs of this landing). Its whole sign-off run on
+  that database was started at the close of this landing and has no verdict
+  here; the last verdict on record is **SIGNOFF OPEN** on the previous
+  database (`runs/fib_engine/signoff.rst`). Mutants: 25 of 30 with the new
+  top-bench cases (`runs/fib_engine/mutants.rst`), under the 85% bar.
+- `fib_slice`: with the shared pin order the crossbar strips route. A trial on
+  the partitions' tree-stage views ended global routing with no overflow and
+  detailed routing with 0 violations; its ECO left hold at -41.1 ps (header
+  inputs and the prefix table's write data, causes and changes in
+  `runs/fib_slice/log.rst`). The final top, placed on the final bank views and
+  the engine's tree-stage views (same LEF) and taken from its tree with the
+  final views (`make slice-from-cts`), was still running at the close of this
+  landing: there is no routed final top and no top sign-off run.
 - RTL freeze is not declared, so the outlines are not fixed yet.
 
 Every open item, with its figure and cause, is in `signoff/pending`.
@@ -45,15 +50,15 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | Bank clock-pin slew at TT | at most 60 ps | met | same run |
 | Bank DRC, LVS, routing, equivalence, gate simulation, mutants | clean | pass | same run |
 | Bank utilization | 53% at start | 52.5% at floorplan, 54.7% final | `make check-utilization` (databases of commit 97573fc) |
-| Engine setup and hold at SS/FF | slack >= 0 | setup met; hold -8.9 ps on 10 scan links at FF (open) | engine `signoff run`, recorded in `runs/signoff.csv` |
-| Engine clock-pin slew at TT | at most 60 ps | 133.5 ps on 8 of 7,947 pins (open) | same run |
+| Engine setup and hold at SS/FF | slack >= 0 | previous database: setup met, hold -8.9 ps on 10 scan links at FF; rebuilt database: ECO's own count setup +9.7 ps, hold +1.0 ps, sign-off not finished (open) | engine `signoff run` of the previous landing, recorded in `runs/signoff.csv`; `5_eco.log` |
+| Engine clock-pin slew at TT | at most 60 ps | 133.5 ps on 8 of 7,947 pins on the previous database; the SRAM clock buffers that cured the bank's are in the rebuilt one, not yet signed off (open) | same run |
 | Engine DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
-| Top after the tree, trial views | slack >= 0 | setup +5.1 ps, hold -17.4 ps | `runs/fib_slice/log.rst` |
+| Top routed, trial views | slack >= 0 | global route no overflow, detailed route 0 violations; after the ECO setup +5.1 ps, hold -41.1 ps (open) | `runs/fib_slice/log.rst` |
 | Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8 chains (3,664 flops), engine 8 of 8 (7,947 flops), routed with the ECO; top not run | `make check-scan-shift-bank`, `check-scan-shift-engine` |
 | Engine utilization | 55% at start | 55.4% at floorplan, 62.3% final | `make check-utilization` |
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst` |
 | SLVT share | at most 32% | 12.6% over four banks and the engine (final databases); the top is not counted | `scripts/check_slvt.py` |
-| Channels between partitions | at most 12 um | 11.88 um between partitions; the check also counts the 32.26 um strips between two banks and the die edge (open) | `make check-channels` on the top's tree database |
+| Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `scripts/check_channels.py` on the final top's placed database (`build/flow/fib_slice`, this landing) |
 | Static IR drop | 1.0% per partition, 2.0% top | bank: pass (ideal supplies at its M5 pins) | bank `signoff run` |
 | Idle standard-cell power | at most 15% of full load | not measured | `make check-idle-power` needs every level's sign-off netlist |
 | Flat timing across levels | slack >= 0 | not run | `scripts/flat_timing.tcl` needs every level's sign-off run |
@@ -76,17 +81,13 @@ take most of its 7,900 flops. Nothing was padded or cut to meet an estimate.
 
 ### Open
 
-- The top: global routing in the crossbar strips (the crossbar stages and their
-  hold buffers crowd into the two 11.88 um strips while the band beside the
-  engine stays nearly empty), and the skew between the gated subtrees of its
-  clock tree (234 ps in the ingress), which costs thousands of hold buffers on
-  scan links. No routed top, no flat timing, no idle-power figure.
-- Bank clock-pin slew at TT: the SRAM clock pins hung on register leaves need a
-  buffer of their own (`flow/scripts/cts_post.tcl`), which needs the bank's tree
-  and routing again.
-- Engine hold on 10 scan links at FF: needs an ECO that adds hold buffers and
-  routes them; the present ECO stage changes cell flavours only. The engine's
-  clock-pin slew has the bank's cause.
+- The top: routed only as a trial (hold -41.1 ps after the ECO); the final run
+  with the changes for those misses has not finished; no top sign-off, no flat
+  timing (`make check-flat-timing`), no clock-level or idle-power figure, no
+  top scan shift.
+- The engine's sign-off run on its rebuilt database has no verdict in this
+  landing; 18 pins stood between 300 and 320 ps of slew after its ECO, which
+  the limit of 320 ps may or may not pass.
 - Engine mutants: 25 of 30. The five survivors change only idle power, are
   implied by the four-move bound, choose another victim that the specification
   allows, or need 2^21 failed inserts (`runs/fib_engine/mutants.rst`).
@@ -94,15 +95,20 @@ take most of its 7,900 flops. Nothing was padded or cut to meet an estimate.
   netlist. Its earlier failures on the routed bank and engine came from a race
   in the zero-delay cell models behind deeper clock paths, not from the chains
   (`runs/fib_bank/log.rst`).
-- `make` restarts a level from its floorplan when a floorplan input is newer
-  than the floorplan database, and ORFS redoes synthesis when an RTL file is
-  newer: the check follows dates, not content. This deleted the engine's
-  placement once in this landing's work.
+- `make` follows dates. `scripts/stage_inputs.py` now gives unchanged inputs an
+  old date after a new checkout (by a content record per level), and the
+  engine's tree and routing settings live apart from its floorplan inputs
+  (`flow/engine/stages.mk`); the bank and the top still keep stage settings in
+  the configuration that the floorplan check reads. Editing a level's
+  `config.mk` during a run restarts it from its floorplan (it did so twice for
+  the engine in this landing's work).
 - Testbench weaknesses: the four-move chain case retries a learn until the
   engine takes a different first victim, which the design does but the
   specification does not promise, and it also needs the engine to take the
   lowest eligible way after the first move; the engine's own benches under
-  `tb/engine/` are run by no check; `MAC_CMD` across a core reset is not covered
+  `tb/engine/` are run by no check (as an extra bench of the engine's
+  sign-off they do not build: they read the engine's internal signals, which
+  the mutants run does not keep); `MAC_CMD` across a core reset is not covered
   by the reset cases; the bank bench's check that the response key and data
   hold between reading responses has not been seen to fail.
 - RTL freeze is not declared; the outlines are not fixed from measured
