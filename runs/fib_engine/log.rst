@@ -213,3 +213,56 @@ into ``u_maint.u_seq``. With a 50 ps clock-to-Q delay in the flop models the
 check passes: 8 of 8 chains, 7,947 flops. With the scan enable of one flop
 tied low it fails on that chain, and with the test enable of one clock gate
 tied low on the three chains that pass its flops.
+
+Rebuild with the shared pin order, clocks on M4 and M5
+------------------------------------------------------
+
+The engine was built again from synthesis (``make engine-final engine-eco
+engine-abstract``, 8 threads) with the bank port bits of each bank in the
+bank's order and pitch, starting 8.46 um from the middle line
+(``flow/scripts/partition_pins.tcl``), scan chains stitched one clock net's
+flops after another, a buffer of its own for each register-file clock pin, and
+these routing settings (``flow/engine/stages.mk``):
+
+* The tree is routed on M4 and M5 (``MIN_CLK_ROUTING_LAYER``), as the
+  placement estimate assumes. An analysis of the first attempt's tree on M3 to
+  M5 after global routing showed leaf nets of one level at 25 to 66 ps of
+  delay at FF, and scan links between such leaves 24 ps short of hold.
+* The repair after global routing keeps 2 ps of hold margin. With 4 ps, the
+  incremental route after that repair stopped with congestion (GRT-0116).
+* Global routing keeps 0.15 of the M4 and M5 tracks back (0.25 before): with
+  the tree on them the first route left 5 overflows there.
+
+Two changes of ``config.mk`` during the work restarted the engine from its
+floorplan (the floorplan check compares dates); the tree and routing settings
+now live in ``stages.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - tree (repair without hold margin)
+     - setup +0.7 ps, hold -2.1 ps, 1,357 hold buffers
+   * - global route
+     - no overflow; repair left hold -1.9 ps (was -18.9 ps on the previous
+       build), 4 hold buffers
+   * - detailed route
+     - 0 violations (15,402 after the first pass)
+   * - ECO on extracted parasitics
+     - before: setup -16.8 ps, hold -6.5 ps; after: setup +9.7 ps, hold
+       +1.0 ps; 167 cells changed flavour, 5 port-register leaf buffers
+       faster; 18 pins still between 300 and 320 ps of slew
+
+The sign-off run on this database was started at the close of the landing.
+Its first checks found a fault in the layout: the clock gate ``_53733_``
+(Yosys's enable gate of the 24 registers ``u_addr.upper_bits[8][*]``) has no
+clock after the tree. In the placed database its ``CLK`` is on
+``g_lane[0].u_lane.clk``, the root gate's output; in the tree's database it is
+unconnected, and that net no longer exists. The tree builder took the root
+gate's net as a macro net with 99 sinks (the enable gates), now that the
+register files' clock pins are held off the tree. Whether the builder or the
+project's post-tree step (``flow/scripts/macro_clock_pins.tcl``) left the pin
+unconnected is not settled. ``structure`` (undriven pin), ``crossings`` and
+``equiv`` (24 registers without their clock) fail on it; ``slack`` passes all
+36 items, with only the pending row for the old hold misses left to remove.
