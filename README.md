@@ -22,10 +22,13 @@ one engine partition (`fib_engine`) and four copies of one bank partition
 - `fib_engine` was rebuilt with the shared bank pin order, SRAM clock buffers,
   scan chains by clock-net group and its tree routed on M4 and M5; after the
   timing ECO on extracted wires it reads setup +9.7 ps and hold +1.0 ps
-  (`5_eco.log` of that run, inputs of this landing). Its whole sign-off run on
-  that database was started at the close of this landing and has no verdict
-  here; the last verdict on record is **SIGNOFF OPEN** on the previous
-  database (`runs/fib_engine/signoff.rst`). Mutants: 25 of 30 with the new
+  (`5_eco.log` of that run, inputs of this landing). Its sign-off run on that
+  database, started at the close of this landing, found a fault: the clock
+  gate of 24 registers (`u_addr.upper_bits[8][*]`) has no clock after the tree
+  (`structure`, `crossings` and `equiv` fail on it; `slack` passes). The engine
+  needs its tree and routing again; the cause is not settled
+  (`runs/fib_engine/log.rst`). The last whole verdict on record is **SIGNOFF
+  OPEN** on the previous database (`runs/fib_engine/signoff.rst`). Mutants: 25 of 30 with the new
   top-bench cases (`runs/fib_engine/mutants.rst`), under the 85% bar.
 - `fib_slice`: with the shared pin order the crossbar strips route. A trial on
   the partitions' tree-stage views ended global routing with no overflow and
@@ -85,9 +88,9 @@ take most of its 7,900 flops. Nothing was padded or cut to meet an estimate.
   with the changes for those misses has not finished; no top sign-off, no flat
   timing (`make check-flat-timing`), no clock-level or idle-power figure, no
   top scan shift.
-- The engine's sign-off run on its rebuilt database has no verdict in this
-  landing; 18 pins stood between 300 and 320 ps of slew after its ECO, which
-  the limit of 320 ps may or may not pass.
+- The engine's rebuilt layout has a clock gate without clock (24 registers
+  unclocked); it needs the tree and routing again once the cause is found. 18
+  pins stood between 300 and 320 ps of slew after its ECO.
 - Engine mutants: 25 of 30. The five survivors change only idle power, are
   implied by the four-move bound, choose another victim that the specification
   allows, or need 2^21 failed inserts (`runs/fib_engine/mutants.rst`).
