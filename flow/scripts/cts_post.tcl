@@ -3,6 +3,7 @@
 
 set block [ord::get_db_block]
 
+source flow/scripts/clock_sinks.tcl
 source flow/scripts/macro_clock_pins.tcl
 
 # port budgets count from the built tree

@@ -16,3 +16,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: [llength $::macro_clock_pins] macro clock pins held off the tree"
+
+# Every standard cell's clock pin (registers and clock gates) with its net before the
+# tree, so that clock_sinks.tcl can find any that the tree builder leaves unconnected.
+set ::clock_sink_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  lappend ::clock_sink_pins [list [$inst getName] [[$iterm getNet] getName]]
+}
+puts "cts: [llength $::clock_sink_pins] register and clock-gate clock pins recorded"

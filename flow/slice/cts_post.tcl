@@ -12,6 +12,7 @@ lassign [dict get $plan core] core_left core_bottom core_right core_top
 set port_net [[$block findBTerm clk] getNet]
 
 # SRAM clock pins onto the register tree, before the trunk joins clk
+source flow/scripts/clock_sinks.tcl
 source flow/scripts/macro_clock_pins.tcl
 
 set ::trunk_cell BUFx12f_ASAP7_75t_L
