@@ -47,15 +47,18 @@ module fib_reset_dist (
   assign result_rst_n = pipeline_rst_n[11];
   assign reg_core_rst_n = pipeline_rst_n[12];
 
-  // Armed once every destination is in reset: before that, simulation starts
-  // from random state.
+  // Armed once every destination has been in reset for two edges in a row:
+  // simulation starts from random state, and one edge with every second stage
+  // in reset still leaves the first stages' random values to come out.
   logic [DESTINATIONS-1:0] released;
+  logic                    all_in_reset_seen = 1'b0;
   logic                    checks_armed = 1'b0;
 
   assign released = {engine_rst_n, bank_rst_n, xbar_rst_n, ingress_rst_n, fifo_rst_n, result_rst_n, reg_core_rst_n};
 
   always @(posedge clk) begin
-    if (released == '0)
+    all_in_reset_seen <= (released == '0);
+    if (released == '0 && all_in_reset_seen)
       checks_armed <= 1'b1;
   end
 
