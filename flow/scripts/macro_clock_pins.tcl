@@ -61,6 +61,68 @@ proc net_driver_iterm {net} {
   return ""
 }
 
+# Points of a chain from the driver at (x0, y0) to the point (x1, y1) beside a
+# pin: count + 1 buffers, the first at the driver, the last at (x1, y1), the
+# others at equal steps along an L-shaped path. The horizontal-first path is
+# taken unless a point falls on a block or SRAM; then the vertical-first one; an
+# empty list if both do.
+proc macro_clock_chain_points {x0 y0 x1 y1 count} {
+  set block [ord::get_db_block]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  foreach first {x y} {
+    set points {}
+    for {set k 0} {$k <= $count} {incr k} {
+      set walk [expr {$length * $k / $count}]
+      if {$first eq "x"} {
+        set leg [expr {abs($x1 - $x0)}]
+        if {$walk <= $leg} {
+          set point [list [expr {$x0 + ($x1 >= $x0 ? $walk : -$walk)}] $y0]
+        } else {
+          set rest [expr {$walk - $leg}]
+          set point [list $x1 [expr {$y0 + ($y1 >= $y0 ? $rest : -$rest)}]]
+        }
+      } else {
+        set leg [expr {abs($y1 - $y0)}]
+        if {$walk <= $leg} {
+          set point [list $x0 [expr {$y0 + ($y1 >= $y0 ? $walk : -$walk)}]]
+        } else {
+          set rest [expr {$walk - $leg}]
+          set point [list [expr {$x0 + ($x1 >= $x0 ? $rest : -$rest)}] $y1]
+        }
+      }
+      lappend points [lmap v $point {expr {int($v)}}]
+    }
+    set clear 1
+    foreach point [lrange $points 1 end] {
+      lassign $point px py
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+          set clear 0
+        }
+      }
+    }
+    if {$clear} {
+      return $points
+    }
+  }
+  return {}
+}
+
+# A point 2 um outside the macro's edge nearest to its pin, where the last
+# buffer of a chain stands.
+proc macro_pin_escape {inst pin_x pin_y} {
+  set box [$inst getBBox]
+  set offset [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set edges [list \
+    [list [expr {abs($pin_x - [$box xMax])}] [expr {[$box xMax] + $offset}] $pin_y] \
+    [list [expr {abs($pin_x - [$box xMin])}] [expr {[$box xMin] - $offset}] $pin_y] \
+    [list [expr {abs($pin_y - [$box yMax])}] $pin_x [expr {[$box yMax] + $offset}]] \
+    [list [expr {abs($pin_y - [$box yMin])}] $pin_x [expr {[$box yMin] - $offset}]]]
+  return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
+}
+
 # register leaves of each clock net, taken before any macro buffer joins the tree
 set register_leaves [dict create]
 foreach entry $::macro_clock_pins {
@@ -103,24 +165,54 @@ foreach entry $::macro_clock_pins {
     }
   }
 
-  set buffer_name "macro_clkbuf_${inst_name}_${pin_name}"
-  regsub -all {[^A-Za-z0-9_]} $buffer_name _ buffer_name
-  set buffer [odb::dbInst_create $block $macro_clock_master $buffer_name]
-  set buffer_net [odb::dbNet_create $block "${buffer_name}_net"]
-  $buffer_net setSigType CLOCK
+  # Past FIB_MACRO_CLOCK_SPAN um (120 by default; the bank's longest, 100.8 um,
+  # met its clock-pin slew) the pin gets a chain of buffers: the first beside
+  # the leaf's driver, the last 2 um outside the macro's edge at the pin, the
+  # others spread evenly between along an L-shaped path, horizontal or
+  # vertical first, whichever keeps every buffer off the blocks and SRAMs. With
+  # one buffer, the top's prefix table, 174 um from its nearest leaf, read 547 ps
+  # of slew and 241 ps of wire delay at its clock pin (25 fF) at global routing;
+  # with two, the second 87 um away, still 200 ps and 88 ps.
   lassign [$driver_inst getLocation] driver_x driver_y
-  $buffer setLocation $driver_x $driver_y
-  $buffer setPlacementStatus PLACED
-  foreach buffer_iterm [$buffer getITerms] {
-    if {[$buffer_iterm isInputSignal]} {
-      $buffer_iterm connect $driver_input
-    } elseif {[$buffer_iterm isOutputSignal]} {
-      $buffer_iterm connect $buffer_net
+  set units [$block getDbUnitsPerMicron]
+  set span [expr {([info exists ::env(FIB_MACRO_CLOCK_SPAN)] ? $::env(FIB_MACRO_CLOCK_SPAN) : 120.0) * $units}]
+  lassign [macro_pin_escape $inst $pin_x $pin_y] escape_x escape_y
+  set path_length [expr {abs($escape_x - $driver_x) + abs($escape_y - $driver_y)}]
+  if {$path_length <= $span} {
+    set points [list [list $driver_x $driver_y]]
+  } else {
+    set steps [expr {int(ceil($path_length / double($span)))}]
+    set points [macro_clock_chain_points $driver_x $driver_y $escape_x $escape_y $steps]
+    if {![llength $points]} {
+      error "cts: no path for the clock chain of $inst_name/$pin_name clear of blocks"
     }
   }
-  $iterm connect $buffer_net
-  puts [format "cts: %s/%s on %s beside the driver of %s, %.1f um away" $inst_name $pin_name \
-    $buffer_name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set stages [llength $points]
+
+  set buffer_name "macro_clkbuf_${inst_name}_${pin_name}"
+  regsub -all {[^A-Za-z0-9_]} $buffer_name _ buffer_name
+  set feed $driver_input
+  set stage 0
+  foreach point $points {
+    set name [expr {$stage == 0 ? $buffer_name : "${buffer_name}_$stage"}]
+    set buffer [odb::dbInst_create $block $macro_clock_master $name]
+    set buffer_net [odb::dbNet_create $block "${name}_net"]
+    $buffer_net setSigType CLOCK
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    foreach buffer_iterm [$buffer getITerms] {
+      if {[$buffer_iterm isInputSignal]} {
+        $buffer_iterm connect $feed
+      } elseif {[$buffer_iterm isOutputSignal]} {
+        $buffer_iterm connect $buffer_net
+      }
+    }
+    set feed $buffer_net
+    incr stage
+  }
+  $iterm connect $feed
+  puts [format "cts: %s/%s on %s beside the driver of %s, %.1f um away, %d buffers" $inst_name $pin_name \
+    $buffer_name [$best getName] [expr {$best_distance / double($units)}] $stages]
 }
 global_connect
 detailed_placement
