@@ -40,7 +40,9 @@ slice-from-cts:
 	test -f $(SLICE_RESULTS)/3_place.odb
 	$(SLICE_MAKE) do-cts do-route
 
-# Timing ECO on the routed database, in a variant of its own whose other results are the base run's
+# Timing ECO on the routed database, in a variant of its own whose other results are the base run's:
+# flavour changes, then buffers and sizing where flavours fall short, the routing again, and
+# flavour changes on the new routing
 SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/fib_slice/eco
 
 .PHONY: slice-eco
@@ -51,4 +53,8 @@ slice-eco:
 	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair
+	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_1_grt do-5_2_route
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco_second
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply_second
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -266,3 +266,28 @@ project's post-tree step (``flow/scripts/macro_clock_pins.tcl``) left the pin
 unconnected is not settled. ``structure`` (undriven pin), ``crossings`` and
 ``equiv`` (24 registers without their clock) fail on it; ``slack`` passes all
 36 items, with only the pending row for the old hold misses left to remove.
+
+The clock gate left without clock: cause and cure
+--------------------------------------------------
+
+The tree step was run again on the placed database in a scratch folder, with
+a post-tree step that only printed the gate's pins. Right after
+``clock_tree_synthesis``, before any project step, ``_53733_/CLK`` was already
+unconnected: the tree builder itself dropped it. The lane clock feeds 3,882
+registers and 100 clock gates; the builder split it into a register tree of
+3,882 sinks and a gate tree of 99, so one gate was in neither. (The earlier
+note that the net no longer existed came from looking it up without the
+escapes in its name; it exists and drives two tree buffers and one gate.)
+
+``flow/scripts/cts_pre.tcl`` now records every register and clock-gate clock
+pin with its net before the tree, and ``flow/scripts/clock_sinks.tcl`` (first
+in the post-tree step) puts any that the builder left unconnected onto the net
+of the nearest sink of the same kind from the same net, and fails the stage on
+any pin still unconnected. On the engine it joined ``_53733_`` to the leaf net
+of a sibling clock gate 1.1 um away. A cut pin with no sibling to join was seen
+to fail the step. The bank's and the top's tree databases have no unconnected
+input, so the guard changes nothing there.
+
+The engine was taken from its placed database through the tree and routing
+again (the flow's ``do-cts``, ``do-5_1_grt`` and ``do-5_2_route``), then
+``make engine-eco engine-abstract``, on 8 threads.

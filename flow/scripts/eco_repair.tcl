@@ -1,0 +1,119 @@
+# Timing ECO with new cells on the routed database, after the flavour ECO
+# (eco.tcl, eco_apply.tcl): setup and hold repair against extracted wires, with
+# buffers where flavours cannot reach. Only new and resized cells move. The
+# database is then written as the variant's tree database with every signal
+# wire removed, and the flow's global and detailed routing route it again:
+# detailed routing on top of the standing routing, after destroying the wires
+# of the changed nets, read every guide again and ended in a connectivity
+# error (DRT on the top, 771,971 violations after its first pass).
+#
+# Margins in ps: FIB_ECO_REPAIR_SETUP_MARGIN (default 4) and
+# FIB_ECO_REPAIR_HOLD_MARGIN (default 8, for the new routing's differences).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set report_dir $::env(REPORTS_DIR)
+set setup_margin [expr {[info exists ::env(FIB_ECO_REPAIR_SETUP_MARGIN)] ? $::env(FIB_ECO_REPAIR_SETUP_MARGIN) : 4.0}]
+set hold_margin [expr {[info exists ::env(FIB_ECO_REPAIR_HOLD_MARGIN)] ? $::env(FIB_ECO_REPAIR_HOLD_MARGIN) : 8.0}]
+
+proc eco_constraints {} {
+  set ::clock_tree_built 1
+  source $::env(FIB_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+proc eco_report {tag} {
+  set file $::env(REPORTS_DIR)/5_eco_repair_$tag.rpt
+  file delete $file
+  foreach corner [sta::scenes] {
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -format end -digits 1 >> $file
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -format end -digits 1 >> $file
+  }
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
+  report_checks -path_delay max -group_path_count 3 -digits 1 >> $file
+  puts "eco repair $tag:"
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+}
+
+# a net's pins and their cells' places and masters, to find the nets that the
+# repair touched
+proc net_signature {net} {
+  set parts {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend parts "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]:[[$inst getMaster] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend parts [$bterm getName]
+  }
+  return [lsort $parts]
+}
+
+# extracted wires at every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_pre_repair.spef
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_pre_repair.spef
+}
+eco_constraints
+eco_report before
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set signatures [$net getName] [net_signature $net]
+}
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# Legalize only the new and the resized cells: every other cell is locked in place.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} continue
+  lassign [dict get $placed $name] location master status
+  if {$master ne [[$inst getMaster] getName]} continue
+  if {[$inst isFixed]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# every signal wire goes; the flow routes the database again from its tree stage
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    incr changed
+  }
+}
+puts "eco repair: $changed nets new or changed; wires of $stripped nets removed for routing again"
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
