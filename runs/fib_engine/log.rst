@@ -291,3 +291,23 @@ input, so the guard changes nothing there.
 The engine was taken from its placed database through the tree and routing
 again (the flow's ``do-cts``, ``do-5_1_grt`` and ``do-5_2_route``), then
 ``make engine-eco engine-abstract``, on 8 threads.
+
+.. list-table:: The engine taken again from its placed database (final database)
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - tree
+     - one clock gate joined by ``clock_sinks.tcl``; setup +8.3 ps, hold
+       -0.2 ps on placement estimates; 1,113 hold buffers
+   * - global route
+     - no overflow; 1 hold buffer (4 min 57 s, 8 threads)
+   * - detailed route
+     - 0 violations (1 h 19 min on 8 threads, beside the top's routing on 7)
+   * - ECO on extracted parasitics
+     - before: setup -32.8 ps, hold -1.5 ps; after: setup +7.7 ps, hold
+       +4.0 ps; 142 cells changed flavour; every port register within 26.8 ps
+       of the mean arrival
+   * - sign-off (``signoff.rst``)
+     - SIGNOFF OPEN, every check but ``mutants`` passes; setup +7.7 ps, hold
+       +2.4 ps, clock slew 35.5 ps, IR drop 0.76%
