@@ -52,7 +52,7 @@ has passed; the last column says where it stands.
      - high
      - Each root gate's enable includes the unit's pipelined reset.
      - sign-off gate simulation from random and all-ones starts; top bench ``+test=core_reset`` (reset while idle)
-     - ``core_reset`` passes; gate simulation not yet run
+     - passes (``core_reset``; sign-off gate simulation of the bank and of the engine, from random and all-ones starts, 22 runs each)
    * - DR-7
      - Three frames with one new SA give three learn events; the second insert reads before the first chain writes, and the key lands in two ways.
      - high
@@ -82,13 +82,13 @@ has passed; the last column says where it stands.
      - high
      - Only R0, MY, MX and R180 inside partitions; the macro script rejects other orientations.
      - ``flow/bank/macro_place.tcl``; ``make check-floorplan``; sign-off macros and grid at the bank
-     - floorplan check passes
+     - passes (floorplan check; macros and grid pass in the bank's and the engine's sign-off runs)
    * - DR-12
      - The engine's east edge cannot carry 1,660 bank-port pins.
      - high
      - Bank 0 and 1 ports on the engine's north edge, bank 2 and 3 on its south edge.
      - engine pin placement (``flow/engine/pins.tcl``), global route of the engine
-     - see ``runs/fib_engine``
+     - passes: the engine's global route ends with no overflow and detailed routing with 0 violations (``runs/fib_engine/log.rst``)
    * - DR-13
      - The prefix table is longer than the band's west part.
      - medium

@@ -36,6 +36,17 @@ name = "fakeram7_256x34"
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.v"]
 
+# reserved fields of the header and result formats (interface specification, header and result formats)
+[[allow]]
+what = "unread_input"
+names = ["hdr_data[212]", "hdr_data[213]", "hdr_data[214]", "hdr_data[215]", "hdr_data[216]", "hdr_data[217]", "hdr_data[218]", "hdr_data[219]", "hdr_data[220]", "hdr_data[221]", "hdr_data[222]", "hdr_data[223]", "hdr_data[224]", "hdr_data[225]", "hdr_data[226]", "hdr_data[227]", "hdr_data[228]", "hdr_data[229]", "hdr_data[230]", "hdr_data[231]", "hdr_data[232]", "hdr_data[233]", "hdr_data[234]", "hdr_data[235]", "hdr_data[236]", "hdr_data[237]", "hdr_data[238]", "hdr_data[239]", "hdr_data[240]", "hdr_data[241]", "hdr_data[242]", "hdr_data[243]", "hdr_data[244]", "hdr_data[245]", "hdr_data[246]", "hdr_data[247]", "hdr_data[248]", "hdr_data[249]", "hdr_data[250]", "hdr_data[251]", "hdr_data[252]", "hdr_data[253]", "hdr_data[254]", "hdr_data[255]"]
+reason = "header bits 255:212 are reserved; the ingress reads bits 211:0"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "result bits 63:60 are reserved and always 0"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/fib_slice_func.sdc"]

@@ -34,6 +34,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
   $(SLICE_PARTITION_LEFS)
 export ADDITIONAL_LIBS = $(SLICE_SRAM_LIBS) $(SLICE_PARTITION_SLOW)
 export ADDITIONAL_GDS = $(SLICE_PARTITION_GDS)
+# The kit's register file has no layout (the engine's GDS names it as an empty cell), as the
+# kit's SRAMs have none: the merge takes every fake macro as empty.
+export GDS_ALLOW_EMPTY = fake.*
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SRAM_LIBS) $(SLICE_PARTITION_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_SRAM_LIBS) $(SLICE_PARTITION_FAST)
 
