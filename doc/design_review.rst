@@ -94,7 +94,7 @@ has passed; the last column says where it stands.
      - medium
      - The prefix table stands upright on the die's west edge and the banks move east by its width.
      - top floorplan (``runs/fib_slice``); ``make check-channels``
-     - see ``runs/fib_slice``
+     - passes: the top routes with 0 violations and ``make check-channels`` measures 11.88 um between partitions
    * - R2-1
      - The ingress and the engine behind separate root gates with frame counters that stop: an age step wakes the engine alone, it leaves the ingress's frame phase, and a later header's DA read falls in another lookup's slot.
      - high
@@ -136,7 +136,7 @@ has passed; the last column says where it stands.
      - medium
      - Both behind exactly one gate.
      - sign-off clocks check at the top
-     - not yet run
+     - passes (the top's sign-off clocks check: port-register skew within its window; flat port-register arrivals across levels, a separate measurement, are open in ``runs/fib_slice/log.rst``)
    * - N-4
      - The write buffer seldom holds more than two writes, so the learn queue sets the burst absorbed.
      - low

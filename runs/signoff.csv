@@ -55,3 +55,32 @@ fib_engine,setup_slack_ns,0.007684
 fib_engine,synth_cells,33351
 fib_engine,timed_endpoints,33934
 fib_engine,wire_length_um,284502
+fib_slice,bench_age_hit_offset_frames,0
+fib_slice,bench_burst_absorbed,40
+fib_slice,bench_burst_absorbed_one_group,40
+fib_slice,bench_burst_absorbed_spread,40
+fib_slice,bench_cycles,8824
+fib_slice,bench_full_end_ns,35735.1
+fib_slice,bench_full_start_ns,27891.5
+fib_slice,bench_idle_end_ns,46533.8
+fib_slice,bench_idle_start_ns,35866.1
+fib_slice,bench_launch_to_result,120
+fib_slice,bench_learn_visible,27
+fib_slice,bench_lq_peak,32
+fib_slice,bench_v4_cycles_per_lookup,3
+fib_slice,bench_v6_cycles_per_lookup,6
+fib_slice,bench_wb_peak,3
+fib_slice,bench_wb_peak_age_sweep,3
+fib_slice,cell_area_um2,3597.59
+fib_slice,core_area_um2,121293
+fib_slice,die_area_um2,122844
+fib_slice,excepted_endpoints,352
+fib_slice,exceptions,18
+fib_slice,hold_slack_ns,0.002652
+fib_slice,max_delays_ns,10.8889
+fib_slice,period_ns,0.8889
+fib_slice,power_mw,174.993
+fib_slice,setup_slack_ns,0.011983
+fib_slice,synth_cells,22971
+fib_slice,timed_endpoints,23790
+fib_slice,wire_length_um,272165

@@ -43,7 +43,8 @@ def workload_bench(design_json):
         raise CheckError(f"{design_json} has no workload run")
     period = design["clocks"][0]["period_ns"]
     # The design's RTL gives way to the netlists; its package stays for the bench.
-    files = [path for path in bench["files"] if not path.startswith("rtl/") or path.endswith("_pkg.sv")]
+    packages = [path for path in design.get("files", []) if path.endswith("_pkg.sv")]
+    files = packages + [path for path in bench["files"] if not path.startswith("rtl/") and path not in packages]
     return bench["top"], files, workload[0].split() + [f"+period_ns={period}"], bench.get("timescale", "1ns/1ps")
 
 
@@ -191,13 +192,14 @@ def main():
             image = os.path.join(build_dir, "obj_dir", "workload")
             command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--trace",
                        "-j", "4", "--top-module", "fib_power_top", "--Mdir", os.path.dirname(image), "-o", "workload"]
-            command += [f"-I{os.path.dirname(path)}" for path in bench_files[:1]]
+            command += [f"-I{folder}" for folder in sorted({os.path.dirname(path) for path in bench_files})]
             command += cells + models + netlists + [bench_timescale] + bench_files + [wrapper]
             run = [image]
         else:
             cells = [cell_model_library(cell_dir)]
             image = os.path.join(build_dir, "workload.vvp")
             command = ["iverilog", "-g2012", "-o", image, "-s", "fib_power_top"] + cells + models + netlists
+            command += [f"-I{folder}" for folder in sorted({os.path.dirname(path) for path in bench_files})]
             command += [bench_timescale] + bench_files + [wrapper]
             run = ["vvp", "-n", image]
         code, output = run_tool(command, args.timeout, os.path.join(build_dir, "compile.log"))

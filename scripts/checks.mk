@@ -124,7 +124,7 @@ check_signoff_spef = --spef $(CHECK_SIGNOFF_SLICE)/parasitics/$(1).spef \
 CHECK_SLICE_SDC = flow/constraints/fib_slice_func.sdc
 
 check-clock-levels:
-	$(CHECK_PYTHON) scripts/check_clock_levels.py --top fib_slice --corner slow --corner fast \
+	$(CHECK_PYTHON) scripts/check_clock_levels.py --top fib_slice --corner slow=SS --corner fast=FF \
 	  $(foreach file,$(CHECK_SIGNOFF_NETLISTS),--netlist $(file)) --sdc $(CHECK_SLICE_SDC) \
 	  $(call check_signoff_spef,{corner}) $(foreach bank,0 1 2 3,--bank u_bank$(bank))
 
@@ -140,12 +140,12 @@ check-flat-timing:
 	done; done; exit $$status
 
 # idle over full-load standard-cell power, from the top bench's workload run on the sign-off netlists
-CHECK_POWER_CORNER ?= typical
+# power at the typical corner, with the sign-off runs' TT parasitics
 
 check-idle-power:
-	$(CHECK_PYTHON) scripts/check_idle_power.py --limit $(CHECK_IDLE_POWER_LIMIT) --top fib_slice \
+	$(CHECK_PYTHON) scripts/check_idle_power.py --limit $(CHECK_IDLE_POWER_LIMIT) --top fib_slice --design-json design.json \
 	  --netlist $(CHECK_SIGNOFF_NETLISTS) --model $(filter-out tb/models/ICG%,$(wildcard tb/models/*.v)) \
-	  --sdc $(CHECK_SLICE_SDC) $(call check_signoff_spef,$(CHECK_POWER_CORNER))
+	  --sdc $(CHECK_SLICE_SDC) $(call check_signoff_spef,TT)
 
 # every check on its bad inputs
 check-selftest:

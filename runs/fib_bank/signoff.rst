@@ -53,3 +53,13 @@ and the run repeated. The tool's summary lines:
 Figures written to ``runs/signoff.csv`` by the run: setup slack 26.3 ps, hold
 slack 4.0 ps (worst over every corner and mode), 16,063 synthesized cells,
 cell area 2,842.3 um2 on a 15,744 um2 core.
+
+Run again at commit 77bf964
+---------------------------
+
+The reset distribution's assertion changed after that run (it now arms after
+two edges with every destination in reset), and the top's ``levels`` check
+takes a level's record only if no input changed since. The same routed bank
+was signed off again (``signoff run signoff/fib_bank.toml -j 4 --record``):
+**SIGNOFF PASS**, 27 checks, gate simulation 22 of 22 runs, mutants 2 of 2
+items; the recorded figures did not change (``runs/signoff.csv``).

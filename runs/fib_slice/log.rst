@@ -201,3 +201,60 @@ write data:
   156.6 um away; its write data came 40.7 ps short of the SRAM's hold at FF.
   The tree's repair now keeps 15 ps of hold margin at the top
   (``HOLD_SLACK_MARGIN``), since the top has no repair after global routing.
+
+Final top
+---------
+
+Placed on the bank's final views and the engine's views, taken from its tree
+with ``make slice-from-cts`` and through the ECO stage with ``make
+slice-eco`` (7 threads beside the engine's runs on 8).
+
+* Tree: the prefix table's clock pin hung 174 um from its nearest ungated
+  register leaf. With one buffer beside that leaf's driver, global routing
+  read 547 ps of slew and 241 ps of wire delay at the pin (25 fF) and the
+  table's read path missed setup by 52 ps; with a second buffer halfway, still
+  200 ps and 88 ps. ``flow/scripts/macro_clock_pins.tcl`` now puts a chain on
+  any SRAM clock pin over 120 um away, the last buffer 2 um outside the
+  macro's edge: three buffers here. Balance steps as before (five delay
+  buffers on the top's tree); after repair setup +8.0 ps, hold +14.9 ps on
+  placement estimates.
+* Global route: no overflow (M2 14.2%, M3 9.3%, M4 8.2%, M5 4.4%, M6 4.9%,
+  M7 0.3%), 3 min 29 s. Detailed route: 0 violations in 42 min 52 s.
+* ECO, flavours: extracted, setup -17.7 ps and hold -21.0 ps; after 180
+  flavour changes setup +4.3 ps, hold -12.5 ps (112 endpoints: header
+  registers from their input ports, scan inputs into crossbar stages, crossbar
+  data).
+* ECO, new cells (``flow/scripts/eco_repair.tcl``), on the engine's final
+  views: 49 hold buffers at 8 ps margin. Routing only the changed nets on the
+  standing routing failed (the detailed router read every guide again, ended
+  its first pass with 771,971 violations and stopped on a connectivity
+  error), so the repaired database was routed again from the tree stage:
+  0 violations, then 8 more flavour changes; setup +12.2 ps, hold +1.1 ps by
+  the ECO's own count.
+* GDS merge: the kit's register file inside the engine has no layout, so the
+  top's merge takes every fake macro as empty (``GDS_ALLOW_EMPTY``).
+
+Sign-off: SIGNOFF OPEN (``signoff.rst``). Open: 40 header-register enable pins
+at 320 to 360 ps of slew, one register-clock pin at 60.16 ps, static IR drop
+VDD 2.66% and VSS 2.84%, and the engine's OPEN record.
+
+The project's own checks on this top (``make checks`` targets, sign-off
+folders of the three runs):
+
+* ``check-scan-shift-slice``: PASS, 48 of 48 chains, 27,251 flops through
+  the top's and the partitions' final netlists.
+* ``check-slvt``: PASS, 12.2% of 136,680 cells over all levels.
+* ``check-channels``: PASS, widest channel between partitions 11.88 um.
+* ``check-flat-timing``: FAIL in func mode (``flat/``): at SS setup -20.6 ps
+  on ``scan_in[9]`` into ``u_bank1`` and -5.6 ps on header registers from
+  ``hdr_data``; at FF hold -23.3 ps out of ``u_bank1`` into crossbar stage 1
+  and -16.3 ps out of the engine. Shift mode passes (hold +25.4 ps at SS,
+  +3.1 ps at FF). The top's own sign-off, on the partitions' timing views,
+  passes all of these, so the views and the flat netlist differ by up to
+  about 25 ps at the partition edges; the cause (the views' clock latency
+  against the routed partitions' real one) is not yet read path by path.
+* ``check-clock-levels``: FAIL: port-register clock arrivals spread over
+  240.7 ps at SS and 153.1 ps at FF (bound 30 ps of the mean); the banks'
+  port registers span 387 to 628 ps at SS, the crossbar's 508 to 590 ps and
+  the engine's 517 to 566 ps; the south banks' are about 78 ps later than the
+  north banks'.

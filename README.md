@@ -13,32 +13,26 @@ one engine partition (`fib_engine`) and four copies of one bank partition
 
 ## Status
 
-**`fib_bank` is signed off; `fib_engine` and `fib_slice` are not.**
+**`fib_bank` is signed off. `fib_engine` and `fib_slice` are not: every level
+is routed to GDS with a complete sign-off run, and the open items are listed
+below and in `signoff/pending`.**
 
-- `fib_bank`: **SIGNOFF PASS** (27 checks) on the bank rebuilt with its port
-  bits in the order and pitch that the engine shares, a clock buffer of its own
-  for each SRAM, and the timing ECO (`runs/fib_bank/signoff.rst`, figures in
-  `runs/signoff.csv`).
-- `fib_engine` was rebuilt with the shared bank pin order, SRAM clock buffers,
-  scan chains by clock-net group and its tree routed on M4 and M5; after the
-  timing ECO on extracted wires it reads setup +9.7 ps and hold +1.0 ps
-  (`5_eco.log` of that run, inputs of this landing). Its sign-off run on that
-  database, started at the close of this landing, found a fault: the clock
-  gate of 24 registers (`u_addr.upper_bits[8][*]`) has no clock after the tree
-  (`structure`, `crossings` and `equiv` fail on it; `slack` passes). The engine
-  needs its tree and routing again; the cause is not settled
-  (`runs/fib_engine/log.rst`). The last whole verdict on record is **SIGNOFF
-  OPEN** on the previous database (`runs/fib_engine/signoff.rst`). Mutants: 25 of 30 with the new
-  top-bench cases (`runs/fib_engine/mutants.rst`), under the 85% bar.
-- `fib_slice`: with the shared pin order the crossbar strips route. A trial on
-  the partitions' tree-stage views ended global routing with no overflow and
-  detailed routing with 0 violations; its ECO left hold at -41.1 ps (header
-  inputs and the prefix table's write data, causes and changes in
-  `runs/fib_slice/log.rst`). The final top, placed on the final bank views and
-  the engine's tree-stage views (same LEF) and taken from its tree with the
-  final views (`make slice-from-cts`), was still running at the close of this
-  landing: there is no routed final top and no top sign-off run.
-- RTL freeze is not declared, so the outlines are not fixed yet.
+- `fib_bank`: **SIGNOFF PASS** (27 checks), run again at commit 77bf964 after
+  the reset-distribution assertion changed (`runs/fib_bank/signoff.rst`).
+- `fib_engine`: **SIGNOFF OPEN** at commit c319e2c: every check passes but
+  `mutants` (25 of 30, 85% needed). The engine was taken again from its placed
+  database after the tree builder was found to leave one clock gate without
+  clock; a post-tree guard now reconnects and checks every clock pin
+  (`runs/fib_engine/log.rst`, `runs/fib_engine/signoff.rst`). Setup +7.7 ps,
+  hold +2.4 ps, IR drop 0.76%.
+- `fib_slice`: routed with 0 violations, ECO with 49 hold buffers and the
+  routing again; its sign-off run (`runs/fib_slice/signoff.rst`) passes slack
+  at every corner and mode (42 of 42 items), equivalence, LVS, gate simulation,
+  coverage and mutants, and leaves four open items: the header registers'
+  enable-pin slew (40 pins up to 360 ps, limit 320), one register-clock pin at
+  60.16 ps (limit 60), static IR drop (VDD 2.66%, VSS 2.84%, limit 2%) and
+  `levels` (the engine is OPEN).
+- RTL freeze is not declared (see Open).
 
 Every open item, with its figure and cause, is in `signoff/pending`.
 
@@ -48,23 +42,27 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | IPv6 lookup rate | 6 cycles per lookup | 6.000 | same run |
 | Latency | fixed from launch | 120 cycles, every header | same run (`launch_to_result`) |
 | Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories (RTL) | `make check-bank-latency` |
-| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (36 of 36 slack items; setup +26.3 ps, hold +4.0 ps) | bank `signoff run`, SIGNOFF PASS (commit bf49663, `runs/fib_bank/signoff.rst`) |
+| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (setup +26.3 ps, hold +4.0 ps) | bank `signoff run`, SIGNOFF PASS (commit 77bf964, `runs/fib_bank/signoff.rst`) |
 | Bank port-register skew | within 44.4 ps of the mean | met (the ECO's own count: 23.7 ps at SS) | same run; `5_eco.log` |
 | Bank clock-pin slew at TT | at most 60 ps | met | same run |
 | Bank DRC, LVS, routing, equivalence, gate simulation, mutants | clean | pass | same run |
-| Bank utilization | 53% at start | 52.5% at floorplan, 54.7% final | `make check-utilization` (databases of commit 97573fc) |
-| Engine setup and hold at SS/FF | slack >= 0 | previous database: setup met, hold -8.9 ps on 10 scan links at FF; rebuilt database: ECO's own count setup +9.7 ps, hold +1.0 ps, sign-off not finished (open) | engine `signoff run` of the previous landing, recorded in `runs/signoff.csv`; `5_eco.log` |
-| Engine clock-pin slew at TT | at most 60 ps | 133.5 ps on 8 of 7,947 pins on the previous database; the SRAM clock buffers that cured the bank's are in the rebuilt one, not yet signed off (open) | same run |
-| Engine DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
-| Top routed, trial views | slack >= 0 | global route no overflow, detailed route 0 violations; after the ECO setup +5.1 ps, hold -41.1 ps (open) | `runs/fib_slice/log.rst` |
-| Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8 chains (3,664 flops), engine 8 of 8 (7,947 flops), routed with the ECO; top not run | `make check-scan-shift-bank`, `check-scan-shift-engine` |
-| Engine utilization | 55% at start | 55.4% at floorplan, 62.3% final | `make check-utilization` |
+| Bank utilization | 53% at start | 52.5% at floorplan, 54.3% final | `make check-utilization` (databases of this landing) |
+| Engine setup and hold, SS/TT/FF, both modes | slack >= 0 | met (setup +7.7 ps, hold +2.4 ps) | engine `signoff run`, SIGNOFF OPEN on mutants only (commit c319e2c, `runs/fib_engine/signoff.rst`) |
+| Engine clock-pin slew at TT | at most 60 ps | 35.5 ps | same run |
+| Engine DRC, LVS, routing, equivalence, gate simulation, IR drop | clean; IR at most 1.0% | pass; IR 0.76% | same run |
+| Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | met (setup +12.0 ps, hold +2.7 ps; 42 of 42 items) | top `signoff run`, SIGNOFF OPEN (commit 77bf964, `runs/fib_slice/signoff.rst`) |
+| Top DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
+| Top slew and clock-pin slew | at most 320 ps; 60 ps at clock pins (TT) | 40 enable pins up to 360 ps; one clock pin at 60.16 ps (open) | same run |
+| Static IR drop, top | at most 2.0% | VDD 2.66%, VSS 2.84% (open) | same run |
+| Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,251 flops through all final netlists) | `make check-scan-shift` |
+| Engine utilization | 55% at start | 56.0% at floorplan, 60.3% final | `make check-utilization` |
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst` |
-| SLVT share | at most 32% | 12.6% over four banks and the engine (final databases); the top is not counted | `scripts/check_slvt.py` |
-| Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `scripts/check_channels.py` on the final top's placed database (`build/flow/fib_slice`, this landing) |
-| Static IR drop | 1.0% per partition, 2.0% top | bank: pass (ideal supplies at its M5 pins) | bank `signoff run` |
-| Idle standard-cell power | at most 15% of full load | not measured | `make check-idle-power` needs every level's sign-off netlist |
-| Flat timing across levels | slack >= 0 | not run | `scripts/flat_timing.tcl` needs every level's sign-off run |
+| SLVT share | at most 32% | 12.2% of 136,680 cells over all levels (four banks counted) | `make check-slvt` |
+| Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `make check-channels` on the final top's database (this landing) |
+| Static IR drop, partitions | 1.0% each | bank pass, engine 0.76% | bank and engine `signoff run` |
+| Idle standard-cell power | at most 15% of full load | not measured (open): the check's first runs on the sign-off netlists stopped at its compile step | `make check-idle-power` |
+| Flat timing across levels | slack >= 0 | func: SS setup -20.6 ps, FF hold -23.3 ps at partition edges (open); shift: met | `make check-flat-timing` on the three sign-off runs, `runs/fib_slice/flat/` |
+| Port-register clock arrival across levels | within 30 ps of the mean | spread 240.7 ps at SS, 153.1 ps at FF (open) | `make check-clock-levels` |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | `signoff --only mutants` |
 | Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` (top bench and the bank's extra bench) |
 | Mutants, engine | 85% of 30, 70% of 20 | 25 of 30 (open), 15 of 20 | engine `signoff --only mutants` |
@@ -84,38 +82,44 @@ take most of its 7,900 flops. Nothing was padded or cut to meet an estimate.
 
 ### Open
 
-- The top: routed only as a trial (hold -41.1 ps after the ECO); the final run
-  with the changes for those misses has not finished; no top sign-off, no flat
-  timing (`make check-flat-timing`), no clock-level or idle-power figure, no
-  top scan shift.
-- The engine's rebuilt layout has a clock gate without clock (24 registers
-  unclocked); it needs the tree and routing again once the cause is found. 18
-  pins stood between 300 and 320 ps of slew after its ECO.
-- Engine mutants: 25 of 30. The five survivors change only idle power, are
-  implied by the four-move bound, choose another victim that the specification
-  allows, or need 2^21 failed inserts (`runs/fib_engine/mutants.rst`).
-- The scan shift simulation has not run at the top, which has no routed
-  netlist. Its earlier failures on the routed bank and engine came from a race
-  in the zero-delay cell models behind deeper clock paths, not from the chains
-  (`runs/fib_bank/log.rst`).
-- `make` follows dates. `scripts/stage_inputs.py` now gives unchanged inputs an
-  old date after a new checkout (by a content record per level), and the
-  engine's tree and routing settings live apart from its floorplan inputs
-  (`flow/engine/stages.mk`); the bank and the top still keep stage settings in
-  the configuration that the floorplan check reads. Editing a level's
-  `config.mk` during a run restarts it from its floorplan (it did so twice for
-  the engine in this landing's work).
+- `fib_engine` mutants: 25 of 30 (85% needed). The five survivors change
+  only idle power, are implied by the four-move bound, choose another victim
+  that the specification allows, or need 2^21 failed inserts
+  (`runs/fib_engine/mutants.rst`). This keeps the engine OPEN and the top's
+  `levels` check open.
+- `fib_slice`: the header registers' enable pins (40 pins, up to 360 ps of
+  slew: `hdr_valid` through repair buffers with up to 80 loads) need more
+  buffers and the routing again; one register-clock pin is 0.16 ps over its
+  60 ps slew limit after the ECO's port-skew step slowed its leaf buffer; the
+  top's static IR drop is VDD 2.66% and VSS 2.84% against 2%, cause not
+  analysed.
+- Flat timing fails in func mode at the partition edges (SS setup -20.6 ps,
+  FF hold -23.3 ps) although the top's sign-off on the views passes, and the
+  port-register clock arrivals across levels spread over 240.7 ps (south banks
+  about 78 ps later than north): the top's balance treats the four banks as
+  one branch, and the views' latency against the routed partitions' is not
+  yet read path by path.
+- Idle standard-cell power is not measured: the check's first runs on the
+  sign-off netlists stopped at its own compile step (package and include
+  paths, fixed in this landing, not yet rerun to a figure).
+- The ECO's detailed routing of only the changed nets on the routed top did
+  not work (a connectivity error after reading every guide); the top's ECO
+  routes the whole top again (about 50 minutes).
+- `make` follows dates; `scripts/stage_inputs.py` keeps unchanged inputs old
+  after a new checkout. The bank and the top still keep stage settings in the
+  configuration that the floorplan reads.
 - Testbench weaknesses: the four-move chain case retries a learn until the
   engine takes a different first victim, which the design does but the
   specification does not promise, and it also needs the engine to take the
   lowest eligible way after the first move; the engine's own benches under
   `tb/engine/` are run by no check (as an extra bench of the engine's
-  sign-off they do not build: they read the engine's internal signals, which
-  the mutants run does not keep); `MAC_CMD` across a core reset is not covered
-  by the reset cases; the bank bench's check that the response key and data
-  hold between reading responses has not been seen to fail.
-- RTL freeze is not declared; the outlines are not fixed from measured
-  utilization yet.
+  sign-off they do not build: they read the engine's internal signals);
+  `MAC_CMD` across a core reset is not covered by the reset cases; the bank
+  bench's check that the response key and data hold between reading
+  responses has not been seen to fail.
+- RTL freeze is not declared. The measured utilization at floorplan is 52.5%
+  for the bank and 56.0% for the engine (targets 53% and 55%); the outlines
+  were not refitted, since every level would need its flow again.
 
 ## Documents
 
