@@ -258,3 +258,12 @@ folders of the three runs):
   port registers span 387 to 628 ps at SS, the crossbar's 508 to 590 ps and
   the engine's 517 to 566 ps; the south banks' are about 78 ps later than the
   north banks'.
+* ``check-idle-power``: FAIL: idle standard-cell power 30.9% of full load
+  (limit 15%) at TT, from the workload run of the top bench on the three
+  sign-off netlists with their TT parasitics: 18.0 mW in the idle window
+  against 58.4 mW at full load (macros excluded; reports in ``power/``). In
+  idle the registers' internal power is 6.5 mW and the clock network's
+  8.0 mW, against 21.3 mW and 21.7 mW at full load: many registers stay
+  clocked while idle. The check's first two runs stopped at its own compile
+  step (the design's package and the bench's include folder), fixed before
+  this run.

@@ -9,7 +9,11 @@ in order, at a fixed latency of 120 cycles from launch. One top (`fib_slice`),
 one engine partition (`fib_engine`) and four copies of one bank partition
 (`fib_bank`) hold 48 SRAM macros.
 
-![fib_bank layout](runs/fib_bank/layout.png)
+![fib_slice layout](runs/fib_slice/layout.png)
+
+The top's final layout (commit 77bf964, `make slice-eco`; partitions drawn as
+blocks). The bank's and the engine's are `runs/fib_bank/layout.png` and
+`runs/fib_engine/layout.png`.
 
 ## Status
 
@@ -60,7 +64,7 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | SLVT share | at most 32% | 12.2% of 136,680 cells over all levels (four banks counted) | `make check-slvt` |
 | Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `make check-channels` on the final top's database (this landing) |
 | Static IR drop, partitions | 1.0% each | bank pass, engine 0.76% | bank and engine `signoff run` |
-| Idle standard-cell power | at most 15% of full load | not measured (open): the check's first runs on the sign-off netlists stopped at its compile step | `make check-idle-power` |
+| Idle standard-cell power | at most 15% of full load | 30.9% (18.0 mW against 58.4 mW at TT; open) | `make check-idle-power` on the three sign-off netlists, `runs/fib_slice/power/` |
 | Flat timing across levels | slack >= 0 | func: SS setup -20.6 ps, FF hold -23.3 ps at partition edges (open); shift: met | `make check-flat-timing` on the three sign-off runs, `runs/fib_slice/flat/` |
 | Port-register clock arrival across levels | within 30 ps of the mean | spread 240.7 ps at SS, 153.1 ps at FF (open) | `make check-clock-levels` |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | `signoff --only mutants` |
@@ -99,9 +103,10 @@ take most of its 7,900 flops. Nothing was padded or cut to meet an estimate.
   about 78 ps later than north): the top's balance treats the four banks as
   one branch, and the views' latency against the routed partitions' is not
   yet read path by path.
-- Idle standard-cell power is not measured: the check's first runs on the
-  sign-off netlists stopped at its own compile step (package and include
-  paths, fixed in this landing, not yet rerun to a figure).
+- Idle standard-cell power is 30.9% of full load (limit 15%): in the idle
+  window the registers' internal power is still 6.5 mW (21.3 mW at full load)
+  and the clock network's 8.0 mW (21.7 mW), so many registers stay clocked;
+  which units' gates stay open is not yet broken down.
 - The ECO's detailed routing of only the changed nets on the routed top did
   not work (a connectivity error after reading every guide); the top's ECO
   routes the whole top again (about 50 minutes).
