@@ -99,3 +99,30 @@ stage says sign-off. Records of each level's runs are in ``fib_bank/``,
      - 120 after five extra iterations
      - n/a
      - n/a
+   * - fib_engine
+     - from placement again with the clock-sink guard; flavour ECO (142 cells)
+     - sign-off (SIGNOFF OPEN, mutants only)
+     - +7.7
+     - n/a
+     - +2.4
+     - 0
+     - 0 at sign-off
+     - n/a
+   * - fib_bank
+     - same routed bank, signed off again at commit 77bf964
+     - sign-off (SIGNOFF PASS)
+     - +26.3
+     - n/a
+     - +4.0
+     - 0
+     - 0 at sign-off
+     - n/a
+   * - fib_slice
+     - final views; prefix clock chain; repair, routed again; second flavour ECO
+     - sign-off (SIGNOFF OPEN: slew, IR drop, levels)
+     - +12.0
+     - n/a
+     - +2.7
+     - 0
+     - 0 at sign-off
+     - n/a

@@ -53,3 +53,12 @@ least one partition, so its figures are estimates.
      - stopped at pin access (DRT-0073, engine stand-in's M3 pins)
      - not routed
      - 442.58 x 277.56
+   * - final top, sign-off (``signoff.rst``)
+     - final bank views, engine's final views
+     - GDS, sign-off SIGNOFF OPEN
+     - +12.0 (sign-off, SS)
+     - n/a
+     - +2.7 (sign-off)
+     - 0
+     - 0
+     - 442.58 x 277.56
