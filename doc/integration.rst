@@ -15,6 +15,18 @@ and one Liberty file per corner (slow, typical, fast), each written in a
 session of its own from an SDC without a driving cell. The top reads the
 partitions through those views. Nothing generated is committed.
 
+OpenROAD's ``write_timing_model`` gives each arc one table, taken from the late
+path and without the SDC's derates; the top applies its own derates to the
+views. The late path through a partition's clock tree is about 15 ps longer
+than the early one at every output, so a fast view written as it comes would
+be 15 ps late for hold at the top. ``flow/scripts/abstract.tcl`` therefore
+moves the fast view's clock-to-output tables by the difference between the
+early and the late arrival at each output's driver, both measured without
+derates in the same session (bank: 236 outputs, mean -15.5 ps; engine: 878
+outputs, mean -15.0 ps). The slow and typical views are left as written, since
+the late path is the one that setup needs. The input pins' setup and hold
+tables are not changed.
+
 Clocks
 ------
 

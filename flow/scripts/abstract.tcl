@@ -36,6 +36,115 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $view_dir/$::env(DESIGN_NAME)_$corner.lib
+
+# write_timing_model gives each arc one table, from the late (max) path and without the SDC's
+# derates; the top applies its own derates to the view. For hold at the top, the fast view's
+# clock-to-output arcs must carry the early path: here the late path through the level's clock
+# tree is about 15 ps longer than the early one at every output, which hid hold misses out of the
+# level that flat timing across the levels shows. So the fast view's clock-to-output tables are
+# moved by the difference between the early and the late arrival at each output's driver, both
+# measured without derates, as the model is written.
+proc port_driver_pin { port_name } {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  set drivers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend drivers [get_pins [$iterm getName]]
+    }
+  }
+  return $drivers
+}
+
+proc early_shift_of_outputs {} {
+  set shifts [dict create]
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    set drivers [port_driver_pin $name]
+    if { [llength $drivers] != 1 } {
+      error "abstract: output $name has [llength $drivers] drivers"
+    }
+    set shift {}
+    foreach edge {rise fall} {
+      set early [get_property $drivers arrival_min_$edge]
+      set late [get_property $drivers arrival_max_$edge]
+      if { ![string is double -strict $early] || ![string is double -strict $late] } {
+        set shift {}
+        break
+      }
+      lappend shift [expr { $early - $late }]
+    }
+    # outputs from constants or without a clocked driver have no clock-to-output arc
+    if { [llength $shift] == 2 } {
+      dict set shifts $name $shift
+    }
+  }
+  return $shifts
+}
+
+proc shift_clock_to_output { lib_file shifts } {
+  set in [open $lib_file r]
+  set lines [split [read $in] "\n"]
+  close $in
+  set pin ""
+  set related ""
+  set rising 0
+  set table ""
+  set moved [dict create]
+  set out_lines {}
+  foreach line $lines {
+    if { [regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> name] } {
+      set pin $name
+      set rising 0
+    } elseif { [regexp {^\s*timing\(\)} $line] } {
+      set related ""
+      set rising 0
+    } elseif { [regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> name] } {
+      set related $name
+    } elseif { [regexp {^\s*timing_type\s*:\s*rising_edge} $line] } {
+      set rising [expr { $related eq "clk" && [dict exists $shifts $pin] }]
+    } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> kind] } {
+      set table $kind
+    } elseif { $rising && $table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head numbers tail] } {
+      set shift [lindex [dict get $shifts $pin] [expr { $table eq "cell_rise" ? 0 : 1 }]]
+      set values {}
+      foreach value [split $numbers ","] {
+        lappend values [format "%.5f" [expr { max(0.0, [string trim $value] + $shift) }]]
+      }
+      set line "$head[join $values ,]$tail"
+      dict lappend moved $pin $table
+      set table ""
+    }
+    lappend out_lines $line
+  }
+  dict for {name shift} $shifts {
+    if { ![dict exists $moved $name] || [llength [dict get $moved $name]] != 2 } {
+      error "abstract: the clock-to-output tables of $name were not found in $lib_file"
+    }
+  }
+  set out [open $lib_file w]
+  puts -nonewline $out [join $out_lines "\n"]
+  close $out
+  return [dict size $moved]
+}
+
+if { $corner eq "fast" } {
+  unset_timing_derate
+  set shifts [early_shift_of_outputs]
+  set total 0.0
+  set largest 0.0
+  dict for {name shift} $shifts {
+    foreach value $shift {
+      set total [expr { $total + $value }]
+      set largest [expr { min($largest, $value) }]
+    }
+  }
+  set moved [shift_clock_to_output $view_dir/$::env(DESIGN_NAME)_$corner.lib $shifts]
+  puts [format "abstract: fast view, %d outputs' clock-to-output moved to the early path, mean %.1f ps, largest %.1f ps" \
+    $moved [expr { [dict size $shifts] ? $total / (2 * [dict size $shifts]) : 0.0 }] $largest]
+  if { $moved == 0 } {
+    error "abstract: no clock-to-output arc was moved"
+  }
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
 }
