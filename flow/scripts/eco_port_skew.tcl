@@ -1,27 +1,41 @@
 # Registers on port paths must sit within 5% of the period of their mean clock
 # arrival. A leaf buffer that clocks a register outside that window changes
 # flavour, a faster one for a late register and a slower one for an early one.
+# Each clock's port registers are held to their own clock's mean: the register
+# clock's arrivals have nothing to do with the core clock's.
 
 set period [get_property [lindex [all_clocks] 0] period]
 set window [expr {0.05 * $period * 0.85}]
 
+proc clock_name_of {clock} {
+  if {$clock eq "" || $clock eq "NULL"} {
+    return ""
+  }
+  return [get_property $clock full_name]
+}
+
+# port registers and the clock of each
 proc port_registers {} {
   set names [dict create]
   set inputs [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
     -group_path_count 100000 -endpoint_path_count 1]
   foreach path_end $inputs {
     set pin [get_property $path_end endpoint]
-    dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    set clock [clock_name_of [get_property $path_end endpoint_clock]]
+    if {$clock ne ""} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] $clock
+    }
   }
   set outputs [find_timing_paths -to [all_outputs] -path_delay max \
     -group_path_count 100000 -endpoint_path_count 16 -unique_paths_to_endpoint]
   foreach path_end $outputs {
     set pin [get_property $path_end startpoint]
-    if {[string first / [get_full_name $pin]] >= 0} {
-      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    set clock [clock_name_of [get_property $path_end startpoint_clock]]
+    if {[string first / [get_full_name $pin]] >= 0 && $clock ne ""} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] $clock
     }
   }
-  return [dict keys $names]
+  return $names
 }
 
 # clock gates are not port registers
@@ -36,12 +50,13 @@ proc clock_arrival {inst_name} {
   return [get_property $pin arrival_max_rise]
 }
 
-proc port_arrivals {names} {
+# {clock {register arrival ...} ...}
+proc port_arrivals {registers} {
   set arrivals [dict create]
-  foreach name $names {
+  dict for {name clock} $registers {
     set arrival [clock_arrival $name]
     if {$arrival ne "" && $arrival ne "INF"} {
-      dict set arrivals $name $arrival
+      dict set arrivals $clock $name $arrival
     }
   }
   if {![dict size $arrivals]} {
@@ -58,34 +73,37 @@ proc mean_of {arrivals} {
   return [expr {$total / [dict size $arrivals]}]
 }
 
-set port_names [port_registers]
-set arrivals [port_arrivals $port_names]
-set mean [mean_of $arrivals]
-puts [format "eco: %d port registers, mean clock arrival %.1f, window %.1f" [dict size $arrivals] $mean $window]
-
+set port_registers [port_registers]
+set by_clock [port_arrivals $port_registers]
 set swapped [dict create]
-dict for {name arrival} $arrivals {
-  if {abs($arrival - $mean) <= $window} continue
-  set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/CLK]] -filter "direction == output"]]
-  set leaf_name [get_full_name $leaf_driver]
-  if {[dict exists $swapped $leaf_name]} continue
-  set step [expr {$arrival > $mean ? 1 : -1}]
-  set twin [flavour_twin $leaf_driver $step]
-  if {$twin eq ""} {
-    puts [format "eco: %s at %.1f, its leaf buffer %s has no twin" $name $arrival $leaf_name]
-    continue
+dict for {clock arrivals} $by_clock {
+  set mean [mean_of $arrivals]
+  puts [format "eco: clock %s, %d port registers, mean clock arrival %.1f, window %.1f" $clock [dict size $arrivals] $mean $window]
+  dict for {name arrival} $arrivals {
+    if {abs($arrival - $mean) <= $window} continue
+    set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/CLK]] -filter "direction == output"]]
+    set leaf_name [get_full_name $leaf_driver]
+    if {[dict exists $swapped $leaf_name]} continue
+    set step [expr {$arrival > $mean ? 1 : -1}]
+    set twin [flavour_twin $leaf_driver $step]
+    if {$twin eq ""} {
+      puts [format "eco: %s at %.1f, its leaf buffer %s has no twin" $name $arrival $leaf_name]
+      continue
+    }
+    set from [swap_cell $leaf_driver $twin]
+    dict set swapped $leaf_name 1
+    lappend ::eco_swaps [list [[sta::sta_to_db_inst $leaf_driver] getName] $from [get_property $leaf_driver ref_name] skew]
+    puts [format "eco: %s at %.1f, leaf buffer %s from %s to %s, now %.1f" $name $arrival $leaf_name $from \
+      [get_property $leaf_driver ref_name] [clock_arrival $name]]
   }
-  set from [swap_cell $leaf_driver $twin]
-  dict set swapped $leaf_name 1
-  lappend ::eco_swaps [list [[sta::sta_to_db_inst $leaf_driver] getName] $from [get_property $leaf_driver ref_name] skew]
-  puts [format "eco: %s at %.1f, leaf buffer %s from %s to %s, now %.1f" $name $arrival $leaf_name $from \
-    [get_property $leaf_driver ref_name] [clock_arrival $name]]
 }
 
-set arrivals [port_arrivals $port_names]
-set mean [mean_of $arrivals]
-set worst 0.0
-dict for {name arrival} $arrivals {
-  set worst [expr {max($worst, abs($arrival - $mean))}]
+set by_clock [port_arrivals $port_registers]
+dict for {clock arrivals} $by_clock {
+  set mean [mean_of $arrivals]
+  set worst 0.0
+  dict for {name arrival} $arrivals {
+    set worst [expr {max($worst, abs($arrival - $mean))}]
+  }
+  puts [format "eco: clock %s port registers after: mean %.1f, farthest %.1f from it" $clock $mean $worst]
 }
-puts [format "eco: port registers after: mean %.1f, farthest %.1f from it" $mean $worst]
