@@ -1,6 +1,7 @@
 # Bump array over the slice and its feed points on the M9 straps, as signoff's power sources.
 # Each rail has a bump every 50 um in x and y; the VSS array is offset from VDD by half a pitch
-# both ways. A bump's 16 um pad feeds every M9 strap of its net that runs under the pad.
+# both ways. A bump's 16 um pad feeds every M9 strap of its net that runs under the pad, over the
+# pad's whole length: each such strap gets a feed point every 4 um along the pad (five a strap).
 #   openroad -exit -no_init flow/slice/bumps.tcl   (with SLICE_ODB set to a database with the grid)
 
 set bump_pitch 50.0
@@ -14,6 +15,7 @@ set die [$block getDieArea]
 set die_width [expr { [$die xMax] / $dbu }]
 set die_height [expr { [$die yMax] / $dbu }]
 set half_pad [expr { $pad_size / 2.0 }]
+set feed_step 4.0
 
 dict for {net_name offset} $bump_offsets {
   set net [$block findNet $net_name]
@@ -38,7 +40,11 @@ dict for {net_name offset} $bump_offsets {
       foreach strap $straps {
         lassign $strap strap_x strap_y0 strap_y1
         if { abs($strap_x - $x) <= $half_pad && $y >= $strap_y0 && $y <= $strap_y1 } {
-          lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
+          for { set feed_y [expr { $y - $half_pad }] } { $feed_y <= $y + $half_pad } { set feed_y [expr { $feed_y + $feed_step }] } {
+            if { $feed_y >= $strap_y0 && $feed_y <= $strap_y1 } {
+              lappend points [format {%.3f %.3f} $strap_x $feed_y]
+            }
+          }
           incr fed
         }
       }
@@ -49,5 +55,7 @@ dict for {net_name offset} $bump_offsets {
     }
   }
   puts "# $net_name: $bumps bumps, [llength $points] feed points"
-  puts "sources.$net_name = \[[join $points {, }]\]"
+  foreach point $points {
+    puts "source $net_name $point"
+  }
 }
