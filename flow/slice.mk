@@ -53,8 +53,7 @@ slice-eco:
 	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply
-	$(SLICE_MAKE) FLOW_VARIANT=eco FIB_ECO_REPAIR_PRE_TCL=flow/slice/eco_trunk_balance.tcl \
-	  run RUN_SCRIPT=flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_eco_repair
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_1_grt do-5_2_route
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco_second
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply_second

@@ -107,9 +107,25 @@ def simulation_cases():
     ]
 
 
+def report_cases():
+    ir = [sys.executable, "scripts/check_ir_levels.py", "--limit", "3"]
+    folder = f"{CASES_DIR}/ir_levels"
+    return [
+        ("ir levels within the limit",
+         ir + ["--top", f"{folder}/top", "--partition", f"{folder}/partition"], None),
+        ("ir levels top too high",
+         ir + ["--top", f"{folder}/top_high", "--partition", f"{folder}/partition"],
+         "VSS: top 2.400% + partition 0.800% = 3.200%"),
+        ("ir levels unparsed figure",
+         ir + ["--top", f"{folder}/top", "--partition", f"{folder}/partition_unparsed"], "unparsed ir item drop/VSS"),
+        ("ir levels rail missing",
+         ir + ["--top", f"{folder}/top", "--partition", f"{folder}/partition_one_rail"], "no drop figure for VSS"),
+    ]
+
+
 def main():
     os.makedirs(os.path.join(ROOT, BUILD), exist_ok=True)
-    cases = floorplan_cases() + layout_cases() + simulation_cases()
+    cases = floorplan_cases() + layout_cases() + simulation_cases() + report_cases()
 
     wrong = []
     for name, command, fault in cases:

@@ -23,6 +23,7 @@ CHECK_HAVE_NETLISTS = $(if $(strip $(foreach file,$(CHECK_FINAL_NETLISTS),$(if $
 CHECK_SLVT_LIMIT = 32
 CHECK_CHANNEL_LIMIT = 12
 CHECK_IDLE_POWER_LIMIT = 15
+CHECK_IR_LIMIT = 3
 
 # final databases, and the top's most advanced one for the channels
 CHECK_BANK_FINAL ?= $(CHECK_BANK_RESULTS)/6_final.odb
@@ -36,11 +37,11 @@ check_scan_source = $(if $(wildcard $(1)/6_final.v),--netlist $(1)/6_final.v,--o
 check_scan_partition = $(if $(wildcard $(1)/6_final.v),$(1)/6_final.v,build/checks/scan-shift/$(2)/$(notdir $(basename $(call check_placed,$(1)))).v)
 
 .PHONY: checks check-floorplan check-floorplan-bank check-floorplan-engine check-floorplan-slice \
-  check-xprop check-bank-latency check-slvt check-utilization check-channels check-clock-levels check-idle-power check-flat-timing check-scan-shift \
+  check-xprop check-bank-latency check-slvt check-utilization check-channels check-clock-levels check-idle-power check-flat-timing check-ir-levels check-scan-shift \
   check-scan-shift-bank check-scan-shift-engine check-scan-shift-slice check-selftest
 
 checks: check-floorplan check-scan-shift check-xprop check-bank-latency check-slvt check-utilization \
-  check-channels check-clock-levels check-idle-power check-flat-timing check-selftest
+  check-channels check-clock-levels check-idle-power check-flat-timing check-ir-levels check-selftest
 
 # floorplan and scan targets on each level's placed database and flow settings
 check-floorplan: check-floorplan-bank check-floorplan-engine check-floorplan-slice
@@ -146,6 +147,11 @@ check-idle-power:
 	$(CHECK_PYTHON) scripts/check_idle_power.py --limit $(CHECK_IDLE_POWER_LIMIT) --top fib_slice --design-json design.json \
 	  --netlist $(CHECK_SIGNOFF_NETLISTS) --model $(filter-out tb/models/ICG%,$(wildcard tb/models/*.v)) \
 	  --sdc $(CHECK_SLICE_SDC) $(call check_signoff_spef,TT)
+
+# static IR drop per rail, the top's and the worst partition's added, from the sign-off runs
+check-ir-levels:
+	$(CHECK_PYTHON) scripts/check_ir_levels.py --limit $(CHECK_IR_LIMIT) --top $(CHECK_SIGNOFF_SLICE) \
+	  --partition $(CHECK_SIGNOFF_BANK) --partition $(CHECK_SIGNOFF_ENGINE)
 
 # every check on its bad inputs
 check-selftest:

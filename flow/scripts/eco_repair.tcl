@@ -7,7 +7,6 @@
 # of the changed nets, read every guide again and ended in a connectivity
 # error (DRT on the top, 771,971 violations after its first pass).
 #
-# A level's own changes can come first (FIB_ECO_REPAIR_PRE_TCL, a script).
 # Slew and capacitance repair comes first (repair_design, 10% margin on the limits).
 # Margins in ps: FIB_ECO_REPAIR_SETUP_MARGIN (default 4) and
 # FIB_ECO_REPAIR_HOLD_MARGIN (default 8, for the new routing's differences).
@@ -77,12 +76,6 @@ foreach inst [$block getInsts] {
 
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
-}
-
-# a level's own changes ahead of the repair (the top's clock trunks)
-if {[info exists ::env(FIB_ECO_REPAIR_PRE_TCL)] && $::env(FIB_ECO_REPAIR_PRE_TCL) ne ""} {
-  source $::env(FIB_ECO_REPAIR_PRE_TCL)
-  eco_report balanced
 }
 # Slew and capacitance first: on the routed wires some nets with many loads pass the
 # slew limit although their drivers are already the fastest flavour (the top's header
