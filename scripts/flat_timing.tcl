@@ -2,7 +2,8 @@
 # sign-off run, linked under the top and timed with the top's functional constraints.
 #   FLAT_CORNER=SS FLAT_MODE=func sta -no_splash -exit scripts/flat_timing.tcl
 # FLAT_TOP, FLAT_BANK and FLAT_ENGINE name the levels' sign-off folders; one corner and one mode
-# (func or shift) a session, as sign-off times them. Fails on a missing file and on negative setup or hold slack.
+# (func or shift) a session, as sign-off times them. Port budgets count from the reference registers
+# that the top's sign-off chose (its effective SDC). Fails on a missing file and on negative setup or hold slack.
 
 proc setting { name default } {
   if { [info exists ::env($name)] && $::env($name) != "" } {
@@ -79,10 +80,63 @@ dict for {instance file} $parasitics {
   }
 }
 
+# Port budgets as at the top's sign-off. The top's SDC counts them from the register nearest the
+# mean clock arrival (at_mean_arrival); the top's sign-off sees only its own registers there, the
+# partitions being views, but the flat design has every level's registers, whose mean is 20 to 25 ps
+# later (the south banks' clock is late). So each at_mean_arrival of the SDC is replaced by the
+# reference pin that the top's sign-off chose, read from its effective SDC of this mode and corner.
+proc signoff_reference_pins { effective } {
+  set pins [dict create]
+  set file [open $effective]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+          $line -> direction clock pin] } {
+      if { [dict exists $pins $clock] && [dict get $pins $clock] != $pin } {
+        puts "FLAT FAIL $effective has two reference pins for $clock"
+        exit 1
+      }
+      dict set pins $clock $pin
+    }
+  }
+  close $file
+  return $pins
+}
+
+set effective $top_folder/timing/$mode/$corner/effective.sdc
+if { ![file readable $effective] } {
+  puts "FLAT FAIL missing file: $effective"
+  exit 1
+}
+set reference_pins [signoff_reference_pins $effective]
+set file [open $sdc]
+set sdc_text [read $file]
+close $file
+foreach clock [regexp -all -inline {\[at_mean_arrival (\S+)\]} $sdc_text] {
+  if { [string match {\[*} $clock] } {
+    continue
+  }
+  if { ![dict exists $reference_pins $clock] } {
+    puts "FLAT FAIL $effective names no reference pin for $clock"
+    exit 1
+  }
+  set pin [dict get $reference_pins $clock]
+  puts "flat: port budgets of $clock from $pin, as at the top's sign-off"
+  set sdc_text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] \
+    $sdc_text]
+}
+if { [string first at_mean_arrival [regsub -all {#[^\n]*} $sdc_text ""]] >= 0 } {
+  puts "FLAT FAIL an at_mean_arrival of $sdc was not replaced"
+  exit 1
+}
+set flat_sdc [file rootname $report].sdc
+set file [open $flat_sdc w]
+puts -nonewline $file $sdc_text
+close $file
+
 # constraints as at sign-off, on the built tree
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 # worst slack at each level's boundary
