@@ -524,6 +524,9 @@
 
     // age invalidates queued behind sweep writes
     age_behind_sweep();
+
+    // a move into an entry that was on an earlier chain's path
+    chain_after_earlier_path();
   endtask
 
   // copies of a key in the table as read back, each checked for port and static bit
@@ -1146,4 +1149,273 @@
       send_header(make_header(entry_key[k][47:0], group_key[k % 8][47:0], STATION_VLAN, 6'd5, L3_NONE, '0,
                               random32()), 3);
     drain_results();
+  endtask
+
+  // Inserts by key whose every permitted walk finds a free entry within four moves, so each must
+  // succeed. The engine takes its first victims in turn over the ways from a core reset, a choice
+  // that the specification leaves free: two one-move inserts come first, so that the three-move
+  // chain starts in way 2 and the last insert in way 3. That three-move chain fills entry E last.
+  // The last insert's walk then reaches a victim whose other ways are two entries on its own path
+  // and E, so E is its only move. E was on the earlier chain's path, not on this one.
+  static logic [59:0] walk_key [48];
+  static int walk_way [48];
+  static int walk_count;
+  static int reserved_way [192];
+  static int reserved_index [192];
+  static int reserved_count;
+
+  // a free entry of the way that no key of the case uses
+  static function automatic int walk_fresh(input int way);
+    int index;
+    bit taken;
+    taken = 1'b1;
+    index = 0;
+    while (taken) begin
+      index = random_below(1024);
+      taken = mac_key[way][index][KEY_VALID];
+      for (int r = 0; r < reserved_count; r++)
+        if (reserved_way[r] == way && reserved_index[r] == index)
+          taken = 1'b1;
+    end
+    reserved_way[reserved_count] = way;
+    reserved_index[reserved_count] = index;
+    reserved_count++;
+    return index;
+  endfunction
+
+  // a key that is not held, with the given index in each way (-1: a fresh free entry)
+  static function automatic logic [59:0] walk_solve(input int index [4]);
+    int target [4];
+    logic [60:0] solved;
+    for (int w = 0; w < 4; w++)
+      target[w] = index[w] >= 0 ? index[w] : walk_fresh(w);
+    solved = '0;
+    for (int tries = 0; tries < 16 && (!solved[60] || mac_present(solved[59:0])); tries++)
+      solved = solve_key(4'hF, 10'(target[0]), 10'(target[1]), 10'(target[2]), 10'(target[3]),
+                         random_station(STATION_VLAN, 1'b0), INDIVIDUAL_COLUMNS);
+    if (!solved[60] || mac_present(solved[59:0]))
+      model_error("no key solves the indexes of the walk layout");
+    return solved[59:0];
+  endfunction
+
+  // such a key written into the given way, with its number as port
+  static task automatic walk_add(input int way, input int index [4]);
+    logic [59:0] key;
+    key = walk_solve(index);
+    walk_key[walk_count] = key;
+    walk_way[walk_count] = way;
+    walk_count++;
+    mac_place(way, mac_index(way, key), mac_key_word(key, 1'b0),
+              mac_data(6'(walk_count), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+  endtask
+
+  // an entry whose other three candidates are free
+  static task automatic walk_add_free(input int way, input int index);
+    int indexes [4];
+    indexes = '{-1, -1, -1, -1};
+    indexes[way] = index;
+    walk_add(way, indexes);
+  endtask
+
+  // Every walk of the specification from the current key: a free candidate ends it; else one
+  // candidate not on the path is moved, at most four in all.
+  static function automatic bit walk_always_places(input logic [59:0] key, input int own_way, input int path_way [5],
+                                                   input int path_index [5], input int depth);
+    int index;
+    bit on_path;
+    bit any;
+    logic [28:0] decoded;
+    int next_way [5];
+    int next_index [5];
+    for (int w = 0; w < 4; w++) begin
+      index = mac_index(w, key);
+      decoded = ecc_decode(mac_word[w][index]);
+      if (w != own_way && (!mac_key[w][index][KEY_VALID] || decoded[28]))
+        return 1'b1;
+    end
+    if (depth == 4)
+      return 1'b0;
+    any = 1'b0;
+    for (int w = 0; w < 4; w++) begin
+      if (w == own_way)
+        continue;
+      index = mac_index(w, key);
+      on_path = 1'b0;
+      for (int i = 0; i < depth; i++)
+        if (path_way[i] == w && path_index[i] == index)
+          on_path = 1'b1;
+      if (on_path)
+        continue;
+      any = 1'b1;
+      next_way = path_way;
+      next_index = path_index;
+      next_way[depth] = w;
+      next_index[depth] = index;
+      if (!walk_always_places(mac_key[w][index][59:0], w, next_way, next_index, depth + 1))
+        return 1'b0;
+    end
+    return any;
+  endfunction
+
+  // every candidate of the case's keys read into the model; returns how many keys changed way
+  static task automatic walk_read(output int moved);
+    int slot_way [192];
+    int slot_index [192];
+    logic [63:0] slot_key [192];
+    logic [26:0] slot_data [192];
+    logic [2:0] slot_flags [192];
+    int count;
+    int index;
+    bit known;
+    int found;
+
+    count = 0;
+    for (int k = 0; k < walk_count; k++)
+      for (int w = 0; w < 4; w++) begin
+        index = mac_index(w, walk_key[k]);
+        known = 1'b0;
+        for (int s = 0; s < count; s++)
+          if (slot_way[s] == w && slot_index[s] == index)
+            known = 1'b1;
+        if (!known) begin
+          slot_way[count] = w;
+          slot_index[count] = index;
+          count++;
+        end
+      end
+    for (int s = 0; s < count; s++)
+      mac_read(slot_way[s], slot_index[s], slot_key[s], slot_data[s], slot_flags[s]);
+    for (int s = 0; s < count; s++) begin
+      mac_key[slot_way[s]][slot_index[s]] = slot_key[s];
+      mac_word[slot_way[s]][slot_index[s]] = ecc_encode(slot_data[s]) ^ (slot_flags[s][1] ? 34'h3 : 34'h0);
+    end
+
+    moved = 0;
+    for (int k = 0; k < walk_count; k++) begin
+      found = -1;
+      for (int w = 0; w < 4; w++)
+        if (mac_key[w][mac_index(w, walk_key[k])] == mac_key_word(walk_key[k], 1'b0))
+          found = w;
+      if (walk_way[k] >= 0 && found != walk_way[k])
+        moved++;
+      walk_way[k] = found;
+    end
+  endtask
+
+  // insert by key, then every key of the case held once with its own data
+  static task automatic walk_insert(input logic [59:0] key, input string what);
+    int path_way [5];
+    int path_index [5];
+    int unsigned failed_before;
+    int unsigned moves_before;
+    int unsigned value;
+    bit failed;
+    int moved;
+    logic [28:0] decoded;
+
+    if (!walk_always_places(key, -1, path_way, path_index, 0))
+      model_error($sformatf("%s: a walk of the layout finds no place", what));
+    read_counter(REG_INSERT_FAILED, failed_before);
+    read_counter(REG_MOVES, moves_before);
+    walk_key[walk_count] = key;
+    walk_way[walk_count] = -1;
+    walk_count++;
+    mac_load(mac_key_word(key, 1'b0), mac_data(6'(walk_count), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0));
+    reg_write32(REG_MAC_CMD, MAC_INSERT);
+    mac_insert_failed(failed);
+    walk_read(moved);
+    read_counter(REG_MOVES, value);
+    $display("%s: %0d moves counted, %0d keys moved", what, value - moves_before, moved);
+    if (failed)
+      fail($sformatf("%s: every permitted walk reaches a free entry, but MAC_DATA3 reports no place", what));
+    check_counter(REG_INSERT_FAILED, failed_before, $sformatf("INSERT_FAILED after %s", what));
+    if (value - moves_before != moved)
+      fail($sformatf("%s: MOVES rose by %0d with %0d keys moved", what, value - moves_before, moved));
+    for (int k = 0; k < walk_count; k++)
+      if (copies_of(walk_key[k]) != 1) begin
+        fail($sformatf("%s: key %0d (%h) held %0d times", what, k, walk_key[k], copies_of(walk_key[k])));
+      end else begin
+        decoded = ecc_decode(mac_word[walk_way[k]][mac_index(walk_way[k], walk_key[k])]);
+        if (decoded[26:0] != mac_data(6'(k + 1), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0) || decoded[28:27] != 2'b00)
+          fail($sformatf("%s: key %0d held with data %h flags %b", what, k, decoded[26:0], decoded[28:27]));
+      end
+  endtask
+
+  static task automatic chain_after_earlier_path();
+    int k [4];
+    int a [4];
+    int b [4];
+    int c [4];
+    int last_filled;
+    int last_free;
+
+    wait_maintenance_idle();
+    core_reset_pulse(CORE_RESET_CYCLES);
+    idle_cycles(8);
+    walk_count = 0;
+    reserved_count = 0;
+
+    // two inserts of one move
+    for (int r = 0; r < 2; r++) begin
+      for (int w = 0; w < 4; w++) begin
+        k[w] = walk_fresh(w);
+        walk_add_free(w, k[w]);
+      end
+      walk_insert(walk_solve(k), $sformatf("insert %0d of one move", r + 1));
+    end
+
+    // three moves: the victim in way 2, then ways 0 and 1, into E in way 2
+    for (int w = 0; w < 4; w++)
+      k[w] = walk_fresh(w);
+    a[0] = walk_fresh(0);
+    a[1] = walk_fresh(1);
+    a[2] = k[2];
+    a[3] = walk_fresh(3);
+    b[0] = a[0];
+    b[1] = walk_fresh(1);
+    b[2] = k[2];
+    b[3] = walk_fresh(3);
+    last_filled = walk_fresh(2);
+    last_free = walk_fresh(3);
+    c[0] = walk_fresh(0);
+    c[1] = b[1];
+    c[2] = last_filled;
+    c[3] = last_free;
+    walk_add(2, a);
+    walk_add(0, b);
+    walk_add(1, c);
+    walk_add_free(0, c[0]);
+    walk_add_free(0, k[0]);
+    walk_add_free(1, k[1]);
+    walk_add_free(3, k[3]);
+    walk_add_free(1, a[1]);
+    walk_add_free(3, a[3]);
+    walk_add_free(3, b[3]);
+    walk_insert(walk_solve(k), "insert of three moves");
+
+    // the victim in way 3, then ways 0 and 1; the third victim's ways 0 and 3 are on the path
+    for (int w = 0; w < 4; w++)
+      k[w] = walk_fresh(w);
+    a[0] = walk_fresh(0);
+    a[1] = walk_fresh(1);
+    a[2] = walk_fresh(2);
+    a[3] = k[3];
+    b[0] = a[0];
+    b[1] = walk_fresh(1);
+    b[2] = walk_fresh(2);
+    b[3] = k[3];
+    c[0] = a[0];
+    c[1] = b[1];
+    c[2] = last_filled;
+    c[3] = k[3];
+    walk_add(3, a);
+    walk_add(0, b);
+    walk_add(1, c);
+    walk_add_free(0, k[0]);
+    walk_add_free(1, k[1]);
+    walk_add_free(2, k[2]);
+    walk_add_free(1, a[1]);
+    walk_add_free(2, a[2]);
+    walk_add_free(2, b[2]);
+    walk_insert(walk_solve(k), "insert past the last entry of an earlier chain");
   endtask
