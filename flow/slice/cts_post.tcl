@@ -150,6 +150,39 @@ foreach gate [get_cells -hier *u_clock_gate.u_icg] {
   }
 }
 
+# North and south banks: the south trunk runs through the buffer beside the engine's west edge and
+# one below the crossbar band, so the south banks' clock pins come later (78 ps at SS in flat timing
+# of the routed top). Delay cells ahead of the north trunk buffer take the north banks' clock pins
+# half way to the south banks'; the balance below then moves both bank trunks together.
+proc trunk_bank_pins { trunk_name } {
+  set pins {}
+  foreach iterm [[[[[ord::get_db_block] findInst $trunk_name] findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend pins [get_pins [$iterm getName]]
+    }
+  }
+  if { [llength $pins] != 2 } {
+    error "cts: $trunk_name drives [llength $pins] pins, two banks expected"
+  }
+  return $pins
+}
+set north_pins [trunk_bank_pins clk_trunk_north]
+set south_pins [trunk_bank_pins clk_trunk_south]
+set north_arrival [mean_arrival $north_pins]
+set south_arrival [mean_arrival $south_pins]
+set north_target [expr { $north_arrival + ($south_arrival - $north_arrival) / 2.0 }]
+puts [format "cts: north banks' clock pins at %.1f ps, south at %.1f ps, north target %.1f ps" \
+  $north_arrival $south_arrival $north_target]
+lassign [lrange [[[$block findInst clk_trunk_north] findITerm A] getAvgXY] 1 2] north_x north_y
+for { set step 0 } { $step < 6 && [mean_arrival $north_pins] < $north_target - 8.0 } { incr step } {
+  set north_input [get_pins clk_trunk_north/A]
+  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $north_input] -load_pins $north_input \
+    -location [list [expr { $north_x / double($dbu) - 2.0 * ($step + 1) }] [expr { $north_y / double($dbu) }]] \
+    -buffer_name clk_north_balance_$step -net_name clk_north_balance_$step
+  estimate_parasitics -placement
+  puts [format "cts: north delay cell %d, north banks' clock pins at %.1f ps" $step [mean_arrival $north_pins]]
+}
+
 # Slack into and out of the partitions' crossbar pins, which meet the crossbar stages with no
 # logic between. Delaying a partition's branch by d gives d to the hold slack out of it and to the
 # setup slack into it, and takes it from the other two; delaying the top's tree does the opposite

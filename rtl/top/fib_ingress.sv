@@ -3,10 +3,14 @@
 // the prefix table is read, the header fields are loaded into the lookup registers and the tag
 // is pushed into the tag FIFO; one cycle later the prefix entry is registered and lkp_valid is
 // raised, which puts it in the engine's frame slot 0. Register-port accesses to the prefix
-// table take a cycle without a launch.
+// table take a cycle without a launch. The header input register and its pending flag are the
+// first stage that receives a header and stay on the ungated clock, as does the frame counter, in
+// step with the engine's; every other register sits behind the ingress's root clock gate, open
+// while a header is pending, launched or handed on, while a table access is under way, and in reset.
 module fib_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // headers
   input  logic        hdr_valid,
@@ -63,6 +67,8 @@ module fib_ingress (
   logic                table_grant;
   logic                table_access_q;
   logic                table_read_q;
+  logic                clock_enable;
+  logic                gclk;
 
   // frame counter, in step with the engine's
   always_ff @(posedge clk) begin
@@ -99,6 +105,17 @@ module fib_ingress (
     end
   end
 
+  // region clock gate: a gated register changes only while a header is pending or launched, on a
+  // register-port table request or while one is answered, and in reset
+  assign clock_enable = pending || launched || lkp_valid || tbl_req || table_access_q || tbl_done || !rst_n;
+
+  fib_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (clock_enable),
+    .test_enable(scan_en),
+    .gclk       (gclk)
+  );
+
   // header input register
   always_ff @(posedge clk) begin
     if (hdr_valid) begin
@@ -125,7 +142,7 @@ module fib_ingress (
   assign tag_push = launch;
   assign tag_push_data = {header[HDR_PORT_LSB +: 6], header[HDR_TAG_LSB +: TAG_W]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (launch) begin
       lkp_da <= header[HDR_DA_LSB +: 48];
       lkp_sa <= header[HDR_SA_LSB +: 48];
@@ -136,7 +153,7 @@ module fib_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       launched <= 1'b0;
       prefix_read_q <= 1'b0;
@@ -149,7 +166,7 @@ module fib_ingress (
   end
 
   // a lookup without an L3 address gets a zero first-level entry
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (launched) begin
       lkp_fl <= prefix_read_q ? prefix_rdata[23:0] : 24'h0;
     end
@@ -158,7 +175,7 @@ module fib_ingress (
   // register-port access in a cycle without a launch
   assign table_grant = tbl_req && tbl_table == TABLE_PREFIX && !launch && !table_access_q && !tbl_done;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       table_access_q <= 1'b0;
       table_read_q <= 1'b0;
@@ -170,7 +187,7 @@ module fib_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (table_read_q) begin
       tbl_rdata <= prefix_rdata;
     end

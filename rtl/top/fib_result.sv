@@ -3,9 +3,14 @@
 // selected by nh[9:8] and, when the multicast map is used, the multicast table. Stage 3
 // registers the table words, and stage 4 selects the port map and loads the result register.
 // Register-port accesses to these tables take a cycle in which stage 1 holds no result.
+// The result output register sits at the header input register's gate depth, on the ungated clock,
+// so that the two port registers' clock arrivals agree. Every other register sits behind the
+// region's root clock gate, open while a result comes in or is in stages 1 to 3, while a
+// register-port table access is under way, and in reset; the table macros keep the ungated clock.
 module fib_result (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // lookup result from the engine
   input  logic         lres_valid,
@@ -115,15 +120,28 @@ module fib_result (
   logic        table_mcast_q;
   logic [1:0]  table_macro_q;
   logic [63:0] nexthop_word [4];
+  logic        clock_enable;
+  logic        gclk;
 
   for (genvar k = 0; k < 4; k++) begin : g_nexthop_word
     assign nexthop_word[k] = nexthop_rdata[64*k +: 64];
   end
 
+  // region clock gate: a gated register changes only with a valid in stages 1 to 3, on a
+  // register-port table request or while one is answered, and in reset
+  assign clock_enable = lres_valid || s1_valid || s2_valid || s3_valid || tbl_req || table_access_q || tbl_done || !rst_n;
+
+  fib_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (clock_enable),
+    .test_enable(scan_en),
+    .gclk       (gclk)
+  );
+
   // stage 1: engine result and tag
   assign tag_pop = lres_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
@@ -131,7 +149,7 @@ module fib_result (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (lres_valid) begin
       s1_flags <= lres_flags;
       s1_class <= lres_class;
@@ -151,7 +169,7 @@ module fib_result (
   assign s1_select_da = !s1_select_l3 && !s1_flags[FLAG_FLOOD] && !s1_flags[FLAG_MCAST] && s1_flags[FLAG_DA_HIT];
 
   // stage 2: table reads
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else begin
@@ -159,7 +177,7 @@ module fib_result (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (s1_valid) begin
       s2_flags <= s1_flags;
       s2_class <= s1_flags[FLAG_DA_HIT] ? s1_class : 9'd0;
@@ -173,7 +191,7 @@ module fib_result (
   end
 
   // stage 3: table words
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
     end else begin
@@ -181,7 +199,7 @@ module fib_result (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (s2_valid) begin
       s3_flags <= s2_flags;
       s3_class <= s2_class;
@@ -238,7 +256,7 @@ module fib_result (
   assign table_mcast = tbl_table == TABLE_MCAST;
   assign table_grant = tbl_req && (table_nexthop || table_mcast) && !s1_valid && !table_access_q && !tbl_done;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       table_access_q <= 1'b0;
       table_read_q <= 1'b0;
@@ -250,14 +268,14 @@ module fib_result (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (table_grant) begin
       table_mcast_q <= table_mcast;
       table_macro_q <= tbl_index[9:8];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (table_read_q) begin
       tbl_rdata <= table_mcast_q ? mcast_rdata : nexthop_word[table_macro_q];
     end

@@ -179,6 +179,7 @@ module fib_slice (
   fib_ingress u_ingress (
     .clk          (clk),
     .rst_n        (ingress_rst_n),
+    .scan_en      (scan_en),
     .hdr_valid    (hdr_valid),
     .hdr_data     (hdr_data),
     .lkp_valid    (lkp_valid),
@@ -221,6 +222,7 @@ module fib_slice (
   ) u_tag_fifo (
     .clk      (clk),
     .rst_n    (fifo_rst_n),
+    .scan_en  (scan_en),
     .push     (tag_push),
     .push_data(tag_push_data),
     .pop      (tag_pop),
@@ -345,6 +347,7 @@ module fib_slice (
     fib_xbar_stage u_stage (
       .clk                  (clk),
       .rst_n                (xbar_rst_n[b]),
+      .scan_en              (scan_en),
       .in_req_mac_valid     (engine_req_mac_valid[b]),
       .in_req_mac_op        (engine_req_mac_op[b]),
       .in_req_mac_index     (engine_req_mac_index[b]),
@@ -511,6 +514,7 @@ module fib_slice (
   fib_result u_result (
     .clk          (clk),
     .rst_n        (result_rst_n),
+    .scan_en      (scan_en),
     .lres_valid   (lres_valid),
     .lres_flags   (lres_flags),
     .lres_class   (lres_class),

@@ -1,7 +1,10 @@
-// Crossbar register stage of one bank: one request stage and one response stage
+// Crossbar register stage of one bank: one request stage and one response stage. The valid
+// registers are the first stage that receives a request and stay on the ungated clock; the
+// payload registers sit behind the stage's root clock gate, open while a valid comes in.
 module fib_xbar_stage (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // request from the engine
   input  logic        in_req_mac_valid,
@@ -55,6 +58,18 @@ module fib_xbar_stage (
 );
 
   logic trie_write_any;
+  logic clock_enable;
+  logic gclk;
+
+  // region clock gate: a payload register loads only with its valid
+  assign clock_enable = in_req_mac_valid || (|in_req_trie_valid) || in_rsp_mac_valid || (|in_rsp_trie_valid);
+
+  fib_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (clock_enable),
+    .test_enable(scan_en),
+    .gclk       (gclk)
+  );
 
   // request valids
   always_ff @(posedge clk) begin
@@ -68,7 +83,7 @@ module fib_xbar_stage (
   end
 
   // request payload, loaded only with its valid
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (in_req_mac_valid) begin
       out_req_mac_op <= in_req_mac_op;
       out_req_mac_index <= in_req_mac_index;
@@ -77,14 +92,14 @@ module fib_xbar_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (in_req_trie_valid[0]) begin
       out_req_trie_write[0] <= in_req_trie_write[0];
       out_req_trie_addr0 <= in_req_trie_addr0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (in_req_trie_valid[1]) begin
       out_req_trie_write[1] <= in_req_trie_write[1];
       out_req_trie_addr1 <= in_req_trie_addr1;
@@ -93,7 +108,7 @@ module fib_xbar_stage (
 
   assign trie_write_any = |(in_req_trie_valid & in_req_trie_write);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (trie_write_any) begin
       out_req_trie_wdata <= in_req_trie_wdata;
     end
@@ -113,7 +128,7 @@ module fib_xbar_stage (
   end
 
   // response payload, loaded only with its valid
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (in_rsp_mac_valid) begin
       out_rsp_mac_hit <= in_rsp_mac_hit;
       out_rsp_mac_ecc <= in_rsp_mac_ecc;
@@ -124,13 +139,13 @@ module fib_xbar_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (in_rsp_trie_valid[0]) begin
       out_rsp_trie_node0 <= in_rsp_trie_node0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (in_rsp_trie_valid[1]) begin
       out_rsp_trie_node1 <= in_rsp_trie_node1;
     end
