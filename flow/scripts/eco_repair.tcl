@@ -7,9 +7,10 @@
 # of the changed nets, read every guide again and ended in a connectivity
 # error (DRT on the top, 771,971 violations after its first pass).
 #
-# Slew and capacitance repair comes first (repair_design, 10% margin on the limits).
+# Slew and capacitance repair comes first (repair_design, 20% margin on the limits).
 # Margins in ps: FIB_ECO_REPAIR_SETUP_MARGIN (default 4) and
-# FIB_ECO_REPAIR_HOLD_MARGIN (default 8, for the new routing's differences).
+# FIB_ECO_REPAIR_HOLD_MARGIN (default 15, for the new routing's differences: with 8, two
+# write-data pins of the prefix table missed hold by 2.8 ps at FF after the routing again).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -17,7 +18,7 @@ load_design 5_2_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set report_dir $::env(REPORTS_DIR)
 set setup_margin [expr {[info exists ::env(FIB_ECO_REPAIR_SETUP_MARGIN)] ? $::env(FIB_ECO_REPAIR_SETUP_MARGIN) : 4.0}]
-set hold_margin [expr {[info exists ::env(FIB_ECO_REPAIR_HOLD_MARGIN)] ? $::env(FIB_ECO_REPAIR_HOLD_MARGIN) : 8.0}]
+set hold_margin [expr {[info exists ::env(FIB_ECO_REPAIR_HOLD_MARGIN)] ? $::env(FIB_ECO_REPAIR_HOLD_MARGIN) : 15.0}]
 
 proc eco_constraints {} {
   set ::clock_tree_built 1
@@ -79,8 +80,9 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 }
 # Slew and capacitance first: on the routed wires some nets with many loads pass the
 # slew limit although their drivers are already the fastest flavour (the top's header
-# registers' enable nets, 80 loads each), so they need buffers. 10% margin on the limits.
-repair_design -slew_margin 10 -cap_margin 10
+# registers' enable nets, 80 loads each), so they need buffers. 20% margin on the limits: with
+# 10% one output port's buffer still read 328 ps (at most 320) after the routing again.
+repair_design -slew_margin 20 -cap_margin 20
 report_check_types -max_slew -max_capacitance -violators
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
