@@ -98,10 +98,34 @@ Each partition and each top region has a root clock gate (``fib_clock_gate``)
 that closes when the unit is idle. The gate's enable includes the unit's
 pipelined reset, so a reset reaches every flop whatever state the idle detect
 powers up in. The first register stage that receives a request (the bank's
-input register, the engine's lookup and register-access input registers) stays
-on the ungated clock and wakes the gate. Register-level enables become clock
-gates in synthesis. The header input register and the result output register
-each sit behind exactly one gate, so their clock arrivals agree.
+input register, the engine's lookup and register-access input registers, the
+crossbar stages' valid registers, the header input register and its pending
+flag) stays on the ungated clock and wakes the gate. Every gate's enable comes
+from registers, never straight from a port. In the partitions, register-level
+enables become clock gates in synthesis; at the top they stay multiplexers
+behind the region's root gate. The top regions' gates open on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Gate open on
+   * - tag FIFO
+     - a push, a pop, the reset
+   * - crossbar stage (payload registers)
+     - an incoming request or response valid
+   * - ingress (all but the header input register, its pending flag and the
+       frame counter)
+     - a pending, launched or handed-on header, a register-port table request
+       or its answer, the reset
+   * - result (all but the result output register)
+     - an incoming result, a valid in stages 1 to 3, a register-port table
+       request or its answer, the reset
+   * - register core
+     - a synchronized register-port request, the core busy, the reset
+
+The header input register and the result output register both stay on the
+ungated clock, at the same gate depth, so their clock arrivals agree.
 
 Resets
 ------
