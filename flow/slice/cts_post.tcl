@@ -118,7 +118,7 @@ proc mean_arrival { pins } {
 # A region's root clock gate (fib_clock_gate) comes out of the tree as one branch, which the
 # builder balances only coarsely against the rest: delay it to the mean of the other registers.
 foreach gate [get_cells -hier *u_clock_gate.u_icg] {
-  set gate_output [[$block findInst [get_full_name $gate]] findITerm GCLK]
+  set gate_output [[sta::sta_to_db_inst $gate] findITerm GCLK]
   set region [registers_below [$gate_output getNet]]
   set region_names [lmap pin $region { get_full_name $pin }]
   set others {}
