@@ -195,6 +195,41 @@ for {set round 0} {$round < 3} {incr round} {
 }
 eco_constraints
 
+# Clock pins: sign-off holds them to 60 ps at the typical corner. This session times the slow and
+# the fast corner, where a clock pin reads about 1.13 times its typical slew (69.0 against 60.8 ps
+# on the top's reg_clk reset synchronizer), so a register or clock-gate clock pin over
+# FIB_ECO_CLOCK_SLEW_LIMIT (ps at the slow corner, default 64) has its net's driver take the next
+# faster flavour.
+set clock_slew_limit [expr {[info exists ::env(FIB_ECO_CLOCK_SLEW_LIMIT)] ? $::env(FIB_ECO_CLOCK_SLEW_LIMIT) : 64.0}]
+set clock_sinks [all_registers -clock_pins]
+foreach gate [get_cells -quiet -hier -filter "ref_name =~ ICG*"] {
+  lappend clock_sinks [get_pins -of_objects $gate -filter "name == CLK"]
+}
+set clock_seen {}
+set clock_over 0
+foreach pin $clock_sinks {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $clock_slew_limit} continue
+  incr clock_over
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver eq ""} continue
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  if {$name in $clock_seen} continue
+  lappend clock_seen $name
+  set twin [flavour_twin $cell 1]
+  if {$twin eq ""} {
+    puts [format "eco: clock pin %s at %.1f ps, its driver %s has no faster twin" [get_full_name $pin] $slew $name]
+    continue
+  }
+  set from [swap_cell $cell $twin]
+  lappend ::eco_swaps [list [[sta::sta_to_db_inst $cell] getName] $from [get_property $cell ref_name] clock_slew]
+  puts [format "eco: clock pin %s at %.1f ps, driver %s from %s to %s, now %.1f ps" [get_full_name $pin] $slew $name \
+    $from [get_property $cell ref_name] [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+}
+puts "eco: $clock_over clock pins over $clock_slew_limit ps at the slow corner, [llength $clock_seen] drivers"
+eco_constraints
+
 # setup first, then hold, until a round changes nothing
 for {set round 0} {$round < 6} {incr round} {
   lassign [repair_round max $setup_margin $hold_margin] setup_ends setup_kept
