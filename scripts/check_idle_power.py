@@ -190,7 +190,10 @@ def main():
         if args.simulator == "verilator":
             cells = [liberty_cell_library(cell_dir), os.path.join(ROOT, "tb", "models", "ICGx1_ASAP7_75t_R.v")]
             image = os.path.join(build_dir, "obj_dir", "workload")
+            # --trace-underscore: Yosys names most nets _NNNNN_, which --trace alone leaves out, and OpenSTA's
+            # estimate for an unannotated net runs far above the clock's rate behind XOR trees
             command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--trace",
+                       "--trace-underscore",
                        "-j", "4", "--top-module", "fib_power_top", "--Mdir", os.path.dirname(image), "-o", "workload"]
             command += [f"-I{folder}" for folder in sorted({os.path.dirname(path) for path in bench_files})]
             command += cells + models + netlists + [bench_timescale] + bench_files + [wrapper]
