@@ -84,6 +84,64 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 # 10% one output port's buffer still read 328 ps (at most 320) after the routing again.
 repair_design -slew_margin 20 -cap_margin 20
 report_check_types -max_slew -max_capacitance -violators
+
+# Clock pins: sign-off holds them to 60 ps at TT, about 64 ps at the slow corner that this session
+# times (FIB_ECO_CLOCK_SLEW_LIMIT). The flavour ECO before this one gives their drivers the fastest
+# flavour. A driver with one load over the limit is an SRAM's clock buffer, which the tree stage
+# put beside a register leaf's driver, 8 to 28 um from the pin: its slew is in that wire, and a
+# BUFx24 there still read 64 to 67 ps, so the buffer moves beside the SRAM's clock pin, where the
+# wire is short (the routing again measures it). A driver with more loads takes the next larger
+# size that brings the pin under the limit. Both are legalized with the other changed cells below.
+proc clock_pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set clock_slew_limit [expr {[info exists ::env(FIB_ECO_CLOCK_SLEW_LIMIT)] ? $::env(FIB_ECO_CLOCK_SLEW_LIMIT) : 64.0}]
+set clock_sinks [all_registers -clock_pins]
+foreach gate [get_cells -quiet -hier -filter "ref_name =~ ICG*"] {
+  lappend clock_sinks [get_pins -of_objects $gate -filter "name == CLK"]
+}
+set clock_drivers {}
+set moved_clock_buffers {}
+foreach pin $clock_sinks {
+  set slew [clock_pin_slew $pin]
+  if {$slew <= $clock_slew_limit} continue
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} continue
+  set cell [get_cells -of_objects $driver]
+  if {[get_full_name $cell] in $clock_drivers} continue
+  lappend clock_drivers [get_full_name $cell]
+  set from [get_property $cell ref_name]
+  if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_([A-Z]+)$} $from -> drive flavour]} {
+    puts [format "eco repair: clock pin %s at %.1f ps, its driver %s (%s) is no buffer" [get_full_name $pin] $slew \
+      [get_full_name $cell] $from]
+    continue
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 1} {
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] pin_x pin_y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [lrange [$inst getLocation] 0 1] old_x old_y
+    $inst setLocation [expr {$pin_x - round(3.0 * $dbu) - [[$inst getMaster] getWidth]}] $pin_y
+    lappend moved_clock_buffers $inst
+    puts [format "eco repair: clock pin %s at %.1f ps, driver %s moved from (%.1f, %.1f) to beside the pin (%.1f, %.1f)" \
+      [get_full_name $pin] $slew [get_full_name $cell] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+      [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    continue
+  }
+  foreach size {BUFx10 BUFx12f BUFx16f BUFx24} {
+    regexp {[0-9]+} $size larger
+    if {$larger <= $drive} continue
+    set lib_cell [lindex [get_lib_cells -quiet */${size}_ASAP7_75t_$flavour] 0]
+    if {$lib_cell eq ""} continue
+    replace_cell $cell $lib_cell
+    if {[clock_pin_slew $pin] <= $clock_slew_limit} break
+  }
+  puts [format "eco repair: clock pin %s at %.1f ps, driver %s from %s to %s, now %.1f ps" [get_full_name $pin] $slew \
+    [get_full_name $cell] $from [get_property $cell ref_name] [clock_pin_slew $pin]]
+}
+puts "eco repair: [llength $clock_drivers] clock-pin drivers over $clock_slew_limit ps at the slow corner"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
@@ -94,6 +152,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $placed $name]} continue
   lassign [dict get $placed $name] location master status
   if {$master ne [[$inst getMaster] getName]} continue
+  if {$location ne [$inst getLocation]} continue
   if {[$inst isFixed]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
