@@ -50,7 +50,7 @@ has passed; the last column says where it stands.
    * - DR-6
      - Power-up with ``rst_n`` low and an idle detect that reads idle: the root gate stays closed and the reset never reaches the flops.
      - high
-     - Each root gate's enable includes the unit's pipelined reset.
+     - Each root gate's enable includes the unit's pipelined reset (the top's tag FIFO, ingress, result and register core too; a crossbar stage's gate holds only payload registers, which have no reset).
      - sign-off gate simulation from random and all-ones starts; top bench ``+test=core_reset`` (reset while idle)
      - passes (``core_reset``; sign-off gate simulation of the bank and of the engine, from random and all-ones starts, 22 runs each)
    * - DR-7
@@ -98,7 +98,7 @@ has passed; the last column says where it stands.
    * - R2-1
      - The ingress and the engine behind separate root gates with frame counters that stop: an age step wakes the engine alone, it leaves the ingress's frame phase, and a later header's DA read falls in another lookup's slot.
      - high
-     - None needed: the ingress has no root gate and the engine's frame counter runs on the ungated clock, and both leave reset in the same cycle. RTL assertions now check that each counter steps on every ``clk`` edge and that every partition leaves reset in the same cycle.
+     - None needed: both frame counters run on the ungated clock (the ingress's root gate leaves its counter, its header input register and its pending flag outside), and both leave reset in the same cycle. RTL assertions now check that each counter steps on every ``clk`` edge and that every partition leaves reset in the same cycle.
      - top bench ``+test=phases``: aging at ``AGE_PERIOD`` 3, 4, 5 and 7 with lookups idle, headers at each arrival phase after the engine has been woken by age steps alone, a trie write while idle and trie writes to every lane among full-rate lookups; latency per phase and every result checked, and an aged hit bit read back. With the ingress's counter held for one cycle at each age step, the assertion fires, and without the assertions the bench fails from the first header after idle aging.
      - passes
    * - R2-2
@@ -134,7 +134,7 @@ has passed; the last column says where it stands.
    * - N-3
      - The header and result registers sat at different clock-gate depths.
      - medium
-     - Both behind exactly one gate.
+     - Both on the ungated clock, at the same gate depth: the header input register is the first stage that receives a header, and the result output register stays outside the result region's root gate (``doc/spec.rst``, Clocks).
      - sign-off clocks check at the top
      - passes (the top's sign-off clocks check: port-register skew within its window; flat port-register arrivals across levels, a separate measurement, are open in ``runs/fib_slice/log.rst``)
    * - N-4
