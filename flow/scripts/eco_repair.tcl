@@ -81,10 +81,7 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 # Slew and capacitance first: on the routed wires some nets with many loads pass the
 # slew limit although their drivers are already the fastest flavour (the top's header
 # registers' enable nets, 80 loads each), so they need buffers. 20% margin on the limits: with
-# 10% one output port's buffer still read 328 ps (at most 320) after the routing again. A fanout
-# limit as well: a 64-bit select net of the top, 128 loads on one BUFx10, passed the slew repair
-# here on the standing routing and read 383 ps at sign-off after the routing again.
-set_max_fanout 40 [current_design]
+# 10% one output port's buffer still read 328 ps (at most 320) after the routing again.
 repair_design -slew_margin 20 -cap_margin 20
 report_check_types -max_slew -max_capacitance -violators
 
@@ -146,11 +143,6 @@ foreach pin $clock_sinks {
 }
 puts "eco repair: [llength $clock_drivers] clock-pin drivers over $clock_slew_limit ps at the slow corner"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-# Setup and hold repair change loads after the slew repair above: slew again, then hold for what
-# that changed.
-repair_design -slew_margin 20 -cap_margin 20
-report_check_types -max_slew -max_capacitance -violators
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
 # Legalize only the new and the resized cells: every other cell is locked in place.
