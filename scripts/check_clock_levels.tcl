@@ -36,6 +36,11 @@ proc record { group cells } {
   global output
   foreach cell $cells {
     set name [get_full_name $cell]
+    # A clock gate's enable is a data endpoint too, but the gate is no register: its clock pin sits
+    # above the gated registers' tree and would read as the earliest port register.
+    if { [string match ICG* [get_property $cell ref_name]] } {
+      continue
+    }
     set clock_pins [get_pins -quiet $name/CLK]
     if { [llength $clock_pins] == 0 } {
       continue
