@@ -424,3 +424,37 @@ each change has to be built and measured with ``make check-idle-power``.
 With the first three, idle would be an estimated 2.6 to 2.9 mW against about
 50.5 mW at full load, 5 to 6%. The first change alone brings the ratio under
 the 15% limit; the other two add margin.
+
+Measured after the change
+-------------------------
+
+The top regions got their root gates at commit 9108b65 (the first change
+above, with the header input register, its pending flag, the crossbar
+stages' valid registers and the result output register on the ungated clock;
+``doc/spec.rst``, Clocks), and ``make check-idle-power`` annotates every net.
+The second and third changes were not made. On the gated top's sign-off
+netlists (the first sign-off run of that top, with the engine's and the
+banks' netlists unchanged), the same workload and windows:
+
+.. list-table:: Standard-cell power, mW, TT
+   :header-rows: 1
+
+   * - Window
+     - Sequential
+     - Combinational
+     - Clock
+     - Total
+   * - full load
+     - 20.5
+     - 9.83
+     - 20.0
+     - 50.0
+   * - idle
+     - 1.01
+     - 1.15
+     - 3.80
+     - 5.90
+
+Idle is 11.8% of full load (limit 15%): ``PASS check-idle-power``. The macros
+draw 24.7 mW in idle against 154 mW at full load, outside the standard-cell
+figure; the top's SRAMs stay on the ungated clock.

@@ -63,3 +63,43 @@ takes a level's record only if no input changed since. The same routed bank
 was signed off again (``signoff run signoff/fib_bank.toml -j 4 --record``):
 **SIGNOFF PASS**, 27 checks, gate simulation 22 of 22 runs, mutants 2 of 2
 items; the recorded figures did not change (``runs/signoff.csv``).
+
+Run again at commit b9e4752
+---------------------------
+
+The bank's bench includes the top bench, whose RTL and cases changed in this
+landing (the top regions' root gates, and a case of inserts past an earlier
+chain in ``+test=learning``), so the same routed bank was signed off again
+(``signoff run signoff/fib_bank.toml -j 4 --record``): **SIGNOFF PASS**,
+27 checks; the recorded figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 12 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  structure    6 of 6 items passed, 26 s
+   PASS  design       14 of 14 items passed, 45 s
+   PASS  lvs          7 of 7 items passed, 72 s
+   PASS  grid         7 of 7 items passed, 82 s
+   PASS  crossings    2 of 2 items passed, 104 s
+   PASS  equiv        6 of 6 items passed, 136 s
+   PASS  electrical   13 of 13 items passed, 216 s
+   PASS  parasitics   3 of 3 items passed, 216 s
+   PASS  slack        36 of 36 items passed, 217 s
+   PASS  corners      11 of 11 items passed, 217 s
+   PASS  routing      6 of 6 items passed, 460 s
+   PASS  macros       11 of 11 items passed, 706 s
+   PASS  power        3 of 3 items passed, 731 s
+   PASS  bench        14 of 14 items passed, 769 s
+   PASS  ir           2 of 2 items passed, 795 s
+   PASS  exceptions   3 of 3 items passed, 950 s
+   PASS  constrained  19 of 19 items passed, 950 s
+   PASS  clocks       10 of 10 items passed, 951 s
+   PASS  sdc          20 of 20 items passed, 951 s
+   PASS  coverage     3 of 3 items passed, 1082 s
+   PASS  rtl          6 of 6 items passed, 1395 s
+   PASS  drc          3 of 3 items passed, 1449 s
+   PASS  gatesim      22 of 22 items passed, 1638 s
+   PASS  mutants      2 of 2 items passed, 2022 s
+   SIGNOFF PASS fib_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -267,3 +267,90 @@ folders of the three runs):
   clocked while idle. The check's first two runs stopped at its own compile
   step (the design's package and the bench's include folder), fixed before
   this run.
+
+Top regions gated, views for hold, clock pins
+---------------------------------------------
+
+The previous top's flat timing and idle power failed for three reasons that
+this run addresses.
+
+* Partition views. ``write_timing_model`` gives each arc one table, from the
+  late path and without the SDC's derates (the top applies its own). The late
+  path through a partition's tree is about 15 ps longer than the early one at
+  every output, so the fast view was 15 ps late for hold at the top: flat
+  timing read -23.3 ps of hold out of ``u_bank1`` where the top's sign-off
+  read +2.7 ps. ``flow/scripts/abstract.tcl`` now moves the fast view's
+  clock-to-output tables by the early minus late arrival at each output's
+  driver (bank: 236 outputs, mean -15.5 ps; engine: 878, mean -15.0 ps).
+* Flat port budgets. The top's SDC counts port budgets from the register
+  nearest the mean clock arrival. Sign-off at the top sees only the top's
+  registers there; the flat design sees every level's, whose mean is 20 to
+  25 ps later. ``scripts/flat_timing.tcl`` now takes the reference registers
+  from the top sign-off's effective SDC (SS setup -20.6 -> -3.1 ps on the
+  same netlists).
+* Idle power. ``doc/idle_power.rst``: 4,392 of the top's 4,678 registers had
+  no clock gate; the top was 77% of idle power.
+
+A first ECO on the landed top with the corrected views (``make slice-eco``,
+commit 4b66819) put 582 hold buffers in at 8 ps of margin; its sign-off
+(whole run, not recorded) failed slack by 2.8 ps of hold at two prefix-table
+write-data pins and kept one output buffer at 328 ps of slew and the reg_clk
+reset synchronizer's clock pin at 60.8 ps; flat timing on it: func SS setup
++7.3 ps, FF hold -9.2 ps (out of the engine), shift FF hold -0.5 ps.
+
+The top was then taken again from synthesis with the top regions' root gates
+(RTL, ``doc/spec.rst`` Clocks) and the following flow changes:
+
+* Tree (``flow/slice/cts_post.tcl``): one delay cell ahead of the north
+  banks' trunk buffer took their clock pins from 184.2 to 221.1 ps against
+  the south banks' 270.8 ps at SS (placement estimate), half way. The region
+  gates came out of the tree within 40 ps of the other registers except the
+  ingress (61 ps early: three delay buffers) and the tag FIFO (25 ps: two).
+  Balance: six steps kept (the top's tree four times, the engine's trunk
+  twice). After the tree's repair: setup +11.2 ps, hold +14.3 ps.
+* Global route: no overflow (M2 14.7%, M3 9.3%, M4 8.5%, M5 4.3%, M6 4.8%,
+  M7 0.4%), 3 min 6 s. Detailed route: 0 violations, 35 min 42 s.
+* ECO, flavours: extracted, setup +20.6 ps, hold -24.4 ps; after 48 flavour
+  changes setup +34.4 ps, hold -10.7 ps. The new clock-pin step gave three
+  SRAM clock buffers the SLVT flavour (81.7 -> 77.6 ps at SS and the like).
+* ECO, new cells: five slew nets buffered (``repair_design``, 20% margin);
+  the three SRAM clock buffers moved beside their pins (a BUFx24 in their old
+  place still read 64 to 67 ps: the slew was in the 20 to 33 um wire); 685
+  hold buffers at 15 ps of margin; the whole top routed again.
+* After the routing again (0 violations): setup +37.6 ps, hold -17.6 ps;
+  after 11 flavour changes setup +37.6 ps, hold +2.5 ps by the ECO's own
+  count, 123 pins over its 300 ps slew margin.
+
+Sign-off of this top (``runs/fib_slice/signoff.rst``): slack passes at every
+corner and mode (setup +38.6 ps, hold +2.5 ps), clock-pin slew 45.4 ps (the
+SRAM clock buffers beside their pins), static IR drop VDD 0.86% and VSS
+1.20% (2.66% and 2.84% on the previous top, with the feed points of the same
+bumps now along each pad's strap), equivalence, LVS, DRC, gate simulation,
+coverage and mutants. Open: 77 pins up to 383 ps of slew, all loads of one
+net (128 NOR2 and AO21 inputs, 54 to 95 fF, on one BUFx10 SLVT), and the
+engine's OPEN record.
+
+A second ECO from the same routed top (variant ``eco2``, not landed) set a
+fanout limit of 40 before the slew repair and repaired slew again after the
+timing repair: 259 buffers in 197 nets; after the routing again setup
+-74.5 ps and 3,221 pins over 300 ps, after the second flavour round setup
++4.1 ps, hold -2.1 ps and 170 pins over 300 ps. It was stopped before its
+finish stages and the repair script taken back.
+
+The project's own checks on this top:
+
+* ``check-idle-power``: PASS, 11.8% (5.9 mW idle against 50.0 mW at full
+  load, TT, every net annotated; ``power/``, ``doc/idle_power.rst``).
+* ``check-flat-timing``: FAIL in func mode: SS setup -13.4 ps (a scan input
+  into ``u_bank0``'s first scan flop), SS hold -8.4 ps (``u_bank3`` into
+  crossbar stage 3), FF hold -4.7 ps (the engine into crossbar stage 3);
+  shift passes (SS hold +32.1 ps, FF hold +4.5 ps). The slow view still
+  carries the late clock-to-output, and no view's check tables carry the
+  partition's derates (``flat/``).
+* ``check-clock-levels`` (clock gates no longer taken as port registers):
+  FAIL, spread 114.5 ps at SS and 92.8 ps at FF.
+* ``check-slvt``: PASS, 12.9% of 137,487 cells. ``check-channels``: PASS,
+  11.88 um. ``check-utilization``: PASS (bank 54.3%, engine 60.3%, top 71.1%
+  final).
+* ``check-scan-shift-slice``: PASS, 48 of 48 chains, 27,251 flops through the
+  top's and the partitions' final netlists.
