@@ -88,6 +88,12 @@ def delay_storage_output(module, clock_to_q):
     return module, True
 
 
+# A flop model's clock-to-output delay (ns) for zero-delay netlist simulation: without it, a flop
+# behind a deeper clock path than its neighbour's takes the neighbour's new output in the same time
+# step (the count of clock buffers decides the order of events, not any real delay).
+CLOCK_TO_Q = 0.05
+
+
 def cell_model_library(build_dir, clock_to_q=None):
     """A run-time copy of the kit's cell models with the L and SL twins of every R cell.
 

@@ -19,12 +19,11 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from check_common import CheckError, ROOT, cell_model_library, need_file, run_check, run_tool, verdict  # noqa: E402
+from check_common import CLOCK_TO_Q, CheckError, ROOT, cell_model_library, need_file, run_check, run_tool, verdict  # noqa: E402
 import fib_netlist  # noqa: E402
 
 BENCH = "tb/checks/fib_scan_shift_tb.sv"
 CLOCK_PORTS = ("clk", "reg_clk")
-CLOCK_TO_Q = 0.05
 
 
 def netlist_from_odb(odb_path, build_dir):

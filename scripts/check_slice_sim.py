@@ -11,7 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from check_common import CheckError, ROOT, cell_model_library, need_file, run_check, run_tool, verdict  # noqa: E402
+from check_common import CLOCK_TO_Q, CheckError, ROOT, cell_model_library, need_file, run_check, run_tool, verdict  # noqa: E402
 
 BENCH = "tb/checks/fib_slice_check_tb.sv"
 PACKAGE = "rtl/fib_pkg.sv"
@@ -25,7 +25,9 @@ def rtl_files():
 
 
 def netlist_files(netlists, build_dir):
-    files = [PACKAGE, cell_model_library(os.path.join(ROOT, "build", "checks", "cells"))]
+    # the flops' clock-to-output delay keeps a flop behind a deeper clock path from taking its
+    # neighbour's new output in the same zero-delay time step
+    files = [PACKAGE, cell_model_library(os.path.join(ROOT, "build", "checks", "cells"), clock_to_q=CLOCK_TO_Q)]
     files += [need_file(path, "netlist") for path in netlists]
     # The kit's clock gate comes with the cell models; the macros take the project's models.
     files += [path for path in sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.v")))

@@ -57,3 +57,53 @@ Figures of the run (``runs/signoff.csv``): setup +7.7 ps (SS), hold +2.4 ps
 static IR drop 0.76% (5.3 mV), utilization 60.8%, 36,470 placed cells.
 
 Layout picture: ``layout.png`` (the ECO's final database).
+
+Run again at commit 3858e2f
+---------------------------
+
+The engine is tested through the top bench, whose RTL changed in this
+landing (the top regions' root gates) and which gained a case of inserts past
+an earlier chain in ``+test=learning``; the top's ``levels`` check takes a
+record only while its inputs are unchanged. The same routed engine was
+signed off again (``signoff run signoff/fib_engine.toml -j 4 --record``):
+**SIGNOFF OPEN**, every check but ``mutants`` passes; mutants 25 of 30, the
+same five survivors (the new case fails a hand-made mutant of the path match
+at every place, not the drawn one, which changes place 2 only).
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 17 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  crossings    2 of 2 items passed, 104 s
+   PASS  grid         7 of 7 items passed, 108 s
+   PASS  lvs          7 of 7 items passed, 114 s
+   PASS  parasitics   3 of 3 items passed, 173 s
+   PASS  electrical   13 of 13 items passed, 174 s
+   PASS  slack        36 of 36 items passed, 174 s
+   PASS  corners      11 of 11 items passed, 174 s
+   PASS  equiv        6 of 6 items passed, 247 s
+   PASS  macros       7 of 7 items passed, 268 s
+   PASS  routing      6 of 6 items passed, 505 s
+   PASS  bench        14 of 14 items passed, 665 s
+   PASS  exceptions   3 of 3 items passed, 859 s
+   PASS  constrained  19 of 19 items passed, 860 s
+   PASS  clocks       10 of 10 items passed, 860 s
+   PASS  sdc          20 of 20 items passed, 862 s
+   PASS  coverage     3 of 3 items passed, 925 s
+   PASS  power        3 of 3 items passed, 971 s
+   PASS  ir           2 of 2 items passed, 1084 s
+   PASS  drc          3 of 3 items passed, 1200 s
+   PASS  gatesim      22 of 22 items passed, 1267 s
+   PASS  rtl          7 of 7 items passed, 1381 s
+   OPEN  mutants      1 of 2 items passed, 1583 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       28 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN fib_engine (not signed off): 26 passed; open: mutants; not applicable: frozen, antenna, rebuil

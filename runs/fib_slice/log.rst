@@ -323,12 +323,16 @@ The top was then taken again from synthesis with the top regions' root gates
 
 Sign-off of this top (``runs/fib_slice/signoff.rst``): slack passes at every
 corner and mode (setup +38.6 ps, hold +2.5 ps), clock-pin slew 45.4 ps (the
-SRAM clock buffers beside their pins), static IR drop VDD 0.86% and VSS
-1.20% (2.66% and 2.84% on the previous top, with the feed points of the same
-bumps now along each pad's strap), equivalence, LVS, DRC, gate simulation,
-coverage and mutants. Open: 77 pins up to 383 ps of slew, all loads of one
-net (128 NOR2 and AO21 inputs, 54 to 95 fF, on one BUFx10 SLVT), and the
-engine's OPEN record.
+SRAM clock buffers beside their pins), equivalence, LVS, DRC, gate
+simulation, coverage and mutants. Open: 77 pins up to 383 ps of slew, all
+loads of one net (128 NOR2 and AO21 inputs, 54 to 95 fF, on one BUFx10
+SLVT); static IR drop VSS 2.15% at ``u_bank3`` (VDD 1.48%; 2.66% and 2.84% on
+the previous top, with the feed points of the same bumps now along each
+pad's strap); and the engine's OPEN record. The first sign-off run of this
+top, started while the bank's own run was in progress, read VDD 0.86% and
+VSS 1.20% and took the clock-slew and IR pending rows for cured: a block's
+currents count only with its record in place. The IR row was put back for
+the final run.
 
 A second ECO from the same routed top (variant ``eco2``, not landed) set a
 fanout limit of 40 before the slew repair and repaired slew again after the

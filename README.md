@@ -32,10 +32,10 @@ below and in `signoff/pending`. RTL freeze is declared at commit 9108b65.**
   and the RTL lacked; taken again from synthesis, routed with 0 violations,
   ECO with 685 hold buffers and the routing again. Its sign-off run
   (`runs/fib_slice/signoff.rst`) passes slack at every corner and mode
-  (setup +38.6 ps, hold +2.5 ps), clock-pin slew (45.4 ps), static IR drop
-  (VDD 0.86%, VSS 1.20%), equivalence, LVS, DRC, gate simulation, coverage
-  and mutants; open: `electrical` (77 pins of one 128-load net at up to
-  383 ps of slew, limit 320) and `levels` (the engine is OPEN).
+  (setup +38.6 ps, hold +2.5 ps), clock-pin slew (45.4 ps), equivalence,
+  LVS, DRC, gate simulation, coverage and mutants; open: `electrical` (77
+  pins of one 128-load net at up to 383 ps of slew, limit 320), `ir` (VSS
+  2.15%, limit 2%) and `levels` (the engine is OPEN).
 - The project's own measurements: idle power now passes (11.8%, limit 15%);
   flat timing across the levels and port-register clock arrival across the
   levels fail (see Open).
@@ -60,9 +60,9 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | Top DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
 | Top clock-pin slew at TT | at most 60 ps | 45.4 ps | same run |
 | Top slew | at most 320 ps | 77 pins up to 383 ps, all loads of one net (open) | same run |
-| Static IR drop, top | at most 2.0% | VDD 0.86%, VSS 1.20% | same run |
+| Static IR drop, top | at most 2.0% | VDD 1.48%, VSS 2.15% (open) | same run |
 | Static IR drop, partitions | 1.0% each | bank 0.19%, engine 0.76% | bank and engine `signoff run` |
-| Static IR drop, levels added | at most 3% per rail | VDD 1.58%, VSS 1.96% (top plus the worst partition) | `make check-ir-levels` |
+| Static IR drop, levels added | at most 3% per rail | IRLEVELS (top plus the worst partition) | `make check-ir-levels` |
 | Idle standard-cell power | at most 15% of full load | 11.8% (5.9 mW against 50.0 mW at TT) | `make check-idle-power` on the three sign-off netlists (this landing), `runs/fib_slice/power/`, `doc/idle_power.rst` |
 | Flat timing across levels | slack >= 0 | func: SS setup -13.4 ps, SS hold -8.4 ps, FF hold -4.7 ps at partition edges (open); shift: met | `make check-flat-timing` on the three sign-off runs, `runs/fib_slice/flat/` |
 | Port-register clock arrival across levels | within 30 ps of the mean | spread 114.5 ps at SS, 92.8 ps at FF (open) | `make check-clock-levels` |
@@ -104,6 +104,13 @@ flow again, and stays open.
   (`runs/fib_engine/mutants.rst`); a new case of inserts past an earlier
   chain (``+test=learning``) catches the same fault at other places but not
   the drawn one. This keeps the engine OPEN and the top's `levels` check open.
+- `fib_slice` static IR drop: VSS 2.15% at the south-east bank (limit 2%
+  at the top; 2.9% with the engine's own 0.76%, within the 3% of all levels).
+  The south banks sit below the VSS bump array's first row (y = 50 um); VDD
+  has a row at y = 25 um. The first sign-off run of this top read VSS 1.20%
+  while the bank's own run was in progress: a block's currents count only
+  with its record in place. A change of the top's grid or bump rows needs its
+  floorplan and everything after.
 - `fib_slice` slew: 77 pins up to 383 ps, all loads of one net (128 NOR2 and
   AO21 inputs on one BUFx10 SLVT). The ECO's slew repair runs before its
   timing repair and saw the net under its limit; a fanout limit there made
