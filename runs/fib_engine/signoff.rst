@@ -58,7 +58,7 @@ static IR drop 0.76% (5.3 mV), utilization 60.8%, 36,470 placed cells.
 
 Layout picture: ``layout.png`` (the ECO's final database).
 
-Run again at commit 3858e2f
+Run again at commit fac3b8c
 ---------------------------
 
 The engine is tested through the top bench, whose RTL changed in this

@@ -358,3 +358,14 @@ The project's own checks on this top:
   final).
 * ``check-scan-shift-slice``: PASS, 48 of 48 chains, 27,251 flops through the
   top's and the partitions' final netlists.
+* ``check-ir-levels``: PASS, VDD 2.20% and VSS 2.92% (the top's 1.48% and
+  2.15% plus the engine's 0.72% and 0.76%), at most 3%.
+* ``check-xprop`` and ``check-bank-latency`` on the final netlists of all
+  three levels (run for the first time on netlists): first FAIL (30,564
+  unknown control samples), because with zero-delay flop models the
+  crossbar's valid flops, 22 clock buffers deep, took the engine's new
+  request valid in the same time step as the engine's flop, 13 deep,
+  launched it, while the payload behind its clock gate came a cycle later.
+  With the flops' 50 ps clock-to-output delay that the scan-shift check
+  already used: PASS, 0 unknown samples in 147,910, and 7 cycles of bank
+  access for every bank, as on the RTL.

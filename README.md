@@ -25,7 +25,7 @@ below and in `signoff/pending`. RTL freeze is declared at commit 9108b65.**
 - `fib_bank`: **SIGNOFF PASS** (27 checks), run again at commit b9e4752 with
   the top's new RTL and bench (`runs/fib_bank/signoff.rst`).
 - `fib_engine`: **SIGNOFF OPEN**: every check passes but `mutants` (25 of 30,
-  85% needed), run again at commit 3858e2f (`runs/fib_engine/signoff.rst`).
+  85% needed), run again at commit fac3b8c (`runs/fib_engine/signoff.rst`).
   Setup +7.7 ps, hold +2.4 ps, IR drop 0.76%.
 - `fib_slice`: the top regions now have their root clock gates (tag FIFO,
   each crossbar stage, ingress, result), which the specification gives them
@@ -47,12 +47,12 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | IPv4 lookup rate | 3 cycles per lookup | 3.000 | bench `+test=workload` in the top's sign-off run (this landing) |
 | IPv6 lookup rate | 6 cycles per lookup | 6.000 | same run |
 | Latency | fixed from launch | 120 cycles, every header | same run (`launch_to_result`) |
-| Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories (RTL) | `make check-bank-latency` |
+| Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories, on the RTL and on the final netlists | `make check-bank-latency` (this landing) |
 | Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (setup +26.3 ps, hold +4.0 ps) | bank `signoff run`, SIGNOFF PASS (commit b9e4752, `runs/fib_bank/signoff.rst`) |
 | Bank clock-pin slew at TT | at most 60 ps | 41.2 ps | same run |
 | Bank DRC, LVS, routing, equivalence, gate simulation, mutants | clean | pass | same run |
 | Bank utilization | 53% at start | 52.5% at floorplan, 54.3% final | `make check-utilization` |
-| Engine setup and hold, SS/TT/FF, both modes | slack >= 0 | met (setup +7.7 ps, hold +2.4 ps) | engine `signoff run`, SIGNOFF OPEN on mutants only (commit 3858e2f, `runs/fib_engine/signoff.rst`) |
+| Engine setup and hold, SS/TT/FF, both modes | slack >= 0 | met (setup +7.7 ps, hold +2.4 ps) | engine `signoff run`, SIGNOFF OPEN on mutants only (commit fac3b8c, `runs/fib_engine/signoff.rst`) |
 | Engine clock-pin slew at TT | at most 60 ps | 35.5 ps | same run |
 | Engine DRC, LVS, routing, equivalence, gate simulation, IR drop | clean; IR at most 1.0% | pass; IR 0.76% | same run |
 | Engine utilization | 55% at start | 56.0% at floorplan, 60.3% final | `make check-utilization` |
@@ -62,10 +62,11 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | Top slew | at most 320 ps | 77 pins up to 383 ps, all loads of one net (open) | same run |
 | Static IR drop, top | at most 2.0% | VDD 1.48%, VSS 2.15% (open) | same run |
 | Static IR drop, partitions | 1.0% each | bank 0.19%, engine 0.76% | bank and engine `signoff run` |
-| Static IR drop, levels added | at most 3% per rail | IRLEVELS (top plus the worst partition) | `make check-ir-levels` |
+| Static IR drop, levels added | at most 3% per rail | VDD 2.20%, VSS 2.92% (top plus the worst partition) | `make check-ir-levels` |
 | Idle standard-cell power | at most 15% of full load | 11.8% (5.9 mW against 50.0 mW at TT) | `make check-idle-power` on the three sign-off netlists (this landing), `runs/fib_slice/power/`, `doc/idle_power.rst` |
 | Flat timing across levels | slack >= 0 | func: SS setup -13.4 ps, SS hold -8.4 ps, FF hold -4.7 ps at partition edges (open); shift: met | `make check-flat-timing` on the three sign-off runs, `runs/fib_slice/flat/` |
 | Port-register clock arrival across levels | within 30 ps of the mean | spread 114.5 ps at SS, 92.8 ps at FF (open) | `make check-clock-levels` |
+| Four-state reset check | no unknown control output after reset | 0 unknown samples on the RTL and on the final netlists of all levels | `make check-xprop` (this landing) |
 | Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,251 flops through all final netlists) | `make check-scan-shift` |
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst` |
 | SLVT share | at most 32% | 12.9% of 137,487 cells over all levels (four banks counted) | `make check-slvt` |
