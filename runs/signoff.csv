@@ -79,7 +79,7 @@ fib_slice,exceptions,18
 fib_slice,hold_slack_ns,0.002548
 fib_slice,max_delays_ns,10.8889
 fib_slice,period_ns,0.8889
-fib_slice,power_mw,46.7425
+fib_slice,power_mw,166.608
 fib_slice,setup_slack_ns,0.038619
 fib_slice,synth_cells,23194
 fib_slice,timed_endpoints,23804
