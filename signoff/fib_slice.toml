@@ -95,157 +95,165 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "outside pins; the reset synchronizers are kept out of the scan chains, so shift leaves them as in functional mode"
 
-# Feed points under the bump array: 50 um per rail, the VSS array offset by 25 um in x and y,
-# 16 um pads, each feeding the M9 straps of its net beneath it every 4 um along the pad
+# Feed points under the bump array: 50 um per rail, the two rails one 25 um checkerboard centred
+# on the die (VSS offset from VDD by 25 um in x and y), 16 um pads, each feeding the M9 straps of
+# its net beneath it every 4 um along the pad
 # (written by make slice-power-sources: flow/slice/bumps.tcl and scripts/power_sources.py).
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 22.080, 17.000], ["M9", 22.080, 21.000], ["M9", 22.080, 25.000], ["M9", 22.080, 29.000],
-  ["M9", 22.080, 33.000], ["M9", 22.080, 67.000], ["M9", 22.080, 71.000], ["M9", 22.080, 75.000],
-  ["M9", 22.080, 79.000], ["M9", 22.080, 83.000], ["M9", 22.080, 117.000], ["M9", 22.080, 121.000],
-  ["M9", 22.080, 125.000], ["M9", 22.080, 129.000], ["M9", 22.080, 133.000], ["M9", 22.080, 167.000],
-  ["M9", 22.080, 171.000], ["M9", 22.080, 175.000], ["M9", 22.080, 179.000], ["M9", 22.080, 183.000],
-  ["M9", 22.080, 217.000], ["M9", 22.080, 221.000], ["M9", 22.080, 225.000], ["M9", 22.080, 229.000],
-  ["M9", 22.080, 233.000], ["M9", 82.080, 17.000], ["M9", 82.080, 21.000], ["M9", 82.080, 25.000],
-  ["M9", 82.080, 29.000], ["M9", 82.080, 33.000], ["M9", 70.080, 17.000], ["M9", 70.080, 21.000],
-  ["M9", 70.080, 25.000], ["M9", 70.080, 29.000], ["M9", 70.080, 33.000], ["M9", 82.080, 67.000],
-  ["M9", 82.080, 71.000], ["M9", 82.080, 75.000], ["M9", 82.080, 79.000], ["M9", 82.080, 83.000],
-  ["M9", 70.080, 67.000], ["M9", 70.080, 71.000], ["M9", 70.080, 75.000], ["M9", 70.080, 79.000],
-  ["M9", 70.080, 83.000], ["M9", 82.080, 117.000], ["M9", 82.080, 121.000], ["M9", 82.080, 125.000],
-  ["M9", 82.080, 129.000], ["M9", 82.080, 133.000], ["M9", 70.080, 117.000], ["M9", 70.080, 121.000],
-  ["M9", 70.080, 125.000], ["M9", 70.080, 129.000], ["M9", 70.080, 133.000], ["M9", 82.080, 167.000],
-  ["M9", 82.080, 171.000], ["M9", 82.080, 175.000], ["M9", 82.080, 179.000], ["M9", 82.080, 183.000],
-  ["M9", 70.080, 167.000], ["M9", 70.080, 171.000], ["M9", 70.080, 175.000], ["M9", 70.080, 179.000],
-  ["M9", 70.080, 183.000], ["M9", 82.080, 217.000], ["M9", 82.080, 221.000], ["M9", 82.080, 225.000],
-  ["M9", 82.080, 229.000], ["M9", 82.080, 233.000], ["M9", 70.080, 217.000], ["M9", 70.080, 221.000],
-  ["M9", 70.080, 225.000], ["M9", 70.080, 229.000], ["M9", 70.080, 233.000], ["M9", 130.080, 17.000],
-  ["M9", 130.080, 21.000], ["M9", 130.080, 25.000], ["M9", 130.080, 29.000], ["M9", 130.080, 33.000],
-  ["M9", 118.080, 17.000], ["M9", 118.080, 21.000], ["M9", 118.080, 25.000], ["M9", 118.080, 29.000],
-  ["M9", 118.080, 33.000], ["M9", 130.080, 67.000], ["M9", 130.080, 71.000], ["M9", 130.080, 75.000],
-  ["M9", 130.080, 79.000], ["M9", 130.080, 83.000], ["M9", 118.080, 67.000], ["M9", 118.080, 71.000],
-  ["M9", 118.080, 75.000], ["M9", 118.080, 79.000], ["M9", 118.080, 83.000], ["M9", 130.080, 117.000],
-  ["M9", 130.080, 121.000], ["M9", 130.080, 125.000], ["M9", 130.080, 129.000], ["M9", 130.080, 133.000],
-  ["M9", 118.080, 117.000], ["M9", 118.080, 121.000], ["M9", 118.080, 125.000], ["M9", 118.080, 129.000],
-  ["M9", 118.080, 133.000], ["M9", 130.080, 167.000], ["M9", 130.080, 171.000], ["M9", 130.080, 175.000],
-  ["M9", 130.080, 179.000], ["M9", 130.080, 183.000], ["M9", 118.080, 167.000], ["M9", 118.080, 171.000],
-  ["M9", 118.080, 175.000], ["M9", 118.080, 179.000], ["M9", 118.080, 183.000], ["M9", 130.080, 217.000],
-  ["M9", 130.080, 221.000], ["M9", 130.080, 225.000], ["M9", 130.080, 229.000], ["M9", 130.080, 233.000],
-  ["M9", 118.080, 217.000], ["M9", 118.080, 221.000], ["M9", 118.080, 225.000], ["M9", 118.080, 229.000],
-  ["M9", 118.080, 233.000], ["M9", 178.080, 17.000], ["M9", 178.080, 21.000], ["M9", 178.080, 25.000],
-  ["M9", 178.080, 29.000], ["M9", 178.080, 33.000], ["M9", 178.080, 67.000], ["M9", 178.080, 71.000],
-  ["M9", 178.080, 75.000], ["M9", 178.080, 79.000], ["M9", 178.080, 83.000], ["M9", 178.080, 117.000],
-  ["M9", 178.080, 121.000], ["M9", 178.080, 125.000], ["M9", 178.080, 129.000], ["M9", 178.080, 133.000],
-  ["M9", 178.080, 167.000], ["M9", 178.080, 171.000], ["M9", 178.080, 175.000], ["M9", 178.080, 179.000],
-  ["M9", 178.080, 183.000], ["M9", 178.080, 217.000], ["M9", 178.080, 221.000], ["M9", 178.080, 225.000],
-  ["M9", 178.080, 229.000], ["M9", 178.080, 233.000], ["M9", 226.080, 17.000], ["M9", 226.080, 21.000],
-  ["M9", 226.080, 25.000], ["M9", 226.080, 29.000], ["M9", 226.080, 33.000], ["M9", 226.080, 67.000],
-  ["M9", 226.080, 71.000], ["M9", 226.080, 75.000], ["M9", 226.080, 79.000], ["M9", 226.080, 83.000],
-  ["M9", 226.080, 117.000], ["M9", 226.080, 121.000], ["M9", 226.080, 125.000], ["M9", 226.080, 129.000],
-  ["M9", 226.080, 133.000], ["M9", 226.080, 167.000], ["M9", 226.080, 171.000], ["M9", 226.080, 175.000],
-  ["M9", 226.080, 179.000], ["M9", 226.080, 183.000], ["M9", 226.080, 217.000], ["M9", 226.080, 221.000],
-  ["M9", 226.080, 225.000], ["M9", 226.080, 229.000], ["M9", 226.080, 233.000], ["M9", 274.080, 17.000],
-  ["M9", 274.080, 21.000], ["M9", 274.080, 25.000], ["M9", 274.080, 29.000], ["M9", 274.080, 33.000],
-  ["M9", 274.080, 67.000], ["M9", 274.080, 71.000], ["M9", 274.080, 75.000], ["M9", 274.080, 79.000],
-  ["M9", 274.080, 83.000], ["M9", 274.080, 117.000], ["M9", 274.080, 121.000], ["M9", 274.080, 125.000],
-  ["M9", 274.080, 129.000], ["M9", 274.080, 133.000], ["M9", 274.080, 167.000], ["M9", 274.080, 171.000],
-  ["M9", 274.080, 175.000], ["M9", 274.080, 179.000], ["M9", 274.080, 183.000], ["M9", 274.080, 217.000],
-  ["M9", 274.080, 221.000], ["M9", 274.080, 225.000], ["M9", 274.080, 229.000], ["M9", 274.080, 233.000],
-  ["M9", 322.080, 17.000], ["M9", 322.080, 21.000], ["M9", 322.080, 25.000], ["M9", 322.080, 29.000],
-  ["M9", 322.080, 33.000], ["M9", 322.080, 67.000], ["M9", 322.080, 71.000], ["M9", 322.080, 75.000],
-  ["M9", 322.080, 79.000], ["M9", 322.080, 83.000], ["M9", 322.080, 117.000], ["M9", 322.080, 121.000],
-  ["M9", 322.080, 125.000], ["M9", 322.080, 129.000], ["M9", 322.080, 133.000], ["M9", 322.080, 167.000],
-  ["M9", 322.080, 171.000], ["M9", 322.080, 175.000], ["M9", 322.080, 179.000], ["M9", 322.080, 183.000],
-  ["M9", 322.080, 217.000], ["M9", 322.080, 221.000], ["M9", 322.080, 225.000], ["M9", 322.080, 229.000],
-  ["M9", 322.080, 233.000], ["M9", 382.080, 17.000], ["M9", 382.080, 21.000], ["M9", 382.080, 25.000],
-  ["M9", 382.080, 29.000], ["M9", 382.080, 33.000], ["M9", 370.080, 17.000], ["M9", 370.080, 21.000],
-  ["M9", 370.080, 25.000], ["M9", 370.080, 29.000], ["M9", 370.080, 33.000], ["M9", 382.080, 67.000],
-  ["M9", 382.080, 71.000], ["M9", 382.080, 75.000], ["M9", 382.080, 79.000], ["M9", 382.080, 83.000],
-  ["M9", 370.080, 67.000], ["M9", 370.080, 71.000], ["M9", 370.080, 75.000], ["M9", 370.080, 79.000],
-  ["M9", 370.080, 83.000], ["M9", 382.080, 117.000], ["M9", 382.080, 121.000], ["M9", 382.080, 125.000],
-  ["M9", 382.080, 129.000], ["M9", 382.080, 133.000], ["M9", 370.080, 117.000], ["M9", 370.080, 121.000],
-  ["M9", 370.080, 125.000], ["M9", 370.080, 129.000], ["M9", 370.080, 133.000], ["M9", 382.080, 167.000],
-  ["M9", 382.080, 171.000], ["M9", 382.080, 175.000], ["M9", 382.080, 179.000], ["M9", 382.080, 183.000],
-  ["M9", 370.080, 167.000], ["M9", 370.080, 171.000], ["M9", 370.080, 175.000], ["M9", 370.080, 179.000],
-  ["M9", 370.080, 183.000], ["M9", 382.080, 217.000], ["M9", 382.080, 221.000], ["M9", 382.080, 225.000],
-  ["M9", 382.080, 229.000], ["M9", 382.080, 233.000], ["M9", 370.080, 217.000], ["M9", 370.080, 221.000],
-  ["M9", 370.080, 225.000], ["M9", 370.080, 229.000], ["M9", 370.080, 233.000], ["M9", 430.080, 17.000],
-  ["M9", 430.080, 21.000], ["M9", 430.080, 25.000], ["M9", 430.080, 29.000], ["M9", 430.080, 33.000],
-  ["M9", 418.080, 17.000], ["M9", 418.080, 21.000], ["M9", 418.080, 25.000], ["M9", 418.080, 29.000],
-  ["M9", 418.080, 33.000], ["M9", 430.080, 67.000], ["M9", 430.080, 71.000], ["M9", 430.080, 75.000],
-  ["M9", 430.080, 79.000], ["M9", 430.080, 83.000], ["M9", 418.080, 67.000], ["M9", 418.080, 71.000],
-  ["M9", 418.080, 75.000], ["M9", 418.080, 79.000], ["M9", 418.080, 83.000], ["M9", 430.080, 117.000],
-  ["M9", 430.080, 121.000], ["M9", 430.080, 125.000], ["M9", 430.080, 129.000], ["M9", 430.080, 133.000],
-  ["M9", 418.080, 117.000], ["M9", 418.080, 121.000], ["M9", 418.080, 125.000], ["M9", 418.080, 129.000],
-  ["M9", 418.080, 133.000], ["M9", 430.080, 167.000], ["M9", 430.080, 171.000], ["M9", 430.080, 175.000],
-  ["M9", 430.080, 179.000], ["M9", 430.080, 183.000], ["M9", 418.080, 167.000], ["M9", 418.080, 171.000],
-  ["M9", 418.080, 175.000], ["M9", 418.080, 179.000], ["M9", 418.080, 183.000], ["M9", 430.080, 217.000],
-  ["M9", 430.080, 221.000], ["M9", 430.080, 225.000], ["M9", 430.080, 229.000], ["M9", 430.080, 233.000],
-  ["M9", 418.080, 217.000], ["M9", 418.080, 221.000], ["M9", 418.080, 225.000], ["M9", 418.080, 229.000],
-  ["M9", 418.080, 233.000],
+  ["M9", 22.080, 5.780], ["M9", 22.080, 9.780], ["M9", 22.080, 13.780], ["M9", 22.080, 17.780],
+  ["M9", 22.080, 21.780], ["M9", 22.080, 55.780], ["M9", 22.080, 59.780], ["M9", 22.080, 63.780],
+  ["M9", 22.080, 67.780], ["M9", 22.080, 71.780], ["M9", 22.080, 105.780], ["M9", 22.080, 109.780],
+  ["M9", 22.080, 113.780], ["M9", 22.080, 117.780], ["M9", 22.080, 121.780], ["M9", 22.080, 155.780],
+  ["M9", 22.080, 159.780], ["M9", 22.080, 163.780], ["M9", 22.080, 167.780], ["M9", 22.080, 171.780],
+  ["M9", 22.080, 205.780], ["M9", 22.080, 209.780], ["M9", 22.080, 213.780], ["M9", 22.080, 217.780],
+  ["M9", 22.080, 221.780], ["M9", 22.080, 255.780], ["M9", 22.080, 259.780], ["M9", 22.080, 263.780],
+  ["M9", 22.080, 267.780], ["M9", 22.080, 271.780], ["M9", 70.080, 5.780], ["M9", 70.080, 9.780],
+  ["M9", 70.080, 13.780], ["M9", 70.080, 17.780], ["M9", 70.080, 21.780], ["M9", 70.080, 55.780],
+  ["M9", 70.080, 59.780], ["M9", 70.080, 63.780], ["M9", 70.080, 67.780], ["M9", 70.080, 71.780],
+  ["M9", 70.080, 105.780], ["M9", 70.080, 109.780], ["M9", 70.080, 113.780], ["M9", 70.080, 117.780],
+  ["M9", 70.080, 121.780], ["M9", 70.080, 155.780], ["M9", 70.080, 159.780], ["M9", 70.080, 163.780],
+  ["M9", 70.080, 167.780], ["M9", 70.080, 171.780], ["M9", 70.080, 205.780], ["M9", 70.080, 209.780],
+  ["M9", 70.080, 213.780], ["M9", 70.080, 217.780], ["M9", 70.080, 221.780], ["M9", 70.080, 255.780],
+  ["M9", 70.080, 259.780], ["M9", 70.080, 263.780], ["M9", 70.080, 267.780], ["M9", 70.080, 271.780],
+  ["M9", 118.080, 5.780], ["M9", 118.080, 9.780], ["M9", 118.080, 13.780], ["M9", 118.080, 17.780],
+  ["M9", 118.080, 21.780], ["M9", 118.080, 55.780], ["M9", 118.080, 59.780], ["M9", 118.080, 63.780],
+  ["M9", 118.080, 67.780], ["M9", 118.080, 71.780], ["M9", 118.080, 105.780], ["M9", 118.080, 109.780],
+  ["M9", 118.080, 113.780], ["M9", 118.080, 117.780], ["M9", 118.080, 121.780], ["M9", 118.080, 155.780],
+  ["M9", 118.080, 159.780], ["M9", 118.080, 163.780], ["M9", 118.080, 167.780], ["M9", 118.080, 171.780],
+  ["M9", 118.080, 205.780], ["M9", 118.080, 209.780], ["M9", 118.080, 213.780], ["M9", 118.080, 217.780],
+  ["M9", 118.080, 221.780], ["M9", 118.080, 255.780], ["M9", 118.080, 259.780], ["M9", 118.080, 263.780],
+  ["M9", 118.080, 267.780], ["M9", 118.080, 271.780], ["M9", 178.080, 5.780], ["M9", 178.080, 9.780],
+  ["M9", 178.080, 13.780], ["M9", 178.080, 17.780], ["M9", 178.080, 21.780], ["M9", 166.080, 5.780],
+  ["M9", 166.080, 9.780], ["M9", 166.080, 13.780], ["M9", 166.080, 17.780], ["M9", 166.080, 21.780],
+  ["M9", 178.080, 55.780], ["M9", 178.080, 59.780], ["M9", 178.080, 63.780], ["M9", 178.080, 67.780],
+  ["M9", 178.080, 71.780], ["M9", 166.080, 55.780], ["M9", 166.080, 59.780], ["M9", 166.080, 63.780],
+  ["M9", 166.080, 67.780], ["M9", 166.080, 71.780], ["M9", 178.080, 105.780], ["M9", 178.080, 109.780],
+  ["M9", 178.080, 113.780], ["M9", 178.080, 117.780], ["M9", 178.080, 121.780], ["M9", 166.080, 105.780],
+  ["M9", 166.080, 109.780], ["M9", 166.080, 113.780], ["M9", 166.080, 117.780], ["M9", 166.080, 121.780],
+  ["M9", 178.080, 155.780], ["M9", 178.080, 159.780], ["M9", 178.080, 163.780], ["M9", 178.080, 167.780],
+  ["M9", 178.080, 171.780], ["M9", 166.080, 155.780], ["M9", 166.080, 159.780], ["M9", 166.080, 163.780],
+  ["M9", 166.080, 167.780], ["M9", 166.080, 171.780], ["M9", 178.080, 205.780], ["M9", 178.080, 209.780],
+  ["M9", 178.080, 213.780], ["M9", 178.080, 217.780], ["M9", 178.080, 221.780], ["M9", 166.080, 205.780],
+  ["M9", 166.080, 209.780], ["M9", 166.080, 213.780], ["M9", 166.080, 217.780], ["M9", 166.080, 221.780],
+  ["M9", 178.080, 255.780], ["M9", 178.080, 259.780], ["M9", 178.080, 263.780], ["M9", 178.080, 267.780],
+  ["M9", 178.080, 271.780], ["M9", 166.080, 255.780], ["M9", 166.080, 259.780], ["M9", 166.080, 263.780],
+  ["M9", 166.080, 267.780], ["M9", 166.080, 271.780], ["M9", 226.080, 5.780], ["M9", 226.080, 9.780],
+  ["M9", 226.080, 13.780], ["M9", 226.080, 17.780], ["M9", 226.080, 21.780], ["M9", 214.080, 5.780],
+  ["M9", 214.080, 9.780], ["M9", 214.080, 13.780], ["M9", 214.080, 17.780], ["M9", 214.080, 21.780],
+  ["M9", 226.080, 55.780], ["M9", 226.080, 59.780], ["M9", 226.080, 63.780], ["M9", 226.080, 67.780],
+  ["M9", 226.080, 71.780], ["M9", 214.080, 55.780], ["M9", 214.080, 59.780], ["M9", 214.080, 63.780],
+  ["M9", 214.080, 67.780], ["M9", 214.080, 71.780], ["M9", 226.080, 105.780], ["M9", 226.080, 109.780],
+  ["M9", 226.080, 113.780], ["M9", 226.080, 117.780], ["M9", 226.080, 121.780], ["M9", 214.080, 105.780],
+  ["M9", 214.080, 109.780], ["M9", 214.080, 113.780], ["M9", 214.080, 117.780], ["M9", 214.080, 121.780],
+  ["M9", 226.080, 155.780], ["M9", 226.080, 159.780], ["M9", 226.080, 163.780], ["M9", 226.080, 167.780],
+  ["M9", 226.080, 171.780], ["M9", 214.080, 155.780], ["M9", 214.080, 159.780], ["M9", 214.080, 163.780],
+  ["M9", 214.080, 167.780], ["M9", 214.080, 171.780], ["M9", 226.080, 205.780], ["M9", 226.080, 209.780],
+  ["M9", 226.080, 213.780], ["M9", 226.080, 217.780], ["M9", 226.080, 221.780], ["M9", 214.080, 205.780],
+  ["M9", 214.080, 209.780], ["M9", 214.080, 213.780], ["M9", 214.080, 217.780], ["M9", 214.080, 221.780],
+  ["M9", 226.080, 255.780], ["M9", 226.080, 259.780], ["M9", 226.080, 263.780], ["M9", 226.080, 267.780],
+  ["M9", 226.080, 271.780], ["M9", 214.080, 255.780], ["M9", 214.080, 259.780], ["M9", 214.080, 263.780],
+  ["M9", 214.080, 267.780], ["M9", 214.080, 271.780], ["M9", 274.080, 5.780], ["M9", 274.080, 9.780],
+  ["M9", 274.080, 13.780], ["M9", 274.080, 17.780], ["M9", 274.080, 21.780], ["M9", 274.080, 55.780],
+  ["M9", 274.080, 59.780], ["M9", 274.080, 63.780], ["M9", 274.080, 67.780], ["M9", 274.080, 71.780],
+  ["M9", 274.080, 105.780], ["M9", 274.080, 109.780], ["M9", 274.080, 113.780], ["M9", 274.080, 117.780],
+  ["M9", 274.080, 121.780], ["M9", 274.080, 155.780], ["M9", 274.080, 159.780], ["M9", 274.080, 163.780],
+  ["M9", 274.080, 167.780], ["M9", 274.080, 171.780], ["M9", 274.080, 205.780], ["M9", 274.080, 209.780],
+  ["M9", 274.080, 213.780], ["M9", 274.080, 217.780], ["M9", 274.080, 221.780], ["M9", 274.080, 255.780],
+  ["M9", 274.080, 259.780], ["M9", 274.080, 263.780], ["M9", 274.080, 267.780], ["M9", 274.080, 271.780],
+  ["M9", 322.080, 5.780], ["M9", 322.080, 9.780], ["M9", 322.080, 13.780], ["M9", 322.080, 17.780],
+  ["M9", 322.080, 21.780], ["M9", 322.080, 55.780], ["M9", 322.080, 59.780], ["M9", 322.080, 63.780],
+  ["M9", 322.080, 67.780], ["M9", 322.080, 71.780], ["M9", 322.080, 105.780], ["M9", 322.080, 109.780],
+  ["M9", 322.080, 113.780], ["M9", 322.080, 117.780], ["M9", 322.080, 121.780], ["M9", 322.080, 155.780],
+  ["M9", 322.080, 159.780], ["M9", 322.080, 163.780], ["M9", 322.080, 167.780], ["M9", 322.080, 171.780],
+  ["M9", 322.080, 205.780], ["M9", 322.080, 209.780], ["M9", 322.080, 213.780], ["M9", 322.080, 217.780],
+  ["M9", 322.080, 221.780], ["M9", 322.080, 255.780], ["M9", 322.080, 259.780], ["M9", 322.080, 263.780],
+  ["M9", 322.080, 267.780], ["M9", 322.080, 271.780], ["M9", 370.080, 5.780], ["M9", 370.080, 9.780],
+  ["M9", 370.080, 13.780], ["M9", 370.080, 17.780], ["M9", 370.080, 21.780], ["M9", 370.080, 55.780],
+  ["M9", 370.080, 59.780], ["M9", 370.080, 63.780], ["M9", 370.080, 67.780], ["M9", 370.080, 71.780],
+  ["M9", 370.080, 105.780], ["M9", 370.080, 109.780], ["M9", 370.080, 113.780], ["M9", 370.080, 117.780],
+  ["M9", 370.080, 121.780], ["M9", 370.080, 155.780], ["M9", 370.080, 159.780], ["M9", 370.080, 163.780],
+  ["M9", 370.080, 167.780], ["M9", 370.080, 171.780], ["M9", 370.080, 205.780], ["M9", 370.080, 209.780],
+  ["M9", 370.080, 213.780], ["M9", 370.080, 217.780], ["M9", 370.080, 221.780], ["M9", 370.080, 255.780],
+  ["M9", 370.080, 259.780], ["M9", 370.080, 263.780], ["M9", 370.080, 267.780], ["M9", 370.080, 271.780],
+  ["M9", 418.080, 5.780], ["M9", 418.080, 9.780], ["M9", 418.080, 13.780], ["M9", 418.080, 17.780],
+  ["M9", 418.080, 21.780], ["M9", 418.080, 55.780], ["M9", 418.080, 59.780], ["M9", 418.080, 63.780],
+  ["M9", 418.080, 67.780], ["M9", 418.080, 71.780], ["M9", 418.080, 105.780], ["M9", 418.080, 109.780],
+  ["M9", 418.080, 113.780], ["M9", 418.080, 117.780], ["M9", 418.080, 121.780], ["M9", 418.080, 155.780],
+  ["M9", 418.080, 159.780], ["M9", 418.080, 163.780], ["M9", 418.080, 167.780], ["M9", 418.080, 171.780],
+  ["M9", 418.080, 205.780], ["M9", 418.080, 209.780], ["M9", 418.080, 213.780], ["M9", 418.080, 217.780],
+  ["M9", 418.080, 221.780], ["M9", 418.080, 255.780], ["M9", 418.080, 259.780], ["M9", 418.080, 263.780],
+  ["M9", 418.080, 267.780], ["M9", 418.080, 271.780],
 ]
 sources.VSS = [
-  ["M9", 52.080, 42.000], ["M9", 52.080, 46.000], ["M9", 52.080, 50.000], ["M9", 52.080, 54.000],
-  ["M9", 52.080, 58.000], ["M9", 52.080, 92.000], ["M9", 52.080, 96.000], ["M9", 52.080, 100.000],
-  ["M9", 52.080, 104.000], ["M9", 52.080, 108.000], ["M9", 52.080, 142.000], ["M9", 52.080, 146.000],
-  ["M9", 52.080, 150.000], ["M9", 52.080, 154.000], ["M9", 52.080, 158.000], ["M9", 52.080, 192.000],
-  ["M9", 52.080, 196.000], ["M9", 52.080, 200.000], ["M9", 52.080, 204.000], ["M9", 52.080, 208.000],
-  ["M9", 52.080, 242.000], ["M9", 52.080, 246.000], ["M9", 52.080, 250.000], ["M9", 52.080, 254.000],
-  ["M9", 52.080, 258.000], ["M9", 100.080, 42.000], ["M9", 100.080, 46.000], ["M9", 100.080, 50.000],
-  ["M9", 100.080, 54.000], ["M9", 100.080, 58.000], ["M9", 100.080, 92.000], ["M9", 100.080, 96.000],
-  ["M9", 100.080, 100.000], ["M9", 100.080, 104.000], ["M9", 100.080, 108.000], ["M9", 100.080, 142.000],
-  ["M9", 100.080, 146.000], ["M9", 100.080, 150.000], ["M9", 100.080, 154.000], ["M9", 100.080, 158.000],
-  ["M9", 100.080, 192.000], ["M9", 100.080, 196.000], ["M9", 100.080, 200.000], ["M9", 100.080, 204.000],
-  ["M9", 100.080, 208.000], ["M9", 100.080, 242.000], ["M9", 100.080, 246.000], ["M9", 100.080, 250.000],
-  ["M9", 100.080, 254.000], ["M9", 100.080, 258.000], ["M9", 148.080, 42.000], ["M9", 148.080, 46.000],
-  ["M9", 148.080, 50.000], ["M9", 148.080, 54.000], ["M9", 148.080, 58.000], ["M9", 148.080, 92.000],
-  ["M9", 148.080, 96.000], ["M9", 148.080, 100.000], ["M9", 148.080, 104.000], ["M9", 148.080, 108.000],
-  ["M9", 148.080, 142.000], ["M9", 148.080, 146.000], ["M9", 148.080, 150.000], ["M9", 148.080, 154.000],
-  ["M9", 148.080, 158.000], ["M9", 148.080, 192.000], ["M9", 148.080, 196.000], ["M9", 148.080, 200.000],
-  ["M9", 148.080, 204.000], ["M9", 148.080, 208.000], ["M9", 148.080, 242.000], ["M9", 148.080, 246.000],
-  ["M9", 148.080, 250.000], ["M9", 148.080, 254.000], ["M9", 148.080, 258.000], ["M9", 196.080, 42.000],
-  ["M9", 196.080, 46.000], ["M9", 196.080, 50.000], ["M9", 196.080, 54.000], ["M9", 196.080, 58.000],
-  ["M9", 196.080, 92.000], ["M9", 196.080, 96.000], ["M9", 196.080, 100.000], ["M9", 196.080, 104.000],
-  ["M9", 196.080, 108.000], ["M9", 196.080, 142.000], ["M9", 196.080, 146.000], ["M9", 196.080, 150.000],
-  ["M9", 196.080, 154.000], ["M9", 196.080, 158.000], ["M9", 196.080, 192.000], ["M9", 196.080, 196.000],
-  ["M9", 196.080, 200.000], ["M9", 196.080, 204.000], ["M9", 196.080, 208.000], ["M9", 196.080, 242.000],
-  ["M9", 196.080, 246.000], ["M9", 196.080, 250.000], ["M9", 196.080, 254.000], ["M9", 196.080, 258.000],
-  ["M9", 256.080, 42.000], ["M9", 256.080, 46.000], ["M9", 256.080, 50.000], ["M9", 256.080, 54.000],
-  ["M9", 256.080, 58.000], ["M9", 244.080, 42.000], ["M9", 244.080, 46.000], ["M9", 244.080, 50.000],
-  ["M9", 244.080, 54.000], ["M9", 244.080, 58.000], ["M9", 256.080, 92.000], ["M9", 256.080, 96.000],
-  ["M9", 256.080, 100.000], ["M9", 256.080, 104.000], ["M9", 256.080, 108.000], ["M9", 244.080, 92.000],
-  ["M9", 244.080, 96.000], ["M9", 244.080, 100.000], ["M9", 244.080, 104.000], ["M9", 244.080, 108.000],
-  ["M9", 256.080, 142.000], ["M9", 256.080, 146.000], ["M9", 256.080, 150.000], ["M9", 256.080, 154.000],
-  ["M9", 256.080, 158.000], ["M9", 244.080, 142.000], ["M9", 244.080, 146.000], ["M9", 244.080, 150.000],
-  ["M9", 244.080, 154.000], ["M9", 244.080, 158.000], ["M9", 256.080, 192.000], ["M9", 256.080, 196.000],
-  ["M9", 256.080, 200.000], ["M9", 256.080, 204.000], ["M9", 256.080, 208.000], ["M9", 244.080, 192.000],
-  ["M9", 244.080, 196.000], ["M9", 244.080, 200.000], ["M9", 244.080, 204.000], ["M9", 244.080, 208.000],
-  ["M9", 256.080, 242.000], ["M9", 256.080, 246.000], ["M9", 256.080, 250.000], ["M9", 256.080, 254.000],
-  ["M9", 256.080, 258.000], ["M9", 244.080, 242.000], ["M9", 244.080, 246.000], ["M9", 244.080, 250.000],
-  ["M9", 244.080, 254.000], ["M9", 244.080, 258.000], ["M9", 304.080, 42.000], ["M9", 304.080, 46.000],
-  ["M9", 304.080, 50.000], ["M9", 304.080, 54.000], ["M9", 304.080, 58.000], ["M9", 292.080, 42.000],
-  ["M9", 292.080, 46.000], ["M9", 292.080, 50.000], ["M9", 292.080, 54.000], ["M9", 292.080, 58.000],
-  ["M9", 304.080, 92.000], ["M9", 304.080, 96.000], ["M9", 304.080, 100.000], ["M9", 304.080, 104.000],
-  ["M9", 304.080, 108.000], ["M9", 292.080, 92.000], ["M9", 292.080, 96.000], ["M9", 292.080, 100.000],
-  ["M9", 292.080, 104.000], ["M9", 292.080, 108.000], ["M9", 304.080, 142.000], ["M9", 304.080, 146.000],
-  ["M9", 304.080, 150.000], ["M9", 304.080, 154.000], ["M9", 304.080, 158.000], ["M9", 292.080, 142.000],
-  ["M9", 292.080, 146.000], ["M9", 292.080, 150.000], ["M9", 292.080, 154.000], ["M9", 292.080, 158.000],
-  ["M9", 304.080, 192.000], ["M9", 304.080, 196.000], ["M9", 304.080, 200.000], ["M9", 304.080, 204.000],
-  ["M9", 304.080, 208.000], ["M9", 292.080, 192.000], ["M9", 292.080, 196.000], ["M9", 292.080, 200.000],
-  ["M9", 292.080, 204.000], ["M9", 292.080, 208.000], ["M9", 304.080, 242.000], ["M9", 304.080, 246.000],
-  ["M9", 304.080, 250.000], ["M9", 304.080, 254.000], ["M9", 304.080, 258.000], ["M9", 292.080, 242.000],
-  ["M9", 292.080, 246.000], ["M9", 292.080, 250.000], ["M9", 292.080, 254.000], ["M9", 292.080, 258.000],
-  ["M9", 352.080, 42.000], ["M9", 352.080, 46.000], ["M9", 352.080, 50.000], ["M9", 352.080, 54.000],
-  ["M9", 352.080, 58.000], ["M9", 352.080, 92.000], ["M9", 352.080, 96.000], ["M9", 352.080, 100.000],
-  ["M9", 352.080, 104.000], ["M9", 352.080, 108.000], ["M9", 352.080, 142.000], ["M9", 352.080, 146.000],
-  ["M9", 352.080, 150.000], ["M9", 352.080, 154.000], ["M9", 352.080, 158.000], ["M9", 352.080, 192.000],
-  ["M9", 352.080, 196.000], ["M9", 352.080, 200.000], ["M9", 352.080, 204.000], ["M9", 352.080, 208.000],
-  ["M9", 352.080, 242.000], ["M9", 352.080, 246.000], ["M9", 352.080, 250.000], ["M9", 352.080, 254.000],
-  ["M9", 352.080, 258.000], ["M9", 400.080, 42.000], ["M9", 400.080, 46.000], ["M9", 400.080, 50.000],
-  ["M9", 400.080, 54.000], ["M9", 400.080, 58.000], ["M9", 400.080, 92.000], ["M9", 400.080, 96.000],
-  ["M9", 400.080, 100.000], ["M9", 400.080, 104.000], ["M9", 400.080, 108.000], ["M9", 400.080, 142.000],
-  ["M9", 400.080, 146.000], ["M9", 400.080, 150.000], ["M9", 400.080, 154.000], ["M9", 400.080, 158.000],
-  ["M9", 400.080, 192.000], ["M9", 400.080, 196.000], ["M9", 400.080, 200.000], ["M9", 400.080, 204.000],
-  ["M9", 400.080, 208.000], ["M9", 400.080, 242.000], ["M9", 400.080, 246.000], ["M9", 400.080, 250.000],
-  ["M9", 400.080, 254.000], ["M9", 400.080, 258.000],
+  ["M9", 52.080, 30.780], ["M9", 52.080, 34.780], ["M9", 52.080, 38.780], ["M9", 52.080, 42.780],
+  ["M9", 52.080, 46.780], ["M9", 40.080, 30.780], ["M9", 40.080, 34.780], ["M9", 40.080, 38.780],
+  ["M9", 40.080, 42.780], ["M9", 40.080, 46.780], ["M9", 52.080, 80.780], ["M9", 52.080, 84.780],
+  ["M9", 52.080, 88.780], ["M9", 52.080, 92.780], ["M9", 52.080, 96.780], ["M9", 40.080, 80.780],
+  ["M9", 40.080, 84.780], ["M9", 40.080, 88.780], ["M9", 40.080, 92.780], ["M9", 40.080, 96.780],
+  ["M9", 52.080, 130.780], ["M9", 52.080, 134.780], ["M9", 52.080, 138.780], ["M9", 52.080, 142.780],
+  ["M9", 52.080, 146.780], ["M9", 40.080, 130.780], ["M9", 40.080, 134.780], ["M9", 40.080, 138.780],
+  ["M9", 40.080, 142.780], ["M9", 40.080, 146.780], ["M9", 52.080, 180.780], ["M9", 52.080, 184.780],
+  ["M9", 52.080, 188.780], ["M9", 52.080, 192.780], ["M9", 52.080, 196.780], ["M9", 40.080, 180.780],
+  ["M9", 40.080, 184.780], ["M9", 40.080, 188.780], ["M9", 40.080, 192.780], ["M9", 40.080, 196.780],
+  ["M9", 52.080, 230.780], ["M9", 52.080, 234.780], ["M9", 52.080, 238.780], ["M9", 52.080, 242.780],
+  ["M9", 52.080, 246.780], ["M9", 40.080, 230.780], ["M9", 40.080, 234.780], ["M9", 40.080, 238.780],
+  ["M9", 40.080, 242.780], ["M9", 40.080, 246.780], ["M9", 100.080, 30.780], ["M9", 100.080, 34.780],
+  ["M9", 100.080, 38.780], ["M9", 100.080, 42.780], ["M9", 100.080, 46.780], ["M9", 100.080, 80.780],
+  ["M9", 100.080, 84.780], ["M9", 100.080, 88.780], ["M9", 100.080, 92.780], ["M9", 100.080, 96.780],
+  ["M9", 100.080, 130.780], ["M9", 100.080, 134.780], ["M9", 100.080, 138.780], ["M9", 100.080, 142.780],
+  ["M9", 100.080, 146.780], ["M9", 100.080, 180.780], ["M9", 100.080, 184.780], ["M9", 100.080, 188.780],
+  ["M9", 100.080, 192.780], ["M9", 100.080, 196.780], ["M9", 100.080, 230.780], ["M9", 100.080, 234.780],
+  ["M9", 100.080, 238.780], ["M9", 100.080, 242.780], ["M9", 100.080, 246.780], ["M9", 148.080, 30.780],
+  ["M9", 148.080, 34.780], ["M9", 148.080, 38.780], ["M9", 148.080, 42.780], ["M9", 148.080, 46.780],
+  ["M9", 148.080, 80.780], ["M9", 148.080, 84.780], ["M9", 148.080, 88.780], ["M9", 148.080, 92.780],
+  ["M9", 148.080, 96.780], ["M9", 148.080, 130.780], ["M9", 148.080, 134.780], ["M9", 148.080, 138.780],
+  ["M9", 148.080, 142.780], ["M9", 148.080, 146.780], ["M9", 148.080, 180.780], ["M9", 148.080, 184.780],
+  ["M9", 148.080, 188.780], ["M9", 148.080, 192.780], ["M9", 148.080, 196.780], ["M9", 148.080, 230.780],
+  ["M9", 148.080, 234.780], ["M9", 148.080, 238.780], ["M9", 148.080, 242.780], ["M9", 148.080, 246.780],
+  ["M9", 196.080, 30.780], ["M9", 196.080, 34.780], ["M9", 196.080, 38.780], ["M9", 196.080, 42.780],
+  ["M9", 196.080, 46.780], ["M9", 196.080, 80.780], ["M9", 196.080, 84.780], ["M9", 196.080, 88.780],
+  ["M9", 196.080, 92.780], ["M9", 196.080, 96.780], ["M9", 196.080, 130.780], ["M9", 196.080, 134.780],
+  ["M9", 196.080, 138.780], ["M9", 196.080, 142.780], ["M9", 196.080, 146.780], ["M9", 196.080, 180.780],
+  ["M9", 196.080, 184.780], ["M9", 196.080, 188.780], ["M9", 196.080, 192.780], ["M9", 196.080, 196.780],
+  ["M9", 196.080, 230.780], ["M9", 196.080, 234.780], ["M9", 196.080, 238.780], ["M9", 196.080, 242.780],
+  ["M9", 196.080, 246.780], ["M9", 244.080, 30.780], ["M9", 244.080, 34.780], ["M9", 244.080, 38.780],
+  ["M9", 244.080, 42.780], ["M9", 244.080, 46.780], ["M9", 244.080, 80.780], ["M9", 244.080, 84.780],
+  ["M9", 244.080, 88.780], ["M9", 244.080, 92.780], ["M9", 244.080, 96.780], ["M9", 244.080, 130.780],
+  ["M9", 244.080, 134.780], ["M9", 244.080, 138.780], ["M9", 244.080, 142.780], ["M9", 244.080, 146.780],
+  ["M9", 244.080, 180.780], ["M9", 244.080, 184.780], ["M9", 244.080, 188.780], ["M9", 244.080, 192.780],
+  ["M9", 244.080, 196.780], ["M9", 244.080, 230.780], ["M9", 244.080, 234.780], ["M9", 244.080, 238.780],
+  ["M9", 244.080, 242.780], ["M9", 244.080, 246.780], ["M9", 304.080, 30.780], ["M9", 304.080, 34.780],
+  ["M9", 304.080, 38.780], ["M9", 304.080, 42.780], ["M9", 304.080, 46.780], ["M9", 292.080, 30.780],
+  ["M9", 292.080, 34.780], ["M9", 292.080, 38.780], ["M9", 292.080, 42.780], ["M9", 292.080, 46.780],
+  ["M9", 304.080, 80.780], ["M9", 304.080, 84.780], ["M9", 304.080, 88.780], ["M9", 304.080, 92.780],
+  ["M9", 304.080, 96.780], ["M9", 292.080, 80.780], ["M9", 292.080, 84.780], ["M9", 292.080, 88.780],
+  ["M9", 292.080, 92.780], ["M9", 292.080, 96.780], ["M9", 304.080, 130.780], ["M9", 304.080, 134.780],
+  ["M9", 304.080, 138.780], ["M9", 304.080, 142.780], ["M9", 304.080, 146.780], ["M9", 292.080, 130.780],
+  ["M9", 292.080, 134.780], ["M9", 292.080, 138.780], ["M9", 292.080, 142.780], ["M9", 292.080, 146.780],
+  ["M9", 304.080, 180.780], ["M9", 304.080, 184.780], ["M9", 304.080, 188.780], ["M9", 304.080, 192.780],
+  ["M9", 304.080, 196.780], ["M9", 292.080, 180.780], ["M9", 292.080, 184.780], ["M9", 292.080, 188.780],
+  ["M9", 292.080, 192.780], ["M9", 292.080, 196.780], ["M9", 304.080, 230.780], ["M9", 304.080, 234.780],
+  ["M9", 304.080, 238.780], ["M9", 304.080, 242.780], ["M9", 304.080, 246.780], ["M9", 292.080, 230.780],
+  ["M9", 292.080, 234.780], ["M9", 292.080, 238.780], ["M9", 292.080, 242.780], ["M9", 292.080, 246.780],
+  ["M9", 352.080, 30.780], ["M9", 352.080, 34.780], ["M9", 352.080, 38.780], ["M9", 352.080, 42.780],
+  ["M9", 352.080, 46.780], ["M9", 340.080, 30.780], ["M9", 340.080, 34.780], ["M9", 340.080, 38.780],
+  ["M9", 340.080, 42.780], ["M9", 340.080, 46.780], ["M9", 352.080, 80.780], ["M9", 352.080, 84.780],
+  ["M9", 352.080, 88.780], ["M9", 352.080, 92.780], ["M9", 352.080, 96.780], ["M9", 340.080, 80.780],
+  ["M9", 340.080, 84.780], ["M9", 340.080, 88.780], ["M9", 340.080, 92.780], ["M9", 340.080, 96.780],
+  ["M9", 352.080, 130.780], ["M9", 352.080, 134.780], ["M9", 352.080, 138.780], ["M9", 352.080, 142.780],
+  ["M9", 352.080, 146.780], ["M9", 340.080, 130.780], ["M9", 340.080, 134.780], ["M9", 340.080, 138.780],
+  ["M9", 340.080, 142.780], ["M9", 340.080, 146.780], ["M9", 352.080, 180.780], ["M9", 352.080, 184.780],
+  ["M9", 352.080, 188.780], ["M9", 352.080, 192.780], ["M9", 352.080, 196.780], ["M9", 340.080, 180.780],
+  ["M9", 340.080, 184.780], ["M9", 340.080, 188.780], ["M9", 340.080, 192.780], ["M9", 340.080, 196.780],
+  ["M9", 352.080, 230.780], ["M9", 352.080, 234.780], ["M9", 352.080, 238.780], ["M9", 352.080, 242.780],
+  ["M9", 352.080, 246.780], ["M9", 340.080, 230.780], ["M9", 340.080, 234.780], ["M9", 340.080, 238.780],
+  ["M9", 340.080, 242.780], ["M9", 340.080, 246.780], ["M9", 400.080, 30.780], ["M9", 400.080, 34.780],
+  ["M9", 400.080, 38.780], ["M9", 400.080, 42.780], ["M9", 400.080, 46.780], ["M9", 400.080, 80.780],
+  ["M9", 400.080, 84.780], ["M9", 400.080, 88.780], ["M9", 400.080, 92.780], ["M9", 400.080, 96.780],
+  ["M9", 400.080, 130.780], ["M9", 400.080, 134.780], ["M9", 400.080, 138.780], ["M9", 400.080, 142.780],
+  ["M9", 400.080, 146.780], ["M9", 400.080, 180.780], ["M9", 400.080, 184.780], ["M9", 400.080, 188.780],
+  ["M9", 400.080, 192.780], ["M9", 400.080, 196.780], ["M9", 400.080, 230.780], ["M9", 400.080, 234.780],
+  ["M9", 400.080, 238.780], ["M9", 400.080, 242.780], ["M9", 400.080, 246.780],
 ]
