@@ -18,14 +18,35 @@ partitions through those views. Nothing generated is committed.
 OpenROAD's ``write_timing_model`` gives each arc one table, taken from the late
 path and without the SDC's derates; the top applies its own derates to the
 views. The late path through a partition's clock tree is about 15 ps longer
-than the early one at every output, so a fast view written as it comes would
-be 15 ps late for hold at the top. ``flow/scripts/abstract.tcl`` therefore
-moves the fast view's clock-to-output tables by the difference between the
-early and the late arrival at each output's driver, both measured without
-derates in the same session (bank: 236 outputs, mean -15.5 ps; engine: 878
-outputs, mean -15.0 ps). The slow and typical views are left as written, since
-the late path is the one that setup needs. The input pins' setup and hold
-tables are not changed.
+than the early one at every output at the fast corner, so a fast view written
+as it comes would be 15 ps late for hold at the top.
+``flow/scripts/abstract.tcl`` therefore moves the fast view's clock-to-output
+tables by the difference between the early and the late arrival at each
+output's driver, both measured without derates in the same session (bank: 236
+outputs, mean -15.5 ps; engine: 878 outputs, mean -15.0 ps). The slow and
+typical views keep the late path, which setup needs. A second slow view,
+``fib_bank_slow_early.lib`` and ``fib_engine_slow_early.lib``, has the early
+clock-to-output (bank mean -34.5 ps, engine -33.2 ps); the top's ECO uses it
+as the slow corner's library for hold (``flow/scripts/eco_partition_views.tcl``),
+while sign-off reads the slow view.
+
+The input pins' setup and hold constraints are single values, written for an
+ideal edge at the pin: the partitions were closed with a ``BUFx4_ASAP7_75t_R``
+driving each input. A slow edge at a partition's input delays its first cell
+beyond what the view shows; in flat timing of the landed top, a 378 ps edge on
+``u_bank0/scan_in[1]`` took that path 59 ps past the view's slack. Every input
+of a partition's view but ``clk`` therefore carries ``max_transition`` 60 ps in
+every corner, which the top's slew repair and its sign-off hold it to.
+
+In flat timing, a partition's output also reached the top about 26 ps earlier
+at the slow corner than the early view gives (``u_bank3`` into crossbar stage
+3: 628.6 against 654.6 ps). The difference lies from the top's clock trunk
+through the partition's clock pin and tree: the view loads the top's clock wire
+with one pin capacitance, and its arcs were measured from an ideal clock edge;
+the two parts were not separated. The top's ECO gives the partitions' instances
+an early cell derate of 0.90 (in place of the SDC's 0.95) for its hold repair,
+which takes about 23 ps from a 460 ps clock-to-output at the slow corner and
+15 ps from 290 ps at the fast one.
 
 Clocks
 ------

@@ -127,7 +127,71 @@ proc shift_clock_to_output { lib_file shifts } {
   return [dict size $moved]
 }
 
-if { $corner eq "fast" } {
+# Input slew budget. The setup and hold constraints of the view are scalars, written for an ideal
+# transition at the input (the views carry no driving cell), and the level was closed with a BUFx4
+# driving each input. A slow edge at the input delays the level's first cell beyond what the view
+# shows: a top buffer of drive 2 at 378 ps on a bank's scan input took that input's path 59 ps
+# past the view's slack in flat timing. Each input but the clock therefore carries a max_transition
+# (FIB_VIEW_INPUT_SLEW, ps; the same in every corner's view), which the top's repair and sign-off
+# hold it to.
+proc limit_input_slew { lib_file limit } {
+  set in [open $lib_file r]
+  set lines [split [read $in] "\n"]
+  close $in
+  set out_lines {}
+  set limited 0
+  set pin ""
+  foreach line $lines {
+    lappend out_lines $line
+    if { [regexp {^(\s*)pin\("?([^")]+)"?\)\s*\{} $line -> indent name] } {
+      set pin $name
+    } elseif { $pin ne "" && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] } {
+      if { $pin ne "clk" } {
+        lappend out_lines "${indent}max_transition : [format %.1f $limit];"
+        incr limited
+      }
+      set pin ""
+    } elseif { [regexp {^\s*direction\s*:} $line] } {
+      set pin ""
+    }
+  }
+  if { $limited == 0 } {
+    error "abstract: no input pin found in $lib_file"
+  }
+  set out [open $lib_file w]
+  puts -nonewline $out [join $out_lines "\n"]
+  close $out
+  return $limited
+}
+
+# a copy's library name, so that the top can read it beside the original
+proc rename_library { lib_file name } {
+  set in [open $lib_file r]
+  set text [read $in]
+  close $in
+  if { ![regsub {library\s*\(\s*"?[^")]+"?\s*\)} $text "library ($name)" text] } {
+    error "abstract: no library name in $lib_file"
+  }
+  set out [open $lib_file w]
+  puts -nonewline $out $text
+  close $out
+}
+
+set input_slew [expr { [info exists ::env(FIB_VIEW_INPUT_SLEW)] ? $::env(FIB_VIEW_INPUT_SLEW) : 60.0 }]
+set limited [limit_input_slew $view_dir/$::env(DESIGN_NAME)_$corner.lib $input_slew]
+puts [format "abstract: %s view, max_transition %.1f ps on %d inputs" $corner $input_slew $limited]
+
+# The fast view's clock-to-output tables carry the early path (hold at the top). The slow view
+# keeps the late path for setup, and a second slow view with the early path
+# (DESIGN_slow_early.lib) serves the top's hold repair at the slow corner as the corner's min
+# library; sign-off reads the slow view alone.
+if { $corner in {fast slow} } {
+  set target $view_dir/$::env(DESIGN_NAME)_$corner.lib
+  if { $corner eq "slow" } {
+    set target $view_dir/$::env(DESIGN_NAME)_slow_early.lib
+    file copy -force $view_dir/$::env(DESIGN_NAME)_$corner.lib $target
+    rename_library $target $::env(DESIGN_NAME)_slow_early
+  }
   unset_timing_derate
   set shifts [early_shift_of_outputs]
   set total 0.0
@@ -138,9 +202,9 @@ if { $corner eq "fast" } {
       set largest [expr { min($largest, $value) }]
     }
   }
-  set moved [shift_clock_to_output $view_dir/$::env(DESIGN_NAME)_$corner.lib $shifts]
-  puts [format "abstract: fast view, %d outputs' clock-to-output moved to the early path, mean %.1f ps, largest %.1f ps" \
-    $moved [expr { [dict size $shifts] ? $total / (2 * [dict size $shifts]) : 0.0 }] $largest]
+  set moved [shift_clock_to_output $target $shifts]
+  puts [format "abstract: %s, %d outputs' clock-to-output moved to the early path, mean %.1f ps, largest %.1f ps" \
+    [file tail $target] $moved [expr { [dict size $shifts] ? $total / (2 * [dict size $shifts]) : 0.0 }] $largest]
   if { $moved == 0 } {
     error "abstract: no clock-to-output arc was moved"
   }

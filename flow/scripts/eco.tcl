@@ -9,6 +9,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] eco_partition_views.tcl]
+eco_partition_hold_views
 
 set block [ord::get_db_block]
 set report_dir $::env(REPORTS_DIR)
@@ -30,6 +32,7 @@ proc eco_constraints {} {
   set ::clock_tree_built 1
   source $::env(FIB_SDC_FILE)
   set_propagated_clock [all_clocks]
+  eco_partition_derate
 }
 
 proc eco_report {tag} {

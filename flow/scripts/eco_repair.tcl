@@ -7,13 +7,16 @@
 # of the changed nets, read every guide again and ended in a connectivity
 # error (DRT on the top, 771,971 violations after its first pass).
 #
-# Slew and capacitance repair comes first (repair_design, 20% margin on the limits).
+# Slew and capacitance repair comes first (repair_design, 20% margin on the limits), and again
+# after the timing repair.
 # Margins in ps: FIB_ECO_REPAIR_SETUP_MARGIN (default 4) and
 # FIB_ECO_REPAIR_HOLD_MARGIN (default 15, for the new routing's differences: with 8, two
 # write-data pins of the prefix table missed hold by 2.8 ps at FF after the routing again).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] eco_partition_views.tcl]
+eco_partition_hold_views
 
 set block [ord::get_db_block]
 set report_dir $::env(REPORTS_DIR)
@@ -24,6 +27,7 @@ proc eco_constraints {} {
   set ::clock_tree_built 1
   source $::env(FIB_SDC_FILE)
   set_propagated_clock [all_clocks]
+  eco_partition_derate
 }
 
 proc eco_report {tag} {
@@ -144,6 +148,15 @@ foreach pin $clock_sinks {
 puts "eco repair: [llength $clock_drivers] clock-pin drivers over $clock_slew_limit ps at the slow corner"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# Slew and capacitance again: timing repair resized the loads of some nets that the first pass
+# passed (the landed top kept a 128-load net at 383 ps, which the first pass had seen under its
+# limit). The partitions' inputs are held to their views' max_transition here too. Then setup
+# once more for what the new buffers cost.
+repair_design -slew_margin 20 -cap_margin 20
+report_check_types -max_slew -max_capacitance -violators
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+report_check_types -max_slew -max_capacitance -violators
 
 # Legalize only the new and the resized cells: every other cell is locked in place.
 set locked {}

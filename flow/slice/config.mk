@@ -21,6 +21,11 @@ SLICE_ENGINE_VIEWS ?= build/flow/fib_engine/views
 SLICE_PARTITION_LEFS = $(SLICE_BANK_VIEWS)/fib_bank.lef $(SLICE_ENGINE_VIEWS)/fib_engine.lef
 SLICE_PARTITION_SLOW = $(SLICE_BANK_VIEWS)/fib_bank_slow.lib $(SLICE_ENGINE_VIEWS)/fib_engine_slow.lib
 SLICE_PARTITION_FAST = $(SLICE_BANK_VIEWS)/fib_bank_fast.lib $(SLICE_ENGINE_VIEWS)/fib_engine_fast.lib
+# the slow views with the early clock-to-output, for the ECO's hold repair at the slow corner
+# (flow/scripts/eco_partition_views.tcl)
+export FIB_ECO_EARLY_LIBS = $(SLICE_BANK_VIEWS)/fib_bank_slow_early.lib $(SLICE_ENGINE_VIEWS)/fib_engine_slow_early.lib
+# the partitions' early cell derate in the ECO's hold repair (flow/scripts/eco_partition_views.tcl)
+export FIB_ECO_PARTITION_EARLY_DERATE = 0.90
 # the partitions' layouts: the final GDS of each one's ECO run
 SLICE_PARTITION_GDS = build/flow/fib_bank/results/asap7/fib_bank/eco/6_final.gds \
   build/flow/fib_engine/results/asap7/fib_engine/eco/6_final.gds
