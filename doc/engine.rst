@@ -104,9 +104,13 @@ read or raw write of one way and index, or a register insert or delete by key.
 An insert or delete by key reads the four candidates of the key as a learn
 event does, and then writes every copy that it replaces or removes in one
 step; an insert of a key that is not held takes the lowest free way or a move
-chain, like a learn insert. The register block keeps the command and its data
-until the sequencer reports it done, with the outcome of an insert. An
-operation's reads issue only after the previous operation's last write has
-issued. Writes need a credit of their bank. The lookup side takes the trie
-access in the lane's free cycle and raises ``tq_done`` when its response is
-back (or at its issue for a write).
+chain, like a learn insert. A chain's first victim is in the way that the
+sequencer's two-bit ``rotate`` register gives. The core reset clears it, and
+it steps once in each chain, when the chain takes its first victim. Each
+victim then goes to its lowest free way, or else to its lowest way that is not
+on the chain's own path (Interface, Learning). The register block keeps the
+command and its data until the sequencer reports it done, with the outcome of
+an insert. An operation's reads issue only after the previous operation's
+last write has issued. Writes need a credit of their bank. The lookup side
+takes the trie access in the lane's free cycle and raises ``tq_done`` when its
+response is back (or at its issue for a write).

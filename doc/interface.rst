@@ -295,11 +295,36 @@ sa, port) in the 32-entry learn queue. A full queue drops the event, sets
    not static, and left as it is if it is static or already on that port.
 #. Otherwise the key is written into the lowest empty way, with data
    {port, all other fields 0} and ``static`` 0.
-#. With no empty way, a cuckoo move: one candidate is moved to one of its other
-   ways, up to four moves deep, never to an entry already on the path. Each
-   move writes the victim to its new place before its old place is
-   overwritten. An insert that finds no place counts in ``INSERT_FAILED``, and
-   the table is left as it was, with each victim in one of its ways.
+#. With no empty way, a cuckoo move chain. The key takes its candidate in the
+   first-victim way ``F`` (below), and the entry held there is the first
+   victim. Each victim moves to the lowest-numbered of its other three
+   candidates that is free (invalid, or with a double-bit error). If none is
+   free, it moves to the lowest-numbered of them that is not on the path, and
+   the entry held there is the next victim. The path is the places of this
+   insert's victims, the first of which is the key's own place; a place that
+   an earlier insert wrote does not count. A chain makes at most four moves.
+   The writes run from the free entry back to the key's place, so each victim
+   is written to its new place before its old place is overwritten. An insert
+   whose fourth victim has no free candidate finds no place: it counts in
+   ``INSERT_FAILED``, and the table is left as it was.
+
+The first-victim way ``F`` is 0 after a core reset. It steps by one (from 3
+back to 0) at every insert that starts a move chain, a learn insert or a
+``MAC_CMD`` insert, whether the chain then places the key or finds no place.
+An insert that finds the key or a free way leaves ``F`` as it is, and so does
+a learn event dropped at a full queue. ``F`` cannot be read. Software that
+keeps a copy of the MAC table counts the chains started since the core reset,
+which are the inserts that found all four candidates held by other keys
+without a double-bit error.
+
+For example, with ``F`` = 1, a key K whose four candidates are held takes way
+1, and the entry A there is the first victim. A's candidates in ways 0, 2 and
+3 are held, so A moves to way 0 and the entry B there is the second victim.
+B's candidate in way 1 is K's place, which is on the path, so with its ways 2
+and 3 held B moves to way 2, and the entry C there is the third victim, even
+if the previous chain wrote C there. If C has a free candidate, C, B and A are
+written to their new places in that order, then K, and ``MOVES`` rises by 3.
+The next chain starts in way 2.
 
 Every write by learning, a move or the register port sets the entry's hit bit.
 An SA hit sets its entry's hit bit.
@@ -611,8 +636,9 @@ issued.
 #. An insert replaces the lowest copy of the key that has no double-bit error
    and invalidates every other copy. With no such copy, it writes the key into
    the lowest free way (invalid, or with a double-bit error) and invalidates
-   the copies with a double-bit error. With no free way, it moves entries as a
-   learn insert does, up to four moves deep. An insert that finds no place
+   the copies with a double-bit error. With no free way, it starts a move
+   chain in the victim order of `Learning`_ and steps the first-victim way as
+   a learn insert does. An insert that finds no place
    counts in ``INSERT_FAILED``, sets ``MAC_DATA3`` bit 3 and leaves the table
    as it was. Copies of the key with a double-bit error, and an entry with a
    double-bit error that the key overwrites, count in ``ECC_UNCORRECTABLE``, as

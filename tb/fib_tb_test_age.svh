@@ -241,9 +241,9 @@
         rotation_count++;
         wait_until(next_visit + 90);
 
-        // The specification leaves the victims free, so only the outcome is checked: the insert
-        // succeeds, every key stays in one of its candidates, and the free slot, which is on the
-        // candidate set of the mover alone, now holds the mover.
+        // The bench does not count the chains that set the first victim's way, so only the outcome
+        // is checked: the insert succeeds, every key stays in one of its candidates, and the free
+        // slot, which is on the candidate set of the mover alone, now holds the mover.
         mac_read(probe_way, probe_index, key_word, data, flags);
         check_counter(REG_INSERT_FAILED, failed_before, "INSERT_FAILED after the insert next to the probe's slot");
         read_counter(REG_MOVES, value);

@@ -373,9 +373,11 @@
     end
 
     // Cuckoo chains: a key set in which every first victim is at most two moves from the free slot,
-    // and one whose only path is four moves long. The specification leaves the victims free, so the
-    // four-move insert is repeated, at most four times, until the engine takes that path; an attempt
-    // that finds no place must count in INSERT_FAILED and leave the set as it was.
+    // and one whose only path is four moves long. The first victim's way here follows the chains of
+    // the earlier learning traffic, which the bench does not count, so the four-move insert is
+    // repeated, at most four times, until the engine takes that path; an attempt that finds no place
+    // must count in INSERT_FAILED and leave the set as it was. The victim order itself is checked
+    // by the walk cases at the end.
     for (int depth = 1; depth <= 4; depth += 3) begin
       universe_choose();
       if (depth == 1)
@@ -527,6 +529,9 @@
 
     // a move into an entry that was on an earlier chain's path
     chain_after_earlier_path();
+
+    // the victim order where the path of an earlier chain meets a later one
+    victim_order();
   endtask
 
   // copies of a key in the table as read back, each checked for port and static bit
@@ -1152,16 +1157,18 @@
   endtask
 
   // Inserts by key whose every permitted walk finds a free entry within four moves, so each must
-  // succeed. The engine takes its first victims in turn over the ways from a core reset, a choice
-  // that the specification leaves free: two one-move inserts come first, so that the three-move
-  // chain starts in way 2 and the last insert in way 3. That three-move chain fills entry E last.
-  // The last insert's walk then reaches a victim whose other ways are two entries on its own path
-  // and E, so E is its only move. E was on the earlier chain's path, not on this one.
+  // succeed, and each must take the walk of the specification's victim order. The first victim's
+  // way starts at 0 after a core reset and steps at every insert that starts a chain: two one-move
+  // inserts come first, so that the three-move chain starts in way 2 and the last insert in way 3.
+  // That three-move chain fills entry E last. The last insert's walk then reaches a victim whose
+  // other ways are two entries on its own path and E, so E is its only move. E was on the earlier
+  // chain's path, not on this one.
   static logic [59:0] walk_key [48];
   static int walk_way [48];
   static int walk_count;
-  static int reserved_way [192];
-  static int reserved_index [192];
+  static int walk_first;
+  static int reserved_way [384];
+  static int reserved_index [384];
   static int reserved_count;
 
   // a free entry of the way that no key of the case uses
@@ -1257,6 +1264,59 @@
     return any;
   endfunction
 
+  // The walk of the specification's victim order on the model: the first victim in way walk_first,
+  // then each victim into its lowest free other way, else into its lowest other way not on the
+  // path. Places 0 to moves - 1 hold the victims, place moves the free entry; -1: no place.
+  static function automatic int walk_plan(input logic [59:0] key, output int path_way [5], output int path_index [5]);
+    logic [59:0] mover;
+    logic [28:0] decoded;
+    int own_way;
+    int way;
+    int index;
+    bit on_path;
+    mover = key;
+    own_way = -1;
+    for (int depth = 0; depth <= 4; depth++) begin
+
+      // lowest free candidate
+      way = -1;
+      for (int w = 3; w >= 0; w--) begin
+        index = mac_index(w, mover);
+        decoded = ecc_decode(mac_word[w][index]);
+        if (w != own_way && (!mac_key[w][index][KEY_VALID] || decoded[28]))
+          way = w;
+      end
+      if (way >= 0) begin
+        path_way[depth] = way;
+        path_index[depth] = mac_index(way, mover);
+        return depth;
+      end
+      if (depth == 4)
+        return -1;
+
+      // next victim
+      if (depth == 0)
+        way = walk_first;
+      else
+        for (int w = 3; w >= 0; w--) begin
+          index = mac_index(w, mover);
+          on_path = 1'b0;
+          for (int i = 0; i < depth; i++)
+            if (path_way[i] == w && path_index[i] == index)
+              on_path = 1'b1;
+          if (w != own_way && !on_path)
+            way = w;
+        end
+      if (way < 0)
+        return -1;
+      path_way[depth] = way;
+      path_index[depth] = mac_index(way, mover);
+      mover = mac_key[way][path_index[depth]][59:0];
+      own_way = way;
+    end
+    return -1;
+  endfunction
+
   // every candidate of the case's keys read into the model; returns how many keys changed way
   static task automatic walk_read(output int moved);
     int slot_way [192];
@@ -1302,10 +1362,15 @@
     end
   endtask
 
-  // insert by key, then every key of the case held once with its own data
+  // Insert by key, then every key of the case held once with its own data, where the victim order
+  // puts it. A key set in which the order's walk finds no place must fail and stay as it was.
   static task automatic walk_insert(input logic [59:0] key, input string what);
     int path_way [5];
     int path_index [5];
+    int plan_way [5];
+    int plan_index [5];
+    int expected_way [48];
+    int planned;
     int unsigned failed_before;
     int unsigned moves_before;
     int unsigned value;
@@ -1313,8 +1378,21 @@
     int moved;
     logic [28:0] decoded;
 
-    if (!walk_always_places(key, -1, path_way, path_index, 0))
+    planned = walk_plan(key, plan_way, plan_index);
+    if (planned >= 0 && !walk_always_places(key, -1, path_way, path_index, 0))
       model_error($sformatf("%s: a walk of the layout finds no place", what));
+
+    // each victim moves one place along the path, the new key takes the first
+    for (int k = 0; k < walk_count; k++) begin
+      expected_way[k] = walk_way[k];
+      for (int i = 0; i < planned; i++)
+        if (walk_way[k] == plan_way[i] && mac_index(plan_way[i], walk_key[k]) == plan_index[i])
+          expected_way[k] = plan_way[i + 1];
+    end
+    expected_way[walk_count] = planned >= 0 ? plan_way[0] : -1;
+    if (planned != 0)
+      walk_first = (walk_first + 1) % 4;
+
     read_counter(REG_INSERT_FAILED, failed_before);
     read_counter(REG_MOVES, moves_before);
     walk_key[walk_count] = key;
@@ -1326,14 +1404,26 @@
     walk_read(moved);
     read_counter(REG_MOVES, value);
     $display("%s: %0d moves counted, %0d keys moved", what, value - moves_before, moved);
-    if (failed)
-      fail($sformatf("%s: every permitted walk reaches a free entry, but MAC_DATA3 reports no place", what));
-    check_counter(REG_INSERT_FAILED, failed_before, $sformatf("INSERT_FAILED after %s", what));
+    if (failed != (planned < 0))
+      fail($sformatf("%s: MAC_DATA3 bit 3 is %b, the victim order's walk %s", what, failed,
+                     planned < 0 ? "finds no place" : "reaches a free entry"));
+    check_counter(REG_INSERT_FAILED, failed_before + (planned < 0 ? 1 : 0), $sformatf("INSERT_FAILED after %s", what));
     if (value - moves_before != moved)
       fail($sformatf("%s: MOVES rose by %0d with %0d keys moved", what, value - moves_before, moved));
+    if (planned >= 0 && value - moves_before != planned)
+      fail($sformatf("%s: MOVES rose by %0d, the victim order's walk makes %0d moves", what, value - moves_before,
+                     planned));
     for (int k = 0; k < walk_count; k++)
-      if (copies_of(walk_key[k]) != 1) begin
+      if (expected_way[k] < 0) begin
+        if (copies_of(walk_key[k]) != 0)
+          fail($sformatf("%s: key %0d (%h) held %0d times after an insert that found no place", what, k, walk_key[k],
+                         copies_of(walk_key[k])));
+      end else if (copies_of(walk_key[k]) != 1) begin
         fail($sformatf("%s: key %0d (%h) held %0d times", what, k, walk_key[k], copies_of(walk_key[k])));
+      end else if (walk_way[k] != expected_way[k]) begin
+        fail($sformatf("%s: key %0d (%h) in way %0d index %0d, the victim order puts it in way %0d index %0d", what, k,
+                       walk_key[k], walk_way[k], mac_index(walk_way[k], walk_key[k]), expected_way[k],
+                       mac_index(expected_way[k], walk_key[k])));
       end else begin
         decoded = ecc_decode(mac_word[walk_way[k]][mac_index(walk_way[k], walk_key[k])]);
         if (decoded[26:0] != mac_data(6'(k + 1), 8'd0, 1'b0, 1'b0, 1'b0, 1'b0, 9'd0) || decoded[28:27] != 2'b00)
@@ -1353,6 +1443,7 @@
     core_reset_pulse(CORE_RESET_CYCLES);
     idle_cycles(8);
     walk_count = 0;
+    walk_first = 0;
     reserved_count = 0;
 
     // two inserts of one move
@@ -1418,4 +1509,103 @@
     walk_add_free(2, a[2]);
     walk_add_free(2, b[2]);
     walk_insert(walk_solve(k), "insert past the last entry of an earlier chain");
+  endtask
+
+  // The victim order where it decides between two permitted walks. Insert A leaves its last place
+  // (the second move's target) at entry I of way 2. Insert B starts in way 1; its second victim's
+  // candidate in way 1 is B's own place, so its lowest way not on the path is way 2, at the same
+  // entry I, and the entry there moves on to way 3. A place of an earlier insert is not on the path.
+  // Then a full key set fails and still steps the first victim's way, an insert into a free way
+  // does not, and a one-move insert must start in way 3.
+  static task automatic victim_order();
+    int ka [4];
+    int kb [4];
+    int a [4];
+    int b [4];
+    int c [4];
+    int e [4];
+    int closed [4][2];
+    int pick [4];
+    int tuple;
+
+    walk_count = 0;
+    if (walk_first != 0)
+      model_error($sformatf("victim order: the first victim's way is %0d, expected 0 after four chains", walk_first));
+
+    // A: first victim in way 0, second in way 1, whose lowest free way is 2 at I
+    for (int w = 0; w < 4; w++)
+      ka[w] = walk_fresh(w);
+    a[0] = ka[0];
+    a[1] = walk_fresh(1);
+    a[2] = walk_fresh(2);
+    a[3] = walk_fresh(3);
+    e[0] = walk_fresh(0);
+    e[1] = a[1];
+    e[2] = walk_fresh(2);
+    e[3] = walk_fresh(3);
+    walk_add(0, a);
+    walk_add(1, e);
+    walk_add_free(0, e[0]);
+    walk_add_free(2, a[2]);
+    walk_add_free(3, a[3]);
+    walk_add_free(1, ka[1]);
+    walk_add_free(2, ka[2]);
+    walk_add_free(3, ka[3]);
+    walk_insert(walk_solve(ka), "victim order, insert A of two moves into way 2");
+
+    // B: first victim in way 1, second in way 0 with ways 1 (on the path), 2 (at I) and 3 held
+    for (int w = 0; w < 4; w++)
+      kb[w] = walk_fresh(w);
+    b[0] = walk_fresh(0);
+    b[1] = kb[1];
+    b[2] = walk_fresh(2);
+    b[3] = walk_fresh(3);
+    c[0] = b[0];
+    c[1] = kb[1];
+    c[2] = e[2];
+    c[3] = walk_fresh(3);
+    walk_add(1, b);
+    walk_add(0, c);
+    walk_add_free(3, c[3]);
+    walk_add_free(2, b[2]);
+    walk_add_free(3, b[3]);
+    walk_add_free(0, kb[0]);
+    walk_add_free(2, kb[2]);
+    walk_add_free(3, kb[3]);
+    walk_insert(walk_solve(kb), "victim order, insert B through I of way 2");
+
+    // a full key set: eight entries, two in each way, holding keys whose candidates are all among them;
+    // this part and the two after it read back only their own keys
+    walk_count = 0;
+    for (int w = 0; w < 4; w++)
+      for (int v = 0; v < 2; v++)
+        closed[w][v] = walk_fresh(w);
+    for (int w = 0; w < 4; w++)
+      for (int v = 0; v < 2; v++) begin
+        tuple = random_below(16);
+        for (int x = 0; x < 4; x++)
+          pick[x] = closed[x][x == w ? v : (tuple >> x) & 1];
+        walk_add(w, pick);
+      end
+    for (int x = 0; x < 4; x++)
+      pick[x] = closed[x][random_below(2)];
+    walk_insert(walk_solve(pick), "victim order, insert into a full key set");
+
+    // free ways 2 and 3: no chain
+    walk_count = 0;
+    pick[0] = walk_fresh(0);
+    pick[1] = walk_fresh(1);
+    pick[2] = -1;
+    pick[3] = -1;
+    walk_add_free(0, pick[0]);
+    walk_add_free(1, pick[1]);
+    walk_insert(walk_solve(pick), "victim order, insert into free way 2");
+
+    // one move, starting in way 3
+    walk_count = 0;
+    for (int w = 0; w < 4; w++) begin
+      pick[w] = walk_fresh(w);
+      walk_add_free(w, pick[w]);
+    end
+    walk_insert(walk_solve(pick), "victim order, insert of one move after a failed insert");
   endtask

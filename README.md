@@ -24,9 +24,12 @@ below and in `signoff/pending`. RTL freeze is declared at commit 9108b65.**
 
 - `fib_bank`: **SIGNOFF PASS** (27 checks), run again at commit b9e4752 with
   the top's new RTL and bench (`runs/fib_bank/signoff.rst`).
-- `fib_engine`: **SIGNOFF OPEN**: every check passes but `mutants` (25 of 30,
-  85% needed), run again at commit fac3b8c (`runs/fib_engine/signoff.rst`).
-  Setup +7.7 ps, hold +2.4 ps, IR drop 0.76%.
+- `fib_engine`: **SIGNOFF OPEN** in its recorded run at commit fac3b8c
+  (`runs/fib_engine/signoff.rst`): every check passed but `mutants` (25 of 30,
+  85% needed). With the move chains' victim order now specified and checked,
+  the mutants item passes alone (26 of 30, `runs/fib_engine/mutants.rst`); the
+  whole run with its record is still to be repeated. Setup +7.7 ps, hold
+  +2.4 ps, IR drop 0.76%.
 - `fib_slice`: the top regions now have their root clock gates (tag FIFO,
   each crossbar stage, ingress, result), which the specification gives them
   and the RTL lacked; taken again from synthesis, routed with 0 violations,
@@ -73,7 +76,7 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `make check-channels` |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | top `signoff run` |
 | Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` (top bench and the bank's extra bench) |
-| Mutants, engine | 85% of 30, 70% of 20 | 25 of 30 (open), 15 of 20 | engine `signoff run` |
+| Mutants, engine | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 (the recorded run: 25 of 30) | engine `signoff run --only mutants` (this landing) |
 | Coverage | 90% lines and branches | 99.8% lines, 99.5% branches (top); 100% (bank) | `signoff --only coverage` in each run |
 
 ### Size
@@ -99,12 +102,11 @@ flow again, and stays open.
 
 ### Open
 
-- `fib_engine` mutants: 25 of 30 (85% needed). The five survivors change
-  only idle power, are implied by the four-move bound, choose another victim
-  that the specification allows, or need 2^21 failed inserts
-  (`runs/fib_engine/mutants.rst`); a new case of inserts past an earlier
-  chain (``+test=learning``) catches the same fault at other places but not
-  the drawn one. This keeps the engine OPEN and the top's `levels` check open.
+- `fib_engine` sign-off: the recorded run is OPEN on mutants (25 of 30). The
+  mutants item now passes alone (26 of 30): the four survivors change only
+  idle power, are implied by the four-move bound, or need 2^21 failed inserts
+  (`runs/fib_engine/mutants.rst`). Until the whole run is repeated with its
+  record, the engine stays OPEN and so does the top's `levels` check.
 - `fib_slice` static IR drop: VSS 2.15% at the south-east bank (limit 2%
   at the top; 2.9% with the engine's own 0.76%, within the 3% of all levels).
   The south banks sit below the VSS bump array's first row (y = 50 um); VDD
@@ -136,14 +138,17 @@ flow again, and stays open.
 - `make` follows dates; `scripts/stage_inputs.py` keeps unchanged inputs old
   after a new checkout. The bank and the top still keep stage settings in the
   configuration that the floorplan reads.
-- Testbench weaknesses: the four-move chain case and the new case of inserts
-  past an earlier chain rely on the engine taking its first victims in turn
-  over the ways from a core reset, which the specification does not promise;
-  the engine's own benches under `tb/engine/` are run by no check (as an
-  extra bench of the engine's sign-off they do not build: they read the
-  engine's internal signals); `MAC_CMD` across a core reset is not covered by
-  the reset cases; the bank bench's check that the response key and data hold
-  between reading responses has not been seen to fail.
+- Testbench weaknesses: the victim order of move chains is checked exactly
+  only by the walk cases at the end of `+test=learning`, which follow the
+  first-victim way from a core reset; the earlier chain cases of
+  `+test=learning` and the move ahead of the sweep in `+test=aging` do not
+  count the chains before them, so they check only the outcome (no failed
+  insert, `MOVES`, every key once among its candidates); the engine's own
+  benches under `tb/engine/` are run by no check (as an extra bench of the
+  engine's sign-off they do not build: they read the engine's internal
+  signals); `MAC_CMD` across a core reset is not covered by the reset cases;
+  the bank bench's check that the response key and data hold between reading
+  responses has not been seen to fail.
 - A clock-gate enable taken straight from the `hdr_valid` port failed every
   bench run in Verilator (the enable, driven by the bench at the falling
   edge, read 0 at the next rising edge); every gate enable now comes from
