@@ -103,3 +103,51 @@ chain in ``+test=learning``), so the same routed bank was signed off again
    PASS  gatesim      22 of 22 items passed, 1638 s
    PASS  mutants      2 of 2 items passed, 2022 s
    SIGNOFF PASS fib_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Run at commit b682a80: SIGNOFF PASS
+-----------------------------------
+
+``signoff run signoff/fib_bank.toml -j 4 --record`` at commit b682a80, the same
+layout and RTL as the run at b9e4752, with the top bench's new victim-order
+case (``+test=learning``). Every check passes: setup +26.3 ps, hold +4.0 ps,
+IR drop 0.19%, clock-pin slew 41.2 ps, mutants 30 of 30 and 16 of 20 of the
+control draw, as before. 33 minutes at four threads, beside the engine's run.
+The tool's summary lines:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 15 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    6 of 6 items passed, 26 s
+   PASS  design       14 of 14 items passed, 43 s
+   PASS  grid         7 of 7 items passed, 46 s
+   PASS  lvs          7 of 7 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 89 s
+   PASS  crossings    2 of 2 items passed, 170 s
+   PASS  routing      6 of 6 items passed, 215 s
+   PASS  electrical   13 of 13 items passed, 500 s
+   PASS  parasitics   3 of 3 items passed, 500 s
+   PASS  corners      11 of 11 items passed, 500 s
+   PASS  slack        36 of 36 items passed, 500 s
+   PASS  macros       11 of 11 items passed, 904 s
+   PASS  exceptions   3 of 3 items passed, 912 s
+   PASS  constrained  19 of 19 items passed, 912 s
+   PASS  clocks       10 of 10 items passed, 912 s
+   PASS  sdc          20 of 20 items passed, 912 s
+   PASS  bench        14 of 14 items passed, 971 s
+   PASS  coverage     3 of 3 items passed, 1002 s
+   PASS  rtl          6 of 6 items passed, 1045 s
+   PASS  power        3 of 3 items passed, 1113 s
+   PASS  ir           2 of 2 items passed, 1282 s
+   PASS  drc          3 of 3 items passed, 1450 s
+   PASS  gatesim      22 of 22 items passed, 1535 s
+   PASS  mutants      2 of 2 items passed, 1959 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       28 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fib_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

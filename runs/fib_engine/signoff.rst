@@ -107,3 +107,53 @@ at every place, not the drawn one, which changes place 2 only).
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       28 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN fib_engine (not signed off): 26 passed; open: mutants; not applicable: frozen, antenna, rebuil
+
+Run at commit b682a80: SIGNOFF PASS
+-----------------------------------
+
+``signoff run signoff/fib_engine.toml -j 4 --record`` at commit b682a80, the
+same layout and RTL as the run at fac3b8c. The top bench gained the victim
+order of move chains (``doc/interface.rst``, Learning, step 5) and the case
+``victim_order`` in ``+test=learning``, which catches the survivor at
+``fib_engine_maint_seq.sv:307`` (``runs/fib_engine/mutants.rst``). Every check
+passes: mutants 26 of 30 (86.7%, 85% needed) and 15 of 20 of the control
+draw; setup +7.7 ps, hold +2.4 ps, IR drop 0.76%, clock-pin slew 35.5 ps, as
+before. 26 minutes at four threads. The tool's summary lines:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 16 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  design       14 of 14 items passed, 64 s
+   PASS  grid         7 of 7 items passed, 77 s
+   PASS  equiv        6 of 6 items passed, 80 s
+   PASS  lvs          7 of 7 items passed, 108 s
+   PASS  parasitics   3 of 3 items passed, 250 s
+   PASS  electrical   13 of 13 items passed, 251 s
+   PASS  slack        36 of 36 items passed, 252 s
+   PASS  corners      11 of 11 items passed, 252 s
+   PASS  crossings    2 of 2 items passed, 276 s
+   PASS  bench        14 of 14 items passed, 390 s
+   PASS  routing      6 of 6 items passed, 485 s
+   PASS  macros       7 of 7 items passed, 544 s
+   PASS  coverage     3 of 3 items passed, 787 s
+   PASS  exceptions   3 of 3 items passed, 920 s
+   PASS  clocks       10 of 10 items passed, 921 s
+   PASS  constrained  19 of 19 items passed, 921 s
+   PASS  sdc          20 of 20 items passed, 924 s
+   PASS  power        3 of 3 items passed, 945 s
+   PASS  rtl          7 of 7 items passed, 1142 s
+   PASS  ir           2 of 2 items passed, 1159 s
+   PASS  gatesim      22 of 22 items passed, 1188 s
+   PASS  drc          3 of 3 items passed, 1208 s
+   PASS  mutants      2 of 2 items passed, 1558 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       28 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fib_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
