@@ -59,6 +59,15 @@ slice-eco:
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply_second
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# Slew ECO on the finished ECO variant: the last drivers over their nets' slew limits take a larger
+# size, only their nets are routed again, and the variant is finished again
+.PHONY: slice-eco-slew
+slice-eco-slew:
+	test -f $(SLICE_ECO_RESULTS)/6_final.spef
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_eco_slew
+	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
+	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # Bump feed points for sign-off's IR drop, from the final top's M9 straps, into the [power]
 # table of signoff/fib_slice.toml
 .PHONY: slice-power-sources

@@ -149,14 +149,19 @@ puts "eco repair: [llength $clock_drivers] clock-pin drivers over $clock_slew_li
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
-# Slew and capacitance again: timing repair resized the loads of some nets that the first pass
-# passed (the landed top kept a 128-load net at 383 ps, which the first pass had seen under its
-# limit). The partitions' inputs are held to their views' max_transition here too. Then setup
-# once more for what the new buffers cost.
+# Slew and capacitance again, on placement estimates of every wire: timing repair resized the loads
+# of some nets that the first pass passed (the landed top kept a 128-load net at 383 ps, which the
+# first pass had seen under its limit), and the buffers that repair adds have no extracted wire, so
+# the resizer gave them none (EST-0027): 13 partition scan inputs, buffered by the first pass, came
+# out of the routing again at 77 ps against their views' 60 ps. Then setup once more, on the same
+# estimates, for what the new buffers cost.
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 report_check_types -max_slew -max_capacitance -violators
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 report_check_types -max_slew -max_capacitance -violators
+eco_report after_estimates
 
 # Legalize only the new and the resized cells: every other cell is locked in place.
 set locked {}
