@@ -369,3 +369,49 @@ The project's own checks on this top:
   With the flops' 50 ps clock-to-output delay that the scan-shift check
   already used: PASS, 0 unknown samples in 147,910, and 7 cycles of bank
   access for every bank, as on the RTL.
+
+Bump array, partition input budget, hold out of the partitions, slew ECO
+------------------------------------------------------------------------
+
+The landed top of the previous entry was left open on IR (VSS 2.15%), one
+slew net and the engine's record; flat timing failed at partition edges. The
+layout from the tree stage on (``base`` up to ``5_2_route.odb``) is that
+entry's; only the ECO variant was made again.
+
+* Bumps (``flow/slice/bumps.tcl``): the two rails' arrays, counted from the
+  die's corner before, left the south banks one VSS row and the north banks
+  one VDD row. Now one 25 um checkerboard centred on the die (VDD from
+  (21.3, 13.8) um, 54 bumps; VSS offset 25 um both ways, 40 bumps).
+  ``signoff --only ir`` on the landed layout: VSS 1.48%, VDD 1.63% (was
+  2.15% and 1.48%).
+* Partition views (``flow/scripts/abstract.tcl``): their setup and hold
+  values are single values for an ideal input edge; flat timing showed a
+  378 ps edge at ``u_bank0/scan_in[1]`` (a BUFx2 over 37 fF of top wire) 59 ps
+  past the view's slack. Every input but ``clk`` now has ``max_transition``
+  60 ps in every view (on the landed top, 190 data inputs and 43 scan inputs
+  were over it at SS). A second slow view carries the early clock-to-output
+  (bank mean -34.5 ps, engine -33.2 ps).
+* Hold out of the partitions (``flow/scripts/eco_partition_views.tcl``, the
+  top's ECO only): the early slow views as the slow corner's min libraries,
+  and an early cell derate of 0.90 on the partitions' instances, for the 26 ps
+  by which flat timing still had ``u_bank3``'s output into crossbar stage 3
+  earlier (628.6 against 654.6 ps at SS; +51.1 ps of hold there on the slow
+  view alone, +17.6 ps with the early view, -8.4 ps flat).
+* ECO repair: slew first on the extracted wires (566 buffers in 527 nets,
+  the partitions' inputs among them), 1,293 hold buffers at 15 ps of margin,
+  then slew again on placement estimates of every wire (83 buffers in 84
+  nets: the buffers added before had no wire in the resizer, EST-0027) and
+  setup on the same estimates (-21.3 -> +4.2 ps, 48 cells resized). Global
+  route of the whole top again: no overflow (M2 15.2%, M3 9.6%); detailed
+  route 32 min 45 s to 0 violations. Second flavour round: setup +0.4 ->
+  +16.5 ps, hold -1.4 -> +4.5 ps by the ECO's own count (with the derate).
+  A first try of this ECO without the slew pass on estimates left 13
+  partition scan inputs at up to 77 ps (``signoff --only electrical``).
+* Slew ECO on the finished variant (``make slice-eco-slew``,
+  ``flow/scripts/eco_slew.tcl``): four pins over their limit (three long-wire
+  buffers of drive 2 at 333 to 353 ps, ``u_engine/csr_addr[7]`` at 74.4 ps):
+  the three buffers to BUFx8 and BUFx16f, the inverter to INVx2 and a BUFx4f
+  beside the engine's pin; 9 nets routed again (incremental global route;
+  detailed route on the standing routing, 22 min to 0 violations; most of it
+  in the first two passes over the whole die). ``signoff --only
+  electrical,slack``: electrical passes, setup +21.3 ps, hold +3.7 ps.
