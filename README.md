@@ -11,37 +11,44 @@ one engine partition (`fib_engine`) and four copies of one bank partition
 
 ![fib_slice layout](runs/fib_slice/layout.png)
 
-The top's final layout (this landing's run, `make slice-eco` at commit
-b9e4752 on the top taken from synthesis at commit 9108b65; partitions drawn
-as blocks). The bank's and the engine's are `runs/fib_bank/layout.png` and
-`runs/fib_engine/layout.png`.
+The top's final layout (this landing's run: `make bank-abstract engine-abstract`,
+`make slice-eco` and `make slice-eco-slew` at commit 3f1d657, on the top taken
+from synthesis at commit 9108b65; partitions drawn as blocks). The bank's and
+the engine's are `runs/fib_bank/layout.png` and `runs/fib_engine/layout.png`.
 
 ## Status
 
-**`fib_bank` is signed off. `fib_engine` and `fib_slice` are not: every level
-is routed to GDS with a complete sign-off run, and the open items are listed
-below and in `signoff/pending`. RTL freeze is declared at commit 9108b65.**
+**Every level is signed off: `fib_bank`, `fib_engine` and `fib_slice` each
+have a complete sign-off run with the verdict SIGNOFF PASS. RTL freeze is
+declared at commit 9108b65. The project's own measurements that are still
+failing (flat timing at one scan input, clock arrival across the levels, the
+top's reset pipeline outside the scan chains) and the other open items are
+listed below and in `signoff/pending`.**
 
-- `fib_bank`: **SIGNOFF PASS** (27 checks), run again at commit b9e4752 with
-  the top's new RTL and bench (`runs/fib_bank/signoff.rst`).
-- `fib_engine`: **SIGNOFF OPEN** in its recorded run at commit fac3b8c
-  (`runs/fib_engine/signoff.rst`): every check passed but `mutants` (25 of 30,
-  85% needed). With the move chains' victim order now specified and checked,
-  the mutants item passes alone (26 of 30, `runs/fib_engine/mutants.rst`); the
-  whole run with its record is still to be repeated. Setup +7.7 ps, hold
-  +2.4 ps, IR drop 0.76%.
-- `fib_slice`: the top regions now have their root clock gates (tag FIFO,
-  each crossbar stage, ingress, result), which the specification gives them
-  and the RTL lacked; taken again from synthesis, routed with 0 violations,
-  ECO with 685 hold buffers and the routing again. Its sign-off run
-  (`runs/fib_slice/signoff.rst`) passes slack at every corner and mode
-  (setup +38.6 ps, hold +2.5 ps), clock-pin slew (45.4 ps), equivalence,
-  LVS, DRC, gate simulation, coverage and mutants; open: `electrical` (77
-  pins of one 128-load net at up to 383 ps of slew, limit 320), `ir` (VSS
-  2.15%, limit 2%) and `levels` (the engine is OPEN).
-- The project's own measurements: idle power now passes (11.8%, limit 15%);
-  flat timing across the levels and port-register clock arrival across the
-  levels fail (see Open).
+- `fib_bank`: **SIGNOFF PASS** (27 checks), run again at commit b682a80 with
+  the top bench's new victim-order case (`runs/fib_bank/signoff.rst`).
+- `fib_engine`: **SIGNOFF PASS** (27 checks) at commit b682a80
+  (`runs/fib_engine/signoff.rst`). The move chains' victim order is now
+  specified (`doc/interface.rst`, Learning, step 5) and checked by the case
+  `victim_order` in `+test=learning`, which catches the survivor that chose
+  another victim: mutants 26 of 30 (`runs/fib_engine/mutants.rst`). Setup
+  +7.7 ps, hold +2.4 ps, IR drop 0.76%.
+- `fib_slice`: **SIGNOFF PASS** (29 checks) at commit 3f1d657
+  (`runs/fib_slice/signoff.rst`): setup +21.3 ps, hold +3.7 ps, clock-pin
+  slew 39.2 ps, IR drop 1.63% (VDD; VSS 1.48%), LVS, DRC, equivalence, gate
+  simulation, coverage and mutants, and `levels` over the two partitions'
+  records. Made for it (`runs/fib_slice/log.rst`, last entry): the bump
+  array as one checkerboard centred on the die (VSS was 2.15%); partition
+  views with a 60 ps input slew budget and an early slow view; the ECO's
+  hold repair against the partitions' early paths; slew repair on wire
+  estimates after the timing repair, and a slew ECO on the routed top (the
+  128-load net at 383 ps and four long-wire pins are gone).
+- The project's own measurements: idle power, SLVT share, IR across levels,
+  channels, utilization, scan shift, four-state and bank-latency checks on
+  the final netlists pass; flat timing fails at one scan input into a bank
+  in func mode (SS setup -7.2 ps; every hold now passes), port-register
+  clock arrival across the levels fails, and the top's floorplan check finds
+  its 26 reset-pipeline flops outside the scan chains (see Open).
 
 Every open item, with its figure and cause, is in `signoff/pending`.
 
@@ -51,32 +58,32 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | IPv6 lookup rate | 6 cycles per lookup | 6.000 | same run |
 | Latency | fixed from launch | 120 cycles, every header | same run (`launch_to_result`) |
 | Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories, on the RTL and on the final netlists | `make check-bank-latency` (this landing) |
-| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (setup +26.3 ps, hold +4.0 ps) | bank `signoff run`, SIGNOFF PASS (commit b9e4752, `runs/fib_bank/signoff.rst`) |
+| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (setup +26.3 ps, hold +4.0 ps) | bank `signoff run`, SIGNOFF PASS (commit b682a80, `runs/fib_bank/signoff.rst`) |
 | Bank clock-pin slew at TT | at most 60 ps | 41.2 ps | same run |
 | Bank DRC, LVS, routing, equivalence, gate simulation, mutants | clean | pass | same run |
 | Bank utilization | 53% at start | 52.5% at floorplan, 54.3% final | `make check-utilization` |
-| Engine setup and hold, SS/TT/FF, both modes | slack >= 0 | met (setup +7.7 ps, hold +2.4 ps) | engine `signoff run`, SIGNOFF OPEN on mutants only (commit fac3b8c, `runs/fib_engine/signoff.rst`) |
+| Engine setup and hold, SS/TT/FF, both modes | slack >= 0 | met (setup +7.7 ps, hold +2.4 ps) | engine `signoff run`, SIGNOFF PASS (commit b682a80, `runs/fib_engine/signoff.rst`) |
 | Engine clock-pin slew at TT | at most 60 ps | 35.5 ps | same run |
 | Engine DRC, LVS, routing, equivalence, gate simulation, IR drop | clean; IR at most 1.0% | pass; IR 0.76% | same run |
 | Engine utilization | 55% at start | 56.0% at floorplan, 60.3% final | `make check-utilization` |
-| Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | met (setup +38.6 ps, hold +2.5 ps; 42 of 42 items) | top `signoff run` (this landing, `runs/fib_slice/signoff.rst`) |
+| Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | met (setup +21.3 ps, hold +3.7 ps; 42 of 42 items) | top `signoff run`, SIGNOFF PASS (commit 3f1d657, `runs/fib_slice/signoff.rst`) |
 | Top DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
-| Top clock-pin slew at TT | at most 60 ps | 45.4 ps | same run |
-| Top slew | at most 320 ps | 77 pins up to 383 ps, all loads of one net (open) | same run |
-| Static IR drop, top | at most 2.0% | VDD 1.48%, VSS 2.15% (open) | same run |
+| Top clock-pin slew at TT | at most 60 ps | 39.2 ps | same run |
+| Top slew | at most 320 ps; partition inputs at most 60 ps (their views) | met at every corner | same run |
+| Static IR drop, top | at most 2.0% | VDD 1.63%, VSS 1.48% | same run |
 | Static IR drop, partitions | 1.0% each | bank 0.19%, engine 0.76% | bank and engine `signoff run` |
-| Static IR drop, levels added | at most 3% per rail | VDD 2.20%, VSS 2.92% (top plus the worst partition) | `make check-ir-levels` |
+| Static IR drop, levels added | at most 3% per rail | VDD 2.35%, VSS 2.24% (top plus the worst partition) | `make check-ir-levels` (this landing) |
 | Idle standard-cell power | at most 15% of full load | 11.8% (5.9 mW against 50.0 mW at TT) | `make check-idle-power` on the three sign-off netlists (this landing), `runs/fib_slice/power/`, `doc/idle_power.rst` |
-| Flat timing across levels | slack >= 0 | func: SS setup -13.4 ps, SS hold -8.4 ps, FF hold -4.7 ps at partition edges (open); shift: met | `make check-flat-timing` on the three sign-off runs, `runs/fib_slice/flat/` |
-| Port-register clock arrival across levels | within 30 ps of the mean | spread 114.5 ps at SS, 92.8 ps at FF (open) | `make check-clock-levels` |
+| Flat timing across levels | slack >= 0 | func: SS setup -7.2 ps, only from scan input `scan_in[7]` into a scan flop's SI pin in `u_bank0` (open); every hold met (SS +6.0 ps, FF +1.9 ps); shift: met (hold SS +32.1 ps, FF +4.5 ps) | `make check-flat-timing` on the three sign-off runs (this landing), `runs/fib_slice/flat/` |
+| Port-register clock arrival across levels | within 30 ps of the mean | spread 114.0 ps at SS, 93.4 ps at FF (open) | `make check-clock-levels` (this landing) |
 | Four-state reset check | no unknown control output after reset | 0 unknown samples on the RTL and on the final netlists of all levels | `make check-xprop` (this landing) |
-| Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,251 flops through all final netlists) | `make check-scan-shift` |
+| Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,251 flops through all final netlists) | `make check-scan-shift` (this landing) |
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst` |
 | SLVT share | at most 32% | 12.9% of 137,487 cells over all levels (four banks counted) | `make check-slvt` |
 | Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `make check-channels` |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | top `signoff run` |
 | Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` (top bench and the bank's extra bench) |
-| Mutants, engine | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 (the recorded run: 25 of 30) | engine `signoff run --only mutants` (this landing) |
+| Mutants, engine | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | engine `signoff run` (commit b682a80) |
 | Coverage | 90% lines and branches | 99.8% lines, 99.5% branches (top); 100% (bank) | `signoff --only coverage` in each run |
 
 ### Size
@@ -102,33 +109,30 @@ flow again, and stays open.
 
 ### Open
 
-- `fib_engine` sign-off: the recorded run is OPEN on mutants (25 of 30). The
-  mutants item now passes alone (26 of 30): the four survivors change only
-  idle power, are implied by the four-move bound, or need 2^21 failed inserts
-  (`runs/fib_engine/mutants.rst`). Until the whole run is repeated with its
-  record, the engine stays OPEN and so does the top's `levels` check.
-- `fib_slice` static IR drop: VSS 2.15% at the south-east bank (limit 2%
-  at the top; 2.9% with the engine's own 0.76%, within the 3% of all levels).
-  The south banks sit below the VSS bump array's first row (y = 50 um); VDD
-  has a row at y = 25 um. The first sign-off run of this top read VSS 1.20%
-  while the bank's own run was in progress: a block's currents count only
-  with its record in place. A change of the top's grid or bump rows needs its
-  floorplan and everything after.
-- `fib_slice` slew: 77 pins up to 383 ps, all loads of one net (128 NOR2 and
-  AO21 inputs on one BUFx10 SLVT). The ECO's slew repair runs before its
-  timing repair and saw the net under its limit; a fanout limit there made
-  the routed top worse (setup -74.5 ps after the routing again) and was taken
-  out. The net needs splitting with its loads in place, and the routing again.
-- Flat timing fails in func mode at the partition edges: SS setup -13.4 ps
-  (a scan input into a bank's first scan flop), SS hold -8.4 ps (bank 3 into
-  its crossbar stage), FF hold -4.7 ps (engine out). The top is signed off on
-  one-table timing views: the fast view now carries the early clock-to-output
-  (FF hold was -23.3 ps before), but the slow view carries the late one,
-  which hides hold at SS, and no view's check tables carry the partition's
-  derates or early clock.
-- Port-register clock arrivals across the levels spread over 114.5 ps at SS
-  (bound 30 ps of the mean): the engine's port registers sit earliest, the
-  crossbar stages behind their new gates latest.
+- The top's reset pipeline is outside the scan chains: `make
+  check-floorplan-slice` fails, 26 flops of `u_reset_dist` (the pipeline
+  stages that carry each released reset to its region and partition) are in
+  no chain. `FIB_SCAN_EXCLUDE = *u_*reset*` in `flow/slice/config.mk` was
+  meant for the four reset synchronizer flops, which the requirements keep
+  out, and takes the pipeline with them. Narrowing it needs the top's flow
+  again from its floorplan. The scan-shift check passes (every chain shifts),
+  as it traces the chains that exist; no earlier record under `runs/` gives
+  this check's result for the top.
+- Flat timing fails in func mode at one scan input: SS setup -7.2 ps from
+  `scan_in[7]` into the SI pin of a hit-bit scan flop in `u_bank0` (was
+  -13.4 ps at `scan_in[1]`). The path carries data only in shift mode, where
+  it passes with 5.5 ns; in func mode `scan_en` is held at 0 by case
+  analysis, but the kit's scan flops have no condition on their SI checks,
+  so the timer still checks them. The top's own wire from the port is long
+  (two buffers of drive 2 on 34.5 fF and 8.3 fF). Every hold at the
+  partition edges now passes (func SS +6.0 ps, FF +1.9 ps; were -8.4 and
+  -4.7 ps), after the ECO's hold repair against the partitions' early paths.
+- Port-register clock arrivals across the levels spread over 114.0 ps at SS
+  and 93.4 ps at FF (bound 30 ps of the mean): the engine's port registers
+  sit earliest, the crossbar stages behind their gates latest; the spread
+  inside each level is its own tree's.
+- The outlines were not refitted to the measured utilization (see RTL
+  freeze).
 - The SRAM clock buffers of the tree stage stand beside a register leaf's
   driver, 20 to 33 um from the SRAM's clock pin; the ECO moves them beside
   the pin. `flow/scripts/macro_clock_pins.tcl` should place them there.
