@@ -415,3 +415,32 @@ entry's; only the ECO variant was made again.
   detailed route on the standing routing, 22 min to 0 violations; most of it
   in the first two passes over the whole die). ``signoff --only
   electrical,slack``: electrical passes, setup +21.3 ps, hold +3.7 ps.
+
+Sign-off of this top (``runs/fib_slice/signoff.rst``, commit 3f1d657):
+SIGNOFF PASS, 29 checks, with the bank's and the engine's records of commit
+b682a80 (both SIGNOFF PASS): setup +21.3 ps, hold +3.7 ps, clock-pin slew
+39.2 ps, IR drop VDD 1.63% and VSS 1.48%.
+
+The project's own checks on this top (``make -k -j 6 checks``, 18 minutes):
+
+* ``check-flat-timing``: FAIL in func mode at SS only: setup -7.2 ps, from
+  ``scan_in[7]`` into the SI pin of ``u_bank0/u_hit_bits.hit_bit[249]`` (the
+  top's wire from the port: drive-2 buffers on 34.5 and 8.3 fF). Every hold
+  passes: func SS +6.0 ps, FF +1.9 ps (were -8.4 and -4.7 ps); shift SS
+  +32.1 ps, FF +4.5 ps; func FF setup +188.5 ps (``flat/``).
+* ``check-clock-levels``: FAIL, spread 114.0 ps at SS and 93.4 ps at FF.
+* ``check-floorplan-slice``: FAIL, 26 flops of ``u_reset_dist`` in no scan
+  chain (``FIB_SCAN_EXCLUDE = *u_*reset*`` takes the reset pipeline with the
+  synchronizers); the bank's and the engine's pass.
+* ``check-idle-power``: PASS, 11.8% (5.9 mW idle against 50.0 mW at full
+  load, TT; ``power/``).
+* ``check-ir-levels``: PASS, VDD 2.346% (top 1.628% + engine 0.718%), VSS
+  2.239% (1.476% + 0.763%), at most 3%.
+* ``check-slvt``: PASS, 12.9% of 138,739 cells. ``check-channels``: PASS,
+  11.88 um. ``check-utilization``: PASS (bank 54.3%, engine 60.3%, top 71.1%
+  final).
+* ``check-scan-shift``: PASS, 8 of 8 (bank), 8 of 8 (engine), 48 of 48 chains
+  through all final netlists (27,251 flops).
+* ``check-xprop`` and ``check-bank-latency`` on the RTL and on the final
+  netlists: PASS (0 unknown control samples in 147,910; 7 cycles for every
+  bank). ``check-selftest``: 34 of 34 cases as expected.

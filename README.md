@@ -61,11 +61,11 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (setup +26.3 ps, hold +4.0 ps) | bank `signoff run`, SIGNOFF PASS (commit b682a80, `runs/fib_bank/signoff.rst`) |
 | Bank clock-pin slew at TT | at most 60 ps | 41.2 ps | same run |
 | Bank DRC, LVS, routing, equivalence, gate simulation, mutants | clean | pass | same run |
-| Bank utilization | 53% at start | 52.5% at floorplan, 54.3% final | `make check-utilization` |
+| Bank utilization | 53% at start | 52.6% placed, 54.3% final | `make check-floorplan`, `make check-utilization` (this landing) |
 | Engine setup and hold, SS/TT/FF, both modes | slack >= 0 | met (setup +7.7 ps, hold +2.4 ps) | engine `signoff run`, SIGNOFF PASS (commit b682a80, `runs/fib_engine/signoff.rst`) |
 | Engine clock-pin slew at TT | at most 60 ps | 35.5 ps | same run |
 | Engine DRC, LVS, routing, equivalence, gate simulation, IR drop | clean; IR at most 1.0% | pass; IR 0.76% | same run |
-| Engine utilization | 55% at start | 56.0% at floorplan, 60.3% final | `make check-utilization` |
+| Engine utilization | 55% at start | 56.4% placed, 60.3% final | `make check-floorplan`, `make check-utilization` (this landing) |
 | Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | met (setup +21.3 ps, hold +3.7 ps; 42 of 42 items) | top `signoff run`, SIGNOFF PASS (commit 3f1d657, `runs/fib_slice/signoff.rst`) |
 | Top DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
 | Top clock-pin slew at TT | at most 60 ps | 39.2 ps | same run |
@@ -79,7 +79,7 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | Four-state reset check | no unknown control output after reset | 0 unknown samples on the RTL and on the final netlists of all levels | `make check-xprop` (this landing) |
 | Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,251 flops through all final netlists) | `make check-scan-shift` (this landing) |
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst` |
-| SLVT share | at most 32% | 12.9% of 137,487 cells over all levels (four banks counted) | `make check-slvt` |
+| SLVT share | at most 32% | 12.9% of 138,739 cells over all levels (four banks counted) | `make check-slvt` (this landing) |
 | Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `make check-channels` |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | top `signoff run` |
 | Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` (top bench and the bank's extra bench) |
@@ -103,9 +103,9 @@ take most of its 7,900 flops. Nothing was padded or cut to meet an estimate.
 RTL freeze is declared at commit 9108b65, the top regions' root clock gates,
 which the idle power measurement called for. From then on an RTL change needs
 a reason from a report, a review or a failing test, named in its commit. The
-outlines were not refitted to the measured utilization (bank 52.5% at
-floorplan against 53%, engine 56.0% against 55%): that needs every level's
-flow again, and stays open.
+outlines were not refitted to the measured utilization (bank 52.6% placed
+against 53%, engine 56.4% against 55%, `make check-floorplan`): that needs
+every level's flow again, and stays open. No RTL changed in this landing.
 
 ### Open
 
