@@ -26,7 +26,8 @@ output's driver, both measured without derates in the same session (bank: 236
 outputs, mean -15.5 ps; engine: 878 outputs, mean -15.0 ps). The slow and
 typical views keep the late path, which setup needs. A second slow view,
 ``fib_bank_slow_early.lib`` and ``fib_engine_slow_early.lib``, has the early
-clock-to-output (bank mean -34.5 ps, engine -33.2 ps); the top's ECO uses it
+clock-to-output (bank mean -34.5 ps, engine -33.2 ps, in the logs of ``make
+bank-abstract engine-abstract`` at commit 689c7e5); the top's ECO uses it
 as the slow corner's library for hold (``flow/scripts/eco_partition_views.tcl``),
 while sign-off reads the slow view.
 
@@ -84,7 +85,13 @@ Power
 
 Power enters through a regular bump array over the slice: one rail every
 50 um, the VSS array offset from the VDD array by 25 um in both directions,
-16 um pads, each feeding the M9 straps of its net under it. M8 and M9 carry the
+16 um pads, each feeding the M9 straps of its net under it. The two arrays
+form one 25 um checkerboard centred on the die (first VDD bump at 21.3, 13.8
+um; 54 VDD and 40 VSS bumps), so that the north and the south banks see the
+same rows: counted from the die's corner instead, the south banks had one VSS
+row over them and read 2.15% of VSS drop at the top (1.48% centred; top
+sign-off run, ``runs/fib_slice/signoff.rst``). A package with a fixed bump
+pitch places the slice so that its bumps fall on this grid. M8 and M9 carry the
 mesh, M6 and M7 drop onto the partitions' M5 supply pins. The static IR-drop
 limit of 3% per rail is shared as 2.0% at the top and 1.0% in each partition,
 because the drops add. The SRAM power figures used for the drop are the
