@@ -42,7 +42,8 @@ listed below and in `signoff/pending`.**
   views with a 60 ps input slew budget and an early slow view; the ECO's
   hold repair against the partitions' early paths; slew repair on wire
   estimates after the timing repair, and a slew ECO on the routed top (the
-  128-load net at 383 ps and four long-wire pins are gone).
+  128-load net at 383 ps, three long-wire pins and one partition input over
+  its budget are gone).
 - The project's own measurements: idle power, SLVT share, IR across levels,
   channels, utilization, scan shift, four-state and bank-latency checks on
   the final netlists pass; flat timing fails at one scan input into a bank
