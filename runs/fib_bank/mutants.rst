@@ -192,3 +192,24 @@ Top-level runs
 
 ``signoff run signoff/fib_slice.toml --only design,bench -j 2`` still passes
 all eleven runs (15 of 15 items, 28 s); nothing the top testbench uses changed.
+
+The bank bench's hold check on a bad input
+------------------------------------------
+
+The bank bench checks each cycle that ``rsp_mac_key`` and ``rsp_mac_data``
+change only with the response of a reading operation (``tb/bank/fib_bank_tb.sv``,
+"key and data change only with the response of a reading operation"). It was
+run against two hand-made variants of ``rtl/bank/fib_bank.sv`` in a copy of
+the RTL outside the checkout (Verilator, the sign-off command's build line
+without coverage, ``+test=directed``, ``buffer``, ``reset`` and ``random
++seed=1``):
+
+* the key register inverted at every response of a non-reading operation
+  (``else if (s4_mac_valid) rsp_mac_key <= ~rsp_mac_key``): every run fails at
+  cycle 37, ``rsp_mac_key or rsp_mac_data changed without a reading
+  response``;
+* both registers loaded at every MAC response, reading or not
+  (``if (s4_reads || s4_mac_valid)``): every run passes. The non-reading
+  operations are the two writes, which leave the SRAM's read word as it was,
+  so the registers take the value they already hold; whether that holds in
+  every case was not established, and no run shows the variant differing.

@@ -153,7 +153,9 @@ every level's flow again, and stays open. No RTL changed in this landing.
   engine's sign-off they do not build: they read the engine's internal
   signals); `MAC_CMD` across a core reset is not covered by the reset cases;
   the bank bench's check that the response key and data hold between reading
-  responses has not been seen to fail.
+  responses fails on a key register that changes at a write's response, but
+  a variant that loads both registers from the SRAM's word at every response
+  passes every bank-bench run (`runs/fib_bank/mutants.rst`).
 - A clock-gate enable taken straight from the `hdr_valid` port failed every
   bench run in Verilator (the enable, driven by the bench at the falling
   edge, read 0 at the next rising edge); every gate enable now comes from
