@@ -32,11 +32,11 @@ read after the drains. It has four runs:
    * - Run
      - Content
    * - ``+test=directed``
-     - check bits of the specification's code, DR-1 drains one and two cycles after a read, DR-4, DR-2 patterns, writes after an age step, two entries of one index, static entries, single-bit errors at every stored bit and double-bit errors, every trie node bit, a request after idle cycles
+     - check bits of the specification's code, DR-1 drains one and two cycles after a read, DR-4, DR-2 patterns, writes after an age step, two entries of one index, static entries, single-bit errors at every stored bit and double-bit errors, every trie node bit, key and data held at ``WRITE``, ``WRITE_RAW`` and ``NOP`` responses while the rows that were read change, a request after idle cycles
    * - ``+test=buffer``
      - in each SRAM group, 16 age steps in consecutive cycles with every credit in use, then ``READ_ENTRY``, ``READ_DA`` and ``READ_SA`` of every buffered entry while the buffer stays full, then 16 drains in 16 cycles; age steps, writes and reads in a repeating pattern that grows the buffer to 16 with writes in every other slot and writes to indices already buffered; retire order across four groups
    * - ``+test=reset``
-     - at eight phases, a reset with SA reads of set hit bits in flight, and with invalidates and a write buffered (all but the oldest are discarded), then an access at the first accepted edge; random traffic cut by a reset
+     - at eight phases, a reset with SA reads of set hit bits in flight, and with invalidates and a write buffered (all but the oldest are discarded), then an access at the first accepted edge; random traffic cut by a reset; reads at the compare stage and the SRAM edge when a reset takes effect, then requests that read nothing before the first read
    * - ``+test=random +seed=1``
      - random reads, writes, raw writes with injected errors, age steps, NOPs and trie accesses on hot entries, with six bursts of age steps on one group
 
@@ -134,11 +134,10 @@ one planted fault chosen by a plusarg:
      - key and data held between reading responses
      - none: every run passed
 
-The last fault changes nothing at the ports, since the register it reloads
-still holds the key of the last read, which ``rsp_mac_key`` already shows. The
-hold check has therefore not yet been seen to fail on a bad input, and stays
-open until a fault that moves the key or data outside a reading response is
-planted.
+The last fault changes nothing at the ports where the specification defines
+them, since the register it reloads still holds the key of the last read,
+which ``rsp_mac_key`` already shows. The hold check and the faults that it
+does catch are in the last section.
 
 Survivors
 ---------
@@ -196,20 +195,149 @@ all eleven runs (15 of 15 items, 28 s); nothing the top testbench uses changed.
 The bank bench's hold check on a bad input
 ------------------------------------------
 
-The bank bench checks each cycle that ``rsp_mac_key`` and ``rsp_mac_data``
-change only with the response of a reading operation (``tb/bank/fib_bank_tb.sv``,
-"key and data change only with the response of a reading operation"). It was
-run against two hand-made variants of ``rtl/bank/fib_bank.sv`` in a copy of
-the RTL outside the checkout (Verilator, the sign-off command's build line
-without coverage, ``+test=directed``, ``buffer``, ``reset`` and ``random
-+seed=1``):
+What a user of the bank may rely on is stated in the partition specification
+(``doc/partitions.rst``, "Partition interfaces", section "Bank ports"):
+``rsp_mac_key`` and ``rsp_mac_data`` change only with the response of a
+reading operation (``READ_DA``, ``READ_SA``, ``READ_ENTRY``, ``AGE``) and hold
+their values otherwise, and they are undefined from the edge at which a reset
+takes effect until the first reading response after it. At a ``WRITE``,
+``WRITE_RAW`` or ``NOP`` response (codes 0 and 7), and in a cycle without a
+response, they therefore show the key and data of the last reading response.
+The engine reads them only with a reading response ("Alfonsino-FIB:
+architecture plan", section 4, Lookup pipeline, on the per-bank crossing:
+"stored key 64 for maintenance reads").
 
-* the key register inverted at every response of a non-reading operation
-  (``else if (s4_mac_valid) rsp_mac_key <= ~rsp_mac_key``): every run fails at
-  cycle 37, ``rsp_mac_key or rsp_mac_data changed without a reading
-  response``;
-* both registers loaded at every MAC response, reading or not
-  (``if (s4_reads || s4_mac_valid)``): every run passes. The non-reading
-  operations are the two writes, which leave the SRAM's read word as it was,
-  so the registers take the value they already hold; whether that holds in
-  every case was not established, and no run shows the variant differing.
+Checks
+~~~~~~
+
+From the first reading response after each reset, in every cycle without a
+reading response, ``check_outputs`` in ``tb/bank/fib_bank_tb.sv`` compares
+``rsp_mac_key`` and ``rsp_mac_data`` with their values in the cycle before
+and with the model's key and data of the last reading response, where the
+model knows the entry and its word is correctable. The comparison with the
+cycle before used to be armed from the first cycle after a reset, inside the
+window that the specification leaves undefined; it is now armed by the first
+reading response. Each run prints the number of cycles checked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Non-reading responses
+     - Cycles without a response
+   * - ``+test=directed``
+     - 296
+     - 1214
+   * - ``+test=buffer``
+     - 365
+     - 389
+   * - ``+test=reset``
+     - 304
+     - 337
+   * - ``+test=random +seed=1``
+     - 802
+     - 417
+
+Stimulus
+~~~~~~~~
+
+``+test=directed`` runs ``test_held_registers``: in each of eight rounds, an
+entry, another row of its SRAM group and the same row of the next group are
+written. Then come a read of the other row and a read of the entry; a
+``WRITE`` of the entry with a new key and data, which drains into the row just
+read; a ``WRITE_RAW`` of the other row; ``NOP`` with codes 0 and 7; a write of
+the next group's row; 16 idle cycles, in which the root clock gate closes; an
+SA read of the next group's row followed by writes of the entry and of that
+row; a write of the entry, its read served by the write buffer, and two more
+writes in the group; an age step followed two cycles later by a write and a
+``NOP``; and reads of the new contents. ``+test=reset`` adds, in each of its
+eight phases, reads of two entries in the two cycles before a reset, so that
+one is at the compare stage and one at the SRAM edge when the reset takes
+effect, then after the reset a write, a ``NOP`` and 0 to 7 idle cycles before
+the first read, and a write and a ``NOP`` after that read.
+
+Variants
+~~~~~~~~
+
+The variants were built in copies of ``rtl/`` and ``tb/`` outside the
+checkout, with the variant chosen by a plusarg of the copy (Verilator, the
+sign-off command's build line without coverage). Each of the four runs was
+made from Verilator's zero start and from its all-ones start
+(``+verilator+rand+reset+0`` and ``+1``), eight runs in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant of ``rtl/bank/fib_bank.sv``
+     - Result
+   * - none
+     - 8 of 8 pass; the bench as it stands in the checkout passes its four
+       runs in the sign-off runs below
+   * - 1: both response registers loaded at every MAC response
+       (``if (s4_reads || s4_mac_valid)``)
+     - 8 of 8 pass
+   * - 2: as 1, and the S4 read register loaded from the SRAM's read word at
+       every MAC operation (``if (s3_mac_valid)``)
+     - 8 of 8 fail, for example ``+test=directed``: ``BENCH FAIL cycle 1324:
+       response of op 4 index 21: key 1ddcf514395e076d, expected
+       12b9a174bab9794f of the last reading response (op 3 index 5)``
+   * - 3: the key register inverted at every response of a non-reading
+       operation (``else if (s4_mac_valid) rsp_mac_key <= ~rsp_mac_key``)
+     - 8 of 8 fail, for example ``+test=directed``: ``BENCH FAIL cycle 1324:
+       rsp_mac_key or rsp_mac_data changed without a reading response
+       (response of op 4 index 21)``
+
+Before, variant 3 failed at cycle 37, at the first write after the power-up
+reset, inside the window that the specification leaves undefined; it now fails
+at the first write after a reading response. The new directed case alone was
+run too, by a plusarg of the copy that runs only ``test_held_registers`` after
+the tables are filled (from cycle 1318), from both starts: it passes on the
+RTL and on variant 1, and fails on variants 2 and 3 at its first write after a
+read (``BENCH FAIL cycle 1338: response of op 4 index 116: key
+37bdfa0f5b3ec961, expected 1e7175620dbe6aa1 of the last reading response (op 1
+index 116)`` on variant 2, 915 failed checks in all; 437 on variant 3).
+
+Variant 1 is equivalent at the ports wherever the specification defines
+them. The S4 read register (``s4_stored_key``, ``s4_stored_data``) loads only
+with a reading operation at its SRAM edge, and that operation's response loads
+the response registers from it at the next edge, unless a reset takes effect
+at that edge. So from the first reading response after a reset, whenever S4
+holds no reading operation, the response registers already hold the S4 read
+register's key and corrected data, and the extra load of variant 1 writes the
+values they hold. This was proved with SymbiYosys on a copy of the bank (yices,
+k-induction of depth 3; SRAM outputs free; the root clock gate taken as the plain clock,
+since a closed gate freezes the registers of the proof alike): with
+``f_defined`` set by a reading response and cleared by the reset, ``f_defined
+&& !s4_reads`` implies ``rsp_mac_key == s4_stored_key && rsp_mac_data ==
+corrected_data``. Base case and induction passed; the same assertion fails at
+step 1 on a copy with variant 2, so it is not vacuous. The proof's script and the copy
+it ran on are not in the checkout; the statement above rests on that one run.
+
+Variant 1 differs from the RTL only inside the undefined window: a read at the
+SRAM edge when the reset takes effect loads the S4 read register and is never
+answered, and if the first request after the reset reads nothing, variant 1
+shows that read's key and data at its response, where the RTL keeps the ones
+it had. The new ``+test=reset`` case makes exactly this happen. With the
+comparison with the cycle before armed from the first cycle after a reset, as
+it was (by a plusarg of the copy only), ``+test=reset`` fails on variant 1 from
+both starts, in the new case of each of the eight phases (first ``BENCH FAIL
+cycle 1630: rsp_mac_key or rsp_mac_data changed without a reading response
+(response of op 4 index 228)``, in phase 0, whose requests after the reset run
+from cycle 1626 to 1635), and passes on the RTL; the other runs pass on both.
+That check would fail a design that meets the specification, so the bench
+does not make it, and variant 1 stays uncaught: under the specification it is
+not a fault. Making it one would take a statement of the two registers across
+a reset in the specification.
+
+Sign-off runs with this bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fib_bank.toml --only lock,design,bench -j 4`` passed:
+``lock`` 2 of 2 items, ``design`` 14 of 14, ``bench`` 14 of 14 (the top
+testbench; the bank bench is an extra bench and runs under ``coverage`` and
+``mutants``). ``signoff run signoff/fib_bank.toml --only mutants -j 4`` gave
+``PASS  mutants      2 of 2 items passed, 1008 s`` with the same draw and
+figures as before: all 30 of 30 caught (100%), control 16 of 20 (80%), the
+survivors 97, 99, 106 and 110, and each of the 54 mutants with the same
+verdict as in the run under Results. With no mutant on, the four bank-bench
+runs passed, with the counts in the first table of this section.

@@ -243,9 +243,22 @@ module fib_bank_tb;
 
   // output checks start once the first reset has acted
   logic checks_armed = 1'b0;
-  logic hold_armed = 1'b0;
+
+  // Key and data are defined from the first reading response after a reset, and
+  // then hold the last reading response's values. The last ones expected by the
+  // model are kept where the model knows them (an entry of unknown content, or an
+  // uncorrectable word, leaves them free), the last ones seen in any case.
+  logic        hold_armed = 1'b0;
   logic [63:0] last_key;
   logic [26:0] last_data;
+  logic [63:0] last_read_key;
+  logic [26:0] last_read_data;
+  logic        last_read_key_known = 1'b0;
+  logic        last_read_data_known = 1'b0;
+  logic [2:0]  last_read_op;
+  logic [9:0]  last_read_index;
+  int          held_responses = 0;
+  int          held_idle = 0;
 
   // request for the coming cycle, set before each tick
   logic        next_mac_valid;
@@ -401,10 +414,18 @@ module fib_bank_tb;
     end
   endtask
 
+  // a cycle in which key and data must hold, for messages
+  function automatic string held_cycle(input logic responding, input logic [2:0] slot);
+    if (responding)
+      return $sformatf("response of op %0d index %0d", exp_op[slot], exp_index[slot]);
+    return "no response";
+  endfunction
+
   // outputs registered at the last rising edge
   task automatic check_outputs();
     logic [2:0] slot;
     logic       reading_response;
+    logic       responding;
     if (!checks_armed)
       return;
 
@@ -423,14 +444,35 @@ module fib_bank_tb;
     if (rsp_mac_valid !== 1'b1 && {rsp_mac_hit, rsp_mac_ecc, rsp_mac_hitbit, rsp_mac_aged} !== 5'd0)
       fail($sformatf("flags hit %b ecc %b hitbit %b aged %b without a response", rsp_mac_hit, rsp_mac_ecc, rsp_mac_hitbit, rsp_mac_aged));
 
-    // key and data change only with the response of a reading operation
+    // key and data change only with the response of a reading operation, and
+    // otherwise show the last reading response's key and data
     slot = 3'(cycle - LATENCY - 1);
     reading_response = cycle - LATENCY - 1 >= 0 && exp_valid[slot] && op_is_read(exp_op[slot]);
-    if (hold_armed && !reading_response && (rsp_mac_key !== last_key || rsp_mac_data !== last_data))
-      fail("rsp_mac_key or rsp_mac_data changed without a reading response");
+    if (reading_response) begin
+      last_read_key = exp_key[slot];
+      last_read_data = exp_data[slot];
+      last_read_key_known = exp_known[slot];
+      last_read_data_known = exp_check_data[slot];
+      last_read_op = exp_op[slot];
+      last_read_index = exp_index[slot];
+      hold_armed = 1'b1;
+    end else if (hold_armed) begin
+      responding = cycle - LATENCY - 1 >= 0 && exp_valid[slot];
+      if (rsp_mac_key !== last_key || rsp_mac_data !== last_data)
+        fail($sformatf("rsp_mac_key or rsp_mac_data changed without a reading response (%s)", held_cycle(responding, slot)));
+      if (last_read_key_known && rsp_mac_key !== last_read_key)
+        fail($sformatf("%s: key %h, expected %h of the last reading response (op %0d index %0d)",
+                       held_cycle(responding, slot), rsp_mac_key, last_read_key, last_read_op, last_read_index));
+      if (last_read_data_known && rsp_mac_data !== last_read_data)
+        fail($sformatf("%s: data %h, expected %h of the last reading response (op %0d index %0d)",
+                       held_cycle(responding, slot), rsp_mac_data, last_read_data, last_read_op, last_read_index));
+      if (responding)
+        held_responses++;
+      else
+        held_idle++;
+    end
     last_key = rsp_mac_key;
     last_data = rsp_mac_data;
-    hold_armed = 1'b1;
 
     if (scan_out !== 8'h00)
       fail("scan_out is not 0");
@@ -648,6 +690,7 @@ module fib_bank_tb;
     end
     credits = WB_DEPTH;
     retire_expected = 1'b0;
+    // key and data are undefined until the first reading response after the reset
     hold_armed = 1'b0;
     checks_armed = 1'b1;
 
@@ -707,6 +750,139 @@ module fib_bank_tb;
     snapshot = buffer_index;
     foreach (snapshot[i])
       read_entry(op, snapshot[i]);
+  endtask
+
+  // A planned sequence of MAC operations, one a cycle, run from one place so that
+  // a long sequence adds little to the build.
+  logic       plan_valid [$];
+  logic [2:0] plan_op [$];
+  logic [9:0] plan_index [$];
+
+  function automatic void plan(input logic [2:0] op, input logic [9:0] index);
+    plan_valid.push_back(1'b1);
+    plan_op.push_back(op);
+    plan_index.push_back(index);
+  endfunction
+
+  function automatic void plan_idle(input int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      plan_valid.push_back(1'b0);
+      plan_op.push_back(OP_NOP);
+      plan_index.push_back('0);
+    end
+  endfunction
+
+  // Reads take the entry's own key as read_entry does, writes a valid key and new
+  // data, and every other field is random.
+  task automatic run_plan();
+    logic [2:0]  op;
+    logic [9:0]  index;
+    logic [63:0] key;
+    logic [33:0] data;
+    foreach (plan_valid[i]) begin
+      op = plan_op[i];
+      index = plan_index[i];
+      key = random64();
+      data = 34'(random64());
+      if (plan_valid[i] && op_is_read(op) && op != OP_AGE) begin
+        key = view_key[index];
+        if (!view_known[index]) begin
+          key = random64();
+          if (op == OP_READ_SA)
+            op = OP_READ_ENTRY;
+        end
+        key[63:60] = 4'(random32());
+      end
+      if (plan_valid[i] && op_is_write(op)) begin
+        key = make_key(1'b1, 1'b0);
+        if (op == OP_WRITE_RAW)
+          data = secded_encode(make_data());
+        else
+          data = {7'(random32()), make_data()};
+      end
+      next_mac_valid = plan_valid[i];
+      next_mac_op = op;
+      next_mac_index = index;
+      next_mac_key = key;
+      next_mac_data = data;
+      tick();
+    end
+    plan_valid.delete();
+    plan_op.delete();
+    plan_index.delete();
+  endtask
+
+  // Key and data at the responses of operations that read nothing. After a
+  // reading response, WRITE, WRITE_RAW and NOP responses and cycles without a
+  // response show that response's key and data, while the SRAM rows behind them
+  // change: a write of the same entry with other contents drains into the row
+  // that was read, a write of another row of the group drains next to it, a write
+  // of another group's row follows a read of that group, a read takes its entry
+  // from the write buffer, an age step reads, and the root clock gate closes.
+  task automatic test_held_registers();
+    logic [9:0] index;
+    logic [9:0] other;
+    logic [9:0] far;
+    int         responses_before;
+    int         idle_before;
+    responses_before = held_responses;
+    idle_before = held_idle;
+    for (int round = 0; round < 8; round++) begin
+      index = {2'(round), 8'(random32())};
+      other = {2'(round), ~index[7:0]};
+      far = {2'(round + 1), index[7:0]};
+      settle();
+      plan(OP_WRITE, index);
+      plan(OP_WRITE, other);
+      plan(OP_WRITE, far);
+      plan_idle(LATENCY + 3);
+
+      // the read is the last one of its group and of the bank
+      plan(OP_READ_DA, other);
+      plan(round % 2 == 0 ? OP_READ_DA : OP_READ_ENTRY, index);
+      plan(OP_WRITE, index);
+      plan(OP_WRITE_RAW, other);
+      plan(OP_NOP, index);
+      plan(3'd7, other);
+      plan(OP_WRITE, far);
+      plan_idle(LATENCY + 1);
+
+      // the rows read before now hold other words, and the root clock gate closes
+      plan_idle(16);
+      plan(OP_WRITE, other);
+      plan_idle(LATENCY + 1);
+
+      // a read of another group, then writes to the group read before and to the same row
+      plan(OP_READ_SA, far);
+      plan(OP_WRITE, index);
+      plan(OP_WRITE, far);
+      plan(OP_NOP, far);
+      plan_idle(LATENCY + 1);
+
+      // a read served by the write buffer, then writes of the same entry and its group
+      plan(OP_WRITE, index);
+      plan(OP_READ_ENTRY, index);
+      plan(OP_WRITE, index);
+      plan(OP_WRITE_RAW, other);
+      plan_idle(LATENCY + 3);
+
+      // an age step reads, and the writes after it keep its key and data
+      plan(OP_AGE, far);
+      plan_idle(2);
+      plan(OP_WRITE, far);
+      plan(OP_NOP, far);
+      plan_idle(LATENCY + 3);
+
+      // the newest contents are read back
+      plan(OP_READ_ENTRY, index);
+      plan(OP_READ_ENTRY, other);
+      plan(OP_READ_DA, far);
+      plan_idle(LATENCY + 1);
+      run_plan();
+    end
+    settle();
+    if (held_responses == responses_before || held_idle == idle_before)
+      fail("key and data were not checked at a non-reading response or without a response in this case");
   endtask
 
   // --------------------------------------------------------------------------
@@ -924,6 +1100,8 @@ module fib_bank_tb;
       tick();
     end
     settle();
+
+    test_held_registers();
 
     // a bank left idle answers its next request at the same latency
     idle(16);
@@ -1182,6 +1360,24 @@ module fib_bank_tb;
       for (int i = 0; i < 1024; i += 41)
         read_entry(OP_READ_ENTRY, 10'(i));
       settle();
+
+      // Reads of two entries in the two cycles before the reset, so that one is at
+      // the compare stage and one at the SRAM edge when it takes effect, then
+      // requests that read nothing before the first read. Key and data are left
+      // undefined until that read's response, and hold its key and data after it.
+      plan(OP_READ_DA, hot[phase]);
+      plan(OP_READ_ENTRY, hot[(phase + 1) % 8]);
+      run_plan();
+      reset_bank(RESET_CYCLES);
+      plan(OP_WRITE, hot[(phase + 2) % 8]);
+      plan(OP_NOP, hot[phase]);
+      plan_idle(phase);
+      plan(OP_READ_ENTRY, hot[(phase + 3) % 8]);
+      plan(OP_WRITE, hot[(phase + 3) % 8]);
+      plan(OP_NOP, hot[phase]);
+      plan_idle(LATENCY + 1);
+      run_plan();
+      settle();
     end
   endtask
 
@@ -1258,6 +1454,8 @@ module fib_bank_tb;
     $display("run %s: responses %0d (%0d from the buffer), trie responses %0d, writes %0d, invalidates %0d, retired %0d, age steps cancelled %0d, corrected %0d, uncorrectable %0d, %0d cycles",
              test_name, responses_checked, bypass_reads, trie_checked, writes_entered, ages_invalidated, retired,
              age_cancelled_seen, ecc_corrected_seen, ecc_uncorrectable_seen, cycle);
+    $display("run %s: key and data held at %0d non-reading responses and %0d cycles without a response",
+             test_name, held_responses, held_idle);
     if (errors == 0)
       $display("BENCH PASS");
     else

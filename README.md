@@ -153,9 +153,14 @@ every level's flow again, and stays open. No RTL changed in this landing.
   engine's sign-off they do not build: they read the engine's internal
   signals); `MAC_CMD` across a core reset is not covered by the reset cases;
   the bank bench's check that the response key and data hold between reading
-  responses fails on a key register that changes at a write's response, but
-  a variant that loads both registers from the SRAM's word at every response
-  passes every bank-bench run (`runs/fib_bank/mutants.rst`).
+  responses (now compared with the model's last reading response too, with a
+  directed case of writes and `NOP`s after reads) fails on a key register
+  that changes at a write's response and on a read register loaded at every
+  operation; a variant that loads both response registers at every response
+  passes, as it is equal to the RTL at the ports wherever the partition
+  specification defines them (a SymbiYosys proof on a copy outside the
+  checkout, not committed), and differs only in the window after a reset
+  that the specification leaves undefined (`runs/fib_bank/mutants.rst`).
 - A clock-gate enable taken straight from the `hdr_valid` port failed every
   bench run in Verilator (the enable, driven by the bench at the falling
   edge, read 0 at the next rising edge); every gate enable now comes from
