@@ -151,3 +151,51 @@ The tool's summary lines:
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       28 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS fib_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Run again at commit 1bc2b1b
+---------------------------
+
+The bank bench changed (the response key and data compared with the
+model's last reading response, a directed case of writes and ``NOP``\ s
+after reads, a reset case with reads in flight; ``runs/fib_bank/mutants.rst``),
+so the same routed bank was signed off again (``signoff run
+signoff/fib_bank.toml -j 4 --record``, 2,318 s): **SIGNOFF PASS**, 27 checks,
+setup +26.3 ps, hold +4.0 ps; the recorded figures did not change.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 11 s
+   PASS  size         2 of 2 items passed, 23 s
+   PASS  structure    6 of 6 items passed, 23 s
+   PASS  design       14 of 14 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 51 s
+   PASS  crossings    2 of 2 items passed, 63 s
+   PASS  lvs          7 of 7 items passed, 64 s
+   PASS  equiv        6 of 6 items passed, 202 s
+   PASS  routing      6 of 6 items passed, 304 s
+   PASS  parasitics   3 of 3 items passed, 389 s
+   PASS  electrical   13 of 13 items passed, 390 s
+   PASS  slack        36 of 36 items passed, 390 s
+   PASS  corners      11 of 11 items passed, 390 s
+   PASS  macros       11 of 11 items passed, 533 s
+   PASS  exceptions   3 of 3 items passed, 600 s
+   PASS  clocks       10 of 10 items passed, 600 s
+   PASS  constrained  19 of 19 items passed, 600 s
+   PASS  sdc          20 of 20 items passed, 600 s
+   PASS  power        3 of 3 items passed, 625 s
+   PASS  ir           2 of 2 items passed, 1211 s
+   PASS  coverage     3 of 3 items passed, 1464 s
+   PASS  rtl          6 of 6 items passed, 1500 s
+   PASS  bench        14 of 14 items passed, 1754 s
+   PASS  drc          3 of 3 items passed, 1809 s
+   PASS  gatesim      22 of 22 items passed, 1999 s
+   PASS  mutants      2 of 2 items passed, 2318 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       28 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fib_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -131,7 +131,22 @@ every level's flow again, and stays open. No RTL changed in this landing.
 - Port-register clock arrivals across the levels spread over 114.0 ps at SS
   and 93.4 ps at FF (bound 30 ps of the mean): the engine's port registers
   sit earliest, the crossbar stages behind their gates latest; the spread
-  inside each level is its own tree's.
+  inside each level is its own tree's. Traced from the sign-off netlists
+  and parasitics at SS: the tree builder put 5, 8, 9 and 10 delay buffers
+  ahead of the four crossbar stages' gates (stage means 562, 576, 604 and
+  619 ps; `flow/slice/cts_post.tcl` delays a gate only when it leads the
+  other registers), and the 28 ungated crossbar valid registers hang on far
+  leaves of the top's main tree (up to 651 ps); the engine's latency from
+  its clock pin to its port registers is 349 ps against the bank's 408.5 ps,
+  so it lands about 30 ps early; the bank's port registers spread 40 ps
+  under their enable gates, which the tree builder matches in steps of one
+  delay buffer, and the engine's 49 ps come from its leaf stage. A balance
+  of the bank's port-register branches (delay buffers added ahead of early
+  gates or taken out ahead of late ones, flavour changes) was tried at the
+  bank's tree stage only (placement parasitics, not routed, not in the
+  flow): its spread fell from 40.4 to 14.5 ps at SS and from 38.1 to
+  19.9 ps at FF, with 17 more hold buffers. Closing the item needs every
+  level's tree built again.
 - The outlines were not refitted to the measured utilization (see RTL
   freeze).
 - The SRAM clock buffers of the tree stage stand beside a register leaf's
