@@ -49,6 +49,23 @@ an early cell derate of 0.90 (in place of the SDC's 0.95) for its hold repair,
 which takes about 23 ps from a 460 ps clock-to-output at the slow corner and
 15 ps from 290 ps at the fast one.
 
+Setup at a partition's inputs reads better through the slow view than in flat
+timing, by 15 to 40 ps at every input (measured with OpenSTA on the top
+signed off at commit 3f1d657, SS, func mode, 1,874 inputs: median 29 ps into
+the banks, 27 ps into the engine, largest 40.4 ps). A view's setup value at an
+input is one number written without the SDC's derates, and a derate on the
+view's instance scales its delay arcs, not that check; flat timing derates
+both the path inside the partition (late data 1.05) and its clock tree (early
+capture 0.95). Without derates on either side the difference falls to a median
+of 4 to 8 ps; at ``scan_in[7]`` into ``u_bank0`` the 28.5 ps are 23.0 ps of
+derate and 5.5 ps from the top's clock trunk, which drives the view's lumped
+clock pin capacitance more slowly than the bank's real clock input. The top's
+ECO therefore repairs setup with a clock uncertainty of 68 ps (the SDC's 27 ps
+and 41 ps) at the partitions' clock pins, which applies to the checks at
+their inputs alone (``FIB_ECO_PARTITION_SETUP_UNCERTAINTY``,
+``flow/scripts/eco_partition_views.tcl``); sign-off reads the views as they
+are.
+
 Clocks
 ------
 

@@ -59,12 +59,34 @@ slice-eco:
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply_second
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# Setup ECO on the finished ECO variant: repair timed on every net's global route (the timing ECO's
+# last setup repair is on placement estimates, lighter than the long top wires' routing), the
+# changed nets routed globally again, every signal net routed in detail from its global route, and
+# the variant finished again
+.PHONY: slice-eco-setup
+slice-eco-setup:
+	test -f $(SLICE_ECO_RESULTS)/6_final.odb
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=5_eco_setup
+	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
+	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # Slew ECO on the finished ECO variant: the last drivers over their nets' slew limits take a larger
 # size, only their nets are routed again, and the variant is finished again
 .PHONY: slice-eco-slew
 slice-eco-slew:
 	test -f $(SLICE_ECO_RESULTS)/6_final.spef
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_eco_slew
+	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
+	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Last flavour round on the finished variant: the flavour ECO (eco.tcl, eco_apply.tcl) on the
+# routing of the slew ECO, whose full detailed routing again moves the long wires' delays; flavours
+# keep every cell's outline and pins, so no wire changes, and the variant is finished again
+.PHONY: slice-eco-flavour
+slice-eco-flavour:
+	test -f $(SLICE_ECO_RESULTS)/6_final.odb
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco_last
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply_last
 	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 

@@ -28,6 +28,7 @@ proc eco_constraints {} {
   source $::env(FIB_SDC_FILE)
   set_propagated_clock [all_clocks]
   eco_partition_derate
+  eco_partition_setup_uncertainty
 }
 
 proc eco_report {tag} {

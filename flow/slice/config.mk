@@ -26,6 +26,12 @@ SLICE_PARTITION_FAST = $(SLICE_BANK_VIEWS)/fib_bank_fast.lib $(SLICE_ENGINE_VIEW
 export FIB_ECO_EARLY_LIBS = $(SLICE_BANK_VIEWS)/fib_bank_slow_early.lib $(SLICE_ENGINE_VIEWS)/fib_engine_slow_early.lib
 # the partitions' early cell derate in the ECO's hold repair (flow/scripts/eco_partition_views.tcl)
 export FIB_ECO_PARTITION_EARLY_DERATE = 0.90
+# the partitions' setup clock uncertainty in the ECO's setup repair, in ps: the SDC's 27 ps and the
+# largest offset of flat timing under the views at a partition input, 40.4 ps at SS
+# (flow/scripts/eco_partition_views.tcl)
+export FIB_ECO_PARTITION_SETUP_UNCERTAINTY = 68
+# setup by sizing alone on the routed top's extraction, in the slew ECO (flow/scripts/eco_slew.tcl), ps
+export FIB_ECO_SLEW_SETUP_MARGIN = 10
 # the partitions' layouts: the final GDS of each one's ECO run
 SLICE_PARTITION_GDS = build/flow/fib_bank/results/asap7/fib_bank/eco/6_final.gds \
   build/flow/fib_engine/results/asap7/fib_engine/eco/6_final.gds
@@ -70,10 +76,12 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PDN_TCL = flow/slice/pdn.tcl
 
 # Scan: the partitions' chains pass through on scan_in[39:0]; the top's own flops form seven
-# chains on clk and one on reg_clk. Reset synchronizers stay out of the chains.
+# chains on clk and one on reg_clk. Only the two reset synchronizers (their four flops, the
+# only ones with an asynchronous reset) stay out of the chains; the reset pipeline behind
+# them (u_reset_dist.g_pipeline and the per-region stages) is chained like any other flop.
 export FIB_SCAN_CHAINS = 8
 export FIB_SCAN_DOMAINS = {clk 40 46} {reg_clk 47 47}
-export FIB_SCAN_EXCLUDE = *u_*reset*
+export FIB_SCAN_EXCLUDE = u_reset_dist.u_sync.* u_reg_front.u_reset_sync.*
 
 # placement: the top's logic is sparse in a die set by its partitions
 export PLACE_DENSITY = 0.55
