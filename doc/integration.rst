@@ -50,9 +50,11 @@ which takes about 23 ps from a 460 ps clock-to-output at the slow corner and
 15 ps from 290 ps at the fast one.
 
 Setup at a partition's inputs reads better through the slow view than in flat
-timing, by 15 to 40 ps at every input (measured with OpenSTA on the top
-signed off at commit 3f1d657, SS, func mode, 1,874 inputs: median 29 ps into
-the banks, 27 ps into the engine, largest 40.4 ps). A view's setup value at an
+timing, by 15 to 40 ps at every input (measured in OpenSTA sessions on the
+top signed off at commit 3f1d657, the top with the views against the flat
+netlists, SS, func mode, 1,874 inputs: median 29 ps into the banks, 27 ps into
+the engine, largest 40.4 ps; those sessions' scripts are not in the
+checkout). A view's setup value at an
 input is one number written without the SDC's derates, and a derate on the
 view's instance scales its delay arcs, not that check; flat timing derates
 both the path inside the partition (late data 1.05) and its clock tree (early
@@ -64,7 +66,11 @@ ECO therefore repairs setup with a clock uncertainty of 68 ps (the SDC's 27 ps
 and 41 ps) at the partitions' clock pins, which applies to the checks at
 their inputs alone (``FIB_ECO_PARTITION_SETUP_UNCERTAINTY``,
 ``flow/scripts/eco_partition_views.tcl``); sign-off reads the views as they
-are.
+are. Hold at the inputs leaves out the same derates: flat timing of the top
+of commit 692eade read -1.6 ps at FF from crossbar stage 2 into
+``u_bank2/s2_mac_data[0]``, which the views passed, so the top's last
+flavour round repairs hold with 23 ps of clock uncertainty there (the SDC's
+8 ps and 15 ps; ``FIB_ECO_PARTITION_HOLD_UNCERTAINTY``).
 
 Clocks
 ------

@@ -82,3 +82,34 @@ proc eco_partition_setup_uncertainty {} {
   set_clock_uncertainty -setup $uncertainty $clock_pins
   puts "eco: setup clock uncertainty $uncertainty ps at [llength $clock_pins] partition clock pins"
 }
+
+# Hold at the partitions' inputs, the same way: the view's hold value is one number without the
+# SDC's derates, where flat timing takes the early data path inside the partition (0.95) and the
+# late capture clock through its tree (1.05). Flat timing of the top of commit 692eade read
+# -1.6 ps at FF from crossbar stage 2 into u_bank2/s2_mac_data[0], which the views passed.
+# FIB_ECO_PARTITION_HOLD_UNCERTAINTY (ps) is the hold clock uncertainty at the partitions' clock
+# pins in the top's repair, in place of the SDC's 8 ps there.
+proc eco_partition_hold_uncertainty {} {
+  if {![info exists ::env(FIB_ECO_PARTITION_HOLD_UNCERTAINTY)]} {
+    return
+  }
+  set uncertainty $::env(FIB_ECO_PARTITION_HOLD_UNCERTAINTY)
+  if {![string is double -strict $uncertainty] || $uncertainty < 0} {
+    error "eco: FIB_ECO_PARTITION_HOLD_UNCERTAINTY is $uncertainty, not a time in ps"
+  }
+  set partitions [get_cells -quiet -filter "ref_name == fib_bank || ref_name == fib_engine"]
+  if {[llength $partitions] == 0} {
+    error "eco: FIB_ECO_PARTITION_HOLD_UNCERTAINTY is set but the design has no partition"
+  }
+  set clock_pins {}
+  foreach pin [get_pins -of_objects $partitions -filter "direction == input"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      lappend clock_pins $pin
+    }
+  }
+  if {[llength $clock_pins] < [llength $partitions]} {
+    error "eco: [llength $clock_pins] clock pins found on [llength $partitions] partitions"
+  }
+  set_clock_uncertainty -hold $uncertainty $clock_pins
+  puts "eco: hold clock uncertainty $uncertainty ps at [llength $clock_pins] partition clock pins"
+}

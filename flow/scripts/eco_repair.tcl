@@ -29,6 +29,7 @@ proc eco_constraints {} {
   set_propagated_clock [all_clocks]
   eco_partition_derate
   eco_partition_setup_uncertainty
+  eco_partition_hold_uncertainty
 }
 
 proc eco_report {tag} {

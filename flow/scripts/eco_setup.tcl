@@ -71,6 +71,7 @@ source $::env(FIB_SDC_FILE)
 set_propagated_clock [all_clocks]
 eco_partition_derate
 eco_partition_setup_uncertainty
+eco_partition_hold_uncertainty
 estimate_parasitics -global_routing
 eco_report before
 

@@ -35,6 +35,7 @@ source $::env(FIB_SDC_FILE)
 set_propagated_clock [all_clocks]
 eco_partition_derate
 eco_partition_setup_uncertainty
+eco_partition_hold_uncertainty
 
 proc report_to_file {file args} {
   sta::redirect_file_begin $file

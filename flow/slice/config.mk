@@ -30,6 +30,9 @@ export FIB_ECO_PARTITION_EARLY_DERATE = 0.90
 # largest offset of flat timing under the views at a partition input, 40.4 ps at SS
 # (flow/scripts/eco_partition_views.tcl)
 export FIB_ECO_PARTITION_SETUP_UNCERTAINTY = 68
+# and the hold clock uncertainty there, in ps: the SDC's 8 ps and 15 ps for the views' hold values
+# without derates (flow/scripts/eco_partition_views.tcl)
+export FIB_ECO_PARTITION_HOLD_UNCERTAINTY = 23
 # setup by sizing alone on the routed top's extraction, in the slew ECO (flow/scripts/eco_slew.tcl), ps
 export FIB_ECO_SLEW_SETUP_MARGIN = 10
 # the partitions' layouts: the final GDS of each one's ECO run
