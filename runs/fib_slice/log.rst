@@ -444,3 +444,124 @@ The project's own checks on this top (``make -k -j 6 checks``, 18 minutes):
 * ``check-xprop`` and ``check-bank-latency`` on the RTL and on the final
   netlists: PASS (0 unknown control samples in 147,910; 7 cycles for every
   bank). ``check-selftest``: 34 of 34 cases as expected.
+
+Reset pipeline in the scan chains, setup margin at the partitions' inputs, setup ECO on global routes
+----------------------------------------------------------------------------------------------------
+
+The top of the previous entry left 26 flops of its reset pipeline
+(``u_reset_dist``) outside the scan chains, and flat timing failed at one scan
+input into a bank. The top was taken again from its floorplan on the same
+synthesis and the same partition views.
+
+* Scan (``flow/slice/config.mk``): ``FIB_SCAN_EXCLUDE`` names only the two
+  reset synchronizers, ``u_reset_dist.u_sync.*`` and
+  ``u_reg_front.u_reset_sync.*`` (their four flops, the only ones with an
+  asynchronous reset). The floorplan's scan swap: 4,674 flops to scan flops,
+  4 kept. Chains 40 to 46 on ``clk`` carry 651 to 656 flops each, chain 47 on
+  ``reg_clk`` 87. ``make check-floorplan-slice`` on the placed top: PASS,
+  4,674 of 4,678 flops chained, 4 reset synchronizer flops exempt.
+* Placement and tree as before (``make slice-final``, 8 threads): the tree
+  step's balance ended at setup +12.4 ps and hold +14.1 ps on placement
+  estimates; global route without overflow; detailed route 39 min 38 s to 0
+  violations. The new placement differs from the last one throughout (the
+  chains' order feeds the placer): the tag FIFO's read multiplexer into the
+  result stage now crosses about 160 um of the die twice, and global route
+  read setup -119.2 ps (the last run: +3.4 ps).
+* Setup at the partitions' inputs (``flow/scripts/eco_partition_views.tcl``,
+  ``FIB_ECO_PARTITION_SETUP_UNCERTAINTY = 68``): measured with OpenSTA on the
+  top signed off at commit 3f1d657 (SS, func mode), every one of 1,874
+  partition inputs read 15 to 40 ps better through the slow views than in flat
+  timing (median 29 ps into the banks, 27 ps into the engine, largest
+  40.4 ps), 18 to 23 ps of it the SDC's derates that a view's one-value setup
+  check does not take (``doc/integration.rst``, Partition views). The top's
+  ECO sessions now set a setup clock uncertainty of 68 ps (27 + 41) at the
+  five partition clock pins, which applies to the checks at their inputs
+  alone. On the signed-off top it put three scan inputs below zero
+  (``u_bank0/scan_in[7]`` -19.7 ps, ``u_bank0/scan_in[1]`` -18.1 ps,
+  ``u_engine/scan_in[7]`` -10.4 ps), the ones behind weak top wires.
+* Timing ECO (``make slice-eco``): flavour round (setup 18 endpoints, hold
+  400, 223 cells changed), then slew repair on the extracted wires (122
+  buffers in 127 nets), 2,131 hold buffers for 1,157 endpoints, slew and setup
+  again on placement estimates: setup +11.8 ps, hold +5.4 ps. Global route of
+  the whole top again without overflow, detailed route 40 min 57 s to 0
+  violations. The second flavour round and the finish then read setup
+  -152.5 ps and 43 pins over their slew limit: the long wires of the tag
+  FIFO's read multiplexer (one net 48.8 fF and 7.6 kohm after extraction,
+  driven by a BUFx6f) are far slower routed than the placement estimate's
+  32 ohm/um has them.
+* Setup ECO on global routes (new stage ``make slice-eco-setup``,
+  ``flow/scripts/eco_setup.tcl``): every net timed on its global route (each
+  layer's resistance), slew repair (84 buffers in 74 nets), setup repair
+  (8 buffers, 39 cells resized), hold repair at 8 ps of margin (144 buffers);
+  on the global routes setup went from -192.7 to +0.9 ps and hold from -26.0
+  to +8.2 ps. Changed cells were legalized with every other cell locked.
+  Detailed routing on the standing routing stopped twice in its pin access
+  step with DRT-1231 at the same pin (the SE pin of
+  ``g_xbar[3].u_stage.out_rsp_trie_node1[49]``, on a net that the repair had
+  not touched), the second time with the wires of every net on the 3,614
+  cells within 3 um of a changed cell removed as well; with every signal wire
+  removed and routed from the global routes, it ran 44 min 57 s to 0
+  violations. The finish then read setup -34.3 ps (the same multiplexer path,
+  now through repair buffers of drive 2 on 26 and 34 fF), hold -2.4 ps and one
+  pin over its slew limit.
+* Slew ECO (``make slice-eco-slew``, ``flow/scripts/eco_slew.tcl``), now also
+  setup by sizing alone on the extraction of the finish
+  (``FIB_ECO_SLEW_SETUP_MARGIN = 10``): one driver over its slew limit
+  (``place5514/A`` 322.7 ps; BUFx3 to BUFx12), then 20 cells resized or given
+  a faster flavour, setup -34.3 -> +8.3 ps on that extraction. Detailed
+  routing on the standing routing stopped at the same SE pin with DRT-1231;
+  with every signal wire removed and routed from the global routes, it ran
+  40 min 6 s to 0 violations. That routing moves the long wires again: the
+  finish read setup -26.3 ps, hold -2.4 ps, no pin over its slew limit.
+* Sign-off of that variant (``signoff run signoff/fib_slice.toml -j 11
+  --record``, inputs of commit 692eade): **SIGNOFF FAIL**, 27 checks pass;
+  ``slack``: setup -26.3 ps at SS, 9 of 11,654 endpoints, -125.3 ps in all,
+  from ``u_tag_fifo.read_pointer[1]`` to ``u_result.s1_in_port[0]`` (the read
+  multiplexer); ``clocks``: port skew 45.0 ps at SS against 44.4 ps, 7 of 414
+  port registers (``u_ingress.header[131]`` at 567.7 ps, mean 522.8 ps).
+  Hold +3.8 ps, clock-pin slew 51.8 ps, IR drop 1.63%, 29,014 placed cells.
+  Flat timing on it (``make check-flat-timing``): func SS setup -26.3 ps (the
+  same path; into the partitions setup is +38.6 ps at worst, into
+  ``u_bank0``, where it was -7.2 ps), func FF hold -1.6 ps from crossbar stage 2
+  into ``u_bank2/s2_mac_data[0]`` and -0.7 ps into ``u_bank3``: the views'
+  hold values at the partitions' inputs, like their setup values, leave out
+  the derates.
+* Last flavour round (new stage ``make slice-eco-flavour``: ``eco.tcl`` and
+  ``eco_apply.tcl`` on the slew ECO's routing, no wire changed), with a hold
+  clock uncertainty of 23 ps (the SDC's 8 ps and 15 ps) at the partitions'
+  clock pins (``FIB_ECO_PARTITION_HOLD_UNCERTAINTY``,
+  ``flow/scripts/eco_partition_views.tcl``): the leaf buffer of
+  ``u_tag_fifo.entry[26][0]`` from L to R for port skew (farthest port
+  register 37.3 ps from the mean, window 37.8 ps); setup 11 endpoints and hold
+  202 endpoints in the first round; 275 cells changed flavour; by the ECO's
+  own count setup -26.3 -> -9.0 ps (three endpoints left, none with a faster
+  flavour), hold -4.0 -> +3.0 ps.
+* Sign-off of the last variant (``runs/fib_slice/signoff.rst``, inputs of
+  commit 0dc7ab6): **SIGNOFF FAIL**, 27 of 29 checks pass. ``slack``: setup
+  -9.0 ps at SS on 2 endpoints, the same multiplexer path; ``clocks``: port
+  skew 44.9 ps at SS against 44.4 ps (the flavour round's port-skew step
+  counts a mean 50 ps later than sign-off's and saw every port register
+  within its window). Hold +3.8 ps, clock-pin slew 51.8 ps, IR drop VDD
+  1.63% and VSS 1.48%, 29,014 placed cells, utilization 71.4%, coverage
+  99.8% and 99.5%, mutants 30 of 30 and 16 of 20.
+
+Not tried, for the next run of the top: a placement that keeps the tag FIFO
+and the result stage together (a region, or the read multiplexer's halves on
+one side of the engine), and an ECO that routes only the changed nets with
+the wires over the blocked SE pin removed as well.
+
+The project's own checks on this top (``make -k`` of the checks, at most 4
+jobs):
+
+* ``check-floorplan-slice``: PASS, 4,674 of 4,678 flops chained, the 4 reset
+  synchronizer flops exempt (was FAIL, 26 reset pipeline flops unchained).
+* ``check-flat-timing``: FAIL in func mode at SS only: setup -9.0 ps, from
+  ``u_tag_fifo.read_pointer[1]`` to ``u_result.s1_in_port[0]`` inside the
+  top. Into the partitions setup +36.8 ps at worst (``u_bank0``), out of them
+  +29.1 ps (``u_engine``); hold func SS +6.0 ps, FF +3.8 ps; shift SS
+  +13.8 ps, FF +6.0 ps (``flat/``).
+* ``check-clock-levels``: FAIL, spread 113.7 ps at SS and 99.8 ps at FF.
+* ``check-ir-levels``: PASS, VDD 2.346%, VSS 2.239%. ``check-slvt``: PASS,
+  12.7% of 139,812 cells. ``check-utilization``: PASS (top 71.2% final).
+  ``check-channels``: PASS, 11.88 um.
+* ``check-xprop`` and ``check-bank-latency``, RTL and final netlists: PASS.

@@ -62,3 +62,12 @@ least one partition, so its figures are estimates.
      - 0
      - 0
      - 442.58 x 277.56
+   * - top from its floorplan with the reset pipeline chained, sign-off (``signoff.rst``, commit 0dc7ab6)
+     - final bank and engine views
+     - GDS, sign-off SIGNOFF FAIL (slack, clocks)
+     - -9.0 (sign-off, SS)
+     - -11.1 (sign-off, SS)
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 442.58 x 277.56

@@ -1,6 +1,101 @@
 Top sign-off run
 ================
 
+Whole ``signoff run signoff/fib_slice.toml -j 13 --record`` on the inputs of
+commit 0dc7ab6, 30 minutes. Verdict: **SIGNOFF FAIL**, 27 of 29 checks pass;
+``slack`` and ``clocks`` fail.
+
+The top was taken again from its floorplan on the synthesis and the partition
+views of the previous record, with every flop but the two reset synchronizers
+in the scan chains (``FIB_SCAN_EXCLUDE`` in ``flow/slice/config.mk``).
+``runs/fib_slice/log.rst`` ("Reset pipeline in the scan chains, setup margin
+at the partitions' inputs, setup ECO on global routes") gives the stages in
+full: ``make slice-final slice-eco slice-eco-setup slice-eco-slew
+slice-eco-flavour`` at 8 threads. The stages up to the slew ECO ran before the
+hold clock uncertainty at the partitions' clock pins was added to the ECO
+scripts (commit 0dc7ab6), which only the last flavour round used; the setup
+ECO's script then removed the standing wires in two steps (those of the cells
+beside the changed ones, then every one), where the committed script removes
+every one at once.
+
+The bank's record is its run at commit 1bc2b1b (SIGNOFF PASS), the engine's
+that of commit b682a80 (SIGNOFF PASS); ``levels`` passes.
+
+Failing items:
+
+* ``slack``: setup -9.0 ps at SS in func mode, from
+  ``u_tag_fifo.read_pointer[1]`` to ``u_result.s1_in_port[0]``; 2 of 11,654
+  endpoints, -11.1 ps in all. The tag FIFO's read pointer decode and read
+  multiplexer lie west of the engine and the result stage east of it, about
+  160 um apart (``layout.png``); after the last full detailed routing the
+  repair had no flavour left to change on the path.
+* ``clocks``: port skew at SS 44.9 ps against 44.4 ps (5% of the period):
+  ``u_ingress.header[131]`` clocked at 567.7 ps against a mean of 522.8 ps,
+  7 of 414 port registers. The ECO's own port-skew step counted 416 port
+  registers with a mean of 572.8 ps and put every one within its 37.8 ps
+  window; its mean and sign-off's differ by 50 ps, which was not resolved.
+
+Figures (``report.json``): setup -9.0 ps and hold +3.8 ps (worst over
+modes and corners; TT setup and FF setup pass), clock-pin slew 51.8 ps, port
+skew 44.9 ps at SS, IR drop 1.63% (VDD; VSS 1.48%), utilization 71.4%, 29,014
+placed cells at the top (109,209 over all levels), coverage 99.8% of lines
+and 99.5% of branches, mutants 30 of 30 and 16 of 20 of the control draw.
+
+The tool's summary lines:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 34 s
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 51 s
+   PASS  crossings    8 of 8 items passed, 60 s
+   PASS  equiv        6 of 6 items passed, 64 s
+   PASS  grid         7 of 7 items passed, 69 s
+   PASS  parasitics   3 of 3 items passed, 78 s
+   PASS  electrical   13 of 13 items passed, 78 s
+   FAIL  slack        41 of 42 items passed, 79 s
+   PASS  design       14 of 14 items passed, 83 s
+   PASS  corners      11 of 11 items passed, 87 s
+   PASS  coverage     3 of 3 items passed, 98 s
+   PASS  bench        15 of 15 items passed, 132 s
+   FAIL  clocks       15 of 16 items passed, 284 s
+   PASS  exceptions   3 of 3 items passed, 288 s
+   PASS  constrained  19 of 19 items passed, 289 s
+   PASS  gatesim      22 of 22 items passed, 326 s
+   PASS  sdc          21 of 21 items passed, 328 s
+   PASS  rtl          6 of 6 items passed, 346 s
+   PASS  macros       19 of 19 items passed, 355 s
+   PASS  power        4 of 4 items passed, 367 s
+   PASS  ir           2 of 2 items passed, 571 s
+   PASS  routing      6 of 6 items passed, 613 s
+   PASS  mutants      2 of 2 items passed, 655 s
+   PASS  lvs          7 of 7 items passed, 927 s
+   PASS  drc          3 of 3 items passed, 1600 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       29 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL fib_slice (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Failing items were checked against the flow's own finish report of the same
+database: setup -9.0 ps, the same path.
+
+The flat timing across the levels, which this run does not make, is in
+``flat/`` and ``log.rst``; idle power in ``power/``.
+
+Layout picture: ``layout.png`` (the last flavour round's final database).
+
+Previous record: SIGNOFF PASS at commit 3f1d657
+-----------------------------------------------
+
+That top kept 26 flops of its reset pipeline outside the scan chains. Its
+record follows as it was.
+
+
 Whole ``signoff run signoff/fib_slice.toml -j 12 --record`` at commit 3f1d657,
 25 minutes. Verdict: **SIGNOFF PASS**, 29 checks pass, none open.
 
@@ -74,4 +169,4 @@ The tool's summary lines:
 The flat timing across the levels, which this run does not make, is in
 ``flat/`` and ``log.rst``; idle power in ``power/`` and ``doc/idle_power.rst``.
 
-Layout picture: ``layout.png`` (the slew ECO's final database).
+Its layout picture was ``layout.png`` of commit 3f1d657.

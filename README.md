@@ -11,45 +11,55 @@ one engine partition (`fib_engine`) and four copies of one bank partition
 
 ![fib_slice layout](runs/fib_slice/layout.png)
 
-The top's final layout (this landing's run: `make bank-abstract engine-abstract`,
-`make slice-eco` and `make slice-eco-slew` at commit 3f1d657, on the top taken
-from synthesis at commit 9108b65; partitions drawn as blocks). The bank's and
-the engine's are `runs/fib_bank/layout.png` and `runs/fib_engine/layout.png`.
+The top's final layout (this landing's run: `make slice-final slice-eco
+slice-eco-setup slice-eco-slew slice-eco-flavour` on the inputs of commit
+0dc7ab6, the top taken from its floorplan with the synthesis of commit
+9108b65; partitions drawn as blocks). The bank's and the engine's are
+`runs/fib_bank/layout.png` and `runs/fib_engine/layout.png`.
 
 ## Status
 
-**Every level is signed off: `fib_bank`, `fib_engine` and `fib_slice` each
-have a complete sign-off run with the verdict SIGNOFF PASS. RTL freeze is
-declared at commit 9108b65. The project's own measurements that are still
-failing (flat timing at one scan input, clock arrival across the levels, the
-top's reset pipeline outside the scan chains) and the other open items are
-listed below and in `signoff/pending`.**
+**`fib_bank` and `fib_engine` are signed off (SIGNOFF PASS). The top,
+`fib_slice`, taken again from its floorplan in this landing so that its reset
+pipeline is in the scan chains, is not: SIGNOFF FAIL on two items, setup
+-9.0 ps at SS on two endpoints of one path inside the top, and port skew at
+SS 44.9 ps against 44.4 ps on 7 of 414 port registers. RTL freeze is declared
+at commit 9108b65. The failing items and the other open items are listed
+below and in `signoff/pending`.**
 
-- `fib_bank`: **SIGNOFF PASS** (27 checks), run again at commit b682a80 with
-  the top bench's new victim-order case (`runs/fib_bank/signoff.rst`).
+- `fib_bank`: **SIGNOFF PASS** (27 checks), run again at commit 1bc2b1b with
+  its bench's new response checks (`runs/fib_bank/signoff.rst`; setup
+  +26.3 ps, hold +4.0 ps, IR drop 0.19%).
 - `fib_engine`: **SIGNOFF PASS** (27 checks) at commit b682a80
-  (`runs/fib_engine/signoff.rst`). The move chains' victim order is now
+  (`runs/fib_engine/signoff.rst`). The move chains' victim order is
   specified (`doc/interface.rst`, Learning, step 5) and checked by the case
-  `victim_order` in `+test=learning`, which catches the survivor that chose
-  another victim: mutants 26 of 30 (`runs/fib_engine/mutants.rst`). Setup
-  +7.7 ps, hold +2.4 ps, IR drop 0.76%.
-- `fib_slice`: **SIGNOFF PASS** (29 checks) at commit 3f1d657
-  (`runs/fib_slice/signoff.rst`): setup +21.3 ps, hold +3.7 ps, clock-pin
-  slew 39.2 ps, IR drop 1.63% (VDD; VSS 1.48%), LVS, DRC, equivalence, gate
-  simulation, coverage and mutants, and `levels` over the two partitions'
-  records. Made for it (`runs/fib_slice/log.rst`, last entry): the bump
-  array as one checkerboard centred on the die (VSS was 2.15%); partition
-  views with a 60 ps input slew budget and an early slow view; the ECO's
-  hold repair against the partitions' early paths; slew repair on wire
-  estimates after the timing repair, and a slew ECO on the routed top (the
-  128-load net at 383 ps, three long-wire pins and one partition input over
-  its budget are gone).
-- The project's own measurements: idle power, SLVT share, IR across levels,
-  channels, utilization, scan shift, four-state and bank-latency checks on
-  the final netlists pass; flat timing fails at one scan input into a bank
-  in func mode (SS setup -7.2 ps; every hold now passes), port-register
-  clock arrival across the levels fails, and the top's floorplan check finds
-  its 26 reset-pipeline flops outside the scan chains (see Open).
+  `victim_order` in `+test=learning`: mutants 26 of 30
+  (`runs/fib_engine/mutants.rst`). Setup +7.7 ps, hold +2.4 ps, IR drop
+  0.76%.
+- `fib_slice`: **SIGNOFF FAIL** (27 of 29 checks pass) on the inputs of
+  commit 0dc7ab6 (`runs/fib_slice/signoff.rst`). `slack`: setup -9.0 ps at
+  SS from `u_tag_fifo.read_pointer[1]` to `u_result.s1_in_port[0]`, 2 of
+  11,654 endpoints, -11.1 ps in all (the tag FIFO's read multiplexer, whose
+  two halves the new placement put on either side of the engine, about
+  160 um apart). `clocks`: port skew 44.9 ps at SS against 44.4 ps,
+  `u_ingress.header[131]` at 567.7 ps against a mean of 522.8 ps, 7 of 414
+  port registers. Every other check passes: hold +3.8 ps, clock-pin slew
+  51.8 ps, IR drop 1.63% (VDD; VSS 1.48%), LVS, DRC, equivalence, gate simulation, coverage,
+  mutants, and `levels` over the two partitions' records. The top signed
+  off at commit 3f1d657 (SIGNOFF PASS, setup +21.3 ps) left 26 flops of the
+  reset pipeline outside the scan chains; this one chains every flop but
+  the four of the two reset synchronizers (`make check-floorplan-slice`
+  PASS). Made for it (`runs/fib_slice/log.rst`, last entry): setup margin
+  at the partitions' inputs in the ECO (the views read setup 15 to 40 ps
+  better than flat timing), a setup ECO on global routes, setup sizing in
+  the slew ECO, and a last flavour round with hold margin at the
+  partitions' inputs.
+- The project's own measurements on this top: SLVT share, IR across levels,
+  channels, utilization, the top's floorplan and scan check (every flop but
+  the reset synchronizers chained), scan shift, four-state and bank-latency
+  checks pass; flat timing fails in func mode at SS on the same path as the
+  top's sign-off (-9.0 ps; every partition edge and every hold passes), and
+  port-register clock arrival across the levels fails (see Open).
 
 Every open item, with its figure and cause, is in `signoff/pending`.
 
@@ -67,20 +77,21 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | Engine clock-pin slew at TT | at most 60 ps | 35.5 ps | same run |
 | Engine DRC, LVS, routing, equivalence, gate simulation, IR drop | clean; IR at most 1.0% | pass; IR 0.76% | same run |
 | Engine utilization | 55% at start | 56.4% placed, 60.3% final | `make check-floorplan`, `make check-utilization` (this landing) |
-| Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | met (setup +21.3 ps, hold +3.7 ps; 42 of 42 items) | top `signoff run`, SIGNOFF PASS (commit 3f1d657, `runs/fib_slice/signoff.rst`) |
+| Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | **not met**: setup -9.0 ps at SS func (2 endpoints), hold +3.8 ps; 41 of 42 items | top `signoff run`, SIGNOFF FAIL (commit 0dc7ab6, `runs/fib_slice/signoff.rst`) |
 | Top DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
-| Top clock-pin slew at TT | at most 60 ps | 39.2 ps | same run |
+| Top clock-pin slew at TT | at most 60 ps | 51.8 ps | same run |
+| Top port skew | within 5% of the period (44.4 ps) | **not met**: 44.9 ps at SS, 7 of 414 port registers | same run |
 | Top slew | at most 320 ps; partition inputs at most 60 ps (their views) | met at every corner | same run |
 | Static IR drop, top | at most 2.0% | VDD 1.63%, VSS 1.48% | same run |
 | Static IR drop, partitions | 1.0% each | bank 0.19%, engine 0.76% | bank and engine `signoff run` |
 | Static IR drop, levels added | at most 3% per rail | VDD 2.35%, VSS 2.24% (top plus the worst partition) | `make check-ir-levels` (this landing) |
 | Idle standard-cell power | at most 15% of full load | 11.8% (5.9 mW against 50.0 mW at TT) | `make check-idle-power` on the three sign-off netlists (this landing), `runs/fib_slice/power/`, `doc/idle_power.rst` |
-| Flat timing across levels | slack >= 0 | func: SS setup -7.2 ps, only from scan input `scan_in[7]` into a scan flop's SI pin in `u_bank0` (open); every hold met (SS +6.0 ps, FF +1.9 ps); shift: met (hold SS +32.1 ps, FF +4.5 ps) | `make check-flat-timing` on the three sign-off runs (this landing), `runs/fib_slice/flat/` |
-| Port-register clock arrival across levels | within 30 ps of the mean | spread 114.0 ps at SS, 93.4 ps at FF (open) | `make check-clock-levels` (this landing) |
+| Flat timing across levels | slack >= 0 | func: SS setup -9.0 ps on the top's own path that fails its sign-off (open); into and out of every partition met (setup +29.1 ps at worst); every hold met (SS +6.0 ps, FF +3.8 ps); shift: met (hold SS +13.8 ps, FF +6.0 ps) | `make check-flat-timing` on the three sign-off runs (this landing), `runs/fib_slice/flat/` |
+| Port-register clock arrival across levels | within 30 ps of the mean | spread 113.7 ps at SS, 99.8 ps at FF (open) | `make check-clock-levels` (this landing) |
 | Four-state reset check | no unknown control output after reset | 0 unknown samples on the RTL and on the final netlists of all levels | `make check-xprop` (this landing) |
 | Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,251 flops through all final netlists) | `make check-scan-shift` (this landing) |
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst` |
-| SLVT share | at most 32% | 12.9% of 138,739 cells over all levels (four banks counted) | `make check-slvt` (this landing) |
+| SLVT share | at most 32% | 12.7% of 139,812 cells over all levels (four banks counted) | `make check-slvt` (this landing) |
 | Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `make check-channels` |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | top `signoff run` |
 | Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` (top bench and the bank's extra bench) |
@@ -110,24 +121,23 @@ every level's flow again, and stays open. No RTL changed in this landing.
 
 ### Open
 
-- The top's reset pipeline is outside the scan chains: `make
-  check-floorplan-slice` fails, 26 flops of `u_reset_dist` (the pipeline
-  stages that carry each released reset to its region and partition) are in
-  no chain. `FIB_SCAN_EXCLUDE = *u_*reset*` in `flow/slice/config.mk` was
-  meant for the four reset synchronizer flops, which the requirements keep
-  out, and takes the pipeline with them. Narrowing it needs the top's flow
-  again from its floorplan. The scan-shift check passes (every chain shifts),
-  as it traces the chains that exist; no earlier record under `runs/` gives
-  this check's result for the top.
-- Flat timing fails in func mode at one scan input: SS setup -7.2 ps from
-  `scan_in[7]` into the SI pin of a hit-bit scan flop in `u_bank0` (was
-  -13.4 ps at `scan_in[1]`). The path carries data only in shift mode, where
-  it passes with 5.5 ns; in func mode `scan_en` is held at 0 by case
-  analysis, but the kit's scan flops have no condition on their SI checks,
-  so the timer still checks them. The top's own wire from the port is long
-  (two buffers of drive 2 on 34.5 fF and 8.3 fF). Every hold at the
-  partition edges now passes (func SS +6.0 ps, FF +1.9 ps; were -8.4 and
-  -4.7 ps), after the ECO's hold repair against the partitions' early paths.
+- The top's sign-off fails on setup (-9.0 ps at SS, two endpoints of the tag
+  FIFO's read multiplexer into the result stage) and on port skew (44.9 ps
+  at SS against 44.4 ps, 7 of 414 port registers); see Status and
+  `runs/fib_slice/signoff.rst`. The new placement put the tag FIFO's read
+  pointer decode west of the engine and the result stage east of it; every
+  full detailed routing again after an ECO moved these long wires' delays by
+  20 to 40 ps. An ECO that routes only the changed nets stopped each time in
+  detailed routing's pin access (DRT-1231, the SE pin of
+  `g_xbar[3].u_stage.out_rsp_trie_node1[49]`, under the bank response bits'
+  M3 wires). The ECO's port-skew step and sign-off count the port registers'
+  mean 50 ps apart.
+- Flat timing fails in func mode at SS only: setup -9.0 ps on the same path
+  as the top's sign-off. Into the partitions setup passes (+36.8 ps at worst,
+  into `u_bank0`; it was -7.2 ps at `scan_in[7]`) after the ECO's setup
+  margin at the partitions' inputs, and every hold passes (func FF +3.8 ps,
+  SS +6.0 ps; an FF hold of -1.6 ps into `u_bank2` before the last flavour
+  round's hold margin at the partitions' inputs).
 - Port-register clock arrivals across the levels spread over 114.0 ps at SS
   and 93.4 ps at FF (bound 30 ps of the mean): the engine's port registers
   sit earliest, the crossbar stages behind their gates latest; the spread
