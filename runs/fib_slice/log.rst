@@ -565,3 +565,12 @@ jobs):
   12.7% of 139,812 cells. ``check-utilization``: PASS (top 71.2% final).
   ``check-channels``: PASS, 11.88 um.
 * ``check-xprop`` and ``check-bank-latency``, RTL and final netlists: PASS.
+* ``check-scan-shift``: PASS, 8 of 8 (bank), 8 of 8 (engine), 48 of 48
+  chains through all final netlists, 27,277 flops (26 more than before: the
+  reset pipeline).
+* ``check-idle-power``: PASS, 14.9% (7.9 mW idle against 53.0 mW at full
+  load, TT; ``power/``). It was 11.8% (5.9 mW) on the previous top. Nearly
+  all of the rise is the combinational cells' leakage in the idle window,
+  2.16 mW against 0.32 mW on the previous top, while the same run's
+  full-load window reads 0.28 mW of it (leakage by state, from the idle
+  window's signal values); the cause was not traced. The limit is 15%.

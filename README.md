@@ -54,7 +54,8 @@ below and in `signoff/pending`.**
   better than flat timing), a setup ECO on global routes, setup sizing in
   the slew ECO, and a last flavour round with hold margin at the
   partitions' inputs.
-- The project's own measurements on this top: SLVT share, IR across levels,
+- The project's own measurements on this top: idle power (14.9%, close to
+  its 15% limit; 11.8% on the previous top), SLVT share, IR across levels,
   channels, utilization, the top's floorplan and scan check (every flop but
   the reset synchronizers chained), scan shift, four-state and bank-latency
   checks pass; flat timing fails in func mode at SS on the same path as the
@@ -85,11 +86,11 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | Static IR drop, top | at most 2.0% | VDD 1.63%, VSS 1.48% | same run |
 | Static IR drop, partitions | 1.0% each | bank 0.19%, engine 0.76% | bank and engine `signoff run` |
 | Static IR drop, levels added | at most 3% per rail | VDD 2.35%, VSS 2.24% (top plus the worst partition) | `make check-ir-levels` (this landing) |
-| Idle standard-cell power | at most 15% of full load | 11.8% (5.9 mW against 50.0 mW at TT) | `make check-idle-power` on the three sign-off netlists (this landing), `runs/fib_slice/power/`, `doc/idle_power.rst` |
+| Idle standard-cell power | at most 15% of full load | 14.9% (7.9 mW against 53.0 mW at TT; 11.8% on the top signed off at 3f1d657) | `make check-idle-power` on the three sign-off netlists (this landing), `runs/fib_slice/power/`, `doc/idle_power.rst` |
 | Flat timing across levels | slack >= 0 | func: SS setup -9.0 ps on the top's own path that fails its sign-off (open); into and out of every partition met (setup +29.1 ps at worst); every hold met (SS +6.0 ps, FF +3.8 ps); shift: met (hold SS +13.8 ps, FF +6.0 ps) | `make check-flat-timing` on the three sign-off runs (this landing), `runs/fib_slice/flat/` |
 | Port-register clock arrival across levels | within 30 ps of the mean | spread 113.7 ps at SS, 99.8 ps at FF (open) | `make check-clock-levels` (this landing) |
 | Four-state reset check | no unknown control output after reset | 0 unknown samples on the RTL and on the final netlists of all levels | `make check-xprop` (this landing) |
-| Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,251 flops through all final netlists) | `make check-scan-shift` (this landing) |
+| Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,277 flops through all final netlists; the top's 26 reset pipeline flops now among them) | `make check-scan-shift` (this landing) |
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst` |
 | SLVT share | at most 32% | 12.7% of 139,812 cells over all levels (four banks counted) | `make check-slvt` (this landing) |
 | Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `make check-channels` |
