@@ -139,6 +139,14 @@ every level's flow again, and stays open. No RTL changed in this landing.
   margin at the partitions' inputs, and every hold passes (func FF +3.8 ps,
   SS +6.0 ps; an FF hold of -1.6 ps into `u_bank2` before the last flavour
   round's hold margin at the partitions' inputs).
+- Idle power passes at 14.9% against its 15% limit (11.8% on the previous
+  top): the combinational cells' leakage in the idle window read 2.16 mW
+  against 0.32 mW before, and 0.28 mW in the same run's full-load window;
+  the cause was not traced (`runs/fib_slice/log.rst`, last entry).
+- The top's ECO stages up to the slew ECO ran before the hold uncertainty at
+  the partitions' clock pins was added to their scripts; a run of `make
+  signoff` from this checkout uses it in every ECO stage, so its top will
+  not repeat the landed one exactly.
 - Port-register clock arrivals across the levels spread over 114.0 ps at SS
   and 93.4 ps at FF (bound 30 ps of the mean): the engine's port registers
   sit earliest, the crossbar stages behind their gates latest; the spread
