@@ -90,6 +90,18 @@ slice-eco-flavour:
 	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# Clock flavour round on the finished variant: the flavour ECO again, after the last flavour round,
+# for the port registers' skew window (held to the mean arrival of all the clock's registers) and
+# for setup misses that the data path's flavours leave, by the leaf clock buffers of their two
+# registers (eco_useful_skew.tcl); no wire changes, and the variant is finished again
+.PHONY: slice-eco-skew
+slice-eco-skew:
+	test -f $(SLICE_ECO_RESULTS)/6_final.odb
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco_skew
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply_skew
+	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
+	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # Bump feed points for sign-off's IR drop, from the final top's M9 straps, into the [power]
 # table of signoff/fib_slice.toml
 .PHONY: slice-power-sources

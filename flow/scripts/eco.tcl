@@ -1,8 +1,10 @@
 # Timing ECO on the routed database, against extracted parasitics. Cells change
 # threshold voltage only: every flavour of an ASAP7 cell has the same outline
 # and pins, so the routing stands as it is. Pins over the slew limit get a
-# faster driver, setup misses get faster cells, hold misses slower ones, and port registers outside their skew window get a
-# faster or slower leaf clock buffer. This session only chooses the changes and
+# faster driver, setup misses get faster cells, hold misses slower ones, port
+# registers outside their skew window get a faster or slower leaf clock buffer,
+# and setup misses that the data path's flavours leave get a later capture or
+# an earlier launch leaf buffer (eco_useful_skew.tcl). This session only chooses the changes and
 # writes them to REPORTS_DIR/5_eco_swaps.txt: extraction drops the router's
 # patch wires from the database, so eco_apply.tcl makes the changes on the
 # routed database in a session of its own.
@@ -242,6 +244,9 @@ for {set round 0} {$round < 6} {incr round} {
   puts "eco: round $round, setup $setup_ends endpoints $setup_kept swaps, hold $hold_ends endpoints $hold_kept swaps"
   if {$setup_kept + $hold_kept == 0} break
 }
+
+# setup misses left after the data path's flavours: the leaf clock buffers of the two registers
+source [file join [file dirname [info script]] eco_useful_skew.tcl]
 
 # the wires again, so that the report owes nothing to the incremental updates
 foreach corner [sta::scenes] {

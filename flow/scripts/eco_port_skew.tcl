@@ -1,5 +1,7 @@
-# Registers on port paths must sit within 5% of the period of their mean clock
-# arrival. A leaf buffer that clocks a register outside that window changes
+# Registers on port paths must sit within 5% of the period of their clock's
+# mean arrival, taken over every register that the clock reaches (as sign-off
+# takes it: the mean of all the clock's sinks, not of the port registers
+# alone). A leaf buffer that clocks a register outside that window changes
 # flavour, a faster one for a late register and a slower one for an early one.
 # Each clock's port registers are held to their own clock's mean: the register
 # clock's arrivals have nothing to do with the core clock's.
@@ -65,6 +67,34 @@ proc port_arrivals {registers} {
   return $arrivals
 }
 
+# {clock mean ...} over every register clock pin of each clock (clock gates and
+# the partitions' clock pins aside)
+proc sink_means {} {
+  set sums [dict create]
+  set counts [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $inst ref_name]]} continue
+    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    foreach clock [get_property $pin clocks] {
+      set name [clock_name_of $clock]
+      dict incr counts $name
+      if {![dict exists $sums $name]} {
+        dict set sums $name 0.0
+      }
+      dict set sums $name [expr {[dict get $sums $name] + $arrival}]
+    }
+  }
+  set means [dict create]
+  dict for {name total} $sums {
+    puts [format "eco: clock %s reaches %d register clock pins" $name [dict get $counts $name]]
+    dict set means $name [expr {$total / [dict get $counts $name]}]
+  }
+  return $means
+}
+
 proc mean_of {arrivals} {
   set total 0.0
   dict for {name arrival} $arrivals {
@@ -75,10 +105,15 @@ proc mean_of {arrivals} {
 
 set port_registers [port_registers]
 set by_clock [port_arrivals $port_registers]
+set sink_means [sink_means]
 set swapped [dict create]
 dict for {clock arrivals} $by_clock {
-  set mean [mean_of $arrivals]
-  puts [format "eco: clock %s, %d port registers, mean clock arrival %.1f, window %.1f" $clock [dict size $arrivals] $mean $window]
+  if {![dict exists $sink_means $clock]} {
+    error "eco: clock $clock reaches port registers but no register clock pin"
+  }
+  set mean [dict get $sink_means $clock]
+  puts [format "eco: clock %s, %d port registers (their own mean %.1f), mean clock arrival of all its registers %.1f, window %.1f" \
+    $clock [dict size $arrivals] [mean_of $arrivals] $mean $window]
   dict for {name arrival} $arrivals {
     if {abs($arrival - $mean) <= $window} continue
     set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/CLK]] -filter "direction == output"]]
@@ -99,8 +134,9 @@ dict for {clock arrivals} $by_clock {
 }
 
 set by_clock [port_arrivals $port_registers]
+set sink_means [sink_means]
 dict for {clock arrivals} $by_clock {
-  set mean [mean_of $arrivals]
+  set mean [dict get $sink_means $clock]
   set worst 0.0
   dict for {name arrival} $arrivals {
     set worst [expr {max($worst, abs($arrival - $mean))}]
