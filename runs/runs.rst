@@ -126,3 +126,12 @@ stage says sign-off. Records of each level's runs are in ``fib_bank/``,
      - 0
      - 0 at sign-off
      - n/a
+   * - fib_slice
+     - from its floorplan with the reset pipeline chained; ECO stages; clock flavour round (commit f87abef)
+     - sign-off (SIGNOFF PASS)
+     - +6.5
+     - 0
+     - +4.4
+     - 0
+     - 0 at sign-off
+     - 3,851

@@ -71,3 +71,12 @@ least one partition, so its figures are estimates.
      - 0
      - 0
      - 442.58 x 277.56
+   * - clock flavour round for port skew and useful skew (``make slice-eco-skew``), sign-off (``signoff.rst``, commit f87abef)
+     - final bank and engine views
+     - GDS, sign-off SIGNOFF PASS
+     - +6.5 (sign-off, SS)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0
+     - 442.58 x 277.56

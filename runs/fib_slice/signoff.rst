@@ -2,6 +2,95 @@ Top sign-off run
 ================
 
 Whole ``signoff run signoff/fib_slice.toml -j 13 --record`` on the inputs of
+commit f87abef, 30 minutes. Verdict: **SIGNOFF PASS**, 29 checks pass, none
+open.
+
+The layout is that of the previous record (commit 0dc7ab6, below) with one
+more flavour round, the new stage ``make slice-eco-skew``: ``eco.tcl`` and
+``eco_apply.tcl`` on the finished variant, then fill, finish and GDS again. No
+wire changed. The round changed four cells:
+
+* port skew: the leaf buffers of ``u_ingress.header[130]`` (and six more
+  header registers on that leaf) and of the reset synchronizer's first stage
+  from L to SL. The ECO's port-skew step now holds each port register to the
+  mean clock arrival of all the clock's 4,589 registers, as sign-off does
+  (``flow/scripts/eco_port_skew.tcl``); it used to take the port registers'
+  own mean, which lies 10 ps later, and so saw no register outside its
+  window.
+* setup: ``u_result.s1_in_port[0]``, which no flavour on its data path could
+  mend, gets a later capture edge and an earlier launch edge
+  (``flow/scripts/eco_useful_skew.tcl``): the capturing register's leaf buffer
+  ``clkbuf_leaf_5_u_result.gclk`` from L to R (endpoint -9.0 to +2.9 ps) and
+  the launching register's leaf buffer ``clkbuf_leaf_46_u_tag_fifo.gclk`` from
+  L to SL (to +11.6 ps). Each change was kept only with the design's worst
+  setup, total negative setup and worst hold no worse and the leaf's port
+  registers inside their window.
+
+The ECO's own timing after the round: setup +6.5 ps, hold +3.0 ps; sign-off
+reads setup +6.5 ps at SS, on ``u_tag_fifo.read_pointer[1]`` to
+``u_result.s1_tag[31]``.
+
+The bank's record is its run at commit 1bc2b1b (SIGNOFF PASS), the engine's
+that of commit b682a80 (SIGNOFF PASS); ``levels`` passes.
+
+Figures (``report.json``): setup +6.5 ps and hold +4.4 ps (worst over modes
+and corners; SS hold +13.8 ps, FF setup +186.2 ps), port skew 37.8 ps at SS
+(``u_ingress.header[131]`` at 560.6 ps, mean 522.8 ps; limit 44.4 ps), 30.4 ps
+at TT, 26.9 ps at FF, clock-pin slew 51.8 ps, IR drop 1.63% (VDD; VSS 1.48%),
+utilization 71.4%, 29,014 placed cells at the top (109,209 over all levels),
+coverage 99.8% of lines and 99.5% of branches, mutants 30 of 30 and 16 of 20
+of the control draw.
+
+The tool's summary lines:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  crossings    8 of 8 items passed, 56 s
+   PASS  design       14 of 14 items passed, 59 s
+   PASS  grid         7 of 7 items passed, 63 s
+   PASS  equiv        6 of 6 items passed, 67 s
+   PASS  parasitics   3 of 3 items passed, 71 s
+   PASS  electrical   13 of 13 items passed, 72 s
+   PASS  slack        42 of 42 items passed, 73 s
+   PASS  corners      11 of 11 items passed, 83 s
+   PASS  bench        15 of 15 items passed, 84 s
+   PASS  coverage     3 of 3 items passed, 113 s
+   PASS  clocks       16 of 16 items passed, 269 s
+   PASS  constrained  19 of 19 items passed, 278 s
+   PASS  exceptions   3 of 3 items passed, 299 s
+   PASS  gatesim      22 of 22 items passed, 319 s
+   PASS  sdc          21 of 21 items passed, 321 s
+   PASS  rtl          6 of 6 items passed, 344 s
+   PASS  power        4 of 4 items passed, 355 s
+   PASS  macros       19 of 19 items passed, 360 s
+   PASS  ir           2 of 2 items passed, 565 s
+   PASS  routing      6 of 6 items passed, 600 s
+   PASS  mutants      2 of 2 items passed, 726 s
+   PASS  lvs          7 of 7 items passed, 924 s
+   PASS  drc          3 of 3 items passed, 1600 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       29 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fib_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The flat timing across the levels, which this run does not make, is in
+``flat/`` and ``log.rst``; idle power in ``power/``.
+
+Layout picture: ``layout.png`` (the same layout as the previous record's
+picture; flavours change no shape that the picture draws).
+
+Previous record: SIGNOFF FAIL at commit 0dc7ab6
+-----------------------------------------------
+
+Whole ``signoff run signoff/fib_slice.toml -j 13 --record`` on the inputs of
 commit 0dc7ab6, 30 minutes. Verdict: **SIGNOFF FAIL**, 27 of 29 checks pass;
 ``slack`` and ``clocks`` fail.
 
