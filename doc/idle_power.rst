@@ -458,3 +458,44 @@ banks' netlists unchanged), the same workload and windows:
 Idle is 11.8% of full load (limit 15%): ``PASS check-idle-power``. The macros
 draw 24.7 mW in idle against 154 mW at full load, outside the standard-cell
 figure; the top's SRAMs stay on the ungated clock.
+
+Window times
+------------
+
+Each window is written with its times counted from its own start (``split_vcd`` in
+``scripts/check_idle_power.py``). With the dump's own times kept, OpenSTA's ``read_vcd``
+read a duty above 1 on nets held high through a window that starts late in the dump: on
+the top signed off at commit 0dc7ab6 every pin of the five-input AND ``_18702_`` in each
+bank read a duty of 4.646, which is the idle window's end time over its length, and the
+cell's state-dependent leakage came to 0.36 mW a bank. The idle window then read 2.16 mW
+of combinational leakage against 0.32 mW, and the check 14.9% in place of 11.8%. With
+the windows counted from zero the same pins read 1.000. The check's OpenSTA session now
+counts the pins with a duty above 1 after ``read_vcd`` and fails on any
+(``DUTY_ABOVE_ONE`` in ``sta_full.log`` and ``sta_idle.log``). On the idle window of the run
+below with the dump's times put back, that count was 3,243 pins (the first ``_38669_/Y`` at
+4.646).
+
+On the top signed off at commit f87abef (``runs/fib_slice/power/``), the same workload
+and windows:
+
+.. list-table:: Standard-cell power, mW, TT, sign-off netlists of commit f87abef
+   :header-rows: 1
+
+   * - Window
+     - Sequential
+     - Combinational
+     - Clock
+     - Total
+   * - full load
+     - 20.5
+     - 10.2
+     - 20.0
+     - 50.0
+   * - idle
+     - 1.01
+     - 1.15
+     - 3.73
+     - 5.90
+
+Idle is 11.8% of full load: ``PASS check-idle-power``, no pin with a duty above 1 in
+either window.

@@ -48,8 +48,14 @@ def workload_bench(design_json):
     return bench["top"], files, workload[0].split() + [f"+period_ns={period}"], bench.get("timescale", "1ns/1ps")
 
 
-def split_vcd(path, windows, unit_ns):
-    """Cut a dump into one VCD per window, each opening with the values at its start."""
+def split_vcd(path, windows, unit_ns, rebase=True):
+    """Cut a dump into one VCD per window, each opening with the values at its start.
+
+    Each window's times start at 0. OpenSTA's read_vcd counts a net's time high from 0 and
+    divides by the window's length, so a net held high through a window that starts late in
+    the dump read a duty above 1 (4.6 in the idle window of the workload run), which took the
+    state-dependent leakage of a five-input AND in each bank to 0.36 mW. rebase=False keeps the
+    dump's own times, to show the duty guard in check_idle_power.tcl refusing them."""
     with open(path) as source:
         header = []
         for line in source:
@@ -66,24 +72,25 @@ def split_vcd(path, windows, unit_ns):
             name, (start, end) = pending.pop(0)
             out = open(outputs.setdefault(name, f"{os.path.splitext(path)[0]}_{name}.vcd"), "w")
             out.writelines(header)
-            out.write(f"#{time}\n$dumpvars\n")
+            origin = time if rebase else 0
+            out.write(f"#{time - origin}\n$dumpvars\n")
             out.writelines(f"{value}\n" for value in values.values())
             out.write("$end\n")
-            return name, end, out
+            return name, end, out, origin
 
         for line in source:
             line = line.rstrip("\n")
             if line.startswith("#"):
                 time = int(line[1:])
                 if active and time * unit_ns >= active[1]:
-                    active[2].write(f"#{time}\n")
+                    active[2].write(f"#{time - active[3]}\n")
                     active[2].close()
                     active = None
                 if not active and pending and time * unit_ns >= pending[0][1][0]:
                     active = open_window()
                     continue
                 if active:
-                    active[2].write(line + "\n")
+                    active[2].write(f"#{time - active[3]}\n")
                 continue
             if not line or line.startswith("$"):
                 continue
@@ -95,7 +102,7 @@ def split_vcd(path, windows, unit_ns):
             if active:
                 active[2].write(line + "\n")
         if active:
-            active[2].write(f"#{time}\n")
+            active[2].write(f"#{time - active[3]}\n")
             active[2].close()
     if len(outputs) != len(windows):
         raise CheckError(f"the activity dump covers {len(outputs)} of {len(windows)} windows")
@@ -164,6 +171,8 @@ def main():
     parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
     parser.add_argument("--name", default="flat")
     parser.add_argument("--timeout", type=int, default=7200)
+    parser.add_argument("--keep-window-times", action="store_true",
+                        help="windows keep the dump's own times (to show the duty guard refusing them)")
     args = parser.parse_args()
     check = f"check-idle-power {args.name}"
     build_dir = os.path.join(ROOT, "build", "checks", "idle-power", args.name)
@@ -230,7 +239,7 @@ def main():
                                 os.path.join(build_dir, "dump.log"))
         if "POWER_WINDOW done" not in output or not os.path.isfile(dump):
             raise CheckError(f"the activity dump did not finish, see {build_dir}/dump.log")
-        parts = split_vcd(dump, windows, vcd_unit_ns(dump))
+        parts = split_vcd(dump, windows, vcd_unit_ns(dump), rebase=not args.keep_window_times)
         os.remove(dump)
 
         spef = []
@@ -250,6 +259,12 @@ def main():
                                  os.path.join(build_dir, f"sta_{window}.log"))
             if code != 0 or not os.path.isfile(report):
                 raise CheckError(f"sta failed on the {window} window, see {build_dir}/sta_{window}.log")
+            over = re.search(r"DUTY_ABOVE_ONE (\d+) (\S+) ([0-9.eE+-]+)", log)
+            if not over:
+                raise CheckError(f"sta printed no duty count for the {window} window, see {build_dir}/sta_{window}.log")
+            if over.group(1) != "0":
+                raise CheckError(f"{over.group(1)} pins read a duty above 1 in the {window} window "
+                                 f"(first {over.group(2)}, {over.group(3)}): the activity is misread")
             annotated = re.search(r"Annotated (\d+) pin activities", log)
             if not annotated or annotated.group(1) == "0":
                 raise CheckError(f"no activity of the {window} window reached the netlist (scope fib_power_top/bench/{args.dut})")

@@ -574,3 +574,70 @@ jobs):
   2.16 mW against 0.32 mW on the previous top, while the same run's
   full-load window reads 0.28 mW of it (leakage by state, from the idle
   window's signal values); the cause was not traced. The limit is 15%.
+
+Clock flavour round: port skew and useful skew
+----------------------------------------------
+
+The top of commit 0dc7ab6 failed sign-off on setup (-9.0 ps at SS, two endpoints of the path
+from ``u_tag_fifo.read_pointer[1]`` into ``u_result.s1_in_port[0]``) and on port skew (44.9 ps
+at SS against 44.4 ps, seven header registers on one leaf). Both were read from sign-off's own
+files before any change:
+
+* Port skew. Sign-off holds each port register to the mean clock arrival of all the clock's
+  registers (4,589 at SS, mean 522.8 ps), not to the port registers' own mean (534.5 ps in
+  sign-off's figures). The ECO's port-skew step took the port registers' mean, so in its own
+  figures every register sat inside the window. ``flow/scripts/eco_port_skew.tcl`` now takes
+  the mean of every register clock pin of the clock (clock gates and partition pins aside;
+  4,589 pins in the ECO's session, as in sign-off's).
+* Setup. Every cell on the data path was SLVT already, and the endpoint register's clock came
+  56 ps before the launching register's: the capture side runs through seven of the tree
+  builder's delay buffers and the result region's gate, the launch side through the tag FIFO's.
+  ``flow/scripts/eco_useful_skew.tcl`` (sourced by ``eco.tcl`` after the flavour rounds) moves
+  the clock of an endpoint that still misses: the capturing register's leaf buffer one flavour
+  slower, then the launching register's one flavour faster, each kept only if the endpoint
+  gains, the design's worst setup and total negative setup get no worse, the worst hold stays
+  above its margin, and the leaf's port registers stay in their window.
+
+New stage ``make slice-eco-skew`` (``eco.tcl`` and ``eco_apply.tcl`` on the finished variant,
+then fill, finish and GDS; about 8 minutes, no wire changed), run once on the landed variant:
+
+.. code-block:: text
+
+   eco: clock clk, 416 port registers (their own mean 572.9), mean clock arrival of all its registers 562.4, window 37.8
+   eco: u_reset_dist.u_sync.stage1$_DFF_PN0_ at 604.5, leaf buffer clkbuf_leaf_11_clk_regs from BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL, now 597.9
+   eco: u_ingress.header[130]$_DFFE_PP_ at 607.3, leaf buffer clkbuf_leaf_29_clk_regs from BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL, now 599.5
+   eco: useful skew at u_result.s1_in_port[0]$_DFFE_PP_/D, leaf clkbuf_leaf_5_u_result.gclk BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_R: endpoint -9.0 to 2.9, ..., kept
+   eco: useful skew at u_result.s1_in_port[0]$_DFFE_PP_/D, leaf clkbuf_leaf_46_u_tag_fifo.gclk BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL: endpoint 2.9 to 11.6, ..., kept
+   worst slack min 3.0
+   worst slack max 6.5
+
+(The ECO's arrivals are its own session's, with both corners and the partitions' uncertainty
+loaded; they run about 7% above sign-off's.)
+
+Sign-off (``signoff.rst``, inputs of commit f87abef): **SIGNOFF PASS**, 29 checks. Setup
++6.5 ps at SS (``u_tag_fifo.read_pointer[1]`` to ``u_result.s1_tag[31]``), hold +4.4 ps at
+FF, port skew 37.8 ps at SS (``u_ingress.header[131]`` at 560.6 ps), 30.4 ps at TT, 26.9 ps
+at FF.
+
+The project's own checks on it (``make -k -j3 checks``):
+
+* ``check-flat-timing``: PASS in both modes at SS and FF. func SS setup +6.5 ps, hold
+  +6.0 ps; func FF hold +4.0 ps; into the partitions setup +39.1 ps at worst (``u_bank0``),
+  out of them +29.1 ps (``u_engine``); shift SS hold +13.8 ps, FF +6.0 ps (``flat/``).
+* ``check-idle-power``: PASS, 11.8% (5.9 mW idle against 50.0 mW at full load, TT;
+  ``power/``). The 14.9% of the previous entry was a misread: with each window keeping the
+  dump's own times, OpenSTA's ``read_vcd`` gave a duty of 4.646 (the idle window's end time
+  over its length) to nets held high through the window, among them every pin of the
+  five-input AND ``_18702_`` of each bank, whose state-dependent leakage then read 0.36 mW a
+  bank. ``split_vcd`` now counts each window's times from its start, and the check's OpenSTA
+  session counts the pins whose duty is above 1 and fails on any (``DUTY_ABOVE_ONE 0`` in both
+  windows of this run). The count was seen to catch the misread: the check's OpenSTA script on
+  this run's idle window with the dump's times put back (each time plus the window's start,
+  38,890,101 ps) printed ``DUTY_ABOVE_ONE 3243 _38669_/Y 4.646``; the Python side, which turns
+  any count above 0 into the check's failure, was not run on that input.
+* ``check-clock-levels``: FAIL, spread 113.7 ps at SS and 99.8 ps at FF (the layout of the
+  clock trees is that of the previous entry).
+* ``check-floorplan`` (three levels), ``check-scan-shift`` (8, 8 and 48 chains, 27,277 flops),
+  ``check-xprop`` and ``check-bank-latency`` (RTL and final netlists), ``check-slvt`` (12.7%),
+  ``check-utilization``, ``check-channels`` (11.88 um), ``check-ir-levels`` (2.346%),
+  ``check-selftest`` (34 of 34): PASS.

@@ -11,21 +11,21 @@ one engine partition (`fib_engine`) and four copies of one bank partition
 
 ![fib_slice layout](runs/fib_slice/layout.png)
 
-The top's final layout (this landing's run: `make slice-final slice-eco
-slice-eco-setup slice-eco-slew slice-eco-flavour` on the inputs of commit
-0dc7ab6, the top taken from its floorplan with the synthesis of commit
-9108b65; partitions drawn as blocks). The bank's and the engine's are
+The top's final layout (`make slice-final slice-eco slice-eco-setup
+slice-eco-slew slice-eco-flavour` on the inputs of commit 0dc7ab6, the top
+taken from its floorplan with the synthesis of commit 9108b65, then `make
+slice-eco-skew` at commit f87abef, which changes flavours only; partitions
+drawn as blocks). The bank's and the engine's are
 `runs/fib_bank/layout.png` and `runs/fib_engine/layout.png`.
 
 ## Status
 
-**`fib_bank` and `fib_engine` are signed off (SIGNOFF PASS). The top,
-`fib_slice`, taken again from its floorplan in this landing so that its reset
-pipeline is in the scan chains, is not: SIGNOFF FAIL on two items, setup
--9.0 ps at SS on two endpoints of one path inside the top, and port skew at
-SS 44.9 ps against 44.4 ps on 7 of 414 port registers. RTL freeze is declared
-at commit 9108b65. The failing items and the other open items are listed
-below and in `signoff/pending`.**
+**Every level is signed off (SIGNOFF PASS): `fib_bank`, `fib_engine` and
+the top, `fib_slice`, whose reset pipeline is now in the scan chains. Flat
+timing across the levels passes in both modes at SS and FF. RTL freeze is
+declared at commit 9108b65. One of the project's own measurements fails:
+the port registers' clock arrival across the levels (113.7 ps of spread at
+SS against 30 ps of the mean), listed below and in `signoff/pending`.**
 
 - `fib_bank`: **SIGNOFF PASS** (27 checks), run again at commit 1bc2b1b with
   its bench's new response checks (`runs/fib_bank/signoff.rst`; setup
@@ -36,31 +36,25 @@ below and in `signoff/pending`.**
   `victim_order` in `+test=learning`: mutants 26 of 30
   (`runs/fib_engine/mutants.rst`). Setup +7.7 ps, hold +2.4 ps, IR drop
   0.76%.
-- `fib_slice`: **SIGNOFF FAIL** (27 of 29 checks pass) on the inputs of
-  commit 0dc7ab6 (`runs/fib_slice/signoff.rst`). `slack`: setup -9.0 ps at
-  SS from `u_tag_fifo.read_pointer[1]` to `u_result.s1_in_port[0]`, 2 of
-  11,654 endpoints, -11.1 ps in all (the tag FIFO's read multiplexer, whose
-  two halves the new placement put on either side of the engine, about
-  160 um apart). `clocks`: port skew 44.9 ps at SS against 44.4 ps,
-  `u_ingress.header[131]` at 567.7 ps against a mean of 522.8 ps, 7 of 414
-  port registers. Every other check passes: hold +3.8 ps, clock-pin slew
-  51.8 ps, IR drop 1.63% (VDD; VSS 1.48%), LVS, DRC, equivalence, gate simulation, coverage,
-  mutants, and `levels` over the two partitions' records. The top signed
-  off at commit 3f1d657 (SIGNOFF PASS, setup +21.3 ps) left 26 flops of the
-  reset pipeline outside the scan chains; this one chains every flop but
-  the four of the two reset synchronizers (`make check-floorplan-slice`
-  PASS). Made for it (`runs/fib_slice/log.rst`, last entry): setup margin
-  at the partitions' inputs in the ECO (the views read setup 15 to 40 ps
-  better than flat timing), a setup ECO on global routes, setup sizing in
-  the slew ECO, and a last flavour round with hold margin at the
-  partitions' inputs.
-- The project's own measurements on this top: idle power (14.9%, close to
-  its 15% limit; 11.8% on the previous top), SLVT share, IR across levels,
-  channels, utilization, the top's floorplan and scan check (every flop but
-  the reset synchronizers chained), scan shift, four-state and bank-latency
-  checks pass; flat timing fails in func mode at SS on the same path as the
-  top's sign-off (-9.0 ps; every partition edge and every hold passes), and
-  port-register clock arrival across the levels fails (see Open).
+- `fib_slice`: **SIGNOFF PASS** (29 checks) on the inputs of commit
+  f87abef (`runs/fib_slice/signoff.rst`): setup +6.5 ps at SS, hold +4.4 ps
+  at FF, port skew 37.8 ps at SS against 44.4 ps, clock-pin slew 51.8 ps, IR
+  drop 1.63% (VDD; VSS 1.48%), LVS, DRC, equivalence, gate simulation,
+  coverage, mutants, and `levels` over the two partitions' records. The top
+  was taken from its floorplan at commit 0dc7ab6 with every flop but the four
+  of the two reset synchronizers in the scan chains (`make
+  check-floorplan-slice` PASS); that run failed sign-off on setup (-9.0 ps)
+  and port skew (44.9 ps). A last flavour round on its routing (`make
+  slice-eco-skew`, no wire changed) closed both: the ECO's port-skew step now
+  takes the mean arrival of all the clock's registers, as sign-off does, and
+  the setup path that no data-path flavour could mend got a later capture
+  and an earlier launch leaf clock buffer (`runs/fib_slice/log.rst`, last
+  entry).
+- The project's own measurements on these runs: flat timing (func SS setup
+  +6.5 ps, hold +6.0 ps; FF hold +4.0 ps; every partition edge met), idle
+  power (11.8%), SLVT share, IR across levels, channels, utilization, the
+  floorplan and scan checks, scan shift, four-state and bank-latency checks
+  pass; port-register clock arrival across the levels fails (see Open).
 
 Every open item, with its figure and cause, is in `signoff/pending`.
 
@@ -78,17 +72,17 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | Engine clock-pin slew at TT | at most 60 ps | 35.5 ps | same run |
 | Engine DRC, LVS, routing, equivalence, gate simulation, IR drop | clean; IR at most 1.0% | pass; IR 0.76% | same run |
 | Engine utilization | 55% at start | 56.4% placed, 60.3% final | `make check-floorplan`, `make check-utilization` (this landing) |
-| Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | **not met**: setup -9.0 ps at SS func (2 endpoints), hold +3.8 ps; 41 of 42 items | top `signoff run`, SIGNOFF FAIL (commit 0dc7ab6, `runs/fib_slice/signoff.rst`) |
+| Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | met (setup +6.5 ps at SS, hold +4.4 ps at FF) | top `signoff run`, SIGNOFF PASS (commit f87abef, `runs/fib_slice/signoff.rst`) |
 | Top DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
 | Top clock-pin slew at TT | at most 60 ps | 51.8 ps | same run |
-| Top port skew | within 5% of the period (44.4 ps) | **not met**: 44.9 ps at SS, 7 of 414 port registers | same run |
+| Top port skew | within 5% of the period (44.4 ps) | 37.8 ps at SS, 30.4 ps at TT, 26.9 ps at FF | same run |
 | Top slew | at most 320 ps; partition inputs at most 60 ps (their views) | met at every corner | same run |
 | Static IR drop, top | at most 2.0% | VDD 1.63%, VSS 1.48% | same run |
 | Static IR drop, partitions | 1.0% each | bank 0.19%, engine 0.76% | bank and engine `signoff run` |
 | Static IR drop, levels added | at most 3% per rail | VDD 2.35%, VSS 2.24% (top plus the worst partition) | `make check-ir-levels` (this landing) |
-| Idle standard-cell power | at most 15% of full load | 14.9% (7.9 mW against 53.0 mW at TT; 11.8% on the top signed off at 3f1d657) | `make check-idle-power` on the three sign-off netlists (this landing), `runs/fib_slice/power/`, `doc/idle_power.rst` |
-| Flat timing across levels | slack >= 0 | func: SS setup -9.0 ps on the top's own path that fails its sign-off (open); into and out of every partition met (setup +29.1 ps at worst); every hold met (SS +6.0 ps, FF +3.8 ps); shift: met (hold SS +13.8 ps, FF +6.0 ps) | `make check-flat-timing` on the three sign-off runs (this landing), `runs/fib_slice/flat/` |
-| Port-register clock arrival across levels | within 30 ps of the mean | spread 113.7 ps at SS, 99.8 ps at FF (open) | `make check-clock-levels` (this landing) |
+| Idle standard-cell power | at most 15% of full load | 11.8% (5.9 mW against 50.0 mW at TT) | `make check-idle-power` on the three sign-off netlists of commit f87abef, `runs/fib_slice/power/`, `doc/idle_power.rst` |
+| Flat timing across levels | slack >= 0 | met: func SS setup +6.5 ps, hold +6.0 ps; FF hold +4.0 ps; into and out of every partition setup +29.1 ps at worst (out of `u_engine`); shift: hold SS +13.8 ps, FF +6.0 ps | `make check-flat-timing` on the three sign-off runs (commit f87abef), `runs/fib_slice/flat/` |
+| Port-register clock arrival across levels | within 30 ps of the mean | **not met**: spread 113.7 ps at SS, 99.8 ps at FF | `make check-clock-levels` on the three sign-off runs (commit f87abef) |
 | Four-state reset check | no unknown control output after reset | 0 unknown samples on the RTL and on the final netlists of all levels | `make check-xprop` (this landing) |
 | Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,277 flops through all final netlists; the top's 26 reset pipeline flops now among them) | `make check-scan-shift` (this landing) |
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst` |
@@ -122,33 +116,26 @@ every level's flow again, and stays open. No RTL changed in this landing.
 
 ### Open
 
-- The top's sign-off fails on setup (-9.0 ps at SS, two endpoints of the tag
-  FIFO's read multiplexer into the result stage) and on port skew (44.9 ps
-  at SS against 44.4 ps, 7 of 414 port registers); see Status and
-  `runs/fib_slice/signoff.rst`. The new placement put the tag FIFO's read
-  pointer decode west of the engine and the result stage east of it; every
-  full detailed routing again after an ECO moved these long wires' delays by
-  20 to 40 ps. An ECO that routes only the changed nets stopped each time in
-  detailed routing's pin access (DRT-1231, the SE pin of
+- The top's ECO stages ran in two steps of history: the stages up to the
+  slew ECO before the hold uncertainty at the partitions' clock pins was
+  added to their scripts, the last flavour round at commit 0dc7ab6 and the
+  clock flavour round at commit f87abef. A run of `make signoff` from this
+  checkout uses the hold uncertainty in every ECO stage and runs the clock
+  flavour's steps in both flavour rounds, so its top will not repeat the
+  landed one exactly.
+- The ECO that routes only the changed nets stops in detailed routing's pin
+  access (DRT-1231, the SE pin of
   `g_xbar[3].u_stage.out_rsp_trie_node1[49]`, under the bank response bits'
-  M3 wires). The ECO's port-skew step and sign-off count the port registers'
-  mean 50 ps apart.
-- Flat timing fails in func mode at SS only: setup -9.0 ps on the same path
-  as the top's sign-off. Into the partitions setup passes (+36.8 ps at worst,
-  into `u_bank0`; it was -7.2 ps at `scan_in[7]`) after the ECO's setup
-  margin at the partitions' inputs, and every hold passes (func FF +3.8 ps,
-  SS +6.0 ps; an FF hold of -1.6 ps into `u_bank2` before the last flavour
-  round's hold margin at the partitions' inputs).
-- Idle power passes at 14.9% against its 15% limit (11.8% on the previous
-  top): the combinational cells' leakage in the idle window read 2.16 mW
-  against 0.32 mW before, and 0.28 mW in the same run's full-load window;
-  the cause was not traced (`runs/fib_slice/log.rst`, last entry).
-- The top's ECO stages up to the slew ECO ran before the hold uncertainty at
-  the partitions' clock pins was added to their scripts; a run of `make
-  signoff` from this checkout uses it in every ECO stage, so its top will
-  not repeat the landed one exactly.
-- Port-register clock arrivals across the levels spread over 114.0 ps at SS
-  and 93.4 ps at FF (bound 30 ps of the mean): the engine's port registers
+  M3 wires), so the ECO stages that add cells route every signal net again
+  (about 45 minutes each); each such routing moved the long top wires'
+  delays by 20 to 40 ps.
+- The idle power check misread its windows until this landing: with the
+  dump's own times, OpenSTA read a duty of 4.6 on nets held high through the
+  idle window, and the combinational leakage rose to 2.16 mW (14.9% in place
+  of 11.8%). The windows now count from zero, and the check fails on any
+  duty above 1 (`doc/idle_power.rst`, Window times).
+- Port-register clock arrivals across the levels spread over 113.7 ps at SS
+  and 99.8 ps at FF (bound 30 ps of the mean): the engine's port registers
   sit earliest, the crossbar stages behind their gates latest; the spread
   inside each level is its own tree's. Traced from the sign-off netlists
   and parasitics at SS: the tree builder put 5, 8, 9 and 10 delay buffers
@@ -164,8 +151,17 @@ every level's flow again, and stays open. No RTL changed in this landing.
   gates or taken out ahead of late ones, flavour changes) was tried at the
   bank's tree stage only (placement parasitics, not routed, not in the
   flow): its spread fell from 40.4 to 14.5 ps at SS and from 38.1 to
-  19.9 ps at FF, with 17 more hold buffers. Closing the item needs every
-  level's tree built again.
+  19.9 ps at FF, with 17 more hold buffers. The same balance on every
+  register branch of the engine took its spread from 49.7 to 30.1 ps at the
+  tree stage. An alignment of the top's groups after its tree (the top's own
+  registers, each crossbar stage, each bank pair and the engine, the last
+  three through their clock pins and the latency that the partitions' views
+  would record) was tried on the top's tree stage with the present
+  partitions: the groups came within -15 and +17 ps of one another, but the
+  south banks' trunk arrives 87 ps after the north banks' there, so every
+  other group took about 100 ps of delay cells. Neither is in the landed
+  flow; closing the item needs a faster south trunk and every level's tree
+  built again.
 - The outlines were not refitted to the measured utilization (see RTL
   freeze).
 - The SRAM clock buffers of the tree stage stand beside a register leaf's
