@@ -165,8 +165,15 @@ every level's flow again, and stays open. No RTL changed in this landing.
 - The outlines were not refitted to the measured utilization (see RTL
   freeze).
 - The SRAM clock buffers of the tree stage stand beside a register leaf's
-  driver, 20 to 33 um from the SRAM's clock pin; the ECO moves them beside
-  the pin. `flow/scripts/macro_clock_pins.tcl` should place them there.
+  driver, up to 101 um from the SRAM's clock pin in the bank; the top's ECO
+  repair moves them beside the pin, the partitions' flavour ECO does not.
+  The landed bank was built before `flow/scripts/macro_clock_pins.tcl` took
+  every register leaf before any SRAM buffer joined the tree. A bank built
+  again from this checkout's scripts (its tree, routing and flavour ECO, run
+  outside the landed flow) left two SRAM clock pins at 81 and 103 ps of slew
+  at SS, which would fail the bank's 60 ps clock-pin limit at TT, so a `make
+  signoff` from this checkout is not expected to reproduce the bank's pass
+  until the buffers stand at the pins (a chain past 40 um is being tried).
 - The bank's and the engine's ECO stages were not run again after
   `flow/scripts/eco.tcl` gained its clock-pin step; their register clock pins
   are at most 41.2 and 35.5 ps at TT at sign-off, under the step's limit.
