@@ -107,6 +107,17 @@ def simulation_cases():
     ]
 
 
+def bench_cases():
+    # the fault breaks both benches: their first failure lines and the count of failed runs are expected
+    benches = [sys.executable, "scripts/check_engine_benches.py"]
+    return [
+        ("engine benches hash without key bit 0",
+         benches + ["--name", "selftest_hash", "--design", f"{CASES_DIR}/engine_hash_bit0.sv"],
+         ("0 of 3 bench runs pass", "fib_engine_tb: FAIL", "first: FAIL lookup 0: bank 0 read key",
+          "fib_engine_maint_tb: FAIL", "bench hash differs from fib_hash")),
+    ]
+
+
 def report_cases():
     ir = [sys.executable, "scripts/check_ir_levels.py", "--limit", "3"]
     folder = f"{CASES_DIR}/ir_levels"
@@ -125,7 +136,7 @@ def report_cases():
 
 def main():
     os.makedirs(os.path.join(ROOT, BUILD), exist_ok=True)
-    cases = floorplan_cases() + layout_cases() + simulation_cases() + report_cases()
+    cases = floorplan_cases() + layout_cases() + simulation_cases() + bench_cases() + report_cases()
 
     wrong = []
     for name, command, fault in cases:
@@ -141,8 +152,9 @@ def main():
             ok = code == 0 and last.startswith("PASS")
             expected = "PASS"
         else:
-            ok = code not in (0, None) and last.startswith("FAIL") and fault in output
-            expected = f"FAIL naming '{fault}'"
+            faults = fault if isinstance(fault, tuple) else (fault,)
+            ok = code not in (0, None) and last.startswith("FAIL") and all(text in output for text in faults)
+            expected = "FAIL naming " + ", ".join(f"'{text}'" for text in faults)
         print(f"{'ok   ' if ok else 'WRONG'} {name}: expected {expected}, got {last}")
         if not ok:
             wrong.append(name)

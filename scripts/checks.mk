@@ -38,10 +38,11 @@ check_scan_partition = $(if $(wildcard $(1)/6_final.v),$(1)/6_final.v,build/chec
 
 .PHONY: checks check-floorplan check-floorplan-bank check-floorplan-engine check-floorplan-slice \
   check-xprop check-bank-latency check-slvt check-utilization check-channels check-clock-levels check-idle-power check-flat-timing check-ir-levels check-scan-shift \
-  check-scan-shift-bank check-scan-shift-engine check-scan-shift-slice check-selftest
+  check-scan-shift-bank check-scan-shift-engine check-scan-shift-slice check-engine-benches check-selftest
 
 checks: check-floorplan check-scan-shift check-xprop check-bank-latency check-slvt check-utilization \
-  check-channels check-clock-levels check-idle-power check-flat-timing check-ir-levels check-selftest
+  check-channels check-clock-levels check-idle-power check-flat-timing check-ir-levels check-engine-benches \
+  check-selftest
 
 # floorplan and scan targets on each level's placed database and flow settings
 check-floorplan: check-floorplan-bank check-floorplan-engine check-floorplan-slice
@@ -152,6 +153,10 @@ check-idle-power:
 check-ir-levels:
 	$(CHECK_PYTHON) scripts/check_ir_levels.py --limit $(CHECK_IR_LIMIT) --top $(CHECK_SIGNOFF_SLICE) \
 	  --partition $(CHECK_SIGNOFF_BANK) --partition $(CHECK_SIGNOFF_ENGINE)
+
+# the engine partition's own benches on its RTL, in Verilator
+check-engine-benches:
+	$(CHECK_PYTHON) scripts/check_engine_benches.py --name rtl
 
 # every check on its bad inputs
 check-selftest:

@@ -186,9 +186,10 @@ every level's flow again, and stays open. No RTL changed in this landing.
   `+test=learning` and the move ahead of the sweep in `+test=aging` do not
   count the chains before them, so they check only the outcome (no failed
   insert, `MOVES`, every key once among its candidates); the engine's own
-  benches under `tb/engine/` are run by no check (as an extra bench of the
-  engine's sign-off they do not build: they read the engine's internal
-  signals); `MAC_CMD` across a core reset is not covered by the reset cases;
+  benches under `tb/engine/` run only in `make check-engine-benches`, not in
+  CI or sign-off (as an extra bench of the engine's sign-off they do not
+  build: they read the engine's internal signals); `MAC_CMD` across a core
+  reset is not covered by the reset cases;
   the bank bench's check that the response key and data hold between reading
   responses (now compared with the model's last reading response too, with a
   directed case of writes and `NOP`s after reads) fails on a key register
