@@ -83,6 +83,7 @@ Every open item, with its figure and cause, is in `signoff/pending`.
 | Idle standard-cell power | at most 15% of full load | 11.8% (5.9 mW against 50.0 mW at TT) | `make check-idle-power` on the three sign-off netlists of commit f87abef, `runs/fib_slice/power/`, `doc/idle_power.rst` |
 | Flat timing across levels | slack >= 0 | met: func SS setup +6.5 ps, hold +6.0 ps; FF hold +4.0 ps; into and out of every partition setup +29.1 ps at worst (out of `u_engine`); shift: hold SS +13.8 ps, FF +6.0 ps | `make check-flat-timing` on the three sign-off runs (commit f87abef), `runs/fib_slice/flat/` |
 | Port-register clock arrival across levels | within 30 ps of the mean | **not met**: spread 113.7 ps at SS, 99.8 ps at FF | `make check-clock-levels` on the three sign-off runs (commit f87abef) |
+| Engine's own benches (`tb/engine/`) | every run passes | 3 of 3 runs pass on the RTL (`fib_engine_tb`, with and without `+maint`, and `fib_engine_maint_tb`) | `make check-engine-benches` (commit f6cb111) |
 | Four-state reset check | no unknown control output after reset | 0 unknown samples on the RTL and on the final netlists of all levels | `make check-xprop` (this landing) |
 | Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,277 flops through all final netlists; the top's 26 reset pipeline flops now among them) | `make check-scan-shift` (this landing) |
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst` |
