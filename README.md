@@ -154,7 +154,14 @@ every level's flow again, and stays open. No RTL changed in this landing.
   flow): its spread fell from 40.4 to 14.5 ps at SS and from 38.1 to
   19.9 ps at FF, with 17 more hold buffers. The same balance on every
   register branch of the engine took its spread from 49.7 to 30.1 ps at the
-  tree stage. An alignment of the top's groups after its tree (the top's own
+  tree stage, but not after routing: the engine so built, routed and signed
+  off (SIGNOFF PASS, outside the landed flow) had its 1,391 crossbar port
+  registers spread over 51.8 ps at SS, against 43.1 ps on the landed engine,
+  since the tree stage's estimates do not predict the routed clock wires
+  that closely. Leaf buffers' flavours moved in the flavour ECO on the
+  extracted wires, toward a 10 ps window round those registers' mean, took
+  the same spread from 58.2 to 32.6 ps in the ECO's own figures (its worst
+  hold then -0.6 ps), with no wire changed. An alignment of the top's groups after its tree (the top's own
   registers, each crossbar stage, each bank pair and the engine, the last
   three through their clock pins and the latency that the partitions' views
   would record) was tried on the top's tree stage with the present
