@@ -152,7 +152,11 @@ every level's flow again, and stays open. No RTL changed in this landing.
   gates or taken out ahead of late ones, flavour changes) was tried at the
   bank's tree stage only (placement parasitics, not routed, not in the
   flow): its spread fell from 40.4 to 14.5 ps at SS and from 38.1 to
-  19.9 ps at FF, with 17 more hold buffers. The same balance on every
+  19.9 ps at FF, with 17 more hold buffers; that bank, built with its SRAM
+  clock chains past 40 um as well, routed and signed off outside the landed
+  flow (SIGNOFF PASS, clock-pin slew 39.5 ps), kept it: its 424 crossbar
+  port registers spread over 21.7 ps at SS against 46.0 ps on the landed
+  bank. The same balance on every
   register branch of the engine took its spread from 49.7 to 30.1 ps at the
   tree stage, but not after routing: the engine so built, routed and signed
   off (SIGNOFF PASS, outside the landed flow) had its 1,391 crossbar port
