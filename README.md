@@ -168,12 +168,17 @@ every level's flow again, and stays open. No RTL changed in this landing.
   hold then -0.6 ps), with no wire changed. An alignment of the top's groups after its tree (the top's own
   registers, each crossbar stage, each bank pair and the engine, the last
   three through their clock pins and the latency that the partitions' views
-  would record) was tried on the top's tree stage with the present
-  partitions: the groups came within -15 and +17 ps of one another, but the
-  south banks' trunk arrives 87 ps after the north banks' there, so every
-  other group took about 100 ps of delay cells. Neither is in the landed
-  flow; closing the item needs a faster south trunk and every level's tree
-  built again.
+  would record) was tried on the top's tree stage: with the south banks'
+  trunk straight over the engine, the group means came within 14 ps of one
+  another at that stage, but after routing, in the same measurement as
+  `make check-clock-levels` on the top's and the partitions' own final
+  netlists, they spread over 207.9 ps at SS: the crossbar stages' ungated
+  registers, hung on one buffer beside each gate, came 110 to 150 ps early
+  (the buffer stood in for the gate alone, not for its subtree), and the
+  tree stage's estimates put the top's clock 30 to 50 ps late against the
+  partitions. None of this is in the landed flow; closing the item needs the
+  alignment made on the extracted wires, in the partitions and at the top,
+  and every level's tree built again.
 - The outlines were not refitted to the measured utilization (see RTL
   freeze).
 - The SRAM clock buffers of the tree stage stand beside a register leaf's
