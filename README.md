@@ -176,9 +176,15 @@ every level's flow again, and stays open. No RTL changed in this landing.
   registers, hung on one buffer beside each gate, came 110 to 150 ps early
   (the buffer stood in for the gate alone, not for its subtree), and the
   tree stage's estimates put the top's clock 30 to 50 ps late against the
-  partitions. None of this is in the landed flow; closing the item needs the
-  alignment made on the extracted wires, in the partitions and at the top,
-  and every level's tree built again.
+  partitions. Made again on the extracted wires in the top's ECO, with the
+  partitions' latency taken from their views, the alignment left 118.7 ps
+  at SS and 62.1 ps at FF after the routing again: flat timing put the
+  crossbar stages 44 to 62 ps after the banks where the ECO's session saw
+  them within 24 ps, and the top's timing broke as its tree moved against
+  the partitions. None of this is in the landed flow; closing the item needs
+  the alignment measured in flat timing, the engine's crossbar registers
+  balanced on its extracted wires, the crossbar's setup and hold repaired
+  after the alignment, and every level's tree built again.
 - The outlines were not refitted to the measured utilization (see RTL
   freeze).
 - The SRAM clock buffers of the tree stage stand beside a register leaf's
