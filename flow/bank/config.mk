@@ -37,3 +37,12 @@ export PLACE_DENSITY = 0.40
 # bits follow at two M5 tracks each, in the order the engine's pins share.
 export FIB_PIN_CORNER = 3.0
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+# Port registers' clock branches balanced after the tree (flow/scripts/port_clock_balance.tcl).
+# The reset register stands at the port like the request registers and shares their branch.
+export FIB_PORT_CLOCK_ROOT = clk
+export FIB_PORT_CLOCK_PORTS = rst_n req_* rsp_*
+# SRAM clock pins: a chain of buffers past 40 um, the last 2 um outside the SRAM's edge at the
+# pin (flow/scripts/macro_clock_pins.tcl). With the default 120 um, one buffer beside a leaf's
+# driver 49 to 101 um away left two pins at 81 and 103 ps of slew at SS after the flavour ECO.
+export FIB_MACRO_CLOCK_SPAN = 40

@@ -1,10 +1,19 @@
-# After the tree: macro clock pins onto the nearest register leaf, port budgets
-# against the built tree, then setup and hold repair at both corners.
+# After the tree: macro clock pins onto the nearest register leaf, the port registers'
+# branches balanced, port budgets against the built tree, then setup and hold repair at
+# both corners.
 
 set block [ord::get_db_block]
 
 source flow/scripts/clock_sinks.tcl
 source flow/scripts/macro_clock_pins.tcl
+
+# Port registers' branches to their mean clock arrival, where a level names its ports, before
+# the port budgets take that mean.
+if {[info exists ::env(FIB_PORT_CLOCK_PORTS)]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  source flow/scripts/port_clock_balance.tcl
+}
 
 # port budgets count from the built tree
 set ::clock_tree_built 1

@@ -432,3 +432,44 @@ bank-abstract``, 8 threads) with three changes:
 
 The bank's whole sign-off run after this is SIGNOFF PASS (``signoff.rst``).
 Layout picture: ``layout.png`` (the ECO's final database).
+
+Port-register clock branches balanced after the tree
+----------------------------------------------------
+
+The bank's port registers share a window with the engine's and the top's crossbar registers
+across the levels (``make check-clock-levels``), and the tree builder left them spread over
+40 ps: it balances each clock gate's subtree from its own delay model, so whole branches of
+port registers sat 20 ps early (trie responses) or late (trie request address). The bank was
+built again from its placed database (``make bank-final bank-eco bank-abstract``, tree,
+routing, flavour ECO and views) with two changes:
+
+* ``flow/scripts/port_clock_balance.tcl`` (sourced by ``flow/scripts/cts_post.tcl`` where a
+  level sets ``FIB_PORT_CLOCK_PORTS``; the bank names ``rst_n``, ``req_*`` and ``rsp_*``)
+  brings every branch that clocks only port registers to their mean arrival on the placement
+  estimates: a delay buffer at the root of an early branch, one buffer fewer of the tree
+  builder's chain above a late one.
+* Each SRAM clock pin's buffer chain reaches the pin in steps of at most 40 um
+  (``FIB_MACRO_CLOCK_SPAN``, ``flow/scripts/macro_clock_pins.tcl``); with the default of
+  120 um, a bank built from the same scripts had left two SRAM clock pins at 81 and 103 ps
+  of slew at SS, one buffer standing beside a leaf's driver 49 to 101 um from the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - tree, port branches
+     - 425 port registers from 40.3 ps of spread (398.4 to 438.8 ps) to 14.5 ps (409.9 to
+       424.4 ps), placement estimates; SRAM clock pins on chains of 3 or 4 buffers from
+       leaf drivers 48 to 101 um away
+   * - tree (repair on placement estimates)
+     - setup +44.2 ps, hold +1.1 ps, 1,412 hold buffers
+   * - detailed route
+     - 0 violations, 49.8 minutes on 8 threads
+   * - ECO on extracted parasitics
+     - setup +20.2 ps, hold +4.0 ps; 304 cells changed flavour (hold); port registers
+       within 13.3 ps of the mean of all the clock's registers (406.7 ps)
+
+Sign-off (``signoff.rst``): **SIGNOFF PASS**, 28 checks; clock-pin slew 39.5 ps at TT, port
+skew 16.0 ps. In flat timing under the top the 424 crossbar port registers of each bank now
+spread over 18.7 ps at SS (``make check-clock-levels``), against 42.7 ps before.

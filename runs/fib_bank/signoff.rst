@@ -199,3 +199,53 @@ setup +26.3 ps, hold +4.0 ps; the recorded figures did not change.
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       28 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS fib_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Run on the bank with balanced port-register branches
+----------------------------------------------------
+
+Whole ``signoff run signoff/fib_bank.toml -j 4`` on the bank built again from its placed
+database with the port-register branches balanced after the tree and the SRAM clock chains
+in steps of 40 um (``log.rst``, last entry). Verdict: **SIGNOFF PASS**, 28 checks pass; the
+``record`` check compared the run's figures with ``runs/signoff.csv`` (30 of 30 within 2%),
+and the run did not write them. Setup +20.2 ps, hold +4.0 ps (worst over every corner and
+mode), clock-pin slew 39.5 ps at TT (``u_write_buffer.entry_key[0][76]``), port skew 16.0 ps
+at SS (438 port registers, mean 373.0 ps), static IR drop 0.19%. The tool's summary lines:
+
+.. code-block:: text
+
+   signoff 1.6d: fib_bank (block, asap7); logs in build/signoff/fib_bank
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 11 s
+   PASS  size         2 of 2 items passed, 21 s
+   PASS  structure    6 of 6 items passed, 22 s
+   PASS  design       14 of 14 items passed, 33 s
+   PASS  crossings    2 of 2 items passed, 48 s
+   PASS  lvs          7 of 7 items passed, 55 s
+   PASS  equiv        6 of 6 items passed, 152 s
+   PASS  routing      6 of 6 items passed, 184 s
+   PASS  grid         7 of 7 items passed, 355 s
+   PASS  electrical   13 of 13 items passed, 356 s
+   PASS  parasitics   3 of 3 items passed, 357 s
+   PASS  slack        36 of 36 items passed, 358 s
+   PASS  corners      11 of 11 items passed, 358 s
+   PASS  power        3 of 3 items passed, 671 s
+   PASS  exceptions   3 of 3 items passed, 779 s
+   PASS  constrained  19 of 19 items passed, 779 s
+   PASS  clocks       10 of 10 items passed, 779 s
+   PASS  sdc          20 of 20 items passed, 780 s
+   PASS  macros       11 of 11 items passed, 781 s
+   PASS  bench        14 of 14 items passed, 1058 s
+   PASS  coverage     3 of 3 items passed, 1171 s
+   PASS  ir           2 of 2 items passed, 1188 s
+   PASS  rtl          6 of 6 items passed, 1471 s
+   PASS  drc          3 of 3 items passed, 1497 s
+   PASS  gatesim      22 of 22 items passed, 1519 s
+   PASS  mutants      2 of 2 items passed, 1875 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS fib_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
