@@ -84,6 +84,44 @@ registers see the clock at the same time. The bank's own tree holds its
 registers at a mean of 429 ps at the slow corner (bank sign-off run, figure
 ``clock_arrival_clk_func_SS_ns``); the engine's is in ``runs/fib_engine``.
 
+Clock arrival across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers on both sides of every partition port (the engine's, the banks'
+and the top's crossbar stages') must see the clock within the port-register
+window of their common mean arrival at every corner: 5% of the period,
+44.4 ps, which is the window that sign-off's clocks check holds one level's
+port registers to. ``make check-clock-levels`` measures it in flat timing on
+every level's sign-off netlist and parasitics. Each level's own tree cannot
+see the others, so the top's last stage, ``make slice-eco-levels``
+(``flow/scripts/clock_levels_align.py`` with
+``flow/scripts/clock_levels_server.tcl``), aligns them on the finished top:
+
+- one OpenSTA session a corner (SS and FF) holds the flat design, every
+  level's final netlist with its parasitics, with the ports timed from the
+  top register nearest the mean of the top's registers, as sign-off times
+  them;
+- the knobs are the top's 338 clock cells between ``clk`` and the registers
+  (the trunk to the partitions' clock pins, the tree builder's buffers and
+  delay chains, the root clock gates), each in its R, L or SL flavour:
+  the same outline and pins, so no wire moves and the extracted parasitics
+  stay valid;
+- every flavour change of every knob is timed alone at both corners, and a
+  search (simulated annealing, fixed seeds) takes the combination with the
+  least worst deviation from the mean over both corners, from a model that
+  adds the measured shifts at each register leaf. The model keeps the top's
+  own port registers within 40 ps of the mean of the top's registers (sign-off
+  allows 44.4 ps) and every flat timing path that starts within 100 ps of
+  failing (7,688 pairs of launch and capture leaves) at 5 ps of slack or at
+  its own slack where that is less;
+- the combination is set in both sessions and measured again, then written
+  for ``flow/scripts/eco_apply.tcl``, and the top is finished again.
+
+The engine's and the banks' own spread of their port registers stays: 49 ps
+for the engine and 19 ps for the bank at SS. A wire in the top's trunk delays
+the south banks alike at SS and FF, where a flavour change delays more at SS,
+so the search trades one corner against the other.
+
 Ports
 -----
 

@@ -102,6 +102,31 @@ slice-eco-skew:
 	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# Clock alignment across the levels on the finished variant: the port registers of the engine, the
+# banks and the crossbar brought within the port-register window of their mean arrival at SS and FF,
+# measured in flat timing on every level's final netlist and parasitics, by the flavours of the
+# top's clock cells (clock_levels_align.py), with the flat timing paths near failing kept in the
+# search; no wire changes, and the variant is finished again
+SLICE_LEVELS_WORK = $(SLICE_WORK)/levels
+SLICE_ECO_REPORTS = $(SLICE_WORK)/reports/asap7/fib_slice/eco
+SLICE_LEVELS_BANKS = u_bank0 u_bank1 u_bank2 u_bank3
+
+.PHONY: slice-eco-levels
+slice-eco-levels:
+	test -f $(SLICE_ECO_RESULTS)/6_final.spef
+	rm -rf $(SLICE_LEVELS_WORK) && mkdir -p $(SLICE_LEVELS_WORK)
+	python3 flow/scripts/clock_levels_align.py --sdc flow/constraints/fib_slice_func.sdc \
+	  --netlist $(SLICE_ECO_RESULTS)/6_final.v --netlist $(BANK_ECO_RESULTS)/6_final.v \
+	  --netlist $(ENGINE_ECO_RESULTS)/6_final.v --spef $(SLICE_ECO_RESULTS)/6_final.spef \
+	  $(foreach bank,$(SLICE_LEVELS_BANKS),--spef $(BANK_ECO_RESULTS)/6_final.spef=$(bank) --bank $(bank)) \
+	  --spef $(ENGINE_ECO_RESULTS)/6_final.spef=u_engine --window-ps 44.4 --port-skew-ps 40 \
+	  --swaps $(SLICE_ECO_REPORTS)/5_eco_swaps.txt --report $(SLICE_ECO_REPORTS)/5_eco_levels.rpt \
+	  --work $(SLICE_LEVELS_WORK)
+	cp $(SLICE_ECO_REPORTS)/5_eco_swaps.txt $(SLICE_ECO_REPORTS)/5_eco_levels_swaps.txt
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply_levels
+	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
+	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # Bump feed points for sign-off's IR drop, from the final top's M9 straps, into the [power]
 # table of signoff/fib_slice.toml
 .PHONY: slice-power-sources
