@@ -2,8 +2,10 @@
 
 The engine's and the banks' port registers and the top's crossbar registers are found from the
 partitions' port pins in the linked netlists of every level, with each level's SPEF. The bound is the
-sign-off rule for port registers on ASAP7, the smaller of 5% of the period and 30 ps: every register's
-clock arrival must lie within it of the mean arrival, at every corner. The figure is max - min."""
+sign-off rule for port registers on ASAP7 as the sign-off command applies it at one level: 5% of the
+period, not less than 30 ps (its clocks check holds the top's port registers to 44.4 ps at the 888.9 ps
+clock). Every register's clock arrival must lie within it of the mean arrival, at every corner. The
+figure is max - min."""
 
 import argparse
 import glob
@@ -40,7 +42,7 @@ def main():
     parser.add_argument("--engine", default="u_engine")
     parser.add_argument("--bank", action="append", default=[])
     parser.add_argument("--clock", default="clk")
-    parser.add_argument("--bound-ps", type=float, default=30.0)
+    parser.add_argument("--floor-ps", type=float, default=30.0, help="the bound's least value")
     parser.add_argument("--name", default="flat")
     args = parser.parse_args()
     check = f"check-clock-levels {args.name}"
@@ -80,7 +82,7 @@ def main():
             period = re.search(r"^PERIOD (\S+)", text, flags=re.M)
             if not rows or not period:
                 raise CheckError(f"no port register found at the {corner} corner")
-            bound = min(0.05 * float(period.group(1)), args.bound_ps)
+            bound = max(0.05 * float(period.group(1)), args.floor_ps)
             groups = {}
             for group, name, late, early in rows:
                 groups.setdefault(group, []).append((float(late), name))
@@ -102,7 +104,7 @@ def main():
                 details.append(f"{corner}: {name} at {value:.1f} ps")
             passed = passed and not outside
             figures.append(f"{corner} {spread:.1f} ps")
-        figure = f"port register clock skew {', '.join(figures)} (each within {args.bound_ps:.0f} ps of the mean)"
+        figure = f"port register clock skew {', '.join(figures)} (each within {bound:.1f} ps of the mean)"
         return verdict(check, passed, figure, details)
 
     return run_check(check, body)
