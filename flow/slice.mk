@@ -124,6 +124,17 @@ slice-eco-levels:
 	  --work $(SLICE_LEVELS_WORK)
 	cp $(SLICE_ECO_REPORTS)/5_eco_swaps.txt $(SLICE_ECO_REPORTS)/5_eco_levels_swaps.txt
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply_levels
+	$(MAKE) slice-eco-views
+
+# The partitions' current abstracts in the finished variant: a block master whose obstructions
+# differ from its LEF (a partition built again after the top's floorplan) is read again from
+# that LEF through the routed design's DEF (refresh_block_lefs.tcl, refresh_block_def.tcl),
+# and the variant is finished again
+.PHONY: slice-eco-views
+slice-eco-views:
+	test -f $(SLICE_ECO_RESULTS)/5_2_route.odb
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/refresh_block_lefs.tcl RUN_LOG_NAME_STEM=5_eco_lefs
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/refresh_block_def.tcl RUN_LOG_NAME_STEM=5_eco_lefs_def
 	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
