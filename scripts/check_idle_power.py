@@ -197,7 +197,9 @@ def main():
         # one simulation image serves both runs
         cell_dir = os.path.join(ROOT, "build", "checks", "cells")
         if args.simulator == "verilator":
-            cells = [liberty_cell_library(cell_dir), os.path.join(ROOT, "tb", "models", "ICGx1_ASAP7_75t_R.v")]
+            # the clock gate in each flavour that the netlists place, from the project's behavioural models
+            gates = sorted(glob.glob(os.path.join(ROOT, "tb", "models", "ICGx1_ASAP7_75t_*.v")))
+            cells = [liberty_cell_library(cell_dir)] + gates
             image = os.path.join(build_dir, "obj_dir", "workload")
             # --trace-underscore: Yosys names most nets _NNNNN_, which --trace alone leaves out, and OpenSTA's
             # estimate for an unannotated net runs far above the clock's rate behind XOR trees
