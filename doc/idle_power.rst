@@ -499,3 +499,30 @@ and windows:
 
 Idle is 11.8% of full load: ``PASS check-idle-power``, no pin with a duty above 1 in
 either window.
+
+On the top of commit 55922f1, whose clock cells changed flavour for the clock alignment
+across the levels, with the rebuilt bank (sign-off runs of that landing,
+``runs/fib_slice/power/``), the same workload and windows:
+
+.. list-table:: Standard-cell power, mW, TT, sign-off netlists of commit 55922f1
+   :header-rows: 1
+
+   * - Window
+     - Sequential
+     - Combinational
+     - Clock
+     - Total
+   * - full load
+     - 20.5
+     - 10.2
+     - 20.4
+     - 51.0
+   * - idle
+     - 1.01
+     - 1.15
+     - 3.69
+     - 5.80
+
+Idle is 11.4% of full load: ``PASS check-idle-power``, no pin with a duty above 1 in
+either window. The clock network's full-load power rose by 0.4 mW with the slower
+flavours of the alignment; its idle power fell by 0.04 mW.

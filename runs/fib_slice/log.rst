@@ -641,3 +641,76 @@ The project's own checks on it (``make -k -j3 checks``):
   ``check-xprop`` and ``check-bank-latency`` (RTL and final netlists), ``check-slvt`` (12.7%),
   ``check-utilization``, ``check-channels`` (11.88 um), ``check-ir-levels`` (2.346%),
   ``check-selftest`` (34 of 34): PASS.
+
+Clock alignment across the levels
+---------------------------------
+
+The port registers of the three levels (the engine's and the banks' registers on their ports
+and the crossbar stages' on the other side) spread over 113.7 ps at SS and 99.8 ps at FF in
+flat timing (``make check-clock-levels`` on the runs of the previous entry). Read in flat
+timing, the causes were the top's: the south banks' clock pins 39.7 ps (SS) and 38.1 ps (FF)
+after the north banks' (a 200 um trunk wire with 54 ps of its own to ``clk_trunk_middle``
+west of the engine, then 26 ps more to ``clk_trunk_south``), the engine 26 ps early, the
+four crossbar stages' gates behind 7 to 10 of the tree builder's delay buffers (stage means
+549, 559, 581 and 594 ps at SS) and the stages' ungated valid registers on far leaves of the
+top's main tree (up to 635 ps); and the partitions' own spread, 49 ps for the engine and
+43 ps for the bank.
+
+Two changes:
+
+* The bank was built again with its port-register branches balanced after the tree
+  (``runs/fib_bank/log.rst``, last entry): its crossbar port registers spread over 18.7 ps
+  in flat timing at SS instead of 42.7 ps.
+* A new last stage, ``make slice-eco-levels`` (``doc/integration.rst``, Clock arrival
+  across the levels), changes the flavour of the top's clock cells from a search on
+  measured shifts, in flat timing at SS and FF with every flat path within 100 ps of
+  failing kept at 5 ps of slack or its own, and the top's own port registers held within
+  40 ps of the top's mean. On a top landed with the old bank, the same search left the
+  fast corner 47.6 ps from the mean (window 44.4 ps), held back by the timing paths and
+  the bank's 43 ps; with the rebuilt bank it found 107 changes (55 L to R, 45 L to SL and
+  7 others): the engine's trunk (``clk_engine_delay_2``, ``clk_trunk_engine``) and the
+  north banks' (``clk_north_balance``, ``clk_trunk_north``) slower, the south banks'
+  (``clk_trunk_middle``, ``clk_trunk_south``) faster, the stage gates and their buffers
+  set per stage, and the leaves of the valid registers.
+
+.. list-table:: Port registers in the stage's own flat sessions (``clock_levels.txt``)
+   :header-rows: 1
+
+   * - Corner
+     - Before: from the mean, spread
+     - After: from the mean, spread
+     - Flat setup / hold before -> after
+   * - SS
+     - 68.5 ps, 112.5 ps
+     - 35.9 ps, 59.7 ps
+     - -6.1 / +8.2 -> +6.9 / +8.2 ps
+   * - FF
+     - 53.3 ps, 86.2 ps
+     - 36.3 ps, 65.9 ps
+     - hold +1.1 -> +4.0 ps
+
+("Before" is the landed top with the rebuilt bank; its setup miss of -6.1 ps is a ``scan_in``
+input into a bank's scan input, timed from the top register nearest the top's mean as
+sign-off times the ports.)
+
+The rebuilt bank's abstract has its obstructions up to 81.965 um where the top's database
+had 81.917 um, which sign-off's ``macros`` check failed (11 differences). The new stage
+``make slice-eco-views`` (run by ``slice-eco-levels``) writes the routed top as DEF and reads
+it into a database built from the current LEFs, then ties every cell's supply pins again
+(the first such database had 269,912 supply pins on no net, which sign-off's ``grid`` and
+``ir`` checks caught).
+
+Sign-off (``signoff.rst``, inputs of commit 55922f1): **SIGNOFF PASS**, 30 checks. Setup
++6.9 ps at SS, hold +5.5 ps, port skew 33.5 ps at SS, clock-pin slew 51.8 ps at TT, IR drop
+1.63% (VDD).
+
+The project's own checks on the three sign-off runs of this landing:
+
+* ``check-clock-levels``: PASS. At SS the 4,679 port registers lie from 538.8 to 598.5 ps
+  round a mean of 574.7 ps (35.9 ps below it at most, 23.8 ps above), at FF from 320.9 to
+  386.8 ps round 350.4 ps (36.4 ps above at most); bound 44.4 ps
+  (``flat/clock_levels.txt``). The figures are those of the stage's own sessions to the
+  tenth of a picosecond.
+* ``check-flat-timing``: PASS in both modes at SS and FF. func SS setup +6.9 ps, hold
+  +8.2 ps; func FF hold +4.0 ps; into the partitions setup +19.4 ps at worst (``u_bank0``),
+  out of them +41.6 ps; shift SS hold +13.2 ps, FF +5.5 ps (``flat/``).

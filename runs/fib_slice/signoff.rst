@@ -1,6 +1,76 @@
 Top sign-off run
 ================
 
+Whole ``signoff run signoff/fib_slice.toml -j 13`` on the inputs of commit 55922f1, 25
+minutes. Verdict: **SIGNOFF PASS**, 30 checks pass, none open. The ``record`` check compared
+the run's figures with ``runs/signoff.csv`` (31 of 31 within 2%); the run did not write them.
+
+The layout is that of the previous record (commit f87abef, below) with two more stages:
+
+* ``make slice-eco-levels``: 107 of the top's 338 clock cells changed flavour, chosen in
+  flat timing across the three levels (``doc/integration.rst``, Clock arrival across the
+  levels; the stage's report is ``clock_levels.txt``). No wire changed.
+* ``make slice-eco-views``: the bank, built again after the top's floorplan
+  (``runs/fib_bank/log.rst``, last entry), has its obstructions up to 81.965 um where the
+  top's database had 81.917 um; the routed top went through DEF into a database read from
+  the current LEFs, with every cell's supply pins tied again. Two runs before this one
+  failed on that: ``macros`` (11 differences from the LEF that the layout was made with),
+  then, after the first DEF round, ``grid`` (269,912 supply pins on no net) and ``ir``
+  (their current could not be counted).
+
+The partitions' records: the bank's run on the rebuilt bank (SIGNOFF PASS,
+``runs/fib_bank/signoff.rst``, last record), the engine's at commit b682a80.
+
+Figures (``report.json``): setup +6.9 ps at SS (``u_tag_fifo.read_pointer[1]`` to
+``u_result.s1_tag[31]``), hold +5.5 ps (worst over every corner and mode), port skew
+33.5 ps at SS (``u_ingress.header[131]`` at 552.9 ps, mean 519.4 ps), 30.0 ps at TT,
+27.8 ps at FF, against 44.4 ps; clock-pin slew 51.8 ps at TT; static IR drop VDD 1.63%,
+VSS 1.48%. The tool's summary lines:
+
+.. code-block:: text
+
+   signoff 1.6d: fib_slice (block, asap7); logs in build/signoff/fib_slice
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  placement    4 of 4 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  equiv        6 of 6 items passed, 49 s
+   PASS  crossings    8 of 8 items passed, 53 s
+   PASS  grid         7 of 7 items passed, 57 s
+   PASS  parasitics   3 of 3 items passed, 62 s
+   PASS  electrical   13 of 13 items passed, 66 s
+   PASS  slack        42 of 42 items passed, 66 s
+   PASS  bench        15 of 15 items passed, 74 s
+   PASS  corners      11 of 11 items passed, 75 s
+   PASS  design       14 of 14 items passed, 79 s
+   PASS  coverage     3 of 3 items passed, 82 s
+   PASS  rtl          6 of 6 items passed, 133 s
+   PASS  clocks       16 of 16 items passed, 193 s
+   PASS  constrained  19 of 19 items passed, 201 s
+   PASS  gatesim      22 of 22 items passed, 267 s
+   PASS  exceptions   3 of 3 items passed, 268 s
+   PASS  sdc          21 of 21 items passed, 285 s
+   PASS  macros       19 of 19 items passed, 293 s
+   PASS  power        4 of 4 items passed, 316 s
+   PASS  routing      6 of 6 items passed, 522 s
+   PASS  ir           2 of 2 items passed, 582 s
+   PASS  mutants      2 of 2 items passed, 665 s
+   PASS  lvs          7 of 7 items passed, 853 s
+   PASS  drc          3 of 3 items passed, 1508 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS fib_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Layout picture: ``layout.png`` (this run's final database; the flavour changes do not show).
+
+Earlier record
+==============
+
 Whole ``signoff run signoff/fib_slice.toml -j 13 --record`` on the inputs of
 commit f87abef, 30 minutes. Verdict: **SIGNOFF PASS**, 29 checks pass, none
 open.
