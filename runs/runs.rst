@@ -135,3 +135,21 @@ stage says sign-off. Records of each level's runs are in ``fib_bank/``,
      - 0
      - 0 at sign-off
      - 3,851
+   * - fib_bank
+     - port-register clock branches balanced after the tree, SRAM clock chains in 40 um steps (commit 6fbade2)
+     - sign-off (SIGNOFF PASS)
+     - +20.2
+     - 0
+     - +4.0
+     - 0
+     - 0 at sign-off
+     - 2,853
+   * - fib_slice
+     - clock alignment across the levels (``make slice-eco-levels``), rebuilt bank's abstract (commit 55922f1)
+     - sign-off (SIGNOFF PASS)
+     - +6.9
+     - 0
+     - +5.5
+     - 0
+     - 0 at sign-off
+     - 3,851

@@ -80,3 +80,12 @@ least one partition, so its figures are estimates.
      - 0
      - 0
      - 442.58 x 277.56
+   * - clock alignment across the levels (``make slice-eco-levels``) and the rebuilt bank's abstract (``make slice-eco-views``), sign-off (``signoff.rst``, commit 55922f1)
+     - rebuilt bank (balanced port-register branches), engine of commit b682a80
+     - GDS, sign-off SIGNOFF PASS
+     - +6.9 (sign-off, SS)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0
+     - 442.58 x 277.56
