@@ -81,8 +81,8 @@ shift both run at 100 MHz with ``scan_en`` held at 1. The partitions' clock
 pins sit at their inner corners, next to their data pins, and the top drives
 them from a short trunk so that the crossbar stages and the partitions' port
 registers see the clock at the same time. The bank's own tree holds its
-registers at a mean of 429 ps at the slow corner (bank sign-off run, figure
-``clock_arrival_clk_func_SS_ns``); the engine's is in ``runs/fib_engine``.
+registers at a mean of 373 ps at the slow corner (the rebuilt bank's sign-off
+run, figure ``clock_arrival_clk_func_SS_ns``); the engine's is in ``runs/fib_engine``.
 
 Clock arrival across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
