@@ -136,7 +136,7 @@ has passed; the last column says where it stands.
      - medium
      - Both on the ungated clock, at the same gate depth: the header input register is the first stage that receives a header, and the result output register stays outside the result region's root gate (``doc/spec.rst``, Clocks).
      - sign-off clocks check at the top
-     - passes (the top's sign-off clocks check: port-register skew within its window; flat port-register arrivals across levels, a separate measurement, are open in ``runs/fib_slice/log.rst``)
+     - passes (the top's sign-off clocks check: port-register skew within its window; the flat port-register arrivals across the levels, a separate measurement, pass ``make check-clock-levels`` since the top's clock alignment, ``runs/fib_slice/log.rst``)
    * - N-4
      - The write buffer seldom holds more than two writes, so the learn queue sets the burst absorbed.
      - low
