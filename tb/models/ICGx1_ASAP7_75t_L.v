@@ -1,4 +1,5 @@
-// behavioural model of the kit clock gate ICGx1_ASAP7_75t_L, for the project's own simulations
+// behavioural model of the kit clock gate ICGx1_ASAP7_75t_L, for the project's own simulations:
+// the same function as ICGx1_ASAP7_75t_R, whose model it takes
 module ICGx1_ASAP7_75t_L (
   input  CLK,
   input  ENA,
@@ -6,13 +7,11 @@ module ICGx1_ASAP7_75t_L (
   output GCLK
 );
 
-  reg enable_latch;
-
-  always @(CLK or ENA or SE) begin
-    if (!CLK)
-      enable_latch <= ENA | SE;
-  end
-
-  assign GCLK = CLK & enable_latch;
+  ICGx1_ASAP7_75t_R u_gate (
+    .CLK(CLK),
+    .ENA(ENA),
+    .SE(SE),
+    .GCLK(GCLK)
+  );
 
 endmodule
