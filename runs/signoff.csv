@@ -15,18 +15,18 @@ fib_bank,bench_v4_cycles_per_lookup,3
 fib_bank,bench_v6_cycles_per_lookup,6
 fib_bank,bench_wb_peak,3
 fib_bank,bench_wb_peak_age_sweep,3
-fib_bank,cell_area_um2,2842.25
+fib_bank,cell_area_um2,2853.12
 fib_bank,core_area_um2,15743.6
 fib_bank,die_area_um2,16350.3
 fib_bank,excepted_endpoints,0
 fib_bank,exceptions,2
-fib_bank,hold_slack_ns,0.004
+fib_bank,hold_slack_ns,0.004001
 fib_bank,period_ns,0.8889
-fib_bank,power_mw,29.9665
-fib_bank,setup_slack_ns,0.026283
+fib_bank,power_mw,29.9762
+fib_bank,setup_slack_ns,0.020245
 fib_bank,synth_cells,16063
 fib_bank,timed_endpoints,16430
-fib_bank,wire_length_um,221375
+fib_bank,wire_length_um,221401
 fib_engine,bench_age_hit_offset_frames,0
 fib_engine,bench_burst_absorbed,40
 fib_engine,bench_burst_absorbed_one_group,40
@@ -76,11 +76,11 @@ fib_slice,core_area_um2,121293
 fib_slice,die_area_um2,122844
 fib_slice,excepted_endpoints,352
 fib_slice,exceptions,18
-fib_slice,hold_slack_ns,0.004416
+fib_slice,hold_slack_ns,0.00547
 fib_slice,max_delays_ns,10.8889
 fib_slice,period_ns,0.8889
-fib_slice,power_mw,166.633
-fib_slice,setup_slack_ns,0.006545
+fib_slice,power_mw,166.706
+fib_slice,setup_slack_ns,0.006873
 fib_slice,synth_cells,23194
 fib_slice,timed_endpoints,23856
 fib_slice,wire_length_um,314699

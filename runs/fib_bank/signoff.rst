@@ -207,7 +207,9 @@ Whole ``signoff run signoff/fib_bank.toml -j 4`` on the bank built again from it
 database with the port-register branches balanced after the tree and the SRAM clock chains
 in steps of 40 um (``log.rst``, last entry). Verdict: **SIGNOFF PASS**, 28 checks pass; the
 ``record`` check compared the run's figures with ``runs/signoff.csv`` (30 of 30 within 2%),
-and the run did not write them. Setup +20.2 ps, hold +4.0 ps (worst over every corner and
+and the run did not write them. A second whole run with ``--record`` on the same bank
+(``--out build/signoff/record_bank``) passed as well (27 checks; ``record`` not applicable)
+and wrote the figures: setup slack 20.2 ps, hold 4.0 ps, cell area 2,853.1 um2. Setup +20.2 ps, hold +4.0 ps (worst over every corner and
 mode), clock-pin slew 39.5 ps at TT (``u_write_buffer.entry_key[0][76]``), port skew 16.0 ps
 at SS (438 port registers, mean 373.0 ps), static IR drop 0.19%. The tool's summary lines:
 

@@ -4,6 +4,9 @@ Top sign-off run
 Whole ``signoff run signoff/fib_slice.toml -j 13`` on the inputs of commit 55922f1, 25
 minutes. Verdict: **SIGNOFF PASS**, 30 checks pass, none open. The ``record`` check compared
 the run's figures with ``runs/signoff.csv`` (31 of 31 within 2%); the run did not write them.
+A second whole run with ``--record`` on the same inputs (``--out build/signoff/record_slice``,
+after the bank's record run) passed as well (29 checks; ``record`` not applicable) and wrote
+them.
 
 The layout is that of the previous record (commit f87abef, below) with two more stages:
 
