@@ -42,7 +42,7 @@ at commit 9108b65. What stays open is listed under Open below.**
   `victim_order` in `+test=learning`: mutants 26 of 30
   (`runs/fib_engine/mutants.rst`). Setup +7.7 ps, hold +2.4 ps, IR drop
   0.76%.
-- `fib_slice`: **SIGNOFF PASS** (29 checks) on the inputs of commit 55922f1
+- `fib_slice`: **SIGNOFF PASS** (30 checks) on the inputs of commit 55922f1
   (`runs/fib_slice/signoff.rst`, last record): setup +6.9 ps at SS, hold
   +5.5 ps at FF, port skew 33.5 ps at SS against 44.4 ps, clock-pin slew
   51.8 ps, LVS, DRC, equivalence, gate simulation, coverage, mutants, and
@@ -58,8 +58,11 @@ at commit 9108b65. What stays open is listed under Open below.**
   SLVT share, IR across levels, channels, utilization, the floorplan and
   scan checks, scan shift, four-state and bank-latency checks.
 
-`signoff/pending` lists no item: the clock-levels row left it with this landing. The
-items still open, none of them a sign-off check, are listed under Open below.
+`signoff/pending` lists no item: the clock-levels row left it with this
+landing. The items still open, none of them a sign-off check, are listed
+under Open below. Both partitions' and the top's figures in
+`runs/signoff.csv` come from whole runs with `--record` on the same inputs
+(SIGNOFF PASS each).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -135,7 +138,8 @@ every level's flow again, and stays open. No RTL changed in this landing.
   M3 wires), so the ECO stages that add cells route every signal net again
   (about 45 minutes each); each such routing moved the long top wires'
   delays by 20 to 40 ps.
-- The idle power check misread its windows until this landing: with the
+- The idle power check misread its windows until the landing of commit
+  a978274: with the
   dump's own times, OpenSTA read a duty of 4.6 on nets held high through the
   idle window, and the combinational leakage rose to 2.16 mW (14.9% in place
   of 11.8%). The windows now count from zero, and the check fails on any
