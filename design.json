@@ -86,7 +86,8 @@
       "+test=reg_reset",
       "+test=both_reset",
       "+test=phases",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -366,6 +366,7 @@ module fib_slice_tb;
 `include "fib_tb_test_age.svh"
 `include "fib_tb_test_reset.svh"
 `include "fib_tb_test_buffer.svh"
+`include "fib_tb_test_order.svh"
   endclass
 
   bench runner;
@@ -418,6 +419,12 @@ module fib_slice_tb;
       "both_reset": runner.test_both_reset();
       "phases": runner.test_phases();
       "random": runner.test_random();
+      "sweep_order": runner.test_sweep_order();
+      "ecc_burst": runner.test_ecc_burst();
+      "order": begin
+        runner.test_sweep_order();
+        runner.test_ecc_burst();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -47,11 +47,25 @@ package fib_tb_model_pkg;
   logic [5:0] floating_port [ALTERNATIVES];
   int floating_count;
 
+  // Invalidates of double-bit errors take learn-queue places, and one that finds the queue full is
+  // not kept: the entry stays with its error until a later lookup queues its invalidate again, or
+  // a learn event or insert at its candidates takes it as free. The bench cannot see when the queue
+  // is full, so while invalidate_may_be_lost is set each such invalidate stays open: lookups may see
+  // the entry either way, and model_invalidate_settle decides it from the entry as read back.
+  localparam int LEARN_QUEUE_PLACES = 32;
+  bit invalidate_may_be_lost;
+  logic [59:0] open_key [ALTERNATIVES];
+  int open_way [ALTERNATIVES];
+  logic [63:0] open_key_word [ALTERNATIVES];
+  logic [33:0] open_word [ALTERNATIVES];
+  int open_count;
+
   // expected counters
   int unsigned expect_learned;
   int unsigned expect_station_moves;
   int unsigned expect_learn_dropped;
   int unsigned expect_ecc_uncorrectable;
+  int unsigned expect_invalidates_lost;
 
   // walk printed for a failing result
   bit lpm_trace;
@@ -81,6 +95,8 @@ package fib_tb_model_pkg;
     old_table = -1;
     alternative_count = 0;
     floating_count = 0;
+    invalidate_may_be_lost = 1'b0;
+    open_count = 0;
     model_counters_clear();
   endfunction
 
@@ -89,6 +105,7 @@ package fib_tb_model_pkg;
     expect_station_moves = 0;
     expect_learn_dropped = 0;
     expect_ecc_uncorrectable = 0;
+    expect_invalidates_lost = 0;
   endfunction
 
   // invalidate sweep
@@ -210,9 +227,47 @@ package fib_tb_model_pkg;
     decoded = ecc_decode(mac_word[way][mac_index(way, key)]);
     if (!decoded[28])
       return;
-    alternative_keep(key);
+    if (invalidate_may_be_lost) begin
+      if (open_count == ALTERNATIVES) begin
+        model_error("too many open invalidates");
+        return;
+      end
+      open_key[open_count] = key;
+      open_way[open_count] = way;
+      open_key_word[open_count] = mac_key[way][mac_index(way, key)];
+      open_word[open_count] = mac_word[way][mac_index(way, key)];
+      open_count++;
+      alternative_add(key, 1'b1, mac_word[way][mac_index(way, key)], 64'h7FFF_FFFF_FFFF_FFFF);
+    end else begin
+      alternative_keep(key);
+    end
     mac_key[way][mac_index(way, key)] = '0;
     expect_ecc_uncorrectable++;
+  endfunction
+
+  // An open invalidate decided by a read of its entry: with the entry still held, the invalidate
+  // found the queue full and was lost, and the entry keeps its error; else it was invalidated.
+  function automatic void model_invalidate_settle(input int open, input bit held);
+    int index;
+    index = mac_index(open_way[open], open_key[open]);
+    if (!held)
+      return;
+    mac_key[open_way[open]][index] = open_key_word[open];
+    mac_word[open_way[open]][index] = open_word[open];
+    expect_ecc_uncorrectable--;
+    expect_invalidates_lost++;
+  endfunction
+
+  function automatic void model_invalidates_closed();
+    open_count = 0;
+  endfunction
+
+  // LQ_PEAK after a run of events: an event lost at a full queue shows that every place was taken
+  function automatic bit lq_peak_possible(input int unsigned peak, input int unsigned events_lost,
+                                          input int unsigned events_queued);
+    if (events_lost > 0)
+      return peak == LEARN_QUEUE_PLACES;
+    return peak <= LEARN_QUEUE_PLACES && (events_queued == 0 || peak >= 1);
   endfunction
 
   // lowest empty candidate way, or -1

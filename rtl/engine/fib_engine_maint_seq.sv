@@ -225,8 +225,10 @@ module fib_engine_maint_seq (
   // selection
   // With AGE_PERIOD 0 an age step is due in every frame and would take every
   // slot, so after an age step the sweep or the queue goes first if waiting.
+  // A register MAC access waits for a running sweep as well as for the learn
+  // events queued before it, so that the sweep cannot erase what it writes.
   assign other_waiting = sweep_running | head_ready;
-  assign select_mac = mac_request & ~mac_done & events_clear;
+  assign select_mac = mac_request & ~mac_done & events_clear & ~sweep_running;
   assign select_age = ~select_mac & age_request & ~(age_last & other_waiting);
   assign select_sweep = ~select_mac & ~select_age & sweep_running;
   assign select_queue = ~select_mac & ~select_age & ~sweep_running & head_ready;

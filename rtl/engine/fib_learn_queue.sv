@@ -3,7 +3,9 @@
 // comes while the gated clock is stopped is held, and written into the queue
 // on the next gated edge. The head entry is prefetched: whenever the queue
 // holds an entry and the macro output does not yet show it, the head is read,
-// and the macro output then holds it until the sequencer pops it.
+// and the macro output then holds it until the sequencer pops it. Invalidate
+// events of double-bit errors take places like learn events, but one that
+// finds the queue full is not counted as a dropped learn event.
 module fib_learn_queue (
   input  logic        clk,
   input  logic        gclk,
@@ -47,7 +49,7 @@ module fib_learn_queue (
       stage_drop <= 1'b0;
     end else begin
       stage_valid <= ev_valid & ~ev_full;
-      stage_drop <= ev_valid & ev_full;
+      stage_drop <= ev_valid & ev_full & ~ev_kind;
     end
   end
 

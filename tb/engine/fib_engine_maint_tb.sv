@@ -787,7 +787,8 @@ module fib_engine_maint_tb;
     ev_port = port;
     @(negedge clk);
     ev_valid = 1'b0;
-    if (!taken) begin
+    // an invalidate refused at a full queue is not a dropped learn event
+    if (!taken && !kind) begin
       expect_dropped++;
     end
   endtask
