@@ -25,3 +25,10 @@ uncertainty_ns = [0.008, 0.027]
 [power.macro_mw]                   # requirements' estimates from abstract models
 fakeram_256x64 = 2.0
 fakeram7_256x34 = 2.0
+
+# Outline fixed at RTL freeze: the frozen netlist and the ten macros at the
+# starting utilization of 53% give about 16,400 um2 of die.
+[[goal]]
+figure = "die_area_um2"
+min = 15900
+max = 16900

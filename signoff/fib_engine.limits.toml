@@ -24,3 +24,10 @@ uncertainty_ns = [0.008, 0.027]
 
 [power.macro_mw]                   # requirements' estimate from abstract models
 fakeregfile_32x46 = 0.8
+
+# Outline fixed at RTL freeze: the frozen netlist and the two macros at the
+# starting utilization of 55% give about 10,500 um2 of die.
+[[goal]]
+figure = "die_area_um2"
+min = 10200
+max = 10850
