@@ -136,10 +136,12 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
 synchronizers inside the slice. ``rst_n`` must be held for at least 32 ``clk``
-cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles. The first header
-is accepted at the fifth ``clk`` edge after ``rst_n`` rises. Software then runs
-the invalidate sweep and writes the prefix, trie, next-hop and multicast tables
-before it enables lookups; it repeats the sweep after every core reset.
+cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles. Headers are
+accepted from the sixth ``clk`` edge after ``rst_n`` rises. A rise of ``rst_n``
+inside the recovery window of the first synchronizer flop is taken one edge
+later, so a header at the fifth edge may or may not get a result. Software then
+runs the invalidate sweep and writes the prefix, trie, next-hop and multicast
+tables before it enables lookups; it repeats the sweep after every core reset.
 
 Power
 -----

@@ -217,7 +217,8 @@ The egress port map is chosen in this order:
 #. otherwise 0 (lookups disabled).
 
 While ``CTRL.lookup_enable`` is 0 at launch, the result carries the tag and all
-other bits are 0, and no learn event is made.
+other bits are 0, and no learn event is made. ``CTRL.learn_enable`` is taken 12
+cycles after ``lookup_enable``, when the SA lookup returns.
 
 Latency and order
 -----------------
@@ -234,7 +235,9 @@ MAC table
 
 The MAC table has four ways of 1,024 entries. Way ``w`` is held in bank ``w``.
 The key {vlan, mac} (60 bits) is hashed by a fixed H3 function per way to a
-10-bit index (`Hash functions`_). An entry holds a key word and a data word.
+10-bit index (`Hash functions`_). An entry holds a key word and a data word. An
+entry whose ``valid`` bit is 0 is empty, whatever the rest of its key word and
+its data word hold.
 
 .. list-table:: MAC key word (64 bits)
    :header-rows: 1
@@ -277,7 +280,18 @@ check bits of an extended Hamming code (`SEC-DED code`_). A single-bit error is
 corrected on every read. A lookup that finds a double-bit error in an entry
 whose key matches reports ``ecc_uncorrectable`` and treats the entry as a miss,
 and the engine then invalidates the entry and counts it in
-``ECC_UNCORRECTABLE``.
+``ECC_UNCORRECTABLE``. The invalidate goes through the learn queue, where it
+takes a place and counts in the occupancy (``STATUS``) and in ``LQ_PEAK`` like
+a learn event. An invalidate that finds the queue full is not kept and counts
+nothing in ``LEARN_DROPPED``. The entry then stays in the table with its error,
+and lookups treat it as a miss, until a later lookup of its key queues the
+invalidate again or a maintenance operation writes the entry. A learn event or
+``MAC_CMD`` insert of the same key invalidates or overwrites it, and one of
+another key overwrites it when it is the free way that the insert takes (the
+lowest free way of the key's candidates, or the free place at the end of a move
+chain). Either counts it in ``ECC_UNCORRECTABLE``. An age step (counted in
+``AGED``), a ``MAC_CMD`` delete or raw write and the invalidate sweep can also
+remove or overwrite it, and count nothing in ``ECC_UNCORRECTABLE``.
 
 Learning
 ~~~~~~~~
@@ -285,7 +299,9 @@ Learning
 With ``CTRL.learn_enable`` set, a lookup whose SA is an individual address and
 misses, or hits a non-static entry on another port, puts a learn event (vlan,
 sa, port) in the 32-entry learn queue. A full queue drops the event, sets
-``learn_drop`` and counts it in ``LEARN_DROPPED``. The engine takes one event at a time:
+``learn_drop`` and counts it in ``LEARN_DROPPED``. Learn events wait in the
+queue while the invalidate sweep runs, and a full queue drops them. The engine
+takes one event at a time:
 
 #. It reads the four candidate entries of the key. A candidate with a
    double-bit error counts as free.
@@ -304,7 +320,8 @@ sa, port) in the 32-entry learn queue. A full queue drops the event, sets
    insert's victims, the first of which is the key's own place; a place that
    an earlier insert wrote does not count. A chain makes at most four moves.
    The writes run from the free entry back to the key's place, so each victim
-   is written to its new place before its old place is overwritten. An insert
+   is written to its new place before its old place is overwritten. A victim
+   is written with its corrected data and fresh check bits. An insert
    whose fourth victim has no free candidate finds no place: it counts in
    ``INSERT_FAILED``, and the table is left as it was.
 
@@ -347,15 +364,20 @@ that, a lookup of the key may hit or miss (the order is free).
 Aging
 ~~~~~
 
-With ``CTRL.age_enable`` set, an age step runs once every ``AGE_PERIOD`` + 1
-frames on the next entry of a sweep over all 4,096 entries, with the way
-changing fastest (way 0 to 3 of index 0, then of index 1, and so on). Clearing
-``age_enable`` drops a pending step and restarts the prescaler.
-An age step tests the entry's hit bit and clears it. A valid non-static entry
-whose bit was clear is invalidated and counted in ``AGED``. An SA lookup of an
-individual address at the same entry index that is in the bank at the time of
-the test keeps the entry, as if its hit bit were set. An entry is thus removed after one to two sweep
-periods without an SA hit.
+With ``CTRL.age_enable`` set, an age step falls due once every
+``AGE_PERIOD`` + 1 frames and runs on the next entry of a sweep over all 4,096
+entries, with the way changing fastest (way 0 to 3 of index 0, then of index 1,
+and so on). A step that falls due while the previous one still waits is merged
+with it, and age steps alternate with other waiting maintenance operations, so
+under load a sweep takes longer than 4,096 x (``AGE_PERIOD`` + 1) frames. No
+entry is skipped. Clearing ``age_enable`` drops a pending step and restarts the
+prescaler. When ``age_enable`` is set again, the sweep goes on where it
+stopped. A core reset starts it at way 0 of index 0. An age step tests the
+entry's hit bit and clears it. A valid non-static entry whose bit was clear is
+invalidated and counted in ``AGED``. An SA lookup of an individual address at
+the entry's index in the frame after its age step keeps the entry, whether or
+not it hits. An entry is thus removed after one to two sweeps without an SA
+hit, unless such a lookup of another address follows each of its age steps.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -374,7 +396,7 @@ Requests that meet
    * - two learn events for one key
      - the first inserts it; the second finds it and is dropped as a duplicate, or updates the port
    * - register insert or delete and learning of the same key
-     - both are maintenance operations, run one at a time in the order that they reach the engine; a ``MAC_CMD`` write waits for the learn events queued before it reached the engine. The later one wins: an insert after a learn event replaces the learned entry, and a learn event after an insert updates the port of a non-static entry (a station move) or leaves a static one; a learn event after a delete inserts the key again
+     - both are maintenance operations, run one at a time in the order that they reach the engine; a ``MAC_CMD`` write waits for the learn events queued before it reached the engine. A ``MAC_CMD`` write reaches the engine within 2 ``reg_clk`` cycles after ``reg_req`` rises, and a learn event 15 cycles after its header's launch; of two that arrive in the same cycle, the learn event goes first. The later one wins: an insert after a learn event replaces the learned entry, and a learn event after an insert updates the port of a non-static entry (a station move) or leaves a static one; a learn event after a delete inserts the key again
    * - register delete and lookups
      - a lookup issued by the engine after the delete's writes misses; one issued before sees the old entry
    * - register trie write and lookups
@@ -445,9 +467,10 @@ Register map
 ------------
 
 Addresses are word addresses. Reads of an unlisted address return 0 and writes
-to it are ignored; both are acknowledged. No register has a side effect on
-read. Writes to a ``_CMD`` register are acknowledged only when the table
-access is done, so software can poll nothing and still keep order.
+to it are ignored; both are acknowledged. Bits outside a register's fields read
+0. No register has a side effect on read. Writes to a ``_CMD`` register are
+acknowledged only when the table access is done, so software can poll nothing
+and still keep order.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +489,7 @@ access is done, so software can poll nothing and still keep order.
      - ``SCRATCH``
      - RW
      - 0
-     - no function
+     - no function; in the core domain, so cleared by ``rst_n`` and kept by ``reg_rst_n``
    * - 0x0004
      - ``TBL_CMD``
      - RW
@@ -491,7 +514,7 @@ access is done, so software can poll nothing and still keep order.
      - ``AGE_PERIOD``
      - RW
      - 0
-     - frames between age steps, less one
+     - frames between age steps, less one (32 bits)
    * - 0x0102
      - ``SWEEP``
      - RW
@@ -521,12 +544,12 @@ access is done, so software can poll nothing and still keep order.
      - ``MAC_DATA2``
      - RW
      - 0
-     - data word bits 26:0 (raw: stored word bits 31:0)
+     - data word bits 26:0 (raw: stored word bits 31:0); all 32 bits are kept for a raw write, and an insert uses bits 26:0
    * - 0x010C
      - ``MAC_DATA3``
      - RW
      - 0
-     - raw: stored word bits 33:32 in [1:0]; after a read: [0] corrected, [1] uncorrectable, [2] hit bit, [3] 0; after an insert or delete by key: [3] the insert found no place
+     - raw: stored word bits 33:32 in [1:0]; after a read: [0] corrected, [1] uncorrectable, [2] hit bit, [3] 0; an insert or delete by key changes only [3], which is 1 when the insert found no place; a raw write changes no data register
    * - 0x0110
      - ``TRIE_CMD``
      - RW
@@ -571,7 +594,7 @@ access is done, so software can poll nothing and still keep order.
      - ``ECC_CORRECTED``
      - RO
      - 0
-     - single-bit errors corrected on lookup and maintenance reads
+     - single-bit errors corrected in the DA or SA entry that a lookup uses, and in every valid entry read by a learn event or ``MAC_CMD`` insert (with its move chain), a ``MAC_CMD`` delete or read, or an invalidate; age steps count none
    * - 0x0126
      - ``ECC_UNCORRECTABLE``
      - RO
@@ -586,7 +609,7 @@ access is done, so software can poll nothing and still keep order.
      - ``TRIE_PARITY``
      - RO
      - 0
-     - trie nodes read with bad parity
+     - trie nodes with bad parity met by lookup walks; every IPv4 or IPv6 header launched with ``lookup_enable`` walks from its first-level entry's node when ``node_valid`` is set, whether or not its DA routes; with lookups disabled nothing walks or counts
    * - 0x0129
      - ``WB_PEAK``
      - RO
@@ -660,14 +683,16 @@ Register port protocol
 
 ``reg_req`` rises with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable,
 and stays high until ``reg_ack`` rises. ``reg_ack`` then stays high until
-``reg_req`` falls, and falls after it. ``reg_rdata`` is valid while
-``reg_ack`` is high after a read. A new request may rise once ``reg_ack`` has
-fallen. A register access is acknowledged within 16 ``reg_clk`` cycles, a
-``TBL_CMD`` or ``TRIE_CMD`` access within 64 ``reg_clk`` cycles, and the sweep
-start at once. A ``MAC_CMD`` access waits for the learn events queued before
-it and for a running sweep, so it is acknowledged within 512 ``reg_clk``
-cycles when no sweep runs (32 queued inserts with four-move chains take about
-2,500 ``clk`` cycles).
+``reg_req`` falls, and falls at the first ``reg_clk`` rising edge at which
+``reg_req`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high after a
+read. A new request may rise once ``reg_ack`` has fallen. A register access is
+acknowledged within 16 ``reg_clk`` cycles, a ``TBL_CMD`` or ``TRIE_CMD`` access
+within 64 ``reg_clk`` cycles, and the sweep start at once. A ``MAC_CMD`` access
+waits for the learn events queued before it and for a running sweep, so it is
+acknowledged within 512 ``reg_clk`` cycles when no sweep runs (32 queued
+inserts with four-move chains take about 2,500 ``clk`` cycles). A ``MAC_CMD``
+read made during the sweep therefore returns the entry as the sweep left it,
+unless an event queued ahead of the read has written it since.
 
 Resets
 ------
@@ -688,11 +713,13 @@ Resets
      - the register front end
      - the core domain and its tables
 
-Headers are accepted from the fifth ``clk`` rising edge after ``rst_n`` rises;
-a header before that gets no result. After ``reg_rst_n`` alone the front end
-accepts a new request only once the core has seen the old one end, so a
-transfer cut by that reset never completes into the next one. ``reg_rst_n``
-rises with ``reg_req`` low.
+Headers are accepted from the sixth ``clk`` rising edge after ``rst_n`` rises;
+a header at the fifth may get a result, and one before it gets none. After
+``rst_n`` falls, ``res_valid`` can still be 1 at the first three ``clk`` edges,
+and is 0 from the fourth until results of new headers leave. After
+``reg_rst_n`` alone the front end accepts a new request only once the core has
+seen the old one end, so a transfer cut by that reset never completes into the
+next one. ``reg_rst_n`` rises with ``reg_req`` low.
 
 A register access that ``reg_req`` holds across a core reset is always
 acknowledged, and so is one whose ``reg_req`` first rises while ``rst_n`` is
@@ -700,9 +727,10 @@ low. The core acknowledges nothing while it is in reset. If the core had
 acknowledged the access before the reset reached it, the acknowledge and the
 read data are kept and the access is not repeated. The reset then treats what
 the access wrote like any other content: a register goes back to its reset
-value and a table entry keeps the new value. Otherwise the access runs again
-from its start when the core leaves reset, on the registers as the reset left
-them:
+value and a table entry keeps the new value, except that a MAC table write that
+has not yet left its bank's write buffer is lost. The sweep after a core reset
+clears the MAC table anyway. Otherwise the access runs again from its start
+when the core leaves reset, on the registers as the reset left them:
 
 .. list-table::
    :header-rows: 1
@@ -812,6 +840,6 @@ Measured figures
    * - Figure
      - Value
    * - ``LAUNCH_TO_RESULT``
-     - 120 cycles
+     - 121 cycles, from the ``clk`` edge that launches the header to the edge at which ``res_valid`` is sampled as 1
    * - ``LEARN_VISIBLE``
      - 27 cycles

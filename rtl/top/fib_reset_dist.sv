@@ -1,7 +1,8 @@
 // Core reset synchronizer and the equal-depth reset pipelines to every partition and top region.
 // Each destination has its own two-stage pipeline behind the shared synchronizer, so every
-// destination leaves reset in the same cycle: the fourth clk edge after rst_n rises is the last
-// one in reset. The pipeline flops are placed near their destination.
+// destination leaves reset in the same cycle. The fourth clk edge after rst_n rises is the last
+// one in reset, or the fifth when rst_n rises inside the first synchronizer flop's recovery
+// window. The pipeline flops are placed near their destination.
 module fib_reset_dist (
   input  logic       clk,
   input  logic       rst_n,

@@ -5,7 +5,7 @@ ASIC, built in ASAP7 at 1.125 GHz. For every parsed header it looks up the
 destination and source MAC addresses in a four-way cuckoo hash table, learns
 and ages stations in hardware, and finds the longest matching IPv4 or IPv6
 prefix in a stride-4 tree-bitmap trie. It returns one 192-bit result per header,
-in order, at a fixed latency of 120 cycles from launch. One top (`fib_slice`),
+in order, at a fixed latency of 121 cycles from launch. One top (`fib_slice`),
 one engine partition (`fib_engine`) and four copies of one bank partition
 (`fib_bank`) hold 48 SRAM macros.
 
@@ -68,7 +68,7 @@ under Open below. Both partitions' and the top's figures in
 |---|---|---|---|
 | IPv4 lookup rate | 3 cycles per lookup | 3.000 | bench `+test=workload` in the top's sign-off run (this landing) |
 | IPv6 lookup rate | 6 cycles per lookup | 6.000 | same run |
-| Latency | fixed from launch | 120 cycles, every header | same run (`launch_to_result`) |
+| Latency | fixed from launch | 121 cycles, every header, from the launch edge to the edge that samples `res_valid`; the bench's `launch_to_result` is 120, as it counts from the launch edge to the edge that raises `res_valid`, one edge earlier | same run (`launch_to_result`) |
 | Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories, on the RTL and on the final netlists | `make check-bank-latency` (this landing) |
 | Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (setup +20.2 ps, hold +4.0 ps) | bank `signoff run`, SIGNOFF PASS on the bank of commit 6fbade2 (`runs/fib_bank/signoff.rst`, last record) |
 | Bank clock-pin slew at TT | at most 60 ps | 39.5 ps | same run |
@@ -92,7 +92,7 @@ under Open below. Both partitions' and the top's figures in
 | Engine's own benches (`tb/engine/`) | every run passes | 3 of 3 runs pass on the RTL (`fib_engine_tb`, with and without `+maint`, and `fib_engine_maint_tb`) | `make check-engine-benches` (commit f6cb111) |
 | Four-state reset check | no unknown control output after reset | 0 unknown samples on the RTL and on the final netlists of all levels | `make check-xprop` (this landing) |
 | Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,277 flops through all final netlists; the top's 26 reset pipeline flops now among them) | `make check-scan-shift` (this landing) |
-| Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst` |
+| Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; `WB_PEAK` peaks at 3 in the learning bursts, as it counts a write's credit from its issue to its retire response, which also spans the crossbar and bank stages before the buffer and the response after it; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst`; bench `+test=learning` in the top's sign-off run (`wb_peak`) |
 | SLVT share | at most 32% | 12.7% of 140,308 cells over all levels (four banks counted) | `make check-slvt` (this landing) |
 | Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `make check-channels` |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | top `signoff run` |
