@@ -140,7 +140,13 @@ reset clears, and what the other domain sees are given in :doc:`interface`.
 Floorplan
 ---------
 
-The top is a rectangle of about 1.3:1. Headers enter on the west edge and
+The top is a rectangle of 442.58 x 277.56 um (1.59:1), wider than the target of
+1.3:1. Its width is two bank widths (199.2 um each)
+beside the prefix table, and its height two bank heights (82.08 um) and the
+band, so the ratio follows from the banks' 2.43:1, which keeps their ten macros
+in one row along the outer edge. Reaching 1.3:1 would take banks with their
+macros in two rows, or about 63 um of band height that no logic needs; neither
+was done, and the ratio is listed as a miss. Headers enter on the west edge and
 results leave on the east edge, and the register port is on the north edge. A
 middle band carries the data flow from west to east, with the engine at its
 centre and the crossbar stages directly north and south of it. The four banks

@@ -26,7 +26,9 @@ and the kit's 2048x39 at 20.33 x 166.6 um:
      - margin 1.08 + bank 90.0 + band (72.09 + 2 x 11.88) + bank 90.0 + margin, core rounded up to a row
      - 278.10
 
-The aspect ratio is 1.45:1, against the first estimate of 1.3:1. The banks are wider and lower than
+The aspect ratio of this first floorplan was 1.45:1, against the first estimate of 1.3:1. The top
+as built, with the bank at 199.2 x 82.08 um, is 442.58 x 277.56 um, 1.59:1 (specification,
+Floorplan), and the ratio stands as a miss. The banks are wider and lower than
 that estimate assumed (180 x 90 against 176 x 90 at a lower height ratio), and no band
 height is added only to reach the ratio, since the band's logic is sparse already. A taller engine would
 bring the ratio down by itself.
