@@ -16,7 +16,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 .PHONY: help build-dir test bench ci signoff views
 
 help:
-	@echo "make test      CI's checks: lock, design, bench, early constraints, bank to global placement"
+	@echo "make test      CI's checks: lock, design, bench, bank to global placement, early constraints of every level"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off and the project's own checks"
 	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under build/views"
 
@@ -34,7 +34,17 @@ test: build-dir
 	$(SIGNOFF) run signoff/fib_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(THREADS) --out build/signoff/ci_bank_early
 	$(MAKE) engine-synth NUM_CORES=$(THREADS)
 	$(SIGNOFF) run signoff/fib_engine.toml --early $(ENGINE_RESULTS)/1_2_yosys.v -j $(THREADS) --out build/signoff/ci_engine_early
+	$(MAKE) slice-early-synth SLICE_CORES=$(THREADS)
+	$(SIGNOFF) run signoff/fib_slice.toml --early $(SLICE_EARLY_RESULTS)/1_2_yosys.v -j $(THREADS) --out build/signoff/ci_slice_early
 	$(MAKE) check-floorplan-bank check-xprop check-bank-latency check-selftest
+
+# hand-off views of every level from its ECO variant's final results, with the LEF and per-corner
+# Liberty of bank-abstract, engine-abstract and slice-abstract; fails naming what is missing
+views: build-dir
+	$(PYTHON) scripts/collect_views.py --out build/views \
+	  --level fib_bank $(BANK_ECO_RESULTS) $(BANK_WORK)/views bank-abstract \
+	  --level fib_engine $(ENGINE_ECO_RESULTS) $(ENGINE_WORK)/views engine-abstract \
+	  --level fib_slice $(patsubst $(CURDIR)/%,%,$(SLICE_ECO_RESULTS) $(SLICE_VIEWS)) slice-abstract
 
 # every level from a clean checkout to GDS, then sign-off of each level and the project's own checks
 signoff: build-dir

@@ -10,7 +10,30 @@ SLICE_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/slice/config.mk WORK_HOME=$(SLICE_WORK) NUM_CORES=$(SLICE_CORES)
 
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-early-synth
+
+# The top's synthesis for CI's early constraint check, which runs before any partition has views:
+# the flow's own synthesis script, in a folder of its own, with the engine and the banks as black
+# boxes that have their RTL's ports (their sources, blackboxed by name, in place of their Liberty
+# views; flow/scripts/early_blackboxes.tcl drops the parameters of their instances). Parsing those
+# sources needs the Liberty of the kit memories inside them. No partition LEF, Liberty or GDS is
+# read, and the outline, which is derived from the partitions' LEFs, is left empty. The folder is
+# emptied first, since the flow tracks files and not these settings.
+SLICE_EARLY_WORK = $(CURDIR)/build/early/fib_slice
+SLICE_EARLY_RESULTS = $(SLICE_EARLY_WORK)/results/asap7/fib_slice/base
+SLICE_EARLY_RTL = rtl/fib_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
+  $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+SLICE_EARLY_LIBS = $$(SLICE_SRAM_LIBS) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib \
+  $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+SLICE_EARLY_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/slice/config.mk WORK_HOME=$(SLICE_EARLY_WORK) NUM_CORES=$(SLICE_CORES) \
+  SLICE_RTL="$(SLICE_EARLY_RTL)" SYNTH_BLACKBOXES="fib_bank fib_engine" \
+  SYNTH_CANONICALIZE_TCL=flow/scripts/early_blackboxes.tcl ADDITIONAL_LIBS='$(SLICE_EARLY_LIBS)' \
+  DIE_AREA= CORE_AREA=
+
+slice-early-synth:
+	rm -rf $(SLICE_EARLY_WORK)
+	$(SLICE_EARLY_MAKE) $(SLICE_EARLY_RESULTS)/1_2_yosys.v
 
 slice-synth:
 	python3 scripts/stage_inputs.py restore && python3 scripts/stage_inputs.py record --level fib_slice
@@ -137,6 +160,21 @@ slice-eco-views:
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/refresh_block_def.tcl RUN_LOG_NAME_STEM=5_eco_lefs_def
 	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# The top's abstract for hand-off, as the partitions' (flow/scripts/abstract.tcl): one Liberty per
+# corner, each in its own session, and the LEF, from the ECO's database. The top's flow reads the
+# partitions' slow views alone; each corner's session reads their views of that corner instead.
+SLICE_VIEWS = $(SLICE_WORK)/views
+
+.PHONY: slice-abstract
+slice-abstract:
+	test -f $(SLICE_ECO_RESULTS)/6_final.odb
+	for corner in slow typical fast; do \
+	  $(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
+	    FIB_VIEW_CORNER=$$corner FIB_VIEW_DIR=$(SLICE_VIEWS) \
+	    FIB_VIEW_MACRO_LIBS="\$$(SLICE_SRAM_LIBS) \$$(SLICE_BANK_VIEWS)/fib_bank_$$corner.lib \$$(SLICE_ENGINE_VIEWS)/fib_engine_$$corner.lib" \
+	    || exit 1; \
+	done
 
 # Bump feed points for sign-off's IR drop, from the final top's M9 straps, into the [power]
 # table of signoff/fib_slice.toml

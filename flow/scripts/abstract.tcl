@@ -18,7 +18,10 @@ if {![dict exists $corner_libs $corner]} {
 # placement estimates for the wires.
 set stage [expr {[info exists ::env(FIB_VIEW_STAGE)] ? $::env(FIB_VIEW_STAGE) : "6_final"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
-foreach lib [concat [dict get $corner_libs $corner] $::env(ADDITIONAL_LIBS)] {
+# The macros' Liberty: the flow's (ADDITIONAL_LIBS), or for a level with hardened blocks, whose
+# flow reads their slow views alone, the views of this corner (FIB_VIEW_MACRO_LIBS).
+set macro_libs [expr { [info exists ::env(FIB_VIEW_MACRO_LIBS)] ? $::env(FIB_VIEW_MACRO_LIBS) : $::env(ADDITIONAL_LIBS) }]
+foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
   read_liberty $lib
 }
 if {$stage eq "6_final"} {
@@ -28,11 +31,35 @@ if {$stage eq "6_final"} {
   estimate_parasitics -placement
 }
 
-# The views carry no driving cell, which would count into every arc.
+# The views carry no driving cell, which would count into every arc. The partitions' SDCs leave
+# theirs out under FIB_ABSTRACT_VIEW; the top's SDC sets one on every input, so any set_driving_cell
+# is ignored while the SDC is read.
 set ::env(FIB_ABSTRACT_VIEW) 1
 set ::clock_tree_built 1
+rename set_driving_cell abstract_set_driving_cell
+proc set_driving_cell { args } {
+  incr ::abstract_driving_cells
+}
+set ::abstract_driving_cells 0
 read_sdc $::env(FIB_SDC_FILE)
+rename set_driving_cell {}
+rename abstract_set_driving_cell set_driving_cell
+if { $::abstract_driving_cells > 0 } {
+  puts "abstract: $::abstract_driving_cells set_driving_cell commands of the SDC left out of the view"
+}
 set_propagated_clock [all_clocks]
+
+# the ports that the SDC's clocks are defined on (clk, and at the top reg_clk as well)
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set clock_ports [lsort -unique $clock_ports]
+if { [llength $clock_ports] == 0 } {
+  error "abstract: the SDC defines no clock on a port"
+}
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $view_dir/$::env(DESIGN_NAME)_$corner.lib
@@ -67,13 +94,16 @@ proc early_shift_of_outputs {} {
     foreach edge {rise fall} {
       set early [get_property $drivers arrival_min_$edge]
       set late [get_property $drivers arrival_max_$edge]
-      if { ![string is double -strict $early] || ![string is double -strict $late] } {
+      # an output that no clock reaches reads INF and -INF, which Tcl takes as doubles
+      if { ![string is double -strict $early] || ![string is double -strict $late]
+           || abs($early) > 1e20 || abs($late) > 1e20 } {
         set shift {}
         break
       }
       lappend shift [expr { $early - $late }]
     }
-    # outputs from constants or without a clocked driver have no clock-to-output arc
+    # outputs from constants (the top's reserved result bits) or without a clocked driver have no
+    # clock-to-output arc
     if { [llength $shift] == 2 } {
       dict set shifts $name $shift
     }
@@ -81,7 +111,7 @@ proc early_shift_of_outputs {} {
   return $shifts
 }
 
-proc shift_clock_to_output { lib_file shifts } {
+proc shift_clock_to_output { lib_file shifts clock_ports } {
   set in [open $lib_file r]
   set lines [split [read $in] "\n"]
   close $in
@@ -101,7 +131,7 @@ proc shift_clock_to_output { lib_file shifts } {
     } elseif { [regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> name] } {
       set related $name
     } elseif { [regexp {^\s*timing_type\s*:\s*rising_edge} $line] } {
-      set rising [expr { $related eq "clk" && [dict exists $shifts $pin] }]
+      set rising [expr { $related in $clock_ports && [dict exists $shifts $pin] }]
     } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> kind] } {
       set table $kind
     } elseif { $rising && $table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]*)("\).*)$} $line -> head numbers tail] } {
@@ -131,10 +161,10 @@ proc shift_clock_to_output { lib_file shifts } {
 # transition at the input (the views carry no driving cell), and the level was closed with a BUFx4
 # driving each input. A slow edge at the input delays the level's first cell beyond what the view
 # shows: a top buffer of drive 2 at 378 ps on a bank's scan input took that input's path 59 ps
-# past the view's slack in flat timing. Each input but the clock therefore carries a max_transition
+# past the view's slack in flat timing. Each input but the clocks therefore carries a max_transition
 # (FIB_VIEW_INPUT_SLEW, ps; the same in every corner's view), which the top's repair and sign-off
 # hold it to.
-proc limit_input_slew { lib_file limit } {
+proc limit_input_slew { lib_file limit clock_ports } {
   set in [open $lib_file r]
   set lines [split [read $in] "\n"]
   close $in
@@ -146,7 +176,7 @@ proc limit_input_slew { lib_file limit } {
     if { [regexp {^(\s*)pin\("?([^")]+)"?\)\s*\{} $line -> indent name] } {
       set pin $name
     } elseif { $pin ne "" && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent] } {
-      if { $pin ne "clk" } {
+      if { $pin ni $clock_ports } {
         lappend out_lines "${indent}max_transition : [format %.1f $limit];"
         incr limited
       }
@@ -178,7 +208,7 @@ proc rename_library { lib_file name } {
 }
 
 set input_slew [expr { [info exists ::env(FIB_VIEW_INPUT_SLEW)] ? $::env(FIB_VIEW_INPUT_SLEW) : 60.0 }]
-set limited [limit_input_slew $view_dir/$::env(DESIGN_NAME)_$corner.lib $input_slew]
+set limited [limit_input_slew $view_dir/$::env(DESIGN_NAME)_$corner.lib $input_slew $clock_ports]
 puts [format "abstract: %s view, max_transition %.1f ps on %d inputs" $corner $input_slew $limited]
 
 # The fast view's clock-to-output tables carry the early path (hold at the top). The slow view
@@ -202,7 +232,7 @@ if { $corner in {fast slow} } {
       set largest [expr { min($largest, $value) }]
     }
   }
-  set moved [shift_clock_to_output $target $shifts]
+  set moved [shift_clock_to_output $target $shifts $clock_ports]
   puts [format "abstract: %s, %d outputs' clock-to-output moved to the early path, mean %.1f ps, largest %.1f ps" \
     [file tail $target] $moved [expr { [dict size $shifts] ? $total / (2 * [dict size $shifts]) : 0.0 }] $largest]
   if { $moved == 0 } {
