@@ -50,9 +50,9 @@ views: build-dir
 signoff: build-dir
 	$(MAKE) bank-final bank-eco bank-abstract NUM_CORES=$(THREADS)
 	$(MAKE) engine-final engine-eco engine-abstract NUM_CORES=$(THREADS)
-	$(MAKE) slice-final slice-eco slice-eco-setup slice-eco-slew slice-eco-flavour slice-eco-skew slice-eco-levels \
+	$(MAKE) slice-final slice-eco slice-eco-setup slice-eco-slew slice-eco-flavour slice-eco-skew slice-eco-levels slice-abstract \
 	  NUM_CORES=$(THREADS)
 	$(SIGNOFF) run signoff/fib_bank.toml -j $(THREADS) --out build/signoff/fib_bank
 	$(SIGNOFF) run signoff/fib_engine.toml -j $(THREADS) --out build/signoff/fib_engine
 	$(SIGNOFF) run signoff/fib_slice.toml -j $(THREADS) --out build/signoff/fib_slice
-	$(MAKE) checks
+	$(MAKE) checks views
