@@ -48,8 +48,8 @@ views: build-dir
 
 # every level from a clean checkout to GDS, then sign-off of each level and the project's own checks
 signoff: build-dir
-	$(MAKE) bank-final bank-eco bank-abstract NUM_CORES=$(THREADS)
-	$(MAKE) engine-final engine-eco engine-abstract NUM_CORES=$(THREADS)
+	$(MAKE) bank-final bank-eco bank-eco-leaf bank-abstract NUM_CORES=$(THREADS)
+	$(MAKE) engine-final engine-eco engine-eco-leaf engine-abstract NUM_CORES=$(THREADS)
 	$(MAKE) slice-final slice-eco slice-eco-setup slice-eco-slew slice-eco-flavour slice-eco-skew slice-eco-levels slice-abstract \
 	  NUM_CORES=$(THREADS)
 	$(SIGNOFF) run signoff/fib_bank.toml -j $(THREADS) --out build/signoff/fib_bank

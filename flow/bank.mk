@@ -75,3 +75,13 @@ bank-images:
 	  klayout -zz -r flow/scripts/layout_image.py -rd dump=$(BANK_WORK)/images/$$stage.txt \
 	    -rd out=$(BANK_WORK)/images/$$stage.png || exit 1; \
 	done
+
+# Clock leaf ECO on the finished ECO variant: leaf buffers whose register clock pins are over the
+# clock slew limit and that stand far from their registers move to them, only their nets are
+# routed again, and the variant is finished again (flow/scripts/eco_clock_leaf.tcl)
+.PHONY: bank-eco-leaf
+bank-eco-leaf:
+	test -f $(BANK_ECO_RESULTS)/6_final.spef
+	$(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_clock_leaf.tcl RUN_LOG_NAME_STEM=5_eco_clock_leaf
+	rm -f $(BANK_ECO_RESULTS)/5_3_* $(BANK_ECO_RESULTS)/5_route.* $(BANK_ECO_RESULTS)/6_*
+	$(BANK_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

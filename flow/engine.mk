@@ -75,3 +75,11 @@ engine-images:
 	  klayout -zz -r flow/scripts/layout_image.py -rd dump=$(ENGINE_WORK)/images/$$stage.txt \
 	    -rd out=$(ENGINE_WORK)/images/$$stage.png || exit 1; \
 	done
+
+# Clock leaf ECO on the finished ECO variant (flow/scripts/eco_clock_leaf.tcl), as the bank's
+.PHONY: engine-eco-leaf
+engine-eco-leaf:
+	test -f $(ENGINE_ECO_RESULTS)/6_final.spef
+	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_clock_leaf.tcl RUN_LOG_NAME_STEM=5_eco_clock_leaf
+	rm -f $(ENGINE_ECO_RESULTS)/5_3_* $(ENGINE_ECO_RESULTS)/5_route.* $(ENGINE_ECO_RESULTS)/6_*
+	$(ENGINE_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

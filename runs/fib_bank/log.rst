@@ -473,3 +473,51 @@ routing, flavour ECO and views) with two changes:
 Sign-off (``signoff.rst``): **SIGNOFF PASS**, 28 checks; clock-pin slew 39.5 ps at TT, port
 skew 16.0 ps. In flat timing under the top the 424 crossbar port registers of each bank now
 spread over 18.7 ps at SS (``make check-clock-levels``), against 42.7 ps before.
+
+Built again from a clean checkout, and a clock leaf ECO
+------------------------------------------------------
+
+The bank was built from its synthesis with the scripts of the previous entry (``make
+bank-final bank-eco bank-abstract``, 8 threads, beside the engine's run on 7), after the
+engine's RTL change of commit 7a686b8 (the bank's RTL is unchanged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - tree, port branches
+     - 425 port registers from 84.0 ps of spread (392.3 to 476.3 ps) to 25.1 ps (403.8 to
+       428.9 ps), placement estimates
+   * - tree (repair on placement estimates)
+     - setup +5.9 ps, hold -0.1 ps, 954 hold buffers
+   * - detailed route
+     - 0 violations, 38 minutes on 8 threads
+   * - ECO on extracted parasitics
+     - 78 cells changed flavour (hold); port registers within 21.7 ps of the clock's mean
+       (406.7 ps)
+
+Sign-off of that variant: 27 of 28 checks passed; ``clocks`` failed on clock-pin slew,
+96.2 ps at TT against 60 ps on 15 of 3,664 pins (``s2_mac_key[23]$_DFFE_PP_/CLK``). The ECO had
+seen them and could do nothing, since the leaf's driver was SL already::
+
+   eco: clock pin s2_mac_key[13]$_DFFE_PP_/CLK at 97.2 ps, its driver clkbuf_3_3__f__15106_ has no faster twin
+   eco: 15 clock pins over 64.0 ps at the slow corner, 1 drivers
+
+The tree builder had put that leaf buffer at x = 128.6 um, while 15 of its 16 registers lay at
+x = 173 to 189 um along the bank's edge: one leaf wire of 60 um (17.5 fF). New stage ``make
+bank-eco-leaf`` (``flow/scripts/eco_clock_leaf.tcl``, after ``bank-eco`` in ``make signoff``):
+a leaf buffer whose register clock pins read over the ECO's clock slew limit on the finish's
+extraction, and that stands over 20 um from the median point of its registers, moves there;
+registers still over 20 um from it go to the nearest other leaf of the same clock root. Only
+those nets were routed again (incremental global routing, detailed routing on the standing
+wires), then fill, finish and GDS::
+
+   eco clock leaf: clkbuf_3_3__f__15106_ (97.9 ps) moved from (128.6, 3.9) to (186.7, 5.0) um, 16 registers
+   eco clock leaf: s2_mac_index\[4\]$_DFFE_PP_/CLK from clknet_3_3__leaf__15106_ to clknet_3_2__leaf__15106_, 37.0 um from its driver
+   eco clock leaf: wires of 4 nets removed for routing again
+
+(four more registers went to ``clknet_3_6__leaf__15106_``, 11 to 14 um from its driver). The
+highest register clock-pin slew at TT is then 48.0 ps (OpenSTA on the final database and
+SPEF). Sign-off of the result (``signoff.rst``): every check passes but ``record``, whose
+figures came from the previous bank (setup 60.8 ps against the recorded 20.2 ps).

@@ -311,3 +311,38 @@ again (the flow's ``do-cts``, ``do-5_1_grt`` and ``do-5_2_route``), then
    * - sign-off (``signoff.rst``)
      - SIGNOFF OPEN, every check but ``mutants`` passes; setup +7.7 ps, hold
        +2.4 ps, clock slew 35.5 ps, IR drop 0.76%
+
+Register MAC access behind the sweep, invalidates at a full queue: the engine built again
+---------------------------------------------------------------------------------------
+
+Commit 7a686b8 changed two lines of the engine's RTL (a register ``MAC_CMD`` access waits for
+a running invalidate sweep; an invalidate refused at a full learn queue is not counted in
+``LEARN_DROPPED``), so the engine was built again from its synthesis with the flow of the
+previous entry (``make engine-final engine-eco engine-abstract``, 7 threads, beside the bank's
+run on 8 and later the top's placement). The outline (117.18 x 87.48 um, 10,251 um2) lies
+inside the locked die-area goal of 10,200 to 10,850 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - synthesis
+     - 33,085 cells
+   * - tree (repair on placement estimates)
+     - setup +3.7 ps, hold -0.1 ps; 1,319 hold buffers
+   * - global route
+     - no overflow
+   * - detailed route
+     - 0 violations, 2 h 0 min on 7 threads (shared with two other runs)
+   * - base finish
+     - setup -13.1 ps
+   * - ECO on extracted parasitics
+     - 155 cells changed flavour (setup 65 endpoints, hold 147 in the first round); no clock
+       pin over the ECO's limit; by the ECO's own count setup +3.1 ps, hold +0.4 ps
+
+Sign-off (``signoff.rst``, last record): **SIGNOFF PASS**, 29 checks, ``record`` among them.
+Setup +1.8 ps, hold +0.4 ps, clock-pin slew 40.8 ps at TT, port skew 37.6 ps at SS, 39.8 ps
+at TT, 42.4 ps at FF (window 44.4 ps), IR drop 0.76%, mutants 26 of 30 and 15 of 20. The
+margins inside the engine are thin: flat timing has read hold inside a partition 4 to 6 ps
+worse than the partition alone.

@@ -157,3 +157,53 @@ before. 26 minutes at four threads. The tool's summary lines:
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       28 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS fib_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Sign-off of the engine built again (RTL of commit 7a686b8)
+---------------------------------------------------------
+
+Whole ``signoff run signoff/fib_engine.toml -j 3`` on the engine built from its synthesis
+(``log.rst``, last entry). Verdict **SIGNOFF PASS**: 29 checks pass, ``record`` among
+them (every figure within 2% of ``runs/signoff.csv``). The tool's summary lines:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 21 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  design       14 of 14 items passed, 60 s
+   PASS  equiv        6 of 6 items passed, 108 s
+   PASS  lvs          7 of 7 items passed, 140 s
+   PASS  grid         7 of 7 items passed, 218 s
+   PASS  crossings    2 of 2 items passed, 388 s
+   PASS  parasitics   3 of 3 items passed, 434 s
+   PASS  electrical   13 of 13 items passed, 435 s
+   PASS  slack        36 of 36 items passed, 435 s
+   PASS  corners      11 of 11 items passed, 435 s
+   PASS  macros       7 of 7 items passed, 663 s
+   PASS  bench        14 of 14 items passed, 794 s
+   PASS  power        3 of 3 items passed, 826 s
+   PASS  routing      6 of 6 items passed, 1033 s
+   PASS  ir           2 of 2 items passed, 1058 s
+   PASS  coverage     3 of 3 items passed, 1167 s
+   PASS  exceptions   3 of 3 items passed, 1580 s
+   PASS  clocks       10 of 10 items passed, 1581 s
+   PASS  constrained  19 of 19 items passed, 1581 s
+   PASS  sdc          20 of 20 items passed, 1583 s
+   PASS  rtl          7 of 7 items passed, 1621 s
+   PASS  drc          3 of 3 items passed, 1806 s
+   PASS  gatesim      22 of 22 items passed, 1816 s
+   PASS  mutants      2 of 2 items passed, 2261 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS fib_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures: setup +1.8 ps, hold +0.4 ps, 33,934 timed endpoints; clock-pin slew 40.8 ps at TT
+(``frame[0]$_SDFF_PN0_/CLK``); port skew 37.6 ps at SS (``u_result.store[3]$_DFFE_PP_``);
+IR drop VSS 0.76%, VDD 0.72%; coverage 99.7% of lines and 99.2% of branches; mutants 26 of 30
+(2 more proved equivalent) and 15 of 20.
