@@ -88,6 +88,10 @@ export FIB_SCAN_EXCLUDE = u_reset_dist.u_sync.* u_reg_front.u_reset_sync.*
 
 # placement: the top's logic is sparse in a die set by its partitions
 export PLACE_DENSITY = 0.55
+# The placement improver after legalization moves cells out of their region (DPL-0008, 90 of the
+# tag FIFO's flops, flow/slice/macro_place.tcl); the legalizer alone keeps them in.
+export ENABLE_DPO = 0
+export PRE_DETAIL_PLACE_TCL = flow/slice/detail_place_pre.tcl
 
 # clock: partitions on a trunk of their own, the top's tree delayed to their register arrival
 # The stock balancing of the 79 gated subtrees left 234 ps between the ingress's gated

@@ -88,3 +88,91 @@ foreach inst [concat [insts_of $block fib_bank] [insts_of $block fib_engine]] {
 if { $off_track } {
   error "$off_track partition pins off the top's tracks"
 }
+
+# Tag FIFO beside the result stage. Its read multiplexer feeds the result registers in the same
+# cycle, and with the FIFO spread along the band the multiplexer stood 170 um west of them (setup
+# -344 ps at global route). The FIFO is held in a box at the engine's result edge, as high as the
+# engine and sized for the FIFO at fifo_density, so that the long hop is the write side's, from the
+# ingress's registers into the entries. The box holds the FIFO's flops and every cell whose inputs
+# all come from the box (pointer decoding and the read multiplexer): with the flops alone at 0.6,
+# the multiplexer's inputs crowded the box's edges (239 global-route overflows there), and with them
+# at 0.45 its middle (115): the multiplexer trees need wiring room more than cell room. The box is
+# exclusive, so the placer keeps other cells out of it, which the detailed placer requires of any
+# region.
+set fifo_density 0.28
+set dbu [$block getDbUnitsPerMicron]
+set engine_box [[$block findInst u_engine] getBBox]
+
+proc driver_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+set fifo_members [dict create]
+foreach inst [$block getInsts] {
+  if { [string match "u_tag_fifo.*" [$inst getName]] } {
+    dict set fifo_members [$inst getName] 1
+  }
+}
+if { [dict size $fifo_members] == 0 } {
+  error "no cell of u_tag_fifo found for its region"
+}
+set fifo_flops [dict size $fifo_members]
+set grown 1
+while { $grown } {
+  set grown 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if { [dict exists $fifo_members $name] || [$master isBlock] || [$master isSequential] } {
+      continue
+    }
+    set inputs 0
+    set inside 1
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set net [$iterm getNet]
+      if { $net eq "NULL" } {
+        continue
+      }
+      set driver [driver_inst $net]
+      if { $driver eq "NULL" || ![dict exists $fifo_members [$driver getName]] } {
+        set inside 0
+        break
+      }
+      incr inputs
+    }
+    if { $inside && $inputs > 0 } {
+      dict set fifo_members $name 1
+      set grown 1
+    }
+  }
+}
+
+set fifo_area 0.0
+foreach name [dict keys $fifo_members] {
+  set master [[$block findInst $name] getMaster]
+  set fifo_area [expr { $fifo_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu) }]
+}
+set fifo_height [expr { ([$engine_box yMax] - [$engine_box yMin]) / double($dbu) }]
+set fifo_width [expr { ceil($fifo_area / $fifo_density / $fifo_height) }]
+# A strip of fifo_gap between the engine and the box takes the buffers of the engine's result pins:
+# with 2 um, three that the placement's repair put over the engine's east edge found no legal place.
+set fifo_gap 6.0
+set fifo_x [expr { [$engine_box xMax] + round($fifo_gap * $dbu) }]
+set fifo_region [odb::dbRegion_create $block tag_fifo]
+$fifo_region setRegionType EXCLUSIVE
+odb::dbBox_create $fifo_region $fifo_x [$engine_box yMin] [expr { $fifo_x + round($fifo_width * $dbu) }] \
+  [$engine_box yMax]
+set fifo_group [odb::dbGroup_create $fifo_region tag_fifo]
+foreach name [dict keys $fifo_members] {
+  $fifo_group addInst [$block findInst $name]
+}
+puts [format "tag FIFO: %d flops and %d cells of their logic, %.0f um2, in a box of %.1f x %.1f um" \
+  $fifo_flops [expr { [dict size $fifo_members] - $fifo_flops }] $fifo_area $fifo_width $fifo_height]
