@@ -15,18 +15,18 @@ fib_bank,bench_v4_cycles_per_lookup,3
 fib_bank,bench_v6_cycles_per_lookup,6
 fib_bank,bench_wb_peak,3
 fib_bank,bench_wb_peak_age_sweep,3
-fib_bank,cell_area_um2,2853.12
+fib_bank,cell_area_um2,2802.45
 fib_bank,core_area_um2,15743.6
 fib_bank,die_area_um2,16350.3
 fib_bank,excepted_endpoints,0
 fib_bank,exceptions,2
-fib_bank,hold_slack_ns,0.004001
+fib_bank,hold_slack_ns,0.003249
 fib_bank,period_ns,0.8889
-fib_bank,power_mw,29.9762
-fib_bank,setup_slack_ns,0.020245
+fib_bank,power_mw,29.9834
+fib_bank,setup_slack_ns,0.060754
 fib_bank,synth_cells,16063
 fib_bank,timed_endpoints,16430
-fib_bank,wire_length_um,221401
+fib_bank,wire_length_um,219160
 fib_engine,bench_age_hit_offset_frames,0
 fib_engine,bench_burst_absorbed,40
 fib_engine,bench_burst_absorbed_one_group,40

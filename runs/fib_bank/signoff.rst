@@ -251,3 +251,56 @@ at SS (438 port registers, mean 373.0 ps), static IR drop 0.19%. The tool's summ
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       30 of 30 items passed, 0 s
    SIGNOFF PASS fib_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Sign-off of the bank built from a clean checkout, with the clock leaf ECO
+------------------------------------------------------------------------
+
+Whole ``signoff run signoff/fib_bank.toml -j 3 --record`` on the bank of ``log.rst`` (last
+entry: built from its synthesis, the flavour ECO, then ``make bank-eco-leaf``). A first whole
+run on the same database (``-j 4``, without ``--record``) passed every check but
+``record``, whose setup figure was the previous bank's (60.8 ps against 20.2 ps); this run
+wrote the new figures to ``runs/signoff.csv``. Verdict **SIGNOFF PASS**, 28 checks. The
+tool's summary lines:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 13 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  structure    6 of 6 items passed, 27 s
+   PASS  design       14 of 14 items passed, 37 s
+   PASS  equiv        6 of 6 items passed, 49 s
+   PASS  crossings    2 of 2 items passed, 65 s
+   PASS  lvs          7 of 7 items passed, 70 s
+   PASS  grid         7 of 7 items passed, 209 s
+   PASS  routing      6 of 6 items passed, 295 s
+   PASS  macros       11 of 11 items passed, 669 s
+   PASS  power        3 of 3 items passed, 1042 s
+   PASS  bench        14 of 14 items passed, 1121 s
+   PASS  ir           2 of 2 items passed, 1323 s
+   PASS  coverage     3 of 3 items passed, 1414 s
+   PASS  electrical   13 of 13 items passed, 1486 s
+   PASS  parasitics   3 of 3 items passed, 1488 s
+   PASS  corners      11 of 11 items passed, 1488 s
+   PASS  slack        36 of 36 items passed, 1488 s
+   PASS  exceptions   3 of 3 items passed, 1951 s
+   PASS  clocks       10 of 10 items passed, 1951 s
+   PASS  constrained  19 of 19 items passed, 1951 s
+   PASS  sdc          20 of 20 items passed, 1952 s
+   PASS  rtl          6 of 6 items passed, 2098 s
+   PASS  drc          3 of 3 items passed, 2225 s
+   PASS  gatesim      22 of 22 items passed, 2428 s
+   PASS  mutants      2 of 2 items passed, 3018 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       28 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fib_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures: setup +60.8 ps, hold +3.2 ps; clock-pin slew 48.0 ps at TT
+(``u_write_buffer.entry_key[0][226]$_DFFE_PP_/CLK``; 96.2 ps before the leaf ECO); port skew
+19.8 ps at SS; IR drop VSS 0.23%, VDD 0.22%; coverage 100% of lines and branches; mutants 30 of
+30 and 16 of 20.

@@ -714,3 +714,60 @@ The project's own checks on the three sign-off runs of this landing:
 * ``check-flat-timing``: PASS in both modes at SS and FF. func SS setup +6.9 ps, hold
   +8.2 ps; func FF hold +4.0 ps; into the partitions setup +19.4 ps at worst (``u_bank0``),
   out of them +41.6 ps; shift SS hold +13.2 ps, FF +5.5 ps (``flat/``).
+
+Built again from a clean checkout: the tag FIFO beside the result stage
+-----------------------------------------------------------------------
+
+The build folder was empty at the start of this run, and the engine's RTL had changed
+(commit 7a686b8), so every level was built again. The top was synthesized and placed on the
+partitions' trial views (``bank-abstract-cts``, ``engine-abstract-cts``: their tree databases
+with placement estimates) while the partitions routed, and its tree was built on their final
+views. The bank's trial and final slow views differ by 17.7 ps on average in the first entry of
+their clock-to-output tables (up to 72.8 ps), so no top tree was kept from the trial views.
+
+First placement, as before (``make slice-place``, then the tree and global route on the final
+bank views): no overflow, 393,046 um of wire, but setup -344.0 ps at global route (TNS
+-3,190.7 ps). The worst path is the tag FIFO's read multiplexer again, now with a 59.5 fF net
+(875 ps of slew at its far end) from the multiplexer at x = 140 um to the result registers at
+x = 308 um:
+
+.. code-block:: text
+
+   place5496/Y (BUFx5_ASAP7_75t_L)    59.54 fF   35.32 ps   43.57 ps
+   _25331_/B (OR4x1_ASAP7_75t_SL)               874.89 ps  292.01 ps
+   u_result.s1_tag[10]$_DFFE_PP_/D                          1753.83 ps arrival
+
+The FIFO's flops were spread along the whole band (x = 129 to 336 um), since both its write side
+(from the ingress, west) and its read side (into the result stage, east) pull on them. The read
+side has no register between the multiplexer and the result registers, the write side has one
+at each end, so the FIFO belongs beside the result stage. ``flow/slice/macro_place.tcl`` now
+holds it in a box at the engine's result edge. The trials on the way, each judged at detailed
+placement or global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Result
+   * - the FIFO's 1,571 flops, inclusive region
+     - detailed placement failed on 109 cells of other modules that global placement had put
+       inside (DPL-0036)
+   * - flops only, exclusive, 22.0 x 43.7 um (density 0.6)
+     - the placement improver moved 90 flops out (DPL-0008); with it off (``ENABLE_DPO = 0``),
+       placed, but 239 global-route overflows on M2, M4 and M6, all at the box
+   * - flops and the 3,137 cells whose inputs all come from them (pointer decoding, read
+       multiplexer), 22.0 x 87.5 um (density 0.45)
+     - 115 overflow locations after 10 extra iterations, all inside the box; stopped
+   * - the same at density 0.28, 35.0 x 87.5 um, 2 um from the engine
+     - detailed placement failed on three repair buffers over the engine's east edge, which
+       the box left no room for
+   * - the same, 6 um from the engine (the run kept)
+     - no overflow, 420,614 um of wire; the read multiplexer beside the result registers
+       (x = 326 to 335 and 342 to 346 um)
+
+On the kept placement the tree's repair put in 3,565 hold buffers (setup +16.8 ps, hold
++14.6 ps on placement estimates). Global route read setup -186.3 ps (TNS -26,485 ps) over 314
+endpoints: 212 are ``hdr_valid`` into the header registers' enables, 40 the result stage's
+table access into the next-hop, multicast and prefix tables, 14 the FIFO's read pointer into
+the result registers, the rest scan inputs into the partitions. The timing ECO on the routed
+database repairs them against extracted wires.

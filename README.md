@@ -95,6 +95,8 @@ under Open below. Both partitions' and the top's figures in
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; `WB_PEAK` peaks at 3 in the learning bursts, as it counts a write's credit from its issue to its retire response, which also spans the crossbar and bank stages before the buffer and the response after it; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst`; bench `+test=learning` in the top's sign-off run (`wb_peak`) |
 | SLVT share | at most 32% | 12.7% of 140,308 cells over all levels (four banks counted) | `make check-slvt` (this landing) |
 | Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `make check-channels` |
+| Top outline | rectangle near 1.3:1 | **miss**: 442.58 x 277.56 um, 1.59:1 (two banks of 199.2 x 82.08 um side by side, `doc/spec.rst`, Floorplan); `make check-floorplan` does not hold the ratio | `flow/slice/outline.tcl` |
+| Early constraint checks in CI | `signoff run --early` on every level | bank on its placed database, engine and top on their synthesized netlists (the top's with both partitions as black boxes of their RTL ports) | `make test` |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | top `signoff run` |
 | Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` (top bench and the bank's extra bench) |
 | Mutants, engine | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | engine `signoff run` (commit b682a80) |
@@ -114,12 +116,17 @@ take most of its 7,900 flops. Nothing was padded or cut to meet an estimate.
 
 ### RTL freeze
 
-RTL freeze is declared at commit 9108b65, the top regions' root clock gates,
-which the idle power measurement called for. From then on an RTL change needs
-a reason from a report, a review or a failing test, named in its commit. The
-outlines were not refitted to the measured utilization (bank 52.6% placed
-against 53%, engine 56.4% against 55%, `make check-floorplan`): that needs
-every level's flow again, and stays open. No RTL changed in this landing.
+RTL freeze was declared at commit 9108b65. Commit 7a686b8 then changed two
+lines of the engine for two faults that cases at the slice's ports showed: a
+`MAC_CMD` access written while the invalidate sweep runs was acknowledged at
+once and its insert erased by the sweep, and an invalidate of a double-bit
+error refused at a full learn queue counted as a dropped learn event. The
+bench run `+test=order` checks both (it fails on the RTL before the change with
+40 errors and passes after it). The change went into a new run of every level,
+not an ECO on the frozen database, since the build folder held no database
+then. The outlines were not refitted to the measured utilization (bank 52.6%
+placed against 53%, engine 56.4% against 55%, `make check-floorplan`): the
+locked limits now hold both outlines as they are (`die_area_um2` goals).
 
 ### Open
 
@@ -212,5 +219,6 @@ and the sign-off command `signoff`, which is the project's sign-off. Only a
 | `make test` | CI's checks: lock, design, testbench and mutants on the RTL; the bank through placement; early constraint checks on every level; floorplan, scan, four-state and bank-latency checks |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own checks (hours) |
 | `make checks` | the project's own checks on what is built |
+| `make views` | collects each level's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/views/`; fails naming what is missing (the top's LEF and Liberty come from `make slice-abstract`) |
 
 `build/` holds everything that is generated; it is never committed.
