@@ -117,8 +117,10 @@ see the others, so the top's last stage, ``make slice-eco-levels``
 - the combination is set in both sessions and measured again, then written
   for ``flow/scripts/eco_apply.tcl``, and the top is finished again.
 
-The engine's and the banks' own spread of their port registers stays: 49 ps
-for the engine and 19 ps for the bank at SS. A wire in the top's trunk delays
+The engine's and the banks' own spread of their port registers stays (49 ps
+for the engine and 19 ps for the bank at SS on the layouts of commit 55922f1,
+where the stage changed 107 of the top's 338 clock cells; the layouts built at
+commit 7a686b8 and later have not been through it). A wire in the top's trunk delays
 the south banks alike at SS and FF, where a flavour change delays more at SS,
 so the search trades one corner against the other.
 

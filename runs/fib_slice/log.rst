@@ -771,3 +771,30 @@ endpoints: 212 are ``hdr_valid`` into the header registers' enables, 40 the resu
 table access into the next-hop, multicast and prefix tables, 14 the FIFO's read pointer into
 the result registers, the rest scan inputs into the partitions. The timing ECO on the routed
 database repairs them against extracted wires.
+
+The timing ECO (``make slice-eco``, 14 threads) on that routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - detailed route (base)
+     - 0 violations, 42 min 50 s on 11 threads
+   * - flavour ECO on the extraction
+     - before: setup -80.1 ps, hold -110.3 ps (the ECO's session, with the partitions'
+       uncertainties); 411 cells changed flavour; port registers of ``clk`` 125.3 ps from the
+       mean of all the clock's registers at most (their own mean 552.1 ps, all registers'
+       618.2 ps), which leaf flavours of about 20 ps cannot close
+   * - repair with new cells
+     - 158 buffers in 254 nets for slew, macro clock buffers moved beside their pins, the
+       register core's leaf buffers upsized; on placement estimates setup +2.0 ps, hold
+       -13.1 ps
+   * - global and detailed route of every signal net again
+     - no overflow; 0 violations, 56 min 40 s on 14 threads
+   * - second flavour ECO
+     - setup -39.4 ps and hold -1.5 ps by the ECO's own count; 278 pins over 300 ps of slew;
+       port registers up to 102.7 ps from the mean
+
+``make slice-eco-views`` found every block master as in its LEF (the trial views' LEFs equal
+the final ones), and finished the variant again.
