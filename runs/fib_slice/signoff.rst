@@ -332,3 +332,75 @@ The flat timing across the levels, which this run does not make, is in
 ``flat/`` and ``log.rst``; idle power in ``power/`` and ``doc/idle_power.rst``.
 
 Its layout picture was ``layout.png`` of commit 3f1d657.
+
+Sign-off of the top built at this landing (not signed off)
+----------------------------------------------------------
+
+Whole ``signoff run signoff/fib_slice.toml -j 10`` on the top of ``log.rst`` (last entry:
+built from a clean checkout with the tag FIFO's box, routed, ``make slice-eco`` and
+``make slice-eco-views`` only), with the bank and the engine of this landing. Verdict
+**SIGNOFF FAIL**: 26 checks pass; ``slack``, ``electrical``, ``clocks`` and
+``record`` fail, each with a row in ``signoff/pending``. The tool's lines:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 23 s
+   PASS  size         2 of 2 items passed, 24 s
+   PASS  structure    7 of 7 items passed, 41 s
+   PASS  design       14 of 14 items passed, 48 s
+   PASS  grid         7 of 7 items passed, 54 s
+   PASS  equiv        6 of 6 items passed, 55 s
+   PASS  parasitics   3 of 3 items passed, 61 s
+   FAIL  electrical   7 of 13 items passed, 64 s
+           fail slew/func/SS: 193 pins over; worst _33829_/A1 0.5238 ns (at most 0.32), _33687_/A1 0.5107 ns (at most 0.32)
+           fail slew/func/TT: 164 pins over; worst _33829_/A1 0.4821 ns (at most 0.32), _25228_/A1 0.477 ns (at most 0.32)
+           fail slew/func/FF: 189 pins over; worst _25228_/A1 0.5043 ns (at most 0.32), _25307_/A1 0.5042 ns (at most 0.32)
+           fail slew/shift/SS: 193 pins over; worst _33829_/A1 0.5238 ns (at most 0.32), _33687_/A1 0.5107 ns (at most 0.32)
+           fail slew/shift/TT: 164 pins over; worst _33829_/A1 0.4821 ns (at most 0.32), _25228_/A1 0.477 ns (at most 0.32)
+           fail slew/shift/FF: 189 pins over; worst _25228_/A1 0.5043 ns (at most 0.32), _25307_/A1 0.5042 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed, 64 s
+           fail setup/func/SS: -0.038602 ns (at least 0), u_tag_fifo.read_pointer[0]$_SDFFE_PN0P_/QN to u_result.s1_tag[20]$_DFFE_PP_/D; 3 of 11654 endpoints miss, by 0.05948 ns in all
+   PASS  corners      11 of 11 items passed, 66 s
+   PASS  crossings    8 of 8 items passed, 66 s
+   FAIL  clocks       11 of 16 items passed, 286 s
+           fail port_skew/func/SS/clk: 0.093816 ns (at most 0.044445), u_ingress.pending$_SDFF_PN0_/CLK at 0.4637, mean 0.5575; 6 of 414 port registers over
+           fail slew/func/TT: 130.41 ps (at most 60), u_reg_core.core_rdata[16]$_SDFFE_PP0P_/CLK; 60 of 4678 pins over
+           fail port_skew/func/TT/clk: 0.085351 ns (at most 0.044445), u_ingress.pending$_SDFF_PN0_/CLK at 0.3402, mean 0.4256; 2 of 414 port registers over
+           fail port_skew/func/FF/clk: 0.080546 ns (at most 0.044445), u_ingress.pending$_SDFF_PN0_/CLK at 0.2709, mean 0.3515; 2 of 414 port registers over
+           fail slew/shift/TT: 130.41 ps (at most 60), u_reg_core.core_rdata[16]$_SDFFE_PP0P_/CLK; 60 of 4678 pins over
+   PASS  constrained  19 of 19 items passed, 286 s
+   PASS  exceptions   3 of 3 items passed, 304 s
+   PASS  sdc          21 of 21 items passed, 305 s
+   PASS  bench        16 of 16 items passed, 313 s
+   PASS  macros       19 of 19 items passed, 325 s
+   PASS  coverage     3 of 3 items passed, 332 s
+   PASS  power        4 of 4 items passed, 341 s
+   PASS  rtl          6 of 6 items passed, 423 s
+   PASS  gatesim      24 of 24 items passed, 441 s
+   PASS  ir           2 of 2 items passed, 554 s
+   PASS  routing      6 of 6 items passed, 676 s
+   PASS  lvs          7 of 7 items passed, 1012 s
+   PASS  mutants      2 of 2 items passed, 1184 s
+   PASS  drc          3 of 3 items passed, 2062 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       28 of 31 items passed, 0 s
+           fail cell_area_um2: 4203.2, recorded as 3851.2 (within 77)
+           fail setup_slack_ns: -0.038602, recorded as 0.006873 (within 0.0178)
+           fail wire_length_um: 3.918e+05, recorded as 3.147e+05 (within 6.29e+03)
+   SIGNOFF FAIL fib_slice (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Other figures: hold +15.3 ps (func SS, ``u_result.tbl_rdata[0]`` to ``u_result.tbl_rdata[25]``
+scan input), IR drop VDD 1.63% and VSS 1.48%, coverage 99.8% of lines and 99.5% of branches,
+mutants 30 of 30 and 16 of 20, cell area 4,203.2 um2.
+
+Not done on this top: the later ECO stages (``slice-eco-setup`` for the read multiplexer's
+setup, ``slice-eco-slew`` for the slew misses, the flavour rounds, and
+``slice-eco-levels``). The port skew and the clock-pin slew come from the tree itself
+(the ungated port registers about 66 ps before the gated regions' registers; the register
+core's leaves far from their registers), which the flavour stages cannot mend.
