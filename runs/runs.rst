@@ -153,3 +153,48 @@ stage says sign-off. Records of each level's runs are in ``fib_bank/``,
      - 0
      - 0 at sign-off
      - 3,851
+   * - fib_bank
+     - built from a clean checkout, clock leaf ECO (``make bank-eco-leaf``), commit 6c45113
+     - sign-off (SIGNOFF PASS)
+     - +60.8
+     - 0
+     - +3.2
+     - 0
+     - 0 at sign-off
+     - 2,802
+   * - fib_engine
+     - built again on the RTL of commit 7a686b8
+     - sign-off (SIGNOFF PASS)
+     - +1.8
+     - 0
+     - +0.4
+     - 0
+     - 0 at sign-off
+     - 5,750
+   * - fib_slice
+     - built from a clean checkout, no tag FIFO box
+     - global route (trial)
+     - -344.0
+     - -3,190.7
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - fib_slice
+     - tag FIFO box, density 0.6 (flops only) and 0.45 (with its logic)
+     - global route (trial)
+     - n/a
+     - n/a
+     - n/a
+     - 239; 115 locations (stopped)
+     - n/a
+     - n/a
+   * - fib_slice
+     - tag FIFO box at 0.28, 6 um from the engine, ``make slice-eco`` (commit 8b5f7bd)
+     - sign-off (SIGNOFF FAIL)
+     - -38.6
+     - -59.5
+     - +15.3
+     - 0
+     - 0 at sign-off
+     - 4,203
