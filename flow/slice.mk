@@ -82,6 +82,15 @@ slice-eco:
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply_second
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# Clock ECO on the finished ECO variant, ahead of the setup ECO: drivers of register clock pins
+# over the clock slew limit move to their registers or are split with a clone, early port
+# registers get delay buffers (flow/scripts/eco_clock_top.tcl); the touched nets are routed
+# globally, and the setup ECO, which routes every signal net again in detail, follows
+.PHONY: slice-eco-clock
+slice-eco-clock:
+	test -f $(SLICE_ECO_RESULTS)/6_final.spef
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_clock_top.tcl RUN_LOG_NAME_STEM=5_eco_clock
+
 # Setup ECO on the finished ECO variant: repair timed on every net's global route (the timing ECO's
 # last setup repair is on placement estimates, lighter than the long top wires' routing), the
 # changed nets routed globally again, every signal net routed in detail from its global route, and

@@ -8,8 +8,9 @@
 # set_layer_rc), repair_design and repair_timing buffer and size on that, the changed cells are
 # legalized with every other cell locked, the changed nets are routed globally again
 # (incremental global routing), every signal net is routed in detail from its global route, and
-# the flow finishes the variant again. Margins in ps: FIB_ECO_SETUP_MARGIN (default 4), FIB_ECO_SETUP_HOLD_MARGIN
-# (default 8, hold kept by the setup repair and repaired after it).
+# the flow finishes the variant again. Margins in ps: FIB_ECO_SETUP_MARGIN (default 4; FIB_ECO_SETUP_GR_MARGIN
+# in its place where set), FIB_ECO_SETUP_HOLD_MARGIN (default 8, hold kept by the setup repair and
+# repaired after it).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -18,6 +19,10 @@ eco_partition_hold_views
 
 set block [ord::get_db_block]
 set setup_margin [expr {[info exists ::env(FIB_ECO_SETUP_MARGIN)] ? $::env(FIB_ECO_SETUP_MARGIN) : 4.0}]
+# on global routes, the margin of this stage's repair (FIB_ECO_SETUP_GR_MARGIN, ps), where set
+if {[info exists ::env(FIB_ECO_SETUP_GR_MARGIN)]} {
+  set setup_margin $::env(FIB_ECO_SETUP_GR_MARGIN)
+}
 set hold_margin [expr {[info exists ::env(FIB_ECO_SETUP_HOLD_MARGIN)] ? $::env(FIB_ECO_SETUP_HOLD_MARGIN) : 8.0}]
 set report_file $::env(REPORTS_DIR)/5_eco_setup.rpt
 file delete $report_file

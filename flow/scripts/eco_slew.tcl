@@ -7,9 +7,12 @@
 # (6_final.spef; the nets are those of 5_2_route.odb); the size with the lowest slew is kept, and
 # where none reaches the target (a long wire into a partition's pin behind a weak edge: an INVx13
 # there read worse than the INVx1) a buffer goes beside each load over it. The changed cells are
-# legalized with every
-# other cell locked, the wires of their nets removed, and only those nets routed again
-# (incremental global routing, then detailed routing on the standing routing).
+# legalized with every other cell locked, the wires of their nets removed and routed globally
+# again (incremental global routing), and every signal net routed in detail from its global route
+# (see the DRT-1231 note below). A buffer with
+# FIB_ECO_SLEW_SPLIT_LOADS loads or more is split with a clone instead of sized. Where setup is
+# short of FIB_ECO_SLEW_SETUP_MARGIN, long wires on the short paths get a buffer half way
+# (FIB_ECO_LONG_WIRE_PS, FIB_ECO_LONG_WIRE_MARGIN), and sizing follows.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -110,6 +113,193 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
   }
 }
 
+# Long wires on setup paths short of the margin. A net whose wire from driver to one load takes
+# over FIB_ECO_LONG_WIRE_PS (ps at the slow corner, default 40) on a path under
+# FIB_ECO_LONG_WIRE_MARGIN (ps, default 10) gets a buffer of its driver's cell half way along
+# the wire, for that load. The top built at this landing ran scan_in[38] from its port buffer at
+# the die's south edge up the channel between the south banks and round the engine to its west
+# edge, 190 um on which the wire alone took 95 ps, and the setup ECO's repair on global routes
+# left it (the path crosses no placement site between the partitions but in that channel). The
+# point half way along the two L-shaped routes from driver to load is taken where it lies on no
+# macro, else moved off the macro it lies on to the nearest edge.
+proc long_wire_loads {limit margin} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin] {
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne ""} {
+        lassign $previous previous_pin previous_arrival
+        if {[get_property $previous_pin direction] eq "output" && ![get_property $previous_pin is_port] \
+          && [get_property $pin direction] eq "input" && ![get_property $pin is_port]} {
+          set delay [expr {$arrival - $previous_arrival}]
+          set name [get_full_name $pin]
+          if {$delay > $limit && (![dict exists $found $name] || [lindex [dict get $found $name] 1] < $delay)} {
+            dict set found $name [list [get_full_name $previous_pin] $delay [get_property $path_end slack]]
+          }
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+  }
+  return $found
+}
+
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc point_on_macro {point boxes} {
+  lassign $point x y
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc point_off_macros {point boxes} {
+  set gap [expr {round(1.5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  for {set step 0} {$step < 4} {incr step} {
+    set box [point_on_macro $point $boxes]
+    if {$box eq ""} {
+      return $point
+    }
+    lassign $point x y
+    lassign $box x0 y0 x1 y1
+    set moves [list [list [expr {$x - $x0}] [list [expr {$x0 - $gap}] $y]] \
+      [list [expr {$x1 - $x}] [list [expr {$x1 + $gap}] $y]] \
+      [list [expr {$y - $y0}] [list $x [expr {$y0 - $gap}]]] \
+      [list [expr {$y1 - $y}] [list $x [expr {$y1 + $gap}]]]]
+    set point [lindex [lsort -integer -index 0 $moves] 0 1]
+  }
+  error "eco slew: no point off the macros near $point"
+}
+
+proc long_wire_point {driver load boxes} {
+  lassign [lrange [[sta::sta_to_db_pin $driver] getAvgXY] 1 2] x0 y0
+  lassign [lrange [[sta::sta_to_db_pin $load] getAvgXY] 1 2] x1 y1
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set half [expr {(abs($dx) + abs($dy)) / 2.0}]
+  set sx [expr {$dx < 0 ? -1 : 1}]
+  set sy [expr {$dy < 0 ? -1 : 1}]
+  # along x first, then y; and along y first, then x
+  if {$half <= abs($dx)} {
+    set across [list [expr {round($x0 + $sx * $half)}] $y0]
+  } else {
+    set across [list $x1 [expr {round($y0 + $sy * ($half - abs($dx)))}]]
+  }
+  if {$half <= abs($dy)} {
+    set up [list $x0 [expr {round($y0 + $sy * $half)}]]
+  } else {
+    set up [list [expr {round($x0 + $sx * ($half - abs($dy)))}] $y1]
+  }
+  foreach point [list $across $up] {
+    if {[point_on_macro $point $boxes] eq ""} {
+      return $point
+    }
+  }
+  set first [point_off_macros $across $boxes]
+  set second [point_off_macros $up $boxes]
+  set mid [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  set d1 [expr {abs([lindex $first 0] - [lindex $mid 0]) + abs([lindex $first 1] - [lindex $mid 1])}]
+  set d2 [expr {abs([lindex $second 0] - [lindex $mid 0]) + abs([lindex $second 1] - [lindex $mid 1])}]
+  return [expr {$d1 <= $d2 ? $first : $second}]
+}
+
+# A new cell inside a region's box joins the region's group: the detailed placer keeps the cells
+# of no group out of an exclusive region (the tag FIFO's, flow/slice/macro_place.tcl).
+proc join_region_groups {names} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    if {$group eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      foreach name $names {
+        set inst [$block findInst $name]
+        if {[$inst getGroup] ne "NULL"} continue
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+  return $joined
+}
+
+# the clone of a buffer for the loads on one side of their median (see the split above); returns
+# the clone's name
+proc split_driver {inst} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set output [$inst findITerm Y]
+  set input [$inst findITerm A]
+  if {$output eq "NULL" || $input eq "NULL"} {
+    error "eco slew: $name has no A and Y pins to split"
+  }
+  set net [$output getNet]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set ordered [lsort -integer -index $axis $points]
+  set half [expr {[llength $ordered] / 2}]
+  set first [lrange $ordered 0 [expr {$half - 1}]]
+  set second [lrange $ordered $half end]
+  set clone_name ${name}_split
+  if {[$block findInst $clone_name] ne "NULL"} {
+    error "eco slew: $clone_name exists already"
+  }
+  set clone [odb::dbInst_create $block [$inst getMaster] $clone_name]
+  set clone_net [odb::dbNet_create $block [$net getName]_split]
+  [$clone findITerm A] connect [$input getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach point $second {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  foreach pair [list [list $inst $first] [list $clone $second]] {
+    lassign $pair target group
+    set gx [lsort -integer [lmap point $group {lindex $point 1}]]
+    set gy [lsort -integer [lmap point $group {lindex $point 2}]]
+    set box [$target getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    $target setLocation [expr {[lindex $gx [expr {[llength $gx] / 2}]] - $width / 2}] \
+      [lindex $gy [expr {[llength $gy] / 2}]]
+    $target setPlacementStatus PLACED
+  }
+  # a clone of a cell in a region's group belongs to that group
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] addInst $clone
+  }
+  return $clone_name
+}
+
+# buffers with at least this many loads are split, not sized (FIB_ECO_SLEW_SPLIT_LOADS)
+set split_loads [expr {[info exists ::env(FIB_ECO_SLEW_SPLIT_LOADS)] ? $::env(FIB_ECO_SLEW_SPLIT_LOADS) : 16}]
+
 # the load limits of every violating pin's net, as reported
 set rpt [open $report_file w]
 set violators [slew_violators]
@@ -158,8 +348,22 @@ if {[dict size $violators] == 0 && !$setup_short} {
     }
     set cell [get_cells -of_objects $driver]
     set name [get_full_name $cell]
-    if {$name in $resized} continue
+    if {$name in $resized || $name in $inserted} continue
     set from [get_property $cell ref_name]
+    # A buffer with many loads over its limit is split: a clone on the same input net takes the
+    # loads on one side of the median of the axis on which they spread most, and each of the two
+    # stands at the median point of its loads. The path keeps its depth, where a buffer beside
+    # each load would add a stage. On the top built at this landing one select line of the tag
+    # FIFO's read multiplexer (a BUFx16f with 66 loads over its 35 x 87 um box) read up to 337 ps.
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[string match BUF* $from] && [llength $loads] >= $split_loads} {
+      set clone [split_driver [sta::sta_to_db_inst $cell]]
+      lappend resized $name
+      lappend inserted $clone
+      puts $rpt [format "eco slew: %s %.1f ps (limit %.1f), driver %s (%s, %d loads) split with %s" \
+        $pin $slew $limit $name $from [llength $loads] $clone]
+      continue
+    }
     # the limits of every load of the net that is over, for the ratio below
     dict for {other other_values} $violators {
       if {[get_full_name [get_nets -of_objects [get_pins $other]]] eq [get_full_name $net]} {
@@ -218,6 +422,40 @@ if {[dict size $violators] == 0 && !$setup_short} {
   puts $rpt "eco slew: [llength $resized] drivers resized, [llength $inserted] buffers inserted"
 
   if {$setup_short} {
+    set long_limit [expr {[info exists ::env(FIB_ECO_LONG_WIRE_PS)] ? $::env(FIB_ECO_LONG_WIRE_PS) : 40.0}]
+    set long_margin [expr {[info exists ::env(FIB_ECO_LONG_WIRE_MARGIN)] ? $::env(FIB_ECO_LONG_WIRE_MARGIN) : 10.0}]
+    set boxes [macro_boxes]
+    set dbu [$block getDbUnitsPerMicron]
+    set long_wires [long_wire_loads $long_limit $long_margin]
+    puts $rpt [format "eco slew: %d loads behind a wire of over %.1f ps on setup paths under %.1f ps" \
+      [dict size $long_wires] $long_limit $long_margin]
+    dict for {load_name item} $long_wires {
+      lassign $item driver_name delay slack
+      set load [get_pins $load_name]
+      set driver [get_pins $driver_name]
+      set net [get_nets -of_objects $load]
+      if {[get_full_name [get_nets -of_objects $driver]] ne [get_full_name $net]} {
+        puts $rpt "eco slew: $load_name is no longer on the net of $driver_name, left"
+        continue
+      }
+      set point [long_wire_point $driver $load $boxes]
+      set buffer_cell [lindex [get_lib_cells */[get_property [get_cells -of_objects $driver] ref_name]] 0]
+      insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $load \
+        -location [list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]] \
+        -buffer_name eco_wire_buffer -net_name eco_wire_net
+      set new_driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+      set buffer [get_full_name [get_cells -of_objects $new_driver]]
+      if {[dict exists $placed $buffer]} {
+        error "eco slew: no buffer was inserted before $load_name"
+      }
+      lappend inserted $buffer
+      puts $rpt [format "eco slew: %s to %s, %.1f ps of wire on a path at %.1f ps: %s (%s) at (%.1f, %.1f) um" \
+        $driver_name $load_name $delay $slack $buffer [get_name $buffer_cell] \
+        [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
+    }
+  }
+
+  if {$setup_short} {
     if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
       set_dont_use $::env(DONT_USE_CELLS)
     }
@@ -242,6 +480,7 @@ if {[dict size $violators] == 0 && !$setup_short} {
       [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   }
 
+  puts $rpt "eco slew: [join_region_groups $inserted] new cells joined a region's group"
   # Legalize the resized cells only.
   set locked {}
   foreach inst [$block getInsts] {

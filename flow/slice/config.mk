@@ -33,6 +33,14 @@ export FIB_ECO_PARTITION_SETUP_UNCERTAINTY = 68
 # and the hold clock uncertainty there, in ps: the SDC's 8 ps and 15 ps for the views' hold values
 # without derates (flow/scripts/eco_partition_views.tcl)
 export FIB_ECO_PARTITION_HOLD_UNCERTAINTY = 23
+# Register clock pins over this slew at the slow corner, ps, get a faster leaf buffer in the flavour
+# ECO (flow/scripts/eco.tcl) and are moved to or split by the clock ECO (flow/scripts/eco_clock_top.tcl).
+# Sign-off's limit is 60 ps at TT; the top's pins read up to 4 ps more at SS than at TT.
+export FIB_ECO_CLOCK_SLEW_LIMIT = 56
+# The setup ECO's repair margin on global routes, ps (flow/scripts/eco_setup.tcl): the tag FIFO's
+# read multiplexer into the result stage read +0.9 ps on global routes and -34.3 ps in the
+# finish's extraction after detailed routing.
+export FIB_ECO_SETUP_GR_MARGIN = 35
 # setup by sizing alone on the routed top's extraction, in the slew ECO (flow/scripts/eco_slew.tcl), ps
 export FIB_ECO_SLEW_SETUP_MARGIN = 10
 # the partitions' layouts: the final GDS of each one's ECO run
