@@ -122,6 +122,10 @@ slice-eco-flavour:
 	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# setup margin of the clock flavour round, ps: paths out of the engine within 30 ps gain
+# flavours, so that the engine's trunk buffer can take a later capture edge for scan_in[38]
+SLICE_SKEW_SETUP_MARGIN ?= 30
+
 # Clock flavour round on the finished variant: the flavour ECO again, after the last flavour round,
 # for the port registers' skew window (held to the mean arrival of all the clock's registers) and
 # for setup misses that the data path's flavours leave, by the leaf clock buffers of their two
@@ -129,8 +133,23 @@ slice-eco-flavour:
 .PHONY: slice-eco-skew
 slice-eco-skew:
 	test -f $(SLICE_ECO_RESULTS)/6_final.odb
-	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco_skew
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco_skew \
+	  FIB_ECO_SETUP_MARGIN=$(SLICE_SKEW_SETUP_MARGIN)
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply_skew
+	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
+	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Last slew round on the finished variant, after the clock flavour round: the slew ECO again
+# (flow/scripts/eco_slew.tcl) on the routing of that round's finish, without its long-wire
+# buffers: on the top of this landing the one it put into scan_in[38]'s 190 um wire on M2 and
+# M3 took the path from -5.1 to -18.7 ps in the finish's report, since the wire before it still
+# ran 110 um; the clock flavour round with a setup margin of 30 ps took the engine's trunk buffer
+# one flavour slower instead
+.PHONY: slice-eco-slew-last
+slice-eco-slew-last:
+	test -f $(SLICE_ECO_RESULTS)/6_final.spef
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_eco_slew_last \
+	  FIB_ECO_LONG_WIRE=0
 	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 

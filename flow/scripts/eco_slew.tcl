@@ -12,7 +12,8 @@
 # (see the DRT-1231 note below). A buffer with
 # FIB_ECO_SLEW_SPLIT_LOADS loads or more is split with a clone instead of sized. Where setup is
 # short of FIB_ECO_SLEW_SETUP_MARGIN, long wires on the short paths get a buffer half way
-# (FIB_ECO_LONG_WIRE_PS, FIB_ECO_LONG_WIRE_MARGIN), and sizing follows.
+# (FIB_ECO_LONG_WIRE_PS, FIB_ECO_LONG_WIRE_MARGIN; FIB_ECO_LONG_WIRE = 0 leaves that out), and
+# sizing follows.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -421,7 +422,8 @@ if {[dict size $violators] == 0 && !$setup_short} {
   }
   puts $rpt "eco slew: [llength $resized] drivers resized, [llength $inserted] buffers inserted"
 
-  if {$setup_short} {
+  set long_wires_on [expr {![info exists ::env(FIB_ECO_LONG_WIRE)] || $::env(FIB_ECO_LONG_WIRE)}]
+  if {$setup_short && $long_wires_on} {
     set long_limit [expr {[info exists ::env(FIB_ECO_LONG_WIRE_PS)] ? $::env(FIB_ECO_LONG_WIRE_PS) : 40.0}]
     set long_margin [expr {[info exists ::env(FIB_ECO_LONG_WIRE_MARGIN)] ? $::env(FIB_ECO_LONG_WIRE_MARGIN) : 10.0}]
     set boxes [macro_boxes]

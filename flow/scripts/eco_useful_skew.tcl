@@ -10,8 +10,17 @@
 # port-skew window of its clock's mean arrival (eco_port_skew.tcl).
 # Sourced by eco.tcl after the flavour rounds; uses its procedures.
 
+# With FIB_ECO_SKEW_PARTITIONS = 1 (the top), a partition's input counts as a register: its clock
+# pin (clk) and the trunk buffer that drives it are taken as a register's, so that a miss into a
+# partition that no data-path flavour mends (scan_in[38] into the engine on the top of this
+# landing, every cell on it SL) can take a later capture edge there.
 proc leaf_driver_of {register_pin} {
-  set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $register_pin]]/CLK]
+  set cell [get_cells -of_objects $register_pin]
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$clock_pin eq "" && [info exists ::env(FIB_ECO_SKEW_PARTITIONS)] && $::env(FIB_ECO_SKEW_PARTITIONS)
+    && [get_property $cell ref_name] in {fib_bank fib_engine}} {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/clk]
+  }
   if {$clock_pin eq ""} {
     return ""
   }

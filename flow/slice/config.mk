@@ -41,6 +41,8 @@ export FIB_ECO_CLOCK_SLEW_LIMIT = 56
 # read multiplexer into the result stage read +0.9 ps on global routes and -34.3 ps in the
 # finish's extraction after detailed routing.
 export FIB_ECO_SETUP_GR_MARGIN = 35
+# useful skew at the partitions' inputs too, by their trunk buffers (flow/scripts/eco_useful_skew.tcl)
+export FIB_ECO_SKEW_PARTITIONS = 1
 # setup by sizing alone on the routed top's extraction, in the slew ECO (flow/scripts/eco_slew.tcl), ps
 export FIB_ECO_SLEW_SETUP_MARGIN = 10
 # the partitions' layouts: the final GDS of each one's ECO run
