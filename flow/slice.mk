@@ -153,6 +153,16 @@ slice-eco-slew-last:
 	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# Last clock flavour round, after the last slew round's routing (as slice-eco-skew)
+.PHONY: slice-eco-skew-last
+slice-eco-skew-last:
+	test -f $(SLICE_ECO_RESULTS)/6_final.odb
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco_skew_last \
+	  FIB_ECO_SETUP_MARGIN=$(SLICE_SKEW_SETUP_MARGIN)
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply_skew_last
+	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
+	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # Clock alignment across the levels on the finished variant: the port registers of the engine, the
 # banks and the crossbar brought within the port-register window of their mean arrival at SS and FF,
 # measured in flat timing on every level's final netlist and parasitics, by the flavours of the

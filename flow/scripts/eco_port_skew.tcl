@@ -103,6 +103,63 @@ proc mean_of {arrivals} {
   return [expr {$total / [dict size $arrivals]}]
 }
 
+# With FIB_ECO_SKEW_PARENT = 1 (the top): where a port register's leaf buffer has no twin, the
+# buffer that drives the leaf takes the flavour step instead. That moves every register below it,
+# so the step stays only if the register comes nearer the mean and no port register of the clock
+# that was within the window leaves it. On the top of this landing u_result.s1_nh[5] lay 44.8 ps
+# after the mean at FF (window 44.4 ps) on a leaf that was SL already.
+proc port_skew_parent {name arrival leaf step clock} {
+  set input [get_pins -quiet [get_full_name $leaf]/A]
+  if {$input eq ""} {
+    puts [format "eco: %s at %.1f, its leaf buffer %s has no twin and no input A" $name $arrival [get_full_name $leaf]]
+    return 0
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return 0
+  }
+  set parent [get_cells -of_objects $driver]
+  if {![regexp {^(BUF|INV)} [get_property $parent ref_name]]} {
+    puts [format "eco: %s at %.1f, leaf %s has no twin, its driver %s is no buffer" $name $arrival \
+      [get_full_name $leaf] [get_full_name $parent]]
+    return 0
+  }
+  set twin [flavour_twin $parent $step]
+  if {$twin eq ""} {
+    puts [format "eco: %s at %.1f, neither leaf %s nor its driver %s has a twin" $name $arrival \
+      [get_full_name $leaf] [get_full_name $parent]]
+    return 0
+  }
+  set mean [dict get [sink_means] $clock]
+  set inside {}
+  dict for {other other_arrival} [dict get [port_arrivals $::port_registers] $clock] {
+    if {abs($other_arrival - $mean) <= $::window} {
+      lappend inside $other
+    }
+  }
+  set before [expr {abs($arrival - $mean)}]
+  set from [swap_cell $parent $twin]
+  set mean_after [dict get [sink_means] $clock]
+  set after_arrivals [dict get [port_arrivals $::port_registers] $clock]
+  set after [expr {abs([dict get $after_arrivals $name] - $mean_after)}]
+  set left 0
+  foreach other $inside {
+    if {abs([dict get $after_arrivals $other] - $mean_after) > $::window} {
+      incr left
+    }
+  }
+  set kept [expr {$after < $before && $left == 0}]
+  puts [format "eco: %s %.1f from the mean, leaf %s has no twin, its driver %s %s to %s: %.1f from the mean, %d port registers leave the window, %s" \
+    $name $before [get_full_name $leaf] [get_full_name $parent] $from [get_property $parent ref_name] $after $left \
+    [expr {$kept ? "kept" : "undone"}]]
+  if {$kept} {
+    lappend ::eco_swaps [list [[sta::sta_to_db_inst $parent] getName] $from [get_property $parent ref_name] skew]
+  } else {
+    replace_cell $parent [lindex [get_lib_cells */$from] 0]
+  }
+  return $kept
+}
+
 set port_registers [port_registers]
 set by_clock [port_arrivals $port_registers]
 set sink_means [sink_means]
@@ -121,6 +178,10 @@ dict for {clock arrivals} $by_clock {
     if {[dict exists $swapped $leaf_name]} continue
     set step [expr {$arrival > $mean ? 1 : -1}]
     set twin [flavour_twin $leaf_driver $step]
+    if {$twin eq "" && [info exists ::env(FIB_ECO_SKEW_PARENT)] && $::env(FIB_ECO_SKEW_PARENT)} {
+      port_skew_parent $name $arrival $leaf_driver $step $clock
+      continue
+    }
     if {$twin eq ""} {
       puts [format "eco: %s at %.1f, its leaf buffer %s has no twin" $name $arrival $leaf_name]
       continue

@@ -43,6 +43,9 @@ export FIB_ECO_CLOCK_SLEW_LIMIT = 56
 export FIB_ECO_SETUP_GR_MARGIN = 35
 # useful skew at the partitions' inputs too, by their trunk buffers (flow/scripts/eco_useful_skew.tcl)
 export FIB_ECO_SKEW_PARTITIONS = 1
+# a port register outside its window whose leaf has no twin: the leaf's driver takes the step
+# (flow/scripts/eco_port_skew.tcl)
+export FIB_ECO_SKEW_PARENT = 1
 # setup by sizing alone on the routed top's extraction, in the slew ECO (flow/scripts/eco_slew.tcl), ps
 export FIB_ECO_SLEW_SETUP_MARGIN = 10
 # the partitions' layouts: the final GDS of each one's ECO run
