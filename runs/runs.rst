@@ -198,3 +198,13 @@ stage says sign-off. Records of each level's runs are in ``fib_bank/``,
      - 0
      - 0 at sign-off
      - 4,203
+   * - fib_slice
+     - the same top after ``slice-eco-clock``, ``-setup``, ``-slew``, ``-flavour``, ``-skew`` (twice),
+       ``-slew-last`` and ``-skew-last`` (commit 2fccd59)
+     - sign-off (SIGNOFF PASS)
+     - +16.2
+     - 0
+     - +4.6
+     - 0
+     - 0 at sign-off
+     - 4,242

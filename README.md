@@ -11,53 +11,48 @@ one engine partition (`fib_engine`) and four copies of one bank partition
 
 ![fib_slice layout](runs/fib_slice/layout.png)
 
-The top's layout at this landing (`make slice-eco` on the inputs of commit
-8b5f7bd; partitions drawn as blocks, the tag FIFO's box east of the engine).
+The top's layout at this landing (`make slice-eco-skew-last` on the inputs of
+commit 2fccd59; partitions drawn as blocks, the tag FIFO's box east of the
+engine).
 The bank's and the engine's are `runs/fib_bank/layout.png` and
 `runs/fib_engine/layout.png`.
 
 ## Status
 
-**Not signed off at every level.** The engine's RTL changed after RTL freeze
-(commit 7a686b8: a `MAC_CMD` access waits for a running invalidate sweep, and an
-invalidate refused at a full learn queue no longer counts as a dropped learn
-event), and every level was built again from a clean checkout.
+**Signed off at every level; two of the project's own checks are not met.**
+The engine's RTL changed after RTL freeze (commit 7a686b8: a `MAC_CMD` access
+waits for a running invalidate sweep, and an invalidate refused at a full learn
+queue no longer counts as a dropped learn event), and every level was built
+again from a clean checkout.
 
 - `fib_bank`: **SIGNOFF PASS** (28 checks, `runs/fib_bank/signoff.rst`, last
   record): setup +60.8 ps, hold +3.2 ps, clock-pin slew 48.0 ps at TT after a
-  new clock leaf ECO stage (`make bank-eco-leaf`; 96.2 ps before it), port skew
+  clock leaf ECO stage (`make bank-eco-leaf`; 96.2 ps before it), port skew
   19.8 ps, IR drop 0.23%.
 - `fib_engine`: **SIGNOFF PASS** (29 checks, `runs/fib_engine/signoff.rst`,
   last record): setup +1.8 ps, hold +0.4 ps, clock-pin slew 40.8 ps, port skew
   42.4 ps at FF against 44.4 ps, IR drop 0.76%, mutants 26 of 30 and 15 of 20.
-- `fib_slice`: **not signed off**. Built again with the tag FIFO held in a
-  box beside the result stage, routed, and taken through its first timing ECO
-  stage only (`runs/fib_slice/log.rst`, last entry). Its sign-off run
-  (`runs/fib_slice/signoff.rst`, last record) fails `slack` (setup -38.6 ps
-  at SS on 3 endpoints of the tag FIFO's read multiplexer), `electrical` (193
-  pins over the 320 ps slew limit at SS) and `clocks` (port skew 93.8 ps at SS
-  against 44.4 ps, `u_ingress.pending`; clock-pin slew 130.4 ps at TT in the
-  register core's gated tree), and `record` (its figures differ from the
-  recorded top's). DRC, LVS, routing, equivalence, gate simulation, IR drop
-  (VDD 1.63%, VSS 1.48%), coverage and mutants (30 of 30, 16 of 20) pass.
-- The project's own checks on the three levels of this landing: flat timing
-  fails at func SS (setup -39.3 ps into `u_engine`; hold +15.3 ps; func FF
-  hold +0.4 ps; shift SS and FF pass), clock arrival across the levels fails
-  (the 4,679 port registers spread over 134.1 ps at SS and 108.4 ps at FF,
-  1,352 and 494 of them over 44.4 ps from the mean; at SS the engine's port
-  registers lie at 486 to 528 ps, the banks' at 541 to 620 ps, the crossbar's
-  at 506 to 618 ps). Floorplan (three levels), scan
-  shift (8, 8 and 48 chains, 27,277 flops), four-state and bank-latency checks
-  on the RTL and the final netlists, SLVT share (12.3% of 143,025 cells),
-  utilization (bank 54.1%, engine 60.7%, top 71.5% final), channels
-  (11.88 um), the engine's own benches (3 of 3) and the checks' self-test (35
-  of 35) pass, and so do idle power (11.4%, 5.8 mW against 51.0 mW at TT) and
-  IR drop across the levels (2.35% on the worse rail).
+- `fib_slice`: **SIGNOFF PASS** (29 checks, `runs/fib_slice/signoff.rst`,
+  last record, written with `--record`): setup +16.2 ps at SS (`scan_in[38]`
+  into the engine), hold +4.6 ps at FF, port skew 35.7 / 39.2 / 43.3 ps at
+  SS / TT / FF against 44.4 ps, clock-pin slew 49.2 ps at TT, no pin over the
+  slew limit, IR drop VDD 1.63%, VSS 1.48%. The top took a clock ECO stage (register
+  core's clock buffers moved to their registers, delay buffers ahead of early
+  port registers), the setup ECO on global routes, two slew rounds and three
+  flavour rounds after its first timing ECO (`runs/fib_slice/log.rst`, last
+  two entries).
+- The project's own checks on the three levels of this landing: **flat timing
+  fails** at func SS (setup -18.8 ps on one endpoint, `scan_in[38]` into the
+  engine's `u_result.store[3]` scan input; hold +17.2 ps; func FF hold +0.4 ps;
+  shift SS and FF pass), and **clock arrival across the levels fails** (the
+  port registers spread over 119.3 ps at SS and 100.6 ps at FF; the clock
+  alignment stage did not run on this top). Floorplan, scan shift (8, 8 and 48
+  chains, 27,277 flops), four-state and bank-latency checks, SLVT share
+  (12.3% of 143,244 cells), utilization (bank 54.1%, engine 60.7%, top 71.6%
+  final), channels (11.88 um), idle power (11.4%, 5.8 mW against 51.0 mW at TT), IR drop across the
+  levels, the engine's own benches and the checks' self-test pass.
 
-`signoff/pending` lists the top's failing checks with their figures. The
-figures of the previous top (SIGNOFF PASS on the inputs of commit 55922f1,
-with the RTL before the change) stay in `runs/` as history; they do not
-describe this design.
+`signoff/pending` lists the two failing own checks with their figures.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -73,25 +68,26 @@ describe this design.
 | Engine clock-pin slew at TT | at most 60 ps | 40.8 ps | same run |
 | Engine DRC, LVS, routing, equivalence, gate simulation, IR drop | clean; IR at most 1.0% | pass; IR 0.76% | same run |
 | Engine utilization | 55% at start | 56.3% placed | `make check-floorplan` (this landing); the final utilization was not measured at this landing |
-| Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | **not met**: setup -38.6 ps at SS on 3 of 11,654 endpoints (`u_tag_fifo.read_pointer[0]` to `u_result.s1_tag[20]`); hold met | top `signoff run` at this landing (`runs/fib_slice/signoff.rst`, last record) |
-| Top DRC, LVS, routing, equivalence, gate simulation | clean | DRC, LVS, routing, equivalence and gate simulation pass | same run |
-| Top clock-pin slew at TT | at most 60 ps | **not met**: 130.4 ps (`u_reg_core.core_rdata[16]`), 60 of 4,678 pins over | same run |
-| Top port skew | within 5% of the period (44.4 ps) | **not met**: 93.8 ps at SS, 85.4 ps at TT, 80.5 ps at FF (`u_ingress.pending`) | same run |
-| Top slew | at most 320 ps; partition inputs at most 60 ps (their views) | **not met**: 193 pins over at SS (523.8 ps at worst), 164 at TT, 189 at FF | same run |
+| Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | met: setup +16.2 ps at SS (`scan_in[38]` into `u_engine/scan_in[6]`), hold +4.6 ps at FF | top `signoff run` at this landing, SIGNOFF PASS (`runs/fib_slice/signoff.rst`, last record) |
+| Top DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
+| Top clock-pin slew at TT | at most 60 ps | 49.2 ps (`u_tag_fifo.entry[22][0]`); 130.4 ps before the clock ECO stage | same run |
+| Top port skew | within 5% of the period (44.4 ps) | 35.7 ps at SS, 39.2 ps at TT (`u_result.res_valid`), 43.3 ps at FF (`u_result.s1_nh[5]`) | same run |
+| Top slew | at most 320 ps; partition inputs at most 60 ps (their views) | met at every corner (193 pins over before the setup and slew ECO stages) | same run |
 | Static IR drop, top | at most 2.0% | VDD 1.63%, VSS 1.48% | same run |
 | Static IR drop, partitions | 1.0% each | bank 0.23%, engine 0.76% | bank and engine `signoff run` (this landing) |
 | Static IR drop, levels added | at most 3% per rail | 2.35% on the worse rail (top plus the worst partition) | `make check-ir-levels` (this landing) |
-| Idle standard-cell power | at most 15% of full load | 11.4% (5.8 mW against 51.0 mW at TT) | `make check-idle-power` on the three final netlists of this landing |
-| Flat timing across levels | slack >= 0 | **not met**: func SS setup -39.3 ps into `u_engine`, hold +15.3 ps; func FF hold +0.4 ps; shift: hold SS +36.9 ps, FF +6.1 ps | `make check-flat-timing` on the three sign-off runs of this landing |
-| Port-register clock arrival across levels | within 5% of the period (44.4 ps) of the mean, as sign-off's port-register window | **not met**: spread 134.1 ps at SS and 108.4 ps at FF, 1,352 and 494 of 4,679 port registers outside the window; `make slice-eco-levels` was not run on this top | `make check-clock-levels` on the three sign-off runs of this landing |
+| Idle standard-cell power | at most 15% of full load | 11.4% (5.8 mW against 51.0 mW at TT) | `make check-idle-power` on the three sign-off netlists of this landing |
+| Flat timing across levels | slack >= 0 | **not met**: func SS setup -18.8 ps on one endpoint (`scan_in[38]` into the engine's `u_result.store[3]` scan input), hold +17.2 ps; func FF hold +0.4 ps; shift: hold SS +18.9 ps, FF +5.9 ps | `make check-flat-timing` on the three sign-off runs of this landing |
+| Port-register clock arrival across levels | within 5% of the period (44.4 ps) of the mean, as sign-off's port-register window | **not met**: spread 119.3 ps at SS and 100.6 ps at FF, 945 and 437 port registers outside the window; `make slice-eco-levels` did not run on this top | `make check-clock-levels` on the three sign-off runs of this landing |
 | Engine's own benches (`tb/engine/`) | every run passes | 3 of 3 runs pass on the RTL (`fib_engine_tb`, with and without `+maint`, and `fib_engine_maint_tb`) | `make check-engine-benches` (this landing) |
 | Four-state reset check | no unknown control output after reset | 0 unknown samples on the RTL and on the final netlists of all levels | `make check-xprop` (this landing) |
 | Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,277 flops through all final netlists) | `make check-scan-shift` (this landing) |
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; `WB_PEAK` peaks at 3 in the learning bursts, as it counts a write's credit from its issue to its retire response, which also spans the crossbar and bank stages before the buffer and the response after it; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst`; bench `+test=learning` in the top's sign-off run (`wb_peak`) |
-| SLVT share | at most 32% | 12.3% of 143,025 cells over all levels (four banks counted) | `make check-slvt` (this landing) |
+| SLVT share | at most 32% | 12.3% of 143,244 cells over all levels (four banks counted) | `make check-slvt` (this landing) |
 | Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `make check-channels` (this landing, the top's placed database) |
 | Top outline | rectangle near 1.3:1 | **miss**: 442.58 x 277.56 um, 1.59:1 (two banks of 199.2 x 82.08 um side by side, `doc/spec.rst`, Floorplan); `make check-floorplan` does not hold the ratio | `flow/slice/outline.tcl` |
 | Early constraint checks in CI | `signoff run --early` on every level | bank on its placed database, engine and top on their synthesized netlists (the top's with both partitions as black boxes of their RTL ports) | `make test` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | all three levels under `build/views/` (the top's LEF and one Liberty a corner from `make slice-abstract`) | `make views` (this landing) |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | top `signoff run` (this landing) |
 | Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` (this landing; top bench and the bank's extra bench) |
 | Mutants, engine | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | engine `signoff run` (this landing) |
@@ -125,15 +121,26 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 
 ### Open
 
-- The top is not signed off (Status, `signoff/pending`). Of its ECO stages
-  only the first, `make slice-eco`, ran on this layout; the setup, slew,
-  flavour, clock-flavour and clock-alignment stages (`slice-eco-setup` to
-  `slice-eco-levels`), its abstract (`make slice-abstract`) and so the
-  hand-off views (`make views`) were not run at this landing. The top's tree leaves its ungated port
-  registers about 66 ps before the registers of its gated regions (port skew),
-  and the register core's gated tree has leaves far from their registers
-  (clock-pin slew); the clock leaf ECO that mended the bank is not yet a top
-  stage, and the clock alignment across the levels needs that tree first.
+- Flat timing across the levels misses by 18.8 ps at func SS on one endpoint:
+  `scan_in[38]` enters at the die's south edge (x = 236.4 um) and reaches the
+  engine's `scan_in[6]` on its west edge through 190 um of wire that the
+  router put on M2 and M3, and inside the engine through the hold buffers of
+  that input. On the partitions' views it passes (+16.2 ps, after the engine's
+  trunk buffer went one flavour slower). A long-wire buffer that the slew ECO
+  put half way along that wire made the path 13.6 ps slower in the flow's
+  report, since it stood near the far end of the route that the router took;
+  it stays in the layout, and the last slew round leaves that step out.
+  Mending it needs the wire on upper layers or the port nearer the engine's
+  pin, with a new routing of the top.
+- Clock arrival across the levels is not met (119.3 ps at SS, 100.6 ps at FF):
+  the clock alignment stage (`make slice-eco-levels`) did not run on this top
+  and is left out of `make signoff`. The engine's port registers lie at 499 to
+  541 ps, the banks' at 534 to 614 ps at SS.
+- The top's port skew at FF is 43.3 ps against 44.4 ps: thin.
+- The top's stages ran as `make signoff` lists them, except that the clock
+  flavour round (`slice-eco-skew`) ran twice, with the old setup margin of
+  4 ps and then with 30 ps, which the Makefile now gives it; `make signoff`
+  runs it once, so it would not repeat this top exactly.
 - The top was synthesized and placed on the partitions' trial views
   (`bank-abstract-cts`, `engine-abstract-cts`) while they routed, and its tree
   was built on their final views; `make signoff` runs the top only after both
