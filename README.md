@@ -38,7 +38,7 @@ again from a clean checkout.
   SS / TT / FF against 44.4 ps, clock-pin slew 49.2 ps at TT, no pin over the
   slew limit, IR drop VDD 1.63%, VSS 1.48%. The top took a clock ECO stage (register
   core's clock buffers moved to their registers, delay buffers ahead of early
-  port registers), the setup ECO on global routes, two slew rounds and three
+  port registers), the setup ECO on global routes, two slew rounds and four
   flavour rounds after its first timing ECO (`runs/fib_slice/log.rst`, last
   two entries).
 - The project's own checks on the three levels of this landing: **flat timing
