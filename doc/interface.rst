@@ -396,7 +396,7 @@ Requests that meet
    * - two learn events for one key
      - the first inserts it; the second finds it and is dropped as a duplicate, or updates the port
    * - register insert or delete and learning of the same key
-     - both are maintenance operations, run one at a time in the order that they reach the engine; a ``MAC_CMD`` write waits for the learn events queued before it reached the engine. A ``MAC_CMD`` write reaches the engine within 2 ``reg_clk`` cycles after ``reg_req`` rises, and a learn event 15 cycles after its header's launch; of two that arrive in the same cycle, the learn event goes first. The later one wins: an insert after a learn event replaces the learned entry, and a learn event after an insert updates the port of a non-static entry (a station move) or leaves a static one; a learn event after a delete inserts the key again
+     - both are maintenance operations, run one at a time in the order that they reach the engine; a ``MAC_CMD`` write waits for the learn events queued before it reached the engine. A ``MAC_CMD`` write that the front end accepts at once (no transfer cut by ``reg_rst_n`` still pending, ``rst_n`` high) reaches the engine within 2 ``reg_clk`` cycles after ``reg_req`` rises, and a learn event 15 cycles after its header's launch; of two that arrive in the same cycle, the learn event goes first. The later one wins: an insert after a learn event replaces the learned entry, and a learn event after an insert updates the port of a non-static entry (a station move) or leaves a static one; a learn event after a delete inserts the key again
    * - register delete and lookups
      - a lookup issued by the engine after the delete's writes misses; one issued before sees the old entry
    * - register trie write and lookups
@@ -715,8 +715,8 @@ Resets
 
 Headers are accepted from the sixth ``clk`` rising edge after ``rst_n`` rises;
 a header at the fifth may get a result, and one before it gets none. After
-``rst_n`` falls, ``res_valid`` can still be 1 at the first three ``clk`` edges,
-and is 0 from the fourth until results of new headers leave. After
+``rst_n`` falls, ``res_valid`` can still be 1 at the first four ``clk`` edges,
+and is 0 from the fifth until results of new headers leave. After
 ``reg_rst_n`` alone the front end accepts a new request only once the core has
 seen the old one end, so a transfer cut by that reset never completes into the
 next one. ``reg_rst_n`` rises with ``reg_req`` low.

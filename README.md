@@ -19,7 +19,10 @@ The bank's and the engine's are `runs/fib_bank/layout.png` and
 
 ## Status
 
-**Signed off at every level; two of the project's own checks are not met.**
+**Not signed off.** Two of the project's own checks fail (flat timing and
+clock arrival across the levels, both in `signoff/pending`), and the landed top
+did not come from one `make signoff` run; each level's SIGNOFF PASS is listed
+below.
 The engine's RTL changed after RTL freeze (commit 7a686b8: a `MAC_CMD` access
 waits for a running invalidate sweep, and an invalidate refused at a full learn
 queue no longer counts as a dropped learn event), and every level was built
