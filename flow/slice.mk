@@ -180,12 +180,28 @@ slice-eco-levels:
 	  --netlist $(SLICE_ECO_RESULTS)/6_final.v --netlist $(BANK_ECO_RESULTS)/6_final.v \
 	  --netlist $(ENGINE_ECO_RESULTS)/6_final.v --spef $(SLICE_ECO_RESULTS)/6_final.spef \
 	  $(foreach bank,$(SLICE_LEVELS_BANKS),--spef $(BANK_ECO_RESULTS)/6_final.spef=$(bank) --bank $(bank)) \
-	  --spef $(ENGINE_ECO_RESULTS)/6_final.spef=u_engine --window-ps 44.4 --port-skew-ps 40 \
+	  --spef $(ENGINE_ECO_RESULTS)/6_final.spef=u_engine --window-ps 44.4 --port-skew-ps 40 --mend-failing \
 	  --swaps $(SLICE_ECO_REPORTS)/5_eco_swaps.txt --report $(SLICE_ECO_REPORTS)/5_eco_levels.rpt \
 	  --work $(SLICE_LEVELS_WORK)
 	cp $(SLICE_ECO_REPORTS)/5_eco_swaps.txt $(SLICE_ECO_REPORTS)/5_eco_levels_swaps.txt
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply_levels
 	$(MAKE) slice-eco-views
+
+# Flavour round after the clock alignment across the levels (as slice-eco-flavour): the alignment
+# judges flat timing, and the later engine it leaves took paths out of the engine's view below
+# zero at the top (u_engine/csr_ack into u_reg_core.core_rdata, -5.0 ps at SS), which the data
+# paths' flavours take back. That path reads 4.4 ps in the ECO's own session (its partition
+# derates and uncertainty, not sign-off's OCV on the top's cells), so the round takes every
+# endpoint within SLICE_LEVELS_SETUP_MARGIN of it; no wire changes, and the variant is finished again
+SLICE_LEVELS_SETUP_MARGIN ?= 20
+.PHONY: slice-eco-levels-flavour
+slice-eco-levels-flavour:
+	test -f $(SLICE_ECO_RESULTS)/6_final.odb
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco_levels_flavour \
+	  FIB_ECO_SETUP_MARGIN=$(SLICE_LEVELS_SETUP_MARGIN)
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply_levels_flavour
+	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
+	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # The partitions' current abstracts in the finished variant: a block master whose obstructions
 # differ from its LEF (a partition built again after the top's floorplan) is read again from

@@ -183,9 +183,10 @@ def read_timing(session):
 class Model:
     """Arrivals of the registers grouped by leaf, with the measured shifts of each flavour change."""
 
-    def __init__(self, registers, shifts, paths=None, margin_ps=5.0):
+    def __init__(self, registers, shifts, paths=None, margin_ps=5.0, mend_failing=False):
         self.paths = paths or {corner: [] for corner in CORNERS}
         self.margin = margin_ps
+        self.mend_failing = mend_failing
         self.leaves = {}
         for corner in CORNERS:
             for name, (leaf, arrival, categories) in registers[corner].items():
@@ -209,6 +210,13 @@ class Model:
             tn = sum(summary[corner][4] for summary in self.summary.values())
             ts = sum(summary[corner][5] for summary in self.summary.values())
             self.top_mean[corner] = ts / tn
+
+    def model_required(self, slack):
+        """The slack a path keeps: the margin, or its own where it has less; with mend_failing a failing
+        path is held to the margin too, so that the search also brings it back."""
+        if self.mend_failing and slack < 0.0:
+            return self.margin
+        return min(self.margin, slack)
 
     def leaf_shifts(self, assignment, corner):
         total = {}
@@ -251,7 +259,7 @@ class Model:
                 else:
                     new = slack + launch_shift - capture_shift
                 worst[kind] = min(worst[kind], new)
-                required = min(self.margin, slack)
+                required = self.model_required(slack)
                 if new < required:
                     violation += required - new
             result[corner] = {"mean": mean, "low": low, "high": high, "deviation": max(high - mean, mean - low),
@@ -319,7 +327,7 @@ class Annealer:
         launch_shift = self.key_shift(corner, launch)
         capture_shift = self.key_shift(corner, capture)
         new = slack + (capture_shift - launch_shift if kind == "max" else launch_shift - capture_shift)
-        required = min(self.model.margin, slack)
+        required = self.model.model_required(slack)
         return required - new if new < required else 0.0
 
     def figures(self):
@@ -459,6 +467,8 @@ def main():
     parser.add_argument("--rounds", type=int, default=3)
     parser.add_argument("--path-slack-ps", type=float, default=100.0, help="paths kept in the model")
     parser.add_argument("--timing-margin-ps", type=float, default=5.0, help="slack kept on every such path")
+    parser.add_argument("--mend-failing", action="store_true",
+                        help="hold failing paths to the timing margin as well, not to their own slack")
     parser.add_argument("--seeds", type=int, default=6)
     parser.add_argument("--steps", type=int, default=30000)
     parser.add_argument("--threads", type=int, default=4)
@@ -506,6 +516,7 @@ def main():
         report += group_lines(registers[corner], corner)
     report.append(f"knobs: {len(knobs)} clock cells of the top, flavours R, L and SL")
     measured = before
+    measured_setup = timing_before["slow"][0]
     print("clock_levels_align: before " + ", ".join(
         f"{c} {before[c]['deviation']:.1f} ps from the mean, port skew {before[c]['port_skew']:.1f}" for c in CORNERS),
         flush=True)
@@ -513,7 +524,7 @@ def main():
     for round_number in range(1, args.rounds + 1):
         paths = parallel(sessions, read_paths, args.path_slack_ps)
         shifts = parallel(sessions, read_sensitivity)
-        model = Model(registers, shifts, paths, args.timing_margin_ps)
+        model = Model(registers, shifts, paths, args.timing_margin_ps, args.mend_failing)
         with open(os.path.join(args.work, f"model_round{round_number}.json"), "w") as dump:
             json.dump({"registers": {c: {n: [leaf, a, sorted(cat)] for n, (leaf, a, cat) in registers[c].items()}
                                      for c in CORNERS},
@@ -550,6 +561,12 @@ def main():
         report.append(line)
         report += [f"  {name}: {current[name]} -> {master}" for name, master in sorted(assignment.items())]
         worse = max(trial[c]["deviation"] for c in CORNERS) >= max(measured[c]["deviation"] for c in CORNERS) - 0.2
+        if args.mend_failing and measured_setup < 0.0:
+            # a round that brings a failing flat setup path back counts as a gain, if the arrivals stay
+            # within the window
+            mended = trial_timing["slow"][0] > measured_setup + 0.5
+            inside = max(trial[c]["deviation"] for c in CORNERS) <= args.window_ps
+            worse = worse and not (mended and inside)
         skew_broken = any(trial[c]["port_skew"] > args.port_skew_ps for c in CORNERS)
         timing_broken = (trial_timing["slow"][0] < min(0.0, timing_before["slow"][0]) or
                          any(trial_timing[c][1] < min(0.0, timing_before[c][1]) for c in CORNERS))
@@ -562,7 +579,9 @@ def main():
         current.update(assignment)
         registers = trial_registers
         measured = trial
-        if max(trial[c]["deviation"] for c in CORNERS) < args.window_ps - 8.0:
+        measured_setup = trial_timing["slow"][0]
+        if (max(trial[c]["deviation"] for c in CORNERS) < args.window_ps - 8.0
+                and (not args.mend_failing or measured_setup >= 0.0)):
             break
 
     timing_after = parallel(sessions, read_timing)
