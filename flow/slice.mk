@@ -180,7 +180,7 @@ slice-eco-levels:
 	  --netlist $(SLICE_ECO_RESULTS)/6_final.v --netlist $(BANK_ECO_RESULTS)/6_final.v \
 	  --netlist $(ENGINE_ECO_RESULTS)/6_final.v --spef $(SLICE_ECO_RESULTS)/6_final.spef \
 	  $(foreach bank,$(SLICE_LEVELS_BANKS),--spef $(BANK_ECO_RESULTS)/6_final.spef=$(bank) --bank $(bank)) \
-	  --spef $(ENGINE_ECO_RESULTS)/6_final.spef=u_engine --window-ps 44.4 --port-skew-ps 40 --mend-failing \
+	  --spef $(ENGINE_ECO_RESULTS)/6_final.spef=u_engine --window-ps 44.4 --port-skew-ps 40 --mend-failing --port-margin-ps 15 \
 	  --swaps $(SLICE_ECO_REPORTS)/5_eco_swaps.txt --report $(SLICE_ECO_REPORTS)/5_eco_levels.rpt \
 	  --work $(SLICE_LEVELS_WORK)
 	cp $(SLICE_ECO_REPORTS)/5_eco_swaps.txt $(SLICE_ECO_REPORTS)/5_eco_levels_swaps.txt

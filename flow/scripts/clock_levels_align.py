@@ -166,10 +166,11 @@ def read_paths(session, slack_ps):
             raise RuntimeError(f"{session.corner}: no path list for {kind}")
         for line in lines:
             if line.startswith("PATH "):
-                _, path_kind, slack, launch, capture = line.split(" ")
+                _, path_kind, slack, launch, capture, port = line.split(" ")
                 key = (path_kind, launch, capture)
-                worst[key] = min(worst.get(key, math.inf), float(slack))
-    return [(kind, slack, launch, capture) for (kind, launch, capture), slack in worst.items()]
+                slack_before, port_before = worst.get(key, (math.inf, False))
+                worst[key] = (min(slack_before, float(slack)), port_before or port == "1")
+    return [(kind, slack, launch, capture, port) for (kind, launch, capture), (slack, port) in worst.items()]
 
 
 def read_timing(session):
@@ -183,10 +184,11 @@ def read_timing(session):
 class Model:
     """Arrivals of the registers grouped by leaf, with the measured shifts of each flavour change."""
 
-    def __init__(self, registers, shifts, paths=None, margin_ps=5.0, mend_failing=False):
+    def __init__(self, registers, shifts, paths=None, margin_ps=5.0, mend_failing=False, port_margin_ps=None):
         self.paths = paths or {corner: [] for corner in CORNERS}
         self.margin = margin_ps
         self.mend_failing = mend_failing
+        self.port_margin = margin_ps if port_margin_ps is None else port_margin_ps
         self.leaves = {}
         for corner in CORNERS:
             for name, (leaf, arrival, categories) in registers[corner].items():
@@ -211,12 +213,14 @@ class Model:
             ts = sum(summary[corner][5] for summary in self.summary.values())
             self.top_mean[corner] = ts / tn
 
-    def model_required(self, slack):
-        """The slack a path keeps: the margin, or its own where it has less; with mend_failing a failing
-        path is held to the margin too, so that the search also brings it back."""
+    def model_required(self, slack, port=False):
+        """The slack a path keeps: the margin (for a path from or to a port, the port margin), or its own
+        where it has less; with mend_failing a failing path is held to the margin too, so that the
+        search also brings it back."""
+        margin = self.port_margin if port else self.margin
         if self.mend_failing and slack < 0.0:
-            return self.margin
-        return min(self.margin, slack)
+            return margin
+        return min(margin, slack)
 
     def leaf_shifts(self, assignment, corner):
         total = {}
@@ -251,7 +255,7 @@ class Model:
             top_shift = top_mean - self.top_mean[corner]
             worst = {"max": math.inf, "min": math.inf}
             violation = 0.0
-            for kind, slack, launch, capture in self.paths[corner]:
+            for kind, slack, launch, capture, port in self.paths[corner]:
                 launch_shift = top_shift if launch == "PORT" else shift.get(launch, 0.0)
                 capture_shift = top_shift if capture == "PORT" else shift.get(capture, 0.0)
                 if kind == "max":
@@ -259,7 +263,7 @@ class Model:
                 else:
                     new = slack + launch_shift - capture_shift
                 worst[kind] = min(worst[kind], new)
-                required = self.model_required(slack)
+                required = self.model_required(slack, port)
                 if new < required:
                     violation += required - new
             result[corner] = {"mean": mean, "low": low, "high": high, "deviation": max(high - mean, mean - low),
@@ -308,7 +312,7 @@ class Annealer:
         self.pairs = {c: model.paths[c] for c in CORNERS}
         self.by_key = {c: {} for c in CORNERS}
         for corner in CORNERS:
-            for index, (kind, slack, launch, capture) in enumerate(self.pairs[corner]):
+            for index, (kind, slack, launch, capture, port) in enumerate(self.pairs[corner]):
                 for key in {launch, capture}:
                     self.by_key[corner].setdefault(key, []).append(index)
         self.pair_violation = {c: [self.violation(c, i) for i in range(len(self.pairs[c]))] for c in CORNERS}
@@ -323,11 +327,11 @@ class Annealer:
         return self.shift[corner].get(key, 0.0)
 
     def violation(self, corner, index):
-        kind, slack, launch, capture = self.pairs[corner][index]
+        kind, slack, launch, capture, port = self.pairs[corner][index]
         launch_shift = self.key_shift(corner, launch)
         capture_shift = self.key_shift(corner, capture)
         new = slack + (capture_shift - launch_shift if kind == "max" else launch_shift - capture_shift)
-        required = self.model.model_required(slack)
+        required = self.model.model_required(slack, port)
         return required - new if new < required else 0.0
 
     def figures(self):
@@ -467,6 +471,8 @@ def main():
     parser.add_argument("--rounds", type=int, default=3)
     parser.add_argument("--path-slack-ps", type=float, default=100.0, help="paths kept in the model")
     parser.add_argument("--timing-margin-ps", type=float, default=5.0, help="slack kept on every such path")
+    parser.add_argument("--port-margin-ps", type=float, default=None,
+                        help="slack kept on paths from or to a port (default: the timing margin)")
     parser.add_argument("--mend-failing", action="store_true",
                         help="hold failing paths to the timing margin as well, not to their own slack")
     parser.add_argument("--seeds", type=int, default=6)
@@ -524,7 +530,7 @@ def main():
     for round_number in range(1, args.rounds + 1):
         paths = parallel(sessions, read_paths, args.path_slack_ps)
         shifts = parallel(sessions, read_sensitivity)
-        model = Model(registers, shifts, paths, args.timing_margin_ps, args.mend_failing)
+        model = Model(registers, shifts, paths, args.timing_margin_ps, args.mend_failing, args.port_margin_ps)
         with open(os.path.join(args.work, f"model_round{round_number}.json"), "w") as dump:
             json.dump({"registers": {c: {n: [leaf, a, sorted(cat)] for n, (leaf, a, cat) in registers[c].items()}
                                      for c in CORNERS},

@@ -300,7 +300,8 @@ if { [info exists env(ALIGN_REFERENCE)] && $env(ALIGN_REFERENCE) ne "" } {
 }
 puts "ALIGN_PORT_KEY $::align_port_key"
 
-# PATH lines: kind, slack, launch key, capture key, for every end point with a path under the slack
+# PATH lines: kind, slack, launch key, capture key and whether a port ends the path, for every end
+# point with a path under the slack
 proc align_paths { kind slack_max } {
   # the path objects do not outlive another timing query, so their ends are read first
   set ends {}
@@ -318,7 +319,9 @@ proc align_paths { kind slack_max } {
     if { $launch eq $capture } {
       continue
     }
-    puts "PATH $kind $slack $launch $capture"
+    # 1 for a path from or to a port of the top
+    set port [expr { [string first / $start] < 0 || [string first / $finish] < 0 }]
+    puts "PATH $kind $slack $launch $capture $port"
     incr count
   }
   puts "PATHS $kind $count"
