@@ -112,10 +112,18 @@ see the others, so the top's last stage, ``make slice-eco-levels``
   adds the measured shifts at each register leaf. The model keeps the top's
   own port registers within 40 ps of the mean of the top's registers (sign-off
   allows 44.4 ps) and every flat timing path that starts within 100 ps of
-  failing (7,688 pairs of launch and capture leaves) at 5 ps of slack or at
-  its own slack where that is less;
+  failing (7,047 pairs of launch and capture leaves on the top of this
+  landing) at 5 ps of slack or at its own slack where that is less. A path
+  from or to a top port keeps 15 ps (``--port-margin-ps``): the stage times
+  the ports from the top register nearest the flat mean, sign-off from the
+  one nearest its own mean, which stood 8.7 ps later in flat timing at SS.
+  A path that fails is held to the margin as well (``--mend-failing``), so
+  that the search brings it back;
 - the combination is set in both sessions and measured again, then written
-  for ``flow/scripts/eco_apply.tcl``, and the top is finished again.
+  for ``flow/scripts/eco_apply.tcl``, and the top is finished again;
+- a flavour round on the data paths follows (``make
+  slice-eco-levels-flavour``, setup margin 20 ps), since a later engine
+  takes paths out of its view closer to failing at the top's sign-off.
 
 The engine's and the banks' own spread of their port registers stays (49 ps
 for the engine and 19 ps for the bank at SS on the layouts of commit 55922f1,

@@ -208,3 +208,13 @@ stage says sign-off. Records of each level's runs are in ``fib_bank/``,
      - 0
      - 0 at sign-off
      - 4,242
+   * - fib_slice
+     - the same top after ``slice-eco-levels`` (``--mend-failing --port-margin-ps 15``) and
+       ``slice-eco-levels-flavour`` (commit e45cc6d)
+     - sign-off (SIGNOFF PASS)
+     - +19.8
+     - 0
+     - +5.7
+     - 0
+     - 0 at sign-off
+     - 4,242

@@ -76,11 +76,11 @@ fib_slice,core_area_um2,121293
 fib_slice,die_area_um2,122844
 fib_slice,excepted_endpoints,352
 fib_slice,exceptions,18
-fib_slice,hold_slack_ns,0.00455
+fib_slice,hold_slack_ns,0.005661
 fib_slice,max_delays_ns,10.8889
 fib_slice,period_ns,0.8889
-fib_slice,power_mw,166.807
-fib_slice,setup_slack_ns,0.016158
+fib_slice,power_mw,166.877
+fib_slice,setup_slack_ns,0.019818
 fib_slice,synth_cells,23194
 fib_slice,timed_endpoints,23856
 fib_slice,wire_length_um,390635

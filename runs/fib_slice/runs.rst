@@ -89,3 +89,12 @@ least one partition, so its figures are estimates.
      - 0
      - 0
      - 442.58 x 277.56
+   * - clock alignment across the levels (``make slice-eco-levels`` with ``--mend-failing --port-margin-ps 15``) and a flavour round (``make slice-eco-levels-flavour``) on the top signed off at commit 2fccd59, sign-off (``signoff.rst``, commit e45cc6d)
+     - bank and engine built at commit 7a686b8
+     - GDS, sign-off SIGNOFF PASS
+     - +19.8 (sign-off, SS)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 442.58 x 277.56

@@ -465,3 +465,64 @@ hold +4.6 ps at FF (``hdr_data[90]`` to ``u_ingress.header[90]``), port skew 35.
 The flat timing across the levels, which this run does not make, fails at func SS by 18.8 ps
 on one endpoint (``flat/flat_timing_func_SS.txt``); the clock arrival across the levels
 fails (``flat/clock_levels.txt``). Layout picture: ``layout.png``.
+
+Sign-off after the clock alignment across the levels: SIGNOFF PASS
+------------------------------------------------------------------
+
+Whole ``signoff run signoff/fib_slice.toml -j 10 --record`` on the top of ``log.rst`` (last
+entry: ``make slice-eco-levels`` with ``--mend-failing --port-margin-ps 15``, then ``make
+slice-eco-levels-flavour``, on the top of the previous section), on the inputs of commit
+e45cc6d, with the bank and the engine of this landing; 46 minutes. Verdict: **SIGNOFF PASS**,
+29 checks pass, ``record`` not applicable (the run wrote ``runs/signoff.csv``). An earlier
+whole run on the first trial of that entry (not kept) also gave SIGNOFF PASS with ``--record``;
+this run's record replaced it. The tool's lines:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  placement    4 of 4 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 47 s
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  equiv        6 of 6 items passed, 84 s
+   PASS  grid         7 of 7 items passed, 85 s
+   PASS  parasitics   3 of 3 items passed, 86 s
+   PASS  electrical   13 of 13 items passed, 87 s
+   PASS  slack        42 of 42 items passed, 88 s
+   PASS  corners      11 of 11 items passed, 92 s
+   PASS  crossings    8 of 8 items passed, 104 s
+   PASS  bench        16 of 16 items passed, 323 s
+   PASS  rtl          6 of 6 items passed, 349 s
+   PASS  constrained  19 of 19 items passed, 355 s
+   PASS  clocks       16 of 16 items passed, 355 s
+   PASS  exceptions   3 of 3 items passed, 380 s
+   PASS  sdc          21 of 21 items passed, 382 s
+   PASS  coverage     3 of 3 items passed, 588 s
+   PASS  power        4 of 4 items passed, 589 s
+   PASS  gatesim      24 of 24 items passed, 589 s
+   PASS  macros       19 of 19 items passed, 616 s
+   PASS  routing      6 of 6 items passed, 825 s
+   PASS  ir           2 of 2 items passed, 839 s
+   PASS  lvs          7 of 7 items passed, 1312 s
+   PASS  mutants      2 of 2 items passed, 1418 s
+   PASS  drc          3 of 3 items passed, 2742 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       29 figures were written to runs/signoff.csv, not compared
+   figures: bench_v4_cycles_per_lookup=3 bench_v6_cycles_per_lookup=6 bench_launch_to_result=120 bench_cycles=8824 bench_full_start_ns=27892 bench_full_end_ns=35735 bench_idle_start_ns=35866 bench_idle_end_ns=46534 bench_learn_visible=27 bench_lq_peak=32 bench_wb_peak=3 bench_burst_absorbed=40 bench_burst_absorbed_spread=40 bench_burst_absorbed_one_group=40 bench_wb_peak_age_sweep=3 bench_age_hit_offset_frames=0 synth_cells=23194 die_area_um2=1.2284e+05 core_area_um2=1.2129e+05 cell_area_um2=4241.9 wire_length_um=3.9063e+05 power_mw=166.88 period_ns=0.8889 setup_slack_ns=0.019818 hold_slack_ns=0.005661 timed_endpoints=23856 exceptions=18 excepted_endpoints=352 max_delays_ns=10.889
+   SIGNOFF PASS fib_slice: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures (``report.json``): setup +19.8 ps at SS (``u_engine/csr_ack`` into
+``u_reg_core.core_rdata[22]``), hold +5.7 ps at FF (``u_result.s1_flags[18]`` into
+``u_result.s1_tag[9]``), port skew 30.0 ps at SS, 27.2 ps at TT and 36.6 ps at FF
+(``u_result.s1_nh[5]``) against 44.4 ps, clock-pin slew 51.8 ps at TT
+(``u_ingress.header[123]``), no pin over the slew limits, static IR drop VDD 1.63% and VSS
+1.48%, coverage 99.8% of lines and 99.5% of branches, mutants 30 of 30 and 16 of 20, cell area
+4,241.9 um2, 34,296 placed cells, 390,635 um of wire.
+
+The project's own checks on this run are in ``log.rst`` (last entry) and ``flat/``. Layout
+picture: ``layout.png`` (the same picture as before: flavour changes move no shape).

@@ -11,18 +11,17 @@ one engine partition (`fib_engine`) and four copies of one bank partition
 
 ![fib_slice layout](runs/fib_slice/layout.png)
 
-The top's layout at this landing (`make slice-eco-skew-last` on the inputs of
-commit 2fccd59; partitions drawn as blocks, the tag FIFO's box east of the
-engine).
+The top's layout at this landing (`make slice-eco-levels-flavour` on the
+inputs of commit e45cc6d; partitions drawn as blocks, the tag FIFO's box east
+of the engine).
 The bank's and the engine's are `runs/fib_bank/layout.png` and
 `runs/fib_engine/layout.png`.
 
 ## Status
 
-**Not signed off.** Two of the project's own checks fail (flat timing and
-clock arrival across the levels, both in `signoff/pending`), and the landed top
-did not come from one `make signoff` run; each level's SIGNOFF PASS is listed
-below.
+**Not signed off.** One of the project's own checks fails (clock arrival
+across the levels, in `signoff/pending`), and the landed top did not come from
+one `make signoff` run; each level's SIGNOFF PASS is listed below.
 The engine's RTL changed after RTL freeze (commit 7a686b8: a `MAC_CMD` access
 waits for a running invalidate sweep, and an invalidate refused at a full learn
 queue no longer counts as a dropped learn event), and every level was built
@@ -36,14 +35,16 @@ again from a clean checkout.
   last record): setup +1.8 ps, hold +0.4 ps, clock-pin slew 40.8 ps, port skew
   42.4 ps at FF against 44.4 ps, IR drop 0.76%, mutants 26 of 30 and 15 of 20.
 - `fib_slice`: **SIGNOFF PASS** (29 checks, `runs/fib_slice/signoff.rst`,
-  last record, written with `--record`): setup +16.2 ps at SS (`scan_in[38]`
-  into the engine), hold +4.6 ps at FF, port skew 35.7 / 39.2 / 43.3 ps at
-  SS / TT / FF against 44.4 ps, clock-pin slew 49.2 ps at TT, no pin over the
-  slew limit, IR drop VDD 1.63%, VSS 1.48%. The top took a clock ECO stage (register
-  core's clock buffers moved to their registers, delay buffers ahead of early
-  port registers), the setup ECO on global routes, two slew rounds and four
-  flavour rounds after its first timing ECO (`runs/fib_slice/log.rst`, last
-  two entries).
+  last record, written with `--record`): setup +19.8 ps at SS
+  (`u_engine/csr_ack` into the register core), hold +5.7 ps at FF, port skew
+  30.0 / 27.2 / 36.6 ps at SS / TT / FF against 44.4 ps, clock-pin slew
+  51.8 ps at TT, no pin over the slew limit, IR drop VDD 1.63%, VSS 1.48%. The
+  top took a clock ECO stage (register core's clock buffers moved to their
+  registers, delay buffers ahead of early port registers), the setup ECO on
+  global routes, two slew rounds and four flavour rounds after its first
+  timing ECO, then the clock alignment across the levels (116 of the top's
+  clock cells changed flavour) and a last flavour round
+  (`runs/fib_slice/log.rst`, last three entries).
 - The project's own checks on the three levels of this landing: **flat timing
   fails** at func SS (setup -18.8 ps on one endpoint, `scan_in[38]` into the
   engine's `u_result.store[3]` scan input; hold +17.2 ps; func FF hold +0.4 ps;
