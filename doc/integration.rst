@@ -99,9 +99,9 @@ see the others, so the top's last stage, ``make slice-eco-levels``
 
 - one OpenSTA session a corner (SS and FF) holds the flat design, every
   level's final netlist with its parasitics, with the ports timed from the
-  top register nearest the mean of the top's registers, as sign-off times
-  them;
-- the knobs are the top's 338 clock cells between ``clk`` and the registers
+  top register nearest the flat mean of the top's registers (sign-off times
+  them from the one nearest its own mean);
+- the knobs are the top's clock cells (334 on this landing) between ``clk`` and the registers
   (the trunk to the partitions' clock pins, the tree builder's buffers and
   delay chains, the root clock gates), each in its R, L or SL flavour:
   the same outline and pins, so no wire moves and the extracted parasitics
@@ -125,12 +125,16 @@ see the others, so the top's last stage, ``make slice-eco-levels``
   slice-eco-levels-flavour``, setup margin 20 ps), since a later engine
   takes paths out of its view closer to failing at the top's sign-off.
 
-The engine's and the banks' own spread of their port registers stays (49 ps
-for the engine and 19 ps for the bank at SS on the layouts of commit 55922f1,
-where the stage changed 107 of the top's 338 clock cells; the layouts built at
-commit 7a686b8 and later have not been through it). A wire in the top's trunk delays
-the south banks alike at SS and FF, where a flavour change delays more at SS,
-so the search trades one corner against the other.
+The engine's and the banks' own spread of their port registers stays. On the
+layouts of this landing (the partitions built at commit 7a686b8, the stage run
+on the top at commit e45cc6d) they spread over 41.6 ps (engine) and 34.1 ps
+(a bank) at SS and 31.1 and 41.5 ps at FF; the stage changed 116 of the top's
+334 clock cells and left the registers 52.0 ps (SS) and 52.7 ps (FF) from
+their mean, outside the window (``runs/fib_slice/clock_levels.txt``). The
+engine's trunk buffers are then at their slowest flavour and the south banks'
+at their fastest. A wire in the top's trunk delays the south banks alike at
+SS and FF, where a flavour change delays more at SS, so the search trades one
+corner against the other.
 
 Ports
 -----

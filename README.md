@@ -45,18 +45,18 @@ again from a clean checkout.
   timing ECO, then the clock alignment across the levels (116 of the top's
   clock cells changed flavour) and a last flavour round
   (`runs/fib_slice/log.rst`, last three entries).
-- The project's own checks on the three levels of this landing: **flat timing
-  fails** at func SS (setup -18.8 ps on one endpoint, `scan_in[38]` into the
-  engine's `u_result.store[3]` scan input; hold +17.2 ps; func FF hold +0.4 ps;
-  shift SS and FF pass), and **clock arrival across the levels fails** (the
-  port registers spread over 119.3 ps at SS and 100.6 ps at FF; the clock
-  alignment stage did not run on this top). Floorplan, scan shift (8, 8 and 48
-  chains, 27,277 flops), four-state and bank-latency checks, SLVT share
-  (12.3% of 143,244 cells), utilization (bank 54.1%, engine 60.7%, top 71.6%
-  final), channels (11.88 um), idle power (11.4%, 5.8 mW against 51.0 mW at TT), IR drop across the
-  levels, the engine's own benches and the checks' self-test pass.
+- The project's own checks on the three levels of this landing: **clock
+  arrival across the levels fails** (the port registers spread over 96.8 ps
+  at SS and 93.4 ps at FF, 101 and 150 of them outside 44.4 ps of the mean,
+  after the clock alignment stage). Flat timing across the levels passes in
+  both modes at SS and FF (func SS setup +4.2 ps, hold +14.7 ps; func FF hold
+  +0.4 ps). Floorplan, scan shift (8, 8 and 48 chains, 27,277 flops),
+  four-state and bank-latency checks, SLVT share (12.4% of 143,244 cells),
+  utilization (bank 54.1%, engine 60.7%, top 71.6% final), channels
+  (11.88 um), idle power (11.6%, 5.9 mW against 51.0 mW at TT), IR drop across the levels (2.35%), the
+  engine's own benches and the checks' self-test pass.
 
-`signoff/pending` lists the two failing own checks with their figures.
+`signoff/pending` lists the failing own check with its figures.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -72,22 +72,22 @@ again from a clean checkout.
 | Engine clock-pin slew at TT | at most 60 ps | 40.8 ps | same run |
 | Engine DRC, LVS, routing, equivalence, gate simulation, IR drop | clean; IR at most 1.0% | pass; IR 0.76% | same run |
 | Engine utilization | 55% at start | 56.3% placed | `make check-floorplan` (this landing); the final utilization was not measured at this landing |
-| Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | met: setup +16.2 ps at SS (`scan_in[38]` into `u_engine/scan_in[6]`), hold +4.6 ps at FF | top `signoff run` at this landing, SIGNOFF PASS (`runs/fib_slice/signoff.rst`, last record) |
+| Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | met: setup +19.8 ps at SS (`u_engine/csr_ack` into `u_reg_core.core_rdata[22]`), hold +5.7 ps at FF | top `signoff run` at this landing, SIGNOFF PASS (`runs/fib_slice/signoff.rst`, last record) |
 | Top DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
-| Top clock-pin slew at TT | at most 60 ps | 49.2 ps (`u_tag_fifo.entry[22][0]`); 130.4 ps before the clock ECO stage | same run |
-| Top port skew | within 5% of the period (44.4 ps) | 35.7 ps at SS, 39.2 ps at TT (`u_result.res_valid`), 43.3 ps at FF (`u_result.s1_nh[5]`) | same run |
+| Top clock-pin slew at TT | at most 60 ps | 51.8 ps (`u_ingress.header[123]`); 130.4 ps before the clock ECO stage | same run |
+| Top port skew | within 5% of the period (44.4 ps) | 30.0 ps at SS (`u_result.res_data[102]`), 27.2 ps at TT and 36.6 ps at FF (`u_result.s1_nh[5]`) | same run |
 | Top slew | at most 320 ps; partition inputs at most 60 ps (their views) | met at every corner (193 pins over before the setup and slew ECO stages) | same run |
 | Static IR drop, top | at most 2.0% | VDD 1.63%, VSS 1.48% | same run |
 | Static IR drop, partitions | 1.0% each | bank 0.23%, engine 0.76% | bank and engine `signoff run` (this landing) |
 | Static IR drop, levels added | at most 3% per rail | 2.35% on the worse rail (top plus the worst partition) | `make check-ir-levels` (this landing) |
-| Idle standard-cell power | at most 15% of full load | 11.4% (5.8 mW against 51.0 mW at TT) | `make check-idle-power` on the three sign-off netlists of this landing |
-| Flat timing across levels | slack >= 0 | **not met**: func SS setup -18.8 ps on one endpoint (`scan_in[38]` into the engine's `u_result.store[3]` scan input), hold +17.2 ps; func FF hold +0.4 ps; shift: hold SS +18.9 ps, FF +5.9 ps | `make check-flat-timing` on the three sign-off runs of this landing |
-| Port-register clock arrival across levels | within 5% of the period (44.4 ps) of the mean, as sign-off's port-register window | **not met**: spread 119.3 ps at SS and 100.6 ps at FF, 945 and 437 port registers outside the window; `make slice-eco-levels` did not run on this top | `make check-clock-levels` on the three sign-off runs of this landing |
+| Idle standard-cell power | at most 15% of full load | 11.6% (5.9 mW against 51.0 mW at TT) | `make check-idle-power` on the three sign-off netlists of this landing |
+| Flat timing across levels | slack >= 0 | met: func SS setup +4.2 ps (inside the engine; into the engine +10.8 ps), hold +14.7 ps; func FF hold +0.4 ps (inside the engine); shift: hold SS +23.1 ps, FF +8.3 ps | `make check-flat-timing` on the three sign-off runs of this landing |
+| Port-register clock arrival across levels | within 5% of the period (44.4 ps) of the mean, as sign-off's port-register window | **not met**: spread 96.8 ps at SS and 93.4 ps at FF, 101 and 150 port registers outside the window, after `make slice-eco-levels` (119.3 and 100.6 ps before it) | `make check-clock-levels` on the three sign-off runs of this landing |
 | Engine's own benches (`tb/engine/`) | every run passes | 3 of 3 runs pass on the RTL (`fib_engine_tb`, with and without `+maint`, and `fib_engine_maint_tb`) | `make check-engine-benches` (this landing) |
 | Four-state reset check | no unknown control output after reset | 0 unknown samples on the RTL and on the final netlists of all levels | `make check-xprop` (this landing) |
 | Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,277 flops through all final netlists) | `make check-scan-shift` (this landing) |
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; `WB_PEAK` peaks at 3 in the learning bursts, as it counts a write's credit from its issue to its retire response, which also spans the crossbar and bank stages before the buffer and the response after it; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst`; bench `+test=learning` in the top's sign-off run (`wb_peak`) |
-| SLVT share | at most 32% | 12.3% of 143,244 cells over all levels (four banks counted) | `make check-slvt` (this landing) |
+| SLVT share | at most 32% | 12.4% of 143,244 cells over all levels (four banks counted) | `make check-slvt` (this landing) |
 | Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `make check-channels` (this landing, the top's placed database) |
 | Top outline | rectangle near 1.3:1 | **miss**: 442.58 x 277.56 um, 1.59:1 (two banks of 199.2 x 82.08 um side by side, `doc/spec.rst`, Floorplan); `make check-floorplan` does not hold the ratio | `flow/slice/outline.tcl` |
 | Early constraint checks in CI | `signoff run --early` on every level | bank on its placed database, engine and top on their synthesized netlists (the top's with both partitions as black boxes of their RTL ports) | `make test` |
@@ -125,26 +125,27 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 
 ### Open
 
-- Flat timing across the levels misses by 18.8 ps at func SS on one endpoint:
-  `scan_in[38]` enters at the die's south edge (x = 236.4 um) and reaches the
-  engine's `scan_in[6]` on its west edge through 190 um of wire that the
-  router put on M2 and M3, and inside the engine through the hold buffers of
-  that input. On the partitions' views it passes (+16.2 ps, after the engine's
-  trunk buffer went one flavour slower). A long-wire buffer that the slew ECO
-  put half way along that wire made the path 13.6 ps slower in the flow's
-  report, since it stood near the far end of the route that the router took;
-  it stays in the layout, and the last slew round leaves that step out.
-  Mending it needs the wire on upper layers or the port nearer the engine's
-  pin, with a new routing of the top.
-- Clock arrival across the levels is not met (119.3 ps at SS, 100.6 ps at FF):
-  the clock alignment stage (`make slice-eco-levels`) did not run on this top
-  and is left out of `make signoff`. The engine's port registers lie at 499 to
-  541 ps, the banks' at 534 to 614 ps at SS.
-- The top's port skew at FF is 43.3 ps against 44.4 ps: thin.
+- Clock arrival across the levels is not met (96.8 ps at SS, 93.4 ps at FF,
+  window +/- 44.4 ps of the mean). After the alignment stage the engine's
+  earliest port registers at SS (510.6 ps against a mean of 561.3 ps) and the
+  south banks' latest at FF (401.5 ps against 348.4 ps) bind; the trunk
+  buffers of those branches are at their slowest and fastest flavours, and
+  each partition's own port registers spread over 31 to 42 ps. Meeting it
+  needs other or new clock cells on the top's trunk (new routing) and the
+  partitions' port-register branches balanced again, in a new run of the
+  partitions.
+- Flat timing passes with little margin: +4.2 ps at func SS (inside the
+  engine) and +0.4 ps of hold at FF (inside the engine); `scan_in[38]` into
+  the engine's scan input keeps +10.8 ps. Its 190 um of wire runs on M2 and
+  M3, with a long-wire buffer that a slew round put near the far end of the
+  router's path (13.6 ps slower); it stays in the layout, and the last slew
+  round leaves that step out.
 - The top's stages ran as `make signoff` lists them, except that the clock
   flavour round (`slice-eco-skew`) ran twice, with the old setup margin of
-  4 ps and then with 30 ps, which the Makefile now gives it; `make signoff`
-  runs it once, so it would not repeat this top exactly.
+  4 ps and then with 30 ps, which the Makefile now gives it, and the
+  alignment's search ran once outside its target (its flavour list applied by
+  the target's remaining steps); `make signoff` runs each once, so it would
+  not repeat this top exactly.
 - The top was synthesized and placed on the partitions' trial views
   (`bank-abstract-cts`, `engine-abstract-cts`) while they routed, and its tree
   was built on their final views; `make signoff` runs the top only after both
