@@ -50,7 +50,7 @@ views: build-dir
 signoff: build-dir
 	$(MAKE) bank-final bank-eco bank-eco-leaf bank-abstract NUM_CORES=$(THREADS)
 	$(MAKE) engine-final engine-eco engine-eco-leaf engine-abstract NUM_CORES=$(THREADS)
-	$(MAKE) slice-final slice-eco slice-eco-clock slice-eco-setup slice-eco-slew slice-eco-flavour slice-eco-skew slice-eco-slew-last slice-eco-skew-last slice-eco-levels slice-eco-levels-flavour slice-abstract \
+	$(MAKE) slice-final slice-eco slice-eco-clock slice-eco-setup slice-eco-slew slice-eco-flavour slice-eco-skew slice-eco-slew-last slice-eco-skew-last slice-eco-trunk slice-eco-levels slice-eco-levels-flavour slice-abstract \
 	  NUM_CORES=$(THREADS)
 	$(SIGNOFF) run signoff/fib_bank.toml -j $(THREADS) --out build/signoff/fib_bank
 	$(SIGNOFF) run signoff/fib_engine.toml -j $(THREADS) --out build/signoff/fib_engine

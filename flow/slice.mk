@@ -163,6 +163,16 @@ slice-eco-skew-last:
 	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# Clock trunk ECO on the finished variant, ahead of the clock alignment across the levels: the south
+# banks' trunk straight over the engine on M7, and one delay buffer less below the latest crossbar
+# stage's clock gate (flow/scripts/eco_clock_trunk.tcl); the design is routed again and finished
+.PHONY: slice-eco-trunk
+slice-eco-trunk:
+	test -f $(SLICE_ECO_RESULTS)/6_final.spef
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_clock_trunk.tcl RUN_LOG_NAME_STEM=5_eco_trunk
+	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
+	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # Clock alignment across the levels on the finished variant: the port registers of the engine, the
 # banks and the crossbar brought within the port-register window of their mean arrival at SS and FF,
 # measured in flat timing on every level's final netlist and parasitics, by the flavours of the

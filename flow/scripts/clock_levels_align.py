@@ -213,12 +213,15 @@ class Model:
             ts = sum(summary[corner][5] for summary in self.summary.values())
             self.top_mean[corner] = ts / tn
 
-    def model_required(self, slack, port=False):
+    def model_required(self, slack, port=False, kind="max"):
         """The slack a path keeps: the margin (for a path from or to a port, the port margin), or its own
         where it has less; with mend_failing a failing path is held to the margin too, so that the
-        search also brings it back."""
+        search also brings it back. A failing hold path from or to a port keeps its own slack: the
+        stage times the ports from its own reference register, not sign-off's, and a trial that
+        held those to the margin took the slow corner from 43.3 to 48.8 ps from the mean for hold
+        misses of up to 5.5 ps that exist only against that reference."""
         margin = self.port_margin if port else self.margin
-        if self.mend_failing and slack < 0.0:
+        if self.mend_failing and slack < 0.0 and (kind == "max" or not port):
             return margin
         return min(margin, slack)
 
@@ -263,7 +266,7 @@ class Model:
                 else:
                     new = slack + launch_shift - capture_shift
                 worst[kind] = min(worst[kind], new)
-                required = self.model_required(slack, port)
+                required = self.model_required(slack, port, kind)
                 if new < required:
                     violation += required - new
             result[corner] = {"mean": mean, "low": low, "high": high, "deviation": max(high - mean, mean - low),
@@ -331,7 +334,7 @@ class Annealer:
         launch_shift = self.key_shift(corner, launch)
         capture_shift = self.key_shift(corner, capture)
         new = slack + (capture_shift - launch_shift if kind == "max" else launch_shift - capture_shift)
-        required = self.model.model_required(slack, port)
+        required = self.model.model_required(slack, port, kind)
         return required - new if new < required else 0.0
 
     def figures(self):

@@ -86,6 +86,22 @@ Trials that decided the structure
      - crossbar stages about 770, register core within 13 ps of the rest
      - completed with 3,791 hold buffers
 
+South trunk after routing
+-------------------------
+
+The tree step places the south banks' trunk through a buffer beside the engine's west edge
+(``clk_trunk_middle``), since the tree's wires stay on M4 and M5 and the engine's abstract
+blocks M1 to M5. Routed, that path was 316 um long: the root's net carried 200 um of it to the
+middle buffer with a 176 ps edge at its input (FF), and the south banks' clock pins came 34 ps
+after the north banks'. Flat timing then put the south banks and the south-east crossbar stage
+outside the port-register window of the mean at FF. The clock trunk ECO
+(``make slice-eco-trunk``, ``flow/scripts/eco_clock_trunk.tcl``) moves the middle buffer into
+the north crossbar strip beside ``clk_trunk_north``, so that its wire runs straight down over
+the engine on M7 (102 um) to ``clk_trunk_south``, and takes the first delay buffer below the
+clock gate of the latest crossbar stage (``g_xbar[3]``, 33 ps after the other three at SS),
+which the balancing above had put in on placement estimates. ``runs/fib_slice/log.rst`` has
+the figures.
+
 What is open
 ------------
 
