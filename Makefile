@@ -46,11 +46,25 @@ views: build-dir
 	  --level fib_engine $(ENGINE_ECO_RESULTS) $(ENGINE_WORK)/views engine-abstract \
 	  --level fib_slice $(patsubst $(CURDIR)/%,%,$(SLICE_ECO_RESULTS) $(SLICE_VIEWS)) slice-abstract
 
-# every level from a clean checkout to GDS, then sign-off of each level and the project's own checks
+# every level from a clean checkout to GDS, then sign-off of each level and the project's own checks.
+# The two partitions run side by side. The top is synthesized and placed on their trial views (from
+# their tree databases, bank-abstract-cts and engine-abstract-cts) while they route, and builds its
+# tree and routing on their final views (slice-from-cts); slice-eco-views brings the partitions'
+# final LEFs into the routed top. Each run keeps its own thread count, so the results do not depend
+# on what runs beside it.
+SIGNOFF_TRIAL_VIEWS = SLICE_BANK_VIEWS=build/flow/fib_bank/views_cts SLICE_ENGINE_VIEWS=build/flow/fib_engine/views_cts
 signoff: build-dir
-	$(MAKE) bank-final bank-eco bank-eco-leaf bank-abstract NUM_CORES=$(THREADS)
-	$(MAKE) engine-final engine-eco engine-eco-leaf engine-abstract NUM_CORES=$(THREADS)
-	$(MAKE) slice-final slice-eco slice-eco-clock slice-eco-setup slice-eco-slew slice-eco-flavour slice-eco-skew slice-eco-slew-last slice-eco-skew-last slice-eco-trunk slice-eco-levels slice-eco-levels-flavour slice-abstract \
+	set -e; \
+	$(MAKE) bank-cts bank-abstract-cts NUM_CORES=$(THREADS) & bank=$$!; \
+	$(MAKE) engine-cts engine-abstract-cts NUM_CORES=$(THREADS); \
+	wait $$bank
+	set -e; \
+	$(MAKE) bank-final bank-eco bank-eco-leaf bank-abstract NUM_CORES=$(THREADS) & bank=$$!; \
+	$(MAKE) engine-final engine-eco engine-eco-leaf engine-abstract NUM_CORES=$(THREADS) & engine=$$!; \
+	$(MAKE) slice-place $(SIGNOFF_TRIAL_VIEWS) SLICE_CORES=$(THREADS); \
+	wait $$bank; \
+	wait $$engine
+	$(MAKE) slice-from-cts slice-eco slice-eco-clock slice-eco-setup slice-eco-slew slice-eco-flavour slice-eco-skew slice-eco-slew-last slice-eco-skew-last slice-eco-trunk slice-eco-levels slice-eco-levels-flavour slice-abstract \
 	  NUM_CORES=$(THREADS)
 	$(SIGNOFF) run signoff/fib_bank.toml -j $(THREADS) --out build/signoff/fib_bank
 	$(SIGNOFF) run signoff/fib_engine.toml -j $(THREADS) --out build/signoff/fib_engine
