@@ -218,3 +218,21 @@ stage says sign-off. Records of each level's runs are in ``fib_bank/``,
      - 0
      - 0 at sign-off
      - 4,242
+   * - fib_bank
+     - built again from a clean checkout on a new machine, ``make signoff``'s steps at 8 threads (commit fb2f8ba)
+     - sign-off (SIGNOFF PASS; every recorded figure as before)
+     - +60.8
+     - 0
+     - +3.2
+     - 0
+     - 0 at sign-off
+     - 2,802
+   * - fib_engine
+     - built again from a clean checkout on a new machine, ``make signoff``'s steps at 8 threads (commit fb2f8ba)
+     - sign-off (SIGNOFF PASS)
+     - +4.2
+     - 0
+     - +3.6
+     - 0
+     - 0 at sign-off
+     - 5,750

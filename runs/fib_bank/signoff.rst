@@ -304,3 +304,16 @@ Figures: setup +60.8 ps, hold +3.2 ps; clock-pin slew 48.0 ps at TT
 (``u_write_buffer.entry_key[0][226]$_DFFE_PP_/CLK``; 96.2 ps before the leaf ECO); port skew
 19.8 ps at SS; IR drop VSS 0.23%, VDD 0.22%; coverage 100% of lines and branches; mutants 30 of
 30 and 16 of 20.
+
+Sign-off of the bank built again on a new machine
+-------------------------------------------------
+
+The build folder was lost with the machine it was on. ``make signoff``'s partition steps built
+the bank again from a clean checkout at commit fb2f8ba (``bank-final bank-eco bank-eco-leaf
+bank-abstract`` at 8 threads, 1 h 25 min beside the engine's run), and ``signoff run
+signoff/fib_bank.toml -j 3 --record`` judged it: **SIGNOFF PASS**, 28 checks (``record`` not
+compared, as it wrote). Every figure it recorded in ``runs/signoff.csv`` equals the previous
+record, and the layout picture drawn from the new final database equals ``layout.png``: setup
++60.8 ps (SS), hold +3.2 ps (FF, into ``u_key0.u_macro/wd_in[34]``), clock-pin slew 48.0 ps at
+TT, port skew 19.8 ps at SS, 19.8 ps at TT and 24.0 ps at FF, IR drop VSS 0.23%, coverage
+100%, mutants 30 of 30 and 16 of 20. The run took 47 min.

@@ -207,3 +207,19 @@ Figures: setup +1.8 ps, hold +0.4 ps, 33,934 timed endpoints; clock-pin slew 40.
 (``frame[0]$_SDFF_PN0_/CLK``); port skew 37.6 ps at SS (``u_result.store[3]$_DFFE_PP_``);
 IR drop VSS 0.76%, VDD 0.72%; coverage 99.7% of lines and 99.2% of branches; mutants 26 of 30
 (2 more proved equivalent) and 15 of 20.
+
+Sign-off of the engine built again on a new machine
+---------------------------------------------------
+
+The build folder was lost with the machine it was on. ``make signoff``'s partition steps built
+the engine again from a clean checkout at commit fb2f8ba (``engine-final engine-eco
+engine-eco-leaf engine-abstract`` at 8 threads, 2 h 24 min beside the bank's run; the previous
+engine's detailed route ran on 7 threads), and ``signoff run signoff/fib_engine.toml -j 3
+--record`` judged it: **SIGNOFF PASS**, 28 checks (``record`` not compared, as it wrote).
+Figures: setup +4.2 ps at SS (``rst_n`` into ``u_maint.u_regs.u_moves.value[15]``), hold
++3.6 ps (SS, ``b1_rsp_trie_node0[32]`` into ``g_lane[2].u_lane.node_q[32]``; FF +3.7 ps),
+clock-pin slew 39.9 ps at TT (``frame[0]$_SDFF_PN0_/CLK``), port skew 36.7 / 38.9 / 41.6 ps at
+SS / TT / FF (``u_result.store[3]$_DFFE_PP_``, window 44.4 ps), IR drop VSS 0.76%, VDD 0.72%,
+coverage 99.7% of lines and 99.2% of branches, mutants 26 of 30 (2 more proved equivalent) and
+15 of 20. Cell area 5,749.6 um2, 290,076 um of wire. The layout picture drawn from the new
+final database equals ``layout.png``. The run took 34 min.
