@@ -11,41 +11,51 @@ one engine partition (`fib_engine`) and four copies of one bank partition
 
 ![fib_slice layout](runs/fib_slice/layout.png)
 
-The top's layout at this landing (`make slice-eco-levels-flavour` on the
+The top's layout of its previous build (`make slice-eco-levels-flavour` on the
 inputs of commit e45cc6d; partitions drawn as blocks, the tag FIFO's box east
-of the engine).
+of the engine); that build's databases were lost with its machine.
 The bank's and the engine's are `runs/fib_bank/layout.png` and
 `runs/fib_engine/layout.png`.
 
 ## Status
 
-**Not signed off.** One of the project's own checks fails (clock arrival
-across the levels, in `signoff/pending`), and the landed top did not come from
-one `make signoff` run; each level's SIGNOFF PASS is listed below.
+**Not signed off.** No top exists for the partitions of this landing. The
+machine that held the build folder was replaced after commit ab40e0e, and the
+folder was lost with it. `make signoff`'s steps built both partitions again
+from a clean checkout (commit fb2f8ba), and both sign off; the top's rebuild,
+in `make signoff`'s order and now with the clock trunk stage
+(`make slice-eco-trunk`), had reached the timing ECO stage (`make slice-eco`, its second detailed route) when this landing was made.
+The top's figures below are those of its previous build (signed off at commit
+e9d041a, on the previous engine), whose databases no longer exist; on that
+build one of the project's own checks failed (clock arrival across the
+levels, in `signoff/pending`).
 The engine's RTL changed after RTL freeze (commit 7a686b8: a `MAC_CMD` access
 waits for a running invalidate sweep, and an invalidate refused at a full learn
 queue no longer counts as a dropped learn event), and every level was built
-again from a clean checkout.
+again from a clean checkout after it.
 
 - `fib_bank`: **SIGNOFF PASS** (28 checks, `runs/fib_bank/signoff.rst`, last
-  record): setup +60.8 ps, hold +3.2 ps, clock-pin slew 48.0 ps at TT after a
-  clock leaf ECO stage (`make bank-eco-leaf`; 96.2 ps before it), port skew
-  19.8 ps, IR drop 0.23%.
-- `fib_engine`: **SIGNOFF PASS** (29 checks, `runs/fib_engine/signoff.rst`,
-  last record): setup +1.8 ps, hold +0.4 ps, clock-pin slew 40.8 ps, port skew
-  42.4 ps at FF against 44.4 ps, IR drop 0.76%, mutants 26 of 30 and 15 of 20.
-- `fib_slice`: **SIGNOFF PASS** (29 checks, `runs/fib_slice/signoff.rst`,
-  last record, written with `--record`): setup +19.8 ps at SS
-  (`u_engine/csr_ack` into the register core), hold +5.7 ps at FF, port skew
-  30.0 / 27.2 / 36.6 ps at SS / TT / FF against 44.4 ps, clock-pin slew
-  51.8 ps at TT, no pin over the slew limit, IR drop VDD 1.63%, VSS 1.48%. The
-  top took a clock ECO stage (register core's clock buffers moved to their
-  registers, delay buffers ahead of early port registers), the setup ECO on
-  global routes, two slew rounds and four flavour rounds after its first
-  timing ECO, then the clock alignment across the levels (116 of the top's
-  clock cells changed flavour) and a last flavour round
-  (`runs/fib_slice/log.rst`, last three entries).
-- The project's own checks on the three levels of this landing: **clock
+  record, the bank built again at fb2f8ba; every figure it recorded equals the
+  previous build's): setup +60.8 ps, hold +3.2 ps, clock-pin slew 48.0 ps at
+  TT after a clock leaf ECO stage (`make bank-eco-leaf`; 96.2 ps before it),
+  port skew 19.8 / 19.8 / 24.0 ps at SS / TT / FF, IR drop 0.23%.
+- `fib_engine`: **SIGNOFF PASS** (28 checks, `runs/fib_engine/signoff.rst`,
+  last record, the engine built again at fb2f8ba): setup +4.2 ps, hold
+  +3.6 ps, clock-pin slew 39.9 ps, port skew 41.6 ps at FF against 44.4 ps,
+  IR drop 0.76%, mutants 26 of 30 and 15 of 20. The previous engine, on which
+  the previous top was built, read setup +1.8 ps and hold +0.4 ps.
+- `fib_slice`, previous build: **SIGNOFF PASS** (29 checks,
+  `runs/fib_slice/signoff.rst`, last record, written with `--record`): setup
+  +19.8 ps at SS (`u_engine/csr_ack` into the register core), hold +5.7 ps at
+  FF, port skew 30.0 / 27.2 / 36.6 ps at SS / TT / FF against 44.4 ps,
+  clock-pin slew 51.8 ps at TT, no pin over the slew limit, IR drop VDD
+  1.63%, VSS 1.48%. The top took a clock ECO stage (register core's clock
+  buffers moved to their registers, delay buffers ahead of early port
+  registers), the setup ECO on global routes, two slew rounds and four
+  flavour rounds after its first timing ECO, then the clock alignment across
+  the levels (116 of the top's clock cells changed flavour) and a last flavour
+  round (`runs/fib_slice/log.rst`).
+- The project's own checks on the previous build's three levels: **clock
   arrival across the levels fails** (the port registers spread over 96.8 ps
   at SS and 93.4 ps at FF, 101 and 150 of them outside 44.4 ps of the mean,
   after the clock alignment stage). Flat timing across the levels passes in
@@ -53,49 +63,59 @@ again from a clean checkout.
   +0.4 ps). Floorplan, scan shift (8, 8 and 48 chains, 27,277 flops),
   four-state and bank-latency checks, SLVT share (12.4% of 143,244 cells),
   utilization (bank 54.1%, engine 60.7%, top 71.6% final), channels
-  (11.88 um), idle power (11.6%, 5.9 mW against 51.0 mW at TT), IR drop across the levels (2.35%), the
-  engine's own benches and the checks' self-test pass.
+  (11.88 um), idle power (11.6%, 5.9 mW against 51.0 mW at TT), IR drop
+  across the levels (2.35%), the engine's own benches and the checks'
+  self-test pass.
+- On this landing's partitions: `check-floorplan` and `check-scan-shift` of
+  the bank and the engine (8 and 8 chains), `check-bank-latency` on the RTL
+  and `check-engine-benches` pass; CI's `make test` passes on a clean clone
+  with an empty HOME (20 min). The checks that need the top have not run.
 
 `signoff/pending` lists the failing own check with its figures.
 
+"Previous build" is the three levels whose sign-off records are named in
+Status, lost with their machine; the bank of this landing equals its
+previous build in every recorded figure, and the engine of this landing
+has its own rows.
+
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| IPv4 lookup rate | 3 cycles per lookup | 3.000 | bench `+test=workload` in the top's sign-off run (this landing) |
+| IPv4 lookup rate | 3 cycles per lookup | 3.000 | bench `+test=workload` in the top's sign-off run (previous build); the same in the bank's and the engine's runs of this landing |
 | IPv6 lookup rate | 6 cycles per lookup | 6.000 | same run |
 | Latency | fixed from launch | 121 cycles, every header, from the launch edge to the edge that samples `res_valid`; the bench's `launch_to_result` is 120, as it counts from the launch edge to the edge that raises `res_valid`, one edge earlier | same run (`launch_to_result`) |
-| Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories, on the RTL and on the final netlists | `make check-bank-latency` (this landing) |
-| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (setup +60.8 ps, hold +3.2 ps) | bank `signoff run`, SIGNOFF PASS on the bank built at this landing (`runs/fib_bank/signoff.rst`, last record) |
+| Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories, on the RTL and on the final netlists | `make check-bank-latency` (previous build) |
+| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (setup +60.8 ps, hold +3.2 ps) | bank `signoff run`, SIGNOFF PASS on the bank built again at fb2f8ba (`runs/fib_bank/signoff.rst`, last record) |
 | Bank clock-pin slew at TT | at most 60 ps | 48.0 ps (96.2 ps before the clock leaf ECO) | same run |
 | Bank DRC, LVS, routing, equivalence, gate simulation, mutants | clean | pass | same run |
-| Bank utilization | 53% at start | 52.7% placed | `make check-floorplan` (this landing); the final utilization was not measured at this landing |
-| Engine setup and hold, SS/TT/FF, both modes | slack >= 0 | met (setup +1.8 ps, hold +0.4 ps) | engine `signoff run`, SIGNOFF PASS on the engine built at this landing (`runs/fib_engine/signoff.rst`, last record) |
-| Engine clock-pin slew at TT | at most 60 ps | 40.8 ps | same run |
+| Bank utilization | 53% at start | 52.7% placed | `make check-floorplan` (this landing); the final utilization was not measured |
+| Engine setup and hold, SS/TT/FF, both modes | slack >= 0 | met (setup +4.2 ps, hold +3.6 ps; the previous engine +1.8 ps and +0.4 ps) | engine `signoff run`, SIGNOFF PASS on the engine built again at fb2f8ba (`runs/fib_engine/signoff.rst`, last record) |
+| Engine clock-pin slew at TT | at most 60 ps | 39.9 ps | same run |
 | Engine DRC, LVS, routing, equivalence, gate simulation, IR drop | clean; IR at most 1.0% | pass; IR 0.76% | same run |
-| Engine utilization | 55% at start | 56.3% placed | `make check-floorplan` (this landing); the final utilization was not measured at this landing |
-| Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | met: setup +19.8 ps at SS (`u_engine/csr_ack` into `u_reg_core.core_rdata[22]`), hold +5.7 ps at FF | top `signoff run` at this landing, SIGNOFF PASS (`runs/fib_slice/signoff.rst`, last record) |
+| Engine utilization | 55% at start | 56.3% placed | `make check-floorplan` (this landing); the final utilization was not measured |
+| Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | met: setup +19.8 ps at SS (`u_engine/csr_ack` into `u_reg_core.core_rdata[22]`), hold +5.7 ps at FF | top `signoff run` of the previous build, SIGNOFF PASS (`runs/fib_slice/signoff.rst`, last record) |
 | Top DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
 | Top clock-pin slew at TT | at most 60 ps | 51.8 ps (`u_ingress.header[123]`); 130.4 ps before the clock ECO stage | same run |
 | Top port skew | within 5% of the period (44.4 ps) | 30.0 ps at SS (`u_result.res_data[102]`), 27.2 ps at TT and 36.6 ps at FF (`u_result.s1_nh[5]`) | same run |
 | Top slew | at most 320 ps; partition inputs at most 60 ps (their views) | met at every corner (193 pins over before the setup and slew ECO stages) | same run |
 | Static IR drop, top | at most 2.0% | VDD 1.63%, VSS 1.48% | same run |
 | Static IR drop, partitions | 1.0% each | bank 0.23%, engine 0.76% | bank and engine `signoff run` (this landing) |
-| Static IR drop, levels added | at most 3% per rail | 2.35% on the worse rail (top plus the worst partition) | `make check-ir-levels` (this landing) |
-| Idle standard-cell power | at most 15% of full load | 11.6% (5.9 mW against 51.0 mW at TT) | `make check-idle-power` on the three sign-off netlists of this landing |
-| Flat timing across levels | slack >= 0 | met: func SS setup +4.2 ps (inside the engine; into the engine +10.8 ps), hold +14.7 ps; func FF hold +0.4 ps (inside the engine); shift: hold SS +23.1 ps, FF +8.3 ps | `make check-flat-timing` on the three sign-off runs of this landing |
-| Port-register clock arrival across levels | within 5% of the period (44.4 ps) of the mean, as sign-off's port-register window | **not met**: spread 96.8 ps at SS and 93.4 ps at FF, 101 and 150 port registers outside the window, after `make slice-eco-levels` (119.3 and 100.6 ps before it) | `make check-clock-levels` on the three sign-off runs of this landing |
+| Static IR drop, levels added | at most 3% per rail | 2.35% on the worse rail (top plus the worst partition) | `make check-ir-levels` (previous build) |
+| Idle standard-cell power | at most 15% of full load | 11.6% (5.9 mW against 51.0 mW at TT) | `make check-idle-power` on the three sign-off netlists of the previous build |
+| Flat timing across levels | slack >= 0 | met: func SS setup +4.2 ps (inside the engine; into the engine +10.8 ps), hold +14.7 ps; func FF hold +0.4 ps (inside the engine); shift: hold SS +23.1 ps, FF +8.3 ps | `make check-flat-timing` on the three sign-off runs of the previous build |
+| Port-register clock arrival across levels | within 5% of the period (44.4 ps) of the mean, as sign-off's port-register window | **not met**: spread 96.8 ps at SS and 93.4 ps at FF, 101 and 150 port registers outside the window, after `make slice-eco-levels` (119.3 and 100.6 ps before it) | `make check-clock-levels` on the three sign-off runs of the previous build |
 | Engine's own benches (`tb/engine/`) | every run passes | 3 of 3 runs pass on the RTL (`fib_engine_tb`, with and without `+maint`, and `fib_engine_maint_tb`) | `make check-engine-benches` (this landing) |
-| Four-state reset check | no unknown control output after reset | 0 unknown samples on the RTL and on the final netlists of all levels | `make check-xprop` (this landing) |
-| Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,277 flops through all final netlists) | `make check-scan-shift` (this landing) |
+| Four-state reset check | no unknown control output after reset | 0 unknown samples on the RTL and on the final netlists of all levels | `make check-xprop` (previous build) |
+| Scan shift, every chain | pattern out of every chain, every scan flop on one | bank 8 of 8, engine 8 of 8, top 48 of 48 chains (27,277 flops through all final netlists) | `make check-scan-shift` (previous build) |
 | Write buffer | depth 8 to 24 | 16; the engine's schedule holds at most 2 entries a bank; `WB_PEAK` peaks at 3 in the learning bursts, as it counts a write's credit from its issue to its retire response, which also spans the crossbar and bank stages before the buffer and the response after it; the bank's own bench fills all 16 | `runs/fib_bank/mutants.rst`; bench `+test=learning` in the top's sign-off run (`wb_peak`) |
-| SLVT share | at most 32% | 12.4% of 143,244 cells over all levels (four banks counted) | `make check-slvt` (this landing) |
-| Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `make check-channels` (this landing, the top's placed database) |
+| SLVT share | at most 32% | 12.4% of 143,244 cells over all levels (four banks counted) | `make check-slvt` (previous build) |
+| Channels between partitions | at most 12 um | 11.88 um (every gap between two partitions); the 32.26 um strips between two banks and the die edge beside the prefix table are listed, not held to the limit | `make check-channels` (previous build, the top's placed database) |
 | Top outline | rectangle near 1.3:1 | **miss**: 442.58 x 277.56 um, 1.59:1 (two banks of 199.2 x 82.08 um side by side, `doc/spec.rst`, Floorplan); `make check-floorplan` does not hold the ratio | `flow/slice/outline.tcl` |
 | Early constraint checks in CI | `signoff run --early` on every level | bank on its placed database, engine and top on their synthesized netlists (the top's with both partitions as black boxes of their RTL ports) | `make test` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | all three levels under `build/views/` (the top's LEF and one Liberty a corner from `make slice-abstract`) | `make views` (this landing) |
-| Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | top `signoff run` (this landing) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | all three levels under `build/views/` (the top's LEF and one Liberty a corner from `make slice-abstract`) | `make views` (previous build) |
+| Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | top `signoff run` (previous build) |
 | Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` (this landing; top bench and the bank's extra bench) |
 | Mutants, engine | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | engine `signoff run` (this landing) |
-| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches (top); 100% (bank); 99.7% lines, 99.2% branches (engine) | `signoff --only coverage` in each run (this landing) |
+| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches (top); 100% (bank); 99.7% lines, 99.2% branches (engine) | `signoff --only coverage` in each run (top: previous build; bank and engine: this landing) |
 
 ### Size
 
@@ -103,7 +123,7 @@ again from a clean checkout.
 |---|---|---|---|
 | `fib_bank` (one copy) | 20,000 | 16,063 | bank `signoff run` (this landing) |
 | `fib_engine` | 20,000 | 33,085 | engine `signoff run` (this landing) |
-| `fib_slice` own logic | 13,000 | 23,205 | `build/flow/fib_slice` synthesis report (`synth_stat.txt`, this landing) |
+| `fib_slice` own logic | 13,000 | 23,205 | `build/flow/fib_slice` synthesis report (`synth_stat.txt`, this landing; the same count as the previous build) |
 
 `WB_DEPTH` stays at 16. The bank is below its estimate, and the engine is well
 above it: the trie lanes' walk state and the maintenance sequencer's registers
@@ -125,33 +145,43 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 
 ### Open
 
-- Clock arrival across the levels is not met (96.8 ps at SS, 93.4 ps at FF,
-  window +/- 44.4 ps of the mean). After the alignment stage the engine's
-  earliest port registers at SS (510.6 ps against a mean of 561.3 ps) and the
-  south banks' latest at FF (401.5 ps against 348.4 ps) bind; the trunk
-  buffers of those branches are at their slowest and fastest flavours, and
-  each partition's own port registers spread over 31 to 42 ps. Meeting it
-  needs other or new clock cells on the top's trunk (new routing) and the
-  partitions' port-register branches balanced again, in a new run of the
-  partitions.
-- Flat timing passes with little margin: +4.2 ps at func SS (inside the
+- No top has been built on this landing's partitions: its rebuild in
+  `make signoff`'s order had reached the timing ECO stage (`make slice-eco`, its second detailed route) at this landing, so the top's
+  remaining stages, its sign-off, the hand-off views and the project's own
+  checks that read the top (flat timing, clock arrival across the levels, idle
+  power, IR drop across the levels, SLVT share, utilization, channels,
+  four-state and bank latency on the final netlists, the top's scan shift)
+  are open for this landing.
+- Clock arrival across the levels is not met on the previous build (96.8 ps
+  at SS, 93.4 ps at FF, window +/- 44.4 ps of the mean): after the alignment
+  stage the engine's earliest port registers at SS (510.6 ps against a mean
+  of 561.3 ps) and the south banks' latest at FF (401.5 ps against 348.4 ps)
+  bound, with the trunk buffers of those branches at their slowest and
+  fastest flavours. The clock trunk stage (`make slice-eco-trunk`, ahead of
+  the alignment in `make signoff`) moves the south banks' trunk buffer so
+  that its wire runs over the engine on M7, and takes one delay buffer from
+  the latest crossbar stage. It ran once on that build, and the alignment
+  stage's own flat sessions then read 43.3 ps at SS and 40.5 ps at FF from
+  the mean before any flavour change (`runs/fib_slice/log.rst`, last
+  entry); the build was lost before `make check-clock-levels` or sign-off
+  read it, so the check stays failed until the rebuilt top passes it.
+- Flat timing passed on the previous build with little margin: +4.2 ps at func SS (inside the
   engine) and +0.4 ps of hold at FF (inside the engine); `scan_in[38]` into
   the engine's scan input keeps +10.8 ps. Its 190 um of wire runs on M2 and
   M3, with a long-wire buffer that a slew round put near the far end of the
   router's path (13.6 ps slower); it stays in the layout, and the last slew
   round leaves that step out.
-- The top's stages ran as `make signoff` lists them, except that the clock
+- The previous build's top stages ran as `make signoff` lists them, except that the clock
   flavour round (`slice-eco-skew`) ran twice, with the old setup margin of
   4 ps and then with 30 ps, which the Makefile now gives it, and the
   alignment's search ran once outside its target (its flavour list applied by
   the target's remaining steps); `make signoff` runs each once, so it would
   not repeat this top exactly.
-- The top was synthesized and placed on the partitions' trial views
-  (`bank-abstract-cts`, `engine-abstract-cts`) while they routed, and its tree
-  was built on their final views; `make signoff` runs the top only after both
-  partitions' final views, so it would not repeat this top exactly.
+- The previous build's engine was routed on 7 threads and its top on 11 and
+  14; `make signoff` pins 8, which the rebuild of this landing uses.
 - The top's outline is 1.59:1 against the required 1.3:1 (targets table).
-- The engine's margins are thin: setup +1.8 ps and hold +0.4 ps at sign-off,
+- The engine's margins are thin: setup +4.2 ps and hold +3.6 ps at sign-off
+  (+1.8 ps and +0.4 ps on the previous build),
   where flat timing has read hold inside a partition 4 to 6 ps worse than the
   partition alone.
 - Invalidates of double-bit errors share the 32-entry learn queue; one that
