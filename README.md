@@ -24,7 +24,7 @@ machine that held the build folder was replaced after commit ab40e0e, and the
 folder was lost with it. `make signoff`'s steps built both partitions again
 from a clean checkout (commit fb2f8ba), and both sign off; the top's rebuild,
 in `make signoff`'s order and now with the clock trunk stage
-(`make slice-eco-trunk`), had reached the setup ECO stage (`make slice-eco-setup`, its detailed route) when this landing was made.
+(`make slice-eco-trunk`), stopped in the setup ECO stage (`make slice-eco-setup`: global routing congested after its hold repair put 811 buffers on one scan path, `runs/fib_slice/log.rst`, last entry).
 The top's figures below are those of its previous build (signed off at commit
 e9d041a, on the previous engine), whose databases no longer exist; on that
 build one of the project's own checks failed (clock arrival across the
@@ -146,7 +146,7 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 ### Open
 
 - No top has been built on this landing's partitions: its rebuild in
-  `make signoff`'s order had reached the setup ECO stage (`make slice-eco-setup`, its detailed route) at this landing, so the top's
+  `make signoff`'s order stopped in the setup ECO stage (`make slice-eco-setup`, global routing congested), so the top's
   remaining stages, its sign-off, the hand-off views and the project's own
   checks that read the top (flat timing, clock arrival across the levels, idle
   power, IR drop across the levels, SLVT share, utilization, channels,
