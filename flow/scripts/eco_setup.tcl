@@ -86,24 +86,24 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
-# Scan inputs far under the hold margin get delay buffers on the pin alone before the hold repair.
-# On the top built at commit 105ff0e the clock ECO had put the port register u_ingress.pending
-# (101.8 ps early) behind a delay buffer; its scan input comes straight from
-# u_reset_dist.result_rst_n, which stayed on the old leaf and also drives the result stage's reset
-# tree. Hold on that pin read -48.8 ps, the hold repair put in about 750 buffers while it stayed
-# there, and the incremental global route then ended congested (GRT-0116). Here each such pin
-# gets a chain of slow buffers at the pin, one at a time, until its hold slack reaches the margin
-# (FIB_ECO_SCAN_HOLD_LIMIT, default 20 ps under the margin, picks the pins; at most 8 buffers a
-# pin), and the hold repair takes what is left.
+# Register inputs (data and scan) far under the hold margin get delay buffers on the pin alone
+# before the hold repair. On the top built at commit 105ff0e the clock ECO had put the port
+# register u_ingress.pending (101.8 ps early) behind a chain of five delay buffers; its scan input
+# comes straight from u_reset_dist.result_rst_n, which stayed on the old leaf, and read -82.2 ps
+# of hold, its data input -30.6 ps. Here each such pin gets a chain of slow buffers at the pin,
+# one at a time, until its hold slack reaches the margin (FIB_ECO_SCAN_HOLD_LIMIT, default 20 ps
+# under the margin, picks the pins; at most 8 buffers a pin), and the hold repair takes what is
+# left.
 set scan_hold_limit [expr {[info exists ::env(FIB_ECO_SCAN_HOLD_LIMIT)] ? $::env(FIB_ECO_SCAN_HOLD_LIMIT) : 20.0}]
 set scan_hold_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
 if {$scan_hold_cell eq ""} {
-  error "eco setup: no BUFx2_ASAP7_75t_R for the scan inputs' hold"
+  error "eco setup: no BUFx2_ASAP7_75t_R for the register inputs' hold"
 }
 set scan_hold_buffers 0
 set scan_hold_pins 0
 set dbu [$block getDbUnitsPerMicron]
-foreach pin [get_pins -quiet */SI] {
+foreach pin [concat [get_pins -quiet */SI] [get_pins -quiet */D]] {
+  if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
   set slack [get_property $pin slack_min]
   if {![string is double -strict $slack] || abs($slack) > 1e20} continue
   if {$slack >= -$scan_hold_limit} continue
@@ -119,14 +119,14 @@ foreach pin [get_pins -quiet */SI] {
     estimate_parasitics -global_routing
     set slack [get_property $pin slack_min]
   }
-  set message [format "eco setup: scan input %s hold %.1f ps, %d buffers at the pin, now %.1f ps" \
+  set message [format "eco setup: register input %s hold %.1f ps, %d buffers at the pin, now %.1f ps" \
     $name $start $step $slack]
   puts $message
   set out [open $report_file a]
   puts $out $message
   close $out
 }
-puts "eco setup: $scan_hold_pins scan inputs under -$scan_hold_limit ps of hold, $scan_hold_buffers buffers"
+puts "eco setup: $scan_hold_pins register inputs under -$scan_hold_limit ps of hold, $scan_hold_buffers buffers"
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 eco_report after
