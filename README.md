@@ -24,7 +24,7 @@ machine that held the build folder was replaced after commit ab40e0e, and the
 folder was lost with it. `make signoff`'s steps built both partitions again
 from a clean checkout (commit fb2f8ba), and both sign off; the top's rebuild,
 in `make signoff`'s order and now with the clock trunk stage
-(`make slice-eco-trunk`), stopped in the setup ECO stage (`make slice-eco-setup`: global routing congested after its hold repair put 811 buffers on one scan path, `runs/fib_slice/log.rst`, last entry).
+(`make slice-eco-trunk`), stopped in the setup ECO stage (`make slice-eco-setup`: global routing congested after about 800 hold buffers, where the previous build needed 35; `runs/fib_slice/log.rst`, last entry).
 The top's figures below are those of its previous build (signed off at commit
 e9d041a, on the previous engine), whose databases no longer exist; on that
 build one of the project's own checks failed (clock arrival across the
@@ -145,6 +145,11 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 
 ### Open
 
+- `make signoff` does not finish on this landing's partitions: the top's
+  setup ECO stage puts about 800 hold buffers in (the previous build's run
+  of it needed 35) and its incremental global route then ends congested
+  (GRT-0116); the cause is not yet read (`runs/fib_slice/log.rst`, last
+  entry).
 - No top has been built on this landing's partitions: its rebuild in
   `make signoff`'s order stopped in the setup ECO stage (`make slice-eco-setup`, global routing congested), so the top's
   remaining stages, its sign-off, the hand-off views and the project's own
