@@ -93,12 +93,13 @@ slice-eco-clock:
 
 # Setup ECO on the finished ECO variant: repair timed on every net's global route (the timing ECO's
 # last setup repair is on placement estimates, lighter than the long top wires' routing), the
-# changed nets routed globally again, every signal net routed in detail from its global route, and
-# the variant finished again
+# repaired database saved, every net routed globally again in a session of its own and every
+# signal net in detail from its global route (eco_setup_route.tcl), and the variant finished again
 .PHONY: slice-eco-setup
 slice-eco-setup:
 	test -f $(SLICE_ECO_RESULTS)/6_final.odb
 	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_setup.tcl RUN_LOG_NAME_STEM=5_eco_setup
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_setup_route.tcl RUN_LOG_NAME_STEM=5_eco_setup_route
 	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 

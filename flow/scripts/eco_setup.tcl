@@ -6,8 +6,8 @@
 # one net after extraction, and the finish read -152.5 ps where the estimates had +11.8 ps.
 # Here every net is timed on its global route (its layers' resistance, the platform's
 # set_layer_rc), repair_design and repair_timing buffer and size on that, the changed cells are
-# legalized with every other cell locked, the changed nets are routed globally again
-# (incremental global routing), every signal net is routed in detail from its global route, and
+# legalized with every other cell locked, every net is routed globally again, every signal net
+# is routed in detail from its global route, and
 # the flow finishes the variant again. Margins in ps: FIB_ECO_SETUP_MARGIN (default 4; FIB_ECO_SETUP_GR_MARGIN
 # in its place where set), FIB_ECO_SETUP_HOLD_MARGIN (default 8, hold kept by the setup repair and
 # repaired after it).
@@ -70,6 +70,9 @@ foreach inst [$block getInsts] {
 # global routes of every net, as the repair's parasitics; the resizer routes the nets it changes
 # again in the same incremental session
 source $::env(LAYER_PARASITICS_FILE)
+# the flow's routing layers and layer adjustments (FASTROUTE_TCL), which loading a database does
+# not set, for the repair's global routes and the full global route below
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set ::clock_tree_built 1
 source $::env(FIB_SDC_FILE)
@@ -187,15 +190,11 @@ puts $message
 set out [open $report_file a]
 puts $out $message
 close $out
-global_route -end_incremental
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_setup_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "eco setup: nets left unrouted"
-}
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# The incremental session is closed and its routes are not kept: every net is routed globally
+# again in a session of its own (eco_setup_route.tcl), from the database written here. On the
+# rebuilt top (798 hold buffers) the incremental global route of only the changed nets ended
+# with one overflow on M2 (GRT-0116), and a full global route in this session after it with two
+# on M4 and 4% more wire, where a full global route of the same database in a new session had
+# none.
+global_route -end_incremental -allow_congestion
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_setup_placed.odb
