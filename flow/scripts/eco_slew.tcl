@@ -310,6 +310,41 @@ dict for {pin values} $violators {
   dict set ::pin_limits $pin [lindex $values 0]
 }
 
+# Register and clock-gate clock pins over the clock slew limit: sign-off holds them to 60 ps at
+# TT, about 64 ps at the slow corner that this session times (FIB_ECO_CLOCK_SLEW_LIMIT, as in
+# eco_repair.tcl). On the rebuilt top the clock ECO's delay buffers (eco_clock_top.tcl,
+# BUFx2_ASAP7_75t_L) drove up to 24 port registers each, which read up to 68.0 ps at TT in
+# sign-off (139 pins over). Such a driver, a buffer, takes the next larger size of its own
+# family and flavour until its clock pins are under the limit (the size with the lowest slew
+# where none is); it is legalized and its nets routed again with the other changed cells.
+proc clock_pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [clock_pin_slew $load])}]
+  }
+  return $worst
+}
+set clock_slew_limit [expr {[info exists ::env(FIB_ECO_CLOCK_SLEW_LIMIT)] ? $::env(FIB_ECO_CLOCK_SLEW_LIMIT) : 64.0}]
+set clock_sinks [all_registers -clock_pins]
+foreach gate [get_cells -quiet -hier -filter "ref_name =~ ICG*"] {
+  lappend clock_sinks [get_pins -of_objects $gate -filter "name == CLK"]
+}
+set clock_drivers [dict create]
+foreach pin $clock_sinks {
+  set slew [clock_pin_slew $pin]
+  if {$slew <= $clock_slew_limit} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} continue
+  set name [get_full_name [get_cells -of_objects $driver]]
+  if {![dict exists $clock_drivers $name] || [dict get $clock_drivers $name] < $slew} {
+    dict set clock_drivers $name $slew
+  }
+}
+puts $rpt [format "eco slew: %d drivers of clock pins over %.1f ps at the slow corner" [dict size $clock_drivers] $clock_slew_limit]
+
 # Nothing over its limit: the database goes on unchanged, with no routing again.
 # Setup by sizing only, on the same extracted wires (FIB_ECO_SLEW_SETUP_MARGIN, ps; unset: none).
 # Sizing and flavour changes keep every net, so the extraction stays valid for them, where a new
@@ -324,7 +359,7 @@ if {$setup_margin ne ""} {
   set setup_short [expr {$worst_setup < $setup_margin}]
 }
 
-if {[dict size $violators] == 0 && !$setup_short} {
+if {[dict size $violators] == 0 && [dict size $clock_drivers] == 0 && !$setup_short} {
   puts $rpt "eco slew: no pin over its limit and setup within its margin, the routed database is kept as it is"
   close $rpt
   set in [open $report_file]
@@ -421,6 +456,36 @@ if {[dict size $violators] == 0 && !$setup_short} {
     }
   }
   puts $rpt "eco slew: [llength $resized] drivers resized, [llength $inserted] buffers inserted"
+
+  dict for {name slew} $clock_drivers {
+    if {$name in $resized || $name in $inserted} continue
+    set cell [get_cells $name]
+    set from [get_property $cell ref_name]
+    if {![string match BUF* $from]} {
+      puts $rpt [format "eco slew: clock driver %s (%s, %.1f ps) is no buffer, left" $name $from $slew]
+      continue
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set best_slew [clock_net_slew $net]
+    set best $from
+    foreach size [larger_sizes $from] {
+      replace_cell $cell [lindex [get_lib_cells */$size] 0]
+      set now [clock_net_slew $net]
+      if {$now < $best_slew} {
+        set best_slew $now
+        set best $size
+      }
+      if {$now <= $clock_slew_limit} {
+        break
+      }
+    }
+    replace_cell $cell [lindex [get_lib_cells */$best] 0]
+    if {$best ne $from} {
+      lappend resized $name
+    }
+    puts $rpt [format "eco slew: clock driver %s %s -> %s, its clock pins %.1f -> %.1f ps" \
+      $name $from $best $slew $best_slew]
+  }
 
   set long_wires_on [expr {![info exists ::env(FIB_ECO_LONG_WIRE)] || $::env(FIB_ECO_LONG_WIRE)}]
   if {$setup_short && $long_wires_on} {
