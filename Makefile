@@ -64,7 +64,7 @@ signoff: build-dir
 	$(MAKE) slice-place $(SIGNOFF_TRIAL_VIEWS) SLICE_CORES=$(THREADS); \
 	wait $$bank; \
 	wait $$engine
-	$(MAKE) slice-from-cts slice-eco slice-eco-clock slice-eco-setup slice-eco-slew slice-eco-flavour slice-eco-skew slice-eco-slew-last slice-eco-skew-last slice-eco-trunk slice-eco-levels slice-eco-levels-flavour slice-abstract \
+	$(MAKE) slice-from-cts slice-eco slice-eco-clock slice-eco-setup slice-eco-slew slice-eco-flavour slice-eco-skew slice-eco-slew-last slice-eco-skew-last slice-eco-trunk slice-eco-slew-trunk slice-eco-levels slice-eco-levels-flavour slice-abstract \
 	  NUM_CORES=$(THREADS)
 	$(SIGNOFF) run signoff/fib_bank.toml -j $(THREADS) --out build/signoff/fib_bank
 	$(SIGNOFF) run signoff/fib_engine.toml -j $(THREADS) --out build/signoff/fib_engine

@@ -174,6 +174,19 @@ slice-eco-trunk:
 	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
 	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# Slew round after the clock trunk stage, whose routing again of every signal net is the last
+# before sign-off (the alignment and its flavour round change flavours only): the slew ECO again
+# (flow/scripts/eco_slew.tcl), without its long-wire buffers. On the rebuilt top the last slew
+# round's finish left 21 loads of one BUFx16f (net7807, 39 loads in the tag FIFO's box) over
+# the limit at FF, up to 345.4 ps against 320, in the flow's session as in sign-off's
+.PHONY: slice-eco-slew-trunk
+slice-eco-slew-trunk:
+	test -f $(SLICE_ECO_RESULTS)/6_final.spef
+	$(SLICE_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_eco_slew_trunk \
+	  FIB_ECO_LONG_WIRE=0
+	rm -f $(SLICE_ECO_RESULTS)/5_3_* $(SLICE_ECO_RESULTS)/5_route.* $(SLICE_ECO_RESULTS)/6_*
+	$(SLICE_MAKE) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # Clock alignment across the levels on the finished variant: the port registers of the engine, the
 # banks and the crossbar brought within the port-register window of their mean arrival at SS and FF,
 # measured in flat timing on every level's final netlist and parasitics, by the flavours of the
