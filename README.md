@@ -19,16 +19,30 @@ The bank's and the engine's are `runs/fib_bank/layout.png` and
 
 ## Status
 
-**Not signed off.** No top exists for the partitions of this landing. The
-machine that held the build folder was replaced after commit ab40e0e, and the
-folder was lost with it. `make signoff`'s steps built both partitions again
-from a clean checkout (commit fb2f8ba), and both sign off; the top's rebuild,
-in `make signoff`'s order and now with the clock trunk stage
-(`make slice-eco-trunk`), stopped in the setup ECO stage (`make slice-eco-setup`: global routing congested after about 800 hold buffers, where the previous build needed 35; `runs/fib_slice/log.rst`, last entry).
+**Not signed off.** The top is being built again on the partitions of this
+landing; it is not yet signed off. The machine that held the build folder was
+replaced after commit ab40e0e, and the folder was lost with it. `make
+signoff`'s steps built both partitions again from a clean checkout (commit
+fb2f8ba), and both sign off. The top's rebuild, in `make signoff`'s order, has
+run through the slew round after the clock trunk stage (`make slice-eco-slew-trunk`); the clock alignment across the levels, its flavour round,
+the top's abstract, its sign-off and the project's own checks that read it
+have not run on it yet (`runs/fib_slice/log.rst`, last entries). The setup
+ECO stage, which had stopped with a congested incremental global route after
+its hold repair (798 buffers, mostly crossbar registers under the stage's
+8 ps margin with its partition derate), now routes every net globally in a
+session of its own (no overflow) and routed clean. Sign-off's timing groups
+(`--only slack,electrical,clocks`) on a copy of the clock trunk stage's finish
+pass: setup +29.6 ps, hold +2.8 ps, no pin over the slew limit, clock-pin
+slew and port skew within their limits. A whole sign-off run on a copy of an
+earlier finish (the clock flavour round's) passed 26 checks, among them drc,
+lvs, ir and mutants; it failed the timing groups that the later stages then
+met, and `macros` on the bank's LEF, which the alignment stage reads in again.
 The top's figures below are those of its previous build (signed off at commit
 e9d041a, on the previous engine), whose databases no longer exist; on that
 build one of the project's own checks failed (clock arrival across the
-levels, in `signoff/pending`).
+levels, in `signoff/pending`). `make check-clock-levels` on the copy of the
+trunk stage's finish, before the alignment, reads 108.6 ps at SS (181
+registers outside 44.4 ps of the mean) and 79.6 ps at FF (none outside).
 The engine's RTL changed after RTL freeze (commit 7a686b8: a `MAC_CMD` access
 waits for a running invalidate sweep, and an invalidate refused at a full learn
 queue no longer counts as a dropped learn event), and every level was built
@@ -145,18 +159,13 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 
 ### Open
 
-- `make signoff` does not finish on this landing's partitions: the top's
-  setup ECO stage puts about 800 hold buffers in (the previous build's run
-  of it needed 35) and its incremental global route then ends congested
-  (GRT-0116); the cause is not yet read (`runs/fib_slice/log.rst`, last
-  entry).
-- No top has been built on this landing's partitions: its rebuild in
-  `make signoff`'s order stopped in the setup ECO stage (`make slice-eco-setup`, global routing congested), so the top's
-  remaining stages, its sign-off, the hand-off views and the project's own
-  checks that read the top (flat timing, clock arrival across the levels, idle
-  power, IR drop across the levels, SLVT share, utilization, channels,
-  four-state and bank latency on the final netlists, the top's scan shift)
-  are open for this landing.
+- The top of this landing is not signed off: its rebuild has run through the slew round after the clock trunk stage (`make slice-eco-slew-trunk`),
+  and the clock alignment across the levels, its flavour round, the abstract,
+  the top's sign-off, the hand-off views and the project's own checks that
+  read the top (flat timing, clock arrival across the levels, idle power, IR
+  drop across the levels, SLVT share, utilization, channels, four-state and
+  bank latency on the final netlists, the top's scan shift) have not run on
+  it.
 - Clock arrival across the levels is not met on the previous build (96.8 ps
   at SS, 93.4 ps at FF, window +/- 44.4 ps of the mean): after the alignment
   stage the engine's earliest port registers at SS (510.6 ps against a mean
