@@ -317,3 +317,14 @@ record, and the layout picture drawn from the new final database equals ``layout
 +60.8 ps (SS), hold +3.2 ps (FF, into ``u_key0.u_macro/wd_in[34]``), clock-pin slew 48.0 ps at
 TT, port skew 19.8 ps at SS, 19.8 ps at TT and 24.0 ps at FF, IR drop VSS 0.23%, coverage
 100%, mutants 30 of 30 and 16 of 20. The run took 47 min.
+
+Sign-off of the bank built again at commit dd15887
+--------------------------------------------------
+
+The build folder was lost once more with its machine. ``make signoff``'s partition steps built
+the bank again from a clean checkout at commit dd15887 (the bank's flow inputs as at fb2f8ba;
+``bank-cts bank-abstract-cts``, then ``bank-final bank-eco bank-eco-leaf bank-abstract`` at 8
+threads beside the engine's run, 2 h 24 min in all), and ``signoff run signoff/fib_bank.toml -j 4
+--record`` judged it in 63 min: **SIGNOFF PASS**, 28 checks (``record`` not compared, as it
+wrote). ``runs/signoff.csv`` is unchanged by it: every figure equals the previous record (setup
++60.8 ps, hold +3.2 ps, die 16,350 um2, 16,063 synthesized cells, power 29.98 mW).
