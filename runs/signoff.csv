@@ -48,13 +48,13 @@ fib_engine,core_area_um2,9813.51
 fib_engine,die_area_um2,10250.9
 fib_engine,excepted_endpoints,0
 fib_engine,exceptions,2
-fib_engine,hold_slack_ns,0.003617
+fib_engine,hold_slack_ns,0.002384
 fib_engine,period_ns,0.8889
-fib_engine,power_mw,9.98344
-fib_engine,setup_slack_ns,0.004217
+fib_engine,power_mw,9.98372
+fib_engine,setup_slack_ns,0.001931
 fib_engine,synth_cells,33085
 fib_engine,timed_endpoints,33934
-fib_engine,wire_length_um,290076
+fib_engine,wire_length_um,290061
 fib_slice,bench_age_hit_offset_frames,0
 fib_slice,bench_burst_absorbed,40
 fib_slice,bench_burst_absorbed_one_group,40

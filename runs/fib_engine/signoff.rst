@@ -223,3 +223,24 @@ SS / TT / FF (``u_result.store[3]$_DFFE_PP_``, window 44.4 ps), IR drop VSS 0.76
 coverage 99.7% of lines and 99.2% of branches, mutants 26 of 30 (2 more proved equivalent) and
 15 of 20. Cell area 5,749.6 um2, 290,076 um of wire. The layout picture drawn from the new
 final database equals ``layout.png``. The run took 34 min.
+
+Sign-off of the engine built again at commit dd15887
+----------------------------------------------------
+
+The build folder was lost once more with its machine. ``make signoff``'s partition steps built
+the engine again from a clean checkout at commit dd15887 (the engine's flow inputs as at
+fb2f8ba; ``engine-cts engine-abstract-cts``, then ``engine-final engine-eco engine-eco-leaf
+engine-abstract`` at 8 threads beside the bank's run, 4 h 10 min in all, of which the first
+detailed route took about 2 h 10 min: 16,910 violations after its first pass, against a run of
+2 h 24 min in all at fb2f8ba), and ``signoff run signoff/fib_engine.toml -j 4 --record`` judged
+it in 46 min: **SIGNOFF PASS**, 28 checks (``record`` not compared, as it wrote).
+
+The engine did not come out equal to the one built from the same flow inputs at fb2f8ba, at the
+same thread count: 290,061 um of wire against 290,076 um, setup +1.9 ps against +4.2 ps, hold
++2.4 ps against +3.6 ps. Figures: setup +1.9 ps at SS (``rst_n`` into
+``u_maint.u_regs.u_ecc_corrected.value[31]``), hold +2.4 ps at SS (``b1_rsp_trie_node0[32]``
+into ``g_lane[2].u_lane.node_q[32]``; FF +2.9 ps, a scan input), clock-pin slew 40.5 ps at TT
+(``frame[0]$_SDFF_PN0_/CLK``), port skew 39.5 / 41.6 / 44.2 ps at SS / TT / FF
+(``u_result.store[3]$_DFFE_PP_``, window 44.4 ps), IR drop VSS 0.76%, VDD 0.72%, coverage
+99.7% of lines and 99.2% of branches, mutants 26 of 30 (2 more proved equivalent) and 15 of
+20, power 9.98 mW. ``runs/signoff.csv`` holds the new figures.
