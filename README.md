@@ -19,45 +19,45 @@ The bank's and the engine's are `runs/fib_bank/layout.png` and
 
 ## Status
 
-**Not signed off.** The top is being built again on the partitions of this
-landing; it is not yet signed off. The machine that held the build folder was
-replaced after commit ab40e0e, and the folder was lost with it. `make
-signoff`'s steps built both partitions again from a clean checkout (commit
-fb2f8ba), and both sign off. The top's rebuild, in `make signoff`'s order, has
-run through the slew round after the clock trunk stage (`make slice-eco-slew-trunk`); the clock alignment across the levels, its flavour round,
-the top's abstract, its sign-off and the project's own checks that read it
-have not run on it yet (`runs/fib_slice/log.rst`, last entries). The setup
-ECO stage, which had stopped with a congested incremental global route after
-its hold repair (798 buffers, mostly crossbar registers under the stage's
-8 ps margin with its partition derate), now routes every net globally in a
-session of its own (no overflow) and routed clean. Sign-off's timing groups
-(`--only slack,electrical,clocks`) on a copy of the clock trunk stage's finish
-pass: setup +29.6 ps, hold +2.8 ps, no pin over the slew limit, clock-pin
-slew and port skew within their limits. A whole sign-off run on a copy of an
-earlier finish (the clock flavour round's) passed 26 checks, among them drc,
-lvs, ir and mutants; it failed the timing groups that the later stages then
-met, and `macros` on the bank's LEF, which the alignment stage reads in again.
-The top's figures below are those of its previous build (signed off at commit
-e9d041a, on the previous engine), whose databases no longer exist; on that
-build one of the project's own checks failed (clock arrival across the
-levels, in `signoff/pending`). `make check-clock-levels` on the copy of the
-trunk stage's finish, before the alignment, reads 108.6 ps at SS (181
-registers outside 44.4 ps of the mean) and 79.6 ps at FF (none outside).
+**Not signed off.** The top of this landing is not signed off. The build
+folder was lost with its machine twice: after commit ab40e0e and again after
+commit dd15887. The previous landing's rebuild of the top, in `make signoff`'s
+order on the partitions built at fb2f8ba, ran through every stage to the
+top's abstract and `make views` (`runs/fib_slice/log.rst`), but the machine
+was replaced while its sign-off ran, and no sign-off or own check of the top
+read that top's final database. On it, sign-off's timing groups
+(`--only slack,electrical,clocks`) passed on a copy of the clock trunk
+stage's finish (setup +29.6 ps, hold +2.8 ps), a whole sign-off run on a copy
+of an earlier finish passed 26 checks (among them drc, lvs, ir and mutants),
+and the alignment stage's own flat sessions read the port registers within
+34.4 ps of their mean at SS and 32.3 ps at FF (window 44.4 ps).
+This landing built every level again from a clean checkout at dd15887, in
+`make signoff`'s order at 8 threads a run: the bank signs off with every
+recorded figure equal to the previous record, and the engine signs off with
+setup +1.9 ps and hold +2.4 ps, which differ from the fb2f8ba build of the
+same inputs (+4.2 ps and +3.6 ps). The top's chain was at its first stages
+when this landing was written (`runs/fib_slice/log.rst`, last entry): its
+sign-off and the project's own checks that read it have not run.
+The top's figures below are those of the build signed off at commit e9d041a
+(on an earlier engine), whose databases no longer exist; on that build one
+of the project's own checks failed (clock arrival across the levels, in
+`signoff/pending`).
 The engine's RTL changed after RTL freeze (commit 7a686b8: a `MAC_CMD` access
 waits for a running invalidate sweep, and an invalidate refused at a full learn
 queue no longer counts as a dropped learn event), and every level was built
 again from a clean checkout after it.
 
 - `fib_bank`: **SIGNOFF PASS** (28 checks, `runs/fib_bank/signoff.rst`, last
-  record, the bank built again at fb2f8ba; every figure it recorded equals the
-  previous build's): setup +60.8 ps, hold +3.2 ps, clock-pin slew 48.0 ps at
+  record, the bank built again at dd15887; every figure it recorded equals the
+  previous records): setup +60.8 ps, hold +3.2 ps, clock-pin slew 48.0 ps at
   TT after a clock leaf ECO stage (`make bank-eco-leaf`; 96.2 ps before it),
   port skew 19.8 / 19.8 / 24.0 ps at SS / TT / FF, IR drop 0.23%.
 - `fib_engine`: **SIGNOFF PASS** (28 checks, `runs/fib_engine/signoff.rst`,
-  last record, the engine built again at fb2f8ba): setup +4.2 ps, hold
-  +3.6 ps, clock-pin slew 39.9 ps, port skew 41.6 ps at FF against 44.4 ps,
-  IR drop 0.76%, mutants 26 of 30 and 15 of 20. The previous engine, on which
-  the previous top was built, read setup +1.8 ps and hold +0.4 ps.
+  last record, the engine built again at dd15887): setup +1.9 ps, hold
+  +2.4 ps, clock-pin slew 40.5 ps, port skew 44.2 ps at FF against 44.4 ps,
+  IR drop 0.76%, mutants 26 of 30 and 15 of 20. The engine built from the
+  same inputs at fb2f8ba read setup +4.2 ps and hold +3.6 ps, and the one on
+  which the top of commit e9d041a was built +1.8 ps and +0.4 ps.
 - `fib_slice`, previous build: **SIGNOFF PASS** (29 checks,
   `runs/fib_slice/signoff.rst`, last record, written with `--record`): setup
   +19.8 ps at SS (`u_engine/csr_ack` into the register core), hold +5.7 ps at
@@ -80,10 +80,14 @@ again from a clean checkout after it.
   (11.88 um), idle power (11.6%, 5.9 mW against 51.0 mW at TT), IR drop
   across the levels (2.35%), the engine's own benches and the checks'
   self-test pass.
-- On this landing's partitions: `check-floorplan` and `check-scan-shift` of
-  the bank and the engine (8 and 8 chains), `check-bank-latency` on the RTL
-  and `check-engine-benches` pass; CI's `make test` passes on a clean clone
-  with an empty HOME (20 min). The checks that need the top have not run.
+- On this landing's levels, as built at dd15887: `check-floorplan` of all
+  three levels (the top on its placed database) and `check-scan-shift` of the
+  bank and the engine (8 and 8 chains, 3,664 and 7,947 flops) pass, as do
+  `check-channels` on the top's placed database (11.88 um),
+  `check-engine-benches` (3 of 3 runs) and `check-selftest` (35 of 35 cases).
+  CI's `make test` passed on a clean clone of dfd7da9 with an empty HOME
+  (14 min); the commits after it change records only. The checks that need
+  the top's final database have not run.
 
 `signoff/pending` lists the failing own check with its figures.
 
@@ -98,12 +102,12 @@ has its own rows.
 | IPv6 lookup rate | 6 cycles per lookup | 6.000 | same run |
 | Latency | fixed from launch | 121 cycles, every header, from the launch edge to the edge that samples `res_valid`; the bench's `launch_to_result` is 120, as it counts from the launch edge to the edge that raises `res_valid`, one edge earlier | same run (`launch_to_result`) |
 | Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories, on the RTL and on the final netlists | `make check-bank-latency` (previous build) |
-| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (setup +60.8 ps, hold +3.2 ps) | bank `signoff run`, SIGNOFF PASS on the bank built again at fb2f8ba (`runs/fib_bank/signoff.rst`, last record) |
+| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (setup +60.8 ps, hold +3.2 ps) | bank `signoff run`, SIGNOFF PASS on the bank built again at dd15887 (`runs/fib_bank/signoff.rst`, last record) |
 | Bank clock-pin slew at TT | at most 60 ps | 48.0 ps (96.2 ps before the clock leaf ECO) | same run |
 | Bank DRC, LVS, routing, equivalence, gate simulation, mutants | clean | pass | same run |
 | Bank utilization | 53% at start | 52.7% placed | `make check-floorplan` (this landing); the final utilization was not measured |
-| Engine setup and hold, SS/TT/FF, both modes | slack >= 0 | met (setup +4.2 ps, hold +3.6 ps; the previous engine +1.8 ps and +0.4 ps) | engine `signoff run`, SIGNOFF PASS on the engine built again at fb2f8ba (`runs/fib_engine/signoff.rst`, last record) |
-| Engine clock-pin slew at TT | at most 60 ps | 39.9 ps | same run |
+| Engine setup and hold, SS/TT/FF, both modes | slack >= 0 | met (setup +1.9 ps, hold +2.4 ps; the fb2f8ba build of the same inputs +4.2 ps and +3.6 ps) | engine `signoff run`, SIGNOFF PASS on the engine built again at dd15887 (`runs/fib_engine/signoff.rst`, last record) |
+| Engine clock-pin slew at TT | at most 60 ps | 40.5 ps | same run |
 | Engine DRC, LVS, routing, equivalence, gate simulation, IR drop | clean; IR at most 1.0% | pass; IR 0.76% | same run |
 | Engine utilization | 55% at start | 56.3% placed | `make check-floorplan` (this landing); the final utilization was not measured |
 | Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | met: setup +19.8 ps at SS (`u_engine/csr_ack` into `u_reg_core.core_rdata[22]`), hold +5.7 ps at FF | top `signoff run` of the previous build, SIGNOFF PASS (`runs/fib_slice/signoff.rst`, last record) |
@@ -159,13 +163,25 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 
 ### Open
 
-- The top of this landing is not signed off: its rebuild has run through the slew round after the clock trunk stage (`make slice-eco-slew-trunk`),
-  and the clock alignment across the levels, its flavour round, the abstract,
-  the top's sign-off, the hand-off views and the project's own checks that
-  read the top (flat timing, clock arrival across the levels, idle power, IR
-  drop across the levels, SLVT share, utilization, channels, four-state and
-  bank latency on the final netlists, the top's scan shift) have not run on
-  it.
+- The top of this landing is not signed off: its rebuild on this landing's
+  partitions had run through its first stages when this landing was written,
+  and the rest of `make signoff`'s top stages, the top's sign-off, its
+  hand-off views and the project's own checks that read the top (flat
+  timing, clock arrival across the levels, idle power, IR drop across the
+  levels, SLVT share, utilization, four-state and bank latency on the final
+  netlists, the top's scan shift) have not run on it.
+- `make signoff` takes longer than one working session on this machine
+  (15 cores): on the build at dd15887 the partitions took 25 min to their
+  trees and then 2 h (bank) and 3 h 45 min (engine) to their final views,
+  and the top's stages took about 7 h on the previous landing's rebuild,
+  before three sign-off runs of 45 to 65 min and the own checks. A rebuild
+  that is cut off restarts from the last stage whose database it saved, and
+  is lost when the machine is.
+- The engine's layout is not repeatable exactly at a fixed thread count:
+  built twice from the same flow inputs at 8 threads (fb2f8ba and dd15887),
+  it gave 290,076 and 290,061 um of wire, setup +4.2 and +1.9 ps and hold
+  +3.6 and +2.4 ps. The bank's two builds were equal in every recorded
+  figure. Which step differs was not found.
 - Clock arrival across the levels is not met on the previous build (96.8 ps
   at SS, 93.4 ps at FF, window +/- 44.4 ps of the mean): after the alignment
   stage the engine's earliest port registers at SS (510.6 ps against a mean
@@ -194,8 +210,9 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 - The previous build's engine was routed on 7 threads and its top on 11 and
   14; `make signoff` pins 8, which the rebuild of this landing uses.
 - The top's outline is 1.59:1 against the required 1.3:1 (targets table).
-- The engine's margins are thin: setup +4.2 ps and hold +3.6 ps at sign-off
-  (+1.8 ps and +0.4 ps on the previous build),
+- The engine's margins are thin: setup +1.9 ps, hold +2.4 ps and port skew
+  44.2 ps at FF against 44.4 ps at sign-off (the fb2f8ba build +4.2 ps and
+  +3.6 ps, the build under the top of e9d041a +1.8 ps and +0.4 ps),
   where flat timing has read hold inside a partition 4 to 6 ps worse than the
   partition alone.
 - Invalidates of double-bit errors share the 32-entry learn queue; one that
