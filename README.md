@@ -35,8 +35,9 @@ This landing built every level again from a clean checkout at dd15887, in
 `make signoff`'s order at 8 threads a run: the bank signs off with every
 recorded figure equal to the previous record, and the engine signs off with
 setup +1.9 ps and hold +2.4 ps, which differ from the fb2f8ba build of the
-same inputs (+4.2 ps and +3.6 ps). The top's chain was at its first stages
-when this landing was written (`runs/fib_slice/log.rst`, last entry): its
+same inputs (+4.2 ps and +3.6 ps). The top's chain had routed the top on the
+final views (`make slice-from-cts`, 0 violations) and was in its first timing
+ECO stage when this landing was written (`runs/fib_slice/log.rst`, last entry): its
 sign-off and the project's own checks that read it have not run.
 The top's figures below are those of the build signed off at commit e9d041a
 (on an earlier engine), whose databases no longer exist; on that build one
@@ -164,7 +165,8 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 ### Open
 
 - The top of this landing is not signed off: its rebuild on this landing's
-  partitions had run through its first stages when this landing was written,
+  partitions had run through `make slice-from-cts` (tree, global and detailed
+  route on the final views) when this landing was written,
   and the rest of `make signoff`'s top stages, the top's sign-off, its
   hand-off views and the project's own checks that read the top (flat
   timing, clock arrival across the levels, idle power, IR drop across the
@@ -181,7 +183,10 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
   built twice from the same flow inputs at 8 threads (fb2f8ba and dd15887),
   it gave 290,076 and 290,061 um of wire, setup +4.2 and +1.9 ps and hold
   +3.6 and +2.4 ps. The bank's two builds were equal in every recorded
-  figure. Which step differs was not found.
+  figure. A second run of the engine's stages through global route gave
+  the same netlist and the same place of every cell after each stage, so
+  the builds part in detailed routing or later; those stages were not run
+  twice.
 - Clock arrival across the levels is not met on the previous build (96.8 ps
   at SS, 93.4 ps at FF, window +/- 44.4 ps of the mean): after the alignment
   stage the engine's earliest port registers at SS (510.6 ps against a mean
