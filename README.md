@@ -92,10 +92,10 @@ again from a clean checkout after it.
 
 `signoff/pending` lists the failing own check with its figures.
 
-"Previous build" is the three levels whose sign-off records are named in
-Status, lost with their machine; the bank of this landing equals its
-previous build in every recorded figure, and the engine of this landing
-has its own rows.
+"Previous build" in the table is the build of all three levels signed off
+at commit e9d041a, lost with its machine; the bank of this landing equals
+it in every recorded figure, and the engine of this landing has its own
+rows.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
