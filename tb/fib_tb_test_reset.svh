@@ -43,6 +43,14 @@
     drain_results();
   endtask
 
+  // AGE_PERIOD with every bit away from its reset value, written while aging is off so that
+  // nothing else changes; check_core_cleared after the next core reset then shows that the
+  // reset clears each bit (interface specification, register map: reset value 0)
+  static task automatic age_period_away_from_reset();
+    reg_write32(REG_AGE_PERIOD, 32'hFFFF_FFFF);
+    reg_check(REG_AGE_PERIOD, 32'hFFFF_FFFF, "AGE_PERIOD before a core reset");
+  endtask
+
   // core registers and counters back at their reset values
   static task automatic check_core_cleared();
     reg_check(REG_SCRATCH, 0, "SCRATCH after core reset");
@@ -74,6 +82,7 @@
     bench_power_up();
     setup_tables();
     set_ctrl(1'b1, 1'b1, 1'b0);
+    age_period_away_from_reset();
 
     // reset in mid-traffic, with learning going on
     fork
@@ -138,6 +147,7 @@
 
     // reset while the design is idle
     setup_after_reset_for_idle();
+    age_period_away_from_reset();
     idle_cycles(3000);
     core_reset_pulse(CORE_RESET_CYCLES);
     idle_cycles(2);
@@ -609,6 +619,7 @@
     setup_tables();
     set_ctrl(1'b1, 1'b1, 1'b0);
     for (int round = 0; round < 3; round++) begin
+      age_period_away_from_reset();
         fork
         send_mixed(300, 0, 15);
         begin

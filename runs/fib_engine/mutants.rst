@@ -52,6 +52,37 @@ start) the same run passes in 21 s, so each gate-simulation start of the engine
 grows by about 18 s. The engine's gate simulation itself was not rerun, as it
 needs the final netlist.
 
+AGE_PERIOD reset
+----------------
+
+A fault outside the sign-off draw, ``fib_engine_regs.sv:177`` with
+``age_period <= 32'd0;`` removed (``AGE_PERIOD`` keeps its value through a core
+reset), passed all twelve runs of the top testbench on a copy of the RTL. The
+interface specification gives ``AGE_PERIOD`` a reset value of 0 (Interface,
+register map), and ``core_reset`` and ``both_reset`` read it back after each
+core reset, but no run wrote it before one: it still held 0 from power-up, so
+the read could not tell a cleared register from a kept one.
+
+Before each core reset that is checked, ``core_reset`` (the reset in mid-traffic
+and the reset while idle) and each of the three rounds of ``both_reset`` now
+write ``AGE_PERIOD`` as ``FFFF_FFFF`` with aging off, and read it back. Aging
+stays off until after the reset, so the value changes nothing else in the run.
+With the fault applied by hand to a copy of the RTL, both runs fail
+(``signoff run signoff/fib_slice.toml --only design,bench``):
+
+.. code-block:: text
+
+   run/test=core_reset: BENCH FAIL t=28925.7 ns: register 0101 (AGE_PERIOD after core reset) read ffffffff, expected 00000000
+   run/test=both_reset: BENCH FAIL t=28639.6 ns: register 0101 (AGE_PERIOD after core reset) read ffffffff, expected 00000000
+
+The same copy with the testbench before this case passed all twelve runs. The
+unchanged RTL passes all twelve runs with the case.
+With the case, the drawn figures are unchanged: ``signoff run
+signoff/fib_slice.toml --only lock,design,bench,coverage,mutants -j 8`` gave
+coverage 99.841% of lines and 99.51% of branches, mutants 30 of 30 and 16 of 20
+(412 s), and ``signoff run signoff/fib_engine.toml --only mutants -j 4`` gave
+26 of 30 and 15 of 20 (421 s), with the same survivors as before.
+
 Victim order
 ------------
 
