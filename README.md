@@ -86,9 +86,11 @@ again from a clean checkout after it.
   bank and the engine (8 and 8 chains, 3,664 and 7,947 flops) pass, as do
   `check-channels` on the top's placed database (11.88 um),
   `check-engine-benches` (3 of 3 runs) and `check-selftest` (35 of 35 cases).
-  CI's `make test` passed on a clean clone of dfd7da9 with an empty HOME
-  (14 min); the commits after it change records only. The checks that need
-  the top's final database have not run.
+  CI's `.ci/run` (`make test`) passed on a clean clone of b59058c with an
+  empty HOME (18 min). b59058c changes the top testbench's reset runs only
+  (`runs/fib_engine/mutants.rst`, AGE_PERIOD reset); the levels above were
+  built at dd15887 and not again. The checks that need the top's final
+  database have not run.
 
 `signoff/pending` lists the failing own check with its figures.
 
