@@ -11,6 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 -include flow/bank.mk
 -include flow/engine.mk
 -include flow/slice.mk
+-include flow/partition_eco.mk
 -include scripts/checks.mk
 
 .PHONY: help build-dir test bench ci signoff views
@@ -73,7 +74,9 @@ STAGE_RUN = $(PYTHON) scripts/stage_run.py
 SLICE_ONLY_SCRIPTS = $(addprefix flow/scripts/,clock_levels_align.py clock_levels_server.tcl early_blackboxes.tcl \
   eco_clock_top.tcl eco_clock_trunk.tcl eco_setup.tcl eco_setup_route.tcl eco_slew.tcl refresh_block_def.tcl \
   refresh_block_lefs.tcl)
-PARTITION_SCRIPTS = $(filter-out $(SLICE_ONLY_SCRIPTS),$(sort $(wildcard flow/scripts/*)))
+# scripts that only the stages which name them read (the engine's buffer tap ECO)
+STAGE_OWN_SCRIPTS = flow/scripts/eco_buffer_tap.tcl
+PARTITION_SCRIPTS = $(filter-out $(SLICE_ONLY_SCRIPTS) $(STAGE_OWN_SCRIPTS),$(sort $(wildcard flow/scripts/*)))
 partition_stage_inputs = $(addprefix --inputs ,rtl flow/common.mk flow/$(1).mk flow/$(1) \
   $(sort $(wildcard flow/constraints/fib_$(1)_*.sdc)) $(PARTITION_SCRIPTS))
 BANK_STAGE_INPUTS = $(call partition_stage_inputs,bank)
@@ -114,7 +117,9 @@ signoff-engine-final:
 	  $(MAKE) engine-eco NUM_CORES=$(THREADS)
 	$(STAGE_RUN) engine-eco-leaf --after engine-eco $(ENGINE_STAGE_INPUTS) $(ENGINE_ECO_STATE) -- \
 	  $(MAKE) engine-eco-leaf NUM_CORES=$(THREADS)
-	$(STAGE_RUN) engine-abstract --after engine-eco-leaf $(ENGINE_STAGE_INPUTS) -- \
+	$(STAGE_RUN) engine-eco-tap --after engine-eco-leaf $(ENGINE_STAGE_INPUTS) --inputs flow/partition_eco.mk \
+	  --inputs flow/scripts/eco_buffer_tap.tcl $(ENGINE_ECO_STATE) -- $(MAKE) engine-eco-tap NUM_CORES=$(THREADS)
+	$(STAGE_RUN) engine-abstract --after engine-eco-tap $(ENGINE_STAGE_INPUTS) -- \
 	  $(MAKE) engine-abstract NUM_CORES=$(THREADS)
 
 # the top's tree and routing on the final views, then its ECO stages in order, each after the one

@@ -151,6 +151,12 @@ def main():
         if folder.startswith(".."):
             fail(f"state folder {folder} lies outside the project")
 
+    # make -n runs recipe lines that name $(MAKE), so this script runs under a dry run too; the
+    # command would then run nothing and the stamp would be false
+    flags = os.environ.get("MAKEFLAGS", "").split(" ", 1)[0]
+    if flags and not flags.startswith("-") and "n" in flags:
+        fail(f"{args.stage} not run: make was called with -n (a dry run)")
+
     key = stage_key(args)
     if read_stamp(args.stage)[0] == key:
         print(f"stage_run: {args.stage} has run on these inputs; skipped", flush=True)
