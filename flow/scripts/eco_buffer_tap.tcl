@@ -172,7 +172,42 @@ if {[llength $moves] > 0} {
   if {[info exists ::env(OR_SEED)]} {
     lappend route_args -or_seed $::env(OR_SEED)
   }
-  detailed_route {*}$route_args
+  # The router computes every pin's access again, and a pin of a net that was not touched can then
+  # find no access point beside the kept wires (DRT-1231, here the scan enable of
+  # u_result.store[1019]). The wires of such a pin's net are removed as well, and the routing runs
+  # again, at most FIB_ECO_TAP_ROUTE_TRIES times (default 5).
+  set tries [expr {[info exists ::env(FIB_ECO_TAP_ROUTE_TRIES)] ? $::env(FIB_ECO_TAP_ROUTE_TRIES) : 5}]
+  for {set try 1} {1} {incr try} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route {*}$route_args} result]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {!$failed} {
+      break
+    }
+    set pins {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      lappend pins [string map {"\\" ""} $pin]
+    }
+    if {$result ne "DRT-1231" || [llength $pins] == 0 || $try >= $tries} {
+      error "eco buffer tap: detailed routing failed on try $try: $result"
+    }
+    foreach pin [lsort -unique $pins] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "eco buffer tap: pin $pin of the router's message is not in the design"
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        error "eco buffer tap: pin $pin without access point is on no signal net"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts $rpt "eco buffer tap: routing try $try: $pin has no access point; wires of [$net getName] removed"
+    }
+  }
   if {![design_is_routed]} {
     error "eco buffer tap: nets left unrouted"
   }
