@@ -187,7 +187,8 @@ if {[llength $moves] > 0} {
     }
     set pins {}
     foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-      lappend pins [string map {"\\" ""} $pin]
+      # the name as the database holds it, brackets escaped
+      lappend pins $pin
     }
     if {$result ne "DRT-1231" || [llength $pins] == 0 || $try >= $tries} {
       error "eco buffer tap: detailed routing failed on try $try: $result"
