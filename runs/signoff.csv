@@ -20,13 +20,13 @@ fib_bank,core_area_um2,15743.6
 fib_bank,die_area_um2,16350.3
 fib_bank,excepted_endpoints,0
 fib_bank,exceptions,2
-fib_bank,hold_slack_ns,0.003249
+fib_bank,hold_slack_ns,0.001672
 fib_bank,period_ns,0.8889
 fib_bank,power_mw,29.9834
-fib_bank,setup_slack_ns,0.060754
+fib_bank,setup_slack_ns,0.061594
 fib_bank,synth_cells,16063
 fib_bank,timed_endpoints,16430
-fib_bank,wire_length_um,219160
+fib_bank,wire_length_um,219145
 fib_engine,bench_age_hit_offset_frames,0
 fib_engine,bench_burst_absorbed,40
 fib_engine,bench_burst_absorbed_one_group,40
@@ -48,13 +48,13 @@ fib_engine,core_area_um2,9813.51
 fib_engine,die_area_um2,10250.9
 fib_engine,excepted_endpoints,0
 fib_engine,exceptions,2
-fib_engine,hold_slack_ns,0.002384
+fib_engine,hold_slack_ns,0.002761
 fib_engine,period_ns,0.8889
-fib_engine,power_mw,9.98372
-fib_engine,setup_slack_ns,0.001931
+fib_engine,power_mw,9.98472
+fib_engine,setup_slack_ns,-0.003239
 fib_engine,synth_cells,33085
 fib_engine,timed_endpoints,33934
-fib_engine,wire_length_um,290061
+fib_engine,wire_length_um,290002
 fib_slice,bench_age_hit_offset_frames,0
 fib_slice,bench_burst_absorbed,40
 fib_slice,bench_burst_absorbed_one_group,40

@@ -328,3 +328,19 @@ threads beside the engine's run, 2 h 24 min in all), and ``signoff run signoff/f
 --record`` judged it in 63 min: **SIGNOFF PASS**, 28 checks (``record`` not compared, as it
 wrote). ``runs/signoff.csv`` is unchanged by it: every figure equals the previous record (setup
 +60.8 ps, hold +3.2 ps, die 16,350 um2, 16,063 synthesized cells, power 29.98 mW).
+
+Sign-off of the bank in ``make signoff`` at commit 5151f75
+----------------------------------------------------------
+
+The build folder was lost again. ``make signoff`` at commit 5151f75 (the bank's flow inputs as
+at dd15887), in a clean checkout, built the bank from synthesis (``bank-cts`` and
+``bank-abstract-cts``, then ``bank-final``, ``bank-eco``, ``bank-eco-leaf`` and
+``bank-abstract`` at 8 threads beside the engine's run, 2 h 0 min in all) and ran ``signoff run
+signoff/fib_bank.toml -j 2 --record`` beside the top's stages, in 56 min: **SIGNOFF PASS**, 28
+checks (``record`` not compared, as it wrote). The bank did not come out equal to the previous
+builds of the same flow inputs: setup +61.6 ps at SS (``s4_mac_valid`` into the clock gate
+``_27472_/ENA``; +60.8 ps before), hold +1.7 ps at FF (``req_mac_key[21]`` into
+``s2_mac_key[21]``; +3.2 ps before), 219,145 um of wire (219,160 um before). Clock-pin slew
+46.7 ps at TT, port skew 18.5 / 21.7 / 25.5 ps at SS / TT / FF (window 44.4 ps), IR drop VSS
+0.23%, VDD 0.22%, utilization 54.5%, coverage 100% of lines and branches, mutants 30 of 30
+and 16 of 20, power 29.98 mW.

@@ -346,3 +346,32 @@ Setup +1.8 ps, hold +0.4 ps, clock-pin slew 40.8 ps at TT, port skew 37.6 ps at 
 at TT, 42.4 ps at FF (window 44.4 ps), IR drop 0.76%, mutants 26 of 30 and 15 of 20. The
 margins inside the engine are thin: flat timing has read hold inside a partition 4 to 6 ps
 worse than the partition alone.
+
+Buffer tap ECO for a setup path down the reset tree
+---------------------------------------------------
+
+The engine built by ``make signoff`` at commit 5151f75 failed sign-off's setup by 3.2 ps at SS on
+``rst_n`` into the clock gate enable ``_53227_/ENA`` (``signoff.rst``, last record). The path's
+cells are all SL already; of its 294 ps after the input delay, 208 ps lie in the reset tree's
+three buffers and 82 ps in the AND3, behind a 97.6 ps edge from the last buffer, which drives 62
+loads. Every buffer of the tree
+passes the same value, so the AND3 may take ``rst_n`` from an earlier level of it.
+
+The new stage ``make engine-eco-tap`` (``flow/scripts/eco_buffer_tap.tcl``), after
+``engine-eco-leaf`` and before ``engine-abstract``: for each endpoint under 4 ps of setup at SS
+in its session (the finished variant's extraction), the first cell input after a run of two or
+more buffers on the worst path moves to the output net of the earliest buffer of the run within
+25 um, when that gains at least 10 ps at SS and every path through that input keeps 10 ps of
+hold at FF. No cell is added or moved; the two nets are routed again in detail, and the variant
+is finished again.
+
+Read in the stage's session (commit 1c1b12e; the same choice in each try): one endpoint under
+4 ps, ``_53227_/ENA`` at -1.4 ps; ``_50327_/A`` moves from ``net5566`` to ``net5573``, 124.3 ps
+earlier at SS and 80.5 ps at FF. A trial with a 10 ps margin moved 22 inputs in 8 nets, with
+many more refused for hold (down to -115 ps), and was not kept.
+
+The first detailed route of the ECO stopped with DRT-1231 (``u_result.store[1019]``'s scan
+enable, on ``net5548``, which the ECO had not touched) 8 min in, as the router computes every
+pin's access again. The stage now removes the wires of such a pin's net as well and routes
+again, up to five tries. When this entry was written the stage was routing again after that
+removal; its result, the engine's new abstract and its sign-off are not known.

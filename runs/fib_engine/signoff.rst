@@ -244,3 +244,22 @@ into ``g_lane[2].u_lane.node_q[32]``; FF +2.9 ps, a scan input), clock-pin slew 
 (``u_result.store[3]$_DFFE_PP_``, window 44.4 ps), IR drop VSS 0.76%, VDD 0.72%, coverage
 99.7% of lines and 99.2% of branches, mutants 26 of 30 (2 more proved equivalent) and 15 of
 20, power 9.98 mW. ``runs/signoff.csv`` holds the new figures.
+
+Sign-off of the engine in ``make signoff`` at commit 5151f75
+------------------------------------------------------------
+
+The build folder was lost again. ``make signoff`` at commit 5151f75 (the engine's flow inputs as
+at dd15887), in a clean checkout, built the engine from synthesis (``engine-cts`` and
+``engine-abstract-cts``, then ``engine-final``, ``engine-eco``, ``engine-eco-leaf`` and
+``engine-abstract`` at 8 threads beside the bank's run, 2 h 0 min in all), and ran ``signoff run
+signoff/fib_engine.toml -j 2 --record`` beside the top's stages, in 45 min: **SIGNOFF FAIL**, 27
+checks passed, ``slack`` failed. Setup at func SS -3.2 ps on one of 16,089 endpoints: ``rst_n``
+(input delay 355.6 ps after the reference register's clock at 388.4 ps) through ``input1274``
+(BUFx12, SL), ``place5783`` (BUFx10, SL, 47 loads), ``place5776`` (BUFx6f, SL, 62 loads, a
+97.6 ps edge) and ``_50327_`` (AND3x1, SL) into the clock gate enable ``_53227_/ENA``
+(ICGx1, R; 66.1 ps of setup time), whose clock arrives at 1,127.6 ps. Hold +2.8 ps at SS and
++3.5 ps at FF, setup at TT and FF +93.4 and +138.0 ps, port skew 42.6 ps (window 44.4 ps), wire
+290,002 um (290,061 um at dd15887). The ECO stage's own session had read that endpoint at
+-1.4 ps; its useful-skew step tried the gate's leaf buffer one flavour slower (+10.5 ps there)
+and took it back, since hold on that leaf fell to -3.1 ps. ``runs/signoff.csv`` holds this run's
+figures, as ``--record`` wrote them; the engine's sign-off has not run again since.

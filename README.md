@@ -19,57 +19,47 @@ The bank's and the engine's are `runs/fib_bank/layout.png` and
 
 ## Status
 
-**Not signed off.** The top of this landing is not signed off. The build
-folder was lost with its machine twice: after commit ab40e0e and again after
-commit dd15887. The previous landing's rebuild of the top, in `make signoff`'s
-order on the partitions built at fb2f8ba, ran through every stage to the
-top's abstract and `make views` (`runs/fib_slice/log.rst`), but the machine
-was replaced while its sign-off ran, and no sign-off or own check of the top
-read that top's final database. On it, sign-off's timing groups
-(`--only slack,electrical,clocks`) passed on a copy of the clock trunk
-stage's finish (setup +29.6 ps, hold +2.8 ps), a whole sign-off run on a copy
-of an earlier finish passed 26 checks (among them drc, lvs, ir and mutants),
-and the alignment stage's own flat sessions read the port registers within
-34.4 ps of their mean at SS and 32.3 ps at FF (window 44.4 ps).
-This landing built every level again from a clean checkout at dd15887, in
-`make signoff`'s order at 8 threads a run: the bank signs off with every
-recorded figure equal to the previous record, and the engine signs off with
-setup +1.9 ps and hold +2.4 ps, which differ from the fb2f8ba build of the
-same inputs (+4.2 ps and +3.6 ps). The top's chain had routed the top on the
-final views (`make slice-from-cts`, 0 violations) and was in its first timing
-ECO stage when this landing was written (`runs/fib_slice/log.rst`, last entry): its
-sign-off and the project's own checks that read it have not run.
+**Not signed off.** No top of the landed RTL is signed off, and the engine of
+the build under way does not sign off yet. The build folder was lost with its
+machine three times (after commits ab40e0e, dd15887 and b59058c). `make
+signoff` now goes on where it stopped (commit 5151f75): each stage that make
+would run again although it has run goes through `scripts/stage_run.py`, which
+skips it when it has run on the same inputs after the same stages and starts a
+cut-off stage again from the database that the stage before it left. The run of
+this landing, from clean checkouts of 5151f75 and then of 1c1b12e (the same
+inputs but for the engine's new ECO stage and the Makefile), with one build
+folder (`runs/fib_slice/log.rst`, last entry):
+
+- `fib_bank`: **SIGNOFF PASS** (28 checks, `runs/fib_bank/signoff.rst`, last
+  record, written by `make signoff` with `--record`): setup +61.6 ps, hold
+  +1.7 ps, clock-pin slew 46.7 ps at TT, port skew 18.5 / 21.7 / 25.5 ps at
+  SS / TT / FF, IR drop 0.23%. Its figures differ slightly from the earlier
+  builds of the same flow inputs (setup +60.8 ps, hold +3.2 ps).
+- `fib_engine`: **SIGNOFF FAIL** on the build of 5151f75: setup -3.2 ps at SS
+  on one endpoint, `rst_n` into the clock gate enable `_53227_/ENA` through
+  three buffers of the reset tree (`runs/fib_engine/signoff.rst`, last
+  record); every other check passed (27), hold +2.8 ps, port skew 42.6 ps.
+  The engine's buffer tap ECO stage (`make engine-eco-tap`,
+  `flow/scripts/eco_buffer_tap.tcl`, commits 58d3c8c to 1c1b12e) moves that
+  gate's input to an earlier level of the reset tree (124 ps earlier at SS by
+  the stage's own count); it was in its detailed routing when this landing
+  was written, and the engine's sign-off has not run on it.
+- `fib_slice`: built on this run through `slice-from-cts` only (on the views
+  of the engine that failed), and stopped there, since the engine's views
+  change with its ECO; the top's ECO stages, its sign-off, its hand-off views
+  and the project's own checks that read it have not run.
+
 The top's figures below are those of the build signed off at commit e9d041a
 (on an earlier engine), whose databases no longer exist; on that build one
 of the project's own checks failed (clock arrival across the levels, in
-`signoff/pending`).
+`signoff/pending`). Figures of the bank's rows are from this run; those of
+the engine's rows from the build at dd15887, which signed off and whose
+databases no longer exist.
 The engine's RTL changed after RTL freeze (commit 7a686b8: a `MAC_CMD` access
 waits for a running invalidate sweep, and an invalidate refused at a full learn
-queue no longer counts as a dropped learn event), and every level was built
+queue no longer counts as a dropped learn event), and every level is built
 again from a clean checkout after it.
 
-- `fib_bank`: **SIGNOFF PASS** (28 checks, `runs/fib_bank/signoff.rst`, last
-  record, the bank built again at dd15887; every figure it recorded equals the
-  previous records): setup +60.8 ps, hold +3.2 ps, clock-pin slew 48.0 ps at
-  TT after a clock leaf ECO stage (`make bank-eco-leaf`; 96.2 ps before it),
-  port skew 19.8 / 19.8 / 24.0 ps at SS / TT / FF, IR drop 0.23%.
-- `fib_engine`: **SIGNOFF PASS** (28 checks, `runs/fib_engine/signoff.rst`,
-  last record, the engine built again at dd15887): setup +1.9 ps, hold
-  +2.4 ps, clock-pin slew 40.5 ps, port skew 44.2 ps at FF against 44.4 ps,
-  IR drop 0.76%, mutants 26 of 30 and 15 of 20. The engine built from the
-  same inputs at fb2f8ba read setup +4.2 ps and hold +3.6 ps, and the one on
-  which the top of commit e9d041a was built +1.8 ps and +0.4 ps.
-- `fib_slice`, previous build: **SIGNOFF PASS** (29 checks,
-  `runs/fib_slice/signoff.rst`, last record, written with `--record`): setup
-  +19.8 ps at SS (`u_engine/csr_ack` into the register core), hold +5.7 ps at
-  FF, port skew 30.0 / 27.2 / 36.6 ps at SS / TT / FF against 44.4 ps,
-  clock-pin slew 51.8 ps at TT, no pin over the slew limit, IR drop VDD
-  1.63%, VSS 1.48%. The top took a clock ECO stage (register core's clock
-  buffers moved to their registers, delay buffers ahead of early port
-  registers), the setup ECO on global routes, two slew rounds and four
-  flavour rounds after its first timing ECO, then the clock alignment across
-  the levels (116 of the top's clock cells changed flavour) and a last flavour
-  round (`runs/fib_slice/log.rst`).
 - The project's own checks on the previous build's three levels: **clock
   arrival across the levels fails** (the port registers spread over 96.8 ps
   at SS and 93.4 ps at FF, 101 and 150 of them outside 44.4 ps of the mean,
@@ -81,23 +71,17 @@ again from a clean checkout after it.
   (11.88 um), idle power (11.6%, 5.9 mW against 51.0 mW at TT), IR drop
   across the levels (2.35%), the engine's own benches and the checks'
   self-test pass.
-- On this landing's levels, as built at dd15887: `check-floorplan` of all
-  three levels (the top on its placed database) and `check-scan-shift` of the
-  bank and the engine (8 and 8 chains, 3,664 and 7,947 flops) pass, as do
-  `check-channels` on the top's placed database (11.88 um),
-  `check-engine-benches` (3 of 3 runs) and `check-selftest` (35 of 35 cases).
+- `check-floorplan` of all three levels, `check-scan-shift` of the bank and
+  the engine, `check-channels`, `check-engine-benches` and `check-selftest`
+  passed on the levels built at dd15887 (no level of that build remains).
   CI's `.ci/run` (`make test`) passed on a clean clone of b59058c with an
-  empty HOME (18 min). b59058c changes the top testbench's reset runs only
-  (`runs/fib_engine/mutants.rst`, AGE_PERIOD reset); the levels above were
-  built at dd15887 and not again. The checks that need the top's final
-  database have not run.
+  empty HOME (18 min); the commits after it change `make signoff`'s chain,
+  the engine's ECO stages and the records, not what `make test` runs.
 
 `signoff/pending` lists the failing own check with its figures.
 
 "Previous build" in the table is the build of all three levels signed off
-at commit e9d041a, lost with its machine; the bank of this landing equals
-it in every recorded figure, and the engine of this landing has its own
-rows.
+at commit e9d041a, lost with its machine.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -105,13 +89,13 @@ rows.
 | IPv6 lookup rate | 6 cycles per lookup | 6.000 | same run |
 | Latency | fixed from launch | 121 cycles, every header, from the launch edge to the edge that samples `res_valid`; the bench's `launch_to_result` is 120, as it counts from the launch edge to the edge that raises `res_valid`, one edge earlier | same run (`launch_to_result`) |
 | Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories, on the RTL and on the final netlists | `make check-bank-latency` (previous build) |
-| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (setup +60.8 ps, hold +3.2 ps) | bank `signoff run`, SIGNOFF PASS on the bank built again at dd15887 (`runs/fib_bank/signoff.rst`, last record) |
-| Bank clock-pin slew at TT | at most 60 ps | 48.0 ps (96.2 ps before the clock leaf ECO) | same run |
+| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (setup +61.6 ps, hold +1.7 ps) | bank `signoff run` in `make signoff` at 5151f75, SIGNOFF PASS (`runs/fib_bank/signoff.rst`, last record) |
+| Bank clock-pin slew at TT | at most 60 ps | 46.7 ps | same run |
 | Bank DRC, LVS, routing, equivalence, gate simulation, mutants | clean | pass | same run |
-| Bank utilization | 53% at start | 52.7% placed | `make check-floorplan` (this landing); the final utilization was not measured |
-| Engine setup and hold, SS/TT/FF, both modes | slack >= 0 | met (setup +1.9 ps, hold +2.4 ps; the fb2f8ba build of the same inputs +4.2 ps and +3.6 ps) | engine `signoff run`, SIGNOFF PASS on the engine built again at dd15887 (`runs/fib_engine/signoff.rst`, last record) |
-| Engine clock-pin slew at TT | at most 60 ps | 40.5 ps | same run |
-| Engine DRC, LVS, routing, equivalence, gate simulation, IR drop | clean; IR at most 1.0% | pass; IR 0.76% | same run |
+| Bank utilization | 53% at start | 52.7% placed (dd15887); 54.5% final by sign-off's count (5151f75) | `make check-floorplan` at dd15887; bank `signoff run` at 5151f75 |
+| Engine setup and hold, SS/TT/FF, both modes | slack >= 0 | **not met on the current build**: setup -3.2 ps at func SS (one endpoint, `rst_n` into `_53227_/ENA`), hold +2.8 ps, before its buffer tap ECO; met on the builds at dd15887 (setup +1.9 ps, hold +2.4 ps) and fb2f8ba (+4.2 ps, +3.6 ps) | engine `signoff run` in `make signoff` at 5151f75, SIGNOFF FAIL (`runs/fib_engine/signoff.rst`, last record) |
+| Engine clock-pin slew at TT | at most 60 ps | 39.8 ps; port skew 37.9 / 40.0 / 42.6 ps at SS / TT / FF (window 44.4 ps) | engine `signoff run` at 5151f75 |
+| Engine DRC, LVS, routing, equivalence, gate simulation, IR drop | clean; IR at most 1.0% | pass; IR 0.76% | engine `signoff run` at 5151f75 (every check but slack passed) |
 | Engine utilization | 55% at start | 56.3% placed | `make check-floorplan` (this landing); the final utilization was not measured |
 | Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | met: setup +19.8 ps at SS (`u_engine/csr_ack` into `u_reg_core.core_rdata[22]`), hold +5.7 ps at FF | top `signoff run` of the previous build, SIGNOFF PASS (`runs/fib_slice/signoff.rst`, last record) |
 | Top DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
@@ -119,7 +103,7 @@ rows.
 | Top port skew | within 5% of the period (44.4 ps) | 30.0 ps at SS (`u_result.res_data[102]`), 27.2 ps at TT and 36.6 ps at FF (`u_result.s1_nh[5]`) | same run |
 | Top slew | at most 320 ps; partition inputs at most 60 ps (their views) | met at every corner (193 pins over before the setup and slew ECO stages) | same run |
 | Static IR drop, top | at most 2.0% | VDD 1.63%, VSS 1.48% | same run |
-| Static IR drop, partitions | 1.0% each | bank 0.23%, engine 0.76% | bank and engine `signoff run` (this landing) |
+| Static IR drop, partitions | 1.0% each | bank 0.23%, engine 0.76% | bank and engine `signoff run` at 5151f75 |
 | Static IR drop, levels added | at most 3% per rail | 2.35% on the worse rail (top plus the worst partition) | `make check-ir-levels` (previous build) |
 | Idle standard-cell power | at most 15% of full load | 11.6% (5.9 mW against 51.0 mW at TT) | `make check-idle-power` on the three sign-off netlists of the previous build |
 | Flat timing across levels | slack >= 0 | met: func SS setup +4.2 ps (inside the engine; into the engine +10.8 ps), hold +14.7 ps; func FF hold +0.4 ps (inside the engine); shift: hold SS +23.1 ps, FF +8.3 ps | `make check-flat-timing` on the three sign-off runs of the previous build |
@@ -134,9 +118,9 @@ rows.
 | Early constraint checks in CI | `signoff run --early` on every level | bank on its placed database, engine and top on their synthesized netlists (the top's with both partitions as black boxes of their RTL ports) | `make test` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | all three levels under `build/views/` (the top's LEF and one Liberty a corner from `make slice-abstract`) | `make views` (previous build) |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | top `signoff run` (previous build) |
-| Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` (this landing; top bench and the bank's extra bench) |
-| Mutants, engine | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | engine `signoff run` (this landing) |
-| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches (top); 100% (bank); 99.7% lines, 99.2% branches (engine) | `signoff --only coverage` in each run (top: previous build; bank and engine: this landing) |
+| Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` at 5151f75 (top bench and the bank's extra bench) |
+| Mutants, engine | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | engine `signoff run` at 5151f75 |
+| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches (top); 100% (bank); 99.7% lines, 99.2% branches (engine) | `signoff --only coverage` in each run (top: previous build; bank and engine: 5151f75) |
 
 ### Size
 
@@ -166,29 +150,29 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 
 ### Open
 
-- The top of this landing is not signed off: its rebuild on this landing's
-  partitions had run through `make slice-from-cts` (tree, global and detailed
-  route on the final views) when this landing was written,
-  and the rest of `make signoff`'s top stages, the top's sign-off, its
-  hand-off views and the project's own checks that read the top (flat
-  timing, clock arrival across the levels, idle power, IR drop across the
-  levels, SLVT share, utilization, four-state and bank latency on the final
-  netlists, the top's scan shift) have not run on it.
+- No top of the landed RTL is signed off: the run of this landing built the
+  top through `make slice-from-cts` on the views of an engine that then failed
+  its sign-off, and stopped there; the engine's buffer tap ECO stage was
+  routing when this landing was written. The top's ECO stages, its sign-off,
+  its hand-off views and the project's own checks that read it (flat timing,
+  clock arrival across the levels, idle power, IR drop across the levels,
+  SLVT share, utilization, four-state and bank latency on the final netlists,
+  the top's scan shift) have not run on it.
 - `make signoff` takes longer than one working session on this machine
-  (15 cores): on the build at dd15887 the partitions took 25 min to their
-  trees and then 2 h (bank) and 3 h 45 min (engine) to their final views,
-  and the top's stages took about 7 h on the previous landing's rebuild,
-  before three sign-off runs of 45 to 65 min and the own checks. A rebuild
-  that is cut off restarts from the last stage whose database it saved, and
-  is lost when the machine is.
-- The engine's layout is not repeatable exactly at a fixed thread count:
-  built twice from the same flow inputs at 8 threads (fb2f8ba and dd15887),
-  it gave 290,076 and 290,061 um of wire, setup +4.2 and +1.9 ps and hold
-  +3.6 and +2.4 ps. The bank's two builds were equal in every recorded
-  figure. A second run of the engine's stages through global route gave
-  the same netlist and the same place of every cell after each stage, so
-  the builds part in detailed routing or later; those stages were not run
-  twice.
+  (15 cores): at 5151f75 the partitions took 17 min to their trees and then
+  1 h 30 min (bank) and 2 h (engine) to their final views, the top's tree and
+  routing 30 min at 11 threads; the top's ECO stages took about 7 h on an
+  earlier rebuild at 8 threads, and each sign-off run 45 to 65 min. It goes on
+  where it stopped only while the build folder lasts; it was lost with its
+  machine three times.
+- Neither partition's layout is repeatable exactly at a fixed thread count:
+  the engine built three times from the same flow inputs at 8 threads
+  (fb2f8ba, dd15887, 5151f75) gave 290,076, 290,061 and 290,002 um of wire
+  and setup +4.2, +1.9 and -3.2 ps; the bank, equal in every recorded figure
+  at fb2f8ba and dd15887, gave hold +1.7 ps at 5151f75 against +3.2 ps. A
+  second run of the engine's stages through global route gave the same
+  netlist and the same place of every cell after each stage, so the builds
+  part in detailed routing or later; those stages were not run twice.
 - Clock arrival across the levels is not met on the previous build (96.8 ps
   at SS, 93.4 ps at FF, window +/- 44.4 ps of the mean): after the alignment
   stage the engine's earliest port registers at SS (510.6 ps against a mean
@@ -199,8 +183,8 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
   that its wire runs over the engine on M7, and takes one delay buffer from
   the latest crossbar stage. It ran once on that build, and the alignment
   stage's own flat sessions then read 43.3 ps at SS and 40.5 ps at FF from
-  the mean before any flavour change (`runs/fib_slice/log.rst`, last
-  entry); the build was lost before `make check-clock-levels` or sign-off
+  the mean before any flavour change (`runs/fib_slice/log.rst`, "Clock trunk
+  ECO ahead of the alignment"); the build was lost before `make check-clock-levels` or sign-off
   read it, so the check stays failed until the rebuilt top passes it.
 - Flat timing passed on the previous build with little margin: +4.2 ps at func SS (inside the
   engine) and +0.4 ps of hold at FF (inside the engine); `scan_in[38]` into
@@ -215,13 +199,16 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
   the target's remaining steps); `make signoff` runs each once, so it would
   not repeat this top exactly.
 - The previous build's engine was routed on 7 threads and its top on 11 and
-  14; `make signoff` pins 8, which the rebuild of this landing uses.
+  14; `make signoff` pins 8 for the partitions and 11 for the top's stages.
 - The top's outline is 1.59:1 against the required 1.3:1 (targets table).
-- The engine's margins are thin: setup +1.9 ps, hold +2.4 ps and port skew
-  44.2 ps at FF against 44.4 ps at sign-off (the fb2f8ba build +4.2 ps and
-  +3.6 ps, the build under the top of e9d041a +1.8 ps and +0.4 ps),
-  where flat timing has read hold inside a partition 4 to 6 ps worse than the
-  partition alone.
+- The partitions' margins are thin: the engine's setup went from +1.9 ps
+  (dd15887) to -3.2 ps (5151f75) with the same flow inputs, its port skew is
+  42.6 ps at FF against 44.4 ps, and the bank's hold is +1.7 ps, where flat
+  timing has read hold inside a partition 4 to 6 ps worse than the partition
+  alone.
+- The engine's buffer tap ECO routes only its changed nets, and its first
+  detailed route stopped in pin access (DRT-1231) on a net it had not touched;
+  it then removes that net's wires too and routes again, up to five tries.
 - Invalidates of double-bit errors share the 32-entry learn queue; one that
   finds the queue full is not kept, and its entry stays until a later lookup
   or learn event finds it again (`doc/interface.rst`, MAC table). In the bench
@@ -232,7 +219,11 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
   access on the previous top (DRT-1231), so the top's ECO stages that add
   cells route every signal net again.
 - `make` follows dates; `scripts/stage_inputs.py` keeps unchanged inputs old
-  after a new checkout.
+  after a new checkout, and `scripts/stage_run.py` stamps the stages that make
+  would run again by their inputs' content. A stage's recipe in `flow/*.mk`
+  counts among the inputs of every stage of its level, and a top stage's
+  inputs are all of `rtl/` and `flow/`, so a change of one top script runs
+  the top's chain again from its tree.
 - Testbench weaknesses: `+test=order` assumes that the engine takes less than
   one invalidate every 3 cycles (it fails, saying the case was not reached, if
   a burst loses none), places its keys ahead of the sweep from an assumed sweep
@@ -269,7 +260,7 @@ and the sign-off command `signoff`, which is the project's sign-off. Only a
 | Command | What it does |
 |---|---|
 | `make test` | CI's checks: lock, design, testbench and mutants on the RTL; the bank through placement; early constraint checks on every level; floorplan, scan, four-state and bank-latency checks |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own checks (hours) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level (with `--record`) and the project's own checks (hours); run again with the same build folder, it goes on where it stopped (`scripts/stage_run.py`); needs `rsync` |
 | `make checks` | the project's own checks on what is built |
 | `make views` | collects each level's hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/views/`; fails naming what is missing (the top's LEF and Liberty come from `make slice-abstract`) |
 
