@@ -74,9 +74,9 @@ again from a clean checkout after it.
 - `check-floorplan` of all three levels, `check-scan-shift` of the bank and
   the engine, `check-channels`, `check-engine-benches` and `check-selftest`
   passed on the levels built at dd15887 (no level of that build remains).
-  CI's `.ci/run` (`make test`) passed on a clean clone of b59058c with an
-  empty HOME (18 min); the commits after it change `make signoff`'s chain,
-  the engine's ECO stages and the records, not what `make test` runs.
+  CI's `.ci/run` (`make test`) passed on a clean clone of 1c1b12e with an
+  empty HOME (22 min 46 s, beside the engine's ECO stage); the commit after
+  it changes the records and the README only.
 
 `signoff/pending` lists the failing own check with its figures.
 
