@@ -75,8 +75,8 @@ again from a clean checkout after it.
   the engine, `check-channels`, `check-engine-benches` and `check-selftest`
   passed on the levels built at dd15887 (no level of that build remains).
   CI's `.ci/run` (`make test`) passed on a clean clone of 1c1b12e with an
-  empty HOME (22 min 46 s, beside the engine's ECO stage); the commit after
-  it changes the records and the README only.
+  empty HOME (22 min 46 s, beside the engine's ECO stage); the commits after
+  it change the records, the README and `signoff/pending` only.
 
 `signoff/pending` lists the failing own check with its figures.
 
