@@ -74,7 +74,8 @@ STAGE_RUN = $(PYTHON) scripts/stage_run.py
 SLICE_ONLY_SCRIPTS = $(addprefix flow/scripts/,clock_levels_align.py clock_levels_server.tcl early_blackboxes.tcl \
   eco_clock_top.tcl eco_clock_trunk.tcl eco_setup.tcl eco_setup_route.tcl eco_slew.tcl refresh_block_def.tcl \
   refresh_block_lefs.tcl)
-# scripts that only the stages which name them read (the engine's buffer tap ECO)
+# scripts that no stage of the chain reads (the engine's buffer tap ECO, flow/partition_eco.mk, which
+# ran in make signoff at commits 58d3c8c to 1c1b12e and is kept out of it since)
 STAGE_OWN_SCRIPTS = flow/scripts/eco_buffer_tap.tcl
 PARTITION_SCRIPTS = $(filter-out $(SLICE_ONLY_SCRIPTS) $(STAGE_OWN_SCRIPTS),$(sort $(wildcard flow/scripts/*)))
 partition_stage_inputs = $(addprefix --inputs ,rtl flow/common.mk flow/$(1).mk flow/$(1) \
@@ -109,7 +110,8 @@ signoff-bank-final:
 	  $(MAKE) bank-eco NUM_CORES=$(THREADS)
 	$(STAGE_RUN) bank-eco-leaf --after bank-eco $(BANK_STAGE_INPUTS) $(BANK_ECO_STATE) -- \
 	  $(MAKE) bank-eco-leaf NUM_CORES=$(THREADS)
-	$(STAGE_RUN) bank-abstract --after bank-eco-leaf $(BANK_STAGE_INPUTS) -- $(MAKE) bank-abstract NUM_CORES=$(THREADS)
+	$(STAGE_RUN) bank-abstract --after bank-eco-leaf $(BANK_STAGE_INPUTS) $(BANK_ECO_STATE) -- \
+	  $(MAKE) bank-abstract NUM_CORES=$(THREADS)
 
 signoff-engine-final:
 	$(MAKE) engine-final NUM_CORES=$(THREADS)
@@ -117,9 +119,7 @@ signoff-engine-final:
 	  $(MAKE) engine-eco NUM_CORES=$(THREADS)
 	$(STAGE_RUN) engine-eco-leaf --after engine-eco $(ENGINE_STAGE_INPUTS) $(ENGINE_ECO_STATE) -- \
 	  $(MAKE) engine-eco-leaf NUM_CORES=$(THREADS)
-	$(STAGE_RUN) engine-eco-tap --after engine-eco-leaf $(ENGINE_STAGE_INPUTS) --inputs flow/partition_eco.mk \
-	  --inputs flow/scripts/eco_buffer_tap.tcl $(ENGINE_ECO_STATE) -- $(MAKE) engine-eco-tap NUM_CORES=$(THREADS)
-	$(STAGE_RUN) engine-abstract --after engine-eco-tap $(ENGINE_STAGE_INPUTS) -- \
+	$(STAGE_RUN) engine-abstract --after engine-eco-leaf $(ENGINE_STAGE_INPUTS) $(ENGINE_ECO_STATE) -- \
 	  $(MAKE) engine-abstract NUM_CORES=$(THREADS)
 
 # the top's tree and routing on the final views, then its ECO stages in order, each after the one
@@ -134,15 +134,15 @@ signoff-slice-top:
 	    $(MAKE) $$stage SLICE_CORES=$(SLICE_TOP_THREADS) || exit 1; \
 	  previous=$$stage; \
 	done
-	$(STAGE_RUN) slice-abstract --after slice-eco-levels-flavour $(SLICE_STAGE_INPUTS) -- \
+	$(STAGE_RUN) slice-abstract --after slice-eco-levels-flavour $(SLICE_STAGE_INPUTS) $(SLICE_ECO_STATE) -- \
 	  $(MAKE) slice-abstract SLICE_CORES=$(SLICE_TOP_THREADS)
 
 # the partitions' sign-off, side by side, each written to runs/signoff.csv
 signoff-partitions:
 	set -e; \
-	$(STAGE_RUN) signoff-fib_bank --after bank-abstract $(SIGNOFF_STAGE_INPUTS) -- \
+	$(STAGE_RUN) signoff-fib_bank --after bank-abstract $(SIGNOFF_STAGE_INPUTS) $(BANK_ECO_STATE) -- \
 	  $(SIGNOFF) run signoff/fib_bank.toml -j $(SIGNOFF_PARTITION_THREADS) --record --out build/signoff/fib_bank & bank=$$!; \
-	$(STAGE_RUN) signoff-fib_engine --after engine-abstract $(SIGNOFF_STAGE_INPUTS) -- \
+	$(STAGE_RUN) signoff-fib_engine --after engine-abstract $(SIGNOFF_STAGE_INPUTS) $(ENGINE_ECO_STATE) -- \
 	  $(SIGNOFF) run signoff/fib_engine.toml -j $(SIGNOFF_PARTITION_THREADS) --record --out build/signoff/fib_engine; \
 	wait $$bank
 
@@ -162,6 +162,6 @@ signoff: build-dir
 	$(MAKE) signoff-slice-top; \
 	wait $$partitions
 	$(STAGE_RUN) signoff-fib_slice --after slice-abstract --after signoff-fib_bank --after signoff-fib_engine \
-	  $(SIGNOFF_STAGE_INPUTS) -- \
+	  $(SIGNOFF_STAGE_INPUTS) $(SLICE_ECO_STATE) -- \
 	  $(SIGNOFF) run signoff/fib_slice.toml -j $(SIGNOFF_TOP_THREADS) --record --out build/signoff/fib_slice
 	$(MAKE) -k checks views

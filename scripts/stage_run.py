@@ -16,7 +16,9 @@ A stage whose stamp holds its current key is skipped. Otherwise the stamp is rem
 folder is put back as the last stage before it left it (build/stages/state/STAGE/, when that stage
 kept the folder), the command runs, and on success the --state folders are kept for the next
 stage and the stamp is written. A stage that fails or is cut off leaves no stamp, and starts again
-from its predecessor's state on the next run.
+from its predecessor's state on the next run. A stage that only reads a folder names it with
+--state as well, so that it reads the folder as the stage before it left it, whatever ran on it
+since (a stage taken out of the chain, say).
 
   stage_run.py STAGE [--after STAGE]... [--after-file PATH]... [--inputs PATH]...
                [--state DIR]... -- COMMAND...
