@@ -373,5 +373,23 @@ many more refused for hold (down to -115 ps), and was not kept.
 The first detailed route of the ECO stopped with DRT-1231 (``u_result.store[1019]``'s scan
 enable, on ``net5548``, which the ECO had not touched) 8 min in, as the router computes every
 pin's access again. The stage now removes the wires of such a pin's net as well and routes
-again, up to five tries. When this entry was written the stage was routing again after that
-removal; its result, the engine's new abstract and its sign-off are not known.
+again, up to five tries.
+
+Result (commit 1c1b12e): the third try routed, 72 min after the first, but the router's last
+pass left 799 violations (755 metal spacing on M2, most between the rails and clock nets the ECO
+had not touched, such as ``clknet_0__28916_``; 27 shorts), and the stage, which checked only that
+every net was routed, passed. The finish report read setup +3.5 ps. Sign-off's timing checks on
+that engine read setup -6.6 ps at func SS, now on ``rst_n`` into
+``u_maint.u_regs.u_ecc_corrected.value[26]`` (the moved endpoint no longer the worst), hold
++2.4 ps at FF; the run was stopped there, its routing being known to fail. The router was run
+again in the session in which it had stopped on DRT-1231, which is the likeliest source of the
+violations far from the changed nets; a routing in a new session for each try was written but
+not run, and not kept. The stage is taken out of ``make signoff`` (commit 44dcb6b) and stays in
+``flow/partition_eco.mk`` outside the chain, with ``flow/scripts/eco_buffer_tap.tcl``.
+
+Three builds of the same engine inputs at 8 threads read setup +4.2, +1.9 and -3.2 ps, each
+time on ``rst_n`` paths: the reset's input budget (355.6 ps after the reference register's
+clock) leaves about 145 ps at SS to spread ``rst_n`` over the engine's registers, and the
+ECO stage's own session counts 53 endpoints within 10 ps of setup, most of them behind the
+reset tree. The engine's repair keeps no setup margin (``SETUP_SLACK_MARGIN`` = 0.01 ps in
+``flow/engine/stages.mk``), so the detailed route's spread of a few ps decides the sign.

@@ -40,10 +40,12 @@ folder (`runs/fib_slice/log.rst`, last entry):
   three buffers of the reset tree (`runs/fib_engine/signoff.rst`, last
   record); every other check passed (27), hold +2.8 ps, port skew 42.6 ps.
   The engine's buffer tap ECO stage (`make engine-eco-tap`,
-  `flow/scripts/eco_buffer_tap.tcl`, commits 58d3c8c to 1c1b12e) moves that
-  gate's input to an earlier level of the reset tree (124 ps earlier at SS by
-  the stage's own count); it was in its detailed routing when this landing
-  was written, and the engine's sign-off has not run on it.
+  `flow/scripts/eco_buffer_tap.tcl`), which ran in `make signoff` at commits
+  58d3c8c to 1c1b12e, moved that gate's input to an earlier level of the
+  reset tree, but its routing of the two nets ended with 799 violations and
+  sign-off's timing then read setup -6.6 ps on other `rst_n` paths
+  (`runs/fib_engine/log.rst`, last entry); it is out of the chain since
+  44dcb6b and kept outside it. The engine is not signed off on this run.
 - `fib_slice`: built on this run through `slice-from-cts` only (on the views
   of the engine that failed), and stopped there, since the engine's views
   change with its ECO; the top's ECO stages, its sign-off, its hand-off views
@@ -152,8 +154,8 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 
 - No top of the landed RTL is signed off: the run of this landing built the
   top through `make slice-from-cts` on the views of an engine that then failed
-  its sign-off, and stopped there; the engine's buffer tap ECO stage was
-  routing when this landing was written. The top's ECO stages, its sign-off,
+  its sign-off, and stopped there; the engine's fix (its `rst_n` paths, within
+  a few ps of setup in every build) is open. The top's ECO stages, its sign-off,
   its hand-off views and the project's own checks that read it (flat timing,
   clock arrival across the levels, idle power, IR drop across the levels,
   SLVT share, utilization, four-state and bank latency on the final netlists,
@@ -206,9 +208,11 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
   42.6 ps at FF against 44.4 ps, and the bank's hold is +1.7 ps, where flat
   timing has read hold inside a partition 4 to 6 ps worse than the partition
   alone.
-- The engine's buffer tap ECO routes only its changed nets, and its first
-  detailed route stopped in pin access (DRT-1231) on a net it had not touched;
-  it then removes that net's wires too and routes again, up to five tries.
+- The engine's buffer tap ECO (outside `make signoff`) routes only its
+  changed nets; its detailed route stopped in pin access (DRT-1231) on nets it
+  had not touched, and after their wires were removed and the router ran
+  again in the same session, it ended with 799 violations, which the stage
+  did not check.
 - Invalidates of double-bit errors share the 32-entry learn queue; one that
   finds the queue full is not kept, and its entry stays until a later lookup
   or learn event finds it again (`doc/interface.rst`, MAC table). In the bench
