@@ -8,6 +8,8 @@ ENGINE_ECO_RESULTS = $(ENGINE_WORK)/results/asap7/fib_engine/eco
 
 # ORFS tracks files, not settings: newer floorplan settings restart the flow from the floorplan.
 ENGINE_FLOORPLAN_INPUTS = flow/engine/config.mk flow/engine/pins.tcl flow/engine/macro_place.tcl flow/scripts/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/partition_pins.tcl
+# and newer tree or repair settings restart it from the tree
+ENGINE_TREE_INPUTS = flow/engine/stages.mk
 
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-eco engine-abstract engine-abstract-cts engine-images
 
@@ -20,6 +22,10 @@ engine-floorplan:
 	if [ -f $(ENGINE_RESULTS)/2_1_floorplan.odb ] && \
 	   [ -n "$$(find $(ENGINE_FLOORPLAN_INPUTS) -newer $(ENGINE_RESULTS)/2_1_floorplan.odb)" ]; then \
 	  $(ENGINE_ORFS) clean_floorplan clean_place clean_cts clean_route; \
+	fi
+	if [ -f $(ENGINE_RESULTS)/4_1_cts.odb ] && \
+	   [ -n "$$(find $(ENGINE_TREE_INPUTS) -newer $(ENGINE_RESULTS)/4_1_cts.odb)" ]; then \
+	  $(ENGINE_ORFS) clean_cts clean_route clean_finish; \
 	fi
 	$(ENGINE_ORFS) floorplan
 

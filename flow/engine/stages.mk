@@ -4,7 +4,12 @@
 # buffers and global routing ended with 10 overflows on M4. The ECO stage finishes
 # hold on extracted parasitics. Global routing may leave a few overflows for the
 # detailed router to resolve.
-export SETUP_SLACK_MARGIN = 0.01
+# Setup repair after the tree and after global routing keeps 10 ps: with 0.01 ps, three builds of
+# the same inputs signed off at +4.2, +1.9 and -3.2 ps, each time on rst_n paths, whose input
+# budget leaves about 145 ps at SS for the reset tree, so the detailed route's spread decided the
+# sign. With 10 ps the global route of the third build read +10.1 ps (+1.4 ps before), with 81 hold
+# buffers in its repair (188 before) and no overflow.
+export SETUP_SLACK_MARGIN = 10
 export FIB_CTS_HOLD_SLACK_MARGIN = 0.03
 # After global routing the repair keeps 2 ps of hold: the routed wires moved scan
 # links into u_maint.u_seq 9 to 17 ps short of hold, which the flavour-only ECO

@@ -393,3 +393,16 @@ clock) leaves about 145 ps at SS to spread ``rst_n`` over the engine's registers
 ECO stage's own session counts 53 endpoints within 10 ps of setup, most of them behind the
 reset tree. The engine's repair keeps no setup margin (``SETUP_SLACK_MARGIN`` = 0.01 ps in
 ``flow/engine/stages.mk``), so the detailed route's spread of a few ps decides the sign.
+
+Setup repair margin
+-------------------
+
+A trial on a copy of the engine of 5151f75 (its placed database), with the tree and global
+route run again at 12 threads and ``SETUP_SLACK_MARGIN`` = 10 ps in place of 0.01 ps: the
+global route's report read worst setup +10.1 ps (+1.4 ps in the build itself), its repair
+inserted 81 hold buffers (188) and fixed 40 setup endpoints (21), the tree's repair put in
+1,319 hold buffers, as before; the global route had no overflow, 356,340 um (355,864 um). The
+trial went no further than global route. ``flow/engine/stages.mk`` now gives the engine 10 ps of
+setup repair margin, and ``make engine-cts`` (so ``make signoff``) builds the engine again from
+its tree when ``stages.mk`` is newer than the tree's database. The build with it had not reached
+detailed routing when this entry was written.

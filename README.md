@@ -45,7 +45,9 @@ folder (`runs/fib_slice/log.rst`, last entry):
   reset tree, but its routing of the two nets ended with 799 violations and
   sign-off's timing then read setup -6.6 ps on other `rst_n` paths
   (`runs/fib_engine/log.rst`, last entry); it is out of the chain since
-  44dcb6b and kept outside it. The engine is not signed off on this run.
+  44dcb6b and kept outside it. The engine is not signed off on this run; it
+  is being built again from its tree with 10 ps of setup repair margin
+  (`runs/fib_engine/log.rst`, "Setup repair margin").
 - `fib_slice`: built on this run through `slice-from-cts` only (on the views
   of the engine that failed), and stopped there, since the engine's views
   change with its ECO; the top's ECO stages, its sign-off, its hand-off views
@@ -154,8 +156,11 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 
 - No top of the landed RTL is signed off: the run of this landing built the
   top through `make slice-from-cts` on the views of an engine that then failed
-  its sign-off, and stopped there; the engine's fix (its `rst_n` paths, within
-  a few ps of setup in every build) is open. The top's ECO stages, its sign-off,
+  its sign-off, and stopped there. The engine's `rst_n` paths came within a
+  few ps of setup in every build; `flow/engine/stages.mk` now gives its repair
+  10 ps of setup margin (+10.1 ps at global route in a trial, against +1.4 ps),
+  and the engine's build from its tree with it had started, but not reached
+  detailed routing, when this was written. The top's ECO stages, its sign-off,
   its hand-off views and the project's own checks that read it (flat timing,
   clock arrival across the levels, idle power, IR drop across the levels,
   SLVT share, utilization, four-state and bank latency on the final netlists,
