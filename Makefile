@@ -63,8 +63,10 @@ views: build-dir
 # (synthesis to routing) follow its dates, which scripts/stage_inputs.py keeps.
 SIGNOFF_TRIAL_VIEWS = SLICE_BANK_VIEWS=build/flow/fib_bank/views_cts SLICE_ENGINE_VIEWS=build/flow/fib_engine/views_cts
 # Threads of the top's stages, which run alone once the partitions are built (beside the partitions'
-# sign-off runs, whose cores are SIGNOFF_PARTITION_THREADS each), and cores of the top's sign-off run
-SLICE_TOP_THREADS ?= 11
+# sign-off runs, whose cores are SIGNOFF_PARTITION_THREADS each, for about the first hour; the 15
+# cores are then shared by 17 threads, and by 13 for the rest of the chain, about 6 h at 11 threads),
+# and cores of the top's sign-off run
+SLICE_TOP_THREADS ?= 13
 SIGNOFF_PARTITION_THREADS ?= 2
 SIGNOFF_TOP_THREADS ?= 14
 
