@@ -121,7 +121,9 @@ signoff-engine-final:
 	  $(MAKE) engine-eco NUM_CORES=$(THREADS)
 	$(STAGE_RUN) engine-eco-leaf --after engine-eco $(ENGINE_STAGE_INPUTS) $(ENGINE_ECO_STATE) -- \
 	  $(MAKE) engine-eco-leaf NUM_CORES=$(THREADS)
-	$(STAGE_RUN) engine-abstract --after engine-eco-leaf $(ENGINE_STAGE_INPUTS) $(ENGINE_ECO_STATE) -- \
+	$(STAGE_RUN) engine-eco-skew --after engine-eco-leaf $(ENGINE_STAGE_INPUTS) --inputs flow/partition_eco.mk \
+	  $(ENGINE_ECO_STATE) -- $(MAKE) engine-eco-skew NUM_CORES=$(THREADS)
+	$(STAGE_RUN) engine-abstract --after engine-eco-skew $(ENGINE_STAGE_INPUTS) $(ENGINE_ECO_STATE) -- \
 	  $(MAKE) engine-abstract NUM_CORES=$(THREADS)
 
 # the top's tree and routing on the final views, then its ECO stages in order, each after the one

@@ -1,5 +1,6 @@
-# Partition ECO stages that read scripts of their own (flow/scripts/eco_buffer_tap.tcl), kept apart
-# from flow/engine.mk, whose content every engine stage's inputs hold
+# Partition ECO stages kept apart from flow/engine.mk, whose content every engine stage's inputs
+# hold: adding one here leaves the stamps of the stages before it valid (make signoff names this
+# file among the inputs of each stage of it that it runs)
 
 # Buffer tap ECO on the finished ECO variant of the engine (flow/scripts/eco_buffer_tap.tcl): a cell
 # input at the end of a buffer tree on a setup path takes its signal from an earlier level of the
@@ -8,5 +9,21 @@
 engine-eco-tap:
 	test -f $(ENGINE_ECO_RESULTS)/6_final.spef
 	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_buffer_tap.tcl RUN_LOG_NAME_STEM=5_eco_buffer_tap
+	rm -f $(ENGINE_ECO_RESULTS)/5_3_* $(ENGINE_ECO_RESULTS)/5_route.* $(ENGINE_ECO_RESULTS)/6_*
+	$(ENGINE_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Clock flavour round on the finished ECO variant of the engine, after engine-eco-leaf: the flavour
+# ECO again (eco.tcl, eco_apply.tcl) with FIB_ECO_SKEW_PARENT = 1, so that a port register outside
+# its skew window whose leaf buffer is at its fastest flavour already moves by the buffer that
+# drives the leaf (eco_port_skew.tcl). Flavours keep every cell's outline and pins, so no wire
+# changes, and the variant is finished again. The engine that make signoff built at c95d12e
+# failed sign-off's port skew at FF by 0.3 ps (44.7 ps, window 44.4 ps) on u_result.store[3],
+# behind a gated branch whose leaf buffer the first round had made SL.
+.PHONY: engine-eco-skew
+engine-eco-skew:
+	test -f $(ENGINE_ECO_RESULTS)/6_final.odb
+	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_eco_skew \
+	  FIB_ECO_SKEW_PARENT=1
+	$(ENGINE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply_skew
 	rm -f $(ENGINE_ECO_RESULTS)/5_3_* $(ENGINE_ECO_RESULTS)/5_route.* $(ENGINE_ECO_RESULTS)/6_*
 	$(ENGINE_ORFS) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_setup_placed.odb 5_1_grt.sdc
 
 source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 15 -verbose \
+global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_setup.rpt
 set message "eco setup: every net routed globally, no overflow"
 puts $message

@@ -118,7 +118,12 @@ export MAX_ROUTING_LAYER = M7
 # The tree is routed on M4 and above, as the placement estimate assumes (flow/scripts/set_rc.tcl).
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = flow/slice/fastroute.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Up to 30 extra iterations against overflow: the stock step's incremental route after power
+# recovery stops on any overflow that the first route leaves (GRT-0116, even with
+# -allow_congestion), and the ECO stage's route on the engine of c95d12e left 8 after 15 (M2 and
+# M4, one column at x = 335.2 um), where 30 reached none at the 17th. A route that reaches no
+# overflow sooner stops there, as before.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # Repair after global routing put buffers over the partitions, out of the placer's
 # reach (DPL-0036 on wire9470 and load_slew9422); the top is repaired after the tree
 # and by the ECO stage.
