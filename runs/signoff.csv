@@ -43,18 +43,18 @@ fib_engine,bench_v4_cycles_per_lookup,3
 fib_engine,bench_v6_cycles_per_lookup,6
 fib_engine,bench_wb_peak,3
 fib_engine,bench_wb_peak_age_sweep,3
-fib_engine,cell_area_um2,5749.55
+fib_engine,cell_area_um2,5750.41
 fib_engine,core_area_um2,9813.51
 fib_engine,die_area_um2,10250.9
 fib_engine,excepted_endpoints,0
 fib_engine,exceptions,2
-fib_engine,hold_slack_ns,0.002761
+fib_engine,hold_slack_ns,0.004001
 fib_engine,period_ns,0.8889
-fib_engine,power_mw,9.98472
-fib_engine,setup_slack_ns,-0.003239
+fib_engine,power_mw,9.98493
+fib_engine,setup_slack_ns,0.009779
 fib_engine,synth_cells,33085
 fib_engine,timed_endpoints,33934
-fib_engine,wire_length_um,290002
+fib_engine,wire_length_um,290482
 fib_slice,bench_age_hit_offset_frames,0
 fib_slice,bench_burst_absorbed,40
 fib_slice,bench_burst_absorbed_one_group,40

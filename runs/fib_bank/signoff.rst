@@ -344,3 +344,17 @@ builds of the same flow inputs: setup +61.6 ps at SS (``s4_mac_valid`` into the 
 46.7 ps at TT, port skew 18.5 / 21.7 / 25.5 ps at SS / TT / FF (window 44.4 ps), IR drop VSS
 0.23%, VDD 0.22%, utilization 54.5%, coverage 100% of lines and branches, mutants 30 of 30
 and 16 of 20, power 29.98 mW.
+
+Sign-off of the bank in ``make signoff`` at c95d12e and after
+-------------------------------------------------------------
+
+The build folder was lost again. ``make signoff`` in a clean checkout of c95d12e (the bank's flow
+inputs as at 5151f75) built the bank from synthesis (``bank-cts``, ``bank-abstract-cts``,
+``bank-final``, ``bank-eco``, ``bank-eco-leaf``, ``bank-abstract`` at 8 threads beside the
+engine's run, 1 h 9 min), and ``signoff run signoff/fib_bank.toml -j 2 --record`` judged it
+beside the top's stages in a clean checkout of 2b99dc4 (16:31 to 17:41): **SIGNOFF PASS**, 28
+checks (``record`` not compared, as it wrote). Every figure in ``runs/signoff.csv`` equals the
+run of 5151f75 (setup +61.6 ps, hold +1.7 ps at FF, wire 219,145 um, port skew 25.5 ps at FF,
+clock-pin slew 46.7 ps at TT, IR drop 0.23%, utilization 54.5%, power 29.98 mW): this time the
+same bank inputs at 8 threads gave the same bank. The later checkouts of this run (750fa6b,
+6c01d2f) change no input of the bank's stages or sign-off, so the stamps skipped them.

@@ -406,3 +406,50 @@ trial went no further than global route. ``flow/engine/stages.mk`` now gives the
 setup repair margin, and ``make engine-cts`` (so ``make signoff``) builds the engine again from
 its tree when ``stages.mk`` is newer than the tree's database. The build with it had not reached
 detailed routing when this entry was written.
+
+The engine built with it (``make signoff`` at c95d12e)
+------------------------------------------------------
+
+``make signoff`` in a clean checkout of c95d12e (an empty build folder) built the engine from
+synthesis with 10 ps of setup repair margin, at 8 threads beside the bank's run: the tree
+(repair: setup +10.7 ps, 1,319 hold buffers), global route without overflow, its repair as in
+the trial (40 setup endpoints, 81 hold buffers; +10.1 ps), detailed route (76 min, 0 violations) and
+finish; 1 h 50 min from the start of the run to the end of ``engine-abstract``.
+
+On the routed wires the margin was gone. ``engine-eco``'s own extraction read setup -17.6 ps at
+SS before its flavour changes: ``rst_n`` (input delay 355.6 ps after the reference register's
+clock at 386.2 ps) through ``input1274`` (BUFx12, 39.1 ps), ``place5772`` and ``place5771``
+(both BUFx3, L, 126.0 and 161.4 ps) and ``_44753_`` (AND3x1, 92.3 ps) into
+``u_maint.u_learn_queue.write_pointer[1]``, whose clock arrives at 308.7 ps, 77.5 ps before the
+reference register's; two more endpoints of the learn queue and three of the maintenance
+registers were short too. The global route's parasitics put those reset nets about 28 ps
+lighter than their extraction. ``engine-eco`` changed 159 cells' flavour (setup 66 endpoints,
+hold 132 in its first round) and read +4.2 ps setup and +4.0 ps hold by its own count.
+
+Sign-off (``signoff run signoff/fib_engine.toml -j 2 --record``, beside the top's stages):
+**SIGNOFF FAIL**, 27 checks passed, ``clocks`` failed: port skew at FF 44.7 ps (window 44.4 ps),
+``u_result.store[3]`` at 250.9 ps against a mean of 206.2 ps, 2 of 2,625 port registers over;
+40.2 ps at SS and 42.2 ps at TT. Setup +2.8 ps at SS (``rst_n`` through ``input1274``, an
+INVx8 and two BUFx6f of the reset tree, 39 and 50 loads, into
+``g_lane[0].u_lane.req_valid``), hold +4.0 ps at FF, clock-pin slew 38.1 ps at TT, IR drop
+0.76%, wire 290,482 um. The late register's clock runs from the lane's clock gate's branch over
+a wire of about 80 ps at FF to ``clkbuf_leaf_19_g_lane[0].u_lane.clk``, then through the clock
+gate ``_53235_`` and ``clkbuf_0__28970_`` to the leaf ``clkbuf_2_0__f__28970_``, which
+``engine-eco`` had made SL (its count then: 46.1 ps from the mean at SS, with nothing left to
+change on the leaf).
+
+Two mends, in the new stage ``make engine-eco-skew`` (``flow/partition_eco.mk``, after
+``engine-eco-leaf``; commits 750fa6b and 6c01d2f): the flavour ECO again, on the variant's own
+extraction, with ``FIB_ECO_SKEW_PARENT`` = 1, so that the buffer that drives a leaf at its
+fastest flavour takes the step (as at the top), and with 10 ps of setup margin in place of 4 ps,
+since only a margin kept on the routed wires holds against the router's spread. Its session:
+``clkbuf_0__28970_`` L to SL, ``u_result.store[3]`` 46.1 to 40.8 ps from the mean by its count,
+no port register leaving the window; 24 setup endpoints under 10 ps, 22 cells changed flavour;
+after it setup +10.3 ps and hold +4.0 ps by its count, 23 cells changed in all.
+
+Sign-off of the engine after ``engine-eco-skew`` (``signoff.rst``, last record): **SIGNOFF PASS**,
+setup +9.8 ps at SS (on ``rst_n``, 1.4 ps under the ECO's own count of +10.3 ps, where the first
+round's +4.2 ps had read +2.8 ps), hold +4.0 ps at FF, port skew 35.5 / 39.6 / 43.4 ps at SS /
+TT / FF. The parent's step moved ``u_result.store[3]`` 4.7 ps at SS and 1.3 ps at FF, so the
+FF window keeps 1.0 ps; the engine's port skew at FF has read 42.4 to 44.7 ps in every build,
+always on this register behind the same gated branch.

@@ -263,3 +263,30 @@ checks passed, ``slack`` failed. Setup at func SS -3.2 ps on one of 16,089 endpo
 -1.4 ps; its useful-skew step tried the gate's leaf buffer one flavour slower (+10.5 ps there)
 and took it back, since hold on that leaf fell to -3.1 ps. ``runs/signoff.csv`` holds this run's
 figures, as ``--record`` wrote them; the engine's sign-off has not run again since.
+
+Sign-off of the engine in ``make signoff`` at c95d12e and after
+---------------------------------------------------------------
+
+The build folder was lost again. ``make signoff`` in a clean checkout of c95d12e built the engine
+from synthesis with 10 ps of setup repair margin (``engine-cts``, ``engine-abstract-cts``,
+``engine-final``, ``engine-eco``, ``engine-eco-leaf``, ``engine-abstract`` at 8 threads beside
+the bank's run, 1 h 50 min), and ``signoff run signoff/fib_engine.toml -j 2 --record`` ran
+beside the top's stages in a clean checkout of 2b99dc4 (the same engine inputs): **SIGNOFF
+FAIL**, 27 checks passed, ``clocks`` failed on port skew at FF, 44.7 ps against 44.4 ps
+(``u_result.store[3]``, 2 of 2,625 port registers over); setup +2.8 ps at SS, hold +4.0 ps at
+FF (``fib_engine/log.rst``, last entry).
+
+The new stage ``engine-eco-skew`` (commit 6c01d2f; the flavour ECO again, with the leaf's driver
+allowed to take the step and 10 ps of setup margin on the routed wires) changed 23 cells'
+flavour, and ``engine-abstract`` ran again. ``signoff run signoff/fib_engine.toml -j 2 --record``
+in a clean checkout of 6c01d2f judged it in 56 min: **SIGNOFF PASS**, 28 checks (``record`` not
+compared, as it wrote). Setup +9.8 ps at func SS (``rst_n`` into
+``u_maint.u_regs.u_ecc_corrected.value[22]``), +114.9 ps at TT, +167.1 ps at FF; hold +5.6 ps
+at SS (``b3_rsp_mac_data[0]`` into ``u_mac.mrsp_data[81]``) and +4.0 ps at FF
+(``g_lane[3].u_lane.best_len[11]`` into ``g_lane[3].u_lane.previous_nh[7]``); port skew 35.5 /
+39.6 / 43.4 ps at SS / TT / FF (``u_result.store[3]``, window 44.4 ps); clock-pin slew 38.1 ps
+at TT (``frame[0]``); IR drop VSS 0.76%, VDD 0.72%; utilization 61.1%; wire 290,482 um (no wire
+changed after the first detailed route); coverage 99.7% of lines and 99.2% of branches; mutants
+26 of 30 (2 more proved equivalent) and 15 of 20; power 9.98 mW. ``runs/signoff.csv`` holds
+these figures. Layout picture: ``layout.png`` (this run's ECO database, ``6_final.odb`` of the
+variant ``eco``).
