@@ -19,46 +19,42 @@ The bank's and the engine's are `runs/fib_bank/layout.png` and
 
 ## Status
 
-**Not signed off.** No top of the landed RTL is signed off, and the engine of
-the build under way does not sign off yet. The build folder was lost with its
-machine three times (after commits ab40e0e, dd15887 and b59058c). `make
-signoff` now goes on where it stopped (commit 5151f75): each stage that make
-would run again although it has run goes through `scripts/stage_run.py`, which
-skips it when it has run on the same inputs after the same stages and starts a
-cut-off stage again from the database that the stage before it left. The run of
-this landing, from clean checkouts of 5151f75 and then of 1c1b12e (the same
-inputs but for the engine's new ECO stage and the Makefile), with one build
-folder (`runs/fib_slice/log.rst`, last entry):
+**Not signed off.** No top of the landed RTL is signed off yet. The build
+folder was lost with its machine four times (after commits ab40e0e, dd15887,
+b59058c and c95d12e); `make signoff` goes on where it stopped while the
+folder lasts (`scripts/stage_run.py`, commit 5151f75). The run of this
+landing started from an empty build folder in a clean checkout of c95d12e
+and went on in clean checkouts of 2b99dc4, 750fa6b and 6c01d2f with the same
+build folder, each skipping the stages that had run on the same inputs
+(`runs/fib_slice/log.rst`, last entry):
 
 - `fib_bank`: **SIGNOFF PASS** (28 checks, `runs/fib_bank/signoff.rst`, last
-  record, written by `make signoff` with `--record`): setup +61.6 ps, hold
-  +1.7 ps, clock-pin slew 46.7 ps at TT, port skew 18.5 / 21.7 / 25.5 ps at
-  SS / TT / FF, IR drop 0.23%. Its figures differ slightly from the earlier
-  builds of the same flow inputs (setup +60.8 ps, hold +3.2 ps).
-- `fib_engine`: **SIGNOFF FAIL** on the build of 5151f75: setup -3.2 ps at SS
-  on one endpoint, `rst_n` into the clock gate enable `_53227_/ENA` through
-  three buffers of the reset tree (`runs/fib_engine/signoff.rst`, last
-  record); every other check passed (27), hold +2.8 ps, port skew 42.6 ps.
-  The engine's buffer tap ECO stage (`make engine-eco-tap`,
-  `flow/scripts/eco_buffer_tap.tcl`), which ran in `make signoff` at commits
-  58d3c8c to 1c1b12e, moved that gate's input to an earlier level of the
-  reset tree, but its routing of the two nets ended with 799 violations and
-  sign-off's timing then read setup -6.6 ps on other `rst_n` paths
-  (`runs/fib_engine/log.rst`, last entry); it is out of the chain since
-  44dcb6b and kept outside it. The engine is not signed off on this run; it
-  is being built again from its tree with 10 ps of setup repair margin
-  (`runs/fib_engine/log.rst`, "Setup repair margin").
-- `fib_slice`: built on this run through `slice-from-cts` only (on the views
-  of the engine that failed), and stopped there, since the engine's views
-  change with its ECO; the top's ECO stages, its sign-off, its hand-off views
-  and the project's own checks that read it have not run.
+  record): setup +61.6 ps, hold +1.7 ps, clock-pin slew 46.7 ps at TT, port
+  skew 18.5 / 21.7 / 25.5 ps at SS / TT / FF, IR drop 0.23%; every recorded
+  figure equal to the run of 5151f75.
+- `fib_engine`: **SIGNOFF PASS** (28 checks, `runs/fib_engine/signoff.rst`,
+  last record), after the new flavour round `make engine-eco-skew`
+  (commit 6c01d2f): setup +9.8 ps at SS (on `rst_n`), hold +4.0 ps at FF,
+  port skew 35.5 / 39.6 / 43.4 ps at SS / TT / FF, clock-pin slew 38.1 ps,
+  IR drop 0.76%. The same engine before that round failed sign-off's port
+  skew at FF (44.7 ps, setup +2.8 ps). Its setup repair kept 10 ps at global
+  route (+10.1 ps), and the routed wires read -17.6 ps before the first
+  flavour ECO, so the margin that holds is the one the flavour round keeps on
+  the routed wires (10 ps) (`runs/fib_engine/log.rst`, last entry).
+- `fib_slice`: its chain runs on the views of that engine. `slice-from-cts`
+  finished (48 min at 13 threads: global route without overflow, detailed
+  route to 0 violations); `slice-eco` was running when this was written, and
+  the stages after it (`slice-eco-clock` to `slice-eco-levels-flavour`), its
+  abstract, its sign-off, the hand-off views and the project's own checks
+  that read the top have not run on it. An earlier start of `slice-eco` on
+  the engine that failed stopped in its global route (8 overflows after 15
+  extra iterations, GRT-0116); the top now takes up to 30 (commit 750fa6b).
 
 The top's figures below are those of the build signed off at commit e9d041a
 (on an earlier engine), whose databases no longer exist; on that build one
 of the project's own checks failed (clock arrival across the levels, in
-`signoff/pending`). Figures of the bank's rows are from this run; those of
-the engine's rows from the build at dd15887, which signed off and whose
-databases no longer exist.
+`signoff/pending`). Figures of the bank's and the engine's rows are from this
+run.
 The engine's RTL changed after RTL freeze (commit 7a686b8: a `MAC_CMD` access
 waits for a running invalidate sweep, and an invalidate refused at a full learn
 queue no longer counts as a dropped learn event), and every level is built
@@ -79,8 +75,11 @@ again from a clean checkout after it.
   the engine, `check-channels`, `check-engine-benches` and `check-selftest`
   passed on the levels built at dd15887 (no level of that build remains).
   CI's `.ci/run` (`make test`) passed on a clean clone of 1c1b12e with an
-  empty HOME (22 min 46 s, beside the engine's ECO stage); the commits after
-  it change the records, the README and `signoff/pending` only.
+  empty HOME (22 min 46 s, beside the engine's ECO stage); it has not run on
+  the commits after it, which change the records, the README,
+  `signoff/pending`, the Makefile's sign-off chain and flow stages after
+  placement (the engine's repair margin and flavour round, the top's global
+  route), none of which `make test` runs.
 
 `signoff/pending` lists the failing own check with its figures.
 
@@ -89,25 +88,25 @@ at commit e9d041a, lost with its machine.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| IPv4 lookup rate | 3 cycles per lookup | 3.000 | bench `+test=workload` in the top's sign-off run (previous build); the same in the bank's and the engine's runs of this landing |
+| IPv4 lookup rate | 3 cycles per lookup | 3.000 | bench `+test=workload` in the top's sign-off run (previous build); the same in the bank's and the engine's sign-off runs of this run |
 | IPv6 lookup rate | 6 cycles per lookup | 6.000 | same run |
 | Latency | fixed from launch | 121 cycles, every header, from the launch edge to the edge that samples `res_valid`; the bench's `launch_to_result` is 120, as it counts from the launch edge to the edge that raises `res_valid`, one edge earlier | same run (`launch_to_result`) |
 | Bank access | 7 cycles, every bank | 7 cycles for all four banks, MAC and both trie memories, on the RTL and on the final netlists | `make check-bank-latency` (previous build) |
-| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (setup +61.6 ps, hold +1.7 ps) | bank `signoff run` in `make signoff` at 5151f75, SIGNOFF PASS (`runs/fib_bank/signoff.rst`, last record) |
+| Bank setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode (setup +61.6 ps, hold +1.7 ps) | bank `signoff run` in `make signoff` of c95d12e (run in the checkout of 2b99dc4), SIGNOFF PASS (`runs/fib_bank/signoff.rst`, last record) |
 | Bank clock-pin slew at TT | at most 60 ps | 46.7 ps | same run |
 | Bank DRC, LVS, routing, equivalence, gate simulation, mutants | clean | pass | same run |
-| Bank utilization | 53% at start | 52.7% placed (dd15887); 54.5% final by sign-off's count (5151f75) | `make check-floorplan` at dd15887; bank `signoff run` at 5151f75 |
-| Engine setup and hold, SS/TT/FF, both modes | slack >= 0 | **not met on the current build**: setup -3.2 ps at func SS (one endpoint, `rst_n` into `_53227_/ENA`), hold +2.8 ps, before its buffer tap ECO; met on the builds at dd15887 (setup +1.9 ps, hold +2.4 ps) and fb2f8ba (+4.2 ps, +3.6 ps) | engine `signoff run` in `make signoff` at 5151f75, SIGNOFF FAIL (`runs/fib_engine/signoff.rst`, last record) |
-| Engine clock-pin slew at TT | at most 60 ps | 39.8 ps; port skew 37.9 / 40.0 / 42.6 ps at SS / TT / FF (window 44.4 ps) | engine `signoff run` at 5151f75 |
-| Engine DRC, LVS, routing, equivalence, gate simulation, IR drop | clean; IR at most 1.0% | pass; IR 0.76% | engine `signoff run` at 5151f75 (every check but slack passed) |
-| Engine utilization | 55% at start | 56.3% placed | `make check-floorplan` (this landing); the final utilization was not measured |
+| Bank utilization | 53% at start | 52.7% placed (dd15887); 54.5% final by sign-off's count | `make check-floorplan` at dd15887; bank `signoff run` of this run |
+| Engine setup and hold, SS/TT/FF, both modes | slack >= 0 | met at every corner and mode: setup +9.8 ps at func SS (`rst_n` into `u_maint.u_regs.u_ecc_corrected.value[22]`), hold +4.0 ps at FF | engine `signoff run` in the checkout of 6c01d2f, SIGNOFF PASS (`runs/fib_engine/signoff.rst`, last record) |
+| Engine clock-pin slew at TT | at most 60 ps | 38.1 ps; port skew 35.5 / 39.6 / 43.4 ps at SS / TT / FF (window 44.4 ps) | same run |
+| Engine DRC, LVS, routing, equivalence, gate simulation, IR drop | clean; IR at most 1.0% | pass; IR 0.76% | same run |
+| Engine utilization | 55% at start | 56.3% placed (dd15887); 61.1% final by sign-off's count | `make check-floorplan` at dd15887; engine `signoff run` of this run |
 | Top setup and hold on the partitions' views, SS/TT/FF, both modes | slack >= 0 | met: setup +19.8 ps at SS (`u_engine/csr_ack` into `u_reg_core.core_rdata[22]`), hold +5.7 ps at FF | top `signoff run` of the previous build, SIGNOFF PASS (`runs/fib_slice/signoff.rst`, last record) |
 | Top DRC, LVS, routing, equivalence, gate simulation | clean | pass | same run |
 | Top clock-pin slew at TT | at most 60 ps | 51.8 ps (`u_ingress.header[123]`); 130.4 ps before the clock ECO stage | same run |
 | Top port skew | within 5% of the period (44.4 ps) | 30.0 ps at SS (`u_result.res_data[102]`), 27.2 ps at TT and 36.6 ps at FF (`u_result.s1_nh[5]`) | same run |
 | Top slew | at most 320 ps; partition inputs at most 60 ps (their views) | met at every corner (193 pins over before the setup and slew ECO stages) | same run |
 | Static IR drop, top | at most 2.0% | VDD 1.63%, VSS 1.48% | same run |
-| Static IR drop, partitions | 1.0% each | bank 0.23%, engine 0.76% | bank and engine `signoff run` at 5151f75 |
+| Static IR drop, partitions | 1.0% each | bank 0.23%, engine 0.76% | bank and engine `signoff run` of this run |
 | Static IR drop, levels added | at most 3% per rail | 2.35% on the worse rail (top plus the worst partition) | `make check-ir-levels` (previous build) |
 | Idle standard-cell power | at most 15% of full load | 11.6% (5.9 mW against 51.0 mW at TT) | `make check-idle-power` on the three sign-off netlists of the previous build |
 | Flat timing across levels | slack >= 0 | met: func SS setup +4.2 ps (inside the engine; into the engine +10.8 ps), hold +14.7 ps; func FF hold +0.4 ps (inside the engine); shift: hold SS +23.1 ps, FF +8.3 ps | `make check-flat-timing` on the three sign-off runs of the previous build |
@@ -122,9 +121,9 @@ at commit e9d041a, lost with its machine.
 | Early constraint checks in CI | `signoff run --early` on every level | bank on its placed database, engine and top on their synthesized netlists (the top's with both partitions as black boxes of their RTL ports) | `make test` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of every level | all three levels under `build/views/` (the top's LEF and one Liberty a corner from `make slice-abstract`) | `make views` (previous build) |
 | Mutants, top | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | top `signoff run` (previous build) |
-| Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` at 5151f75 (top bench and the bank's extra bench) |
-| Mutants, engine | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | engine `signoff run` at 5151f75 |
-| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches (top); 100% (bank); 99.7% lines, 99.2% branches (engine) | `signoff --only coverage` in each run (top: previous build; bank and engine: 5151f75) |
+| Mutants, bank | 85% of 30, 70% of 20 | 30 of 30, 16 of 20 | bank `signoff run` of this run (top bench and the bank's extra bench) |
+| Mutants, engine | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | engine `signoff run` of this run |
+| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches (top); 100% (bank); 99.7% lines, 99.2% branches (engine) | `signoff --only coverage` in each run (top: previous build; bank and engine: this run) |
 
 ### Size
 
@@ -154,24 +153,21 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 
 ### Open
 
-- No top of the landed RTL is signed off: the run of this landing built the
-  top through `make slice-from-cts` on the views of an engine that then failed
-  its sign-off, and stopped there. The engine's `rst_n` paths came within a
-  few ps of setup in every build; `flow/engine/stages.mk` now gives its repair
-  10 ps of setup margin (+10.1 ps at global route in a trial, against +1.4 ps),
-  and the engine's build from its tree with it had started, but not reached
-  detailed routing, when this was written. The top's ECO stages, its sign-off,
-  its hand-off views and the project's own checks that read it (flat timing,
-  clock arrival across the levels, idle power, IR drop across the levels,
-  SLVT share, utilization, four-state and bank latency on the final netlists,
-  the top's scan shift) have not run on it.
+- No top of the landed RTL is signed off: on the run of this landing the
+  top's chain had passed `slice-from-cts` and was in `slice-eco` when this was
+  written. Its ECO stages, abstract, sign-off, hand-off views and the
+  project's own checks that read it (flat timing, clock arrival across the
+  levels, idle power, IR drop across the levels, SLVT share, utilization,
+  four-state and bank latency on the final netlists, the top's scan shift)
+  have not run on a top of the landed RTL.
 - `make signoff` takes longer than one working session on this machine
-  (15 cores): at 5151f75 the partitions took 17 min to their trees and then
-  1 h 30 min (bank) and 2 h (engine) to their final views, the top's tree and
-  routing 30 min at 11 threads; the top's ECO stages took about 7 h on an
-  earlier rebuild at 8 threads, and each sign-off run 45 to 65 min. It goes on
-  where it stopped only while the build folder lasts; it was lost with its
-  machine three times.
+  (15 cores): from an empty build folder at c95d12e the partitions took
+  10 min to their trees, then 58 min (bank) and 1 h 39 min (engine, its
+  detailed route 76 min) to their final views; the top's tree and routing
+  48 min at 13 threads; the top's ECO stages took about 7 h on an earlier
+  rebuild at 8 threads; each partition's sign-off run 56 to 70 min at 2
+  cores. It goes on where it stopped only while the build folder lasts; it
+  was lost with its machine four times.
 - Neither partition's layout is repeatable exactly at a fixed thread count:
   the engine built three times from the same flow inputs at 8 threads
   (fb2f8ba, dd15887, 5151f75) gave 290,076, 290,061 and 290,002 um of wire
@@ -179,7 +175,10 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
   at fb2f8ba and dd15887, gave hold +1.7 ps at 5151f75 against +3.2 ps. A
   second run of the engine's stages through global route gave the same
   netlist and the same place of every cell after each stage, so the builds
-  part in detailed routing or later; those stages were not run twice.
+  part in detailed routing or later; those stages were not run twice. The
+  bank built again at c95d12e from the same inputs equalled the build of
+  5151f75 in every recorded figure; the engine of c95d12e has new inputs (its
+  repair margin) and was built once.
 - Clock arrival across the levels is not met on the previous build (96.8 ps
   at SS, 93.4 ps at FF, window +/- 44.4 ps of the mean): after the alignment
   stage the engine's earliest port registers at SS (510.6 ps against a mean
@@ -206,14 +205,18 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
   the target's remaining steps); `make signoff` runs each once, so it would
   not repeat this top exactly.
 - The previous build's engine was routed on 7 threads and its top on 11 and
-  14; `make signoff` pins 8 for the partitions and 11 for the top's stages.
+  14; `make signoff` pins 8 for the partitions and 13 for the top's stages
+  (11 before commit 2b99dc4).
 - The top's outline is 1.59:1 against the required 1.3:1 (targets table).
-- The partitions' margins are thin: the engine's setup went from +1.9 ps
-  (dd15887) to -3.2 ps (5151f75) with the same flow inputs, its port skew is
-  42.6 ps at FF against 44.4 ps, and the bank's hold is +1.7 ps, where flat
-  timing has read hold inside a partition 4 to 6 ps worse than the partition
-  alone.
-- The engine's buffer tap ECO (outside `make signoff`) routes only its
+- The partitions' margins are thin: the engine's port skew at FF is 43.4 ps
+  against 44.4 ps (it has read 42.4 to 44.7 ps in every build, always on
+  `u_result.store[3]` behind one gated branch, whose leaf and the buffer
+  that drives it are now at their fastest flavour), its hold +4.0 ps, and the
+  bank's hold +1.7 ps, where flat timing has read hold inside a partition 4
+  to 6 ps worse than the partition alone. The engine's setup keeps +9.8 ps
+  (the flavour round's 10 ps margin on the routed wires).
+- The engine's buffer tap ECO (`make engine-eco-tap`, outside `make signoff`;
+  it ran in `make signoff` at commits 58d3c8c to 1c1b12e) routes only its
   changed nets; its detailed route stopped in pin access (DRT-1231) on nets it
   had not touched, and after their wires were removed and the router ran
   again in the same session, it ended with 799 violations, which the stage
