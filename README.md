@@ -43,10 +43,11 @@ build folder, each skipping the stages that had run on the same inputs
   the routed wires (10 ps) (`runs/fib_engine/log.rst`, last entry).
 - `fib_slice`: its chain runs on the views of that engine. `slice-from-cts`
   finished (48 min at 13 threads: global route without overflow, detailed
-  route to 0 violations); `slice-eco` was running when this was written, and
-  the stages after it (`slice-eco-clock` to `slice-eco-levels-flavour`), its
-  abstract, its sign-off, the hand-off views and the project's own checks
-  that read the top have not run on it. An earlier start of `slice-eco` on
+  route to 0 violations), then `slice-eco`, `slice-eco-clock` and
+  `slice-eco-setup` (0 routing violations each); `slice-eco-slew` was running
+  when this was written, and the stages after it (`slice-eco-flavour` to
+  `slice-eco-levels-flavour`), its abstract, its sign-off, the hand-off views
+  and the project's own checks that read the top have not run on it. An earlier start of `slice-eco` on
   the engine that failed stopped in its global route (8 overflows after 15
   extra iterations, GRT-0116); the top now takes up to 30 (commit 750fa6b).
 
@@ -154,8 +155,8 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 ### Open
 
 - No top of the landed RTL is signed off: on the run of this landing the
-  top's chain had passed `slice-from-cts` and was in `slice-eco` when this was
-  written. Its ECO stages, abstract, sign-off, hand-off views and the
+  top's chain had passed `slice-eco-setup` and was in `slice-eco-slew` when
+  this was written. Its ECO stages, abstract, sign-off, hand-off views and the
   project's own checks that read it (flat timing, clock arrival across the
   levels, idle power, IR drop across the levels, SLVT share, utilization,
   four-state and bank latency on the final netlists, the top's scan shift)
