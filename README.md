@@ -43,9 +43,10 @@ build folder, each skipping the stages that had run on the same inputs
   the routed wires (10 ps) (`runs/fib_engine/log.rst`, last entry).
 - `fib_slice`: its chain runs on the views of that engine. `slice-from-cts`
   finished (48 min at 13 threads: global route without overflow, detailed
-  route to 0 violations), then `slice-eco`, `slice-eco-clock` and
-  `slice-eco-setup` (0 routing violations each); `slice-eco-slew` was running
-  when this was written, and the stages after it (`slice-eco-flavour` to
+  route to 0 violations), then `slice-eco`, `slice-eco-clock`,
+  `slice-eco-setup`, `slice-eco-slew` and `slice-eco-flavour` (the flow's
+  finish report then read setup -9.1 ps); `slice-eco-skew` was running when
+  this was written, and the stages after it (`slice-eco-slew-last` to
   `slice-eco-levels-flavour`), its abstract, its sign-off, the hand-off views
   and the project's own checks that read the top have not run on it. An earlier start of `slice-eco` on
   the engine that failed stopped in its global route (8 overflows after 15
@@ -155,7 +156,7 @@ locked limits now hold both outlines as they are (`die_area_um2` goals).
 ### Open
 
 - No top of the landed RTL is signed off: on the run of this landing the
-  top's chain had passed `slice-eco-setup` and was in `slice-eco-slew` when
+  top's chain had passed `slice-eco-flavour` and was in `slice-eco-skew` when
   this was written. Its ECO stages, abstract, sign-off, hand-off views and the
   project's own checks that read it (flat timing, clock arrival across the
   levels, idle power, IR drop across the levels, SLVT share, utilization,
